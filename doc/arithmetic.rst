@@ -1,0 +1,189 @@
+Arithmetic specification
+========================
+
+The tracker lanes fit the resonator x0 = a1 x1 + a2 x2 + e to each nozzle's
+ringing by two-coefficient recursive least squares with forgetting, and the
+extractor turns the final coefficients into frequency, damping and amplitude.
+Every step below is bit-exact, and the RTL and the reference model must give
+the same integers. How the RTL spreads the steps over its pipeline is free.
+
+Notation
+--------
+
+All quantities are integers. A format Qm.f is a two's-complement integer whose
+value is the integer divided by 2^f. The operators are:
+
+* ``a * b``, ``a + b``, ``a - b``: exact integer arithmetic, no wrap.
+* ``a >>> s``: floor(a / 2^s), an arithmetic shift right.
+* ``rnd(a, s)``: (a + 2^(s-1)) >>> s, rounding half up, for s >= 1.
+* ``sat(a, n)``: a clamped to the range -2^(n-1) to 2^(n-1)-1.
+* ``clamp(a, lo, hi)``: a clamped to lo to hi.
+* ``isqrt(a)``: the largest integer y with y*y <= a, for a >= 0.
+
+Formats
+-------
+
+==============  ======  ======  ============================================
+quantity        bits    format  range
+==============  ======  ======  ============================================
+x0, x1, x2      12      Q0.11   samples, -1 to 1
+a1, a2          16      Q2.13   coefficients, -4 to 4
+p11, p12, p22   24      Q6.17   covariance, -64 to 64
+p0              24      Q6.17   ``P_INIT``
+g1, g2          16      Q3.12   gain vector P phi, saturated
+e               16      Q2.13   prediction error, saturated
+d               32      Q8.23   lambda + phi' P phi, at least 0.25
+r               16      Q0.16   reciprocal of the normalized d
+h11, h12, h22   24      Q6.17   g g' / 2^k
+j1, j2          24      Q6.17   g e / 2^k
+==============  ======  ======  ============================================
+
+Tracker update
+--------------
+
+One update takes the state (a1, a2, p11, p12, p22) and the regressors
+(x1, x2) of a nozzle and its new sample x0. F is ``TRACKER`` [3:0].
+
+Gain and error::
+
+    g1 = sat(rnd(p11*x1 + p12*x2, 16), 16)
+    g2 = sat(rnd(p12*x1 + p22*x2, 16), 16)
+    e  = sat(rnd(x0*2^13 - (a1*x1 + a2*x2), 11), 16)
+
+Denominator. The quadratic form is taken from P and the regressors directly,
+so it does not depend on the rounding of g::
+
+    q   = rnd(p11*x1*x1 + 2*p12*x1*x2 + p22*x2*x2, 16)
+    lam = 2^23 - (2^23 >>> F)      if F > 0, else 2^23
+    d   = max(lam + q, 2^21)
+
+Normalization. k is the exponent of d, with d in [2^(23+k), 2^(24+k)), so k
+lies between -2 and 8::
+
+    k = bitlength(d) - 24
+    m = d >>> (7 + k)              # Q1.16, 2^16 <= m < 2^17
+
+Reciprocal by linear interpolation between the 32 table entries below::
+
+    i   = (m >>> 11) & 31
+    low = m & 2047
+    r   = seed[i] - ((slope[i] * low) >>> 11)
+
+Outer products, aligned by the exponent::
+
+    h11 = sat(rnd(g1*g1, 7 + k), 24)
+    h12 = sat(rnd(g1*g2, 7 + k), 24)
+    h22 = sat(rnd(g2*g2, 7 + k), 24)
+    j1  = sat(rnd(g1*e, 8 + k), 24)
+    j2  = sat(rnd(g2*e, 8 + k), 24)
+
+Forgetting multiplies P and the correction by 1 + 2^-F, which stands for
+1/lambda. It is applied to all three covariance terms or to none: when any of
+p11 + (p11 >>> F), p12 + (p12 >>> F) and p22 + (p22 >>> F) lies outside the 24-bit
+range, or F = 0, the sample is taken without forgetting. This keeps P
+symmetric and positive definite where scaling one term alone would not::
+
+    if forget:
+        pf = p + (p >>> F)         for p11, p12, p22
+        hf = h + (h >>> F)         for h11, h12, h22
+    else:
+        pf = p,  hf = h
+
+Update::
+
+    p11' = sat(pf11 - rnd(hf11 * r, 16), 24)
+    p12' = sat(pf12 - rnd(hf12 * r, 16), 24)
+    p22' = sat(pf22 - rnd(hf22 * r, 16), 24)
+    a1'  = sat(a1 + rnd(j1 * r, 20), 16)
+    a2'  = sat(a2 + rnd(j2 * r, 20), 16)
+
+The regressors then move on: x2' = x1, x1' = x0. A sample that does not update
+the fit (the first samples of a window, see the interface specification)
+leaves a1, a2 and P as they are and only moves the regressors.
+
+Note that lam = 1 - 2^-F while the scaling uses 1 + 2^-F. Their product
+differs from 1 by 2^-2F, which is below the rounding of the update for F of 4
+or more.
+
+Reciprocal table
+~~~~~~~~~~~~~~~~
+
+seed[i] = min(65535, floor(65536 / (1 + i/32) + 0.5)) and
+slope[i] = floor(65536 (1/(1 + i/32) - 1/(1 + (i+1)/32)) + 0.5):
+
+=====  =====  =====  ======  =====  =====  =====  =====  =====  ======  =====
+i      seed   slope  |       i      seed   slope  |      i      seed    slope
+=====  =====  =====  ======  =====  =====  =====  =====  =====  ======  =====
+0      65535  1986   |       11     48771  1108   |      22     38836   706
+1      63550  1869   |       12     47663  1059   |      23     38130   681
+2      61681  1762   |       13     46603  1013   |      24     37449   657
+3      59919  1664   |       14     45590  970    |      25     36792   634
+4      58254  1574   |       15     44620  930    |      26     36158   613
+5      56680  1492   |       16     43691  892    |      27     35545   592
+6      55188  1415   |       17     42799  856    |      28     34953   573
+7      53773  1344   |       18     41943  822    |      29     34380   555
+8      52429  1279   |       19     41121  791    |      30     33825   537
+9      51150  1218   |       20     40330  761    |      31     33288   520
+10     49932  1161   |       21     39569  733    |             
+=====  =====  =====  ======  =====  =====  =====  =====  =====  ======  =====
+
+Extractor
+---------
+
+The extractor takes a completion entry (a1, a2, x1, x2, valid) and gives the
+frequency, damping and amplitude, each 16 bits unsigned.
+
+Oscillation test. The poles are a1/2 +- j sqrt(-a2 - a1^2/4), so the fit is
+oscillatory when the discriminant is positive::
+
+    disc = (-a2) * 2^13 - ((a1 * a1) >>> 2)      # Q.26
+    oscillatory = disc > 0
+
+A window that is invalid or not oscillatory reports verdict 3 and zero
+measures. Otherwise:
+
+Pole angle and radius by CORDIC vectoring on (a1/2, sqrt(disc)), both in Q.14.
+The angle unit is pi / 2^16::
+
+    y = isqrt(disc)                 # Q.13
+    X = a1,  Y = 2*y,  z = 0        # a1 read as Q.14 is a1/2
+    if X < 0:  X, Y, z = Y, -X, 32768
+    for i = 0 to 15:
+        if Y >= 0:  X, Y, z = X + (Y >>> i), Y - (X >>> i), z + T[i]
+        else:       X, Y, z = X - (Y >>> i), Y + (X >>> i), z - T[i]
+    frequency = clamp(z, 0, 65535)
+
+with T = 16384, 9672, 5110, 2594, 1302, 652, 326, 163, 81, 41, 20, 10, 5, 3,
+1, 1 (floor(65536 atan(2^-i) / pi + 0.5)). Both assignments of a step use the
+X and Y from before the step. X ends at the CORDIC gain (1.6468) times the
+radius, which is removed with 39797 = floor(65536 / 1.6468 + 0.5)::
+
+    radius  = (X * 39797) >>> 16           # Q.14
+    damping = clamp(65536 - 4*radius, 0, 65535)
+
+Amplitude. The quadratic form x1^2 - a1 x1 x2 - a2 x2^2 is the squared
+envelope times sin^2 of the pole angle for a damped sinusoid. It is formed in
+Q.35::
+
+    s = x1*x1*2^13 - a1*x1*x2 - a2*x2*x2
+    amplitude = 0                                   if s <= 0
+    amplitude = min(65535, isqrt(min(s >>> 3, 2^32 - 1)))   otherwise
+
+The amplitude is therefore in Q0.16 of full scale and depends on the ringing
+frequency, which is harmless because it is only compared with the same
+nozzle's baseline.
+
+Classifier
+----------
+
+For a valid, oscillatory window with measures (f, dm, am) and a record with
+baseline (bf, bd, ba), fault count c and valid flag v::
+
+    out = |f - bf| > TOL_FREQ  or  |dm - bd| > TOL_DAMP  or  |am - ba| > TOL_AMP
+    verdict = 2 if not v, else 1 if out, else 0
+    c' = min(c + 1, 255) if verdict = 1, else c
+    if learn:  record = (f, dm, am, 0, valid)
+    else:      record = (bf, bd, ba, c', v)
+
+The result reports c' (or 0 after a learn). For verdict 3 the record is
+unchanged and the result reports its count c.

@@ -1,0 +1,128 @@
+Design review
+=============
+
+The plan was reviewed once before design work, by reviewers who saw only the
+requirements and the plan, and a second reading of the plan raised five more
+cases. Each finding below gives the failing case, its severity, what changed,
+and the test or run that covers it. Bench runs are named by their plusargs.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 10 30 24
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - N1
+     - S1, S2 and S5 as drawn (fused 24x12 products, full-width adds) take 8.7 to 9.8 ns at ss against 8.6 ns
+     - serious
+     - operands recoded a stage ahead, products split over two stages where needed, sums that feed adders kept in carry-save form, the quadratic form of d taken from P and the squared regressors so it does not wait for g
+     - one lane synthesized alone with slack by stage, then the placed full design within 5% of the period
+   * - N2
+     - the macro has a typical view only, so the S0 read budget is an estimate
+     - serious
+     - sign-off derates the typical view by 10%, S0 holds only capture and recoding, and every macro-path figure is marked as an estimate
+     - S0 slack reported apart in every timing record
+   * - N3, L6
+     - driving the macro pins from S5's arithmetic leaves no room for the revision B clamp
+     - moderate
+     - the write register stays, and S6 keeps at least 3 ns of slack in revision A
+     - trial ECO on the first routed database, with S6 slack
+   * - N4
+     - a window on an idle channel was marked invalid by the first slot after binding
+     - moderate
+     - a window opens on the first buffered sample after binding, and unbound samples are discarded uncounted
+     - ``+test=review`` (ringing 3 to 20 cycles after the descriptor)
+   * - L1
+     - a one-sided reset replays or invents a ring transfer
+     - serious
+     - four-phase level handshake, each side idle until the other's signal is low, a request found after a core reset answered as discarded, buffer without reset, core reset state passed into the ring domain
+     - ``+test=ring``, ``+test=resets``
+   * - L2
+     - byte-count framing loses alignment after a mid-frame ring reset
+     - serious
+     - a frame is six consecutive valid bytes between idle cycles, other runs are discarded, and the decoder waits for idle after reset
+     - ``+test=ring`` (three controllers, resets at every byte position)
+   * - L3
+     - an asynchronous core reset clears the record address and data in the macro's setup window
+     - serious
+     - ``rst_n`` asserts and releases on ``clk`` edges, and every core register is reset synchronously
+     - ``+test=review`` and ``+test=cases`` (reset during record writes, all records read back)
+   * - L4
+     - with one lane, channels 8 to 15 had no slot
+     - moderate
+     - slot s serves channel s or s+8 as one channel pair
+     - the one-lane testbench (outside sign-off, since it sets the parameter)
+   * - L5
+     - windows of 24 samples overrun the extractor and leak a credit
+     - moderate
+     - windows of at least 32 slots, a shorter setting clamped in the register
+     - ``+test=review`` (100 minimum windows), ``+test=protocol`` (register clamp)
+   * - B1
+     - an outline under 7 mm2 and 56% utilization cannot both hold with the kit's macro
+     - serious
+     - utilization and aspect decide the outline, and the README reports the outline against 7 mm2
+     - the floorplan check in CI
+   * - B2
+     - S1 and S5 miss at ss before any wire
+     - serious
+     - as N1
+     - as N1
+   * - B3
+     - SRAM address and mask pins cannot meet their 40 ps limit
+     - moderate
+     - a strong driver next to each pin, the pins listed as macro pins with their figure, a run-time copy of the view without the limit for repair
+     - electrical check at ss in the first full sign-off run
+   * - B4
+     - clock insertion from the west edge has no margin
+     - moderate
+     - ``clk`` enters at the middle of the north edge over the central column, with a written stage budget and no clock gate on a far branch
+     - insertion and skew script after the first clock tree
+   * - B5
+     - the block takes the whole 3% drop budget
+     - moderate
+     - designed for 2%, and the integration notes give the figure
+     - static drop with 8 mW per macro on the routed block
+
+Second reading
+--------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 10 30 24
+
+   * - case
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - 1
+     - forgetting applied to each covariance term and saturated alone turns P indefinite after long zero input, and warm start keeps it
+     - serious
+     - forgetting is applied to all three terms or to none
+     - ``+test=cases`` (long zero run, then ringing)
+   * - 2
+     - a pending binding opens on the previous nozzle's remaining ringing when the front end sends more samples than the window takes
+     - moderate
+     - open: the ports carry no firing marker. The specification states the behaviour and that the front end must not send more samples per firing than the window length
+     - none yet
+   * - 3
+     - sixteen credits cannot cover sixteen active and sixteen pending bindings, so samples are lost at full load
+     - serious
+     - 48 outstanding descriptors and a result queue of 48 entries
+     - ``+test=workload``, ``+test=backpressure``
+   * - 4
+     - asynchronous clears through a slow tree reach macro inputs near the next edge
+     - serious
+     - synchronous reset on every core register
+     - ``+test=cases`` (reset during record writes), structural review of the netlist
+   * - 5
+     - one channel without samples holds its binding, and the descriptor port stalls for all channels
+     - serious
+     - an armed binding times out after 64 empty slots and an open window counts missed slots, so every window closes
+     - ``+test=cases`` (dead channel)

@@ -1,0 +1,409 @@
+Interface specification
+=======================
+
+The nozzle monitor takes the digitized ringing of sixteen sense channels,
+binds each channel to one nozzle at a time from the firing scheduler's
+descriptors, fits a second-order resonator to each nozzle's ringing, and sends
+one result per accepted descriptor to the nozzle-compensation block. This
+document gives everything that can be seen at the ports and registers. The
+arithmetic is fixed bit-exactly in the arithmetic specification
+(doc/arithmetic.rst), and the reference model follows both.
+
+Edges of ``clk`` are numbered in the text as E, E+1 and so on. "At edge E"
+means that a register takes its new value at that rising edge, so the new
+value can be seen on an output from just after E until the next edge.
+
+Ports
+-----
+
+All inputs are sampled on the rising edge of their clock, and every output is
+driven by a register.
+
+=======================  =====  ========  =====================================================
+port                     dir    clock     meaning
+=======================  =====  ========  =====================================================
+``clk``                  in               core clock, 108 MHz (25 MHz in scan shift)
+``rst_n``                in     clk       core reset, active low
+``sense_valid[1:0]``     in     clk       bit k qualifies sample k
+``sense_channel[7:0]``   in     clk       channel of sample k in bits 4k+3 to 4k
+``sense_sample[23:0]``   in     clk       sample k in bits 12k+11 to 12k, two's complement
+``desc_valid``           in     clk       descriptor offered
+``desc_ready``           out    clk       descriptor taken at an edge where both are high
+``desc_nozzle[9:0]``     in     clk       nozzle 0 to 1023
+``desc_learn``           in     clk       store this window's measures as the baseline
+``desc_restart``         in     clk       start the fit from the initial state
+``result_valid``         out    clk       result offered
+``result_ready``         in     clk       result taken at an edge where both are high
+``result_nozzle[9:0]``   out    clk       nozzle of the result
+``result_verdict[1:0]``  out    clk       see Verdicts
+``result_frequency``     out    clk       16 bits, ring frequency as a fraction of the Nyquist rate
+``result_damping``       out    clk       16 bits, one minus the pole radius
+``result_amplitude``     out    clk       16 bits, envelope measure
+``result_fault_count``   out    clk       8 bits, the record's fault count after this result
+``ring_clk``             in               register ring clock, 25 MHz, asynchronous to ``clk``
+``ring_rst_n``           in     async     ring reset, active low
+``ring_in_valid``        in     ring_clk  byte from the previous controller
+``ring_in_data[7:0]``    in     ring_clk
+``ring_out_valid``       out    ring_clk  byte to the next controller
+``ring_out_data[7:0]``   out    ring_clk
+``scan_en``              in               scan shift enable
+``scan_mode``            in               test mode: clock gates on, reset synchronizers bypassed
+``scan_in[7:0]``         in               chains 0 to 6 on ``clk``, chain 7 on ``ring_clk``
+``scan_out[7:0]``        out              chain outputs (driven low until the chains are stitched)
+=======================  =====  ========  =====================================================
+
+``scan_en`` and ``scan_mode`` must be low in functional operation.
+
+Channels, nozzles and lanes
+---------------------------
+
+Nozzle n is sensed by channel n/64 (integer division). Channel c belongs to
+lane c/8, so lane L owns nozzles 512L to 512L+511 and keeps their state at
+address n mod 512 of its state bank. A slot counter is held at 0 during a
+core reset and counts modulo 8 at every edge after it. At each edge E0 at which
+the counter holds s (before the edge), lane L serves channel 8L+s. Slot 0 is
+therefore served at the first edge at which the core is out of reset.
+
+With ``LANES = 1`` (a build option, not delivered) the single lane owns all
+1,024 nozzles at address n. Channels s and s+8 form channel pair s, which is
+served in slot s and holds one active and one pending binding between its two
+channels. Everything below that is said of a channel then holds for a channel
+pair, except that the sample buffers stay per channel.
+
+Sense stream
+------------
+
+The sense stream has no back-pressure. At every edge E the block registers
+``sense_valid``, ``sense_channel`` and ``sense_sample``, and at E+1 it writes
+each valid sample into its channel's sample buffer, sample 0 before sample 1.
+Each channel has a buffer of two entries.
+
+* A sample for a channel without an active binding is discarded and is not
+  counted.
+* A sample for a channel with an active binding whose buffer is full replaces
+  the oldest entry and is counted as dropped.
+* At an edge where a slot takes the oldest entry and a sample is written to
+  the same channel, the take happens first.
+
+The front end delivers one sample per channel every eight cycles (13.5 MS/s
+each), so the two entries absorb the jitter between its order and the slots.
+
+Descriptors and bindings
+------------------------
+
+A descriptor binds nozzle ``desc_nozzle`` to its channel for one measurement
+window. The block holds one descriptor in an input register.
+In the cycle after an edge, ``desc_ready`` is high when all of these hold
+after that edge: ``CONTROL.enable`` is 1, the core is out of reset, the input
+register is empty, and fewer than 48 descriptors are outstanding. A descriptor is outstanding from the edge at which
+it is taken until the edge at which its result is taken from the result port.
+
+Each channel has an active and a pending binding. At the edge after a
+descriptor is taken, and at every later edge while it waits, it moves from the
+input register into its channel's active binding if that is empty, else into
+the pending binding if that is empty. A binding freed at an edge can take a
+descriptor only at the next edge. A descriptor waits in the input register
+while both are full, and ``desc_ready`` stays low meanwhile. Note that this
+holds the descriptor port for all channels, so the scheduler must not send a
+descriptor for a channel with two bindings in flight.
+
+A descriptor must be taken before the first ringing sample of its firing. A
+new active binding is armed: its window opens at the first slot of the channel
+in which the channel's buffer holds a sample. An armed binding that finds its
+buffer empty in 64 consecutive slots of its channel closes as a timed-out
+window.
+
+When an active binding's window closes, the pending binding, if any, becomes
+the active binding at the same edge and is armed from the next slot of the
+channel on. Note that it then opens on the next buffered sample, which may
+still belong to the previous nozzle's ringing when the front end sends more
+samples per firing than the window takes.
+
+Measurement windows
+-------------------
+
+``WINDOW.settle`` and ``WINDOW.fit`` set the window length W = settle + fit,
+at least 32. A window holds the W slots of its channel starting with the slot
+that opens it, numbered i = 0 to W-1. In each of these slots:
+
+* If the buffer holds a sample, the lane takes the oldest and counts it as
+  taken. The sample updates the nozzle's fit if i >= max(settle, 2);
+  otherwise it only moves into the regressors x1 and x2.
+* If the buffer is empty, the slot is missed, the window is marked invalid,
+  and the nozzle's state is not written in that slot.
+
+The slot i = W-1 closes the window. The fit state is read from the state bank
+at the window's first slot unless the descriptor had ``desc_restart`` set, in
+which case theta = 0, P = p0 I. In both cases x1 and x2 start at zero, so
+a warm start keeps only the coefficients and covariance of the nozzle's last
+window.
+
+The state of a nozzle that has never run a window with ``desc_restart`` is
+undefined, because the state banks power up with random contents and are not
+cleared by any reset.
+
+Lane timing
+~~~~~~~~~~~
+
+A lane serving slot s presents the nozzle's state address to the state macros'
+read port at edge E0, writes the updated state through the write port so that
+the macros capture it at edge E7, and the read of the next slot of the same
+channel, at E8, returns the written state. The lane's datapath is specified
+in doc/arithmetic.rst.
+
+Completion, extraction and classification
+-----------------------------------------
+
+When a window closes, its completion entry is pushed into its lane's completion
+queue at edge E7 of the closing slot (the edge at which its last state write is
+captured). A timed-out window pushes its entry at E7 of its 64th empty slot.
+Each lane's queue holds 8 entries, which is enough because a window has at
+least 32 slots. The entry holds the nozzle, the learn flag, a valid flag
+(clear for a missed slot or a time-out) and the final a1, a2, x1 and x2.
+
+The extractor pops one entry at a time. It pops at an edge P when a queue is
+non-empty and at least 16 edges have passed since its last pop (P >= last pop
++ 16, or no pop yet since reset). A queue counts as non-empty at P if its entry
+was pushed at an earlier edge. When both lanes have an entry, it takes the lane
+that it did not take last, and lane 0 first after reset. The entry popped at
+edge P is pushed into the result queue at edge P+40, so ``result_valid`` can be
+high from just after P+40 and the result can be taken at P+41 at the earliest.
+
+The classifier works on each entry from edge P+34 to edge P+40. It reads the
+nozzle's record at P+35 and writes it back so that the record macros capture
+the write at P+39.
+
+Verdicts
+~~~~~~~~
+
+============  =========  ==============================================================
+verdict       code       when
+============  =========  ==============================================================
+healthy       0          the window is valid, the record holds a baseline, and every measure is within tolerance
+fault         1          the window is valid, the record holds a baseline, and a measure is out of tolerance
+no baseline   2          the window is valid and the record's valid flag is clear
+invalid       3          a slot was missed, the window timed out, or the fit is not oscillatory
+============  =========  ==============================================================
+
+A measure is out of tolerance when the absolute difference between the
+measured and baseline value is greater than its tolerance register. On a fault
+the record's fault count is incremented, saturating at 255. The measured
+values are reported for verdicts 0 to 2, and zeros for verdict 3.
+
+With ``desc_learn`` set and a valid window, the verdict is judged against the
+old record as above, and then the record is replaced by the new measures, a
+fault count of 0 and the valid flag set; the result reports that count of 0.
+With an invalid window the record is never changed. ``result_fault_count``
+gives the record's count after the result.
+
+Records
+~~~~~~~
+
+Each lane has two record macros. The record of nozzle n is at address n mod
+512 of lane n/512.
+
+========  ========  ==========================================
+macro     bits      field
+========  ========  ==========================================
+word 0    15:0      baseline frequency
+word 0    31:16     baseline damping
+word 1    15:0      baseline amplitude
+word 1    23:16     fault count
+word 1    24        valid flag
+word 1    31:25     zero
+========  ========  ==========================================
+
+Records survive a core reset. Their power-up contents are random, so the host
+must clear them (``COMMAND`` = 3) before use.
+
+Result port
+-----------
+
+Results leave through a queue of 48 entries in the order in which they were
+pushed. ``result_valid`` is high while the queue is not empty, and the result
+fields hold its oldest entry. A result is taken at an edge where
+``result_valid`` and ``result_ready`` are both high. Because a descriptor is
+outstanding until its result is taken, the queue never overflows and no result
+is dropped, and back-pressure on ``result_ready`` reaches ``desc_ready``
+through the 48 outstanding descriptors.
+
+Registers
+---------
+
+The registers are in the core clock domain and are reached over the register
+ring. Addresses are 6 bits. Unused addresses read 0 and ignore writes.
+
+=======  ================  ======  ===========  ==========================================
+addr     name              access  reset        fields
+=======  ================  ======  ===========  ==========================================
+0x00     ``ID``            RO      0x4E4D0002   [3:0] lanes, [7:4] revision (0 for A), [31:16] 0x4E4D
+0x01     ``CONTROL``       RW      0            [0] enable, [1] clamp enable (revision B; reads 0 in A)
+0x02     ``WINDOW``        RW      0x3808       [7:0] settle, [15:8] fit
+0x03     ``TRACKER``       RW      5            [3:0] forgetting shift F, 0 for no forgetting
+0x04     ``P_INIT``        RW      0x100000     [23:0] p0 in the covariance format (8.0)
+0x05     ``TOL_FREQ``      RW      0x0400       [15:0] frequency tolerance
+0x06     ``TOL_DAMP``      RW      0x0100       [15:0] damping tolerance
+0x07     ``TOL_AMP``       RW      0x1000       [15:0] amplitude tolerance
+0x08     ``RECORD_INDEX``  RW      0            [9:0] nozzle for record commands
+0x09     ``RECORD_LOW``    RW      0            record word 0
+0x0A     ``RECORD_HIGH``   RW      0            record word 1
+0x0B     ``COMMAND``       RW      0            write: command code; read: [0] busy
+0x0C     ``STAT_SAMPLES``  RO      0            samples taken, at the last snapshot
+0x0D     ``STAT_DROPPED``  RO      0            samples dropped, at the last snapshot
+0x0E     ``STAT_WINDOWS``  RO      0            windows closed, at the last snapshot
+0x0F     ``STAT_CYCLES``   RO      0            core cycles since reset, at the last snapshot
+=======  ================  ======  ===========  ==========================================
+
+Fields not listed read 0. A write to ``WINDOW`` with settle + fit < 32 stores
+fit = 32 - settle, and the register reads back the stored value.
+``CONTROL.enable`` gates only the descriptor port: windows that are bound
+finish when it is cleared.
+
+Commands
+~~~~~~~~
+
+A write to ``COMMAND`` starts a command and sets busy, unless a command is
+already running, in which case the write is ignored. Busy clears when the
+command ends.
+
+======  ==============  ============================================================
+code    command         action
+======  ==============  ============================================================
+1       record read     copies the record of ``RECORD_INDEX`` into ``RECORD_LOW`` and ``RECORD_HIGH``
+2       record write    writes ``RECORD_LOW`` and ``RECORD_HIGH`` into the record of ``RECORD_INDEX``
+3       clear records   writes zero into all records of every lane
+4       snapshot        copies the four status counters into the ``STAT_`` registers at one edge
+======  ==============  ============================================================
+
+Other codes are ignored and do not set busy. The status counters are 32 bits,
+wrap, and are cleared by the core reset. A sample is counted as taken when a
+slot takes it from a buffer, and a window is counted as closed when its
+completion entry is pushed.
+
+Record macros are shared between the classifier and the record commands. The
+classifier always has priority, and a record command never overlaps a
+classifier update, so each record command acts as a whole before or after each
+classifier update of the same record, in an order that is free. A record
+command takes a step at an edge T only when no classifier entry has P+34 in
+T-6 to T+6. Record read and write take one step, and clear records takes 512
+steps, one address of every lane in each. The snapshot acts at the edge after
+the write that starts it.
+
+Register ring
+-------------
+
+Controllers form a ring, one per head module, and the host sends one frame
+at a time and waits for it to come back before it sends the next.
+
+Frames
+~~~~~~
+
+A frame is six consecutive valid bytes, with at least one idle cycle
+(``ring_in_valid`` low) before and after it.
+
+======  ==========================================================
+byte    contents
+======  ==========================================================
+0       hop count
+1       [7] done, [6] write, [5:0] register address
+2 to 5  data, most significant byte first
+======  ==========================================================
+
+A controller starts a frame only when ``ring_in_valid`` rises after an idle
+cycle, and takes it only when the cycle after its sixth byte is idle. A run of
+valid bytes of any other length is discarded, and after a ring reset the
+controller waits for an idle cycle before it starts a frame. A frame that
+ends while the controller is still busy with an earlier frame is discarded.
+
+Number the ``ring_clk`` edges at which the bytes of a taken frame are sampled
+R1 to R6, and the edge at which the idle cycle after them is sampled R7. The
+controller decrements the hop count.
+
+* If the result is not zero, the frame is forwarded with the new hop count
+  and otherwise unchanged: byte k is driven on ``ring_out_data`` with
+  ``ring_out_valid`` high from edge R8+k to edge R9+k, for k = 0 to 5.
+* If the result is zero, the frame is addressed to this controller, which
+  performs the access and then returns the frame with hop count 0xFF, the done
+  bit set, and for a read the register value in bytes 2 to 5 (a write's data
+  is returned unchanged).
+
+A frame that reaches its controller while the core is in reset, or whose
+access is abandoned, is returned with the done bit clear and its data
+unchanged.
+
+Handshake with the core
+~~~~~~~~~~~~~~~~~~~~~~~
+
+An addressed frame is loaded into the transfer buffer at R7, and the request
+to the core rises at R8. The request and acknowledge are levels of a
+four-phase handshake, each passed through two flops in the receiving clock
+domain.
+
+1. The core performs the access at the first ``clk`` edge at which its second
+   request flop is high and its acknowledge is low, and raises its
+   acknowledge at the same edge. A read returns the register value as it was
+   before that edge, held in a return register.
+2. At the first ``ring_clk`` edge A at which the ring side's second
+   acknowledge flop is high while its request is high, the ring side takes
+   the returned data and the done status, drops its request, and starts the
+   returned frame: byte k is driven from edge A+k to A+k+1.
+3. The core drops its acknowledge at the first edge at which its second
+   request flop is low.
+4. The ring side starts no new access until its second acknowledge flop is low.
+
+The transfer buffer's address and data registers have no reset and are held
+from R7 until the acknowledge is seen, so the core reads them as a qualified
+crossing.
+
+The core's reset state is passed into the ring domain through two flops. If
+that flop is high at R7, or at any edge while the ring side waits for the
+acknowledge, the ring side drops its request and returns the frame not done,
+starting at the next edge. A core that finds its second request flop high at
+the first edge after its reset ends answers it with a discarded status: it
+raises its acknowledge without performing the access, and the frame returns
+not done.
+
+Resets
+------
+
+``rst_n`` passes through a reset synchronizer, so it asserts and releases on
+``clk`` edges two cycles after the port. Every core register that is reset is
+reset synchronously, so no clear reaches a macro input in the middle of a
+cycle. ``ring_rst_n`` asserts the ring registers asynchronously and is
+released through its own synchronizer.
+
+========================  ==========================================  ============================
+reset                     clears                                      keeps
+========================  ==========================================  ============================
+core (``rst_n``)          lanes, sequencer, buffers, queues, counters,
+                          commands, configuration registers
+                          (``CONTROL.enable`` = 0), core handshake     state and record macros
+ring (``ring_rst_n``)     frame decoder, output, ring handshake side   core, registers
+========================  ==========================================  ============================
+
+During a core reset and at the first edge after it ends, ``desc_ready`` and
+``result_valid`` are low, samples are discarded, and descriptors and results
+in flight are lost. During a ring reset ``ring_out_valid`` is low, and a frame
+being received or sent is lost. A ring reset alone abandons an access in
+flight as described above, and a core reset alone returns the frame in flight
+not done, so neither replays nor invents a register access.
+
+Minimum reset lengths:
+
+* ``rst_n`` low for at least 4 ``clk`` cycles: two cycles of synchronizer delay
+  and two cycles in which the synchronous resets act.
+* ``ring_rst_n`` low for at least 3 ``ring_clk`` cycles and, when the core
+  is running, for at least 3 ``clk`` cycles so that the core sees the request
+  fall.
+
+Both resets may overlap in any order. The macros' contents are never changed
+by a reset. A state or record write captured at the edge at which the core
+reset reaches the registers still completes.
+
+Scan
+----
+
+In scan shift, ``scan_en`` and ``scan_mode`` are 1 and 25 MHz is applied to
+``clk`` and ``ring_clk``. ``scan_mode`` forces the clock gates on and makes
+both reset synchronizers pass their reset input straight through. Chain 7
+holds the ``ring_clk`` registers and chains 0 to 6 the ``clk`` registers.
