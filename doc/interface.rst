@@ -275,7 +275,14 @@ code    command         action
 4       snapshot        copies the four status counters into the ``STAT_`` registers at one edge
 ======  ==============  ============================================================
 
-Other codes are ignored and do not set busy. The status counters are 32 bits,
+The whole 32-bit value is the code, so only 1 to 4 start a command. Other
+codes are ignored and do not set busy. ``COMMAND`` reads busy from the edge of
+the write that starts a command until the command ends: a snapshot is busy for
+one cycle, and a record read until its data is in ``RECORD_LOW`` and
+``RECORD_HIGH``. If that data arrives at the same edge as a ring write to
+either register, the read data wins. A record write takes ``RECORD_LOW`` and
+``RECORD_HIGH`` as they are when its step is taken. ``STAT_CYCLES`` counts every
+edge after the core reset, so it is 1 after the first. The status counters are 32 bits,
 wrap, and are cleared by the core reset. A sample is counted as taken when a
 slot takes it from a buffer, and a window is counted as closed when its
 completion entry is pushed.
@@ -350,6 +357,20 @@ domain.
 3. The core drops its acknowledge at the first edge at which its second
    request flop is low.
 4. The ring side starts no new access until its second acknowledge flop is low.
+
+The following details complete the handshake:
+
+* The edges at which the ring side waits for the acknowledge are those with
+  its request already high, from R9 on. The request rises at R8 whatever the
+  core's reset state shows.
+* If the second acknowledge flop and the core reset flop are both high at one
+  edge, the reset wins and the frame returns not done.
+* An abandoned frame (core reset seen at edge X) drives byte 0 from X+1. A
+  returned frame after the acknowledge drives byte 0 from A.
+* The controller is busy from R7 until its last byte of the frame is driven
+  (R13, A+5 or X+6), and also while its second acknowledge flop is high. This
+  holds for forwarded frames too.
+* ``ring_out_data`` is 0 while ``ring_out_valid`` is low.
 
 The transfer buffer's address and data registers have no reset and are held
 from R7 until the acknowledge is seen, so the core reads them as a qualified
