@@ -156,7 +156,8 @@ The angle unit is pi / 2^16::
 with T = 16384, 9672, 5110, 2594, 1302, 652, 326, 163, 81, 41, 20, 10, 5, 3,
 1, 1 (floor(65536 atan(2^-i) / pi + 0.5)). Both assignments of a step use the
 X and Y from before the step. X ends at the CORDIC gain (1.6468) times the
-radius, which is removed with 39797 = floor(65536 / 1.6468 + 0.5)::
+radius, which is removed with 39797 = floor(65536 / 1.646760 + 0.5), from the
+gain of sixteen steps::
 
     radius  = (X * 39797) >>> 16           # Q.14
     damping = clamp(65536 - 4*radius, 0, 65535)

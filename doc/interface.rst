@@ -6,8 +6,7 @@ binds each channel to one nozzle at a time from the firing scheduler's
 descriptors, fits a second-order resonator to each nozzle's ringing, and sends
 one result per accepted descriptor to the nozzle-compensation block. This
 document gives everything that can be seen at the ports and registers. The
-arithmetic is fixed bit-exactly in the arithmetic specification
-(doc/arithmetic.rst), and the reference model follows both.
+arithmetic is fixed bit-exactly in the arithmetic specification, and the reference model follows both.
 
 Edges of ``clk`` are numbered in the text as E, E+1 and so on. "At edge E"
 means that a register takes its new value at that rising edge, so the new
@@ -101,8 +100,10 @@ it is taken until the edge at which its result is taken from the result port.
 Each channel has an active and a pending binding. At the edge after a
 descriptor is taken, and at every later edge while it waits, it moves from the
 input register into its channel's active binding if that is empty, else into
-the pending binding if that is empty. A binding freed at an edge can take a
-descriptor only at the next edge. A descriptor waits in the input register
+the pending binding if that is empty. The bindings seen are those before the edge,
+with one exception: if the active window closes at the edge at which a
+descriptor moves into the empty pending binding, the descriptor becomes the
+active binding instead, armed from the next slot. A descriptor waits in the input register
 while both are full, and ``desc_ready`` stays low meanwhile. Note that this
 holds the descriptor port for all channels, so the scheduler must not send a
 descriptor for a channel with two bindings in flight.
@@ -149,7 +150,7 @@ A lane serving slot s presents the nozzle's state address to the state macros'
 read port at edge E0, writes the updated state through the write port so that
 the macros capture it at edge E7, and the read of the next slot of the same
 channel, at E8, returns the written state. The lane's datapath is specified
-in doc/arithmetic.rst.
+in the arithmetic specification.
 
 Completion, extraction and classification
 -----------------------------------------
@@ -258,6 +259,10 @@ Fields not listed read 0. A write to ``WINDOW`` with settle + fit < 32 stores
 fit = 32 - settle, and the register reads back the stored value.
 ``CONTROL.enable`` gates only the descriptor port: windows that are bound
 finish when it is cleared.
+
+``WINDOW``, ``TRACKER``, ``P_INIT`` and the three tolerances may be changed
+only while no descriptor is outstanding. A change at any other time takes
+effect at a cycle that this specification leaves open.
 
 Commands
 ~~~~~~~~
