@@ -1,6 +1,9 @@
 {
   "top": "nozzle_monitor",
   "files": [
+    "rtl/booth_digits.sv",
+    "rtl/booth_rows.sv",
+    "rtl/carry_save_tree.sv",
     "rtl/classifier.sv",
     "rtl/clock_gate.sv",
     "rtl/completion_queue.sv",
