@@ -1,0 +1,182 @@
+Floorplan
+=========
+
+The block is a flat sky130hd level with twelve 512x32 SRAMs (683.1 by 416.54
+um each, 3.41 mm2 together). The floorplan follows the data flow of the plan
+(section Floorplan): each lane's four state macros form a quad around its read
+band, the record macros stand in a column on the east side, and the logic that
+joins them sits in a central column and a middle band. The hooks find every
+macro by its master and its hierarchical name and derive each position from
+the core outline, so the same scripts serve any outline that synthesis gives.
+
+Outline
+-------
+
+The core is sized from the first synthesis so that cells (with scan flops,
+SRAM drivers and spares) plus macros fill 56% of it, at 1.3 wide to tall
+(design review, item B1). The first cut was about 3,150 by 2,420 um, and the
+first synthesis gave a core of 3,107 by 2,391 um. The flow sizes the core
+before flops become scan flops, so the swap adds about 0.9 points: the check
+measured 56.8% on the first placement.
+
+Macros
+------
+
+All positions are in core coordinates. The quads and the record column take
+these widths, and the central column and middle band get what is left.
+
+=====================  ==========  =============================================
+item                   size (um)   reason
+=====================  ==========  =============================================
+west channel           120         port-0 side pins (addr0, csb0, web0, clk0) of
+                                   the west column, their drivers and the write
+                                   address wiring
+column gap             60          least SRAM spacing that has routed on this
+                                   kit, for the port-1 side pins of both columns
+                                   and the write data to the write faces
+read band              200         dout1 of four macros, the S0 registers and
+                                   the first stages, and a clock branch
+write channel          40          din0, wmask0 and addr0[1:0] of the outer row,
+                                   with rows tall enough for taps
+east channel           40          port-1 side pins of the record column
+quad                   1426.2 x    2 x 683.1 + 60 by 2 x 416.54 + 200
+                       1033.1
+central column         880.7       3150 - 120 - 1426.2 - 683.1 - 40
+middle band            273.8       2420 - 2 x (40 + 1033.1)
+=====================  ==========  =============================================
+
+Every state macro turns its dout1 edge to its quad's read band and its port-1
+side edge (addr1[6:2], csb1) to the column gap. Upper rows are therefore MX
+(west) and R180 (east), lower rows R0 and MY. Lane 0's quad hangs from the
+north write channel and lane 1's stands on the south one, its mirror image.
+
+Each lane's record pair takes the rows of its state quad, R0 below and MX
+above, so the lane's read band continues east between the pair and one clock
+branch along it reaches both banks. The lower macro of lane 0's pair and the
+upper one of lane 1's turn their write faces to the middle band, where the
+classifier sits at the result pins. Port-1 side edges face the east channel.
+
+No macro is flush with a core edge, because every edge of the macro carries
+pins. Rows are searched up to 15 um toward the middle band for one that puts
+the macro's top edge 0.8 to 1.5 um above a multiple of 6.9 um (the global
+routing grid), where SRAM edges have routed well on this kit. Where no such
+row exists the nominal row stays, so channels and bands never shrink and the
+middle band pays. On the first synthesis six of the twelve macros found such
+a row (0.9 and 1.1 um), the others stayed at 0.5 and 3.0 um, and the middle
+band came out at 225 um and the central column at 838 um.
+
+Keep-outs and blockages
+-----------------------
+
+- Rows are cut 5.52 um (12 sites) beside and 5.44 um (2 rows) above and below
+  each macro, so no cell blocks the router's access to the macro pins. The
+  macro halo is the same value.
+- Soft blockages cover the column gaps, the write channels and the east
+  channel. Global placement keeps logic out of them, while repair buffers and
+  hand-placed cells may still go there.
+- The read bands and the central column carry no blockage, so the clock trunk
+  and its branches can be placed there later.
+
+Pins
+----
+
+==========  =================================  =====  =====  ==========================
+edge        ports                              layer  pitch  place
+==========  =================================  =====  =====  ==========================
+west        ``sense_*``                        met3   2.72   middle of the edge
+north       ``desc_*``, ``clk``, ``rst_n``     met2   2.76   ``clk`` at the middle
+east        ``result_*``                       met3   2.72   middle of the edge
+south       ``ring_*``, ``scan_*``             met2   2.76   middle of the edge
+==========  =================================  =====  =====  ==========================
+
+The pitch is one row on the side edges and six met2 tracks on the others, so
+each port's first cell gets its own row or column. The middle of the north
+edge lies in the central column, where the clock trunk starts (review B4). The
+east group (70 pins, 190 um) fits inside the middle band next to the
+classifier.
+
+Power grid
+----------
+
+- met1 follow-pin rails, 0.48 um.
+- met4 straps 1.6 um wide, one VDD and one VSS every 55.2 um (60 met4 tracks).
+  Met4 is also a signal layer, so we keep its straps sparse: they take about
+  10% of its tracks. They stop at the macro keep-outs, clear of the macros'
+  met4 pins.
+- met5 straps 3.2 um wide, one pair every 54.4 um. They are the block's supply
+  pins, and chip integration lays its own met5 straps on this pitch.
+- Each macro joins the grid through met4-met5 vias where the met5 straps cross
+  the met4 sides of its ring, about eight straps of each net per macro.
+- The grid adds a short met5 strap in each 40 um write channel, where the
+  met4 straps are cut off from one net's met5 strap by the keep-out.
+
+We designed for 2% static drop per rail, which leaves the chip a third of the
+3% limit (review B5). The power is an estimate until a power run exists. On
+the first placement, before the clock tree, the cells gave 0.087 W at ss and
+1.60 V with 20% input activity, and each macro was given 8 mW. A second
+estimate spread 0.34 W of cell power, about four times as much, evenly over the
+rows of a trial layout with the same macros, pins and grid.
+
+==========================================  ========  ==========  ===========
+feed                                        power W   worst mV    % of 1.60 V
+==========================================  ========  ==========  ===========
+every met5 pin (as sign-off feeds it)       0.18      4.7         0.29
+met5 strap ends only, east and west edges   0.18      15.5        0.97
+strap ends only, 0.34 W of cells            0.50      29.3        1.83
+==========================================  ========  ==========  ===========
+
+With full feed the worst points are the macros' own pins. Fed from the ends
+only, the drop is that of the met5 straps themselves, which is why they are
+3.2 um wide.
+
+Cells placed with the floorplan
+-------------------------------
+
+- Every flop is replaced by its scan twin under the same name, with its scan
+  enable on ``scan_en``. Its scan input takes its own output until the chains
+  are stitched.
+- Each addr0, addr1 and wmask0 pin of every macro (264 pins) gets its own
+  buf_12 on the nearest free site outside the keep-out, mirrored so that its
+  output faces the pin (review B3). On the first placement the outputs were
+  7 to 12.6 um from their pins. The buffers are fixed and dont_touch.
+- Spare cells for revision B are fixed in five groups: one halfway along each
+  column gap, where a lane's write data runs to its macros, and one in the
+  central column by the ring pins, where the control register is loaded. A
+  lane group holds two mux2, one each of nand2, nor2, inv, xnor2, a21oi and
+  o21ai, and one scan flop with reset. The control group holds eight gates and two such
+  flops. Inputs are tied low, and gates are dont_touch. Flops are not, because
+  the clock tree builder stops at a dont_touch flop.
+
+Floorplan check
+---------------
+
+``scripts/check_floorplan.tcl`` reads the placed layout, prints one line for
+each check and exits with 1 on any failure. It holds the layout to:
+
+- signal layers met1 to met4, in the flow's settings, in the layout and in
+  every pin and wire,
+- a core 1.3 +- 0.03 wide to tall and a starting utilization of 56 +- 1 %,
+  counting the cells that the floorplan left and leaving out those that
+  later steps added,
+- twelve macros found by role, fixed, unturned, at least 60 um apart, with no
+  cell in their keep-outs, and facing their bands and gaps by pin position,
+- every port on its edge, each group at the middle of its edge and ``clk`` at
+  the middle of the north edge within the central column,
+- scan flops only and, once stitched, eight chains (seven on ``clk``, one on
+  ``ring_clk``) that take every scan flop and end on no synchronizer's first
+  stage.
+
+``tests/cases/floorplan_bad.def`` holds a turned macro, two macros 40 um
+apart, a cell in a keep-out, ``clk`` on the east edge, a net on met5 and a
+plain flop, and the check must fail on it.
+
+Open points
+-----------
+
+- The IR figures rest on power estimates. They are to be redone on the routed
+  block with the workload's activity and the clock tree.
+- Six macros have their top edge outside the 0.8 to 1.5 um window. If global
+  routing overflows at those edges, the core's lower edge or height can be
+  moved by a few rows.
+- The control register's spare group stands where the plan puts the ring and
+  its register loading. It is to be checked against the placed register.
