@@ -67,7 +67,9 @@ With ``LANES = 1`` (a build option, not delivered) the single lane owns all
 1,024 nozzles at address n. Channels s and s+8 form channel pair s, which is
 served in slot s and holds one active and one pending binding between its two
 channels. Everything below that is said of a channel then holds for a channel
-pair, except that the sample buffers stay per channel.
+pair, except that the sample buffers stay per channel and a buffer keeps only
+samples of the channel that the pair's active binding belongs to. Samples of
+the pair's other channel are discarded and not counted.
 
 Sense stream
 ------------

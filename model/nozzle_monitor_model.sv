@@ -558,7 +558,7 @@ module nozzle_monitor_model
       for (int k = 0; k < 2; k++)
         if (sense_valid_q[k]) begin
           ch = int'(sense_channel_q[4 * k +: 4]);
-          if (active[(LANES == 2) ? ch : ch % 8].valid) begin
+          if (active[(LANES == 2) ? ch : ch % 8].valid && (LANES == 2 || int'(active[ch % 8].nozzle[9]) == ch / 8)) begin
             if (next_count[ch] == 2'd2) begin
               next_entry[ch][0] = next_entry[ch][1];
               next_entry[ch][1] = sense_sample_q[12 * k +: 12];

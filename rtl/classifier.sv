@@ -287,6 +287,7 @@ module classifier #(
   // RESULT QUEUE AT P+40
   logic [67:0] result_entry;
   logic [67:0] result_head;
+  logic        queue_valid;
 
   assign result_entry = {nozzle, verdict, frequency, damping, amplitude, result_count};
 
@@ -300,9 +301,12 @@ module classifier #(
     .push      (phase[5]),
     .push_data (result_entry),
     .ready     (result_ready),
-    .valid     (result_valid),
+    .valid     (queue_valid),
     .head      (result_head)
   );
+
+  // The queue clears one edge after the reset asserts, so the port is masked at once.
+  assign result_valid = queue_valid && !core_reset;
 
   assign {result_nozzle, result_verdict, result_frequency, result_damping, result_amplitude,
           result_fault_count} = result_head;

@@ -264,8 +264,13 @@ module window_sequencer #(
   always_comb begin
     channel_bound = 16'd0;
     channel_take = 16'd0;
+    // With one lane a pair's buffer keeps only the samples of its active binding's channel.
     for (int c = 0; c < 16; c++) begin
-      channel_bound[c] = active_valid[c % UNITS];
+      if (LANES == 1) begin
+        channel_bound[c] = active_valid[c % UNITS] && active[c % UNITS].nozzle[9] == 1'(c / 8);
+      end else begin
+        channel_bound[c] = active_valid[c % UNITS];
+      end
     end
     for (int L = 0; L < LANES; L++) begin
       if (LANES == 1) begin
