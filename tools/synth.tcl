@@ -1,0 +1,35 @@
+# LIBRARIES
+# The slow cells come first, since the first Liberty sets the units.
+set_thread_count $::env(SYNTH_THREADS)
+read_liberty $::env(SYNTH_CELL_LIB)
+read_liberty $::env(SYNTH_SRAM_LIB)
+read_lef -tech $::env(SYNTH_TECH_LEF)
+read_lef -library $::env(SYNTH_CELL_LEF)
+read_lef -library $::env(SYNTH_SRAM_LEF)
+flow_source $::env(SYNTH_WIRE_RC)
+
+set_dont_use $::env(SYNTH_DONT_USE)
+set_tie_cells -high {sky130_fd_sc_hd__conb_1 HI} -low {sky130_fd_sc_hd__conb_1 LO}
+
+# RULES
+# Every register of the text keeps its own flop, with its own polarity, so that the sign-off
+# structure check and the equivalence checker find them by name.
+set_design_rules -same_polarity
+set_register_policy keep
+set_keep_registers
+
+# DESIGN
+read_rtl -top $::env(SYNTH_TOP) -parameter LANES=$::env(SYNTH_LANES) $::env(SYNTH_FILES)
+read_sdc -read_dir $::env(SYNTH_SDC_DIR) $::env(SYNTH_SDC)
+
+# BUILD
+synthesize -effort $::env(SYNTH_EFFORT) -stages $::env(SYNTH_STAGES)
+
+# REPORTS
+report_results
+report_cell_usage -flat
+report_checks -path_count 20 -group_path_count 5
+report_wns
+report_tns
+
+write_netlist -flat $::env(SYNTH_NETLIST)

@@ -1,0 +1,30 @@
+# SYNTHESIS
+GATESYN = gatesyn
+SYNTH_SCRIPT = tools/synth.tcl
+SYNTH_THREADS ?= 8
+SYNTH_EFFORT ?= high
+
+# The script reads its inputs from the environment.
+SYNTHESIZE = SYNTH_TOP=$(DESIGN) \
+	SYNTH_LANES=$(LANES) \
+	SYNTH_FILES="$(RTL_FILES)" \
+	SYNTH_CELL_LIB=$(SLOW_CELL_LIB) \
+	SYNTH_SRAM_LIB=$(SRAM_LIB) \
+	SYNTH_TECH_LEF=$(TECH_LEF) \
+	SYNTH_CELL_LEF=$(CELL_LEF) \
+	SYNTH_SRAM_LEF=$(SRAM_LEF) \
+	SYNTH_WIRE_RC=$(PLATFORM_DIR)/setRC.tcl \
+	SYNTH_DONT_USE="$(SYNTH_DONT_USE)" \
+	SYNTH_SDC=$(FLOW_SDC) \
+	SYNTH_SDC_DIR=$(SIGNOFF_HOME) \
+	SYNTH_STAGES=$(SYNTH_DIR)/stages \
+	SYNTH_NETLIST=$(SYNTH_NETLIST) \
+	SYNTH_THREADS=$(SYNTH_THREADS) \
+	SYNTH_EFFORT=$(SYNTH_EFFORT) \
+	$(GATESYN) --run-record $(SYNTH_DIR)/run.json $(SYNTH_SCRIPT)
+
+# LAYOUT
+# The stock flow runs on the place-and-route tool, which takes OpenROAD's command line and Tcl.
+LAYPNR = /usr/local/bin/laypnr
+FLOW_TOOLS = OPENROAD_EXE=$(LAYPNR)
+LAYOUT_SCRIPT = $(LAYPNR) -exit
