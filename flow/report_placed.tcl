@@ -1,0 +1,68 @@
+# LOAD
+define_corners slow fast
+foreach lib $::env(SLOW_LIBS) { read_liberty -corner slow $lib }
+foreach lib $::env(FAST_LIBS) { read_liberty -corner fast $lib }
+read_db $::env(ODB)
+read_sdc $::env(MODE_SDC)
+source $::env(PARASITICS)
+estimate_parasitics -placement
+
+# SIZE
+# Taps and other physical cells are left out of the cell count.
+set block [ord::get_db_block]
+set cells 0
+set macros 0
+set cell_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [expr {[ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
+  if {[$master isBlock]} {
+    incr macros
+  } elseif {[$master getType] eq "CORE"} {
+    incr cells
+    set cell_area [expr {$cell_area + $area}]
+  }
+}
+set core [$block getCoreArea]
+set core_area [expr {[ord::dbu_to_microns [$core dx]] * [ord::dbu_to_microns [$core dy]]}]
+puts [format "cells %d  macros %d  cell_area_um2 %.0f  core_um2 %.0f" $cells $macros $cell_area $core_area]
+
+# SUMMARY
+report_tns -digits 3
+report_wns -digits 3
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+
+# STAGES
+# Endpoints are grouped by the pipeline stage of the capturing register (s0_ to s6_ in the
+# register names), and macro inputs and the rest apart.
+set groups {}
+set sram_pins [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ sky130_sram_*"] -filter "direction == input && name !~ clk*"]
+foreach pin [concat [all_registers -data_pins] $sram_pins] {
+  set slack [get_property $pin slack_max]
+  if {$slack eq "" || $slack > 1e20} continue
+  set name [get_full_name $pin]
+  if {[regexp {(^|\.)(s[0-6])_[^/]*/[A-Z_]+$} $name -> lead stage]} {
+  } elseif {[string match *u_sram/* $name]} {
+    set stage sram
+  } else {
+    set stage other
+  }
+  dict lappend groups $stage [list $slack $name $pin]
+}
+puts [format "%-6s %9s %9s %8s  %s" group endpoints worst_ns failing worst_endpoint]
+foreach stage [lsort [dict keys $groups]] {
+  set ends [lsort -real -index 0 [dict get $groups $stage]]
+  set failing 0
+  foreach end $ends { if {[lindex $end 0] < 0} { incr failing } }
+  lassign [lindex $ends 0] worst name
+  puts [format "%-6s %9d %9.3f %8d  %s" $stage [llength $ends] $worst $failing $name]
+}
+
+# WORST PATH OF EACH STAGE
+foreach stage [lsort [dict keys $groups]] {
+  set pin [lindex [lsort -real -index 0 [dict get $groups $stage]] 0 2]
+  puts "\n=== $stage"
+  report_checks -path_delay max -corner slow -to $pin -fields {fanout cap slew} -digits 3
+}
