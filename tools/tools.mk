@@ -28,3 +28,7 @@ SYNTHESIZE = SYNTH_TOP=$(DESIGN) \
 LAYPNR = /usr/local/bin/laypnr
 FLOW_TOOLS = OPENROAD_EXE=$(LAYPNR)
 LAYOUT_SCRIPT = $(LAYPNR) -exit
+
+# SIMULATION
+SIMULATOR = poppy sim --threads 4
+gate_simulation = $(SIMULATOR) -nospecify +define+FUNCTIONAL +define+UNIT_DELAY=\#1 --top $(1) $(2) $(3)
