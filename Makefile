@@ -35,7 +35,7 @@ SRAM_LEF = $(KIT)/$(SRAM).lef
 FLOW_SDC = constraints/flow.sdc
 SYNTH_DONT_USE = sky130_fd_sc_hd__probe_* sky130_fd_sc_hd__probec_* sky130_fd_sc_hd__lpflow_*
 
-.PHONY: all kit synth floorplan place early clean
+.PHONY: all kit synth floorplan place early clean check-floorplan check-floorplan-bad
 
 all: place
 
@@ -86,6 +86,43 @@ place: floorplan
 	ODB=$(RESULTS)/3_place.odb MODE_SDC=constraints/func.sdc PARASITICS=flow/parasitics.tcl \
 		SLOW_LIBS="$(SLOW_CELL_LIB) $(SRAM_LIB)" FAST_LIBS="$(FAST_CELL_LIB) $(SRAM_LIB)" \
 		$(LAYOUT_SCRIPT) flow/report_placed.tcl > $(REPORTS)/placed_timing.rpt
+
+# FLOORPLAN AND SCAN TARGETS
+check-floorplan: place
+	FLOW_CONFIG=$(FLOW_CONFIG) ODB=$(RESULTS)/3_place.odb $(LAYOUT_SCRIPT) scripts/check_floorplan.tcl
+
+# The committed bad floorplan must fail the check.
+check-floorplan-bad: kit
+	! FLOW_CONFIG=$(FLOW_CONFIG) DEF=tests/cases/floorplan_bad.def LEFS="$(TECH_LEF) $(CELL_LEF) $(SRAM_LEF)" $(LAYOUT_SCRIPT) scripts/check_floorplan.tcl
+
+# SCAN SHIFT
+# The netlist is written from the placed layout, and each chain's length is traced there.
+SCAN_DIR = $(BUILD)/scan_shift
+SCAN_LAYOUT ?= $(RESULTS)/3_place.odb
+SCAN_NETLIST = $(SCAN_DIR)/$(DESIGN).v
+SCAN_LENGTHS = $(SCAN_DIR)/chain_lengths.args
+SCAN_SOURCES = $(CELL_KIT)/verilog/primitives.v $(CELL_KIT)/verilog/sky130_fd_sc_hd.v \
+	sim/$(SRAM).sv tests/scan_shift_tb.sv
+
+.PHONY: scan_shift scan_shift_cut
+
+$(SCAN_LENGTHS): $(SCAN_LAYOUT) scripts/scan_chains.tcl
+	mkdir -p $(SCAN_DIR)
+	ODB=$(SCAN_LAYOUT) NETLIST=$(SCAN_NETLIST) CHAINS=$@ $(LAYOUT_SCRIPT) scripts/scan_chains.tcl
+
+scan_shift: $(SCAN_LENGTHS)
+	$(call gate_simulation,scan_shift_tb,$(SCAN_SOURCES) $(SCAN_NETLIST),$$(cat $<)) \
+		> $(SCAN_DIR)/shift.log 2>&1; status=$$?; grep -v warning $(SCAN_DIR)/shift.log; test $$status -eq 0
+	grep -q '^Scan shift PASSED' $(SCAN_DIR)/shift.log
+
+# The first scan input of a copy of the netlist is tied low, and the shift must then fail.
+scan_shift_cut: $(SCAN_LENGTHS)
+	sed '0,/\.SCD([^)]*)/s//.SCD(1'"'"'b0)/' $(SCAN_NETLIST) > $(SCAN_DIR)/$(DESIGN)_cut.v
+	! cmp -s $(SCAN_NETLIST) $(SCAN_DIR)/$(DESIGN)_cut.v
+	! $(call gate_simulation,scan_shift_tb,$(SCAN_SOURCES) $(SCAN_DIR)/$(DESIGN)_cut.v,$$(cat $<)) \
+		> $(SCAN_DIR)/shift_cut.log 2>&1
+	grep '^Chain\|^FATAL' $(SCAN_DIR)/shift_cut.log
+	grep -q 'Scan shift FAILED' $(SCAN_DIR)/shift_cut.log
 
 # SIGN-OFF
 early:

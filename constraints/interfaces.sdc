@@ -33,11 +33,19 @@ set_output_delay {*}$ring_outside -max 16.0 [get_ports ring_out_*]
 set_output_delay {*}$ring_outside -min 0.0 [get_ports ring_out_*]
 
 # SCAN
+# Chains 0 to 6 shift on clk and chain 7 on ring_clk.
 set scan_budget [expr {0.4 * $core_period}]
-set_input_delay {*}$core_outside -max $scan_budget [get_ports scan_in*]
-set_input_delay {*}$core_outside -min 0.0 [get_ports scan_in*]
-set_output_delay {*}$core_outside -max $scan_budget [get_ports scan_out*]
-set_output_delay {*}$core_outside -min 0.0 [get_ports scan_out*]
+set core_scan_inputs [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
+set core_scan_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
+set_input_delay {*}$core_outside -max $scan_budget $core_scan_inputs
+set_input_delay {*}$core_outside -min 0.0 $core_scan_inputs
+set_output_delay {*}$core_outside -max $scan_budget $core_scan_outputs
+set_output_delay {*}$core_outside -min 0.0 $core_scan_outputs
+set ring_scan_budget [expr {0.4 * 40.0}]
+set_input_delay {*}$ring_outside -max $ring_scan_budget [get_ports {scan_in[7]}]
+set_input_delay {*}$ring_outside -min 0.0 [get_ports {scan_in[7]}]
+set_output_delay {*}$ring_outside -max $ring_scan_budget [get_ports {scan_out[7]}]
+set_output_delay {*}$ring_outside -min 0.0 [get_ports {scan_out[7]}]
 
 # RESETS
 set_input_delay 0.0 -clock clk [get_ports rst_n]

@@ -39,6 +39,8 @@ export PDN_TCL = $(PROJECT_DIR)/flow/pdn.tcl
 export PLACE_DENSITY = 0.62
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
+# Chains are stitched by location once global placement has put every flop down.
+export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/scan_stitch.tcl
 
 # CLOCK TREE
 # Timing repair moves behind the tree into the hook, which reads the constraints again first.

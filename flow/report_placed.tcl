@@ -35,17 +35,21 @@ report_worst_slack -min -digits 3
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 
 # STAGES
-# Endpoints are grouped by the pipeline stage of the capturing register (s0_ to s6_ in the
-# register names), and macro inputs and the rest apart.
+# Endpoints are grouped by the lane stage that ends on them. Register sK_ is loaded at edge EK,
+# so it closes stage S(K-1), and s0_ closes the slot command ahead of E0. The state macros'
+# write pins close S6, their read pins the slot command, and record macro pins stand apart.
 set groups {}
 set sram_pins [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ sky130_sram_*"] -filter "direction == input && name !~ clk*"]
 foreach pin [concat [all_registers -data_pins] $sram_pins] {
   set slack [get_property $pin slack_max]
   if {$slack eq "" || $slack > 1e20} continue
   set name [get_full_name $pin]
-  if {[regexp {(^|\.)(s[0-6])_[^/]*/[A-Z_]+$} $name -> lead stage]} {
+  if {[regexp {(^|\.)s([0-6])_[^/]*/[A-Z_]+$} $name -> lead index]} {
+    set stage [expr {$index == 0 ? "command" : "S[expr {$index - 1}]"}]
+  } elseif {[string match *u_state*u_sram/* $name]} {
+    set stage [expr {[regexp {/(addr1|csb1)} $name] ? "command" : "S6"}]
   } elseif {[string match *u_sram/* $name]} {
-    set stage sram
+    set stage record
   } else {
     set stage other
   }
