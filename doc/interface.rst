@@ -298,10 +298,15 @@ Record macros are shared between the classifier and the record commands. The
 classifier always has priority, and a record command never overlaps a
 classifier update, so each record command acts as a whole before or after each
 classifier update of the same record, in an order that is free. A record
-command takes a step at an edge T only when no classifier entry has P+34 in
-T-6 to T+6. Record read and write take one step, and clear records takes 512
-steps, one address of every lane in each. The snapshot acts at the edge after
-the write that starts it.
+command step at edge T is an access that the record macros capture at T. A
+command written at edge C takes its first step at the earliest at C+2, and a
+step is taken at T only when no classifier entry has P+34 in T-6 to T+6.
+Record read and write take one step. A write clears busy at its step, and a
+read at T+1, the edge at which its data is loaded into ``RECORD_LOW`` and
+``RECORD_HIGH``. Clear records takes one step for each address of a lane's
+records, covering every lane in each step: 512 steps with two lanes and 1,024
+with one. It clears busy at its last step. The snapshot acts at the edge
+after the write that starts it.
 
 Register ring
 -------------
@@ -367,15 +372,11 @@ domain.
 
 The following details complete the handshake:
 
-* The edges at which the ring side waits for the acknowledge are those with
-  its request already high, from R9 on. The request rises at R8 whatever the
-  core's reset state shows.
-* If the second acknowledge flop and the core reset flop are both high at one
-  edge, the reset wins and the frame returns not done.
-* An abandoned frame (core reset seen at edge X) drives byte 0 from X+1. A
-  returned frame after the acknowledge drives byte 0 from A.
-* The controller is busy from R7 until its last byte of the frame is driven
-  (R13, A+5 or X+6), and also while its second acknowledge flop is high. This
+* A frame that is returned without an access because the core is in reset
+  at R7 drives byte 0 from R8, like a forwarded frame. A frame returned after
+  the acknowledge drives byte 0 from A.
+* The controller is busy from R7 until the last byte of the frame is driven
+  (R13 or A+5), and also while its second acknowledge flop is high. This
   holds for forwarded frames too.
 * ``ring_out_data`` is 0 while ``ring_out_valid`` is low.
 
@@ -384,12 +385,19 @@ from R7 until the acknowledge is seen, so the core reads them as a qualified
 crossing.
 
 The core's reset state is passed into the ring domain through two flops. If
-that flop is high at R7, or at any edge while the ring side waits for the
-acknowledge, the ring side drops its request and returns the frame not done,
-starting at the next edge. A core that finds its second request flop high at
-the first edge after its reset ends answers it with a discarded status: it
-raises its acknowledge without performing the access, and the frame returns
-not done.
+the second of them is high at R7, the request does not rise and the frame
+returns not done. Once the request has risen, the ring side waits for the
+acknowledge whatever the core does, so the done bit always tells what the core
+answered.
+
+The core's request flops have no reset, and its acknowledge and return
+registers are cleared by the core reset. A core that finds its second request
+flop high at the first edge after its reset ends answers with a discarded
+status: it raises its acknowledge without performing the access, and the
+frame returns not done. Note that an access that was performed just before a
+core reset, whose acknowledge the reset cleared before the ring side saw it,
+is answered again as discarded, so its frame returns not done although the
+access took place. Its effect is that of the access followed by the reset.
 
 Resets
 ------
@@ -413,8 +421,9 @@ During a core reset and at the first edge after it ends, ``desc_ready`` and
 ``result_valid`` are low, samples are discarded, and descriptors and results
 in flight are lost. During a ring reset ``ring_out_valid`` is low, and a frame
 being received or sent is lost. A ring reset alone abandons an access in
-flight as described above, and a core reset alone returns the frame in flight
-not done, so neither replays nor invents a register access.
+flight (the frame is lost, and the core drops its acknowledge when it sees the
+request fall), and a core reset alone answers the frame in flight as
+discarded, so neither replays nor invents a register access.
 
 Minimum reset lengths:
 

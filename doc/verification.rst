@@ -1,0 +1,135 @@
+Verification
+============
+
+The top-level testbench, ``nozzle_monitor_tb`` in ``tb/nozzle_monitor_tb.sv``,
+was written from the interface specification and the arithmetic specification.
+It places the design (``dut``) and the reference model (``model``) side by side
+on the same inputs and compares, at every edge of their clocks, ``desc_ready``,
+``result_valid``, the result fields while ``result_valid`` is high,
+``ring_out_valid``, ``ring_out_data`` while it is valid, and ``scan_out``. Any
+difference is an ``$error`` that names the signal and the time.
+
+The comparison alone would pass a design and a model that share a misreading,
+so the bench also keeps its own expectations:
+
+* every register, from its reset value and from the frames that the host sent;
+* every record, from the record commands and from the results, so that each
+  verdict and fault count is checked against the tolerances;
+* the order of results within each channel, and exactly one result for every
+  descriptor taken;
+* the measures of every clean window, from its own integer copy of the
+  arithmetic specification (tracker update, reciprocal table, CORDIC and
+  amplitude).
+
+The handshake rules are checked throughout: ``desc_ready`` is low in the cycle
+after a take and with 48 descriptors outstanding, a result does not change
+until it is taken, and neither port is ready during a core reset.
+
+Stimulus
+--------
+
+The front end sends one sample per channel every eight cycles, in pairs of
+adjacent channels (channels 2k and 2k+1 in the cycle k of every eight), so the
+stream fills both sample lanes of the port without collisions. The ringing is a
+damped sinusoid with a given pole angle, radius, amplitude and noise, rounded
+to Q0.11. A firing is attached to its descriptor and starts only once the
+descriptor is taken, at least a set number of cycles later and never before
+the channel's previous firing has ended. The scheduler never offers a
+descriptor to a channel with two bindings in flight.
+
+Asynchronous changes of ``ring_rst_n`` are kept at least 1.5 ns away from
+either clock's edge, so that the design and the model cannot resolve a race
+differently. The clocks start at unrelated phases, ``clk`` from
+``+period_ns`` (9.259 ns by default) and ``ring_clk`` at 40 ns.
+
+Runs
+----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 54 24
+
+   * - plusargs
+     - what it covers
+     - review finding
+   * - ``+test=protocol``
+     - reset values of all 64 addresses, ID, every read-write register with
+       several patterns, the ``WINDOW`` clamp, read-only and unused addresses,
+       ignored command codes, record clear, write and read, a command written
+       while busy, the descriptor port closed until ``CONTROL.enable``, windows
+       that learn then judge (healthy, fault, no baseline, missed slot,
+       non-oscillatory fit, invalid learn), fault count saturation, other
+       tracker settings, two samples of one channel in one cycle, samples on
+       an unbound channel, result back-pressure, and the status counters
+     - L5 (clamp)
+   * - ``+test=random +seed=1``, ``+test=random +seed=2``
+     - three phases of random traffic on all channels with random settings
+       between phases: restart on each nozzle's first use, random learn,
+       random ringing, random gaps, short and long firings, half-rate firings,
+       gaps inside a firing, armed bindings that time out, result
+       back-pressure, and register traffic (reads, snapshots, record commands
+       on idle nozzles, enable toggles, unused addresses)
+     -
+   * - ``+test=review``
+     - ringing 3 to 20 cycles after its descriptor on an idle stream (every
+       window valid and equal to the bench's arithmetic, so settle counts from
+       the first sample); 100 back-to-back windows at the clamped minimum
+       length with one result each; five core resets during learn traffic,
+       then all 1,024 records read back
+     - N4, L5, L3
+   * - ``+test=ring``
+     - a ring write, ``rst_n`` alone at its minimum length, then all
+       registers at their reset values; ``ring_rst_n`` alone in each
+       ``clk`` cycle of a write and of a read handshake, all registers read
+       after each; three controllers on one ring (two more model instances as
+       the previous and next controllers) with each controller's ring reset
+       released at every byte position and before a frame, for frames
+       addressed to it and passing it, and no register changed except by a
+       whole frame addressed to it
+     - L1, L2
+   * - ``+test=resets``
+     - each reset alone in traffic with an access in the first cycle after it
+       ends (an enable write timed across the end of a core reset, a frame
+       started in the first ring cycle after a ring reset, descriptors and
+       result takes held throughout); both resets at their minimum lengths,
+       alone and overlapping in three orders; a core reset in each cycle of a
+       write handshake (``CONTROL`` must read 0); a ring reset in each cycle
+       of a write and of a read transfer
+     - L1, L3
+   * - ``+test=resets +verilator+rand+reset+2 +verilator+seed+7``
+     - the same from random register contents before the first reset, which
+       is at its minimum length
+     - L1
+   * - ``+test=backpressure``
+     - ``result_ready`` low for more than 3,000 cycles while all sixteen
+       channels run three windows each: 48 descriptors outstanding, a 49th
+       held off, then all results drained in channel order
+     - L5
+   * - ``+test=cases``
+     - 200 zero samples on a bound nozzle followed by ringing, with forgetting
+       shifts 5 and 3, where the warm-started fit must stay oscillatory; a
+       channel that stops in mid-window while the others run, with its
+       pending binding timing out 64 slots later; a core reset in each of the
+       first 14 cycles of a record write command, then all records read back
+     - L3
+   * - ``+test=workload``
+     - all sixteen channels bound back to back at 13.5 MS/s per channel with
+       ``result_ready`` high, learn then judge on five nozzles per channel,
+       and snapshots about 3,400 cycles apart; it prints
+       ``FIGURE samples_per_kcycle`` (goal 2000) and ``FIGURE dropped_samples``
+       (goal 0), and ``snapshot_start_ns`` and ``snapshot_end_ns`` bound the
+       activity window for power
+     -
+
+Each run ends with ``BENCH PASS`` when nothing differed and its own checks
+held, and with ``BENCH FAIL`` otherwise. A watchdog ends a run that hangs.
+
+One lane
+--------
+
+``tb/nozzle_monitor_lanes1_tb.sv`` builds the design and the model with
+``LANES = 1``, so it runs under the simulator outside sign-off. Nozzles 100
+and 612 share channel pair 1 and fire together. Channel 9 rings for longer
+than one window, because its window opens only after nozzle 100's window
+closes. Both results must be valid, and ``STAT_DROPPED`` must stay 0. This
+covers review finding L4.

@@ -1,0 +1,2126 @@
+`timescale 1ns/1ps
+
+module nozzle_monitor_tb;
+
+  localparam int IDS = 16384;
+  localparam int NOZZLES = 1024;
+  localparam int DUT = 0;
+  localparam int PREV = 1;
+  localparam int NEXT = 2;
+
+  // CLOCKS
+  real clk_period = 9.259;
+  real ring_period = 40.0;
+  real last_clk_rise = 0.0;
+  real last_ring_rise = 0.0;
+  logic clk = 1'b0;
+  logic ring_clk = 1'b0;
+  logic side_core_on = 1'b0;
+  logic side_ring_on = 1'b0;
+  wire side_clk = clk & side_core_on;
+  wire side_ring_clk = ring_clk & side_ring_on;
+
+  initial begin
+    real high;
+    void'($value$plusargs("period_ns=%f", clk_period));
+    high = $rtoi(clk_period * 500.0 + 0.5) / 1000.0;
+    #1.37;
+    forever begin
+      clk = 1'b1;
+      #(high);
+      clk = 1'b0;
+      #(clk_period - high);
+    end
+  end
+
+  initial begin
+    #6.83;
+    forever begin
+      ring_clk = 1'b1;
+      #(ring_period / 2.0);
+      ring_clk = 1'b0;
+      #(ring_period / 2.0);
+    end
+  end
+
+  always @(posedge clk) last_clk_rise = $realtime;
+  always @(posedge ring_clk) last_ring_rise = $realtime;
+
+  // STIMULUS
+  logic        rst_n = 1'b0;
+  logic        ring_rst_n = 1'b0;
+  logic [1:0]  sense_valid = '0;
+  logic [7:0]  sense_channel = '0;
+  logic [23:0] sense_sample = '0;
+  logic        desc_valid = 1'b0;
+  logic [9:0]  desc_nozzle = '0;
+  logic        desc_learn = 1'b0;
+  logic        desc_restart = 1'b0;
+  logic        result_ready = 1'b0;
+  logic        host_valid = 1'b0;
+  logic [7:0]  host_data = '0;
+  logic        side_rst_n = 1'b0;
+  logic        prev_ring_rst_n = 1'b0;
+  logic        next_ring_rst_n = 1'b0;
+  logic        chained = 1'b0;
+  logic        scan_en = 1'b0;
+  logic        scan_mode = 1'b0;
+  logic [7:0]  scan_in = '0;
+
+  // DESIGN AND MODEL OUTPUTS
+  logic        dut_desc_ready, model_desc_ready;
+  logic        dut_result_valid, model_result_valid;
+  logic [9:0]  dut_result_nozzle, model_result_nozzle;
+  logic [1:0]  dut_result_verdict, model_result_verdict;
+  logic [15:0] dut_result_frequency, model_result_frequency;
+  logic [15:0] dut_result_damping, model_result_damping;
+  logic [15:0] dut_result_amplitude, model_result_amplitude;
+  logic [7:0]  dut_result_fault_count, model_result_fault_count;
+  logic        dut_ring_out_valid, model_ring_out_valid;
+  logic [7:0]  dut_ring_out_data, model_ring_out_data;
+  logic [7:0]  dut_scan_out, model_scan_out;
+
+  // RING WIRING
+  logic        prev_out_valid, next_out_valid;
+  logic [7:0]  prev_out_data, next_out_data;
+  logic        prev_unused_ready, next_unused_ready, prev_unused_valid, next_unused_valid;
+  logic [55:0] prev_unused_result, next_unused_result;
+  logic [7:0]  prev_unused_scan, next_unused_scan;
+
+  wire       dut_in_valid = chained ? prev_out_valid : host_valid;
+  wire [7:0] dut_in_data = chained ? prev_out_data : host_data;
+  wire       host_rx_valid = chained ? next_out_valid : dut_ring_out_valid;
+  wire [7:0] host_rx_data = chained ? next_out_data : dut_ring_out_data;
+
+  nozzle_monitor dut (
+    .clk(clk), .rst_n(rst_n),
+    .sense_valid(sense_valid), .sense_channel(sense_channel), .sense_sample(sense_sample),
+    .desc_valid(desc_valid), .desc_ready(dut_desc_ready), .desc_nozzle(desc_nozzle),
+    .desc_learn(desc_learn), .desc_restart(desc_restart),
+    .result_valid(dut_result_valid), .result_ready(result_ready),
+    .result_nozzle(dut_result_nozzle), .result_verdict(dut_result_verdict),
+    .result_frequency(dut_result_frequency), .result_damping(dut_result_damping),
+    .result_amplitude(dut_result_amplitude), .result_fault_count(dut_result_fault_count),
+    .ring_clk(ring_clk), .ring_rst_n(ring_rst_n),
+    .ring_in_valid(dut_in_valid), .ring_in_data(dut_in_data),
+    .ring_out_valid(dut_ring_out_valid), .ring_out_data(dut_ring_out_data),
+    .scan_en(scan_en), .scan_mode(scan_mode), .scan_in(scan_in), .scan_out(dut_scan_out)
+  );
+
+  nozzle_monitor_model model (
+    .clk(clk), .rst_n(rst_n),
+    .sense_valid(sense_valid), .sense_channel(sense_channel), .sense_sample(sense_sample),
+    .desc_valid(desc_valid), .desc_ready(model_desc_ready), .desc_nozzle(desc_nozzle),
+    .desc_learn(desc_learn), .desc_restart(desc_restart),
+    .result_valid(model_result_valid), .result_ready(result_ready),
+    .result_nozzle(model_result_nozzle), .result_verdict(model_result_verdict),
+    .result_frequency(model_result_frequency), .result_damping(model_result_damping),
+    .result_amplitude(model_result_amplitude), .result_fault_count(model_result_fault_count),
+    .ring_clk(ring_clk), .ring_rst_n(ring_rst_n),
+    .ring_in_valid(dut_in_valid), .ring_in_data(dut_in_data),
+    .ring_out_valid(model_ring_out_valid), .ring_out_data(model_ring_out_data),
+    .scan_en(scan_en), .scan_mode(scan_mode), .scan_in(scan_in), .scan_out(model_scan_out)
+  );
+
+  // The neighbours on the ring run on gated copies of the clocks, so they cost nothing outside the ring test.
+  nozzle_monitor_model prev_controller (
+    .clk(side_clk), .rst_n(side_rst_n),
+    .sense_valid(2'b00), .sense_channel(8'h00), .sense_sample(24'h0),
+    .desc_valid(1'b0), .desc_ready(prev_unused_ready), .desc_nozzle(10'h0),
+    .desc_learn(1'b0), .desc_restart(1'b0),
+    .result_valid(prev_unused_valid), .result_ready(1'b1),
+    .result_nozzle(prev_unused_result[9:0]), .result_verdict(prev_unused_result[11:10]),
+    .result_frequency(prev_unused_result[27:12]), .result_damping(prev_unused_result[43:28]),
+    .result_amplitude(), .result_fault_count(prev_unused_result[51:44]),
+    .ring_clk(side_ring_clk), .ring_rst_n(prev_ring_rst_n),
+    .ring_in_valid(host_valid), .ring_in_data(host_data),
+    .ring_out_valid(prev_out_valid), .ring_out_data(prev_out_data),
+    .scan_en(1'b0), .scan_mode(1'b0), .scan_in(8'h00), .scan_out(prev_unused_scan)
+  );
+
+  nozzle_monitor_model next_controller (
+    .clk(side_clk), .rst_n(side_rst_n),
+    .sense_valid(2'b00), .sense_channel(8'h00), .sense_sample(24'h0),
+    .desc_valid(1'b0), .desc_ready(next_unused_ready), .desc_nozzle(10'h0),
+    .desc_learn(1'b0), .desc_restart(1'b0),
+    .result_valid(next_unused_valid), .result_ready(1'b1),
+    .result_nozzle(next_unused_result[9:0]), .result_verdict(next_unused_result[11:10]),
+    .result_frequency(next_unused_result[27:12]), .result_damping(next_unused_result[43:28]),
+    .result_amplitude(), .result_fault_count(next_unused_result[51:44]),
+    .ring_clk(side_ring_clk), .ring_rst_n(next_ring_rst_n),
+    .ring_in_valid(dut_ring_out_valid), .ring_in_data(dut_ring_out_data),
+    .ring_out_valid(next_out_valid), .ring_out_data(next_out_data),
+    .scan_en(1'b0), .scan_mode(1'b0), .scan_in(8'h00), .scan_out(next_unused_scan)
+  );
+
+  // REPORTING
+  bit compare_core = 1'b0;
+  bit compare_ring = 1'b0;
+  int mismatches = 0;
+  int failures = 0;
+
+  task automatic finish_run();
+    repeat (4) @(posedge clk);
+    $display("%0.3f ns: %0d mismatches, %0d failed checks", $realtime, mismatches, failures);
+    if (mismatches == 0 && failures == 0) $display("BENCH PASS");
+    else $display("BENCH FAIL");
+    $finish;
+  endtask
+
+  function automatic void mismatch(string name, logic [31:0] dut_value, logic [31:0] model_value);
+    mismatches++;
+    $error("%0.3f ns: %s differs, design %0h, model %0h", $realtime, name, dut_value, model_value);
+  endfunction
+
+  function automatic void fail(string text);
+    failures++;
+    $error("%0.3f ns: %s", $realtime, text);
+  endfunction
+
+  // COMPARISON
+  always @(posedge clk) begin
+    if (compare_core) begin
+      if (dut_desc_ready !== model_desc_ready) mismatch("desc_ready", 32'(dut_desc_ready), 32'(model_desc_ready));
+      if (dut_result_valid !== model_result_valid) begin
+        mismatch("result_valid", 32'(dut_result_valid), 32'(model_result_valid));
+      end else if (model_result_valid === 1'b1) begin
+        if (dut_result_nozzle !== model_result_nozzle) mismatch("result_nozzle", 32'(dut_result_nozzle), 32'(model_result_nozzle));
+        if (dut_result_verdict !== model_result_verdict) mismatch("result_verdict", 32'(dut_result_verdict), 32'(model_result_verdict));
+        if (dut_result_frequency !== model_result_frequency) mismatch("result_frequency", 32'(dut_result_frequency), 32'(model_result_frequency));
+        if (dut_result_damping !== model_result_damping) mismatch("result_damping", 32'(dut_result_damping), 32'(model_result_damping));
+        if (dut_result_amplitude !== model_result_amplitude) mismatch("result_amplitude", 32'(dut_result_amplitude), 32'(model_result_amplitude));
+        if (dut_result_fault_count !== model_result_fault_count) mismatch("result_fault_count", 32'(dut_result_fault_count), 32'(model_result_fault_count));
+      end
+      if (dut_scan_out[6:0] !== model_scan_out[6:0]) mismatch("scan_out[6:0]", 32'(dut_scan_out[6:0]), 32'(model_scan_out[6:0]));
+    end
+  end
+
+  always @(posedge ring_clk) begin
+    if (compare_ring) begin
+      if (dut_ring_out_valid !== model_ring_out_valid) begin
+        mismatch("ring_out_valid", 32'(dut_ring_out_valid), 32'(model_ring_out_valid));
+      end else if (model_ring_out_valid === 1'b1 && dut_ring_out_data !== model_ring_out_data) begin
+        mismatch("ring_out_data", 32'(dut_ring_out_data), 32'(model_ring_out_data));
+      end
+      if (dut_scan_out[7] !== model_scan_out[7]) mismatch("scan_out[7]", 32'(dut_scan_out[7]), 32'(model_scan_out[7]));
+    end
+  end
+
+  // WATCHDOG
+  real watchdog_ns = 2.0e7;
+
+  initial begin
+    void'($value$plusargs("watchdog_ns=%f", watchdog_ns));
+    forever begin
+      #10000;
+      if ($realtime > watchdog_ns) begin
+        fail("watchdog expired");
+        $display("BENCH FAIL");
+        $finish;
+      end
+    end
+  end
+
+  // RANDOM NUMBERS
+  // A private generator keeps the stimulus identical in every simulator and independent of $urandom reseeding.
+  int unsigned random_state = 32'h2545F491;
+
+  function automatic int unsigned random_word();
+    random_state ^= random_state << 13;
+    random_state ^= random_state >> 17;
+    random_state ^= random_state << 5;
+    return random_state;
+  endfunction
+
+  function automatic int random_below(int limit);
+    if (limit <= 1) return 0;
+    return int'(random_word() % limit);
+  endfunction
+
+  function automatic int random_range(int low, int high);
+    return low + random_below(high - low + 1);
+  endfunction
+
+  function automatic real random_real(real low, real high);
+    return low + (high - low) * (real'(random_word() >> 8) / 16777216.0);
+  endfunction
+
+  // ARITHMETIC REFERENCE
+  localparam int RECIPROCAL_SEED[32] = '{
+    65535, 63550, 61681, 59919, 58254, 56680, 55188, 53773, 52429, 51150, 49932,
+    48771, 47663, 46603, 45590, 44620, 43691, 42799, 41943, 41121, 40330, 39569,
+    38836, 38130, 37449, 36792, 36158, 35545, 34953, 34380, 33825, 33288};
+  localparam int RECIPROCAL_SLOPE[32] = '{
+    1986, 1869, 1762, 1664, 1574, 1492, 1415, 1344, 1279, 1218, 1161,
+    1108, 1059, 1013, 970, 930, 892, 856, 822, 791, 761, 733,
+    706, 681, 657, 634, 613, 592, 573, 555, 537, 520};
+  localparam int ARCTANGENT[16] = '{
+    16384, 9672, 5110, 2594, 1302, 652, 326, 163, 81, 41, 20, 10, 5, 3, 1, 1};
+
+  function automatic longint rnd(longint a, int s);
+    return (a + (longint'(1) <<< (s - 1))) >>> s;
+  endfunction
+
+  function automatic longint sat(longint a, int n);
+    longint high = (longint'(1) <<< (n - 1)) - 1;
+    longint low = -(longint'(1) <<< (n - 1));
+    if (a > high) return high;
+    if (a < low) return low;
+    return a;
+  endfunction
+
+  function automatic bit fits(longint a, int n);
+    return a == sat(a, n);
+  endfunction
+
+  function automatic int bit_length(longint a);
+    int length = 0;
+    while (a > 0) begin
+      length++;
+      a = a >>> 1;
+    end
+    return length;
+  endfunction
+
+  function automatic longint isqrt(longint a);
+    longint root = 0;
+    for (int b = 24; b >= 0; b--) begin
+      longint trial = root | (longint'(1) <<< b);
+      if (trial * trial <= a) root = trial;
+    end
+    return root;
+  endfunction
+
+  longint fit_a1 = 0, fit_a2 = 0, fit_p11 = 0, fit_p12 = 0, fit_p22 = 0, fit_x1 = 0, fit_x2 = 0;
+
+  function automatic void fit_step(longint x0, int forgetting, bit update);
+    longint g1, g2, e, q, lam, d, m, r, low, h11, h12, h22, j1, j2;
+    longint pf11, pf12, pf22, hf11, hf12, hf22;
+    int k, i;
+    bit forget;
+    if (update) begin
+      g1 = sat(rnd(fit_p11 * fit_x1 + fit_p12 * fit_x2, 16), 16);
+      g2 = sat(rnd(fit_p12 * fit_x1 + fit_p22 * fit_x2, 16), 16);
+      e = sat(rnd(x0 * 8192 - (fit_a1 * fit_x1 + fit_a2 * fit_x2), 11), 16);
+      q = rnd(fit_p11 * fit_x1 * fit_x1 + 2 * fit_p12 * fit_x1 * fit_x2 + fit_p22 * fit_x2 * fit_x2, 16);
+      lam = forgetting > 0 ? (longint'(1) <<< 23) - ((longint'(1) <<< 23) >>> forgetting) : (longint'(1) <<< 23);
+      d = lam + q;
+      if (d < (longint'(1) <<< 21)) d = longint'(1) <<< 21;
+      k = bit_length(d) - 24;
+      m = d >>> (7 + k);
+      i = int'((m >>> 11) & 31);
+      low = m & 2047;
+      r = RECIPROCAL_SEED[i] - ((RECIPROCAL_SLOPE[i] * low) >>> 11);
+      h11 = sat(rnd(g1 * g1, 7 + k), 24);
+      h12 = sat(rnd(g1 * g2, 7 + k), 24);
+      h22 = sat(rnd(g2 * g2, 7 + k), 24);
+      j1 = sat(rnd(g1 * e, 8 + k), 24);
+      j2 = sat(rnd(g2 * e, 8 + k), 24);
+      forget = forgetting > 0
+               && fits(fit_p11 + (fit_p11 >>> forgetting), 24)
+               && fits(fit_p12 + (fit_p12 >>> forgetting), 24)
+               && fits(fit_p22 + (fit_p22 >>> forgetting), 24);
+      pf11 = fit_p11;
+      pf12 = fit_p12;
+      pf22 = fit_p22;
+      hf11 = h11;
+      hf12 = h12;
+      hf22 = h22;
+      if (forget) begin
+        pf11 = fit_p11 + (fit_p11 >>> forgetting);
+        pf12 = fit_p12 + (fit_p12 >>> forgetting);
+        pf22 = fit_p22 + (fit_p22 >>> forgetting);
+        hf11 = h11 + (h11 >>> forgetting);
+        hf12 = h12 + (h12 >>> forgetting);
+        hf22 = h22 + (h22 >>> forgetting);
+      end
+      fit_p11 = sat(pf11 - rnd(hf11 * r, 16), 24);
+      fit_p12 = sat(pf12 - rnd(hf12 * r, 16), 24);
+      fit_p22 = sat(pf22 - rnd(hf22 * r, 16), 24);
+      fit_a1 = sat(fit_a1 + rnd(j1 * r, 20), 16);
+      fit_a2 = sat(fit_a2 + rnd(j2 * r, 20), 16);
+    end
+    fit_x2 = fit_x1;
+    fit_x1 = x0;
+  endfunction
+
+  function automatic void extract(longint a1, longint a2, longint x1, longint x2,
+                                  output bit oscillatory, output int frequency,
+                                  output int damping, output int amplitude);
+    longint disc, x, y, z, next_x, radius, s;
+    disc = (-a2) * 8192 - ((a1 * a1) >>> 2);
+    oscillatory = disc > 0;
+    frequency = 0;
+    damping = 0;
+    amplitude = 0;
+    if (!oscillatory) return;
+    x = a1;
+    y = 2 * isqrt(disc);
+    z = 0;
+    if (x < 0) begin
+      next_x = y;
+      y = -x;
+      x = next_x;
+      z = 32768;
+    end
+    for (int i = 0; i < 16; i++) begin
+      if (y >= 0) begin
+        next_x = x + (y >>> i);
+        y = y - (x >>> i);
+        z = z + ARCTANGENT[i];
+      end else begin
+        next_x = x - (y >>> i);
+        y = y + (x >>> i);
+        z = z - ARCTANGENT[i];
+      end
+      x = next_x;
+    end
+    frequency = int'(z < 0 ? 0 : (z > 65535 ? 65535 : z));
+    radius = (x * 39797) >>> 16;
+    radius = 65536 - 4 * radius;
+    damping = int'(radius < 0 ? 0 : (radius > 65535 ? 65535 : radius));
+    s = x1 * x1 * 8192 - a1 * x1 * x2 - a2 * x2 * x2;
+    if (s > 0) begin
+      s = s >>> 3;
+      if (s > 64'hFFFF_FFFF) s = 64'hFFFF_FFFF;
+      s = isqrt(s);
+      amplitude = int'(s > 65535 ? 65535 : s);
+    end
+  endfunction
+
+  // REGISTER EXPECTATIONS
+  int revision = 0;
+  logic [31:0] register_value[3][64];
+  bit register_known[3][64];
+
+  function automatic logic [31:0] register_reset(int address);
+    case (address)
+      0: return 32'h4E4D_0002 | (32'(revision) << 4);
+      2: return 32'h0000_3808;
+      3: return 32'h0000_0005;
+      4: return 32'h0010_0000;
+      5: return 32'h0000_0400;
+      6: return 32'h0000_0100;
+      7: return 32'h0000_1000;
+      default: return 32'h0;
+    endcase
+  endfunction
+
+  function automatic logic [31:0] register_stored(int address, logic [31:0] data);
+    int settle, length;
+    case (address)
+      1: return data & (revision != 0 ? 32'h3 : 32'h1);
+      2: begin
+        settle = int'(data[7:0]);
+        length = int'(data[15:8]);
+        if (settle + length < 32) length = 32 - settle;
+        return {16'h0, 8'(length), 8'(settle)};
+      end
+      3: return data & 32'hF;
+      4: return data & 32'hFF_FFFF;
+      5, 6, 7: return data & 32'hFFFF;
+      8: return data & 32'h3FF;
+      9, 10: return data;
+      default: return 32'h0;
+    endcase
+  endfunction
+
+  function automatic void registers_after_reset(int target);
+    for (int a = 0; a < 64; a++) begin
+      register_value[target][a] = register_reset(a);
+      register_known[target][a] = a != 11;
+    end
+  endfunction
+
+  function automatic void register_written(int target, int address, logic [31:0] data);
+    if (address == 11 && data == 4) begin
+      for (int a = 12; a < 16; a++) register_known[target][a] = 1'b0;
+    end
+    if (address == 0 || address >= 11) return;
+    register_value[target][address] = register_stored(address, data);
+    register_known[target][address] = !(address == 10 && data[31:25] != 0);
+  endfunction
+
+  function automatic int window_settle();
+    return int'(register_value[DUT][2][7:0]);
+  endfunction
+
+  function automatic int window_length();
+    return int'(register_value[DUT][2][7:0]) + int'(register_value[DUT][2][15:8]);
+  endfunction
+
+  // RING HOST
+  logic [47:0] received_frames[$];
+  logic [47:0] receive_shift = '0;
+  int receive_count = 0;
+  int broken_runs = 0;
+  real frame_r7_time = 0.0;
+  event frame_r7;
+
+  always @(posedge ring_clk) begin
+    if (host_rx_valid === 1'b1) begin
+      receive_shift = {receive_shift[39:0], host_rx_data};
+      receive_count++;
+    end else begin
+      if (receive_count == 6) received_frames.push_back(receive_shift);
+      else if (receive_count != 0) broken_runs++;
+      receive_count = 0;
+    end
+  end
+
+  // Bytes leave on host edges H0 to H5, so the controller samples them at H1 to H6 and the idle cycle at H7.
+  task automatic ring_send(logic [47:0] frame);
+    @(posedge ring_clk);
+    for (int k = 0; k < 6; k++) begin
+      host_valid <= 1'b1;
+      host_data <= frame[47 - 8 * k -: 8];
+      @(posedge ring_clk);
+    end
+    host_valid <= 1'b0;
+    host_data <= 8'(random_word());
+    @(posedge ring_clk);
+    frame_r7_time = $realtime;
+    -> frame_r7;
+  endtask
+
+  function automatic int hop_of(int target);
+    if (!chained) return 1;
+    return target == PREV ? 1 : (target == DUT ? 2 : 3);
+  endfunction
+
+  function automatic int returned_hop(int target);
+    if (!chained) return 8'hFF;
+    return target == PREV ? 8'hFD : (target == DUT ? 8'hFE : 8'hFF);
+  endfunction
+
+  task automatic ring_access(input int target, input bit write, input int address, input logic [31:0] data,
+                             output bit returned, output bit done, output logic [31:0] value,
+                             input int timeout = 0);
+    logic [47:0] frame;
+    int waited = 0;
+    if (timeout == 0) timeout = chained ? 160 : 100;
+    received_frames.delete();
+    ring_send({8'(hop_of(target)), 1'b0, write, 6'(address), data});
+    while (received_frames.size() == 0 && waited < timeout) begin
+      @(posedge ring_clk);
+      waited++;
+    end
+    returned = received_frames.size() != 0;
+    done = 1'b0;
+    value = 32'h0;
+    if (!returned) return;
+    frame = received_frames.pop_front();
+    done = frame[39];
+    value = frame[31:0];
+    if (frame[38] !== write || frame[37:32] !== 6'(address))
+      fail($sformatf("ring frame to %0h came back as %012h", address, frame));
+    if (frame[47:40] !== 8'(returned_hop(target)))
+      fail($sformatf("ring frame to %0h came back with hop count %0h", address, frame[47:40]));
+    if ((write || !done) && value !== data)
+      fail($sformatf("ring frame to %0h came back with data %0h, sent %0h", address, value, data));
+  endtask
+
+  task automatic register_write(int address, logic [31:0] data, int target = DUT);
+    bit returned, done;
+    logic [31:0] value;
+    ring_access(target, 1'b1, address, data, returned, done, value);
+    if (!returned || !done) fail($sformatf("write of %0h to register %0h not done", data, address));
+    else register_written(target, address, data);
+  endtask
+
+  task automatic register_read(int address, output logic [31:0] value, input int target = DUT);
+    bit returned, done;
+    ring_access(target, 1'b0, address, 32'h0, returned, done, value);
+    if (!returned || !done) fail($sformatf("read of register %0h not done", address));
+  endtask
+
+  task automatic register_check(int address, int target = DUT);
+    logic [31:0] value;
+    register_read(address, value, target);
+    if (register_known[target][address] && value !== register_value[target][address])
+      fail($sformatf("controller %0d register %0h reads %0h, expected %0h", target, address, value,
+                     register_value[target][address]));
+    if (address == 11 && value[31:1] != 0) fail($sformatf("COMMAND reads %0h", value));
+  endtask
+
+  task automatic check_registers(int target = DUT, int count = 16);
+    for (int a = 0; a < count; a++) register_check(a, target);
+  endtask
+
+  task automatic wait_command(int target = DUT);
+    logic [31:0] value;
+    int polls = 0;
+    do begin
+      register_read(11, value, target);
+      polls++;
+    end while (value[0] === 1'b1 && polls < 200);
+    if (value[0] !== 1'b0) fail("command still busy");
+  endtask
+
+  // RECORDS
+  bit record_known[NOZZLES];
+  logic [31:0] record_low[NOZZLES];
+  logic [31:0] record_high[NOZZLES];
+  bit record_lost_learn[NOZZLES];
+  bit tolerance_known = 1'b1;
+
+  task automatic clear_records();
+    register_write(11, 3);
+    wait_command();
+    for (int n = 0; n < NOZZLES; n++) begin
+      record_known[n] = 1'b1;
+      record_low[n] = 32'h0;
+      record_high[n] = 32'h0;
+      record_lost_learn[n] = 1'b0;
+    end
+  endtask
+
+  task automatic record_write(int nozzle, logic [31:0] low, logic [31:0] high);
+    register_write(8, nozzle);
+    register_write(9, low);
+    register_write(10, high);
+    register_write(11, 2);
+    wait_command();
+    record_known[nozzle] = 1'b1;
+    record_low[nozzle] = low;
+    record_high[nozzle] = high;
+  endtask
+
+  // Without classifier traffic a record read ends long before the next frame arrives, so no poll is needed.
+  task automatic record_read(int nozzle, output logic [31:0] low, output logic [31:0] high, input bit poll = 1'b1);
+    register_write(8, nozzle);
+    register_write(11, 1);
+    if (poll) wait_command();
+    register_read(9, low);
+    register_read(10, high);
+    register_value[DUT][9] = low;
+    register_value[DUT][10] = high;
+    register_known[DUT][9] = 1'b1;
+    register_known[DUT][10] = 1'b1;
+  endtask
+
+  function automatic bit record_allowed(int nozzle, logic [31:0] low, logic [31:0] high);
+    if (record_known[nozzle]) return low === record_low[nozzle] && high === record_high[nozzle];
+    if (low === record_low[nozzle] && high === record_high[nozzle]) return 1'b1;
+    if (record_lost_learn[nozzle]) return high[31:16] === 16'h0100;
+    return low === record_low[nozzle] && high[31:24] === record_high[nozzle][31:24]
+           && high[15:0] === record_high[nozzle][15:0];
+  endfunction
+
+  task automatic check_records(int first, int last, bit poll = 1'b0);
+    logic [31:0] low, high;
+    for (int n = first; n <= last; n++) begin
+      record_read(n, low, high, poll);
+      if (!record_allowed(n, low, high))
+        fail($sformatf("record %0d reads %08h %08h, expected %08h %08h", n, high, low, record_high[n], record_low[n]));
+      record_known[n] = 1'b1;
+      record_low[n] = low;
+      record_high[n] = high;
+      record_lost_learn[n] = 1'b0;
+    end
+  endtask
+
+  // DESCRIPTORS AND FIRINGS
+  int id_nozzle[IDS];
+  bit id_learn[IDS];
+  bit id_restart[IDS];
+  bit id_taken[IDS];
+  bit id_done[IDS];
+  bit id_lost[IDS];
+  int id_take_cycle[IDS];
+  int id_result_cycle[IDS];
+  int id_verdict[IDS];
+  int id_frequency[IDS];
+  int id_damping[IDS];
+  int id_amplitude[IDS];
+  int id_count[IDS];
+  int id_launch_count[IDS];
+  int id_launch_delay[IDS];
+  int id_launch_phase[IDS];
+  int id_launch_spacing[IDS];
+  bit id_launch_paired[IDS];
+  int id_gap_after[IDS];
+  int id_gap_cycles[IDS];
+  bit prediction_made[IDS];
+  bit prediction_oscillatory[IDS];
+  int prediction_frequency[IDS];
+  int prediction_damping[IDS];
+  int prediction_amplitude[IDS];
+  int next_id = 0;
+
+  int descriptor_queue[$];
+  int channel_order[16][$];
+  int channel_bindings[16];
+  bit release_on_close = 1'b0;
+  bit descriptor_hold = 1'b0;
+  int launch_not_before = 0;
+  int stream_end[16];
+  int stage_data[16][$];
+  int sense_due[16][$];
+  int sense_data[16][$];
+  bit sense_last[16][$];
+  int close_due[16][$];
+
+  int cycle = 0;
+  int outstanding = 0;
+  int taken_total = 0;
+  int results_total = 0;
+  int lost_total = 0;
+  int samples_sent = 0;
+  int ready_percent = 100;
+  int ready_low_until = 0;
+  bit nozzle_ready[NOZZLES];
+
+  // STATE PREDICTION
+  bit state_known[NOZZLES];
+  longint state_a1[NOZZLES];
+  longint state_a2[NOZZLES];
+  longint state_p11[NOZZLES];
+  longint state_p12[NOZZLES];
+  longint state_p22[NOZZLES];
+  int ringing[4096];
+
+  initial begin
+    for (int c = 0; c < 16; c++) begin
+      channel_bindings[c] = 0;
+      stream_end[c] = 0;
+    end
+    for (int n = 0; n < NOZZLES; n++) begin
+      nozzle_ready[n] = 1'b0;
+      state_known[n] = 1'b0;
+      state_a1[n] = 0;
+      state_a2[n] = 0;
+      state_p11[n] = 0;
+      state_p12[n] = 0;
+      state_p22[n] = 0;
+      record_known[n] = 1'b0;
+      record_low[n] = 32'h0;
+      record_high[n] = 32'h0;
+      record_lost_learn[n] = 1'b0;
+    end
+    for (int i = 0; i < IDS; i++) begin
+      id_taken[i] = 1'b0;
+      id_done[i] = 1'b0;
+      id_lost[i] = 1'b0;
+      prediction_made[i] = 1'b0;
+    end
+    for (int i = 0; i < 4096; i++) ringing[i] = 0;
+    for (int t = 0; t < 3; t++) begin
+      for (int a = 0; a < 64; a++) begin
+        register_value[t][a] = 32'h0;
+        register_known[t][a] = 1'b0;
+      end
+    end
+  end
+
+  function automatic int channel_of(int nozzle);
+    return nozzle / 64;
+  endfunction
+
+  function automatic void make_ringing(int offset, int count, real angle, real radius, real amplitude, real noise);
+    real envelope = amplitude;
+    real phase = random_real(0.0, 6.283);
+    real value;
+    int sample;
+    for (int i = 0; i < count; i++) begin
+      value = envelope * $cos(angle * i + phase) + random_real(-noise, noise);
+      sample = $rtoi(value >= 0.0 ? value + 0.5 : value - 0.5);
+      if (sample > 2047) sample = 2047;
+      if (sample < -2048) sample = -2048;
+      ringing[offset + i] = sample;
+      envelope = envelope * radius;
+    end
+  endfunction
+
+  function automatic void make_random_ringing(int offset, int count);
+    make_ringing(offset, count, random_real(0.25, 2.9), random_real(0.90, 0.995),
+                 random_real(300.0, 1900.0), random_real(0.0, 20.0));
+  endfunction
+
+  // REFERENCE FIT OF A CLEAN WINDOW
+  function automatic void predict_window(int id, int available);
+    int nozzle = id_nozzle[id];
+    int settle = window_settle();
+    int length = window_length();
+    int forgetting = int'(register_value[DUT][3][3:0]);
+    longint p0 = longint'(register_value[DUT][4][23:0]);
+    bit oscillatory;
+    int frequency, damping, amplitude;
+    prediction_made[id] = 1'b0;
+    if (available < length || (!id_restart[id] && !state_known[nozzle])) begin
+      state_known[nozzle] = 1'b0;
+      return;
+    end
+    if (id_restart[id]) begin
+      fit_a1 = 0;
+      fit_a2 = 0;
+      fit_p11 = p0;
+      fit_p12 = 0;
+      fit_p22 = p0;
+    end else begin
+      fit_a1 = state_a1[nozzle];
+      fit_a2 = state_a2[nozzle];
+      fit_p11 = state_p11[nozzle];
+      fit_p12 = state_p12[nozzle];
+      fit_p22 = state_p22[nozzle];
+    end
+    fit_x1 = 0;
+    fit_x2 = 0;
+    for (int i = 0; i < length; i++) fit_step(longint'(ringing[i]), forgetting, i >= (settle > 2 ? settle : 2));
+    state_known[nozzle] = 1'b1;
+    state_a1[nozzle] = fit_a1;
+    state_a2[nozzle] = fit_a2;
+    state_p11[nozzle] = fit_p11;
+    state_p12[nozzle] = fit_p12;
+    state_p22[nozzle] = fit_p22;
+    extract(fit_a1, fit_a2, fit_x1, fit_x2, oscillatory, frequency, damping, amplitude);
+    prediction_made[id] = 1'b1;
+    prediction_oscillatory[id] = oscillatory;
+    prediction_frequency[id] = frequency;
+    prediction_damping[id] = damping;
+    prediction_amplitude[id] = amplitude;
+  endfunction
+
+  function automatic int new_descriptor(int nozzle, bit learn, bit restart);
+    int id = next_id;
+    next_id = (next_id + 1) % IDS;
+    id_nozzle[id] = nozzle;
+    id_learn[id] = learn;
+    id_restart[id] = restart;
+    id_taken[id] = 1'b0;
+    id_done[id] = 1'b0;
+    id_lost[id] = 1'b0;
+    id_launch_count[id] = 0;
+    id_launch_delay[id] = 0;
+    id_launch_phase[id] = -1;
+    id_launch_spacing[id] = 8;
+    id_launch_paired[id] = 1'b0;
+    id_gap_after[id] = -1;
+    id_gap_cycles[id] = 0;
+    prediction_made[id] = 1'b0;
+    return id;
+  endfunction
+
+  // Stages count samples of the ringing buffer for the descriptor's channel; they leave once it is taken.
+  function automatic void attach_firing(int id, int count, int delay, int phase = -1, int spacing = 8);
+    int ch = channel_of(id_nozzle[id]);
+    for (int i = 0; i < count; i++) stage_data[ch].push_back(ringing[i]);
+    id_launch_count[id] = count;
+    id_launch_delay[id] = delay;
+    id_launch_phase[id] = phase;
+    id_launch_spacing[id] = spacing;
+  endfunction
+
+  task automatic offer(int id, bit wait_binding = 1'b1);
+    int ch = channel_of(id_nozzle[id]);
+    if (wait_binding) begin
+      while (channel_bindings[ch] >= 2) @(posedge clk);
+    end
+    channel_bindings[ch]++;
+    descriptor_queue.push_back(id);
+  endtask
+
+  task automatic wait_done(int id, int limit = 20000);
+    int waited = 0;
+    while (!id_done[id] && !id_lost[id] && waited < limit) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (!id_done[id] && !id_lost[id]) fail($sformatf("no result for nozzle %0d", id_nozzle[id]));
+  endtask
+
+  task automatic wait_all_results(int limit = 40000);
+    int waited = 0;
+    while ((outstanding != 0 || descriptor_queue.size() != 0) && waited < limit) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (outstanding != 0 || descriptor_queue.size() != 0)
+      fail($sformatf("%0d descriptors still outstanding and %0d not taken", outstanding, descriptor_queue.size()));
+  endtask
+
+  task automatic wait_cycles(int count);
+    repeat (count) @(posedge clk);
+  endtask
+
+  function automatic void launch(int id);
+    int ch = channel_of(id_nozzle[id]);
+    int due = cycle + id_launch_delay[id];
+    if (due < stream_end[ch]) due = stream_end[ch];
+    if (due < launch_not_before) due = launch_not_before;
+    if (id_launch_phase[id] >= 0) begin
+      while (due % 8 != id_launch_phase[id]) due++;
+    end
+    for (int i = 0; i < id_launch_count[id]; i++) begin
+      int at = due + id_launch_spacing[id] * (id_launch_paired[id] && i > 0 ? i - 1 : i);
+      if (id_gap_after[id] >= 0 && i > id_gap_after[id]) at += id_gap_cycles[id];
+      if (!(id_launch_paired[id] && i == 1) && sense_due[ch].size() > 0 && at <= sense_due[ch][$]) at = sense_due[ch][$] + 1;
+      sense_due[ch].push_back(at);
+      sense_data[ch].push_back(stage_data[ch].pop_front());
+      sense_last[ch].push_back(i == id_launch_count[id] - 1);
+      stream_end[ch] = at + id_launch_spacing[id];
+    end
+  endfunction
+
+  // CLASSIFIER EXPECTATION
+  function automatic void check_result(int id, int verdict, int frequency, int damping, int amplitude, int count);
+    int nozzle = id_nozzle[id];
+    bit valid_flag = record_high[nozzle][24];
+    int base_frequency = int'(record_low[nozzle][15:0]);
+    int base_damping = int'(record_low[nozzle][31:16]);
+    int base_amplitude = int'(record_high[nozzle][15:0]);
+    int faults = int'(record_high[nozzle][23:16]);
+    int expected, expected_faults;
+    bit out;
+    if (verdict == 3 && (frequency != 0 || damping != 0 || amplitude != 0))
+      fail($sformatf("nozzle %0d verdict 3 with measures %0h %0h %0h", nozzle, frequency, damping, amplitude));
+    if (prediction_made[id]) begin
+      if (prediction_oscillatory[id] != (verdict != 3))
+        fail($sformatf("nozzle %0d verdict %0d, reference fit oscillatory %0d", nozzle, verdict, prediction_oscillatory[id]));
+      else if (verdict != 3 && (frequency != prediction_frequency[id] || damping != prediction_damping[id]
+                                || amplitude != prediction_amplitude[id]))
+        fail($sformatf("nozzle %0d measures %0h %0h %0h, reference %0h %0h %0h", nozzle, frequency, damping,
+                       amplitude, prediction_frequency[id], prediction_damping[id], prediction_amplitude[id]));
+    end
+    if (verdict == 3) begin
+      if (record_known[nozzle] && count != faults)
+        fail($sformatf("nozzle %0d verdict 3 reports count %0d, record holds %0d", nozzle, count, faults));
+      return;
+    end
+    if (record_known[nozzle] && tolerance_known) begin
+      out = (frequency > base_frequency ? frequency - base_frequency : base_frequency - frequency) > int'(register_value[DUT][5])
+            || (damping > base_damping ? damping - base_damping : base_damping - damping) > int'(register_value[DUT][6])
+            || (amplitude > base_amplitude ? amplitude - base_amplitude : base_amplitude - amplitude) > int'(register_value[DUT][7]);
+      expected = !valid_flag ? 2 : (out ? 1 : 0);
+      expected_faults = expected == 1 ? (faults == 255 ? 255 : faults + 1) : faults;
+      if (verdict != expected)
+        fail($sformatf("nozzle %0d verdict %0d, expected %0d from its record", nozzle, verdict, expected));
+      if (count != (id_learn[id] ? 0 : expected_faults))
+        fail($sformatf("nozzle %0d fault count %0d, expected %0d", nozzle, count, id_learn[id] ? 0 : expected_faults));
+      if (!id_learn[id]) record_high[nozzle][23:16] = 8'(expected_faults);
+    end else if (!id_learn[id]) begin
+      record_known[nozzle] = 1'b0;
+    end
+    if (id_learn[id]) begin
+      record_known[nozzle] = 1'b1;
+      record_lost_learn[nozzle] = 1'b0;
+      record_low[nozzle] = {16'(damping), 16'(frequency)};
+      record_high[nozzle] = {7'h0, 1'b1, 8'h0, 16'(amplitude)};
+    end
+  endfunction
+
+  // CORE SIDE OF THE BENCH
+  int reset_low_edges = 0;
+  int edges_since_release = 100;
+  bit taken_last_edge = 1'b0;
+  bit full_last_edge = 1'b0;
+  bit result_held = 1'b0;
+  logic [65:0] held_result = '0;
+  int held_since = 0;
+
+  function automatic logic [65:0] dut_result_fields();
+    return {dut_result_nozzle, dut_result_verdict, dut_result_frequency, dut_result_damping,
+            dut_result_amplitude, dut_result_fault_count};
+  endfunction
+
+  // Everything the core reset drops: taken descriptors, their bindings, and the samples already on their way.
+  function automatic void core_reset_flush();
+    for (int c = 0; c < 16; c++) begin
+      while (channel_order[c].size() > 0) begin
+        int id = channel_order[c].pop_front();
+        int nozzle = id_nozzle[id];
+        id_lost[id] = 1'b1;
+        lost_total++;
+        state_known[nozzle] = 1'b0;
+        if (record_known[nozzle]) begin
+          record_known[nozzle] = 1'b0;
+          record_lost_learn[nozzle] = id_learn[id];
+        end else begin
+          record_lost_learn[nozzle] = record_lost_learn[nozzle] | id_learn[id];
+        end
+      end
+      channel_bindings[c] = 0;
+      sense_due[c].delete();
+      sense_data[c].delete();
+      sense_last[c].delete();
+      close_due[c].delete();
+      stream_end[c] = cycle;
+    end
+    foreach (descriptor_queue[i]) channel_bindings[channel_of(id_nozzle[descriptor_queue[i]])]++;
+    outstanding = 0;
+    registers_after_reset(DUT);
+  endfunction
+
+  function automatic void take_result();
+    int ch = channel_of(int'(dut_result_nozzle));
+    int id;
+    if (channel_order[ch].size() == 0) begin
+      fail($sformatf("result for nozzle %0d without a descriptor", dut_result_nozzle));
+      return;
+    end
+    id = channel_order[ch].pop_front();
+    if (id_nozzle[id] != int'(dut_result_nozzle)) begin
+      fail($sformatf("result for nozzle %0d, channel %0d expects nozzle %0d next", dut_result_nozzle, ch, id_nozzle[id]));
+    end
+    id_done[id] = 1'b1;
+    id_result_cycle[id] = cycle;
+    id_verdict[id] = int'(dut_result_verdict);
+    id_frequency[id] = int'(dut_result_frequency);
+    id_damping[id] = int'(dut_result_damping);
+    id_amplitude[id] = int'(dut_result_amplitude);
+    id_count[id] = int'(dut_result_fault_count);
+    check_result(id, id_verdict[id], id_frequency[id], id_damping[id], id_amplitude[id], id_count[id]);
+    if (id_restart[id] && id_verdict[id] != 3) nozzle_ready[id_nozzle[id]] = 1'b1;
+    outstanding--;
+    results_total++;
+    if (!release_on_close && channel_bindings[ch] > 0) channel_bindings[ch]--;
+  endfunction
+
+  always @(posedge clk) begin : core_bench
+    int first, second, id;
+    bit taken, result_taken;
+
+    // RESET TRACKING
+    if (rst_n === 1'b0) begin
+      reset_low_edges++;
+      edges_since_release = 0;
+    end else begin
+      if (reset_low_edges > 0) edges_since_release = 0;
+      reset_low_edges = 0;
+      edges_since_release++;
+    end
+    if (compare_core && (reset_low_edges >= 4 || (reset_low_edges == 0 && edges_since_release <= 2 && cycle > 8))) begin
+      if (dut_desc_ready !== 1'b0) fail("desc_ready high during core reset");
+      if (dut_result_valid !== 1'b0) fail("result_valid high during core reset");
+    end
+
+    // HANDSHAKE RULES
+    taken = compare_core && desc_valid === 1'b1 && dut_desc_ready === 1'b1;
+    result_taken = compare_core && dut_result_valid === 1'b1 && result_ready === 1'b1;
+    if (compare_core && reset_low_edges == 0 && edges_since_release > 3) begin
+      if (taken_last_edge && dut_desc_ready === 1'b1) fail("desc_ready high in the cycle after a take");
+      if (full_last_edge && dut_desc_ready === 1'b1) fail("desc_ready high with 48 descriptors outstanding");
+      if (result_held && (dut_result_valid !== 1'b1 || dut_result_fields() !== held_result))
+        fail("result changed before it was taken");
+    end
+
+    // TAKEN RESULT
+    if (result_taken) take_result();
+
+    // TAKEN DESCRIPTOR
+    if (taken) begin
+      if (descriptor_queue.size() == 0) begin
+        fail("descriptor taken while none was offered");
+      end else begin
+        id = descriptor_queue.pop_front();
+        id_taken[id] = 1'b1;
+        id_take_cycle[id] = cycle;
+        channel_order[channel_of(id_nozzle[id])].push_back(id);
+        outstanding++;
+        taken_total++;
+        if (id_launch_count[id] > 0) launch(id);
+      end
+    end
+    if (reset_low_edges == 3) core_reset_flush();
+    taken_last_edge = taken;
+    full_last_edge = outstanding >= 48;
+    result_held = compare_core && dut_result_valid === 1'b1 && !result_taken && reset_low_edges == 0;
+    held_result = dut_result_fields();
+
+    // ESTIMATED WINDOW CLOSE
+    for (int c = 0; c < 16; c++) begin
+      while (close_due[c].size() > 0 && close_due[c][0] <= cycle) begin
+        void'(close_due[c].pop_front());
+        if (release_on_close && channel_bindings[c] > 0) channel_bindings[c]--;
+      end
+    end
+
+    // DESCRIPTOR PORT
+    if (descriptor_queue.size() > 0 && !descriptor_hold) begin
+      id = descriptor_queue[0];
+      desc_valid <= 1'b1;
+      desc_nozzle <= 10'(id_nozzle[id]);
+      desc_learn <= id_learn[id];
+      desc_restart <= id_restart[id];
+    end else begin
+      desc_valid <= 1'b0;
+      desc_nozzle <= 10'(random_word());
+      desc_learn <= random_word() & 1;
+      desc_restart <= random_word() & 1;
+    end
+
+    // RESULT PORT
+    if (cycle < ready_low_until) result_ready <= 1'b0;
+    else result_ready <= random_below(100) < ready_percent;
+
+    // SENSE STREAM
+    first = -1;
+    second = -1;
+    for (int c = 0; c < 16; c++) begin
+      if (sense_due[c].size() > 0 && sense_due[c][0] <= cycle) begin
+        if (first < 0 || sense_due[c][0] < sense_due[first][0]) begin
+          second = first;
+          first = c;
+        end else if (second < 0 || sense_due[c][0] < sense_due[second][0]) begin
+          second = c;
+        end
+      end
+    end
+    if (first >= 0 && second < 0 && sense_due[first].size() > 1 && sense_due[first][1] <= cycle) second = first;
+    sense_valid <= {second >= 0, first >= 0};
+    sense_channel <= 8'(random_word());
+    sense_sample <= 24'(random_word());
+    if (first >= 0) begin
+      sense_channel[3:0] <= 4'(first);
+      sense_sample[11:0] <= 12'(sense_data[first][0]);
+      send_sample(first);
+    end
+    if (second >= 0) begin
+      sense_channel[7:4] <= 4'(second);
+      sense_sample[23:12] <= 12'(sense_data[second][0]);
+      send_sample(second);
+    end
+
+    cycle <= cycle + 1;
+  end
+
+  function automatic void send_sample(int ch);
+    if (sense_last[ch][0]) close_due[ch].push_back(cycle + 24);
+    void'(sense_due[ch].pop_front());
+    void'(sense_data[ch].pop_front());
+    void'(sense_last[ch].pop_front());
+    samples_sent++;
+  endfunction
+
+  // RESETS
+  function automatic bit near_edge();
+    real since_ring = $realtime - last_ring_rise;
+    real since_clk = $realtime - last_clk_rise;
+    return since_ring < 1.5 || ring_period - since_ring < 1.5 || since_clk < 0.6 || clk_period - since_clk < 0.6;
+  endfunction
+
+  // Asynchronous edges are kept away from both clocks, so the design and the model cannot resolve a race differently.
+  task automatic wait_quiet();
+    while (near_edge()) #0.25;
+  endtask
+
+  task automatic pulse_core_reset(int edges = 4);
+    @(posedge clk);
+    rst_n <= 1'b0;
+    repeat (edges) @(posedge clk);
+    rst_n <= 1'b1;
+  endtask
+
+  task automatic pulse_ring_reset(real length = 120.0);
+    wait_quiet();
+    ring_rst_n = 1'b0;
+    #(length);
+    wait_quiet();
+    ring_rst_n = 1'b1;
+  endtask
+
+  task automatic start_up(int core_edges = 4);
+    fork
+      begin
+        repeat (core_edges) @(posedge clk);
+        rst_n <= 1'b1;
+        @(posedge clk);
+        compare_core = 1'b1;
+      end
+      begin
+        #120.0;
+        wait_quiet();
+        ring_rst_n = 1'b1;
+        @(posedge ring_clk);
+        compare_ring = 1'b1;
+        repeat (4) @(posedge ring_clk);
+      end
+    join
+    registers_after_reset(DUT);
+  endtask
+
+  task automatic read_identity(int target = DUT);
+    logic [31:0] value;
+    register_read(0, value, target);
+    if (value[31:16] !== 16'h4E4D || value[15:8] !== 8'h00 || value[3:0] !== 4'd2 || value[7:4] > 1)
+      fail($sformatf("ID reads %08h", value));
+    revision = int'(value[7:4]);
+    registers_after_reset(target);
+  endtask
+
+  task automatic prepare();
+    start_up();
+    read_identity();
+    clear_records();
+    register_write(1, 1);
+  endtask
+
+  // FIRINGS
+  task automatic fire(output int id, input int nozzle, input bit learn, input bit restart,
+                      input int count, input int delay, input int phase, input bit predict);
+    id = new_descriptor(nozzle, learn, restart);
+    if (predict) predict_window(id, count);
+    else state_known[nozzle] = 1'b0;
+    attach_firing(id, count, delay, phase);
+    offer(id);
+  endtask
+
+  function automatic int front_end_phase(int ch);
+    return ch / 2;
+  endfunction
+
+  task automatic snapshot(output logic [31:0] taken, output logic [31:0] dropped,
+                          output logic [31:0] windows, output logic [31:0] cycles);
+    register_write(11, 4);
+    register_read(12, taken);
+    register_read(13, dropped);
+    register_read(14, windows);
+    register_read(15, cycles);
+  endtask
+
+  int threads_done = 0;
+  bit ring_thread_done = 1'b0;
+  bit traffic_on = 1'b0;
+  bit traffic_hold = 1'b0;
+  bit channel_clean[16] = '{default: 1'b1};
+
+  task automatic wait_threads(int count, int limit = 200000);
+    int waited = 0;
+    while (threads_done < count && waited < limit) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (threads_done < count) fail("traffic threads did not finish");
+    threads_done = 0;
+  endtask
+
+  // One channel of random traffic; anomalies turn prediction off for the rest of the phase.
+  task automatic random_channel(int ch, int firings, int anomaly_percent);
+    int id, nozzle, count, delay, kind, spacing;
+    bit restart, learn, clean;
+    for (int k = 0; k < firings && traffic_on; k++) begin
+      while (traffic_hold) @(posedge clk);
+      nozzle = ch * 64 + random_below(32);
+      restart = !nozzle_ready[nozzle] || random_below(10) == 0;
+      learn = random_below(3) == 0;
+      count = window_length();
+      delay = random_range(2, 60);
+      spacing = 8;
+      make_random_ringing(0, count + 8);
+      kind = random_below(100);
+      clean = kind >= anomaly_percent;
+      if (!clean) begin
+        case (random_below(5))
+          0: count -= random_range(1, 6);
+          1: count += random_range(1, 4);
+          2: spacing = 16;
+          3: delay = random_range(520, 640);
+          default: ;
+        endcase
+      end
+      id = new_descriptor(nozzle, learn, restart);
+      if (!clean) channel_clean[ch] = 1'b0;
+      if (channel_clean[ch]) predict_window(id, count);
+      else state_known[nozzle] = 1'b0;
+      attach_firing(id, count, delay, front_end_phase(ch), spacing);
+      if (!clean && kind % 5 == 4) begin
+        id_gap_after[id] = random_range(4, count - 8);
+        id_gap_cycles[id] = 8 * random_range(2, 10);
+      end
+      offer(id);
+      wait_cycles(random_below(3) == 0 ? random_range(0, 300) : random_range(0, 20));
+    end
+    threads_done++;
+  endtask
+
+  task automatic start_random_traffic(int firings, int anomaly_percent);
+    traffic_on = 1'b1;
+    for (int c = 0; c < 16; c++) begin
+      fork
+        automatic int ch = c;
+        random_channel(ch, firings, anomaly_percent);
+      join_none
+    end
+  endtask
+
+  task automatic stop_traffic(int threads = 16);
+    traffic_on = 1'b0;
+    wait_threads(threads);
+    wait_all_results();
+    ready_low_until = 0;
+  endtask
+
+  task automatic random_configuration();
+    int settle = random_below(3) == 0 ? random_range(0, 3) : random_range(4, 20);
+    int length = random_range(10, 90);
+    register_write(2, {16'h0, 8'(length), 8'(settle)});
+    register_write(3, random_below(4) == 0 ? random_range(0, 15) : random_range(3, 8));
+    register_write(4, random_below(2) == 0 ? 32'h10_0000 >> random_below(6) : random_range(32'h1000, 32'h7F_FFFF));
+    register_write(5, random_range(16'h0080, 16'h1000));
+    register_write(6, random_range(16'h0040, 16'h0800));
+    register_write(7, random_range(16'h0200, 16'h4000));
+    for (int a = 2; a < 8; a++) register_check(a);
+  endtask
+
+  // Register traffic that stays clear of the nozzles in use and of settings read by the pipeline.
+  task automatic random_ring(int operations);
+    logic [31:0] value, low, high;
+    int nozzle;
+    for (int k = 0; k < operations && traffic_on; k++) begin
+      nozzle = random_below(16) * 64 + 32 + random_below(32);
+      case (random_below(10))
+        0, 1, 2: register_check(random_below(3) == 0 ? random_below(64) : random_below(16));
+        3: register_write(11, 4);
+        4: begin
+          check_records(nozzle, nozzle, 1'b1);
+        end
+        5: begin
+          low = random_word();
+          high = {7'h0, 1'(random_word()), 24'(random_word())};
+          record_write(nozzle, low, high);
+        end
+        6: begin
+          register_write(1, 0);
+          wait_cycles(random_range(20, 300));
+          register_write(1, 1);
+        end
+        7: register_write(random_range(16, 63), random_word());
+        8: register_write(8, random_below(1024));
+        default: wait_cycles(random_range(10, 200));
+      endcase
+    end
+    ring_thread_done = 1'b1;
+  endtask
+
+  // A short firing leaves its channel's buffer empty, whatever an earlier firing left in it.
+  task automatic sweep_channel(int ch);
+    int id, length;
+    length = window_length();
+    make_random_ringing(0, length / 4);
+    fire(id, ch * 64 + 31, 1'b0, 1'b1, length / 4, 4, -1, 1'b0);
+    wait_done(id);
+    if (id_done[id] && id_verdict[id] != 3) fail("a short firing gave a valid window");
+    channel_clean[ch] = 1'b1;
+  endtask
+
+  // PROTOCOL TEST
+  task automatic expect_verdict(int id, int verdict, int count = -1);
+    wait_done(id);
+    if (!id_done[id]) return;
+    if (id_verdict[id] != verdict)
+      fail($sformatf("nozzle %0d verdict %0d, expected %0d", id_nozzle[id], id_verdict[id], verdict));
+    if (count >= 0 && id_count[id] != count)
+      fail($sformatf("nozzle %0d fault count %0d, expected %0d", id_nozzle[id], id_count[id], count));
+  endtask
+
+  task automatic test_protocol();
+    logic [31:0] patterns[5] = '{32'hFFFF_FFFF, 32'h0, 32'hA5A5_A5A5, 32'h5A5A_5A5A, 32'h0};
+    int addresses[8] = '{1, 3, 4, 5, 6, 7, 8, 9};
+    logic [31:0] value, low, high, taken, dropped, windows, cycles;
+    int id, id2, length;
+
+    // RESET VALUES AND ID
+    start_up();
+    read_identity();
+    check_registers(DUT, 64);
+
+    // READ-WRITE REGISTERS
+    patterns[4] = random_word();
+    foreach (addresses[i]) begin
+      foreach (patterns[j]) begin
+        register_write(addresses[i], patterns[j]);
+        register_check(addresses[i]);
+      end
+      register_write(addresses[i], register_reset(addresses[i]));
+    end
+    register_write(10, 32'h01FF_FFFF);
+    register_check(10);
+    register_write(10, 32'h0155_AA55);
+    register_check(10);
+    register_write(10, 32'hFFFF_FFFF);
+    register_read(10, value);
+    if (value !== 32'hFFFF_FFFF && value !== 32'h01FF_FFFF) fail($sformatf("RECORD_HIGH reads %08h", value));
+    register_write(10, 32'h0);
+
+    // WINDOW CLAMP
+    register_write(2, 32'h0000_0000);
+    register_check(2);
+    register_write(2, 32'h0000_0A05);
+    register_check(2);
+    register_write(2, 32'hFFFF_001F);
+    register_check(2);
+    register_write(2, 32'h0000_0028);
+    register_check(2);
+    register_write(2, 32'h0000_1F00);
+    register_check(2);
+    register_write(2, 32'h0000_FFFF);
+    register_check(2);
+    register_write(2, 32'h0000_3808);
+    register_check(2);
+
+    // READ-ONLY, UNUSED AND IGNORED CODES
+    register_write(0, 32'h1234_5678);
+    register_write(12, 32'hFFFF_FFFF);
+    register_write(15, 32'hFFFF_FFFF);
+    register_write(16, 32'hFFFF_FFFF);
+    register_write(42, 32'h5555_5555);
+    register_write(63, 32'hFFFF_FFFF);
+    foreach (patterns[j]) if (j < 4) register_write(11, j == 0 ? 0 : 4 + j);
+    check_registers(DUT, 64);
+
+    // RECORD COMMANDS
+    clear_records();
+    record_write(5, 32'h1234_5678, 32'h01AB_CDEF);
+    record_write(700, 32'hFEDC_BA98, 32'h0000_0102);
+    check_records(4, 6);
+    check_records(699, 701);
+    check_records(188, 188);
+    check_records(188 + 512, 188 + 512);
+    register_write(8, 9);
+    register_write(9, 32'hDEAD_BEEF);
+    register_write(10, 32'h0100_0042);
+    register_write(11, 3);
+    register_write(11, 2);
+    wait_command();
+    for (int n = 0; n < NOZZLES; n++) begin
+      record_low[n] = 32'h0;
+      record_high[n] = 32'h0;
+    end
+    check_records(9, 9);
+    check_records(5, 5);
+    check_records(700, 700);
+
+    // DESCRIPTOR PORT CLOSED UNTIL ENABLED
+    length = window_length();
+    make_ringing(0, length, 0.9, 0.97, 1500.0, 0.0);
+    fire(id, 130, 1'b1, 1'b1, length, 6, -1, 1'b1);
+    wait_cycles(200);
+    if (id_taken[id]) fail("descriptor taken with CONTROL.enable clear");
+    register_write(1, 1);
+    expect_verdict(id, 2, 0);
+
+    // HEALTHY, FAULT, NO BASELINE
+    make_ringing(0, length, 0.9, 0.97, 1500.0, 0.0);
+    fire(id, 130, 1'b0, 1'b1, length, 4, -1, 1'b1);
+    expect_verdict(id, 0, 0);
+    make_ringing(0, length, 1.6, 0.96, 1200.0, 3.0);
+    fire(id, 130, 1'b0, 1'b1, length, 11, -1, 1'b1);
+    expect_verdict(id, 1, 1);
+    make_ringing(0, length, 1.6, 0.96, 1200.0, 3.0);
+    fire(id, 130, 1'b0, 1'b0, length, 3, -1, 1'b1);
+    expect_verdict(id, 1, 2);
+    make_ringing(0, length, 2.2, 0.95, 900.0, 5.0);
+    fire(id, 650, 1'b0, 1'b1, length, 9, -1, 1'b1);
+    expect_verdict(id, 2, 0);
+
+    // INVALID WINDOWS
+    make_ringing(0, length, 1.1, 0.97, 1400.0, 2.0);
+    id = new_descriptor(835, 1'b1, 1'b1);
+    attach_firing(id, length, 5);
+    id_gap_after[id] = 20;
+    id_gap_cycles[id] = 40;
+    offer(id);
+    expect_verdict(id, 3, 0);
+    for (int i = 0; i < length; i++) ringing[i] = $rtoi(1500.0 * $pow(0.95, i));
+    fire(id, 132, 1'b1, 1'b1, length, 7, -1, 1'b1);
+    expect_verdict(id, 3, 0);
+    make_ringing(0, length, 0.9, 0.97, 1500.0, 0.0);
+    id = new_descriptor(130, 1'b1, 1'b0);
+    state_known[130] = 1'b0;
+    attach_firing(id, length, 5);
+    id_gap_after[id] = 30;
+    id_gap_cycles[id] = 30;
+    offer(id);
+    expect_verdict(id, 3, 2);
+    check_records(130, 132);
+    check_records(835, 835);
+    sweep_channel(2);
+    sweep_channel(13);
+
+    // FAULT COUNT SATURATION
+    record_write(260, 32'h0100_2000, 32'h01FE_0300);
+    for (int k = 0; k < 2; k++) begin
+      make_ringing(0, length, 2.2, 0.95, 1500.0, 1.0);
+      fire(id, 260, 1'b0, 1'b1, length, 6, -1, 1'b1);
+      expect_verdict(id, 1, 255);
+    end
+
+    // SETTINGS REACH THE LANE
+    register_write(3, 0);
+    register_write(2, 32'h0000_2801);
+    register_write(4, 32'h0020_0000);
+    register_write(5, 32'h0040);
+    length = window_length();
+    make_ringing(0, length, 0.5, 0.98, 1000.0, 1.0);
+    fire(id, 900, 1'b1, 1'b1, length, 3, -1, 1'b1);
+    make_ringing(0, length, 2.3, 0.95, 900.0, 1.0);
+    fire(id2, 901, 1'b0, 1'b1, length, 17, -1, 1'b1);
+    expect_verdict(id, 2, 0);
+    expect_verdict(id2, 2, 0);
+    register_write(3, 15);
+    register_write(2, 32'h0000_1000);
+    length = window_length();
+    make_ringing(0, length, 1.3, 0.99, 1900.0, 8.0);
+    fire(id, 900, 1'b0, 1'b0, length, 3, -1, 1'b1);
+    wait_done(id);
+    for (int a = 2; a < 6; a++) register_write(a, register_reset(a));
+
+    // TWO SAMPLES OF ONE CHANNEL IN A CYCLE
+    length = window_length();
+    make_ringing(0, length, 1.4, 0.97, 1300.0, 2.0);
+    id = new_descriptor(470, 1'b1, 1'b1);
+    predict_window(id, length);
+    attach_firing(id, length, 5);
+    id_launch_paired[id] = 1'b1;
+    offer(id);
+    expect_verdict(id, 2, 0);
+
+    // BOTH LANES AT ONCE, SAMPLES ON UNBOUND CHANNELS, RESULT BACK-PRESSURE
+    ready_percent = 30;
+    length = window_length();
+    for (int c = 0; c < 16; c += 3) begin
+      make_random_ringing(0, length);
+      fire(id, c * 64 + 17, 1'b1, 1'b1, length, random_range(3, 30), -1, 1'b1);
+    end
+    for (int k = 0; k < 40; k++) begin
+      sense_due[14].push_back(cycle + 5 + 3 * k);
+      sense_data[14].push_back(random_range(-2048, 2047));
+      sense_last[14].push_back(1'b0);
+    end
+    wait_all_results();
+    ready_percent = 100;
+    snapshot(taken, dropped, windows, cycles);
+    if (dropped !== 0) fail($sformatf("STAT_DROPPED %0d", dropped));
+    if (windows !== 32'(results_total)) fail($sformatf("STAT_WINDOWS %0d after %0d results", windows, results_total));
+    if (cycles === 0) fail("STAT_CYCLES is zero");
+    check_registers(DUT, 16);
+  endtask
+
+  // REVIEW TEST
+  task automatic clean_channel(int ch, int firings, int first_nozzle, bit learn, bit restart, bit predict);
+    int id, length;
+    for (int k = 0; k < firings; k++) begin
+      while (traffic_hold) @(posedge clk);
+      length = window_length();
+      make_ringing(0, length, random_real(0.5, 2.5), random_real(0.93, 0.99), random_real(800.0, 1800.0),
+                   random_real(0.0, 4.0));
+      fire(id, ch * 64 + (first_nozzle + k) % 64, learn, restart, length, 0, front_end_phase(ch), predict);
+    end
+    threads_done++;
+  endtask
+
+  task automatic record_traffic_channel(int ch);
+    int id, length, k;
+    k = 0;
+    while (traffic_on) begin
+      while (traffic_hold) @(posedge clk);
+      length = window_length();
+      make_random_ringing(0, length);
+      fire(id, ch * 64 + k % 64, 1'b1, 1'b1, length, random_range(0, 12), -1, 1'b0);
+      k++;
+    end
+    threads_done++;
+  endtask
+
+  task automatic test_review();
+    int id, length, taken_before, results_before;
+    int ids[16];
+    int delay;
+    prepare();
+
+    // WINDOW OPENS ON THE FIRST SAMPLE
+    length = window_length();
+    for (int round = 0; round < 2; round++) begin
+      for (int c = 0; c < 16; c++) begin
+        delay = 3 + 16 * round + c;
+        ids[c] = -1;
+        if (delay <= 20) begin
+          make_ringing(0, length, random_real(0.5, 2.5), random_real(0.93, 0.99), random_real(800.0, 1800.0), 2.0);
+          fire(ids[c], c * 64 + 40 + round, 1'b0, 1'b1, length, delay, -1, 1'b1);
+        end
+      end
+      wait_all_results();
+      for (int c = 0; c < 16; c++) begin
+        if (ids[c] >= 0 && id_done[ids[c]]) begin
+          if (id_verdict[ids[c]] == 3) fail($sformatf("window with ringing %0d cycles after its descriptor is invalid",
+                                                      3 + 16 * round + c));
+          if (!prediction_made[ids[c]]) fail("no reference for a window");
+        end
+      end
+    end
+
+    // MINIMUM WINDOW, BACK TO BACK
+    register_write(2, 32'h0000_0A04);
+    register_check(2);
+    length = window_length();
+    if (length != 32) fail($sformatf("clamped window holds %0d slots", length));
+    release_on_close = 1'b1;
+    taken_before = taken_total;
+    results_before = results_total;
+    launch_not_before = cycle + 80;
+    for (int c = 0; c < 16; c++) begin
+      fork
+        automatic int ch = c;
+        clean_channel(ch, ch < 4 ? 7 : 6, 0, 1'b1, 1'b1, 1'b1);
+      join_none
+    end
+    wait_threads(16);
+    wait_all_results();
+    if (taken_total - taken_before != 100 || results_total - results_before != 100)
+      fail($sformatf("%0d descriptors taken and %0d results for 100 windows", taken_total - taken_before,
+                     results_total - results_before));
+    wait_cycles(40);
+    release_on_close = 1'b0;
+
+    // CORE RESET DURING RECORD WRITES
+    traffic_on = 1'b1;
+    for (int c = 0; c < 16; c++) begin
+      fork
+        automatic int ch = c;
+        record_traffic_channel(ch);
+      join_none
+    end
+    for (int r = 0; r < 5; r++) begin
+      wait_cycles(random_range(300, 700));
+      traffic_hold = 1'b1;
+      pulse_core_reset(4 + r % 3);
+      register_write(2, 32'h0000_0A04);
+      register_write(1, 1);
+      traffic_hold = 1'b0;
+    end
+    wait_cycles(400);
+    stop_traffic();
+    check_records(0, NOZZLES - 1);
+  endtask
+
+  // RING TEST
+  task automatic ring_reset_sweep(bit write, int address, int last, bit full_check);
+    bit returned, done;
+    logic [31:0] value, old_value, new_value;
+    for (int d = 0; d <= last; d++) begin
+      old_value = register_value[DUT][address];
+      new_value = write ? register_stored(address, 32'(32'h0100 + 37 * d + address)) : old_value;
+      fork
+        ring_access(DUT, write, address, write ? new_value : 32'h0, returned, done, value, 90);
+        begin
+          @(frame_r7);
+          repeat (d) @(posedge clk);
+          #1.0;
+          pulse_ring_reset();
+        end
+      join
+      repeat (6) @(posedge ring_clk);
+      received_frames.delete();
+      register_read(address, value);
+      if (value !== old_value && value !== new_value)
+        fail($sformatf("register %0h reads %0h after a ring reset, neither %0h nor %0h", address, value, old_value, new_value));
+      if (returned && done && value !== new_value) fail("access returned done but not performed");
+      register_value[DUT][address] = value;
+      if (full_check) check_registers(DUT, 16);
+    end
+  endtask
+
+  task automatic set_ring_reset(int target, logic level);
+    if (target == PREV) prev_ring_rst_n = level;
+    else if (target == DUT) ring_rst_n = level;
+    else next_ring_rst_n = level;
+  endtask
+
+  // The swept release lands from before the frame's first byte at the controller to after its last.
+  task automatic framing_case(int target, int addressed, int position, int serial);
+    int arrival = target == PREV ? 1 : (target == DUT ? 9 : 17);
+    logic [31:0] new_value = 32'h2000 + serial;
+    logic [31:0] value;
+    logic [47:0] frame;
+    bit returned, done;
+    int waited;
+    int hop = addressed + 1;
+    real start;
+    received_frames.delete();
+    @(posedge ring_clk);
+    start = $realtime;
+    fork
+      begin
+        repeat (8) @(posedge ring_clk);
+        ring_send({8'(hop), 1'b0, 1'b1, 6'd7, new_value});
+      end
+      begin
+        #20.0;
+        wait_quiet();
+        set_ring_reset(target, 1'b0);
+        #(start + (9 + arrival + position) * ring_period - 20.0 - $realtime);
+        wait_quiet();
+        set_ring_reset(target, 1'b1);
+      end
+    join
+    waited = 0;
+    while (received_frames.size() == 0 && waited < 200) begin
+      @(posedge ring_clk);
+      waited++;
+    end
+    returned = received_frames.size() != 0;
+    done = returned ? received_frames[0][39] : 1'b0;
+    repeat (4) @(posedge ring_clk);
+    received_frames.delete();
+    if (addressed > 2) begin
+      if (returned && done) fail("a frame addressed past the ring came back done");
+      return;
+    end
+    addressed = addressed == 0 ? PREV : (addressed == 1 ? DUT : NEXT);
+    register_read(7, value, addressed);
+    if (value !== register_value[addressed][7] && value !== new_value)
+      fail($sformatf("controller %0d TOL_AMP reads %0h after release at byte %0d", addressed, value, position));
+    if (returned && done && value !== new_value) fail("a frame came back done without its write");
+    register_value[addressed][7] = value;
+  endtask
+
+  task automatic test_ring();
+    int serial = 0;
+    prepare();
+
+    // CORE RESET ALONE AFTER A WRITE
+    register_write(1, 1);
+    register_write(6, 32'h0155);
+    register_check(1);
+    pulse_core_reset(4);
+    wait_cycles(4);
+    check_registers(DUT, 16);
+    register_write(1, 1);
+
+    // RING RESET IN EACH CORE CYCLE OF A HANDSHAKE
+    ring_reset_sweep(1'b1, 7, 44, 1'b1);
+    ring_reset_sweep(1'b0, 2, 44, 1'b1);
+
+    // THREE CONTROLLERS ON ONE RING
+    repeat (4) @(posedge ring_clk);
+    chained = 1'b1;
+    @(negedge clk);
+    side_core_on = 1'b1;
+    @(negedge ring_clk);
+    side_ring_on = 1'b1;
+    repeat (6) @(posedge ring_clk);
+    wait_quiet();
+    prev_ring_rst_n = 1'b1;
+    next_ring_rst_n = 1'b1;
+    @(posedge clk);
+    side_rst_n <= 1'b1;
+    repeat (8) @(posedge ring_clk);
+    read_identity(PREV);
+    read_identity(NEXT);
+    for (int t = 0; t < 3; t++) begin
+      register_write(5, 32'h0300 + t, t);
+      register_write(7, 32'h0700 + t, t);
+      register_write(3, 9 + t, t);
+    end
+    for (int t = 0; t < 3; t++) check_registers(t, 16);
+    for (int target = 0; target < 3; target++) begin
+      for (int kind = 0; kind < 2; kind++) begin
+        for (int position = -4; position <= 7; position++) begin
+          int ring_index = target == PREV ? 0 : (target == DUT ? 1 : 2);
+          framing_case(target, ring_index + kind, position, serial);
+          serial++;
+        end
+      end
+      for (int t = 0; t < 3; t++) check_registers(t, 16);
+    end
+    repeat (4) @(posedge ring_clk);
+    chained = 1'b0;
+    check_registers(DUT, 16);
+  endtask
+
+  // RESETS TEST
+  task automatic background_channel(int ch);
+    int id, nozzle, length;
+    bit restart;
+    while (traffic_on) begin
+      while (traffic_hold) @(posedge clk);
+      nozzle = ch * 64 + random_below(8);
+      restart = !nozzle_ready[nozzle];
+      length = window_length();
+      make_random_ringing(0, length);
+      fire(id, nozzle, random_below(2), restart, length, random_range(2, 40), -1, 1'b0);
+      wait_cycles(random_range(0, 120));
+    end
+    threads_done++;
+  endtask
+
+  task automatic enable_again();
+    bit returned, done;
+    logic [31:0] value;
+    for (int k = 0; k < 4 && register_value[DUT][1] != 1; k++) begin
+      ring_access(DUT, 1'b1, 1, 1, returned, done, value);
+      if (returned && done) register_value[DUT][1] = 1;
+    end
+    register_check(1);
+  endtask
+
+  // The enable write is timed so that its request meets the end of the core reset.
+  task automatic core_reset_with_access(int edges, int offset);
+    bit returned, done;
+    logic [31:0] value;
+    fork
+      ring_access(DUT, 1'b1, 1, 1, returned, done, value);
+      begin
+        @(frame_r7);
+        repeat (offset) @(posedge clk);
+        rst_n <= 1'b0;
+        repeat (edges) @(posedge clk);
+        rst_n <= 1'b1;
+      end
+    join
+    wait_cycles(2);
+    register_read(1, value);
+    if (!(returned && done) && value !== 0)
+      fail($sformatf("enable write %0s but performed, core reset %0d cycles after its idle cycle",
+                     returned ? "returned not done" : "lost", offset));
+    register_value[DUT][1] = value;
+    enable_again();
+  endtask
+
+  task automatic ring_reset_with_access(int offset);
+    bit returned, done;
+    logic [31:0] value;
+    int results_before = results_total;
+    fork
+      ring_access(DUT, 1'b0, 3, 0, returned, done, value, 60);
+      begin
+        repeat (offset) @(posedge ring_clk);
+        pulse_ring_reset();
+      end
+    join
+    ring_access(DUT, 1'b0, 2, 0, returned, done, value, 60);
+    if (returned && done && value !== register_value[DUT][2]) fail("WINDOW read wrong after a ring reset");
+    register_check(1);
+    register_check(2);
+    if (results_total == results_before) fail("no results while the ring side was in reset");
+  endtask
+
+  task automatic core_reset_sweep(int last);
+    bit returned, done;
+    logic [31:0] value;
+    for (int d = 0; d <= last; d++) begin
+      fork
+        ring_access(DUT, 1'b1, 1, 1, returned, done, value, 90);
+        begin
+          @(frame_r7);
+          repeat (d) @(posedge clk);
+          rst_n <= 1'b0;
+          repeat (4) @(posedge clk);
+          rst_n <= 1'b1;
+        end
+      join
+      repeat (6) @(posedge ring_clk);
+      received_frames.delete();
+      register_read(1, value);
+      if (value !== 0)
+        fail($sformatf("CONTROL reads %0h after a core reset %0d cycles after the idle cycle of its write (%0s)", value, d,
+                       !returned ? "lost" : (done ? "done" : "not done")));
+      register_value[DUT][1] = value;
+    end
+    enable_again();
+  endtask
+
+  task automatic test_resets();
+    prepare();
+    ready_percent = 70;
+    traffic_on = 1'b1;
+    for (int c = 0; c < 16; c++) begin
+      fork
+        automatic int ch = c;
+        background_channel(ch);
+      join_none
+    end
+    wait_cycles(1500);
+
+    // EACH RESET ALONE IN TRAFFIC
+    for (int k = 0; k < 12; k++) begin
+      core_reset_with_access(4 + k % 2, k);
+      wait_cycles(random_range(200, 600));
+    end
+    for (int k = 0; k < 6; k++) begin
+      ring_reset_with_access(2 + 3 * k);
+      wait_cycles(random_range(100, 300));
+    end
+
+    // MINIMUM LENGTHS ALONE AND TOGETHER
+    pulse_core_reset(4);
+    enable_again();
+    wait_cycles(300);
+    pulse_ring_reset();
+    repeat (4) @(posedge ring_clk);
+    register_check(1);
+    wait_cycles(300);
+    fork
+      pulse_core_reset(4);
+      begin
+        #3.0;
+        pulse_ring_reset();
+      end
+    join
+    enable_again();
+    wait_cycles(300);
+    fork
+      pulse_ring_reset();
+      begin
+        repeat (3) @(posedge clk);
+        pulse_core_reset(4);
+      end
+    join
+    enable_again();
+    wait_cycles(300);
+    fork
+      pulse_core_reset(4);
+      begin
+        repeat (4) @(posedge clk);
+        #2.0;
+        pulse_ring_reset();
+      end
+    join
+    enable_again();
+    check_registers(DUT, 16);
+
+    // RESET IN EACH CYCLE OF A TRANSFER
+    core_reset_sweep(30);
+    ring_reset_sweep(1'b1, 6, 44, 1'b0);
+    ring_reset_sweep(1'b0, 3, 44, 1'b0);
+    check_registers(DUT, 16);
+    wait_cycles(500);
+    ready_percent = 100;
+    stop_traffic();
+    check_registers(DUT, 16);
+  endtask
+
+  // BACK-PRESSURE TEST
+  task automatic test_backpressure();
+    int id, results_before, length;
+    prepare();
+    release_on_close = 1'b1;
+    ready_low_until = 1 << 30;
+    results_before = results_total;
+    launch_not_before = cycle + 100;
+    for (int c = 0; c < 16; c++) begin
+      fork
+        automatic int ch = c;
+        clean_channel(ch, 3, 0, 1'b1, 1'b1, 1'b1);
+      join_none
+    end
+    wait_threads(16);
+    while (outstanding < 48) @(posedge clk);
+    length = window_length();
+    make_random_ringing(0, length);
+    fire(id, 3, 1'b1, 1'b1, length, 0, front_end_phase(0), 1'b1);
+    wait_cycles(3000);
+    if (results_total != results_before) fail("a result was taken with result_ready low");
+    if (id_taken[id]) fail("a 49th descriptor was taken");
+    if (outstanding != 48) fail($sformatf("%0d descriptors outstanding", outstanding));
+    if (!dut_result_valid) fail("result_valid low with a full result queue");
+    ready_low_until = 0;
+    ready_percent = 100;
+    wait_all_results();
+    if (results_total - results_before != 49) fail($sformatf("%0d results for 49 descriptors", results_total - results_before));
+    release_on_close = 1'b0;
+  endtask
+
+  // CASES TEST
+  task automatic test_cases();
+    int id, ids[4], id_first, id_second, gap;
+    int nozzles[2] = '{200, 600};
+    real angles[2] = '{0.7, 2.1};
+    logic [31:0] low, high, old_low, old_high, new_low, new_high;
+    bit returned, done;
+    logic [31:0] value;
+    prepare();
+
+    // ZEROS ON A BOUND NOZZLE, THEN RINGING
+    for (int pass = 0; pass < 2; pass++) begin
+      register_write(3, pass == 0 ? 5 : 3);
+      register_write(2, 32'h0000_FF08);
+      for (int i = 0; i < 2; i++) begin
+        for (int s = 0; s < 200; s++) ringing[s] = 0;
+        make_ringing(200, 63, angles[i], 0.97, 1500.0, 2.0);
+        fire(ids[2 * i], nozzles[i] + pass, 1'b1, 1'b1, window_length(), 5, -1, 1'b1);
+        make_ringing(0, window_length(), angles[i], 0.97, 1500.0, 2.0);
+        fire(ids[2 * i + 1], nozzles[i] + pass, 1'b0, 1'b0, window_length(), 5, -1, 1'b1);
+      end
+      wait_all_results();
+      for (int i = 0; i < 2; i++) begin
+        if (id_done[ids[2 * i + 1]] && id_verdict[ids[2 * i + 1]] == 3)
+          fail($sformatf("fit of nozzle %0d not oscillatory after a run of zeros", nozzles[i] + pass));
+      end
+    end
+    register_write(2, 32'h0000_3808);
+    register_write(3, 5);
+
+    // A CHANNEL STOPS DELIVERING
+    for (int c = 0; c < 16; c++) begin
+      if (c != 5) begin
+        fork
+          automatic int ch = c;
+          clean_channel(ch, 2, 8, 1'b1, 1'b1, 1'b1);
+        join_none
+      end
+    end
+    make_random_ringing(0, 30);
+    fire(id_first, 320, 1'b0, 1'b1, 30, 4, -1, 1'b0);
+    fire(id_second, 321, 1'b0, 1'b1, 0, 0, -1, 1'b0);
+    wait_threads(15);
+    wait_all_results();
+    if (id_verdict[id_first] != 3 || id_verdict[id_second] != 3) fail("stopped channel gave a valid window");
+    gap = id_result_cycle[id_second] - id_result_cycle[id_first];
+    if (gap < 64 * 8 - 32 || gap > 64 * 8 + 64) fail($sformatf("time-out result %0d cycles after the window before", gap));
+
+    // CORE RESET DURING A RECORD WRITE
+    for (int d = 0; d < 14; d++) begin
+      int nozzle = (d * 77 + 13) % NOZZLES;
+      old_low = record_low[nozzle];
+      old_high = record_high[nozzle];
+      new_low = 32'hC0DE_0000 + d;
+      new_high = {7'h0, 1'b1, 8'(d), 16'h1234};
+      register_write(8, nozzle);
+      register_write(9, new_low);
+      register_write(10, new_high);
+      fork
+        ring_access(DUT, 1'b1, 11, 2, returned, done, value, 90);
+        begin
+          @(frame_r7);
+          repeat (d) @(posedge clk);
+          rst_n <= 1'b0;
+          repeat (4) @(posedge clk);
+          rst_n <= 1'b1;
+        end
+      join
+      repeat (6) @(posedge ring_clk);
+      received_frames.delete();
+      record_read(nozzle, low, high);
+      if (!((low === old_low && high === old_high) || (low === new_low && high === new_high)))
+        fail($sformatf("record %0d reads %08h %08h after a reset %0d cycles into its write", nozzle, high, low, d));
+      record_known[nozzle] = 1'b1;
+      record_low[nozzle] = low;
+      record_high[nozzle] = high;
+    end
+    enable_again();
+    check_records(0, NOZZLES - 1);
+  endtask
+
+  // WORKLOAD TEST
+  real workload_angle[NOZZLES];
+  real workload_radius[NOZZLES];
+
+  task automatic workload_channel(int ch, int firings);
+    int id, nozzle, length;
+    bit learn;
+    real angle;
+    for (int k = 0; k < firings; k++) begin
+      nozzle = ch * 64 + k % 5;
+      learn = k < 5;
+      if (learn) begin
+        workload_angle[nozzle] = random_real(0.4, 2.6);
+        workload_radius[nozzle] = random_real(0.94, 0.99);
+      end
+      angle = workload_angle[nozzle];
+      if (!learn && random_below(5) == 0) angle = angle + 0.4;
+      length = window_length();
+      make_ringing(0, length, angle, workload_radius[nozzle], random_real(900.0, 1800.0), 6.0);
+      fire(id, nozzle, learn, learn, length, 0, front_end_phase(ch), 1'b1);
+    end
+    threads_done++;
+  endtask
+
+  task automatic test_workload();
+    logic [31:0] taken[2], dropped[2], windows[2], cycles[2];
+    real start_ns, end_ns;
+    longint rate;
+    prepare();
+    release_on_close = 1'b1;
+    launch_not_before = cycle + 120;
+    for (int c = 0; c < 16; c++) begin
+      fork
+        automatic int ch = c;
+        workload_channel(ch, 10);
+      join_none
+    end
+    while (cycle < launch_not_before + 600) @(posedge clk);
+    snapshot(taken[0], dropped[0], windows[0], cycles[0]);
+    start_ns = $realtime;
+    wait_cycles(3400);
+    snapshot(taken[1], dropped[1], windows[1], cycles[1]);
+    end_ns = $realtime;
+    wait_threads(16);
+    wait_all_results();
+    release_on_close = 1'b0;
+    if (cycles[1] <= cycles[0]) begin
+      fail("STAT_CYCLES did not advance");
+      rate = 0;
+    end else begin
+      rate = (longint'(taken[1] - taken[0]) * 1000 + longint'(cycles[1] - cycles[0]) / 2) / longint'(cycles[1] - cycles[0]);
+    end
+    $display("FIGURE samples_per_kcycle %0d", rate);
+    $display("FIGURE dropped_samples %0d", dropped[1]);
+    $display("FIGURE snapshot_start_ns %0d", $rtoi(start_ns));
+    $display("FIGURE snapshot_end_ns %0d", $rtoi(end_ns));
+    if (rate < 2000) fail($sformatf("%0d samples per 1000 cycles, below 2000", rate));
+    if (dropped[1] != 0) fail($sformatf("%0d samples dropped", dropped[1]));
+    if (windows[1] - windows[0] == 0) fail("no windows closed between the snapshots");
+  endtask
+
+  // RANDOM TEST
+  task automatic test_random();
+    int phases = 3;
+    int firings = 6;
+    void'($value$plusargs("firings=%d", firings));
+    prepare();
+    for (int phase = 0; phase < phases; phase++) begin
+      if (phase > 0) random_configuration();
+      ready_percent = phase == 0 ? 100 : (phase == 1 ? 50 : 85);
+      start_random_traffic(firings, 20);
+      ring_thread_done = 1'b0;
+      fork
+        random_ring(1000);
+      join_none
+      if (phase == 2) begin
+        wait_cycles(1500);
+        ready_low_until = cycle + 1500;
+      end
+      wait_threads(16);
+      traffic_on = 1'b0;
+      while (!ring_thread_done) @(posedge clk);
+      wait_all_results();
+      ready_low_until = 0;
+      register_write(1, 1);
+      for (int c = 0; c < 16; c++) if (!channel_clean[c]) sweep_channel(c);
+      check_registers(DUT, 16);
+    end
+  endtask
+
+  // RUN SELECTION
+  initial begin
+    string test;
+    int seed;
+    test = "protocol";
+    seed = 1;
+    void'($value$plusargs("test=%s", test));
+    void'($value$plusargs("seed=%d", seed));
+    random_state = 32'h2545F491 ^ (32'(seed) * 32'h9E37_79B9);
+    if (random_state == 0) random_state = 1;
+    for (int k = 0; k < test.len(); k++) random_state = random_state * 33 + 32'(test[k]);
+    void'(random_word());
+    $display("test %s, seed %0d, clk period %0.3f ns", test, seed, clk_period);
+    case (test)
+      "protocol": test_protocol();
+      "random": test_random();
+      "review": test_review();
+      "ring": test_ring();
+      "resets": test_resets();
+      "backpressure": test_backpressure();
+      "cases": test_cases();
+      "workload": test_workload();
+      default: fail($sformatf("unknown test %s", test));
+    endcase
+    if (broken_runs != 0 && test != "ring" && test != "resets")
+      fail($sformatf("%0d runs of ring bytes that were not frames", broken_runs));
+    $display("%0d descriptors taken, %0d results, %0d lost in resets, %0d samples sent",
+             taken_total, results_total, lost_total, samples_sent);
+    finish_run();
+  end
+
+endmodule
