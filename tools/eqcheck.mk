@@ -2,13 +2,18 @@
 EQCHECK = eqcheck
 EQ_NETLIST ?= $(SYNTH_NETLIST)
 EQ_PARAMETERS ?= LANES=$(LANES)
-EQ_STAGES ?= $(SYNTH_DIR)/stages
 EQ_NAME ?= $(basename $(notdir $(EQ_NETLIST)))
 EQ_DIR ?= $(CURDIR)/build/eq
 EQ_CLOCKS ?= $(shell jq -r '.clocks[].port' $(DESIGN_JSON))
 EQ_THREADS ?= 4
-EQ_WALL_S ?= 1200
 EQ_JOB = tools/eqcheck.yaml
+
+# The stages of the synthesis run guide the proof. Without them the multipliers stay open.
+EQ_STAGES ?= $(SYNTH_DIR)/stages
+
+# A pass takes under a minute. The bound stops a fault that the checker cannot decide, which
+# ends as no answer and fails the target.
+EQ_WALL_S ?= 1200
 
 # The checker refuses paths through a link, and inputs in the folder it runs in.
 EQ_RUN = $(shell realpath -m $(EQ_DIR)/$(EQ_NAME))

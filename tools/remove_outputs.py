@@ -21,8 +21,9 @@ def remove_outputs(text, top, names):
     body = text[header.end():end]
     for name in names:
         # The driver stays, so the port becomes a wire of the same range.
-        declaration = re.compile(r"^(\s*)output(\s+(?:wire\s+)?(?:\[[^\]]*\]\s*)?)" + re.escape(name) + r"\s*;", re.M)
-        body, count = declaration.subn(lambda found: found.group(1) + "wire" + found.group(2) + name + ";", body)
+        declaration = re.compile(r"^(\s*)output\s+(?:wire\s+)?(\[[^\]]*\]\s*)?" + re.escape(name) + r"\s*;", re.M)
+        body, count = declaration.subn(
+            lambda found: found.group(1) + "wire " + (found.group(2) or "") + name + ";", body)
         if count != 1:
             sys.exit(f"{top}: {count} output declarations of {name}")
 

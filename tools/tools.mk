@@ -32,3 +32,6 @@ LAYOUT_SCRIPT = $(LAYPNR) -exit
 # SIMULATION
 SIMULATOR = poppy sim --threads 4
 gate_simulation = $(SIMULATOR) -nospecify +define+FUNCTIONAL +define+UNIT_DELAY=\#1 --top $(1) $(2) $(3)
+
+# EQUIVALENCE
+include tools/eqcheck.mk
