@@ -35,7 +35,7 @@ SRAM_LEF = $(KIT)/$(SRAM).lef
 FLOW_SDC = constraints/flow.sdc
 SYNTH_DONT_USE = sky130_fd_sc_hd__probe_* sky130_fd_sc_hd__probec_* sky130_fd_sc_hd__lpflow_*
 
-.PHONY: all kit synth floorplan place early clean check-floorplan check-floorplan-bad
+.PHONY: all kit synth floorplan place early clean check-floorplan check-floorplan-bad bench-lanes1 picture ci-function cts route finish clock-report clock-report-bad
 
 all: place
 
@@ -124,9 +124,62 @@ scan_shift_cut: $(SCAN_LENGTHS)
 	grep '^Chain\|^FATAL' $(SCAN_DIR)/shift_cut.log
 	grep -q 'Scan shift FAILED' $(SCAN_DIR)/shift_cut.log
 
+# CLOCK TREE AND ROUTING
+cts: place
+	$(FLOW) cts
+
+route: cts
+	$(FLOW) route
+
+FINAL_DEF = $(RESULTS)/6_final.def
+
+finish: route
+	$(FLOW) finish
+	ODB=$(RESULTS)/6_final.odb DEF=$(FINAL_DEF) $(LAYOUT_SCRIPT) flow/write_def.tcl
+
+CTS_ODB ?= $(RESULTS)/4_cts.odb
+CLOCK_DIR ?= $(BUILD)/clock
+CLOCK_REPORT = MODE_SDC=constraints/func.sdc PARASITICS=flow/parasitics.tcl SLOW_LIBS="$(SLOW_CELL_LIB) $(SRAM_LIB)" \
+	FAST_LIBS="$(FAST_CELL_LIB) $(SRAM_LIB)" $(LAYOUT_SCRIPT) scripts/clock_report.tcl
+
+clock-report: kit
+	mkdir -p $(CLOCK_DIR)
+	ODB=$(CTS_ODB) $(CLOCK_REPORT) > $(CLOCK_DIR)/clock.rpt 2>&1; status=$$?; grep -v '^\[INFO' $(CLOCK_DIR)/clock.rpt; test $$status -eq 0
+
+# A copy with one branch's taps hung on the trunk must fail the skew limit.
+clock-report-bad: kit
+	mkdir -p $(CLOCK_DIR)
+	ODB=$(CTS_ODB) BAD_ODB=$(CLOCK_DIR)/skipped_branch.odb $(LAYOUT_SCRIPT) tests/cases/clock_skipped_branch.tcl
+	! ODB=$(CLOCK_DIR)/skipped_branch.odb $(CLOCK_REPORT) > $(CLOCK_DIR)/skipped_branch.rpt 2>&1
+	grep '^PASS\|^FAIL' $(CLOCK_DIR)/skipped_branch.rpt
+	grep -q '^FAIL skew' $(CLOCK_DIR)/skipped_branch.rpt
+
+# ONE-LANE BENCH
+# Sign-off's bench may not set parameters, so the one-lane build runs here.
+LANES1_DIR = $(CURDIR)/build/lanes1
+LANES1_SOURCES = $(RTL_FILES) sim/$(SRAM).sv sim/sky130_fd_sc_hd__sdlclkp_4.sv \
+	model/nozzle_arithmetic.sv model/nozzle_monitor_model.sv tb/nozzle_monitor_lanes1_tb.sv
+
+bench-lanes1:
+	mkdir -p $(LANES1_DIR)
+	$(SIMULATOR) --top nozzle_monitor_lanes1_tb $(LANES1_SOURCES) > $(LANES1_DIR)/run.log 2>&1; \
+		status=$$?; tail -3 $(LANES1_DIR)/run.log; test $$status -eq 0
+	test "$$(tail -1 $(LANES1_DIR)/run.log)" = "BENCH PASS"
+
+# LAYOUT PICTURE
+# doc/layout_placed.png is made here; the view skips cells at small sizes, so it is drawn large and reduced.
+picture: $(PLACED_DEF)
+	QT_QPA_PLATFORM=offscreen TECH_LEF=$(TECH_LEF) CELL_LEF=$(CELL_LEF) SRAM_LEF=$(SRAM_LEF) DEF=$(PLACED_DEF) \
+		IMAGE=$(BUILD)/layout_placed.png WIDTH=1400 openroad -gui -exit scripts/layout_picture.tcl < /dev/null > $(BUILD)/picture.log 2>&1
+	convert $(BUILD)/layout_placed.png -resize 800x -colors 64 doc/layout_placed.png
+
 # SIGN-OFF
 early:
 	signoff run signoff/$(DESIGN).toml --early $(PLACED_DEF)
+
+# The function checks need only the sources.
+ci-function:
+	signoff run signoff/$(DESIGN).toml --only lock,design,bench,mutants --out build/signoff/function -j 6
 
 clean:
 	rm -rf $(BUILD)

@@ -43,6 +43,9 @@ export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/scan_stitch.tcl
 
 # CLOCK TREE
+# The trunk, branches and taps are placed by the hook, and the tree builder keeps them.
+export PRE_CTS_TCL = $(PROJECT_DIR)/flow/cts.tcl
+export CTS_ARGS = -keep_tree
 # Timing repair moves behind the tree into the hook, which reads the constraints again first.
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(PROJECT_DIR)/flow/post_cts.tcl
