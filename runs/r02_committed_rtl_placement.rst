@@ -47,6 +47,11 @@ TNS                        -11.200 ns  -1.633 ns
 hold (ff, ideal clocks)    0.151 ns    0.169 ns
 =========================  ==========  ==========
 
+The groups below are named by the capturing register (sK), as the report of
+this run printed them. In the plan's naming each is the stage before it (group
+S6 is stage S5), and the SRAM pins hold stage S6 and the slot command. Later
+reports use the plan's naming.
+
 =======  =========  ========  =======
 group    endpoints  worst ns  failing
 =======  =========  ========  =======

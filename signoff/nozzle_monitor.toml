@@ -3,7 +3,8 @@ design = "design.json"
 
 [files]
 synth = "build/flow/synth/nozzle_monitor.v"
-def = "build/flow/results/sky130hd/nozzle_monitor/base/3_place.def"
+def = "build/flow/results/sky130hd/nozzle_monitor/base/6_final.def"
+gds = "build/flow/results/sky130hd/nozzle_monitor/base/6_final.gds"
 
 [[mode]]
 name = "func"
@@ -17,6 +18,7 @@ sdc = ["constraints/shift.sdc"]
 name = "sky130_sram_2kbyte_1rw1r_32x512_8"
 lef = "build/flow/kit/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
 model = ["sim/sky130_sram_2kbyte_1rw1r_32x512_8.sv"]
+gds = "$PDK_ROOT/sky130A/libs.ref/sky130_sram_macros/gds/sky130_sram_2kbyte_1rw1r_32x512_8.gds"
 
 [[timing.macro_pin]]
 name = ["*u_sram/addr0[*]", "*u_sram/addr1[*]", "*u_sram/wmask0[*]"]
