@@ -59,32 +59,19 @@ Open points
 The specifications leave these questions open. We took the reading a
 designer would most likely take.
 
-* **Descriptor moving in while the active window closes.** When the pending
-  binding is empty and the active window closes at the edge where a
-  descriptor moves in, the pair behaves as a queue of two: the descriptor
-  becomes the active binding at that edge and is armed from the next slot.
-  A literal reading would leave a pending binding behind an empty active one.
 * **Core reset and the two outputs.** ``desc_ready`` and ``result_valid``
   are low from the cycle after the reset synchronizer's output falls, one
   edge before the queues are cleared.
-* **Request synchronizer in the core.** It has no reset, so a request that
-  was raised during a core reset is seen at the first edge after it and
-  answered as discarded.
-* **Core return status.** The core's done status is cleared by the core
-  reset, and its return data is not.
 * **Hop count of a frame returned not done.** It is 0xFF, as for a frame
   returned done.
 * **When configuration is read.** ``WINDOW``, ``TRACKER`` and ``P_INIT`` are
   read at the slot's edge E0, and the tolerances between P+35 and P+36.
   ``WINDOW`` acts on windows in flight, and a window closes at the first slot
   with i >= W-1.
-* **Stale samples.** A window's close does not flush the channel's buffer,
-  so the next binding may open on leftover samples.
-* **Record command steps.** The first step can be at the edge after the
-  write. A record read loads ``RECORD_LOW`` and ``RECORD_HIGH`` at the edge
-  after its step. A record write clears busy at its step. Clear records
-  steps through addresses 0 to 511 and clears busy at the last step. A step
-  at the edge where the core reset reaches the registers still writes.
+* **Record command steps.** The specification gives C+2 as the earliest
+  first step. The model takes each step at the first edge that is allowed,
+  so the first step is at C+2 when no classifier entry is near, and clear
+  records steps through the addresses in increasing order.
 * **Record words.** A record write stores both words as written, bits 31:25
   of word 1 included. The classifier writes them as 0, and an invalid window
   writes nothing.

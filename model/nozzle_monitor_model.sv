@@ -49,6 +49,7 @@ module nozzle_monitor_model
   localparam int MAX_OUTSTANDING = 48;
   localparam int QUEUE_DEPTH   = 8;
   localparam int FLIGHT        = 3;                   // classifier entries in flight, pops are 16 apart
+  localparam int LANE_RECORDS  = 1024 / LANES;
 
   localparam logic [5:0] ADDR_ID = 6'h00, ADDR_CONTROL = 6'h01, ADDR_WINDOW = 6'h02,
                          ADDR_TRACKER = 6'h03, ADDR_P_INIT = 6'h04, ADDR_TOL_FREQ = 6'h05,
@@ -179,8 +180,9 @@ module nozzle_monitor_model
   logic [31:0]  record_low = '0;
   logic [31:0]  record_high = '0;
   logic         command_busy = 1'b0;
+  logic         command_new = 1'b0;                   // written at the last edge, no step yet
   logic [2:0]   command_code = '0;
-  logic [8:0]   clear_address = '0;
+  logic [9:0]   clear_address = '0;
   logic         read_wait = 1'b0;
   logic [63:0]  read_words = '0;
   logic [31:0]  stat_samples = '0, stat_dropped = '0, stat_windows = '0, stat_cycles = '0;
@@ -303,7 +305,7 @@ module nozzle_monitor_model
     tracker_state_t st;
     completion_t    popped;
     result_t        pushed;
-    logic           push_result, pop_result, pop_now, step_allowed;
+    logic           push_result, pop_result, pop_now, step_allowed, record_step;
     int             u, ch, pop_lane, settle_point, window_length, idx;
     int             taken_now, dropped_now, closed_now;
     logic [11:0]    x0;
@@ -323,12 +325,13 @@ module nozzle_monitor_model
       if (flight[k].valid && flight[k].age + 1 >= 28 && flight[k].age + 1 <= 40) step_allowed = 1'b0;
     end
 
-    if (command_busy && step_allowed) begin
+    // record command steps from C+2
+    record_step = command_busy && !command_new && !read_wait && step_allowed
+                  && (command_code == CMD_RECORD_READ || command_code == CMD_RECORD_WRITE || command_code == CMD_CLEAR);
+    if (record_step) begin
       if (command_code == CMD_RECORD_WRITE) record_bank[record_index] <= {record_high, record_low};
-      if (command_code == CMD_CLEAR) begin
-        record_bank[{1'b0, clear_address}] <= '0;
-        record_bank[{1'b1, clear_address}] <= '0;
-      end
+      if (command_code == CMD_CLEAR)
+        for (int l = 0; l < LANES; l++) record_bank[l * LANE_RECORDS + int'(clear_address)] <= '0;
     end
 
     if (!core_rst_n_eff) begin
@@ -362,6 +365,7 @@ module nozzle_monitor_model
       record_low    <= '0;
       record_high   <= '0;
       command_busy  <= 1'b0;
+      command_new   <= 1'b0;
       command_code  <= '0;
       clear_address <= '0;
       read_wait     <= 1'b0;
@@ -375,6 +379,7 @@ module nozzle_monitor_model
       count_cycles  <= '0;
       acknowledge   <= 1'b0;
       return_done   <= 1'b0;
+      return_data   <= '0;
       first_edge    <= 1'b1;
     end else begin
       taken_now   = 0;
@@ -645,6 +650,7 @@ module nozzle_monitor_model
               ADDR_COMMAND:
                 if (!command_busy && data >= 32'd1 && data <= 32'd4) begin
                   command_busy  <= 1'b1;
+                  command_new   <= 1'b1;
                   command_code  <= data[2:0];
                   clear_address <= '0;
                 end
@@ -657,6 +663,7 @@ module nozzle_monitor_model
 
       // record commands and snapshot, read data over a ring write
       if (command_busy) begin
+        command_new <= 1'b0;
         case (command_code)
           CMD_SNAPSHOT: begin
             stat_samples <= count_samples;
@@ -671,16 +678,16 @@ module nozzle_monitor_model
               record_high  <= read_words[63:32];
               read_wait    <= 1'b0;
               command_busy <= 1'b0;
-            end else if (step_allowed) begin
+            end else if (record_step) begin
               read_words <= record_bank[record_index];
               read_wait  <= 1'b1;
             end
           CMD_RECORD_WRITE:
-            if (step_allowed) command_busy <= 1'b0;
+            if (record_step) command_busy <= 1'b0;
           CMD_CLEAR:
-            if (step_allowed) begin
-              clear_address <= clear_address + 9'd1;
-              if (clear_address == 9'd511) command_busy <= 1'b0;
+            if (record_step) begin
+              clear_address <= clear_address + 10'd1;
+              if (int'(clear_address) == LANE_RECORDS - 1) command_busy <= 1'b0;
             end
           default: command_busy <= 1'b0;
         endcase
@@ -748,12 +755,10 @@ module nozzle_monitor_model
           request    <= 1'b1;
           ring_state <= RING_WAIT;
         end
+        // Once the request has risen, only the acknowledge ends the wait.
         RING_WAIT: begin
           out_data <= '0;
-          if (core_reset_sync[1]) begin
-            request    <= 1'b0;
-            ring_state <= RING_START;
-          end else if (acknowledge_sync[1]) begin
+          if (acknowledge_sync[1]) begin
             request      <= 1'b0;
             send_byte[1] <= {return_done, transfer_write, transfer_address};
             if (return_done && !transfer_write) begin
