@@ -422,8 +422,9 @@ During a core reset and at the first edge after it ends, ``desc_ready`` and
 in flight are lost. During a ring reset ``ring_out_valid`` is low, and a frame
 being received or sent is lost. A ring reset alone abandons an access in
 flight (the frame is lost, and the core drops its acknowledge when it sees the
-request fall), and a core reset alone answers the frame in flight as
-discarded, so neither replays nor invents a register access.
+request fall). A core reset alone answers a request that is already in its
+synchronizer when the reset ends as discarded, and performs one that reaches
+it later as usual, so neither reset replays nor invents a register access.
 
 Minimum reset lengths:
 

@@ -194,10 +194,7 @@ module classifier #(
       command_busy <= 1'b0;
       command_final <= 1'b0;
       read_capture <= 1'b0;
-      cmd_read_done <= 1'b0;
     end else begin
-      cmd_read_done <= 1'b0;
-
       if (!command_busy && cmd_start && cmd_code != 2'd0) begin
         command_busy <= 1'b1;
         command_code <= cmd_code;
@@ -222,14 +219,17 @@ module classifier #(
       if (read_capture) begin
         read_capture <= 1'b0;
         command_busy <= 1'b0;
-        cmd_read_done <= 1'b1;
-        cmd_read_low <= rec_dout1[64*command_lane +: 32];
-        cmd_read_high <= rec_dout1[64*command_lane+32 +: 32];
       end
     end
   end
 
   assign cmd_busy = command_busy;
+
+  // The read word goes from the macros straight into RECORD_LOW and RECORD_HIGH at the edge after
+  // the step, on the same path as the baseline read above.
+  assign cmd_read_done = read_capture;
+  assign cmd_read_low = rec_dout1[64*command_lane +: 32];
+  assign cmd_read_high = rec_dout1[64*command_lane+32 +: 32];
 
   // RECORD MACRO PINS
   for (genvar L = 0; L < LANE_COUNT; L++) begin : g_lane

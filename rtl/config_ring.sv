@@ -70,15 +70,13 @@ module config_ring (
   logic        addressed;
   logic [7:0]  next_hop;
   logic        answer;
-  logic        abandon;
   logic        emit;
   logic [7:0]  send_byte;
 
   assign next_hop = frame[47:40] - 8'd1;
   assign addressed = next_hop == 8'd0;
   assign take = frame_end && state == RING_IDLE && !acknowledge_seen;
-  assign abandon = state == RING_WAIT && core_in_reset;
-  assign answer = state == RING_WAIT && !core_in_reset && acknowledge_seen;
+  assign answer = state == RING_WAIT && acknowledge_seen;
   assign emit = state == RING_SEND || answer;
 
   always_ff @(posedge ring_clk or posedge ring_reset) begin
@@ -98,8 +96,9 @@ module config_ring (
           request <= 1'b1;
           state <= RING_WAIT;
         end
+        // Wait for the acknowledge whatever the core reset does, so the done bit tells what the core answered.
         RING_WAIT: begin
-          if (abandon || answer) begin
+          if (answer) begin
             request <= 1'b0;
             state <= RING_SEND;
           end
@@ -178,6 +177,8 @@ module config_ring (
     .q    (request_seen)
   );
 
+  // A request found at the first edge after a core reset may have been performed before it, so it
+  // is answered as discarded rather than performed again.
   assign reg_access = request_seen && !acknowledge && !core_reset && !reset_recent;
   assign discard = request_seen && !acknowledge && !core_reset && reset_recent;
   assign reg_write = buffer_write;
@@ -196,9 +197,11 @@ module config_ring (
   end
 
   // RETURN REGISTER
-  // No reset: the ring side reads it only after the acknowledge has crossed.
   always_ff @(posedge clk) begin
-    if (reg_access) begin
+    if (core_reset) begin
+      return_done <= 1'b0;
+      return_data <= 32'd0;
+    end else if (reg_access) begin
       return_done <= 1'b1;
       return_data <= reg_rdata;
     end else if (discard) begin

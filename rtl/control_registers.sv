@@ -158,20 +158,18 @@ module control_registers #(
   // COMMANDS
   always_ff @(posedge clk) begin
     if (core_reset) begin
-      cmd_start <= 1'b0;
-      cmd_code <= 2'd0;
       snapshot_due <= 1'b0;
     end else begin
-      cmd_start <= start_record;
       snapshot_due <= start_snapshot;
-      if (start_record)
-        cmd_code <= reg_wdata[1:0];
     end
   end
 
-  // The classifier raises cmd_busy at the edge at which it takes cmd_start, so busy has no gap.
-  // A record read stays busy until its data has landed in RECORD_LOW and RECORD_HIGH.
-  assign command_busy = cmd_start || snapshot_due || cmd_busy || cmd_read_done;
+  // A record command goes to the classifier in the cycle of the ring write, so that its first step
+  // can be taken two edges after the write. The classifier holds busy from the write edge until the
+  // command ends, a record read until its data is in RECORD_LOW and RECORD_HIGH.
+  assign cmd_start = start_record;
+  assign cmd_code = reg_wdata[1:0];
+  assign command_busy = snapshot_due || cmd_busy;
 
   assign cmd_index = record_index;
   assign cmd_low = record_low;

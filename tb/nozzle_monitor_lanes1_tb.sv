@@ -134,11 +134,14 @@ module nozzle_monitor_lanes1_tb;
     logic [47:0] frame = {8'h01, 1'b0, write, 6'(address), data};
     int waited = 0;
     frames.delete();
+    // Inputs change 1 ns after the edge so that no simulator orders them against it.
     @(posedge ring_clk);
+    #1;
     for (int k = 0; k < 6; k++) begin
       ring_in_valid <= 1'b1;
       ring_in_data <= frame[47 - 8 * k -: 8];
       @(posedge ring_clk);
+      #1;
     end
     ring_in_valid <= 1'b0;
     while (frames.size() == 0 && waited < 100) begin

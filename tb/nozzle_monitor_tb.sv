@@ -1812,9 +1812,10 @@ module nozzle_monitor_tb;
       repeat (6) @(posedge ring_clk);
       received_frames.delete();
       register_read(1, value);
-      if (value !== 0)
+      // A write returned done may have been performed after the reset; one not done must have left no trace.
+      if (!(returned && done) && value !== 0)
         fail($sformatf("CONTROL reads %0h after a core reset %0d cycles after the idle cycle of its write (%0s)", value, d,
-                       !returned ? "lost" : (done ? "done" : "not done")));
+                       !returned ? "lost" : "not done"));
       register_value[DUT][1] = value;
     end
     enable_again();
