@@ -35,7 +35,7 @@ SRAM_LEF = $(KIT)/$(SRAM).lef
 FLOW_SDC = constraints/flow.sdc
 SYNTH_DONT_USE = sky130_fd_sc_hd__probe_* sky130_fd_sc_hd__probec_* sky130_fd_sc_hd__lpflow_*
 
-.PHONY: all kit synth floorplan place early clean check-floorplan check-floorplan-bad bench-lanes1 picture ci-function cts route finish clock-report clock-report-bad
+.PHONY: all kit synth floorplan place early clean check-floorplan check-floorplan-bad bench-lanes1 picture ci-function cts route finish clock-report clock-report-bad ci-routed
 
 all: place
 
@@ -176,6 +176,10 @@ picture: $(PLACED_DEF)
 # SIGN-OFF
 early:
 	signoff run signoff/$(DESIGN).toml --early $(PLACED_DEF)
+
+# Router violations, opens, antennas and slack of the routed design, with extracted parasitics.
+ci-routed:
+	signoff run signoff/$(DESIGN).toml --only routing,antenna,parasitics,slack,electrical,clocks --out build/signoff/routed -j 8
 
 # The function checks need only the sources.
 ci-function:

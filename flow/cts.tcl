@@ -31,7 +31,8 @@ proc add_clock_cell { name cell x y input_net } {
   set inst [odb::dbInst_create $block [[ord::get_db] findMaster $cell] $name]
   $inst setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
   $inst setPlacementStatus PLACED
-  set net [odb::dbNet_create $block $name]
+  # The net takes its own name, since a netlist may not give a cell and a net one name.
+  set net [odb::dbNet_create $block ${name}_out]
   $net setSigType CLOCK
   [$inst findITerm A] connect $input_net
   [$inst findITerm X] connect $net
