@@ -32,3 +32,38 @@ reason = "scan flops are swapped in after the floorplan and stitched by location
 
 [power]
 workload = "test=workload"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring.acknowledge", "u_ring.request"]
+reason = "levels of the four-phase ring handshake, each through a two-flop synchronizer in the receiving domain"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core_reset.g_sync_assert.u_sync.stage2"]
+to = ["u_ring.u_core_reset_sync.stage1"]
+reason = "the core's reset state, passed into the ring domain as a level so that a frame finding the core in reset returns not done"
+
+[[crossing]]
+scheme = "reset"
+from = ["ring_rst_n"]
+to = ["u_ring_reset.g_async_assert.u_sync.stage1", "u_ring_reset.g_async_assert.u_sync.stage2"]
+modes = ["func"]
+reason = "the ring reset asserts asynchronously and releases through its two-flop synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_core_reset.g_sync_assert.u_sync.stage1"]
+modes = ["func"]
+reason = "the core reset enters through the D input of its two-flop synchronizer, so it asserts and releases on clk edges"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring.return_done", "u_ring.return_data"]
+reason = "the core's answer is held from its acknowledge until the request falls, and the ring side loads it only when the synchronized acknowledge rises"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring.buffer_address", "u_ring.buffer_data", "u_ring.buffer_write"]
+reason = "the transfer buffer is held from R7 until the acknowledge is seen, and the core reads it only at the edge its synchronized request rises"
