@@ -133,3 +133,18 @@ and 612 share channel pair 1 and fire together. Channel 9 rings for longer
 than one window, because its window opens only after nozzle 100's window
 closes. Both results must be valid, and ``STAT_DROPPED`` must stay 0. This
 covers review finding L4.
+
+Known weaknesses
+----------------
+
+* The scan outputs are not compared. In the RTL they are tied low, and in the
+  netlist they are driven by the last flop of each chain, so no single
+  expected value serves both. The scan shift simulation checks them in the
+  layout instead.
+* One mutant survives the sign-off draw: ``u_classifier.nozzle[9]`` inverted
+  in its hold path, so that the bit toggles while no entry is being judged.
+  The register is loaded at P+34 and read only at P+35, P+37 and P+39, where
+  the toggled value equals the loaded one, and two entries are always at
+  least 16 edges apart. No input sequence after reset can show it, so no test
+  can catch it; a bench copy with the mutant passes every run. The draw still
+  passes its bar.
