@@ -35,7 +35,7 @@ SRAM_LEF = $(KIT)/$(SRAM).lef
 FLOW_SDC = constraints/flow.sdc
 SYNTH_DONT_USE = sky130_fd_sc_hd__probe_* sky130_fd_sc_hd__probec_* sky130_fd_sc_hd__lpflow_*
 
-.PHONY: all kit synth floorplan place early clean check-floorplan check-floorplan-bad bench-lanes1 picture ci-function cts route finish clock-report clock-report-bad ci-routed
+.PHONY: all kit synth floorplan place early clean check-floorplan check-floorplan-bad bench-lanes1 picture ci-function cts route finish clock-report clock-report-bad ci-routed reset-check reset-check-bad
 
 all: place
 
@@ -166,6 +166,23 @@ bench-lanes1:
 		status=$$?; tail -3 $(LANES1_DIR)/run.log; test $$status -eq 0
 	test "$$(tail -1 $(LANES1_DIR)/run.log)" = "BENCH PASS"
 
+# RESET CHECK
+# Four-state simulation: no control output may be unknown once both resets have acted.
+RESET_DIR = $(CURDIR)/build/reset_check
+RESET_SOURCES = $(RTL_FILES) sim/$(SRAM).sv sim/sky130_fd_sc_hd__sdlclkp_4.sv tests/reset_unknown_tb.sv
+
+reset-check:
+	mkdir -p $(RESET_DIR)
+	$(SIMULATOR) --top reset_unknown_tb $(RESET_SOURCES) > $(RESET_DIR)/run.log 2>&1; \
+		status=$$?; grep -v warning $(RESET_DIR)/run.log | tail -3; test $$status -eq 0
+	grep -q '^Reset check PASSED' $(RESET_DIR)/run.log
+
+# Without the core reset the same check must fail.
+reset-check-bad:
+	mkdir -p $(RESET_DIR)
+	! $(SIMULATOR) --top reset_unknown_tb $(RESET_SOURCES) +skip_core_reset > $(RESET_DIR)/bad.log 2>&1
+	grep -q 'Reset check FAILED' $(RESET_DIR)/bad.log
+
 # LAYOUT PICTURE
 # doc/layout_placed.png is made here; the view skips cells at small sizes, so it is drawn large and reduced.
 picture: $(PLACED_DEF)
@@ -183,7 +200,7 @@ ci-routed:
 
 # The function checks need only the sources.
 ci-function:
-	signoff run signoff/$(DESIGN).toml --only lock,design,bench,mutants --out build/signoff/function -j 6
+	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants --out build/signoff/function -j 6
 
 clean:
 	rm -rf $(BUILD)
