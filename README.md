@@ -20,21 +20,26 @@ east, lane back ends and the extractor in the central column), drawn by
 ## Targets and results
 
 Figures are from the runs in [runs/](runs/runs.csv), each named with its run
-and the commit it was built from. Timing is at ss (1.60 V, 100 C) with 5% OCV
-and 0.28 ns setup uncertainty.
+and the commit it was built from. Timing is sign-off's, at ss (1.60 V, 100 C)
+with max RC, and at ff with min RC for hold, with 5% OCV, 0.28 ns setup and
+0.05 ns hold uncertainty and extracted parasitics. Paths through the SRAMs
+rest on their typical-only view with a 10% derate and are estimates.
 
 | target | limit | measured | run, commit | state |
 | --- | --- | --- | --- | --- |
-| core clock | 108 MHz, WNS within 5% of the period at placement | WNS -0.158 ns, TNS -3.97 ns (placed, scan stitched) | r03, f2829d4 | met at placement |
-| core clock, routed | no negative slack in any mode and corner | slack passes in func and shift at three corners, 120 clock nets without parasitics | r04, e3916f4 | open: parasitics fail on the clock tree's net names |
-| ring clock | 25 MHz | within the slack check above | r04, e3916f4 | as above |
-| insertion delay, skew | at most 4.0 ns and 0.6 ns at ss | 3.13 ns and 0.30 ns on estimated wires | r04 (clock tree), e234054 | met before extraction |
+| core clock 108 MHz, func | no negative slack | setup +0.241 ns (ss), hold +0.087 ns (ff) | r05, d727e3a | met |
+| scan shift 25 MHz, shift | no negative slack | setup +0.811 ns (ss), hold +0.087 ns (ff) | r05, d727e3a | met |
+| placed WNS | within 5% of the period (-0.46 ns) | -0.158 ns with scan stitched, before the tree | r03, f2829d4 | met |
+| insertion delay, skew | at most 4.0 ns and 0.6 ns at ss | 2.94 ns and 0.437 ns | r05, d727e3a | met |
+| port budgets | sense 4.2, desc 3.7, result 4.6, ring 16 ns | port skew 0.188 ns, budgets held by the sdc and clocks checks | r05, d727e3a | met |
+| slew, capacitance, fanout | Liberty and SDC limits | 19 of 19 items pass; 264 SRAM pins held to the SDC's limit | r05, d727e3a | met |
 | starting utilization, aspect | 56%, 1.3 to 1 | 56.9%, 1.301 | r03, f2829d4 | met |
-| outline | under 7 mm2 (size estimate) | core 3,116.5 x 2,396.3 um (7.47 mm2) | r03, f2829d4 | over, see below |
-| placed cells | about 78,000 | 81,500 synthesized, 91,061 placed | r03, f2829d4 | 17% over the estimate, see below |
-| throughput | 2,000 samples per 1,000 cycles, 0 dropped | 2,000 and 0 (`+test=workload`) | bench, 706eb56 | met |
-| routing | no overflow, no DRC, met1 to met4 | 0 router violations, 0 antenna violations | r04, e3916f4 | met |
-| static IR drop | 3% per rail at 8 mW per macro | 0.29% to 0.97% on estimated power | floorplan trial | estimate, sign-off run open |
+| outline | under 7 mm2 (size estimate) | die 3,124.9 x 2,408.0 um (7.52 mm2) | r05, d727e3a | over, see below |
+| placed cells | about 78,000 | 81,154 synthesized, 97,166 placed after the tree and repair | r05, d727e3a | 4% over at synthesis, see below |
+| throughput | 2,000 samples per 1,000 cycles, 0 dropped | 2,000 and 0 (`+test=workload`) | r05, d727e3a | met |
+| routing | signals on met1 to met4, no DRC | 0 router violations, 0 DRC, 0 antenna, LVS clean | r05, d727e3a | met |
+| coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 | 99.2% and 98.7%; 29 of 30 and 20 of 20 | r05, d727e3a | met |
+| static IR drop | 3% per rail at 8 mW per macro | 0.29% to 0.97% on estimated power (floorplan trial) | r05 could not run it | open |
 | scan | 8 chains, 7 on clk and 1 on ring_clk | 1,655 to 1,656 flops on clk, 121 on ring_clk, shift passes | r03, f2829d4 | met |
 
 The outline is decided by the 56% utilization and the 1.3 aspect, not by the
@@ -42,26 +47,29 @@ size estimate: the kit's macro is 0.2845 mm2, not the 0.25 mm2 that the
 estimate assumed, so twelve macros and 0.86 mm2 of cells need a core of about
 7.6 mm2 at 56% (review finding B1). The cell count was taken at the first
 synthesis of the full RTL and is reported as it is; nothing was padded or cut.
+The placed count includes scan link buffers, the scan enable tree, the clock
+tree and about 1,600 hold buffers.
 
 ## What is closed and what is open
 
 Closed:
 
-- Specification (doc/interface.rst, doc/arithmetic.rst, doc/plan.rst), the
-  review table (doc/design_review.rst), the cycle-exact reference model and
-  the self-checking testbench.
+- Specification (interface, arithmetic and plan), the review table, the
+  cycle-exact reference model and the self-checking testbench, whose ten runs
+  pass on the RTL.
 - Full-size RTL with two lanes and twelve macros; synthesis, floorplan, scan
   swap and stitching, placement, the designed clock tree, routing and the GDS.
-- Placed WNS within 5% of the period; early sign-off on the placed DEF.
-- Equivalence of the synthesized netlist with the RTL.
+- Every check of the first full sign-off run but those listed below, in both
+  modes and at three corners.
 
 Open:
 
-- Bench runs listed in tb/pending (the reset runs) and mutants: see
-  tb/pending.
-- A full sign-off run in both modes on the routed design, with coverage,
-  mutants, gate simulation, power and IR drop.
+- Power and static IR drop: the first full run could not judge them, because
+  the bench compared the scan outputs, which the netlist drives from the
+  chains. The comparison is mended and the run is repeated.
+- runs/signoff.csv, which the record check needs, is written by the next run.
 - Revision B ECO, hand-off views (LEF, Liberty) and the release.
+- Review case 2 of the second reading (no firing marker on the sense stream).
 
 This design is not signed off.
 
@@ -69,7 +77,7 @@ This design is not signed off.
 
 | command | what it does |
 | --- | --- |
-| `bash .ci/run` | the CI test command: function checks, flow through placement, early sign-off, floorplan and scan checks, equivalence, one-lane bench |
+| `bash .ci/run` | the CI test command: function checks, the flow through routing and the GDS, early sign-off, floorplan, scan, clock and reset checks with their bad inputs, equivalence of the placed netlist, a routed-design sign-off, the one-lane bench |
 | `make synth` | synthesis of the RTL in design.json |
 | `make place` | floorplan, scan swap, placement and scan stitching |
 | `make cts route finish` | clock tree, routing, GDS |
@@ -79,6 +87,7 @@ This design is not signed off.
 | `make clock-report`, `make clock-report-bad` | insertion delay and skew at ss, and the failure on a bad tree |
 | `make eqcheck` | equivalence of a netlist with the RTL |
 | `make bench-lanes1` | the one-lane testbench (outside sign-off, since it sets the parameter) |
+| `make reset-check`, `make reset-check-bad` | four-state check that no control output is unknown after reset, and its failure without the core reset |
 | `make picture` | the layout picture |
 
 Sign-off is the machine's `signoff` command, configured in
