@@ -194,9 +194,9 @@ picture: $(PLACED_DEF)
 early:
 	signoff run signoff/$(DESIGN).toml --early $(PLACED_DEF)
 
-# Router violations, opens, antennas and slack of the routed design, with extracted parasitics.
+# Placement, macros, supplies, router violations, opens, antennas and slack of the routed design.
 ci-routed:
-	signoff run signoff/$(DESIGN).toml --only routing,antenna,parasitics,slack,electrical,clocks --out build/signoff/routed -j 8
+	signoff run signoff/$(DESIGN).toml --only placement,macros,grid,routing,antenna,parasitics,slack,electrical,clocks --out build/signoff/routed -j 8
 
 # The function checks need only the sources.
 ci-function:
