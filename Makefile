@@ -35,7 +35,7 @@ SRAM_LEF = $(KIT)/$(SRAM).lef
 FLOW_SDC = constraints/flow.sdc
 SYNTH_DONT_USE = sky130_fd_sc_hd__probe_* sky130_fd_sc_hd__probec_* sky130_fd_sc_hd__lpflow_*
 
-.PHONY: all kit synth floorplan place early clean check-floorplan check-floorplan-bad bench-lanes1 picture ci-function cts route finish clock-report clock-report-bad ci-routed reset-check reset-check-bad
+.PHONY: all kit synth floorplan place early clean check-floorplan check-floorplan-bad bench-lanes1 picture ci-function cts route finish clock-report clock-report-bad ci-routed reset-check reset-check-bad signoff
 
 all: place
 
@@ -197,6 +197,12 @@ early:
 # Placement, macros, supplies, router violations, opens, antennas and slack of the routed design.
 ci-routed:
 	signoff run signoff/$(DESIGN).toml --only placement,macros,grid,routing,antenna,parasitics,slack,electrical,clocks --out build/signoff/routed -j 8
+
+# Every level from a clean checkout to GDS, the whole sign-off run and the project's own checks.
+# Revision B has no configuration yet, so only revision A is judged here.
+signoff: finish
+	signoff run signoff/$(DESIGN).toml --out build/signoff/$(DESIGN) -j 10
+	$(MAKE) check-floorplan scan_shift clock-report reset-check bench-lanes1
 
 # The function checks need only the sources.
 ci-function:

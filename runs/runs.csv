@@ -5,3 +5,4 @@ r03,2026-12-22,f2829d4,place with scan stitched,-0.158,-3.970,0.126,,,4381403,91
 r04,2026-12-22,e3916f4 with the RTL of 21:20 (ring fixes in progress),route and GDS,0.000,0.000,0.152,0 at the end of global routing,0,,
 r05,2026-12-22,d727e3a (RTL 06c10a1),full sign-off run,0.241,0.000,0.087,0,0,7468131,97166
 r06,2026-12-22,89d4159 (trial on r05's database),revision B ECO trial routed,,,,,0,,
+r07,2026-12-22,24784a3 (layout of r05),full sign-off run: PASS,0.241,0.000,0.087,0,0,7468131,97166
