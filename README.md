@@ -27,7 +27,7 @@ rest on their typical-only view with a 10% derate and are estimates.
 
 | target | limit | measured | run, commit | state |
 | --- | --- | --- | --- | --- |
-| core clock 108 MHz, func | no negative slack | setup +0.241 ns (ss), hold +0.087 ns (ff) | r05, d727e3a | met |
+| core clock 108 MHz, func | no negative slack | setup +0.241 ns (ss), hold +0.087 ns (ff) | r07, 24784a3 (layout of d727e3a) | met |
 | scan shift 25 MHz, shift | no negative slack | setup +0.811 ns (ss), hold +0.087 ns (ff) | r05, d727e3a | met |
 | placed WNS | within 5% of the period (-0.46 ns) | -0.158 ns with scan stitched, before the tree | r03, f2829d4 | met |
 | insertion delay, skew | at most 4.0 ns and 0.6 ns at ss | 2.94 ns and 0.437 ns | r05, d727e3a | met |
@@ -39,7 +39,8 @@ rest on their typical-only view with a 10% derate and are estimates.
 | throughput | 2,000 samples per 1,000 cycles, 0 dropped | 2,000 and 0 (`+test=workload`) | r05, d727e3a | met |
 | routing | signals on met1 to met4, no DRC | 0 router violations, 0 DRC, 0 antenna, LVS clean | r05, d727e3a | met |
 | coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 | 99.2% and 98.7%; 29 of 30 and 20 of 20 | r05, d727e3a | met |
-| static IR drop | 3% per rail at 8 mW per macro | 0.29% to 0.97% on estimated power (floorplan trial) | r05 could not run it | open |
+| static IR drop | 3% per rail at 8 mW per macro | 0.096% fed over the met5 pins (316 mW workload); up to 0.97% fed at strap ends on estimated power | r07, 24784a3 | met, see runs/r07 |
+| revision B S6 slack | room for the clamp | 7.44 ns in revision A; 2.99 ns with the clamp (trial ECO, 371 cells added, none moved) | r06, 8b846b0 | trial only |
 | scan | 8 chains, 7 on clk and 1 on ring_clk | 1,655 to 1,656 flops on clk, 121 on ring_clk, shift passes | r03, f2829d4 | met |
 
 The outline is decided by the 56% utilization and the 1.3 aspect, not by the
@@ -52,26 +53,29 @@ tree and about 1,600 hold buffers.
 
 ## What is closed and what is open
 
-Closed:
+Revision A passes the whole sign-off command (SIGNOFF PASS, run r07): 29
+checks in both modes (`func`, `shift`) at ss, tt and ff, including bench,
+coverage, mutants, gate simulation, equivalence, crossings, slack, clocks,
+power, static drop, DRC and LVS. The project's own checks (floorplan and
+scan targets, scan shift, clock insertion and skew, four-state reset) pass
+and fail on their bad inputs. Every path through the SRAMs, and the power and
+drop figures, rest on the macros' typical-only view and are estimates.
 
-- Specification (interface, arithmetic and plan), the review table, the
-  cycle-exact reference model and the self-checking testbench, whose ten runs
-  pass on the RTL.
-- Full-size RTL with two lanes and twelve macros; synthesis, floorplan, scan
-  swap and stitching, placement, the designed clock tree, routing and the GDS.
-- Every check of the first full sign-off run but those listed below, in both
-  modes and at three corners.
+RTL freeze: the RTL is frozen at commit 06c10a1. A later RTL change needs a
+reason from a report, a review or a failing test.
 
 Open:
 
-- Power and static IR drop: the first full run could not judge them, because
-  the bench compared the scan outputs, which the netlist drives from the
-  chains. The comparison is mended and the run is repeated.
-- runs/signoff.csv, which the record check needs, is written by the next run.
-- Revision B ECO, hand-off views (LEF, Liberty) and the release.
-- Review case 2 of the second reading (no firing marker on the sense stream).
-
-This design is not signed off.
+- Revision B: only a trial ECO on the routed database exists (run r06), with
+  no RTL patch, sign-off configuration or GDS, so the delivery as a whole is
+  not signed off.
+- Hand-off views (LEF, Liberty, SPEF and SDC under a hand-off target).
+- Review case 2 of the second reading: the sense stream carries no firing
+  marker, so a pending binding can open on the previous nozzle's remaining
+  ringing when the front end sends more samples per firing than the window
+  takes. The specification states the rule; the ports are unchanged.
+- The DRC deck did not check density, and the static drop was fed over all
+  met5 supply pins rather than the chip's bumps.
 
 ## Building and testing
 
@@ -86,6 +90,7 @@ This design is not signed off.
 | `make scan_shift`, `make scan_shift_cut` | gate-level shift through every chain, and its failure on a cut chain |
 | `make clock-report`, `make clock-report-bad` | insertion delay and skew at ss, and the failure on a bad tree |
 | `make eqcheck` | equivalence of a netlist with the RTL |
+| `make signoff` | the flow to GDS, the whole sign-off run and the project's own checks |
 | `make bench-lanes1` | the one-lane testbench (outside sign-off, since it sets the parameter) |
 | `make reset-check`, `make reset-check-bad` | four-state check that no control output is unknown after reset, and its failure without the core reset |
 | `make picture` | the layout picture |
