@@ -30,9 +30,9 @@ eq_list = $(subst ' ','$(eq_comma) ',$(patsubst %,'%',$(strip $(1))))
 eq_scan = $(filter yes,$(EQ_SCAN))
 eq_copy = $(if $(eq_scan),python3 tools/remove_outputs.py --top $(DESIGN) --output $(2) $(1) $(EQ_SCAN_OUTPUTS),cp $(1) $(2))
 
-.PHONY: eqcheck
+.PHONY: equivalence
 
-eqcheck: $(EQ_NETLIST)
+equivalence: $(EQ_NETLIST)
 	rm -rf $(EQ_RUN)
 	mkdir -p $(EQ_RUN)/in $(EQ_RUN)/out
 	$(GATESYN) ref --top $(DESIGN) $(addprefix -G ,$(EQ_PARAMETERS)) --lib $(SLOW_CELL_LIB) --lib $(SRAM_LIB) \
