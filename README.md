@@ -89,7 +89,7 @@ Open:
 | `make check-floorplan`, `make check-floorplan-bad` | floorplan and scan targets, and the check failing on a bad input |
 | `make scan_shift`, `make scan_shift_cut` | gate-level shift through every chain, and its failure on a cut chain |
 | `make clock-report`, `make clock-report-bad` | insertion delay and skew at ss, and the failure on a bad tree |
-| `make eqcheck` | equivalence of a netlist with the RTL |
+| `make equivalence` | equivalence of a netlist with the RTL |
 | `make signoff` | the flow to GDS, the whole sign-off run and the project's own checks |
 | `make bench-lanes1` | the one-lane testbench (outside sign-off, since it sets the parameter) |
 | `make reset-check`, `make reset-check-bad` | four-state check that no control output is unknown after reset, and its failure without the core reset |
