@@ -80,12 +80,14 @@ $(RESULTS)/1_2_yosys.sdc: $(wildcard constraints/*.sdc)
 floorplan: $(RESULTS)/1_2_yosys.v $(RESULTS)/1_2_yosys.sdc $(SRAM_LIB) $(SRAM_LEF)
 	$(FLOW) floorplan
 
+# Timing scripts on a saved database read the mission constraints at both corners.
+TIMING_SCRIPT = MODE_SDC=constraints/func.sdc PARASITICS=flow/parasitics.tcl \
+	SLOW_LIBS="$(SLOW_CELL_LIB) $(SRAM_LIB)" FAST_LIBS="$(FAST_CELL_LIB) $(SRAM_LIB)" $(LAYOUT_SCRIPT)
+
 place: floorplan
 	$(FLOW) place
 	ODB=$(RESULTS)/3_place.odb DEF=$(PLACED_DEF) $(LAYOUT_SCRIPT) flow/write_def.tcl
-	ODB=$(RESULTS)/3_place.odb MODE_SDC=constraints/func.sdc PARASITICS=flow/parasitics.tcl \
-		SLOW_LIBS="$(SLOW_CELL_LIB) $(SRAM_LIB)" FAST_LIBS="$(FAST_CELL_LIB) $(SRAM_LIB)" \
-		$(LAYOUT_SCRIPT) flow/report_placed.tcl > $(REPORTS)/placed_timing.rpt
+	ODB=$(RESULTS)/3_place.odb $(TIMING_SCRIPT) flow/report_placed.tcl > $(REPORTS)/placed_timing.rpt
 
 # FLOORPLAN AND SCAN TARGETS
 check-floorplan: place
@@ -104,7 +106,7 @@ SCAN_LENGTHS = $(SCAN_DIR)/chain_lengths.args
 SCAN_SOURCES = $(CELL_KIT)/verilog/primitives.v $(CELL_KIT)/verilog/sky130_fd_sc_hd.v \
 	sim/$(SRAM).sv tests/scan_shift_tb.sv
 
-.PHONY: scan_shift scan_shift_cut
+.PHONY: scan_shift scan_shift_cut equivalence-placed
 
 $(SCAN_LENGTHS): $(SCAN_LAYOUT) scripts/scan_chains.tcl
 	mkdir -p $(SCAN_DIR)
@@ -124,6 +126,10 @@ scan_shift_cut: $(SCAN_LENGTHS)
 	grep '^Chain\|^FATAL' $(SCAN_DIR)/shift_cut.log
 	grep -q 'Scan shift FAILED' $(SCAN_DIR)/shift_cut.log
 
+# The netlist written from the placed layout holds the scan chains.
+equivalence-placed: $(SCAN_LENGTHS)
+	$(MAKE) equivalence EQ_NETLIST=$(SCAN_NETLIST)
+
 # CLOCK TREE AND ROUTING
 cts: place
 	$(FLOW) cts
@@ -139,8 +145,7 @@ finish: route
 
 CTS_ODB ?= $(RESULTS)/4_cts.odb
 CLOCK_DIR ?= $(BUILD)/clock
-CLOCK_REPORT = MODE_SDC=constraints/func.sdc PARASITICS=flow/parasitics.tcl SLOW_LIBS="$(SLOW_CELL_LIB) $(SRAM_LIB)" \
-	FAST_LIBS="$(FAST_CELL_LIB) $(SRAM_LIB)" $(LAYOUT_SCRIPT) scripts/clock_report.tcl
+CLOCK_REPORT = $(TIMING_SCRIPT) scripts/clock_report.tcl
 
 clock-report: kit
 	mkdir -p $(CLOCK_DIR)
