@@ -26,6 +26,7 @@ port                     dir    clock     meaning
 ``sense_valid[1:0]``     in     clk       bit k qualifies sample k
 ``sense_channel[7:0]``   in     clk       channel of sample k in bits 4k+3 to 4k
 ``sense_sample[23:0]``   in     clk       sample k in bits 12k+11 to 12k, two's complement
+``sense_first[1:0]``     in     clk       bit k marks sample k as the first of a firing
 ``desc_valid``           in     clk       descriptor offered
 ``desc_ready``           out    clk       descriptor taken at an edge where both are high
 ``desc_nozzle[9:0]``     in     clk       nozzle 0 to 1023
@@ -69,18 +70,24 @@ served in slot s and holds one active and one pending binding between its two
 channels. Everything below that is said of a channel then holds for a channel
 pair, except that the sample buffers stay per channel and a buffer keeps only
 samples of the channel that the pair's active binding belongs to. Samples of
-the pair's other channel are discarded and not counted.
+the pair's other channel are discarded and counted as discarded. A marker
+therefore counts only on the channel of the pair's active binding, and a
+pending binding on the other channel opens on that channel's first marked
+sample after the active binding has ended.
 
 Sense stream
 ------------
 
 The sense stream has no back-pressure. At every edge E the block registers
-``sense_valid``, ``sense_channel`` and ``sense_sample``, and at E+1 it writes
-each valid sample into its channel's sample buffer, sample 0 before sample 1.
-Each channel has a buffer of two entries.
+``sense_valid``, ``sense_first``, ``sense_channel`` and ``sense_sample``, and
+at E+1 it writes each valid sample with its marker bit into its channel's
+sample buffer, sample 0 before sample 1. The front end sets ``sense_first[k]``
+on the first sample that it sends on a channel after each firing, which is
+called the marked sample below. ``sense_first[k]`` is ignored while
+``sense_valid[k]`` is low. Each channel has a buffer of two entries.
 
-* A sample for a channel without an active binding is discarded and is not
-  counted.
+* A sample for a channel without an active binding is discarded and counted
+  as discarded.
 * A sample for a channel with an active binding whose buffer is full replaces
   the oldest entry and is counted as dropped.
 * At an edge where a slot takes the oldest entry and a sample is written to
@@ -103,39 +110,76 @@ Each channel has an active and a pending binding. At the edge after a
 descriptor is taken, and at every later edge while it waits, it moves from the
 input register into its channel's active binding if that is empty, else into
 the pending binding if that is empty. The bindings seen are those before the edge,
-with one exception: if the active window closes at the edge at which a
+with one exception: if the active binding ends at the edge at which a
 descriptor moves into the empty pending binding, the descriptor becomes the
 active binding instead, armed from the next slot. A descriptor waits in the input register
 while both are full, and ``desc_ready`` stays low meanwhile. Note that this
 holds the descriptor port for all channels, so the scheduler must not send a
 descriptor for a channel with two bindings in flight.
 
-A descriptor must be taken before the first ringing sample of its firing. A
-new active binding is armed: its window opens at the first slot of the channel
-in which the channel's buffer holds a sample. An armed binding that finds its
-buffer empty in 64 consecutive slots of its channel closes as a timed-out
-window.
+A new active binding is armed. In each slot of its channel an armed binding
+looks at the oldest entry of the channel's buffer:
 
-When an active binding's window closes, the pending binding, if any, becomes
-the active binding at the same edge and is armed from the next slot of the
-channel on. Note that it then opens on the next buffered sample, which may
-still belong to the previous nozzle's ringing when the front end sends more
-samples per firing than the window takes.
+* A marked sample opens the window, and this slot is the window's first slot.
+* An unmarked sample is taken from the buffer and counted as discarded. It is
+  the rest of an earlier firing, or ringing ahead of the marked sample.
+* An empty buffer leaves the binding armed.
+
+The armed binding numbers its slots j = 0, 1 and so on from the first slot in
+which it is armed. If slot j = T-1, where T is ``MARKER_TIMEOUT``, does not
+open the window, the binding ends early as timed out. A marked sample in that
+slot opens the window. Only the active binding counts, so a pending binding
+starts its count when it becomes active.
+
+When an active binding ends, the pending binding, if any, becomes the active
+binding at the same edge. After a normal close, a time-out, or a marker end
+that cannot open it (below), it is armed from the next slot of the channel
+on.
+
+Binding contract
+~~~~~~~~~~~~~~~~
+
+A descriptor binds the first marked sample of its channel that arrives after
+the descriptor is taken and that no earlier binding of the channel takes. The
+scheduler must present a descriptor ahead of the firing that it names, and
+fire that nozzle only once the descriptor has been taken, as a valid/ready
+producer holds its transfer until it is taken. A marked sample that is
+sampled at the sense port after the edge at which its descriptor is taken,
+and after the channel's earlier bindings have ended or been opened, is then
+bound to it. The front end must mark exactly one sample per firing on the
+channel that senses the fired nozzle.
+
+A scheduler that fires a nozzle before its descriptor is taken, or that holds
+a descriptor through a core reset and presents it again, breaks the contract.
+The marked sample of that firing is then discarded if it finds no armed
+binding, and the descriptor binds the next marked sample of its channel. That
+sample belongs to the next firing on the channel, which may be another
+nozzle's. The result then reports that firing's ringing under the
+descriptor's nozzle, and with ``desc_learn`` set it is stored as that nozzle's
+baseline. The block cannot detect this.
 
 Measurement windows
 -------------------
 
 ``WINDOW.settle`` and ``WINDOW.fit`` set the window length W = settle + fit,
 at least 32. A window holds the W slots of its channel starting with the slot
-that opens it, numbered i = 0 to W-1. In each of these slots:
+that opens it, numbered i = 0 to W-1. The marked sample that opens it is
+taken in slot 0. In each slot i = 1 to W-1 the oldest buffer entry decides:
 
-* If the buffer holds a sample, the lane takes the oldest and counts it as
-  taken. The sample updates the nozzle's fit if i >= max(settle, 2);
-  otherwise it only moves into the regressors x1 and x2.
+* An unmarked sample is taken and counted as taken. The sample updates the
+  nozzle's fit if i >= max(settle, 2); otherwise it only moves into the
+  regressors x1 and x2.
+* A marked sample ends the window early as invalid, because it belongs to the
+  next firing (a marker end). If the channel has a pending binding for the
+  same channel, that binding becomes active and its window opens in this slot
+  with this sample, which is counted as taken. Otherwise the sample is taken
+  and counted as discarded.
 * If the buffer is empty, the slot is missed, the window is marked invalid,
   and the nozzle's state is not written in that slot.
 
-The slot i = W-1 closes the window. The fit state is read from the state bank
+Unless a marker ends it first, the slot i = W-1 closes the window normally,
+even if a slot was missed. A window ended by a marker keeps in the state bank
+what its earlier slots wrote. The fit state is read from the state bank
 at the window's first slot unless the descriptor had ``desc_restart`` set, in
 which case theta = 0, P = p0 I. In both cases x1 and x2 start at zero, so
 a warm start keeps only the coefficients and covariance of the nozzle's last
@@ -157,12 +201,21 @@ in the arithmetic specification.
 Completion, extraction and classification
 -----------------------------------------
 
-When a window closes, its completion entry is pushed into its lane's completion
-queue at edge E7 of the closing slot (the edge at which its last state write is
-captured). A timed-out window pushes its entry at E7 of its 64th empty slot.
-Each lane's queue holds 8 entries, which is enough because a window has at
-least 32 slots. The entry holds the nozzle, the learn flag, a valid flag
-(clear for a missed slot or a time-out) and the final a1, a2, x1 and x2.
+When a window closes normally, its completion entry is pushed into its lane's
+completion queue at edge E7 of the closing slot (the edge at which its last
+state write is captured). Each lane's queue holds 8 entries, which is enough
+because a window has at least 32 slots. The entry holds the nozzle, the learn
+flag, a valid flag (clear after a missed slot) and the final a1, a2, x1 and
+x2.
+
+A window that ends early (a marker end or a time-out) needs no extraction and
+leaves no completion entry. Its nozzle is written into the early-end queue at
+edge E0 of the slot in which it ends, lane 0 ahead of lane 1 when both lanes
+end a window at the same edge. The early-end queue holds 48 entries, one for
+every descriptor that can be outstanding, so it never overflows. At each edge
+at which the classifier does not push a result, the oldest early-end entry
+written at an earlier edge is pushed into the result queue as an invalid
+result. The record is neither read nor changed.
 
 The extractor pops one entry at a time. It pops at an edge P when a queue is
 non-empty and at least 16 edges have passed since its last pop (P >= last pop
@@ -185,13 +238,14 @@ verdict       code       when
 healthy       0          the window is valid, the record holds a baseline, and every measure is within tolerance
 fault         1          the window is valid, the record holds a baseline, and a measure is out of tolerance
 no baseline   2          the window is valid and the record's valid flag is clear
-invalid       3          a slot was missed, the window timed out, or the fit is not oscillatory
+invalid       3          a slot was missed, the fit is not oscillatory, or the window ended early
 ============  =========  ==============================================================
 
 A measure is out of tolerance when the absolute difference between the
 measured and baseline value is greater than its tolerance register. On a fault
 the record's fault count is incremented, saturating at 255. The measured
-values are reported for verdicts 0 to 2, and zeros for verdict 3.
+values are reported for verdicts 0 to 2, and zeros for verdict 3. A window
+that ended early reports a fault count of 0, since its record is not read.
 
 With ``desc_learn`` set and a valid window, the verdict is judged against the
 old record as above, and then the record is replaced by the new measures, a
@@ -223,12 +277,13 @@ Result port
 -----------
 
 Results leave through a queue of 48 entries in the order in which they were
-pushed. ``result_valid`` is high while the queue is not empty, and the result
+pushed by the classifier and from the early-end queue. ``result_valid`` is high while the queue is not empty, and the result
 fields hold its oldest entry. A result is taken at an edge where
 ``result_valid`` and ``result_ready`` are both high. Because a descriptor is
 outstanding until its result is taken, the queue never overflows and no result
 is dropped, and back-pressure on ``result_ready`` reaches ``desc_ready``
-through the 48 outstanding descriptors.
+through the 48 outstanding descriptors. Every accepted descriptor ends in
+exactly one result.
 
 Registers
 ---------
@@ -236,33 +291,38 @@ Registers
 The registers are in the core clock domain and are reached over the register
 ring. Addresses are 6 bits. Unused addresses read 0 and ignore writes.
 
-=======  ================  ======  ===========  ==========================================
-addr     name              access  reset        fields
-=======  ================  ======  ===========  ==========================================
-0x00     ``ID``            RO      0x4E4D0002   [3:0] lanes, [7:4] revision (0 for A), [31:16] 0x4E4D
-0x01     ``CONTROL``       RW      0            [0] enable, [1] clamp enable (revision B; reads 0 in A)
-0x02     ``WINDOW``        RW      0x3808       [7:0] settle, [15:8] fit
-0x03     ``TRACKER``       RW      5            [3:0] forgetting shift F, 0 for no forgetting
-0x04     ``P_INIT``        RW      0x100000     [23:0] p0 in the covariance format (8.0)
-0x05     ``TOL_FREQ``      RW      0x0400       [15:0] frequency tolerance
-0x06     ``TOL_DAMP``      RW      0x0100       [15:0] damping tolerance
-0x07     ``TOL_AMP``       RW      0x1000       [15:0] amplitude tolerance
-0x08     ``RECORD_INDEX``  RW      0            [9:0] nozzle for record commands
-0x09     ``RECORD_LOW``    RW      0            record word 0
-0x0A     ``RECORD_HIGH``   RW      0            record word 1
-0x0B     ``COMMAND``       RW      0            write: command code; read: [0] busy
-0x0C     ``STAT_SAMPLES``  RO      0            samples taken, at the last snapshot
-0x0D     ``STAT_DROPPED``  RO      0            samples dropped, at the last snapshot
-0x0E     ``STAT_WINDOWS``  RO      0            windows closed, at the last snapshot
-0x0F     ``STAT_CYCLES``   RO      0            core cycles since reset, at the last snapshot
-=======  ================  ======  ===========  ==========================================
+=======  ====================  ======  ===========  ==========================================
+addr     name                  access  reset        fields
+=======  ====================  ======  ===========  ==========================================
+0x00     ``ID``                RO      0x4E4D0002   [3:0] lanes, [7:4] revision (0 for A), [31:16] 0x4E4D
+0x01     ``CONTROL``           RW      0            [0] enable, [1] clamp enable (revision B; reads 0 in A)
+0x02     ``WINDOW``            RW      0x3808       [7:0] settle, [15:8] fit
+0x03     ``TRACKER``           RW      5            [3:0] forgetting shift F, 0 for no forgetting
+0x04     ``P_INIT``            RW      0x100000     [23:0] p0 in the covariance format (8.0)
+0x05     ``TOL_FREQ``          RW      0x0400       [15:0] frequency tolerance
+0x06     ``TOL_DAMP``          RW      0x0100       [15:0] damping tolerance
+0x07     ``TOL_AMP``           RW      0x1000       [15:0] amplitude tolerance
+0x08     ``RECORD_INDEX``      RW      0            [9:0] nozzle for record commands
+0x09     ``RECORD_LOW``        RW      0            record word 0
+0x0A     ``RECORD_HIGH``       RW      0            record word 1
+0x0B     ``COMMAND``           RW      0            write: command code; read: [0] busy
+0x0C     ``STAT_SAMPLES``      RO      0            samples taken, at the last snapshot
+0x0D     ``STAT_DROPPED``      RO      0            samples dropped, at the last snapshot
+0x0E     ``STAT_WINDOWS``      RO      0            windows closed, at the last snapshot
+0x0F     ``STAT_CYCLES``       RO      0            core cycles since reset, at the last snapshot
+0x10     ``MARKER_TIMEOUT``    RW      4095         [11:0] marker timeout T in slots, at least 64
+0x11     ``STAT_DISCARDED``    RO      0            samples discarded, at the last snapshot
+=======  ====================  ======  ===========  ==========================================
 
 Fields not listed read 0. A write to ``WINDOW`` with settle + fit < 32 stores
-fit = 32 - settle, and the register reads back the stored value.
+fit = 32 - settle, and the register reads back the stored value. A write to
+``MARKER_TIMEOUT`` below 64 stores 64. Its reset value, 4095 slots (303 us at
+13.5 MS/s), lies above the longest firing period of the head, so that an armed
+binding waits out a whole firing period for its marked sample.
 ``CONTROL.enable`` gates only the descriptor port: windows that are bound
 finish when it is cleared.
 
-``WINDOW``, ``TRACKER``, ``P_INIT`` and the three tolerances may be changed
+``WINDOW``, ``TRACKER``, ``P_INIT``, ``MARKER_TIMEOUT`` and the three tolerances may be changed
 only while no descriptor is outstanding. A change at any other time takes
 effect at a cycle that this specification leaves open.
 
@@ -279,7 +339,7 @@ code    command         action
 1       record read     copies the record of ``RECORD_INDEX`` into ``RECORD_LOW`` and ``RECORD_HIGH``
 2       record write    writes ``RECORD_LOW`` and ``RECORD_HIGH`` into the record of ``RECORD_INDEX``
 3       clear records   writes zero into all records of every lane
-4       snapshot        copies the four status counters into the ``STAT_`` registers at one edge
+4       snapshot        copies the five status counters into the ``STAT_`` registers at one edge
 ======  ==============  ============================================================
 
 The whole 32-bit value is the code, so only 1 to 4 start a command. Other
@@ -291,8 +351,14 @@ either register, the read data wins. A record write takes ``RECORD_LOW`` and
 ``RECORD_HIGH`` as they are when its step is taken. ``STAT_CYCLES`` counts every
 edge after the core reset, so it is 1 after the first. The status counters are 32 bits,
 wrap, and are cleared by the core reset. A sample is counted as taken when a
-slot takes it from a buffer, and a window is counted as closed when its
-completion entry is pushed.
+slot takes it from a buffer. A sample is counted as discarded when it is
+not written into a buffer because its channel has no active binding (or,
+with one lane, belongs to the pair's other channel), and when a slot takes it
+without using it (an unmarked sample ahead of a window, or a marked sample
+that ends a window with no pending binding to open). Every valid sample is
+thus counted once as taken, dropped or discarded, unless a core reset clears
+it from a buffer first. A window is counted as closed when its completion
+entry is pushed, or when an early end writes the early-end queue.
 
 Record macros are shared between the classifier and the record commands. The
 classifier always has priority, and a record command never overlaps a
@@ -408,14 +474,14 @@ reset synchronously, so no clear reaches a macro input in the middle of a
 cycle. ``ring_rst_n`` asserts the ring registers asynchronously and is
 released through its own synchronizer.
 
-========================  ==========================================  ============================
-reset                     clears                                      keeps
-========================  ==========================================  ============================
+========================  ============================================  ============================
+reset                     clears                                        keeps
+========================  ============================================  ============================
 core (``rst_n``)          lanes, sequencer, buffers, queues, counters,
                           commands, configuration registers
-                          (``CONTROL.enable`` = 0), core handshake     state and record macros
-ring (``ring_rst_n``)     frame decoder, output, ring handshake side   core, registers
-========================  ==========================================  ============================
+                          (``CONTROL.enable`` = 0), core handshake       state and record macros
+ring (``ring_rst_n``)     frame decoder, output, ring handshake side     core, registers
+========================  ============================================  ============================
 
 During a core reset and at the first edge after it ends, ``desc_ready`` and
 ``result_valid`` are low, samples are discarded, and descriptors and results

@@ -20,18 +20,18 @@ budgets and the physical plan.
 Units
 -----
 
-=====================  ======================  ====================================================
-unit                   module                  function
-=====================  ======================  ====================================================
-ingress                ``ingress``             registers the stream, two-entry buffer per channel, drops
-window sequencer       ``window_sequencer``    descriptors, bindings, slot counter, windows, time-outs
-tracker lane (x2)      ``tracker_lane``        the update, one sample per cycle, eight channels interleaved
-extractor              ``extractor``           completion queues, square roots and CORDIC, one entry per 16 cycles
-classifier             ``classifier``          record read, verdict, record write, result queue of 48
-register ring          ``config_ring``         frame decoder and forwarding on ``ring_clk``, handshake into the core
-registers              ``control_registers``   register map, commands, status counters
-wrappers               ``state_bank``, ``record_bank``, ``clock_gate``, ``sync_cell``, ``reset_sync``
-=====================  ======================  ====================================================
+=================  ==============================================================================  =====================================================================
+unit               module                                                                          function
+=================  ==============================================================================  =====================================================================
+ingress            ``ingress``                                                                     registers the stream, two-entry buffer per channel, drops
+window sequencer   ``window_sequencer``                                                            descriptors, bindings, markers, windows, early ends
+tracker lane (x2)  ``tracker_lane``                                                                the update, one sample per cycle, eight channels interleaved
+extractor          ``extractor``                                                                   completion queues, square roots and CORDIC, one entry per 16 cycles
+classifier         ``classifier``                                                                  record read, verdict, record write, result queue of 48
+register ring      ``config_ring``                                                                 frame decoder and forwarding on ``ring_clk``, handshake into the core
+registers          ``control_registers``                                                           register map, commands, status counters
+wrappers           ``state_bank``, ``record_bank``, ``clock_gate``, ``sync_cell``, ``reset_sync``  macros, clock gate, synchronizers
+=================  ==============================================================================  =====================================================================
 
 ``LANES`` (1 or 2, default 2) is the top-level parameter. The delivered build
 has two lanes, and one lane is kept as an option for a smaller head survey
@@ -46,9 +46,9 @@ the read of the next slot at E8 sees the write. Each stage has about 7.2 ns of
 logic at ss: 9.26 ns less 0.28 ns uncertainty, 1.0 ns clock-to-output, 0.35 ns
 setup and 5% derate.
 
-=====  ===========  ===============================================================
+=====  ===========  ==========================================================================
 stage  register at  work
-=====  ===========  ===============================================================
+=====  ===========  ==========================================================================
 S0     E1           macro read data, new sample, command, recoded regressors and their squares
 S1     E2           first half of P.phi, theta.phi and phi'.P.phi, forgetting of P
 S2     E3           g, e and d resolved, rounded and saturated
@@ -56,7 +56,7 @@ S3     E4           g.g' and g.e, leading-one detect and normalization of d, tab
 S4     E5           reciprocal by interpolation, alignment by the exponent, forgetting of h
 S5     E6           P and theta updates with saturation, into the write register
 S6     E7           write register drives port 0 of the four state macros
-=====  ===========  ===============================================================
+=====  ===========  ==========================================================================
 
 The regressors x1 and x2 are cleared when a window opens, so each lane keeps
 them in per-channel registers, where they and their recodings are ready before
@@ -64,15 +64,36 @@ E0. The quadratic form of d is taken from P and the squared regressors, which
 takes it off the path through g. S6 keeps at least 3 ns of slack for the
 revision B clamp, which goes between the write register and the macro pins.
 
+Flow control
+------------
+
+The sense stream has no back-pressure. The front end marks the first sample
+that it sends on a channel after each firing with ``sense_first``, and a
+binding opens its window only on such a marked sample. Unmarked samples ahead
+of a window, and the rest of a firing after its window has closed, are
+discarded and counted apart from dropped samples. A marked sample that
+arrives while a window is still open belongs to the next firing, so it ends
+that window as invalid and opens the pending binding. An armed binding that
+sees no marker within ``MARKER_TIMEOUT`` slots ends as invalid. A window that
+ends early needs no extraction, so its result goes through an early-end queue
+of 48 entries straight to the result queue, and the 16 completion entries
+serve normal closes only.
+
+A descriptor binds the first marked sample of its channel after it is taken,
+so the scheduler fires a nozzle only once its descriptor is taken. Every
+accepted descriptor reserves one of the 48 result entries, so
+``result_ready`` back-pressure reaches ``desc_ready`` through these credits
+and no result is dropped.
+
 Memories
 --------
 
-=============  =====================================  ==========================================================
-bank           macros                                 use
-=============  =====================================  ==========================================================
-state, a lane  4 x 512x32, ``g_lane[L].u_lane.u_state``  a1, a2, p11, p12, p22, x1, x2 (128 bits); read on port 1 at E0, written on port 0 at E7
-record, a lane 2 x 512x32, ``g_lane[L].u_record``     baseline frequency, damping, amplitude, fault count, valid flag
-=============  =====================================  ==========================================================
+==============  ========================================  =======================================================================================
+bank            macros                                    use
+==============  ========================================  =======================================================================================
+state, a lane   4 x 512x32, ``g_lane[L].u_lane.u_state``  a1, a2, p11, p12, p22, x1, x2 (128 bits); read on port 1 at E0, written on port 0 at E7
+record, a lane  2 x 512x32, ``g_lane[L].u_record``        baseline frequency, damping, amplitude, fault count, valid flag
+==============  ========================================  =======================================================================================
 
 The macros register their inputs on the rising edge and read and write after
 the falling edge. They have only a typical view, so every figure on a macro
@@ -81,12 +102,12 @@ path is an estimate. Neither bank is cleared by a reset.
 Clocks, resets and modes
 ------------------------
 
-==============  ======================  ==========================================
-clock           frequency               registers
-==============  ======================  ==========================================
-``clk``         108 MHz, 25 MHz in shift  every unit but the ring front end
-``ring_clk``    25 MHz, asynchronous    frame decoder, forwarding, transfer buffer
-==============  ======================  ==========================================
+============  ========================  ==========================================
+clock         frequency                 registers
+============  ========================  ==========================================
+``clk``       108 MHz, 25 MHz in shift  every unit but the ring front end
+``ring_clk``  25 MHz, asynchronous      frame decoder, forwarding, transfer buffer
+============  ========================  ==========================================
 
 The two domains meet only in the four-phase handshake of the register ring.
 Request, acknowledge and the core's reset state each pass through a
@@ -106,19 +127,19 @@ chains, seven on ``clk`` and one on ``ring_clk``.
 Budgets
 -------
 
-=========================  =================================================
-item                       budget
-=========================  =================================================
-sense inputs               4.2 ns input delay, 4.8 ns to the first register
-descriptors                3.7 ns in and out
-results                    4.6 ns in and out
-ring ports                 16 ns of 40 ns
-scan ports (shift)         16 ns of 40 ns
-crossings                  one core period, 9.259 ns, without clock latency
-clock                      insertion at most 4.0 ns and skew at most 0.6 ns at ss
-static drop                3% per rail with 8 mW per macro, designed for 2%
-routing                    signals met1 to met4, grid on met4 and met5
-=========================  =================================================
+==================  ======================================================
+item                budget
+==================  ======================================================
+sense inputs        4.2 ns input delay, 4.8 ns to the first register
+descriptors         3.7 ns in and out
+results             4.6 ns in and out
+ring ports          16 ns of 40 ns
+scan ports (shift)  16 ns of 40 ns
+crossings           one core period, 9.259 ns, without clock latency
+clock               insertion at most 4.0 ns and skew at most 0.6 ns at ss
+static drop         3% per rail with 8 mW per macro, designed for 2%
+routing             signals met1 to met4, grid on met4 and met5
+==================  ======================================================
 
 Port budgets count from the mean clock arrival at the registers.
 
