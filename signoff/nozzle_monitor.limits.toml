@@ -82,3 +82,7 @@ min = 2000
 [[goal]]
 figure = "bench_dropped_samples"
 max = 0
+
+[[goal]]
+figure = "die_area_um2"
+max = 7600000                      # outline at 56% starting utilization and 1.3 to 1, set at RTL freeze
