@@ -35,7 +35,7 @@ SRAM_LEF = $(KIT)/$(SRAM).lef
 FLOW_SDC = constraints/flow.sdc
 SYNTH_DONT_USE = sky130_fd_sc_hd__probe_* sky130_fd_sc_hd__probec_* sky130_fd_sc_hd__lpflow_*
 
-.PHONY: all kit synth floorplan place early clean check-floorplan check-floorplan-bad bench-lanes1 picture ci-function cts route finish clock-report clock-report-bad ci-routed reset-check reset-check-bad signoff
+.PHONY: all kit synth floorplan place early power-sources clean check-floorplan check-floorplan-bad bench-lanes1 picture ci-function cts route finish clock-report clock-report-bad ci-routed reset-check reset-check-bad signoff
 
 all: place
 
@@ -189,11 +189,19 @@ reset-check-bad:
 	grep -q 'Reset check FAILED' $(RESET_DIR)/bad.log
 
 # LAYOUT PICTURE
-# doc/layout_placed.png is made here; the view skips cells at small sizes, so it is drawn large and reduced.
-picture: $(PLACED_DEF)
-	QT_QPA_PLATFORM=offscreen TECH_LEF=$(TECH_LEF) CELL_LEF=$(CELL_LEF) SRAM_LEF=$(SRAM_LEF) DEF=$(PLACED_DEF) \
-		IMAGE=$(BUILD)/layout_placed.png WIDTH=1400 openroad -gui -exit scripts/layout_picture.tcl < /dev/null > $(BUILD)/picture.log 2>&1
-	convert $(BUILD)/layout_placed.png -resize 800x -colors 64 doc/layout_placed.png
+# doc/layout.png is made here from the routed layout; the view skips cells at small sizes, so it
+# is drawn large and reduced.
+picture: $(FINAL_DEF)
+	QT_QPA_PLATFORM=offscreen TECH_LEF=$(TECH_LEF) CELL_LEF=$(CELL_LEF) SRAM_LEF=$(SRAM_LEF) DEF=$(FINAL_DEF) \
+		IMAGE=$(BUILD)/layout.png WIDTH=1400 openroad -gui -exit scripts/layout_picture.tcl < /dev/null > $(BUILD)/picture.log 2>&1
+	convert $(BUILD)/layout.png -resize 640x -colors 64 doc/layout.png
+
+# STATIC DROP FEEDS
+# The chip's met5 straps reach the block at its outline, so the drop is fed at the strap ends there.
+POWER_SOURCES = signoff/$(DESIGN).sources.toml
+
+power-sources: finish
+	ODB=$(RESULTS)/6_final.odb SOURCES=$(POWER_SOURCES) $(LAYOUT_SCRIPT) scripts/power_sources.tcl
 
 # SIGN-OFF
 early:
@@ -205,7 +213,7 @@ ci-routed:
 
 # Every level from a clean checkout to GDS, the whole sign-off run and the project's own checks.
 # Revision B has no configuration yet, so only revision A is judged here.
-signoff: finish
+signoff: power-sources
 	signoff run signoff/$(DESIGN).toml --out build/signoff/$(DESIGN) -j 10
 	$(MAKE) check-floorplan scan_shift clock-report reset-check bench-lanes1
 

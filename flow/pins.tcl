@@ -40,7 +40,7 @@ set side_pitch 2.72
 set end_pitch 2.76
 
 # SENSE STREAM
-set pins [ports_matching {sense_valid* sense_channel* sense_sample*}]
+set pins [ports_matching {sense_valid* sense_first* sense_channel* sense_sample*}]
 place_pin_group $pins west met3 $side_pitch $middle_y [expr { ([llength $pins] - 1) / 2.0 }]
 
 # RESULTS

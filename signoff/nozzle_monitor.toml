@@ -1,4 +1,4 @@
-include = "signoff/nozzle_monitor.limits.toml"
+include = ["signoff/nozzle_monitor.limits.toml", "signoff/nozzle_monitor.sources.toml"]
 design = "design.json"
 
 [files]
