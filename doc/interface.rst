@@ -316,7 +316,7 @@ addr     name                  access  reset        fields
 
 Fields not listed read 0. A write to ``WINDOW`` with settle + fit < 32 stores
 fit = 32 - settle, and the register reads back the stored value. A write to
-``MARKER_TIMEOUT`` below 64 stores 64. Its reset value, 4095 slots (303 us at
+``MARKER_TIMEOUT`` whose field [11:0] is below 64 stores 64. Its reset value, 4095 slots (303 us at
 13.5 MS/s), lies above the longest firing period of the head, so that an armed
 binding waits out a whole firing period for its marked sample.
 ``CONTROL.enable`` gates only the descriptor port: windows that are bound
@@ -357,7 +357,9 @@ with one lane, belongs to the pair's other channel), and when a slot takes it
 without using it (an unmarked sample ahead of a window, or a marked sample
 that ends a window with no pending binding to open). Every valid sample is
 thus counted once as taken, dropped or discarded, unless a core reset clears
-it from a buffer first. A window is counted as closed when its completion
+it from a buffer first. A buffer is not cleared when its channel's binding
+ends, so a sample left in it is counted only when a later slot takes it.
+A window is counted as closed when its completion
 entry is pushed, or when an early end writes the early-end queue.
 
 Record macros are shared between the classifier and the record commands. The
