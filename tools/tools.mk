@@ -29,6 +29,12 @@ LAYPNR = /usr/local/bin/laypnr
 FLOW_TOOLS = OPENROAD_EXE=$(LAYPNR)
 LAYOUT_SCRIPT = $(LAYPNR) -exit
 
+# PARASITICS FOR THE VIEWS
+# laypnr's own extract_parasitics read 8% more capacitance than sign-off's extraction from the same
+# calibre rules (revision A, ss), so the views' SPEF comes from openroad on the DEF, which gave
+# sign-off's file to the byte.
+EXTRACT_SCRIPT = openroad -exit
+
 # SIMULATION
 SIMULATOR = poppy sim --threads 4
 gate_simulation = $(SIMULATOR) -nospecify +define+FUNCTIONAL +define+UNIT_DELAY=\#1 --top $(1) $(2) $(3)
