@@ -221,5 +221,7 @@ signoff: power-sources
 ci-function:
 	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants --out build/signoff/function -j 6
 
+include flow/views.mk
+
 clean:
 	rm -rf $(BUILD)
