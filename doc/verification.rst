@@ -19,7 +19,20 @@ so the bench also keeps its own expectations:
   descriptor taken;
 * the measures of every clean window, from its own integer copy of the
   arithmetic specification (tracker update, reciprocal table, CORDIC and
-  amplitude).
+  amplitude);
+* in the marker runs, the frequency of every valid result against the
+  resonance of the firing that the result must report, and whether each
+  window closes normally or ends early (verdict 3, zero measures, fault
+  count 0);
+* the status counters: once the buffers are empty, samples taken, dropped and
+  discarded add up to the valid samples sent, and ``STAT_WINDOWS`` equals the
+  results taken.
+
+An early end skips the extractor, so its result can overtake the normal close
+of an earlier window on the same channel. The bench therefore lets a result
+with the shape of an early end pass over earlier descriptors of its channel,
+but never over one that it expects to end early, and keeps normal results in
+channel order.
 
 The handshake rules are checked throughout: ``desc_ready`` is low in the cycle
 after a take and with 48 descriptors outstanding, a result does not change
@@ -30,12 +43,22 @@ Stimulus
 
 The front end sends one sample per channel every eight cycles, in pairs of
 adjacent channels (channels 2k and 2k+1 in the cycle k of every eight), so the
-stream fills both sample lanes of the port without collisions. The ringing is a
-damped sinusoid with a given pole angle, radius, amplitude and noise, rounded
-to Q0.11. A firing is attached to its descriptor and starts only once the
-descriptor is taken, at least a set number of cycles later and never before
-the channel's previous firing has ended. The scheduler never offers a
-descriptor to a channel with two bindings in flight.
+stream fills both sample lanes of the port without collisions. It sets
+``sense_first`` on the first sample of every firing, and drives random values
+on it for sample lanes that are not valid. The ringing is a damped sinusoid
+with a given pole angle, radius, amplitude and noise, rounded to Q0.11. A
+firing is attached to its descriptor and starts only once the descriptor is
+taken, at least a set number of cycles later and never before the channel's
+previous firing has ended, so the scheduler keeps the binding contract. It
+never offers a descriptor to a channel with two bindings in flight. In the
+marker runs each nozzle of a channel rings at its own angle, 0.4 rad from its
+neighbours, so a window bound to the wrong firing shows in its frequency.
+
+Where a run checks the counters, it ends with two short firings on every
+channel. The first takes what earlier firings left in the buffers. The second
+is needed where a binding ended at the edge at which a marked sample was
+written to its buffer. That sample stays in the buffer, the first short
+firing opens on it, and its own marker then ends that window.
 
 Asynchronous changes of ``ring_rst_n`` are kept at least 1.5 ns away from
 either clock's edge, so that the design and the model cannot resolve a race
@@ -60,15 +83,17 @@ Runs
        that learn then judge (healthy, fault, no baseline, missed slot,
        non-oscillatory fit, invalid learn), fault count saturation, other
        tracker settings, two samples of one channel in one cycle, samples on
-       an unbound channel, result back-pressure, and the status counters
+       an unbound channel (counted as discarded), result back-pressure, the
+       ``MARKER_TIMEOUT`` clamp at 64, and the status counters
      - L5 (clamp)
    * - ``+test=random +seed=1``, ``+test=random +seed=2``
      - three phases of random traffic on all channels with random settings
        between phases: restart on each nozzle's first use, random learn,
        random ringing, random gaps, short and long firings, half-rate firings,
-       gaps inside a firing, armed bindings that time out, result
-       back-pressure, and register traffic (reads, snapshots, record commands
-       on idle nozzles, enable toggles, unused addresses)
+       gaps inside a firing, late firings against a ``MARKER_TIMEOUT`` of 64
+       to 72 slots in the later phases, result back-pressure, and register
+       traffic (reads, snapshots, record commands on idle nozzles, enable
+       toggles, unused addresses)
      -
    * - ``+test=review``
      - ringing 3 to 20 cycles after its descriptor on an idle stream (every
@@ -103,13 +128,22 @@ Runs
    * - ``+test=backpressure``
      - ``result_ready`` low for more than 3,000 cycles while all sixteen
        channels run three windows each: 48 descriptors outstanding, a 49th
-       held off, then all results drained in channel order
-     - L5
+       held off, then all results drained in channel order. Then
+       ``result_ready`` low for about 1,000 cycles while fifteen channels fire
+       back to back (32 and 52 samples in windows of 32, learn then judge), so
+       the scheduler holds its descriptors and fires only after each is
+       taken, and every result and baseline comes from its own nozzle.
+       Meanwhile nozzle 327 is fired while ``desc_ready`` is low. Its
+       descriptor binds the next firing on channel 5, nozzle 329's: its
+       result and stored baseline show nozzle 329's resonance, and nozzle
+       329's own descriptor times out
+     - L5, A1
    * - ``+test=cases``
      - 200 zero samples on a bound nozzle followed by ringing, with forgetting
        shifts 5 and 3, where the warm-started fit must stay oscillatory; a
        channel that stops in mid-window while the others run, with its
-       pending binding timing out 64 slots later; a core reset in each of the
+       pending binding timing out after a ``MARKER_TIMEOUT`` of 64 slots; a
+       core reset in each of the
        first 14 cycles of a record write command, then all records read back
      - L3
    * - ``+test=workload``
@@ -118,8 +152,38 @@ Runs
        and snapshots about 3,400 cycles apart; it prints
        ``FIGURE samples_per_kcycle`` (goal 2000) and ``FIGURE dropped_samples``
        (goal 0), and ``snapshot_start_ns`` and ``snapshot_end_ns`` bound the
-       activity window for power
+       activity window for power. Every firing is marked and has exactly W
+       samples, so no sample is discarded in the steady state, and the run
+       checks ``STAT_DISCARDED`` = 0
      -
+   * - ``+test=markers``
+     - windows of 32 on all channels with firings of 20 samples back to back
+       (every window but the last of a channel ended by the next marker and
+       invalid, each pending binding opened on its own marked sample, every
+       sample taken and none discarded); channels 6 and 14 marked in the same
+       cycle on both sample lanes and ending windows at the same edge, with
+       channel 6's result first; on channel 9 a learned nozzle fired with 31
+       samples, so the next marker falls in slot W-1 and ends the window,
+       then judged healthy against its untouched baseline; on each channel a
+       second descriptor taken within a few cycles of the first window's
+       last slot, which reaches the case of a descriptor moving into the
+       empty pending binding at the edge the active binding ends; firings of
+       100 samples with windows of 64, learn then judge on four nozzles per
+       channel with pending bindings, where every judgement is healthy, every
+       baseline rings at its own nozzle's angle, and exactly 36 samples of
+       each firing are discarded
+     - second reading 2
+   * - ``+test=load``
+     - all sixteen channels at full load with pending bindings, windows of
+       32 and firings of 8 and then 31 samples: one result per descriptor,
+       every sample taken, and ``desc_ready`` high again afterwards; firings
+       of W + 100 samples with ``MARKER_TIMEOUT`` at 200 (above P, every
+       result from its own firing), at 101 (the next marker falls in the last
+       armed slot j = T-1 and opens the window) and at 100 (the next
+       descriptor times out one slot before its marker); a dead channel whose
+       descriptor times out 8T cycles after it is taken, and a pending binding
+       that times out 8T cycles after the active one
+     - A2, A3
 
 Each run ends with ``BENCH PASS`` when nothing differed and its own checks
 held, and with ``BENCH FAIL`` otherwise. A watchdog ends a run that hangs.
@@ -129,13 +193,23 @@ One lane
 
 ``tb/nozzle_monitor_lanes1_tb.sv`` builds the design and the model with
 ``LANES = 1``, so it runs under the simulator outside sign-off. Nozzles 100
-and 612 share channel pair 1 and fire together. Channel 9 rings for longer
-than one window, because its window opens only after nozzle 100's window
-closes. Both results must be valid, and ``STAT_DROPPED`` must stay 0. This
-covers review finding L4.
+and 612 share channel pair 1, and channels 1 and 9 fire with markers on both
+sample lanes of the same cycle. Channel 9's marker is discarded because
+nozzle 100 holds the pair, so nozzle 612 opens on channel 9's next firing.
+Then nozzles 101, 613, 102 and 614 are fired in turn on the two channels, each
+after the window before it has closed. All six results must be valid and
+ring at their own firing's angle, ``STAT_DROPPED`` must stay 0, and
+``STAT_DISCARDED`` must count exactly the 140 samples of channel 9's first
+firing. This covers review findings L4 and A4.
 
 Known weaknesses
 ----------------
+
+* The case of a descriptor moving into the empty pending binding at the edge
+  the active binding ends is reached by timing the descriptor against the
+  slot phase. A change of the reset sequence or of the front end's phases
+  can move it off that edge without any check failing, so the reference
+  model was instrumented once to confirm that two channels reach it.
 
 * The scan outputs are not compared. In the RTL they are tied low, and in the
   netlist they are driven by the last flop of each chain, so no single

@@ -12,6 +12,7 @@ module nozzle_monitor_model
   input  logic [1:0]  sense_valid,
   input  logic [7:0]  sense_channel,
   input  logic [23:0] sense_sample,
+  input  logic [1:0]  sense_first,
 
   // DESCRIPTORS
   input  logic        desc_valid,
@@ -48,6 +49,7 @@ module nozzle_monitor_model
   localparam int UNITS         = (LANES == 2) ? 16 : 8;
   localparam int MAX_OUTSTANDING = 48;
   localparam int QUEUE_DEPTH   = 8;
+  localparam int EARLY_DEPTH   = 48;
   localparam int FLIGHT        = 3;                   // classifier entries in flight, pops are 16 apart
   localparam int LANE_RECORDS  = 1024 / LANES;
 
@@ -56,7 +58,8 @@ module nozzle_monitor_model
                          ADDR_TOL_DAMP = 6'h06, ADDR_TOL_AMP = 6'h07, ADDR_RECORD_INDEX = 6'h08,
                          ADDR_RECORD_LOW = 6'h09, ADDR_RECORD_HIGH = 6'h0A, ADDR_COMMAND = 6'h0B,
                          ADDR_STAT_SAMPLES = 6'h0C, ADDR_STAT_DROPPED = 6'h0D,
-                         ADDR_STAT_WINDOWS = 6'h0E, ADDR_STAT_CYCLES = 6'h0F;
+                         ADDR_STAT_WINDOWS = 6'h0E, ADDR_STAT_CYCLES = 6'h0F,
+                         ADDR_MARKER_TIMEOUT = 6'h10, ADDR_STAT_DISCARDED = 6'h11;
 
   localparam logic [2:0] CMD_RECORD_READ = 3'd1, CMD_RECORD_WRITE = 3'd2, CMD_CLEAR = 3'd3,
                          CMD_SNAPSHOT = 3'd4;
@@ -76,7 +79,7 @@ module nozzle_monitor_model
     logic       restart;
     logic       open;                                 // window opened, else armed
     logic [8:0] index;                                // slot number i of the next slot
-    logic [6:0] empty;                                // empty slots while armed
+    logic [11:0] armed_slots;                         // slot number j of the next armed slot
     logic       invalid;                              // a slot was missed
   } binding_t;
 
@@ -144,6 +147,7 @@ module nozzle_monitor_model
 
   // CORE STATE
   logic [1:0]   sense_valid_q = '0;
+  logic [1:0]   sense_first_q = '0;
   logic [7:0]   sense_channel_q = '0;
   logic [23:0]  sense_sample_q = '0;
   logic [2:0]   slot = '0;
@@ -152,7 +156,7 @@ module nozzle_monitor_model
   binding_t     active [UNITS];
   descriptor_t  pending [UNITS];
   logic [1:0]   buffer_count [16];
-  logic [11:0]  buffer_entry [16][2];
+  logic [12:0]  buffer_entry [16][2];                // marker in bit 12
 
   lane_stage_t  lane_pipe [LANES][7];
   completion_t  completion_queue [LANES][QUEUE_DEPTH];
@@ -161,6 +165,10 @@ module nozzle_monitor_model
   logic [4:0]   pop_gap = 5'd16;
   logic         last_lane = 1'b1;
   flight_t      flight [FLIGHT];
+
+  logic [9:0]   early_queue [EARLY_DEPTH];
+  logic [5:0]   early_head = '0;
+  logic [5:0]   early_count = '0;
 
   result_t      result_queue [MAX_OUTSTANDING];
   logic [5:0]   result_head = '0;
@@ -176,6 +184,7 @@ module nozzle_monitor_model
   logic [15:0]  tol_frequency = 16'h0400;
   logic [15:0]  tol_damping = 16'h0100;
   logic [15:0]  tol_amplitude = 16'h1000;
+  logic [11:0]  marker_timeout = 12'd4095;
   logic [9:0]   record_index = '0;
   logic [31:0]  record_low = '0;
   logic [31:0]  record_high = '0;
@@ -186,7 +195,9 @@ module nozzle_monitor_model
   logic         read_wait = 1'b0;
   logic [63:0]  read_words = '0;
   logic [31:0]  stat_samples = '0, stat_dropped = '0, stat_windows = '0, stat_cycles = '0;
+  logic [31:0]  stat_discarded = '0;
   logic [31:0]  count_samples = '0, count_dropped = '0, count_windows = '0, count_cycles = '0;
+  logic [31:0]  count_discarded = '0;
 
   // core side of the ring handshake
   logic [1:0]   request_sync = '0;
@@ -230,6 +241,7 @@ module nozzle_monitor_model
     end
     for (int k = 0; k < FLIGHT; k++) flight[k] = '0;
     for (int k = 0; k < MAX_OUTSTANDING; k++) result_queue[k] = '0;
+    for (int k = 0; k < EARLY_DEPTH; k++) early_queue[k] = '0;
     for (int k = 0; k < 6; k++) begin
       receive_byte[k] = '0;
       send_byte[k]    = '0;
@@ -266,6 +278,31 @@ module nozzle_monitor_model
     return b;
   endfunction
 
+  function automatic int channel_of(logic [9:0] nozzle);
+    return int'(nozzle[9:6]);
+  endfunction
+
+  // Slot 0 of a window: state from the bank or the initial state, regressors cleared, the marked sample shifted in.
+  function automatic binding_t open_window(binding_t b, logic [11:0] x0, inout lane_stage_t stage);
+    tracker_state_t st;
+    if (b.restart) begin
+      st     = '0;
+      st.p11 = p_init;
+      st.p22 = p_init;
+    end else begin
+      st = state_bank[b.nozzle];
+    end
+    st.x1 = '0;
+    st.x2 = '0;
+    stage.write  = 1'b1;
+    stage.nozzle = b.nozzle;
+    stage.state  = tracker_shift(st, x0);
+    b.open    = 1'b1;
+    b.index   = 9'd1;
+    b.invalid = 1'b0;
+    return b;
+  endfunction
+
   function automatic logic [31:0] register_value(logic [5:0] address);
     case (address)
       ADDR_ID:           return {16'h4E4D, 8'h00, 4'h0, 4'(LANES)};
@@ -284,6 +321,8 @@ module nozzle_monitor_model
       ADDR_STAT_DROPPED: return stat_dropped;
       ADDR_STAT_WINDOWS: return stat_windows;
       ADDR_STAT_CYCLES:  return stat_cycles;
+      ADDR_MARKER_TIMEOUT: return {20'd0, marker_timeout};
+      ADDR_STAT_DISCARDED: return stat_discarded;
       default:           return 32'd0;
     endcase
   endfunction
@@ -292,10 +331,15 @@ module nozzle_monitor_model
   always @(posedge clk) begin : core
     binding_t       next_active [UNITS];
     descriptor_t    next_pending [UNITS];
-    logic           closed [UNITS];
     logic [1:0]     next_count [16];
-    logic [11:0]    next_entry [16][2];
+    logic [12:0]    next_entry [16][2];
     logic           take [16];
+    logic           ended [UNITS];
+    logic           early_valid [LANES];
+    logic [9:0]     early_nozzle [LANES];
+    logic [9:0]     next_early [EARLY_DEPTH];
+    logic [5:0]     next_early_count;
+    logic           marked, pending_opened;
     lane_stage_t    stage [LANES];
     completion_t    next_queue [LANES][QUEUE_DEPTH];
     logic [3:0]     next_queue_count [LANES];
@@ -307,10 +351,11 @@ module nozzle_monitor_model
     result_t        pushed;
     logic           push_result, pop_result, pop_now, step_allowed, record_step;
     int             u, ch, pop_lane, settle_point, window_length, idx;
-    int             taken_now, dropped_now, closed_now;
+    int             taken_now, dropped_now, closed_now, discarded_now;
     logic [11:0]    x0;
     logic [31:0]    data;
     logic [7:0]     new_settle, new_fit;
+    logic [11:0]    new_timeout;
 
     request_sync <= {request_sync[0], request};
 
@@ -336,6 +381,7 @@ module nozzle_monitor_model
 
     if (!core_rst_n_eff) begin
       sense_valid_q <= '0;
+      sense_first_q <= '0;
       slot          <= '0;
       desc_reg      <= '0;
       for (int i = 0; i < UNITS; i++) begin
@@ -350,6 +396,8 @@ module nozzle_monitor_model
       pop_gap       <= 5'd16;
       last_lane     <= 1'b1;
       for (int k = 0; k < FLIGHT; k++) flight[k] <= '0;
+      early_head    <= '0;
+      early_count   <= '0;
       result_head   <= '0;
       result_count  <= '0;
       outstanding   <= '0;
@@ -361,6 +409,7 @@ module nozzle_monitor_model
       tol_frequency <= 16'h0400;
       tol_damping   <= 16'h0100;
       tol_amplitude <= 16'h1000;
+      marker_timeout <= 12'd4095;
       record_index  <= '0;
       record_low    <= '0;
       record_high   <= '0;
@@ -373,10 +422,12 @@ module nozzle_monitor_model
       stat_dropped  <= '0;
       stat_windows  <= '0;
       stat_cycles   <= '0;
+      stat_discarded <= '0;
       count_samples <= '0;
       count_dropped <= '0;
       count_windows <= '0;
       count_cycles  <= '0;
+      count_discarded <= '0;
       acknowledge   <= 1'b0;
       return_done   <= 1'b0;
       return_data   <= '0;
@@ -385,13 +436,14 @@ module nozzle_monitor_model
       taken_now   = 0;
       dropped_now = 0;
       closed_now  = 0;
+      discarded_now = 0;
       window_length = int'(settle) + int'(fit);
       settle_point  = (settle > 8'd2) ? int'(settle) : 2;
 
       for (int i = 0; i < UNITS; i++) begin
         next_active[i]  = active[i];
         next_pending[i] = pending[i];
-        closed[i]       = 1'b0;
+        ended[i]        = 1'b0;
       end
       for (int c = 0; c < 16; c++) begin
         next_count[c]    = buffer_count[c];
@@ -402,46 +454,52 @@ module nozzle_monitor_model
 
       // tracker slots
       for (int l = 0; l < LANES; l++) begin
-        stage[l] = '0;
+        stage[l]        = '0;
+        early_valid[l]  = 1'b0;
+        early_nozzle[l] = '0;
         u = l * 8 + int'(slot);
         b = active[u];
+        pending_opened = 1'b0;
         if (b.valid) begin
-          ch = (LANES == 2) ? u : int'(b.nozzle[9:6]);
-          x0 = buffer_entry[ch][0];
+          ch     = (LANES == 2) ? u : channel_of(b.nozzle);
+          x0     = buffer_entry[ch][0][11:0];
+          marked = buffer_count[ch] != 0 && buffer_entry[ch][0][12];
           if (!b.open) begin
-            if (buffer_count[ch] != 0) begin
-              take[ch] = 1'b1;
-              if (b.restart) begin
-                st     = '0;
-                st.p11 = p_init;
-                st.p22 = p_init;
-              end else begin
-                st = state_bank[b.nozzle];
-              end
-              st.x1 = '0;
-              st.x2 = '0;
-              st = tracker_shift(st, x0);
-              stage[l].write  = 1'b1;
-              stage[l].nozzle = b.nozzle;
-              stage[l].state  = st;
-              b.open    = 1'b1;
-              b.index   = 9'd1;
-              b.invalid = 1'b0;
+            if (buffer_count[ch] != 0) take[ch] = 1'b1;
+            if (marked) begin
+              taken_now++;
+              b = open_window(b, x0, stage[l]);
             end else begin
-              b.empty = b.empty + 7'd1;
-              if (b.empty == 7'd64) begin
-                closed[u] = 1'b1;
-                stage[l].completion.valid        = 1'b1;
-                stage[l].completion.nozzle       = b.nozzle;
-                stage[l].completion.learn        = b.learn;
-                stage[l].completion.window_valid = 1'b0;
+              if (buffer_count[ch] != 0) discarded_now++;
+              // T is read in every armed slot, so a binding that has already waited past a lowered T ends at once.
+              if (int'(b.armed_slots) + 1 >= int'(marker_timeout)) begin
+                ended[u]        = 1'b1;
+                early_valid[l]  = 1'b1;
+                early_nozzle[l] = b.nozzle;
+              end else begin
+                b.armed_slots = b.armed_slots + 12'd1;
               end
+            end
+          end else if (marked) begin
+            // marker end
+            take[ch]        = 1'b1;
+            ended[u]        = 1'b1;
+            early_valid[l]  = 1'b1;
+            early_nozzle[l] = b.nozzle;
+            if (pending[u].valid && channel_of(pending[u].nozzle) == ch) begin
+              taken_now++;
+              pending_opened  = 1'b1;
+              next_active[u]  = open_window(arm(pending[u]), x0, stage[l]);
+              next_pending[u] = '0;
+            end else begin
+              discarded_now++;
             end
           end else begin
             st  = state_bank[b.nozzle];
             idx = int'(b.index);
             if (buffer_count[ch] != 0) begin
               take[ch] = 1'b1;
+              taken_now++;
               if (idx >= settle_point) st = tracker_update(st, x0, forget_shift);
               else                     st = tracker_shift(st, x0);
               stage[l].write  = 1'b1;
@@ -451,7 +509,7 @@ module nozzle_monitor_model
               b.invalid = 1'b1;
             end
             if (idx >= window_length - 1) begin
-              closed[u] = 1'b1;
+              ended[u] = 1'b1;
               stage[l].completion.valid        = 1'b1;
               stage[l].completion.nozzle       = b.nozzle;
               stage[l].completion.learn        = b.learn;
@@ -464,13 +522,24 @@ module nozzle_monitor_model
               b.index = b.index + 9'd1;
             end
           end
-          next_active[u] = b;
-          if (closed[u]) begin
+          if (!ended[u]) begin
+            next_active[u] = b;
+          end else if (!pending_opened) begin
             next_active[u]  = pending[u].valid ? arm(pending[u]) : '0;
             next_pending[u] = '0;
           end
         end
       end
+
+      // early-end queue, lane 0 first
+      for (int k = 0; k < EARLY_DEPTH; k++) next_early[k] = early_queue[k];
+      next_early_count = early_count;
+      for (int l = 0; l < LANES; l++)
+        if (early_valid[l]) begin
+          next_early[(int'(early_head) + int'(next_early_count)) % EARLY_DEPTH] = early_nozzle[l];
+          next_early_count = next_early_count + 6'd1;
+          closed_now++;
+        end
 
       // lane pipes and completion queues
       for (int l = 0; l < LANES; l++) begin
@@ -558,7 +627,6 @@ module nozzle_monitor_model
         if (take[c]) begin
           next_entry[c][0] = next_entry[c][1];
           next_count[c]    = next_count[c] - 2'd1;
-          taken_now++;
         end
       for (int k = 0; k < 2; k++)
         if (sense_valid_q[k]) begin
@@ -566,12 +634,14 @@ module nozzle_monitor_model
           if (active[(LANES == 2) ? ch : ch % 8].valid && (LANES == 2 || int'(active[ch % 8].nozzle[9]) == ch / 8)) begin
             if (next_count[ch] == 2'd2) begin
               next_entry[ch][0] = next_entry[ch][1];
-              next_entry[ch][1] = sense_sample_q[12 * k +: 12];
+              next_entry[ch][1] = {sense_first_q[k], sense_sample_q[12 * k +: 12]};
               dropped_now++;
             end else begin
-              next_entry[ch][next_count[ch]] = sense_sample_q[12 * k +: 12];
+              next_entry[ch][next_count[ch]] = {sense_first_q[k], sense_sample_q[12 * k +: 12]};
               next_count[ch] = next_count[ch] + 2'd1;
             end
+          end else begin
+            discarded_now++;
           end
         end
       for (int c = 0; c < 16; c++) begin
@@ -580,7 +650,7 @@ module nozzle_monitor_model
         buffer_entry[c][1] <= next_entry[c][1];
       end
 
-      // bindings; a descriptor moving in while the active window closes behaves as a queue of two
+      // bindings; a descriptor moving in while the active binding ends behaves as a queue of two
       next_desc = desc_reg;
       if (desc_reg.valid) begin
         u = unit_of(desc_reg.nozzle);
@@ -588,7 +658,7 @@ module nozzle_monitor_model
           next_active[u]  = arm(desc_reg);
           next_desc.valid = 1'b0;
         end else if (!pending[u].valid) begin
-          if (closed[u]) next_active[u]  = arm(desc_reg);
+          if (ended[u]) next_active[u]  = arm(desc_reg);
           else           next_pending[u] = desc_reg;
           next_desc.valid = 1'b0;
         end
@@ -605,6 +675,18 @@ module nozzle_monitor_model
         pending[i] <= next_pending[i];
       end
 
+      // An early end enters the result queue at an edge without a classifier push, from the edge after its write.
+      if (!push_result && early_count != 0) begin
+        push_result        = 1'b1;
+        pushed             = '0;
+        pushed.nozzle      = early_queue[early_head];
+        pushed.verdict     = 2'd3;
+        next_early_count   = next_early_count - 6'd1;
+        early_head        <= (early_head == 6'(EARLY_DEPTH - 1)) ? 6'd0 : early_head + 6'd1;
+      end
+      for (int k = 0; k < EARLY_DEPTH; k++) early_queue[k] <= next_early[k];
+      early_count <= next_early_count;
+
       // result queue and credits
       pop_result = result_valid && result_ready;
       if (push_result)
@@ -618,6 +700,7 @@ module nozzle_monitor_model
       count_dropped <= count_dropped + 32'(dropped_now);
       count_windows <= count_windows + 32'(closed_now);
       count_cycles  <= count_cycles + 32'd1;
+      count_discarded <= count_discarded + 32'(discarded_now);
 
       // register access from the ring
       first_edge <= 1'b0;
@@ -644,6 +727,11 @@ module nozzle_monitor_model
               ADDR_TOL_FREQ:     tol_frequency <= data[15:0];
               ADDR_TOL_DAMP:     tol_damping   <= data[15:0];
               ADDR_TOL_AMP:      tol_amplitude <= data[15:0];
+              ADDR_MARKER_TIMEOUT: begin
+                new_timeout = data[11:0];
+                if (new_timeout < 12'd64) new_timeout = 12'd64;
+                marker_timeout <= new_timeout;
+              end
               ADDR_RECORD_INDEX: record_index  <= data[9:0];
               ADDR_RECORD_LOW:   record_low    <= data;
               ADDR_RECORD_HIGH:  record_high   <= data;
@@ -670,6 +758,7 @@ module nozzle_monitor_model
             stat_dropped <= count_dropped;
             stat_windows <= count_windows;
             stat_cycles  <= count_cycles;
+            stat_discarded <= count_discarded;
             command_busy <= 1'b0;
           end
           CMD_RECORD_READ:
@@ -696,6 +785,7 @@ module nozzle_monitor_model
       // slot counter and sense registers
       slot            <= slot + 3'd1;
       sense_valid_q   <= sense_valid;
+      sense_first_q   <= sense_first;
       sense_channel_q <= sense_channel;
       sense_sample_q  <= sense_sample;
     end

@@ -34,6 +34,7 @@ module nozzle_monitor_lanes1_tb;
   logic [1:0]  sense_valid = '0;
   logic [7:0]  sense_channel = '0;
   logic [23:0] sense_sample = '0;
+  logic [1:0]  sense_first = '0;
   logic        desc_valid = 1'b0;
   logic [9:0]  desc_nozzle = '0;
   logic        desc_learn = 1'b0;
@@ -53,6 +54,7 @@ module nozzle_monitor_lanes1_tb;
   nozzle_monitor #(.LANES(1)) dut (
     .clk(clk), .rst_n(rst_n),
     .sense_valid(sense_valid), .sense_channel(sense_channel), .sense_sample(sense_sample),
+    .sense_first(sense_first),
     .desc_valid(desc_valid), .desc_ready(dut_desc_ready), .desc_nozzle(desc_nozzle),
     .desc_learn(desc_learn), .desc_restart(desc_restart),
     .result_valid(dut_result_valid), .result_ready(result_ready),
@@ -68,6 +70,7 @@ module nozzle_monitor_lanes1_tb;
   nozzle_monitor_model #(.LANES(1)) model (
     .clk(clk), .rst_n(rst_n),
     .sense_valid(sense_valid), .sense_channel(sense_channel), .sense_sample(sense_sample),
+    .sense_first(sense_first),
     .desc_valid(desc_valid), .desc_ready(model_desc_ready), .desc_nozzle(desc_nozzle),
     .desc_learn(desc_learn), .desc_restart(desc_restart),
     .result_valid(model_result_valid), .result_ready(result_ready),
@@ -163,7 +166,9 @@ module nozzle_monitor_lanes1_tb;
   // SENSE STREAM
   int sense_due[16][$];
   int sense_data[16][$];
+  bit sense_mark[16][$];
   int cycle = 0;
+  int sent = 0;
 
   always @(posedge clk) begin
     int first, second;
@@ -176,38 +181,65 @@ module nozzle_monitor_lanes1_tb;
       end
     end
     sense_valid <= {second >= 0, first >= 0};
+    sense_first <= 2'b00;
     if (first >= 0) begin
       sense_channel[3:0] <= 4'(first);
       sense_sample[11:0] <= 12'(sense_data[first].pop_front());
+      sense_first[0] <= sense_mark[first].pop_front();
       void'(sense_due[first].pop_front());
+      sent++;
     end
     if (second >= 0) begin
       sense_channel[7:4] <= 4'(second);
       sense_sample[23:12] <= 12'(sense_data[second].pop_front());
+      sense_first[1] <= sense_mark[second].pop_front();
       void'(sense_due[second].pop_front());
+      sent++;
     end
     cycle <= cycle + 1;
   end
 
-  function automatic void ringing(int ch, int start, int samples, real angle, real radius);
+  // One firing, marked on its first sample; returns the cycle of its last sample.
+  function automatic int ringing(int ch, int start, int samples, real angle, real radius);
     real envelope = 1500.0;
     for (int i = 0; i < samples; i++) begin
       sense_due[ch].push_back(start + 8 * i);
       sense_data[ch].push_back($rtoi(envelope * $cos(angle * i)));
+      sense_mark[ch].push_back(i == 0);
       envelope = envelope * radius;
     end
+    return start + 8 * (samples - 1);
+  endfunction
+
+  function automatic int frequency_code(real angle);
+    return $rtoi(angle / 3.14159265 * 65536.0 + 0.5);
   endfunction
 
   // DESCRIPTORS AND RESULTS
   int results = 0;
   int verdicts[1024] = '{default: 3};
+  int frequencies[1024] = '{default: 0};
 
   always @(posedge clk) begin
     if (compare && dut_result_valid === 1'b1 && result_ready) begin
       verdicts[dut_result[67:58]] = int'(dut_result[57:56]);
+      frequencies[dut_result[67:58]] = int'(dut_result[55:40]);
       results++;
     end
   end
+
+  task automatic check_result(int nozzle, real angle);
+    int error = frequencies[nozzle] - frequency_code(angle);
+    if (verdicts[nozzle] == 3) fail($sformatf("nozzle %0d gave an invalid window", nozzle));
+    else if (error > 2000 || error < -2000)
+      fail($sformatf("nozzle %0d rings at %0d, its firing at %0d", nozzle, frequencies[nozzle], frequency_code(angle)));
+  endtask
+
+  task automatic wait_results(int count, int limit);
+    int deadline = cycle + limit;
+    while (results < count && cycle < deadline) @(posedge clk);
+    if (results != count) fail($sformatf("%0d results for %0d descriptors", results, count));
+  endtask
 
   task automatic offer(int nozzle);
     @(posedge clk);
@@ -222,8 +254,8 @@ module nozzle_monitor_lanes1_tb;
 
   // RUN
   initial begin
-    logic [31:0] value;
-    int start;
+    logic [31:0] value, discarded;
+    int start, last;
     repeat (6) @(posedge clk);
     rst_n <= 1'b1;
     #150.0;
@@ -236,23 +268,48 @@ module nozzle_monitor_lanes1_tb;
     command(3);
     access(1'b1, 1, 1, value);
 
-    // NOZZLES 100 AND 612 SHARE CHANNEL PAIR 1
+    // BOTH CHANNELS OF PAIR 1 MARKED IN ONE CYCLE
+    // Nozzle 100 on channel 1 is active, so channel 9's marker is discarded, and nozzle 612 waits for the next one.
     offer(100);
     offer(612);
     start = cycle + 8;
     while (start % 8 != 0) start++;
-    ringing(1, start, 64, 0.8, 0.97);
-    ringing(9, start + 4, 140, 1.9, 0.985);
-    while (results < 2 && cycle < start + 3000) @(posedge clk);
-    if (results != 2) fail($sformatf("%0d results for two descriptors", results));
-    if (verdicts[100] == 3 || verdicts[612] == 3)
-      fail($sformatf("verdicts %0d and %0d, both windows should be valid", verdicts[100], verdicts[612]));
+    last = ringing(1, start, 64, 0.8, 0.97);
+    last = ringing(9, start, 140, 1.9, 0.985);
+    last = ringing(9, last + 40, 64, 1.3, 0.975);
+    wait_results(2, last - cycle + 1000);
+    check_result(100, 0.8);
+    check_result(612, 1.3);
+
+    // ALTERNATE FIRINGS ON THE TWO CHANNELS
+    // Each firing starts after the window before it has closed, so its marker finds its binding armed.
+    offer(101);
+    offer(613);
+    last = cycle;
+    for (int k = 0; k < 4; k++) begin
+      if (k == 2) begin
+        offer(102);
+        offer(614);
+      end
+      last = ringing(k % 2 == 0 ? 1 : 9, last + 40, 64, 0.5 + 0.5 * k, 0.975);
+      while (cycle < last + 40) @(posedge clk);
+    end
+    wait_results(6, 1000);
+    check_result(101, 0.5);
+    check_result(613, 1.0);
+    check_result(102, 1.5);
+    check_result(614, 2.0);
 
     command(4);
     access(1'b0, 13, 0, value);
     if (value !== 0) fail($sformatf("%0d samples dropped", value));
     access(1'b0, 14, 0, value);
-    if (value !== 2) fail($sformatf("%0d windows closed", value));
+    if (value !== 6) fail($sformatf("%0d windows closed", value));
+    access(1'b0, 17, 0, value);
+    if (value !== 140) fail($sformatf("%0d samples discarded, channel 9 sent 140 while unbound", value));
+    discarded = value;
+    access(1'b0, 12, 0, value);
+    if (value + discarded !== 32'(sent)) fail($sformatf("%0d taken and %0d discarded of %0d sent", value, discarded, sent));
 
     repeat (4) @(posedge clk);
     if (failures == 0) $display("BENCH PASS");

@@ -52,6 +52,7 @@ module nozzle_monitor_tb;
   logic [1:0]  sense_valid = '0;
   logic [7:0]  sense_channel = '0;
   logic [23:0] sense_sample = '0;
+  logic [1:0]  sense_first = '0;
   logic        desc_valid = 1'b0;
   logic [9:0]  desc_nozzle = '0;
   logic        desc_learn = 1'b0;
@@ -96,6 +97,7 @@ module nozzle_monitor_tb;
   nozzle_monitor dut (
     .clk(clk), .rst_n(rst_n),
     .sense_valid(sense_valid), .sense_channel(sense_channel), .sense_sample(sense_sample),
+    .sense_first(sense_first),
     .desc_valid(desc_valid), .desc_ready(dut_desc_ready), .desc_nozzle(desc_nozzle),
     .desc_learn(desc_learn), .desc_restart(desc_restart),
     .result_valid(dut_result_valid), .result_ready(result_ready),
@@ -111,6 +113,7 @@ module nozzle_monitor_tb;
   nozzle_monitor_model model (
     .clk(clk), .rst_n(rst_n),
     .sense_valid(sense_valid), .sense_channel(sense_channel), .sense_sample(sense_sample),
+    .sense_first(sense_first),
     .desc_valid(desc_valid), .desc_ready(model_desc_ready), .desc_nozzle(desc_nozzle),
     .desc_learn(desc_learn), .desc_restart(desc_restart),
     .result_valid(model_result_valid), .result_ready(result_ready),
@@ -126,7 +129,7 @@ module nozzle_monitor_tb;
   // The neighbours on the ring run on gated copies of the clocks, so they cost nothing outside the ring test.
   nozzle_monitor_model prev_controller (
     .clk(side_clk), .rst_n(side_rst_n),
-    .sense_valid(2'b00), .sense_channel(8'h00), .sense_sample(24'h0),
+    .sense_valid(2'b00), .sense_channel(8'h00), .sense_sample(24'h0), .sense_first(2'b00),
     .desc_valid(1'b0), .desc_ready(prev_unused_ready), .desc_nozzle(10'h0),
     .desc_learn(1'b0), .desc_restart(1'b0),
     .result_valid(prev_unused_valid), .result_ready(1'b1),
@@ -141,7 +144,7 @@ module nozzle_monitor_tb;
 
   nozzle_monitor_model next_controller (
     .clk(side_clk), .rst_n(side_rst_n),
-    .sense_valid(2'b00), .sense_channel(8'h00), .sense_sample(24'h0),
+    .sense_valid(2'b00), .sense_channel(8'h00), .sense_sample(24'h0), .sense_first(2'b00),
     .desc_valid(1'b0), .desc_ready(next_unused_ready), .desc_nozzle(10'h0),
     .desc_learn(1'b0), .desc_restart(1'b0),
     .result_valid(next_unused_valid), .result_ready(1'b1),
@@ -401,6 +404,7 @@ module nozzle_monitor_tb;
       5: return 32'h0000_0400;
       6: return 32'h0000_0100;
       7: return 32'h0000_1000;
+      16: return 32'h0000_0FFF;
       default: return 32'h0;
     endcase
   endfunction
@@ -420,6 +424,7 @@ module nozzle_monitor_tb;
       5, 6, 7: return data & 32'hFFFF;
       8: return data & 32'h3FF;
       9, 10: return data;
+      16: return data[11:0] < 64 ? 32'd64 : {20'h0, data[11:0]};
       default: return 32'h0;
     endcase
   endfunction
@@ -434,8 +439,9 @@ module nozzle_monitor_tb;
   function automatic void register_written(int target, int address, logic [31:0] data);
     if (address == 11 && data == 4) begin
       for (int a = 12; a < 16; a++) register_known[target][a] = 1'b0;
+      register_known[target][17] = 1'b0;
     end
-    if (address == 0 || address >= 11) return;
+    if (address == 0 || (address >= 11 && address != 16)) return;
     register_value[target][address] = register_stored(address, data);
     register_known[target][address] = !(address == 10 && data[31:25] != 0);
   endfunction
@@ -542,7 +548,7 @@ module nozzle_monitor_tb;
     if (address == 11 && value[31:1] != 0) fail($sformatf("COMMAND reads %0h", value));
   endtask
 
-  task automatic check_registers(int target = DUT, int count = 16);
+  task automatic check_registers(int target = DUT, int count = 18);
     for (int a = 0; a < count; a++) register_check(a, target);
   endtask
 
@@ -640,12 +646,23 @@ module nozzle_monitor_tb;
   bit id_launch_paired[IDS];
   int id_gap_after[IDS];
   int id_gap_cycles[IDS];
+  int id_sent[IDS];
+  int id_first_sent[IDS];
+  int id_window[IDS];
+  int id_release_at[IDS];
+  bit id_fired[IDS];
+  int id_expect[IDS];
+  real id_angle[IDS];
   bit prediction_made[IDS];
   bit prediction_oscillatory[IDS];
   int prediction_frequency[IDS];
   int prediction_damping[IDS];
   int prediction_amplitude[IDS];
   int next_id = 0;
+
+  localparam int EXPECT_UNKNOWN = -1;
+  localparam int EXPECT_NORMAL = 0;
+  localparam int EXPECT_EARLY = 1;
 
   int descriptor_queue[$];
   int channel_order[16][$];
@@ -657,8 +674,9 @@ module nozzle_monitor_tb;
   int stage_data[16][$];
   int sense_due[16][$];
   int sense_data[16][$];
-  bit sense_last[16][$];
-  int close_due[16][$];
+  bit sense_mark[16][$];
+  int sense_id[16][$];
+  int open_firings[16][$];
 
   int cycle = 0;
   int outstanding = 0;
@@ -796,6 +814,12 @@ module nozzle_monitor_tb;
     id_launch_paired[id] = 1'b0;
     id_gap_after[id] = -1;
     id_gap_cycles[id] = 0;
+    id_sent[id] = 0;
+    id_window[id] = window_length();
+    id_release_at[id] = 1 << 30;
+    id_fired[id] = 1'b0;
+    id_expect[id] = EXPECT_UNKNOWN;
+    id_angle[id] = -1.0;
     prediction_made[id] = 1'b0;
     return id;
   endfunction
@@ -845,6 +869,8 @@ module nozzle_monitor_tb;
   function automatic void launch(int id);
     int ch = channel_of(id_nozzle[id]);
     int due = cycle + id_launch_delay[id];
+    id_fired[id] = 1'b1;
+    if (id_launch_count[id] > 0) open_firings[ch].push_back(id);
     if (due < stream_end[ch]) due = stream_end[ch];
     if (due < launch_not_before) due = launch_not_before;
     if (id_launch_phase[id] >= 0) begin
@@ -856,12 +882,22 @@ module nozzle_monitor_tb;
       if (!(id_launch_paired[id] && i == 1) && sense_due[ch].size() > 0 && at <= sense_due[ch][$]) at = sense_due[ch][$] + 1;
       sense_due[ch].push_back(at);
       sense_data[ch].push_back(stage_data[ch].pop_front());
-      sense_last[ch].push_back(i == id_launch_count[id] - 1);
+      sense_mark[ch].push_back(i == 0);
+      sense_id[ch].push_back(id);
       stream_end[ch] = at + id_launch_spacing[id];
     end
   endfunction
 
   // CLASSIFIER EXPECTATION
+  function automatic int resonance_code(real angle);
+    return $rtoi(angle / 3.14159265 * 65536.0 + 0.5);
+  endfunction
+
+  function automatic int resonance_error(int frequency, real angle);
+    int difference = frequency - resonance_code(angle);
+    return difference < 0 ? -difference : difference;
+  endfunction
+
   function automatic void check_result(int id, int verdict, int frequency, int damping, int amplitude, int count);
     int nozzle = id_nozzle[id];
     bit valid_flag = record_high[nozzle][24];
@@ -873,6 +909,13 @@ module nozzle_monitor_tb;
     bit out;
     if (verdict == 3 && (frequency != 0 || damping != 0 || amplitude != 0))
       fail($sformatf("nozzle %0d verdict 3 with measures %0h %0h %0h", nozzle, frequency, damping, amplitude));
+    if (id_expect[id] == EXPECT_EARLY) begin
+      if (verdict != 3 || count != 0)
+        fail($sformatf("nozzle %0d verdict %0d count %0d, expected an early end", nozzle, verdict, count));
+      return;
+    end
+    if (id_angle[id] >= 0.0 && verdict != 3 && resonance_error(frequency, id_angle[id]) > 2000)
+      fail($sformatf("nozzle %0d rings at %0d, its firing at %0d", nozzle, frequency, resonance_code(id_angle[id])));
     if (prediction_made[id]) begin
       if (prediction_oscillatory[id] != (verdict != 3))
         fail($sformatf("nozzle %0d verdict %0d, reference fit oscillatory %0d", nozzle, verdict, prediction_oscillatory[id]));
@@ -882,7 +925,8 @@ module nozzle_monitor_tb;
                        amplitude, prediction_frequency[id], prediction_damping[id], prediction_amplitude[id]));
     end
     if (verdict == 3) begin
-      if (record_known[nozzle] && count != faults)
+      // An early end reports a count of 0 whatever the record holds.
+      if (record_known[nozzle] && count != faults && !(id_expect[id] == EXPECT_UNKNOWN && count == 0))
         fail($sformatf("nozzle %0d verdict 3 reports count %0d, record holds %0d", nozzle, count, faults));
       return;
     end
@@ -941,8 +985,9 @@ module nozzle_monitor_tb;
       channel_bindings[c] = 0;
       sense_due[c].delete();
       sense_data[c].delete();
-      sense_last[c].delete();
-      close_due[c].delete();
+      sense_mark[c].delete();
+      sense_id[c].delete();
+      open_firings[c].delete();
       stream_end[c] = cycle;
     end
     foreach (descriptor_queue[i]) channel_bindings[channel_of(id_nozzle[descriptor_queue[i]])]++;
@@ -950,17 +995,35 @@ module nozzle_monitor_tb;
     registers_after_reset(DUT);
   endfunction
 
+  // An early end skips the extractor, so its result can overtake a normal close of the same channel.
+  function automatic bit result_fits(int id, bit early_shape);
+    if (id_expect[id] == EXPECT_EARLY) return early_shape;
+    if (id_expect[id] == EXPECT_NORMAL && prediction_made[id] && prediction_oscillatory[id]) return !early_shape;
+    return 1'b1;
+  endfunction
+
   function automatic void take_result();
     int ch = channel_of(int'(dut_result_nozzle));
-    int id;
-    if (channel_order[ch].size() == 0) begin
+    int id, position;
+    bit early_shape = dut_result_verdict == 2'd3 && dut_result_frequency == 0 && dut_result_damping == 0
+                      && dut_result_amplitude == 0 && dut_result_fault_count == 0;
+    position = -1;
+    foreach (channel_order[ch][k])
+      if (position < 0 && id_nozzle[channel_order[ch][k]] == int'(dut_result_nozzle)
+          && result_fits(channel_order[ch][k], early_shape)) position = k;
+    if (position < 0)
+      foreach (channel_order[ch][k])
+        if (position < 0 && id_nozzle[channel_order[ch][k]] == int'(dut_result_nozzle)) position = k;
+    if (position < 0) begin
       fail($sformatf("result for nozzle %0d without a descriptor", dut_result_nozzle));
       return;
     end
-    id = channel_order[ch].pop_front();
-    if (id_nozzle[id] != int'(dut_result_nozzle)) begin
-      fail($sformatf("result for nozzle %0d, channel %0d expects nozzle %0d next", dut_result_nozzle, ch, id_nozzle[id]));
-    end
+    for (int k = 0; k < position; k++)
+      if (!early_shape || id_expect[channel_order[ch][k]] == EXPECT_EARLY)
+        fail($sformatf("result for nozzle %0d, channel %0d expects nozzle %0d next", dut_result_nozzle, ch,
+                       id_nozzle[channel_order[ch][k]]));
+    id = channel_order[ch][position];
+    channel_order[ch].delete(position);
     id_done[id] = 1'b1;
     id_result_cycle[id] = cycle;
     id_verdict[id] = int'(dut_result_verdict);
@@ -1017,7 +1080,7 @@ module nozzle_monitor_tb;
         channel_order[channel_of(id_nozzle[id])].push_back(id);
         outstanding++;
         taken_total++;
-        if (id_launch_count[id] > 0) launch(id);
+        if (id_launch_count[id] > 0 && !id_fired[id]) launch(id);
       end
     end
     if (reset_low_edges == 3) core_reset_flush();
@@ -1026,10 +1089,10 @@ module nozzle_monitor_tb;
     result_held = compare_core && dut_result_valid === 1'b1 && !result_taken && reset_low_edges == 0;
     held_result = dut_result_fields();
 
-    // ESTIMATED WINDOW CLOSE
+    // ESTIMATED BINDING END
     for (int c = 0; c < 16; c++) begin
-      while (close_due[c].size() > 0 && close_due[c][0] <= cycle) begin
-        void'(close_due[c].pop_front());
+      while (open_firings[c].size() > 0 && id_release_at[open_firings[c][0]] <= cycle) begin
+        void'(open_firings[c].pop_front());
         if (release_on_close && channel_bindings[c] > 0) channel_bindings[c]--;
       end
     end
@@ -1069,25 +1132,41 @@ module nozzle_monitor_tb;
     sense_valid <= {second >= 0, first >= 0};
     sense_channel <= 8'(random_word());
     sense_sample <= 24'(random_word());
+    sense_first <= 2'(random_word());
     if (first >= 0) begin
       sense_channel[3:0] <= 4'(first);
       sense_sample[11:0] <= 12'(sense_data[first][0]);
+      sense_first[0] <= sense_mark[first][0];
       send_sample(first);
     end
     if (second >= 0) begin
       sense_channel[7:4] <= 4'(second);
       sense_sample[23:12] <= 12'(sense_data[second][0]);
+      sense_first[1] <= sense_mark[second][0];
       send_sample(second);
     end
 
     cycle <= cycle + 1;
   end
 
+  // A binding ends once its window has taken W samples or the next marker of its channel has been taken.
   function automatic void send_sample(int ch);
-    if (sense_last[ch][0]) close_due[ch].push_back(cycle + 24);
+    int id = sense_id[ch][0];
+    if (id >= 0) begin
+      if (id_sent[id] == 0) id_first_sent[id] = cycle;
+      if (sense_mark[ch][0]) begin
+        foreach (open_firings[ch][k])
+          if (open_firings[ch][k] != id && id_release_at[open_firings[ch][k]] > cycle + 24)
+            id_release_at[open_firings[ch][k]] = cycle + 24;
+        id_release_at[id] = cycle + 8 * id_window[id] + 40;
+      end
+      if (id_sent[id] == id_window[id] - 1 && id_release_at[id] > cycle + 24) id_release_at[id] = cycle + 24;
+      id_sent[id]++;
+    end
     void'(sense_due[ch].pop_front());
     void'(sense_data[ch].pop_front());
-    void'(sense_last[ch].pop_front());
+    void'(sense_mark[ch].pop_front());
+    void'(sense_id[ch].pop_front());
     samples_sent++;
   endfunction
 
@@ -1160,6 +1239,7 @@ module nozzle_monitor_tb;
     id = new_descriptor(nozzle, learn, restart);
     if (predict) predict_window(id, count);
     else state_known[nozzle] = 1'b0;
+    if (prediction_made[id]) id_expect[id] = EXPECT_NORMAL;
     attach_firing(id, count, delay, phase);
     offer(id);
   endtask
@@ -1169,12 +1249,25 @@ module nozzle_monitor_tb;
   endfunction
 
   task automatic snapshot(output logic [31:0] taken, output logic [31:0] dropped,
-                          output logic [31:0] windows, output logic [31:0] cycles);
+                          output logic [31:0] windows, output logic [31:0] cycles,
+                          output logic [31:0] discarded);
     register_write(11, 4);
     register_read(12, taken);
     register_read(13, dropped);
     register_read(14, windows);
     register_read(15, cycles);
+    register_read(17, discarded);
+  endtask
+
+  // Every valid sample is taken, dropped or discarded once the buffers are empty.
+  task automatic check_sample_balance(string when);
+    logic [31:0] taken, dropped, windows, cycles, discarded;
+    snapshot(taken, dropped, windows, cycles, discarded);
+    if (taken + dropped + discarded !== 32'(samples_sent))
+      fail($sformatf("%s: %0d taken, %0d dropped and %0d discarded of %0d samples sent", when, taken, dropped,
+                     discarded, samples_sent));
+    if (windows !== 32'(results_total))
+      fail($sformatf("%s: STAT_WINDOWS %0d after %0d results", when, windows, results_total));
   endtask
 
   int threads_done = 0;
@@ -1258,7 +1351,9 @@ module nozzle_monitor_tb;
     register_write(5, random_range(16'h0080, 16'h1000));
     register_write(6, random_range(16'h0040, 16'h0800));
     register_write(7, random_range(16'h0200, 16'h4000));
+    register_write(16, random_range(64, 72));
     for (int a = 2; a < 8; a++) register_check(a);
+    register_check(16);
   endtask
 
   // Register traffic that stays clear of the nozzles in use and of settings read by the pipeline.
@@ -1283,7 +1378,7 @@ module nozzle_monitor_tb;
           wait_cycles(random_range(20, 300));
           register_write(1, 1);
         end
-        7: register_write(random_range(16, 63), random_word());
+        7: register_write(random_range(18, 63), random_word());
         8: register_write(8, random_below(1024));
         default: wait_cycles(random_range(10, 200));
       endcase
@@ -1314,8 +1409,8 @@ module nozzle_monitor_tb;
 
   task automatic test_protocol();
     logic [31:0] patterns[5] = '{32'hFFFF_FFFF, 32'h0, 32'hA5A5_A5A5, 32'h5A5A_5A5A, 32'h0};
-    int addresses[8] = '{1, 3, 4, 5, 6, 7, 8, 9};
-    logic [31:0] value, low, high, taken, dropped, windows, cycles;
+    int addresses[9] = '{1, 3, 4, 5, 6, 7, 8, 9, 16};
+    logic [31:0] value, low, high, taken, dropped, windows, cycles, discarded;
     int id, id2, length;
 
     // RESET VALUES AND ID
@@ -1357,11 +1452,23 @@ module nozzle_monitor_tb;
     register_write(2, 32'h0000_3808);
     register_check(2);
 
+    // MARKER TIMEOUT CLAMP
+    foreach (patterns[j]) if (j < 4) begin
+      register_write(16, 32'h3F + j);
+      register_check(16);
+    end
+    register_write(16, 32'hFFFF_F020);
+    register_check(16);
+    register_write(16, 32'h0000_1FFF);
+    register_check(16);
+    register_write(16, 32'h0000_0FFF);
+
     // READ-ONLY, UNUSED AND IGNORED CODES
     register_write(0, 32'h1234_5678);
     register_write(12, 32'hFFFF_FFFF);
     register_write(15, 32'hFFFF_FFFF);
-    register_write(16, 32'hFFFF_FFFF);
+    register_write(17, 32'hFFFF_FFFF);
+    register_write(18, 32'hFFFF_FFFF);
     register_write(42, 32'h5555_5555);
     register_write(63, 32'hFFFF_FFFF);
     foreach (patterns[j]) if (j < 4) register_write(11, j == 0 ? 0 : 4 + j);
@@ -1484,15 +1591,17 @@ module nozzle_monitor_tb;
     for (int k = 0; k < 40; k++) begin
       sense_due[14].push_back(cycle + 5 + 3 * k);
       sense_data[14].push_back(random_range(-2048, 2047));
-      sense_last[14].push_back(1'b0);
+      sense_mark[14].push_back(k == 0);
+      sense_id[14].push_back(-1);
     end
     wait_all_results();
     ready_percent = 100;
-    snapshot(taken, dropped, windows, cycles);
+    snapshot(taken, dropped, windows, cycles, discarded);
     if (dropped !== 0) fail($sformatf("STAT_DROPPED %0d", dropped));
-    if (windows !== 32'(results_total)) fail($sformatf("STAT_WINDOWS %0d after %0d results", windows, results_total));
+    if (discarded < 40) fail($sformatf("STAT_DISCARDED %0d after 40 samples on an unbound channel", discarded));
     if (cycles === 0) fail("STAT_CYCLES is zero");
-    check_registers(DUT, 16);
+    check_sample_balance("protocol");
+    check_registers(DUT, 18);
   endtask
 
   // REVIEW TEST
@@ -1615,7 +1724,7 @@ module nozzle_monitor_tb;
         fail($sformatf("register %0h reads %0h after a ring reset, neither %0h nor %0h", address, value, old_value, new_value));
       if (returned && done && value !== new_value) fail("access returned done but not performed");
       register_value[DUT][address] = value;
-      if (full_check) check_registers(DUT, 16);
+      if (full_check) check_registers(DUT, 18);
     end
   endtask
 
@@ -1683,7 +1792,7 @@ module nozzle_monitor_tb;
     register_check(1);
     pulse_core_reset(4);
     wait_cycles(4);
-    check_registers(DUT, 16);
+    check_registers(DUT, 18);
     register_write(1, 1);
 
     // RING RESET IN EACH CORE CYCLE OF A HANDSHAKE
@@ -1711,7 +1820,7 @@ module nozzle_monitor_tb;
       register_write(7, 32'h0700 + t, t);
       register_write(3, 9 + t, t);
     end
-    for (int t = 0; t < 3; t++) check_registers(t, 16);
+    for (int t = 0; t < 3; t++) check_registers(t, 18);
     for (int target = 0; target < 3; target++) begin
       for (int kind = 0; kind < 2; kind++) begin
         for (int position = -4; position <= 7; position++) begin
@@ -1720,11 +1829,11 @@ module nozzle_monitor_tb;
           serial++;
         end
       end
-      for (int t = 0; t < 3; t++) check_registers(t, 16);
+      for (int t = 0; t < 3; t++) check_registers(t, 18);
     end
     repeat (4) @(posedge ring_clk);
     chained = 1'b0;
-    check_registers(DUT, 16);
+    check_registers(DUT, 18);
   endtask
 
   // RESETS TEST
@@ -1877,22 +1986,58 @@ module nozzle_monitor_tb;
       end
     join
     enable_again();
-    check_registers(DUT, 16);
+    check_registers(DUT, 18);
 
     // RESET IN EACH CYCLE OF A TRANSFER
     core_reset_sweep(30);
     ring_reset_sweep(1'b1, 6, 44, 1'b0);
     ring_reset_sweep(1'b0, 3, 44, 1'b0);
-    check_registers(DUT, 16);
+    check_registers(DUT, 18);
     wait_cycles(500);
     ready_percent = 100;
     stop_traffic();
-    check_registers(DUT, 16);
+    check_registers(DUT, 18);
   endtask
 
   // BACK-PRESSURE TEST
+  task automatic held_channel(int ch, int firings);
+    int id;
+    for (int k = 0; k < firings; k++)
+      fire_nozzle(id, ch * 64 + k, k < 2, 1'b1, window_length() + (k % 2) * 20, EXPECT_NORMAL);
+    threads_done++;
+  endtask
+
+  // The scheduler fires nozzle 327 while desc_ready is low. Its descriptor then binds the next firing, nozzle 329's.
+  task automatic early_firing_channel(int ch);
+    int early, next;
+    int length = window_length();
+    while ((outstanding < 48 || dut_desc_ready !== 1'b0) && cycle < ready_low_until) @(posedge clk);
+    if (outstanding < 48) fail("back-pressure did not fill the 48 credits");
+    ready_low_until = cycle + 8 * length + 100;
+    make_nozzle_ringing(length, ch * 64 + 7);
+    early = new_descriptor(ch * 64 + 7, 1'b1, 1'b1);
+    attach_firing(early, length, 0, front_end_phase(ch));
+    launch(early);
+    offer(early);
+    while (!id_taken[early]) @(posedge clk);
+    if (id_sent[early] != length) fail("the early firing was not sent before its descriptor was taken");
+    make_nozzle_ringing(length, ch * 64 + 9);
+    predict_window(early, length);
+    id_expect[early] = EXPECT_NORMAL;
+    id_angle[early] = nozzle_angle(ch * 64 + 9);
+    next = new_descriptor(ch * 64 + 9, 1'b0, 1'b1);
+    state_known[ch * 64 + 9] = 1'b0;
+    id_expect[next] = EXPECT_EARLY;
+    attach_firing(next, length, 0, front_end_phase(ch));
+    offer(next);
+    wait_done(next);
+    if (id_done[early] && resonance_error(id_frequency[early], nozzle_angle(ch * 64 + 7)) < 4000)
+      fail("a descriptor taken after its firing reports that firing");
+    check_record_resonance(ch * 64 + 7, nozzle_angle(ch * 64 + 9));
+  endtask
+
   task automatic test_backpressure();
-    int id, results_before, length;
+    int id, results_before, taken_before, length;
     prepare();
     release_on_close = 1'b1;
     ready_low_until = 1 << 30;
@@ -1919,6 +2064,34 @@ module nozzle_monitor_tb;
     wait_all_results();
     if (results_total - results_before != 49) fail($sformatf("%0d results for 49 descriptors", results_total - results_before));
     release_on_close = 1'b0;
+
+    // LONGER FIRINGS HELD BY BACK-PRESSURE, AND ONE FIRED AHEAD OF ITS DESCRIPTOR
+    register_write(2, 32'h0000_0A04);
+    register_write(16, 64);
+    results_before = results_total;
+    taken_before = taken_total;
+    release_on_close = 1'b1;
+    launch_not_before = cycle + 60;
+    ready_low_until = cycle + 160;
+    for (int c = 0; c < 16; c++) begin
+      if (c == 5) continue;
+      fork
+        automatic int ch = c;
+        held_channel(ch, 5);
+      join_none
+    end
+    while (cycle < ready_low_until) @(posedge clk);
+    ready_low_until = cycle + 1500;
+    early_firing_channel(5);
+    wait_threads(15);
+    wait_all_results();
+    launch_not_before = 0;
+    release_on_close = 1'b0;
+    if (results_total - results_before != taken_total - taken_before)
+      fail($sformatf("%0d results for %0d descriptors", results_total - results_before, taken_total - taken_before));
+    sweep_all();
+    register_write(16, 4095);
+    check_sample_balance("back-pressure");
   endtask
 
   // CASES TEST
@@ -1960,14 +2133,18 @@ module nozzle_monitor_tb;
         join_none
       end
     end
+    register_write(16, 64);
     make_random_ringing(0, 30);
     fire(id_first, 320, 1'b0, 1'b1, 30, 4, -1, 1'b0);
     fire(id_second, 321, 1'b0, 1'b1, 0, 0, -1, 1'b0);
+    id_expect[id_second] = EXPECT_EARLY;
     wait_threads(15);
     wait_all_results();
     if (id_verdict[id_first] != 3 || id_verdict[id_second] != 3) fail("stopped channel gave a valid window");
-    gap = id_result_cycle[id_second] - id_result_cycle[id_first];
-    if (gap < 64 * 8 - 32 || gap > 64 * 8 + 64) fail($sformatf("time-out result %0d cycles after the window before", gap));
+    // The first window misses its slots from sample 30 to slot 63, and the pending binding is armed from slot 64.
+    gap = id_result_cycle[id_second] - id_first_sent[id_first];
+    if (gap < 8 * 127 || gap > 8 * 127 + 16) fail($sformatf("time-out result %0d cycles after the first sample before it", gap));
+    register_write(16, 4095);
 
     // CORE RESET DURING A RECORD WRITE
     for (int d = 0; d < 14; d++) begin
@@ -2027,7 +2204,7 @@ module nozzle_monitor_tb;
   endtask
 
   task automatic test_workload();
-    logic [31:0] taken[2], dropped[2], windows[2], cycles[2];
+    logic [31:0] taken[2], dropped[2], windows[2], cycles[2], discarded[2];
     real start_ns, end_ns;
     longint rate;
     prepare();
@@ -2040,10 +2217,10 @@ module nozzle_monitor_tb;
       join_none
     end
     while (cycle < launch_not_before + 600) @(posedge clk);
-    snapshot(taken[0], dropped[0], windows[0], cycles[0]);
+    snapshot(taken[0], dropped[0], windows[0], cycles[0], discarded[0]);
     start_ns = $realtime;
     wait_cycles(3400);
-    snapshot(taken[1], dropped[1], windows[1], cycles[1]);
+    snapshot(taken[1], dropped[1], windows[1], cycles[1], discarded[1]);
     end_ns = $realtime;
     wait_threads(16);
     wait_all_results();
@@ -2060,7 +2237,268 @@ module nozzle_monitor_tb;
     $display("FIGURE snapshot_end_ns %0d", $rtoi(end_ns));
     if (rate < 2000) fail($sformatf("%0d samples per 1000 cycles, below 2000", rate));
     if (dropped[1] != 0) fail($sformatf("%0d samples dropped", dropped[1]));
+    if (discarded[1] != 0) fail($sformatf("%0d samples discarded with firings as long as the window", discarded[1]));
     if (windows[1] - windows[0] == 0) fail("no windows closed between the snapshots");
+  endtask
+
+  // MARKER HELPERS
+  // Each nozzle of a channel rings at its own angle, so a window bound to the wrong firing shows in its frequency.
+  function automatic real nozzle_angle(int nozzle);
+    return 0.45 + 0.4 * (nozzle % 5) + 0.012 * (nozzle / 64);
+  endfunction
+
+  function automatic void make_nozzle_ringing(int count, int nozzle);
+    real envelope = 1500.0;
+    real phase = 0.3 + 0.1 * (nozzle % 7);
+    for (int i = 0; i < count; i++) begin
+      ringing[i] = $rtoi(envelope * $cos(nozzle_angle(nozzle) * i + phase));
+      envelope = envelope * 0.975;
+    end
+  endfunction
+
+  // The ringing is the source nozzle's, which is the fired nozzle unless a test binds another firing on purpose.
+  task automatic fire_nozzle(output int id, input int nozzle, input bit learn, input bit restart, input int count,
+                             input int expect_kind, input int phase = -1, input int delay = 0, input int source = -1);
+    int ch = channel_of(nozzle);
+    if (source < 0) source = nozzle;
+    make_nozzle_ringing(count, source);
+    id = new_descriptor(nozzle, learn, restart);
+    if (expect_kind == EXPECT_NORMAL) predict_window(id, count);
+    else state_known[nozzle] = 1'b0;
+    if (prediction_made[id]) id_angle[id] = nozzle_angle(source);
+    id_expect[id] = expect_kind;
+    attach_firing(id, count, delay, phase < 0 ? front_end_phase(ch) : phase);
+    offer(id);
+  endtask
+
+  task automatic wait_until(int target);
+    while (cycle < target) @(posedge clk);
+  endtask
+
+  // A short firing on every channel takes whatever an earlier firing left in the buffers. A second round is needed
+  // where a marker was left behind, because the first firing then opens on that marker and its own marker ends it.
+  task automatic sweep_all();
+    int id;
+    for (int round = 0; round < 2; round++) begin
+      for (int c = 0; c < 16; c++) begin
+        make_random_ringing(0, 8);
+        fire(id, c * 64 + 31, 1'b0, 1'b1, 8, 4, front_end_phase(c), 1'b0);
+      end
+      wait_all_results();
+    end
+    for (int c = 0; c < 16; c++) channel_clean[c] = 1'b1;
+  endtask
+
+  task automatic check_record_resonance(int nozzle, real angle);
+    check_records(nozzle, nozzle);
+    if (record_high[nozzle][24] !== 1'b1 || resonance_error(int'(record_low[nozzle][15:0]), angle) > 2000)
+      fail($sformatf("baseline of nozzle %0d at %0d, valid %0d, expected near %0d", nozzle, record_low[nozzle][15:0],
+                     record_high[nozzle][24], resonance_code(angle)));
+  endtask
+
+  // Counter deltas over traffic that starts and ends with empty buffers.
+  logic [31:0] mark_taken, mark_dropped, mark_windows, mark_cycles, mark_discarded;
+  int mark_sent;
+
+  task automatic mark_counters();
+    snapshot(mark_taken, mark_dropped, mark_windows, mark_cycles, mark_discarded);
+    mark_sent = samples_sent;
+  endtask
+
+  task automatic check_all_taken(string when);
+    logic [31:0] taken, dropped, windows, cycles, discarded;
+    snapshot(taken, dropped, windows, cycles, discarded);
+    if (taken - mark_taken !== 32'(samples_sent - mark_sent) || dropped != mark_dropped || discarded != mark_discarded)
+      fail($sformatf("%s: %0d sent, %0d taken, %0d dropped, %0d discarded", when, samples_sent - mark_sent,
+                     taken - mark_taken, dropped - mark_dropped, discarded - mark_discarded));
+  endtask
+
+  // Firings back to back on one channel. Every firing but the last is ended by the next one's marker.
+  task automatic chain_channel(int ch, int firings, int count, int phase);
+    int id;
+    for (int k = 0; k < firings; k++)
+      fire_nozzle(id, ch * 64 + k % 5, 1'b0, 1'b1, k == firings - 1 ? window_length() : count,
+                  k == firings - 1 ? EXPECT_NORMAL : EXPECT_EARLY, phase);
+    threads_done++;
+  endtask
+
+  // MARKERS TEST
+  int pair_ids[2][4];
+
+  task automatic pair_channel(int side, int firings, int count);
+    for (int k = 0; k < firings; k++)
+      fire_nozzle(pair_ids[side][k], (side == 0 ? 6 : 14) * 64 + k, 1'b0, 1'b1, k == firings - 1 ? window_length() : count,
+                  k == firings - 1 ? EXPECT_NORMAL : EXPECT_EARLY, 3);
+    threads_done++;
+  endtask
+
+  // The nozzle learns, a firing one sample short of the window must leave its record alone, and then it is judged.
+  task automatic last_slot_channel(int ch);
+    int id;
+    fire_nozzle(id, ch * 64 + 2, 1'b1, 1'b1, window_length(), EXPECT_NORMAL);
+    fire_nozzle(id, ch * 64 + 2, 1'b1, 1'b1, window_length() - 1, EXPECT_EARLY, -1, 0, ch * 64 + 4);
+    fire_nozzle(id, ch * 64 + 2, 1'b0, 1'b1, window_length(), EXPECT_NORMAL);
+    wait_done(id);
+    if (id_done[id] && id_verdict[id] != 0) fail($sformatf("nozzle %0d verdict %0d against its own baseline", ch * 64 + 2,
+                                                           id_verdict[id]));
+    threads_done++;
+  endtask
+
+  // The second descriptor of each channel arrives within a few cycles of the first window's last slot.
+  task automatic end_edge_channel(int ch);
+    int first, second;
+    fire_nozzle(first, ch * 64 + 1, 1'b0, 1'b1, window_length(), EXPECT_NORMAL, -1, 40 + 26 * ch);
+    while (!id_fired[first] || id_sent[first] == 0) @(posedge clk);
+    wait_until(id_first_sent[first] + 8 * (window_length() - 1) + ch + 2);
+    fire_nozzle(second, ch * 64 + 3, 1'b0, 1'b1, window_length(), EXPECT_NORMAL, -1, 0);
+    threads_done++;
+  endtask
+
+  int judge_ids[16][4];
+
+  task automatic long_firing_channel(int ch, int count);
+    int id;
+    for (int k = 0; k < 4; k++) fire_nozzle(id, ch * 64 + k, 1'b1, 1'b1, count, EXPECT_NORMAL);
+    for (int k = 0; k < 4; k++) fire_nozzle(judge_ids[ch][k], ch * 64 + k, 1'b0, 1'b1, count, EXPECT_NORMAL);
+    threads_done++;
+  endtask
+
+  task automatic test_markers();
+    prepare();
+
+    // FIRINGS SHORTER THAN THE WINDOW
+    register_write(2, 32'h0000_0A04);
+    mark_counters();
+    launch_not_before = cycle + 60;
+    for (int c = 0; c < 16; c++) begin
+      if (c == 6 || c == 14) continue;
+      fork
+        automatic int ch = c;
+        if (ch == 9) last_slot_channel(ch);
+        else chain_channel(ch, 4, 20, ch == 7 ? 7 : front_end_phase(ch));
+      join_none
+    end
+    fork
+      pair_channel(0, 4, 20);
+      pair_channel(1, 4, 20);
+    join_none
+    wait_threads(16);
+    wait_all_results();
+    launch_not_before = 0;
+    check_all_taken("short firings");
+    // Both lanes end a window at the same edge, and lane 0 goes first.
+    for (int k = 0; k < 3; k++)
+      if (id_result_cycle[pair_ids[0][k]] >= id_result_cycle[pair_ids[1][k]])
+        fail($sformatf("early end of channel 14 at %0d ahead of channel 6 at %0d", id_result_cycle[pair_ids[1][k]],
+                       id_result_cycle[pair_ids[0][k]]));
+    check_record_resonance(9 * 64 + 2, nozzle_angle(9 * 64 + 2));
+
+    // A DESCRIPTOR ARRIVES AS THE WINDOW ENDS
+    for (int c = 0; c < 16; c++) begin
+      fork
+        automatic int ch = c;
+        end_edge_channel(ch);
+      join_none
+    end
+    wait_threads(16);
+    wait_all_results();
+
+    // FIRINGS LONGER THAN THE WINDOW, LEARN THEN JUDGE
+    register_write(2, 32'h0000_3808);
+    sweep_all();
+    mark_counters();
+    for (int c = 0; c < 16; c++) begin
+      fork
+        automatic int ch = c;
+        long_firing_channel(ch, 100);
+      join_none
+    end
+    wait_threads(16);
+    wait_all_results();
+    for (int c = 0; c < 16; c++)
+      for (int k = 0; k < 4; k++) begin
+        if (id_done[judge_ids[c][k]] && id_verdict[judge_ids[c][k]] != 0)
+          fail($sformatf("nozzle %0d verdict %0d against its own baseline", c * 64 + k, id_verdict[judge_ids[c][k]]));
+        if (k < 2) check_record_resonance(c * 64 + k, nozzle_angle(c * 64 + k));
+      end
+    sweep_all();
+    begin
+      logic [31:0] taken, dropped, windows, cycles, discarded;
+      snapshot(taken, dropped, windows, cycles, discarded);
+      if (taken - mark_taken != 16 * 8 * 64 + 2 * 16 * 8 || discarded - mark_discarded != 16 * 8 * 36)
+        fail($sformatf("firings of 100 samples: %0d taken and %0d discarded, expected %0d and %0d", taken - mark_taken,
+                       discarded - mark_discarded, 16 * 8 * 64 + 2 * 16 * 8, 16 * 8 * 36));
+    end
+    check_sample_balance("markers");
+  endtask
+
+  // LOAD TEST
+  task automatic timeout_channel(int ch, int firings, int count, int last_expect);
+    int id;
+    for (int k = 0; k < firings; k++)
+      fire_nozzle(id, ch * 64 + k, 1'b0, 1'b1, count, k == firings - 1 ? last_expect : EXPECT_NORMAL);
+    threads_done++;
+  endtask
+
+  task automatic test_load();
+    int ids[3];
+    int elapsed;
+    prepare();
+
+    // FULL LOAD, FIRINGS OF 8 AND 31 SAMPLES IN WINDOWS OF 32
+    register_write(2, 32'h0000_0A04);
+    for (int pass = 0; pass < 2; pass++) begin
+      mark_counters();
+      launch_not_before = cycle + 60;
+      for (int c = 0; c < 16; c++) begin
+        fork
+          automatic int ch = c;
+          chain_channel(ch, pass == 0 ? 10 : 5, pass == 0 ? 8 : 31, front_end_phase(ch));
+        join_none
+      end
+      wait_threads(16);
+      wait_all_results();
+      launch_not_before = 0;
+      check_all_taken(pass == 0 ? "firings of 8" : "firings of 31");
+      wait_cycles(2);
+      if (dut_desc_ready !== 1'b1) fail("desc_ready low after the load");
+    end
+
+    // FIRINGS OF W + 100 SAMPLES AGAINST THE MARKER TIMEOUT
+    // The next descriptor is armed from the slot after the window's last, and its marker comes P - W slots later.
+    register_write(2, 32'h0000_3808);
+    for (int pass = 0; pass < 3; pass++) begin
+      register_write(16, pass == 0 ? 200 : (pass == 1 ? 101 : 100));
+      launch_not_before = cycle + 60;
+      for (int c = 0; c < 16; c++) begin
+        fork
+          automatic int ch = c;
+          timeout_channel(ch, pass == 0 ? 3 : 2, window_length() + 100, pass == 2 ? EXPECT_EARLY : EXPECT_NORMAL);
+        join_none
+      end
+      wait_threads(16);
+      wait_all_results();
+      launch_not_before = 0;
+    end
+
+    // A DEAD CHANNEL TIMES OUT
+    register_write(16, 64);
+    for (int k = 0; k < 3; k++) begin
+      ids[k] = new_descriptor(3 * 64 + 20 + k, 1'b1, 1'b1);
+      state_known[3 * 64 + 20 + k] = 1'b0;
+      id_expect[ids[k]] = EXPECT_EARLY;
+      offer(ids[k]);
+      if (k == 0) wait_done(ids[k], 2000);
+    end
+    wait_all_results();
+    elapsed = id_result_cycle[ids[0]] - id_take_cycle[ids[0]];
+    if (elapsed < 8 * 64 - 8 || elapsed > 8 * 64 + 8) fail($sformatf("time-out after %0d cycles, marker timeout 64", elapsed));
+    elapsed = id_result_cycle[ids[2]] - id_result_cycle[ids[1]];
+    if (elapsed < 8 * 64 - 2 || elapsed > 8 * 64 + 2) fail($sformatf("pending binding timed out %0d cycles after the active", elapsed));
+
+    sweep_all();
+    register_write(16, 4095);
+    check_sample_balance("load");
   endtask
 
   // RANDOM TEST
@@ -2088,7 +2526,7 @@ module nozzle_monitor_tb;
       ready_low_until = 0;
       register_write(1, 1);
       for (int c = 0; c < 16; c++) if (!channel_clean[c]) sweep_channel(c);
-      check_registers(DUT, 16);
+      check_registers(DUT, 18);
     end
   endtask
 
@@ -2114,6 +2552,8 @@ module nozzle_monitor_tb;
       "backpressure": test_backpressure();
       "cases": test_cases();
       "workload": test_workload();
+      "markers": test_markers();
+      "load": test_load();
       default: fail($sformatf("unknown test %s", test));
     endcase
     if (broken_runs != 0 && test != "ring" && test != "resets")
