@@ -10,6 +10,7 @@
     "rtl/config_ring.sv",
     "rtl/control_registers.sv",
     "rtl/cordic_vectoring.sv",
+    "rtl/early_end_queue.sv",
     "rtl/extractor.sv",
     "rtl/ingress.sv",
     "rtl/reciprocal_table.sv",
@@ -68,7 +69,9 @@
       "+test=resets +verilator+rand+reset+2 +verilator+seed+7",
       "+test=backpressure",
       "+test=cases",
-      "+test=workload"
+      "+test=workload",
+      "+test=markers",
+      "+test=load"
     ]
   },
   "spec": "doc/interface.rst",

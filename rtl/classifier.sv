@@ -17,6 +17,11 @@ module classifier #(
   input  logic [15:0]                      ext_amplitude,
   input  logic                             classifier_due,
 
+  // EARLY ENDS
+  input  logic                             early_valid,
+  input  logic [9:0]                       early_nozzle,
+  output logic                             early_taken,
+
   // TOLERANCES
   input  logic [15:0]                      tol_frequency,
   input  logic [15:0]                      tol_damping,
@@ -285,11 +290,19 @@ module classifier #(
   end
 
   // RESULT QUEUE AT P+40
+  // An early end goes in at any edge at which the classifier does not push.
   logic [67:0] result_entry;
+  logic [67:0] early_entry;
+  logic        queue_push;
+  logic [67:0] queue_entry;
   logic [67:0] result_head;
   logic        queue_valid;
 
   assign result_entry = {nozzle, verdict, frequency, damping, amplitude, result_count};
+  assign early_entry = {early_nozzle, VERDICT_INVALID, 56'd0};
+  assign early_taken = early_valid && !phase[5];
+  assign queue_push = phase[5] || early_valid;
+  assign queue_entry = phase[5] ? result_entry : early_entry;
 
   result_queue #(
     .WIDTH(68),
@@ -298,8 +311,8 @@ module classifier #(
     .clk       (clk),
     .core_reset(core_reset),
     .test_mode (test_mode),
-    .push      (phase[5]),
-    .push_data (result_entry),
+    .push      (queue_push),
+    .push_data (queue_entry),
     .ready     (result_ready),
     .valid     (queue_valid),
     .head      (result_head)

@@ -22,6 +22,7 @@ module control_registers #(
   output logic [15:0]           tol_frequency,
   output logic [15:0]           tol_damping,
   output logic [15:0]           tol_amplitude,
+  output logic [11:0]           marker_timeout,
 
   // RECORD COMMANDS
   output logic                  cmd_start,
@@ -35,9 +36,12 @@ module control_registers #(
   input  logic [31:0]           cmd_read_high,
 
   // EVENTS
-  input  logic [1:0]            samples_taken,   // count at this edge, 0 to 2
-  input  logic [1:0]            sample_dropped,  // one bit per dropped sample
-  input  logic [LANE_COUNT-1:0] comp_push
+  input  logic [1:0]            samples_taken,      // count at this edge, 0 to 2
+  input  logic [1:0]            sample_dropped,     // one bit per dropped sample
+  input  logic [1:0]            ingress_discarded,  // one bit per sample discarded at ingress
+  input  logic [1:0]            samples_discarded,  // count discarded by the slots, 0 to 2
+  input  logic [LANE_COUNT-1:0] comp_push,
+  input  logic [LANE_COUNT-1:0] early_end
 );
 
   localparam logic [5:0] ADDR_ID = 6'h00;
@@ -56,6 +60,8 @@ module control_registers #(
   localparam logic [5:0] ADDR_STAT_DROPPED = 6'h0D;
   localparam logic [5:0] ADDR_STAT_WINDOWS = 6'h0E;
   localparam logic [5:0] ADDR_STAT_CYCLES = 6'h0F;
+  localparam logic [5:0] ADDR_MARKER_TIMEOUT = 6'h10;
+  localparam logic [5:0] ADDR_STAT_DISCARDED = 6'h11;
 
   localparam logic [3:0] REVISION = 4'd0;
   localparam logic [31:0] ID_VALUE = {16'h4E4D, 8'd0, REVISION, 4'(LANE_COUNT)};
@@ -73,7 +79,8 @@ module control_registers #(
   logic snapshot_due;
 
   assign write = reg_access && reg_write;
-  assign config_write = write && reg_address >= ADDR_CONTROL && reg_address <= ADDR_RECORD_INDEX;
+  assign config_write = write && (reg_address >= ADDR_CONTROL && reg_address <= ADDR_RECORD_INDEX
+                                  || reg_address == ADDR_MARKER_TIMEOUT);
   assign start_record = write && reg_address == ADDR_COMMAND && !command_busy
                         && reg_wdata >= CODE_RECORD_READ && reg_wdata <= CODE_CLEAR_RECORDS;
   assign start_snapshot = write && reg_address == ADDR_COMMAND && !command_busy
@@ -85,6 +92,11 @@ module control_registers #(
 
   assign window_length = {1'b0, reg_wdata[7:0]} + {1'b0, reg_wdata[15:8]};
   assign window_fit = window_length < 9'd32 ? 8'd32 - reg_wdata[7:0] : reg_wdata[15:8];
+
+  // MARKER TIMEOUT CLAMP
+  logic [11:0] timeout_value;
+
+  assign timeout_value = reg_wdata[11:6] == 6'd0 ? 12'd64 : reg_wdata[11:0];
 
   // CONFIGURATION REGISTERS
   // Their clock runs only for a ring write or a reset.
@@ -110,6 +122,7 @@ module control_registers #(
       tol_damping <= 16'h0100;
       tol_amplitude <= 16'h1000;
       record_index <= 10'd0;
+      marker_timeout <= 12'd4095;
     end else begin
       if (config_write && reg_address == ADDR_CONTROL)
         enable <= reg_wdata[0];
@@ -129,6 +142,8 @@ module control_registers #(
         tol_amplitude <= reg_wdata[15:0];
       if (config_write && reg_address == ADDR_RECORD_INDEX)
         record_index <= reg_wdata[9:0];
+      if (config_write && reg_address == ADDR_MARKER_TIMEOUT)
+        marker_timeout <= timeout_value;
     end
   end
 
@@ -180,15 +195,18 @@ module control_registers #(
   logic [31:0] count_dropped;
   logic [31:0] count_windows;
   logic [31:0] count_cycles;
+  logic [31:0] count_discarded;
   logic [1:0]  dropped_now;
-  logic [$clog2(LANE_COUNT + 1)-1:0] windows_now;
+  logic [2:0]  discarded_now;
+  logic [2:0]  windows_now;
 
   assign dropped_now = {1'b0, sample_dropped[0]} + {1'b0, sample_dropped[1]};
+  assign discarded_now = 3'(ingress_discarded[0]) + 3'(ingress_discarded[1]) + 3'(samples_discarded);
 
   always_comb begin
     windows_now = '0;
     for (int lane = 0; lane < LANE_COUNT; lane++)
-      windows_now = windows_now + comp_push[lane];
+      windows_now = windows_now + 3'(comp_push[lane]) + 3'(early_end[lane]);
   end
 
   always_ff @(posedge clk) begin
@@ -197,11 +215,13 @@ module control_registers #(
       count_dropped <= 32'd0;
       count_windows <= 32'd0;
       count_cycles <= 32'd0;
+      count_discarded <= 32'd0;
     end else begin
       count_samples <= count_samples + 32'(samples_taken);
       count_dropped <= count_dropped + 32'(dropped_now);
       count_windows <= count_windows + 32'(windows_now);
       count_cycles <= count_cycles + 32'd1;
+      count_discarded <= count_discarded + 32'(discarded_now);
     end
   end
 
@@ -210,6 +230,7 @@ module control_registers #(
   logic [31:0] stat_dropped;
   logic [31:0] stat_windows;
   logic [31:0] stat_cycles;
+  logic [31:0] stat_discarded;
 
   always_ff @(posedge clk) begin
     if (core_reset) begin
@@ -217,34 +238,38 @@ module control_registers #(
       stat_dropped <= 32'd0;
       stat_windows <= 32'd0;
       stat_cycles <= 32'd0;
+      stat_discarded <= 32'd0;
     end else if (snapshot_due) begin
       stat_samples <= count_samples;
       stat_dropped <= count_dropped;
       stat_windows <= count_windows;
       stat_cycles <= count_cycles;
+      stat_discarded <= count_discarded;
     end
   end
 
   // READ
   always_comb begin
     case (reg_address)
-      ADDR_ID:           reg_rdata = ID_VALUE;
-      ADDR_CONTROL:      reg_rdata = {30'd0, clamp_enable, enable};
-      ADDR_WINDOW:       reg_rdata = {16'd0, fit, settle};
-      ADDR_TRACKER:      reg_rdata = {28'd0, forget_shift};
-      ADDR_P_INIT:       reg_rdata = {8'd0, p_init};
-      ADDR_TOL_FREQ:     reg_rdata = {16'd0, tol_frequency};
-      ADDR_TOL_DAMP:     reg_rdata = {16'd0, tol_damping};
-      ADDR_TOL_AMP:      reg_rdata = {16'd0, tol_amplitude};
-      ADDR_RECORD_INDEX: reg_rdata = {22'd0, record_index};
-      ADDR_RECORD_LOW:   reg_rdata = record_low;
-      ADDR_RECORD_HIGH:  reg_rdata = record_high;
-      ADDR_COMMAND:      reg_rdata = {31'd0, command_busy};
-      ADDR_STAT_SAMPLES: reg_rdata = stat_samples;
-      ADDR_STAT_DROPPED: reg_rdata = stat_dropped;
-      ADDR_STAT_WINDOWS: reg_rdata = stat_windows;
-      ADDR_STAT_CYCLES:  reg_rdata = stat_cycles;
-      default:           reg_rdata = 32'd0;
+      ADDR_ID:             reg_rdata = ID_VALUE;
+      ADDR_CONTROL:        reg_rdata = {30'd0, clamp_enable, enable};
+      ADDR_WINDOW:         reg_rdata = {16'd0, fit, settle};
+      ADDR_TRACKER:        reg_rdata = {28'd0, forget_shift};
+      ADDR_P_INIT:         reg_rdata = {8'd0, p_init};
+      ADDR_TOL_FREQ:       reg_rdata = {16'd0, tol_frequency};
+      ADDR_TOL_DAMP:       reg_rdata = {16'd0, tol_damping};
+      ADDR_TOL_AMP:        reg_rdata = {16'd0, tol_amplitude};
+      ADDR_RECORD_INDEX:   reg_rdata = {22'd0, record_index};
+      ADDR_RECORD_LOW:     reg_rdata = record_low;
+      ADDR_RECORD_HIGH:    reg_rdata = record_high;
+      ADDR_COMMAND:        reg_rdata = {31'd0, command_busy};
+      ADDR_STAT_SAMPLES:   reg_rdata = stat_samples;
+      ADDR_STAT_DROPPED:   reg_rdata = stat_dropped;
+      ADDR_STAT_WINDOWS:   reg_rdata = stat_windows;
+      ADDR_STAT_CYCLES:    reg_rdata = stat_cycles;
+      ADDR_MARKER_TIMEOUT: reg_rdata = {20'd0, marker_timeout};
+      ADDR_STAT_DISCARDED: reg_rdata = stat_discarded;
+      default:             reg_rdata = 32'd0;
     endcase
   end
 

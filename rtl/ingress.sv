@@ -7,24 +7,27 @@ module ingress (
   input  logic [1:0]        sense_valid,
   input  logic [7:0]        sense_channel,
   input  logic [23:0]       sense_sample,
+  input  logic [1:0]        sense_first,
 
   // SEQUENCER
   input  logic [15:0]       channel_bound,
   input  logic [15:0]       channel_take,
   output logic [15:0]       channel_has_sample_next,  // buffer not empty after this edge
   output logic [16*12-1:0]  channel_head_next,        // oldest entry after this edge
+  output logic [15:0]       channel_marked_next,      // marker bit of that entry
 
-  // COUNTER
-  output logic [1:0]        sample_dropped
+  // COUNTERS
+  output logic [1:0]        sample_dropped,
+  output logic [1:0]        ingress_discarded
 );
 
   typedef struct packed {
     logic [1:0]  fill;
-    logic [11:0] newest;
-    logic [11:0] oldest;
+    logic [12:0] newest;  // marker bit above the sample
+    logic [12:0] oldest;
   } buffer_t;
 
-  function automatic buffer_t push(buffer_t buffer, logic [11:0] sample);
+  function automatic buffer_t push(buffer_t buffer, logic [12:0] sample);
     buffer_t result;
     result = buffer;
     result.newest = sample;
@@ -47,6 +50,7 @@ module ingress (
   logic [1:0]  capture_valid;
   logic [7:0]  capture_channel;
   logic [23:0] capture_sample;
+  logic [1:0]  capture_first;
 
   always_ff @(posedge clk) begin
     if (core_reset) begin
@@ -59,6 +63,7 @@ module ingress (
   always_ff @(posedge clk) begin
     capture_channel <= sense_channel;
     capture_sample <= sense_sample;
+    capture_first <= sense_first;
   end
 
   // CHANNEL DECODE
@@ -92,13 +97,13 @@ module ingress (
       after_first[c] = after_take[c];
       drop_first[c] = write_first[c] && after_take[c].fill == 2'd2;
       if (write_first[c]) begin
-        after_first[c] = push(after_take[c], capture_sample[11:0]);
+        after_first[c] = push(after_take[c], {capture_first[0], capture_sample[11:0]});
       end
 
       buffer_next[c] = after_first[c];
       drop_second[c] = write_second[c] && after_first[c].fill == 2'd2;
       if (write_second[c]) begin
-        buffer_next[c] = push(after_first[c], capture_sample[23:12]);
+        buffer_next[c] = push(after_first[c], {capture_first[1], capture_sample[23:12]});
       end
     end
   end
@@ -119,11 +124,16 @@ module ingress (
   always_comb begin
     for (int c = 0; c < 16; c++) begin
       channel_has_sample_next[c] = buffer_next[c].fill != 2'd0;
-      channel_head_next[12*c +: 12] = buffer_next[c].oldest;
+      channel_head_next[12*c +: 12] = buffer_next[c].oldest[11:0];
+      channel_marked_next[c] = buffer_next[c].oldest[12];
     end
   end
 
   assign sample_dropped[0] = |drop_first;
   assign sample_dropped[1] = |drop_second;
+
+  // Samples for no buffer
+  assign ingress_discarded[0] = capture_valid[0] && !(|write_first);
+  assign ingress_discarded[1] = capture_valid[1] && !(|write_second);
 
 endmodule

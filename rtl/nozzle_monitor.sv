@@ -10,6 +10,7 @@ module nozzle_monitor #(
   input  logic [1:0]  sense_valid,
   input  logic [7:0]  sense_channel,
   input  logic [23:0] sense_sample,
+  input  logic [1:0]  sense_first,
 
   // DESCRIPTORS
   input  logic        desc_valid,
@@ -101,6 +102,7 @@ module nozzle_monitor #(
   logic [15:0]       tol_frequency;
   logic [15:0]       tol_damping;
   logic [15:0]       tol_amplitude;
+  logic [11:0]       marker_timeout;
   logic              cmd_start;
   logic [1:0]        cmd_code;
   logic [9:0]        cmd_index;
@@ -112,39 +114,46 @@ module nozzle_monitor #(
   logic [31:0]       cmd_read_high;
   logic [1:0]        samples_taken;
   logic [1:0]        sample_dropped;
+  logic [1:0]        ingress_discarded;
+  logic [1:0]        samples_discarded;
   logic [LANES-1:0]  comp_push;
+  logic [LANES-1:0]  early_end;
 
   control_registers #(
     .LANE_COUNT(LANES)
   ) u_registers (
-    .clk           (clk),
-    .core_reset    (core_reset),
-    .scan_mode     (scan_mode),
-    .reg_access    (reg_access),
-    .reg_write     (reg_write),
-    .reg_address   (reg_address),
-    .reg_wdata     (reg_wdata),
-    .reg_rdata     (reg_rdata),
-    .enable        (enable),
-    .settle        (settle),
-    .fit           (fit),
-    .forget_shift  (forget_shift),
-    .p_init        (p_init),
-    .tol_frequency (tol_frequency),
-    .tol_damping   (tol_damping),
-    .tol_amplitude (tol_amplitude),
-    .cmd_start     (cmd_start),
-    .cmd_code      (cmd_code),
-    .cmd_index     (cmd_index),
-    .cmd_low       (cmd_low),
-    .cmd_high      (cmd_high),
-    .cmd_busy      (cmd_busy),
-    .cmd_read_done (cmd_read_done),
-    .cmd_read_low  (cmd_read_low),
-    .cmd_read_high (cmd_read_high),
-    .samples_taken (samples_taken),
-    .sample_dropped(sample_dropped),
-    .comp_push     (comp_push)
+    .clk              (clk),
+    .core_reset       (core_reset),
+    .scan_mode        (scan_mode),
+    .reg_access       (reg_access),
+    .reg_write        (reg_write),
+    .reg_address      (reg_address),
+    .reg_wdata        (reg_wdata),
+    .reg_rdata        (reg_rdata),
+    .enable           (enable),
+    .settle           (settle),
+    .fit              (fit),
+    .forget_shift     (forget_shift),
+    .p_init           (p_init),
+    .tol_frequency    (tol_frequency),
+    .tol_damping      (tol_damping),
+    .tol_amplitude    (tol_amplitude),
+    .marker_timeout   (marker_timeout),
+    .cmd_start        (cmd_start),
+    .cmd_code         (cmd_code),
+    .cmd_index        (cmd_index),
+    .cmd_low          (cmd_low),
+    .cmd_high         (cmd_high),
+    .cmd_busy         (cmd_busy),
+    .cmd_read_done    (cmd_read_done),
+    .cmd_read_low     (cmd_read_low),
+    .cmd_read_high    (cmd_read_high),
+    .samples_taken    (samples_taken),
+    .sample_dropped   (sample_dropped),
+    .ingress_discarded(ingress_discarded),
+    .samples_discarded(samples_discarded),
+    .comp_push        (comp_push),
+    .early_end        (early_end)
   );
 
   // desc_ready is a register that must follow a CONTROL write at the same edge,
@@ -156,6 +165,7 @@ module nozzle_monitor #(
   logic [15:0]      channel_take;
   logic [15:0]      channel_has_sample_next;
   logic [16*12-1:0] channel_head_next;
+  logic [15:0]      channel_marked_next;
 
   ingress u_ingress (
     .clk                    (clk),
@@ -163,11 +173,14 @@ module nozzle_monitor #(
     .sense_valid            (sense_valid),
     .sense_channel          (sense_channel),
     .sense_sample           (sense_sample),
+    .sense_first            (sense_first),
     .channel_bound          (channel_bound),
     .channel_take           (channel_take),
     .channel_has_sample_next(channel_has_sample_next),
     .channel_head_next      (channel_head_next),
-    .sample_dropped         (sample_dropped)
+    .channel_marked_next    (channel_marked_next),
+    .sample_dropped         (sample_dropped),
+    .ingress_discarded      (ingress_discarded)
   );
 
   // WINDOW SEQUENCER
@@ -183,6 +196,7 @@ module nozzle_monitor #(
   logic [LANES-1:0]                 slot_close;
   logic [LANES-1:0]                 slot_close_valid;
   logic [LANES-1:0]                 slot_learn;
+  logic [LANES-1:0][9:0]            early_nozzle;
 
   assign result_taken = result_valid && result_ready;
 
@@ -195,6 +209,7 @@ module nozzle_monitor #(
     .enable_next            (enable_next),
     .settle                 (settle),
     .fit                    (fit),
+    .marker_timeout         (marker_timeout),
     .desc_valid             (desc_valid),
     .desc_ready             (desc_ready),
     .desc_nozzle            (desc_nozzle),
@@ -205,6 +220,7 @@ module nozzle_monitor #(
     .channel_take           (channel_take),
     .channel_has_sample_next(channel_has_sample_next),
     .channel_head_next      (channel_head_next),
+    .channel_marked_next    (channel_marked_next),
     .slot_active            (slot_active),
     .slot_take              (slot_take),
     .slot_sample            (slot_sample),
@@ -216,7 +232,10 @@ module nozzle_monitor #(
     .slot_close             (slot_close),
     .slot_close_valid       (slot_close_valid),
     .slot_learn             (slot_learn),
-    .samples_taken          (samples_taken)
+    .early_end              (early_end),
+    .early_nozzle           (early_nozzle),
+    .samples_taken          (samples_taken),
+    .samples_discarded      (samples_discarded)
   );
 
   // LANES AND RECORD BANKS
@@ -312,6 +331,34 @@ module nozzle_monitor #(
     .classifier_due  (classifier_due)
   );
 
+  // EARLY-END QUEUE
+  logic [1:0]      early_write;
+  logic [1:0][9:0] early_write_nozzle;
+  logic            early_valid;
+  logic [9:0]      early_head;
+  logic            early_taken;
+
+  if (LANES == 2) begin : g_early_two
+    assign early_write = early_end;
+    assign early_write_nozzle = early_nozzle;
+  end else begin : g_early_one
+    assign early_write = {1'b0, early_end[0]};
+    assign early_write_nozzle = {10'd0, early_nozzle[0]};
+  end
+
+  early_end_queue #(
+    .DEPTH(48)
+  ) u_early_end (
+    .clk         (clk),
+    .core_reset  (core_reset),
+    .test_mode   (scan_mode),
+    .write       (early_write),
+    .write_nozzle(early_write_nozzle),
+    .read        (early_taken),
+    .not_empty   (early_valid),
+    .head        (early_head)
+  );
+
   // CLASSIFIER AND RESULT PORT
   classifier #(
     .DEPTH_BITS(DEPTH_BITS)
@@ -327,6 +374,9 @@ module nozzle_monitor #(
     .ext_damping       (ext_damping),
     .ext_amplitude     (ext_amplitude),
     .classifier_due    (classifier_due),
+    .early_valid       (early_valid),
+    .early_nozzle      (early_head),
+    .early_taken       (early_taken),
     .tol_frequency     (tol_frequency),
     .tol_damping       (tol_damping),
     .tol_amplitude     (tol_amplitude),

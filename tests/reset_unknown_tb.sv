@@ -23,7 +23,7 @@ module reset_unknown_tb;
 
   nozzle_monitor dut (
     .clk(clk), .rst_n(rst_n),
-    .sense_valid(2'b00), .sense_channel(8'h00), .sense_sample(24'h000000),
+    .sense_valid(2'b00), .sense_channel(8'h00), .sense_sample(24'h000000), .sense_first(2'b00),
     .desc_valid(1'b0), .desc_ready(desc_ready), .desc_nozzle(10'd0), .desc_learn(1'b0), .desc_restart(1'b0),
     .result_valid(result_valid), .result_ready(1'b1), .result_nozzle(result_nozzle), .result_verdict(result_verdict),
     .result_frequency(result_frequency), .result_damping(result_damping), .result_amplitude(result_amplitude),

@@ -12,6 +12,7 @@ module scan_shift_tb;
   logic [1:0]  sense_valid = '0;
   logic [7:0]  sense_channel = '0;
   logic [23:0] sense_sample = '0;
+  logic [1:0]  sense_first = '0;
   logic        desc_valid = 1'b0;
   logic        desc_ready;
   logic [9:0]  desc_nozzle = '0;
