@@ -2,8 +2,9 @@ Design review
 =============
 
 The plan was reviewed once before design work, by reviewers who saw only the
-requirements and the plan, and a second reading of the plan raised five more
-cases. Each finding below gives the failing case, its severity, what changed,
+requirements and the plan, a second reading of the plan raised five more
+cases, and the amendment that added the first-of-firing marker was read once
+more against the requirements. Each finding below gives the failing case, its severity, what changed,
 and the test or run that covers it. Bench runs are named by their plusargs.
 
 First review
@@ -109,8 +110,8 @@ Second reading
    * - 2
      - a pending binding opens on the previous nozzle's remaining ringing when the front end sends more samples than the window takes
      - moderate
-     - open: the ports carry no firing marker. The specification states the behaviour and that the front end must not send more samples per firing than the window length
-     - none yet
+     - fixed after RTL freeze: ``sense_first`` marks the first sample of each firing and a binding opens only on a marked sample (see the amendment below)
+     - ``+test=markers`` (firings of 100 samples in windows of 64, learn then judge, every baseline from its own nozzle)
    * - 3
      - sixteen credits cannot cover sixteen active and sixteen pending bindings, so samples are lost at full load
      - serious
@@ -124,5 +125,46 @@ Second reading
    * - 5
      - one channel without samples holds its binding, and the descriptor port stalls for all channels
      - serious
-     - an armed binding times out after 64 empty slots and an open window counts missed slots, so every window closes
-     - ``+test=cases`` (dead channel)
+     - an armed binding times out after ``MARKER_TIMEOUT`` slots (64 at the least) and an open window counts missed slots, so every window closes
+     - ``+test=cases`` and ``+test=load`` (dead channel)
+
+Amendment: first-of-firing marker
+---------------------------------
+
+Case 2 of the second reading was fixed after RTL freeze by a marker on the
+sense port. One more reading of the amended plan gave these findings.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 10 30 24
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - A1
+     - with ``result_ready`` low for 600 cycles, a descriptor held past its marker opens on the next firing, another nozzle's, and with ``desc_learn`` stores it as baseline
+     - serious
+     - the binding contract of the interface specification: a descriptor binds its channel's first marked sample after it is taken, and the scheduler fires a nozzle only once its descriptor is taken; the outcome when the contract is broken is stated. A firing tag on the ports was not taken, since neither neighbour defines one
+     - ``+test=backpressure`` (1,000 cycles of back-pressure with a contract-following scheduler, and one firing before acceptance with its stated outcome)
+   * - A2
+     - a timeout of 64 slots is shorter than a firing period of 100, so the pending binding opens on the wrong firing every time, and a marker in the timeout's last slot has no stated winner
+     - serious
+     - ``MARKER_TIMEOUT`` in slots, at least 64, reset value 4095 above the longest firing period, counting only while the binding is next to open, and the marker winning in the last slot
+     - ``+test=load`` (firings of W + 100 with T of 200, the marker in slot T-1, a dead channel timing out)
+   * - A3
+     - firings of 8 samples in windows of 32 end sixteen windows early every 64 cycles, faster than the extractor's one per 16, so results and credits are lost
+     - serious
+     - an early end needs no extraction and goes through a 48-entry early-end queue, one entry for every credit, straight to the result queue
+     - ``+test=load`` (firings of 8 and 31 samples at full load, one result per descriptor, ``desc_ready`` high again)
+   * - A4
+     - with one lane, the partner channel's marker ends every window of the pair
+     - serious
+     - a marker counts only on the channel of the pair's active binding, and a pending binding on the partner channel opens on its first marker after the active binding ends
+     - the one-lane testbench (both channels of a pair marked in one cycle, then alternate firings)
+   * - A5
+     - skipping forgetting on P alone leaves 1/lambda in the correction and turns p11 negative
+     - none for the design as built
+     - the arithmetic specification already skips the factor on the correction with the three P terms, and its reciprocal uses d = lambda + q
+     - ``+test=cases`` (long zero run, then ringing)

@@ -33,6 +33,10 @@ updates it with nonblocking assignments on the same edges as the design:
   seven-stage pipe, so the write lands at E7 and the entry is pushed at E7;
 * the extractor computes the measures at the pop edge P, the classifier
   judges at P+36, writes the record at P+39 and pushes the result at P+40;
+* a window that ends early writes the early-end queue at E0 of its slot, and
+  the queue's oldest entry goes into the result queue at the next edge at
+  which the classifier does not push. ``MARKER_TIMEOUT`` is read at E0 of
+  each armed slot;
 * the ring domain has the frame decoder, the output sequencer and its side of
   the four-phase handshake, with two-flop synchronizers both ways and the
   core reset state carried over in two flops.
@@ -68,6 +72,11 @@ designer would most likely take.
   read at the slot's edge E0, and the tolerances between P+35 and P+36.
   ``WINDOW`` acts on windows in flight, and a window closes at the first slot
   with i >= W-1.
+* **A lowered marker timeout.** A binding that has already waited T slots or
+  more when ``MARKER_TIMEOUT`` is lowered ends at its next armed slot.
+* **A marked sample left in a buffer.** A binding that ends at the edge at
+  which a marked sample is written to its buffer leaves that sample there,
+  and the channel's next binding opens on it.
 * **Record command steps.** The specification gives C+2 as the earliest
   first step. The model takes each step at the first edge that is allowed,
   so the first step is at C+2 when no classifier entry is near, and clear
