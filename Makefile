@@ -35,7 +35,7 @@ SRAM_LEF = $(KIT)/$(SRAM).lef
 FLOW_SDC = constraints/flow.sdc
 SYNTH_DONT_USE = sky130_fd_sc_hd__probe_* sky130_fd_sc_hd__probec_* sky130_fd_sc_hd__lpflow_*
 
-.PHONY: all kit synth floorplan place early power-sources clean check-floorplan check-floorplan-bad bench-lanes1 picture ci-function cts route finish clock-report clock-report-bad ci-routed reset-check reset-check-bad signoff
+.PHONY: all kit synth floorplan place early power-sources stage-slack clean check-floorplan check-floorplan-bad bench-lanes1 picture ci-function cts route finish clock-report clock-report-bad ci-routed reset-check reset-check-bad signoff
 
 all: place
 
@@ -142,6 +142,14 @@ FINAL_DEF = $(RESULTS)/6_final.def
 finish: route
 	$(FLOW) finish
 	ODB=$(RESULTS)/6_final.odb DEF=$(FINAL_DEF) $(LAYOUT_SCRIPT) flow/write_def.tcl
+
+# Slack by stage group on the routed layout, with sign-off's extracted parasitics.
+SIGNOFF_OUT ?= build/signoff/$(DESIGN)
+
+stage-slack:
+	ODB=$(RESULTS)/6_final.odb SLOW_SPEF=$(SIGNOFF_OUT)/parasitics/ss_100C_1v60.spef \
+		FAST_SPEF=$(SIGNOFF_OUT)/parasitics/ff_n40C_1v95.spef $(TIMING_SCRIPT) flow/report_placed.tcl \
+		> $(REPORTS)/routed_timing.rpt
 
 CTS_ODB ?= $(RESULTS)/4_cts.odb
 CLOCK_DIR ?= $(BUILD)/clock

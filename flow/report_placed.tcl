@@ -3,9 +3,20 @@ define_corners slow fast
 foreach lib $::env(SLOW_LIBS) { read_liberty -corner slow $lib }
 foreach lib $::env(FAST_LIBS) { read_liberty -corner fast $lib }
 read_db $::env(ODB)
-read_sdc $::env(MODE_SDC)
-source $::env(PARASITICS)
-estimate_parasitics -placement
+
+# PARASITICS
+# A routed database is timed with its propagated clock tree and the extracted
+# parasitics of each corner; a placed one with estimates.
+if {[info exists ::env(SLOW_SPEF)]} {
+  set ::clock_tree_built 1
+  read_sdc $::env(MODE_SDC)
+  read_spef -corner slow $::env(SLOW_SPEF)
+  read_spef -corner fast $::env(FAST_SPEF)
+} else {
+  read_sdc $::env(MODE_SDC)
+  source $::env(PARASITICS)
+  estimate_parasitics -placement
+}
 
 # SIZE
 # Taps and other physical cells are left out of the cell count.

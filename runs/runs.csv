@@ -6,3 +6,6 @@ r04,2026-12-22,e3916f4 with the RTL of 21:20 (ring fixes in progress),route and 
 r05,2026-12-22,d727e3a (RTL 06c10a1),full sign-off run,0.241,0.000,0.087,0,0,7468131,97166
 r06,2026-12-22,89d4159 (trial on r05's database),revision B ECO trial routed,,,,,0,,
 r07,2026-12-22,24784a3 (layout of r05),full sign-off run: PASS,0.241,0.000,0.087,0,0,7468131,97166
+r08a,2026-12-23,20612d4 with the write registers held in each read band,global route failed (GRT-0232),-1.483,-10.551,0.106,congestion in the read bands,,7497238,92350
+r08b,2026-12-23,20612d4 with the write registers held in each quad,route and GDS,-4.507,-597.611,0.141,1714 tracks,0,7497238,92814
+r08,2026-12-23,249ba80 (RTL 20612d4),full sign-off run: PASS,0.173,0.000,0.078,0,0,7497238,102932

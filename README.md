@@ -11,49 +11,51 @@ baseline to the nozzle-compensation block. Configuration arrives on a register
 ring on its own 25 MHz clock. The block is built flat in sky130hd with twelve
 `sky130_sram_2kbyte_1rw1r_32x512_8` macros.
 
-![placed layout](doc/layout_placed.png)
+![routed layout](doc/layout.png)
 
-The picture is the placed design of run r03 (state quads west, record column
+The picture is the routed layout of run r08 (state quads west, record column
 east, lane back ends and the extractor in the central column), drawn by
 `make picture`.
 
 ## Targets and results
 
 Figures are from the runs in [runs/](runs/runs.csv), each named with its run
-and the commit it was built from. Timing is sign-off's, at ss (1.60 V, 100 C)
-with max RC, and at ff with min RC for hold, with 5% OCV, 0.28 ns setup and
-0.05 ns hold uncertainty and extracted parasitics. Paths through the SRAMs
-rest on their typical-only view with a 10% derate and are estimates.
+and the commit it was built from. Revision A's figures are from run r08, the
+layout of the RTL at 20612d4 judged with the configuration of 249ba80. Timing
+is sign-off's, at ss (1.60 V, 100 C) with max RC, and at ff with min RC for
+hold, with 5% OCV, 0.28 ns setup and 0.05 ns hold uncertainty and extracted
+parasitics. Paths through the SRAMs rest on their typical-only view with a 10%
+derate and are estimates.
 
-| target | limit | measured | run, commit | state |
+| target | limit | measured, revision A | run, commit | state |
 | --- | --- | --- | --- | --- |
-| core clock 108 MHz, func | no negative slack | setup +0.241 ns (ss), hold +0.087 ns (ff) | r07, 24784a3 (layout of d727e3a) | met |
-| scan shift 25 MHz, shift | no negative slack | setup +0.811 ns (ss), hold +0.087 ns (ff) | r05, d727e3a | met |
-| placed WNS | within 5% of the period (-0.46 ns) | -0.158 ns with scan stitched, before the tree | r03, f2829d4 | met |
-| insertion delay, skew | at most 4.0 ns and 0.6 ns at ss | 2.94 ns and 0.437 ns | r05, d727e3a | met |
-| port budgets | sense 4.2, desc 3.7, result 4.6, ring 16 ns | port skew 0.188 ns, budgets held by the sdc and clocks checks | r05, d727e3a | met |
-| slew, capacitance, fanout | Liberty and SDC limits | 19 of 19 items pass; 264 SRAM pins held to the SDC's limit | r05, d727e3a | met |
-| starting utilization, aspect | 56%, 1.3 to 1 | 56.9%, 1.301 | r03, f2829d4 | met |
-| outline | under 7 mm2 (size estimate) | die 3,124.9 x 2,408.0 um (7.52 mm2) | r05, d727e3a | over, see below |
-| placed cells | about 78,000 | 81,154 synthesized, 97,166 placed after the tree and repair | r05, d727e3a | 4% over at synthesis, see below |
-| throughput | 2,000 samples per 1,000 cycles, 0 dropped | 2,000 and 0 (`+test=workload`) | r05, d727e3a | met |
-| routing | signals on met1 to met4, no DRC | 0 router violations, 0 DRC, 0 antenna, LVS clean | r05, d727e3a | met |
-| coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 | 99.2% and 98.7%; 29 of 30 and 20 of 20 | r05, d727e3a | met |
-| static IR drop | 3% per rail at 8 mW per macro | 0.096% fed over the met5 pins (316 mW workload); up to 0.97% fed at strap ends on estimated power | r07, 24784a3 | met, see runs/r07 |
-| revision B S6 slack | room for the clamp | 7.44 ns in revision A; 2.99 ns with the clamp (trial ECO, 371 cells added, none moved) | r06, 8b846b0 | trial only |
-| scan | 8 chains, 7 on clk and 1 on ring_clk | 1,655 to 1,656 flops on clk, 121 on ring_clk, shift passes | r03, f2829d4 | met |
+| core clock 108 MHz, func | no negative slack | setup +0.173 ns (ss), hold +0.078 ns (ff) | r08, 249ba80 | met |
+| scan shift 25 MHz, shift | no negative slack | setup +0.788 ns (ss), hold +0.078 ns (ff) | r08, 249ba80 | met |
+| placed WNS | within 5% of the period (-0.46 ns) | -1.229 ns before the tree (write registers pulled to the write faces) | r08, 249ba80 | missed, see runs/r08 |
+| insertion delay, skew | at most 4.0 ns and 0.6 ns at ss | 3.12 ns and 0.461 ns | r08, 249ba80 | met |
+| port budgets | sense 4.2, desc 3.7, result 4.6, ring 16 ns | port skew 0.174 ns, budgets held by the sdc and clocks checks | r08, 249ba80 | met |
+| slew, capacitance, fanout | Liberty and SDC limits | 19 of 19 items pass; 264 SRAM pins held to the SDC's limit | r08, 249ba80 | met |
+| starting utilization, aspect | 56%, 1.3 to 1 | 56.9%, 1.300 | r08, 249ba80 | met |
+| outline | under 7 mm2 (size estimate); goal 7.6 mm2 set at RTL freeze | die 3,130.1 x 2,412.0 um (7.55 mm2) | r08, 249ba80 | goal met, estimate over (see below) |
+| placed cells | about 78,000 | 82,056 synthesized, 102,932 placed after the tree and repair | r08, 249ba80 | 5% over at synthesis, see below |
+| throughput | 2,000 samples per 1,000 cycles, 0 dropped | 2,000 and 0 (`+test=workload`) | r08, 249ba80 | met |
+| routing | signals on met1 to met4, no DRC | 0 router violations, 0 DRC, 0 antenna, LVS clean | r08, 249ba80 | met |
+| coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 | 99.4% and 98.9%; 27 of 30 and 19 of 20 | r08, 249ba80 | met |
+| static IR drop | 3% per rail at 8 mW per macro (designed for 2%) | 0.790% fed at the met5 strap ends on the outline (324 mW workload); 0.097% fed over all met5 pins | r08, 249ba80 | met |
+| S6 slack for revision B | at least 3 ns | 3.75 ns (stage report on sign-off's parasitics) | r08, 249ba80 | met |
+| scan | 8 chains, 7 on clk and 1 on ring_clk | 1,744 flops a chain on clk, 121 on ring_clk, shift passes | r08, 249ba80 | met |
 
 The outline is decided by the 56% utilization and the 1.3 aspect, not by the
 size estimate: the kit's macro is 0.2845 mm2, not the 0.25 mm2 that the
 estimate assumed, so twelve macros and 0.86 mm2 of cells need a core of about
-7.6 mm2 at 56% (review finding B1). The cell count was taken at the first
-synthesis of the full RTL and is reported as it is; nothing was padded or cut.
-The placed count includes scan link buffers, the scan enable tree, the clock
-tree and about 1,600 hold buffers.
+7.6 mm2 at 56% (review finding B1). The cell count was taken at synthesis of
+the full RTL and is reported as it is; nothing was padded or cut. The placed
+count includes scan link buffers, the scan enable tree, the clock tree and
+the hold and repair buffers.
 
 ## What is closed and what is open
 
-Revision A passes the whole sign-off command (SIGNOFF PASS, run r07): 29
+Revision A passes the whole sign-off command (SIGNOFF PASS, run r08): 29
 checks in both modes (`func`, `shift`) at ss, tt and ff, including bench,
 coverage, mutants, gate simulation, equivalence, crossings, slack, clocks,
 power, static drop, DRC and LVS. The project's own checks (floorplan and
@@ -61,21 +63,18 @@ scan targets, scan shift, clock insertion and skew, four-state reset) pass
 and fail on their bad inputs. Every path through the SRAMs, and the power and
 drop figures, rest on the macros' typical-only view and are estimates.
 
-RTL freeze: the RTL is frozen at commit 06c10a1. A later RTL change needs a
-reason from a report, a review or a failing test.
+RTL freeze: the RTL is frozen at commit 20612d4. It was frozen first at
+06c10a1; the one change after that adds the first-of-firing marker
+(`sense_first`), because of case 2 of the design review's second reading and
+findings A1 to A4 of its amendment (doc/design_review.rst). A later RTL change
+needs a reason from a report, a review or a failing test.
 
 Open:
 
-- Revision B: only a trial ECO on the routed database exists (run r06), with
-  no RTL patch, sign-off configuration or GDS, so the delivery as a whole is
-  not signed off.
-- Hand-off views (LEF, Liberty, SPEF and SDC under a hand-off target).
-- Review case 2 of the second reading: the sense stream carries no firing
-  marker, so a pending binding can open on the previous nozzle's remaining
-  ringing when the front end sends more samples per firing than the window
-  takes. The specification states the rule; the ports are unchanged.
-- The DRC deck did not check density, and the static drop was fed over all
-  met5 supply pins rather than the chip's bumps.
+- The placed design missed its judging target (-1.229 ns against -0.46 ns);
+  timing repair after the clock tree closed it, and two trials that held the
+  write registers in the read bands made routing worse (runs/r08).
+- The DRC deck did not check density.
 
 ## Building and testing
 
@@ -93,7 +92,10 @@ Open:
 | `make signoff` | the flow to GDS, the whole sign-off run and the project's own checks |
 | `make bench-lanes1` | the one-lane testbench (outside sign-off, since it sets the parameter) |
 | `make reset-check`, `make reset-check-bad` | four-state check that no control output is unknown after reset, and its failure without the core reset |
-| `make picture` | the layout picture |
+| `make picture` | the layout picture of the routed design |
+| `make stage-slack` | slack by lane stage on the routed layout with sign-off's parasitics |
+| `make power-sources` | the static drop's feed points at the met5 strap ends, from the routed layout |
+| `make views`, `make views-check`, `make views-check-bad` | hand-off views of a revision, their check against the layout, and its failure on bad inputs |
 
 Sign-off is the machine's `signoff` command, configured in
 signoff/nozzle_monitor.toml with the locked limits of the specification in
