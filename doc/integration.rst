@@ -1,0 +1,172 @@
+Integration notes
+=================
+
+The nozzle monitor is a hard block of 3130.085 by 2412.005 um in sky130hd,
+one per head module. It holds twelve ``sky130_sram_2kbyte_1rw1r_32x512_8``
+macros and about 103,000 cells, runs its core on ``clk`` at 108 MHz and its
+register ring on ``ring_clk`` at 25 MHz, and draws its supplies from met5
+straps that the chip's own met5 straps continue. Two revisions are delivered
+with the same outline, pins, grid and clock tree: ``nozzle_monitor``
+(revision A) and ``nozzle_monitor_revb`` (revision B), which adds the
+covariance floor described below. The interface specification gives the
+behaviour at the ports and registers, and these notes give what the chip
+needs around it. Figures are from run r08 for revision A and from the
+revision B run named in the README.
+
+Outline and pins
+----------------
+
+Signal pins lie on the die edge, grouped at the middle of their edge, met3 on
+the side edges at a pitch of 2.72 um and met2 on the north and south edges at
+2.76 um. Buses run in bit order, bit 0 first (lowest y on the side edges,
+lowest x on the others).
+
+=====  =====  ======================================================================  ==========================
+edge   layer  pins, in order                                                          span (um)
+=====  =====  ======================================================================  ==========================
+west   met3   ``sense_valid``, ``sense_first``, ``sense_channel``,                    y 1158.38 to 1253.58
+              ``sense_sample``
+north  met2   ``desc_nozzle``, ``clk``, ``rst_n``, ``desc_valid``,                    x 1537.55 to 1578.95
+              ``desc_ready``, ``desc_learn``, ``desc_restart``
+east   met3   ``result_valid``, ``result_ready``, ``result_nozzle``,                  y 1112.14 to 1299.82
+              ``result_verdict``, ``result_frequency``, ``result_damping``,
+              ``result_amplitude``, ``result_fault_count``
+south  met2   ``ring_clk``, ``ring_rst_n``, ``ring_in_data``, ``ring_in_valid``,      x 1514.09 to 1616.21
+              ``ring_out_data``, ``ring_out_valid``, ``scan_en``, ``scan_mode``,
+              ``scan_in``, ``scan_out``
+=====  =====  ======================================================================  ==========================
+
+``clk`` enters at x 1565.15 um on the north edge, over the central column,
+where the block's clock trunk starts. Signals inside the block use met1 to
+met4, so the chip may route over it on met5 only, between the supply straps.
+
+Supplies
+--------
+
+``VDD`` and ``VSS`` are horizontal met5 straps 3.2 um wide on a pitch of
+54.4 um, offset 13.6 um from the core, and every strap is a pin. The met4
+straps beneath them (1.6 um on 55.2 um) and the met1 rails carry the current
+down to the cells and to each macro's ring. The chip's met5 straps must
+continue the block's at the outline: 89 ``VDD`` and 88 ``VSS`` strap ends
+reach it on the east and west edges.
+
+Clocks and budgets
+------------------
+
+==================  =========  =========  =========  ==========================
+figure              ss         tt         ff         note
+==================  =========  =========  =========  ==========================
+``clk`` insertion   3.12 ns    1.73 ns    1.15 ns    mean arrival at the registers
+``clk`` skew        0.461 ns                         limit 0.6 ns at ss
+``ring_clk``        1.33 ns    0.76 ns    0.52 ns    mean arrival
+==================  =========  =========  =========  ==========================
+
+The front end and the scheduler balance their own clocks against the
+insertion delay at each corner. Port budgets count from the mean clock
+arrival at the registers, so a neighbour sees the block as if its registers
+were clocked at the root plus that delay.
+
+=================================  ==========================  ============
+ports                              budget                      minimum
+=================================  ==========================  ============
+sense inputs                       4.2 ns input delay          0 ns
+descriptor inputs, ``desc_ready``  3.7 ns in and out           0 ns
+``result_ready``, result outputs   4.6 ns in and out           0 ns
+ring inputs and outputs            16 ns of 40 ns              0 ns
+scan ports (shift)                 16 ns of 40 ns              0 ns
+=================================  ==========================  ============
+
+Each output is driven by a register, and the outputs were timed with a load
+of 10 fF. ``rst_n`` and ``ring_rst_n`` are asynchronous to the block: each
+is bounded to one core period of wire (9.259 ns) and has no hold relation,
+and the chip must keep the same bound on them.
+
+Resets
+------
+
+``rst_n`` must be low for at least 4 ``clk`` cycles (two cycles of
+synchronizer and two in which the synchronous resets act). ``ring_rst_n``
+must be low for at least 3 ``ring_clk`` cycles and, while the core runs, for
+at least 3 ``clk`` cycles. Either may come alone or with the other, in any
+order. Neither clears the macros, so records survive a core reset and must be
+cleared by the host (``COMMAND`` = 3) after power-up. The monitor comes out of
+a core reset disabled (``CONTROL.enable`` = 0).
+
+Register ring
+-------------
+
+Controllers are chained ring-out to ring-in, one per head module, with the
+host at both ends. A frame is six consecutive valid bytes between idle
+cycles, and its hop count selects the controller. The host sends one frame
+at a time and waits for it to return. ``ring_out_valid`` and
+``ring_out_data`` are registered on ``ring_clk``, so the next controller can
+sit anywhere within 16 ns of wire and logic.
+
+Front end and scheduler
+-----------------------
+
+The front end marks the first sample that it sends on a channel after each
+firing with ``sense_first``, one bit per sample lane, and marks exactly one
+sample per firing. The sense stream has no back-pressure.
+
+The scheduler must present each descriptor ahead of the firing that it
+names, and fire that nozzle only once ``desc_ready`` has taken it. A
+descriptor binds the first marked sample of its channel after it is taken.
+If the scheduler fires before acceptance, or holds a descriptor through a
+core reset, the descriptor binds the next marked firing on its channel, which
+may be another nozzle's; its result then reports that firing under its own
+nozzle, and with ``desc_learn`` that firing becomes the nozzle's baseline.
+The block cannot detect this. The scheduler must also not send a descriptor
+for a channel that already has two bindings in flight, because the waiting
+descriptor holds the port for every channel. Every accepted descriptor
+returns exactly one result, so the scheduler can count its credits.
+
+``MARKER_TIMEOUT`` (4095 slots, 303 us, after reset) must stay above the
+longest firing period that the head uses.
+
+Power and static drop
+---------------------
+
+On the bench's sustained workload at tt the block draws 324 mW, of which the
+macros take 168 mW (their Liberty figures and 8 mW each on top) and the clock
+tree 28 mW. With the drop fed at the met5 strap ends on the outline, where
+the chip's straps join, the worst static drop is 14.2 mV, 0.790% of 1.80 V.
+Fed over every met5 pin shape, as if the chip's grid were ideal over the
+whole block, it is 0.097%. The block is designed for 2% so that the chip's
+own straps keep the rest of the 3% budget; the first figure is the block's
+share to add to the chip's drop up to the outline.
+
+What rests on estimates
+-----------------------
+
+The SRAM macro has only a typical view (1.8 V, 25 C), which sign-off derates
+by 10% at every corner. Every path that starts or ends on a macro (the state
+read in S0, the state write in S6, the record reads and writes), the macros'
+power and therefore the drop, and the macros' clock pins' share of the skew
+are estimates on that view.
+
+Revisions A and B
+-----------------
+
+Revision B floors the covariance terms p11 and p22 at 1/256 of their start
+value when ``CONTROL`` bit 1 is set, and its ``ID`` register reads revision
+1. With the bit clear (its reset value) it behaves exactly as revision A.
+Revision A reads bit 1 as 0 and ignores it. Both revisions have the same
+outline, pins, grid and clock tree; revision B was made by an ECO on revision
+A's routed database, so its timing views differ only on the lanes' write
+paths and the control register. The interface specification's section
+"Revision B" gives the floor bit for bit.
+
+Views
+-----
+
+``make views`` builds the views of revision A and ``make views
+VIEWS_DESIGN=nozzle_monitor_revb`` those of revision B, each into
+``build/views/DESIGN``: the GDS, the LEF abstract, the netlist with and
+without supply pins, SPEF and a Liberty timing model at ss, tt and ff, and the
+SDC of each mode written out standalone. Each timing model is written in a
+session with its one corner loaded, from the mission constraints without a
+driving cell on the clock ports, and ``make views-check`` compares the
+abstract with the layout and each model's port arcs with flat timing of the
+routed netlist at the same corner. The note "Hand-off views" gives the
+details and the tolerances.
