@@ -142,9 +142,13 @@ Runs
      - 200 zero samples on a bound nozzle followed by ringing, with forgetting
        shifts 5 and 3, where the warm-started fit must stay oscillatory; a
        channel that stops in mid-window while the others run, with its
-       pending binding timing out after a ``MARKER_TIMEOUT`` of 64 slots; a
-       core reset in each of the
-       first 14 cycles of a record write command, then all records read back
+       pending binding timing out after a ``MARKER_TIMEOUT`` of 64 slots; on
+       every channel a nozzle that learns, then a learn window whose firing
+       pauses for three sample periods (missed slots starting in slot 1 on
+       channel 0 and ending in slot W-2 on channel 15) and must give verdict 3
+       with zero measures and an unchanged record, then a clean window judged
+       healthy; a core reset in each of the first 14 cycles of a record write
+       command, then all records read back
      - L3
    * - ``+test=workload``
      - all sixteen channels bound back to back at 13.5 MS/s per channel with

@@ -663,6 +663,7 @@ module nozzle_monitor_tb;
   localparam int EXPECT_UNKNOWN = -1;
   localparam int EXPECT_NORMAL = 0;
   localparam int EXPECT_EARLY = 1;
+  localparam int EXPECT_MISSED = 2;
 
   int descriptor_queue[$];
   int channel_order[16][$];
@@ -914,6 +915,8 @@ module nozzle_monitor_tb;
         fail($sformatf("nozzle %0d verdict %0d count %0d, expected an early end", nozzle, verdict, count));
       return;
     end
+    if (id_expect[id] == EXPECT_MISSED && verdict != 3)
+      fail($sformatf("nozzle %0d verdict %0d after a missed slot, expected 3", nozzle, verdict));
     if (id_angle[id] >= 0.0 && verdict != 3 && resonance_error(frequency, id_angle[id]) > 2000)
       fail($sformatf("nozzle %0d rings at %0d, its firing at %0d", nozzle, frequency, resonance_code(id_angle[id])));
     if (prediction_made[id]) begin
@@ -2095,6 +2098,22 @@ module nozzle_monitor_tb;
   endtask
 
   // CASES TEST
+  // The gap empties the buffer for three slots, from slot 1 on channel 0 to slot W-2 on channel 15. Slot W-1 always
+  // takes a sample, so the verdict depends on the miss being kept until the close. The invalid window rings at
+  // another nozzle's angle, so a learn that it should have dropped shows in the next judgement.
+  task automatic missed_slot_channel(int ch);
+    int id, judged;
+    int nozzle = ch * 64 + 40;
+    int length = window_length();
+    fire_nozzle(id, nozzle, 1'b1, 1'b1, length, EXPECT_NORMAL);
+    fire_nozzle(id, nozzle, 1'b1, 1'b1, length, EXPECT_MISSED, -1, 0, nozzle + 1, ch * (length - 5) / 15, 24);
+    fire_nozzle(judged, nozzle, 1'b0, 1'b1, length, EXPECT_NORMAL);
+    wait_done(judged);
+    if (id_done[judged] && id_verdict[judged] != 0)
+      fail($sformatf("nozzle %0d verdict %0d after its window with a missed slot", nozzle, id_verdict[judged]));
+    threads_done++;
+  endtask
+
   task automatic test_cases();
     int id, ids[4], id_first, id_second, gap;
     int nozzles[2] = '{200, 600};
@@ -2145,6 +2164,16 @@ module nozzle_monitor_tb;
     gap = id_result_cycle[id_second] - id_first_sent[id_first];
     if (gap < 8 * 127 || gap > 8 * 127 + 16) fail($sformatf("time-out result %0d cycles after the first sample before it", gap));
     register_write(16, 4095);
+
+    // A MISSED SLOT ON EVERY CHANNEL
+    for (int c = 0; c < 16; c++) begin
+      fork
+        automatic int ch = c;
+        missed_slot_channel(ch);
+      join_none
+    end
+    wait_threads(16);
+    wait_all_results();
 
     // CORE RESET DURING A RECORD WRITE
     for (int d = 0; d < 14; d++) begin
@@ -2258,7 +2287,8 @@ module nozzle_monitor_tb;
 
   // The ringing is the source nozzle's, which is the fired nozzle unless a test binds another firing on purpose.
   task automatic fire_nozzle(output int id, input int nozzle, input bit learn, input bit restart, input int count,
-                             input int expect_kind, input int phase = -1, input int delay = 0, input int source = -1);
+                             input int expect_kind, input int phase = -1, input int delay = 0, input int source = -1,
+                             input int gap_after = -1, input int gap_cycles = 0);
     int ch = channel_of(nozzle);
     if (source < 0) source = nozzle;
     make_nozzle_ringing(count, source);
@@ -2268,6 +2298,8 @@ module nozzle_monitor_tb;
     if (prediction_made[id]) id_angle[id] = nozzle_angle(source);
     id_expect[id] = expect_kind;
     attach_firing(id, count, delay, phase < 0 ? front_end_phase(ch) : phase);
+    id_gap_after[id] = gap_after;
+    id_gap_cycles[id] = gap_cycles;
     offer(id);
   endtask
 
