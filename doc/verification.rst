@@ -226,3 +226,13 @@ Known weaknesses
   least 16 edges apart. No input sequence after reset can show it, so no test
   can catch it; a bench copy with the mutant passes every run. The draw still
   passes its bar.
+* Two more survived the draw of run r08, and neither can be seen at the
+  ports. Each makes a core reset load one channel's pending nozzle (mutant 24)
+  or its slot count (mutant 27) instead of leaving it, but the pending nozzle
+  is read only after a descriptor has loaded it, and the slot count is read
+  only while the binding is valid, which the reset clears and a descriptor's
+  arrival sets together with a count of 0.
+* The control draw's survivor of run r08 held channel 14's missed-slot flag
+  clear. No run had a missed slot on that channel; ``+test=cases`` now has
+  one on every channel, and a copy with the flag held clear on any channel
+  fails it.
