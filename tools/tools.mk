@@ -29,6 +29,9 @@ LAYPNR = /usr/local/bin/laypnr
 FLOW_TOOLS = OPENROAD_EXE=$(LAYPNR)
 LAYOUT_SCRIPT = $(LAYPNR) -exit
 
+# Detailed routing in an ECO cures antennas with metal bridges alone, so that it adds no cells.
+ECO_ROUTE_OPTIONS = -bridge_antennas
+
 # PARASITICS FOR THE VIEWS
 # laypnr's own extract_parasitics read 8% more capacitance than sign-off's extraction from the same
 # calibre rules (revision A, ss), so the views' SPEF comes from openroad on the DEF, which gave
