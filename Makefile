@@ -219,17 +219,27 @@ early:
 ci-routed:
 	signoff run signoff/$(DESIGN).toml --only placement,macros,grid,routing,antenna,parasitics,slack,electrical,clocks --out build/signoff/routed -j 8
 
-# Every level from a clean checkout to GDS, the whole sign-off run and the project's own checks.
-# Revision B has no configuration yet, so only revision A is judged here.
+# Both revisions from a clean checkout to GDS, the whole sign-off run on each, their views and
+# the project's own checks. Revision B is made from revision A's routed database and sign-off's
+# extraction of it, so revision A is judged first. Every step runs before make reports a failure.
 signoff: power-sources
-	signoff run signoff/$(DESIGN).toml --out build/signoff/$(DESIGN) -j 10
-	$(MAKE) check-floorplan scan_shift clock-report reset-check bench-lanes1
+	status=0; \
+	signoff run signoff/$(DESIGN).toml --out build/signoff/$(DESIGN) -j 10 || status=1; \
+	$(MAKE) --no-print-directory revb-finish || status=1; \
+	signoff run signoff/$(DESIGN)_revb.toml --out build/signoff/$(DESIGN)_revb -j 10 || status=1; \
+	for check in check-floorplan scan_shift clock-report reset-check bench-lanes1 revb-checks views-check; do \
+		$(MAKE) --no-print-directory $$check || status=1; \
+	done; \
+	$(MAKE) --no-print-directory views-check VIEWS_DESIGN=$(DESIGN)_revb || status=1; \
+	exit $$status
 
 # The function checks need only the sources.
 ci-function:
 	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants --out build/signoff/function -j 6
 
+include eco/revb.mk
 include flow/views.mk
 
 clean:
 	rm -rf $(BUILD)
+

@@ -105,6 +105,42 @@ Note that lam = 1 - 2^-F while the scaling uses 1 + 2^-F. Their product
 differs from 1 by 2^-2F, which is below the rounding of the update for F of 4
 or more.
 
+Covariance floor (revision B)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Revision B can hold the two diagonal terms above a floor of 1/256 of their
+start value. The floor is taken from p0, the 24-bit ``P_INIT`` read as a
+two's-complement number, and rounds toward minus infinity::
+
+    floor = p0 >>> 8
+    p11w  = max(p11', floor)       if clamp, else p11'
+    p22w  = max(p22', floor)       if clamp, else p22'
+
+clamp is ``CONTROL`` [1]. The floor acts on the values written to the state
+bank, after the saturation of the update, and on nothing else: p12, a1 and a2
+are written as computed, and the update of the same sample uses the
+unfloored terms. A slot that does not update the fit writes its P through the
+floor too, so the first slot of a restart window writes max(p0, floor).
+
+=====================  =================  ======================================
+p0                     floor              note
+=====================  =================  ======================================
+0x100000               0x001000 (4096)    reset value, 8.0
+0x7FFFFF               0x007FFF (32767)   largest start value
+0x000100               0x000001 (1)       smallest positive floor
+0x000001 to 0x0000FF   0                  a positive term is never changed
+0x000000               0                  P stays 0, the floor changes nothing
+0xFFFFFF               0xFFFFFF (-1)      -1 to -256 all give -1
+0xFFFF00               0xFFFFFF (-1)
+0xFFFEFF               0xFFFFFE (-2)
+0xF00000               0xFFF000 (-4096)   -8.0
+0x800000               0xFF8000 (-32768)  smallest start value
+=====================  =================  ======================================
+
+A negative p0 gives a floor above p0 itself, so the first slot of a restart
+window writes the floor in place of p0, and the diagonal terms never fall below
+it afterwards.
+
 Reciprocal table
 ~~~~~~~~~~~~~~~~
 

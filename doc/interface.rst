@@ -513,3 +513,39 @@ In scan shift, ``scan_en`` and ``scan_mode`` are 1 and 25 MHz is applied to
 ``clk`` and ``ring_clk``. ``scan_mode`` forces the clock gates on and makes
 both reset synchronizers pass their reset input straight through. Chain 7
 holds the ``ring_clk`` registers and chains 0 to 6 the ``clk`` registers.
+
+Revision B
+----------
+
+Revision B adds a floor on the two diagonal covariance terms, p11 and p22,
+behind one new bit of ``CONTROL``. With the bit clear it behaves exactly as
+revision A. Everything not named here is the same in both revisions.
+
+=================  =====================  ====================================
+item               revision A             revision B
+=================  =====================  ====================================
+``ID``             0x4E4D0002             0x4E4D0012 (revision field 1)
+``CONTROL`` [1]    reads 0, ignores       clamp enable, read-write, reset 0
+                   writes
+floor              none                   p11 and p22 written no lower than
+                                          the floor while ``CONTROL`` [1] is 1
+=================  =====================  ====================================
+
+The floor is 1/256 of the start value p0, the ``P_INIT`` register read as a
+24-bit two's-complement number, rounded toward minus infinity. Its bit-exact
+form and its value for zero, negative, small and the reset value of p0 are in
+the arithmetic specification, section Covariance floor (revision B). The
+floor acts in every slot that writes a nozzle's state, of warm and restart
+windows alike: after the saturation of the update and before the write.
+Only the written p11 and p22 change, so the floor shows from the nozzle's next
+slot on. The core reset clears ``CONTROL`` [1] with the enable.
+
+The floor uses the lane's registered copy of ``P_INIT``. ``CONTROL`` [1] may
+therefore be changed, like ``P_INIT``, only while no descriptor is
+outstanding, and a change at any other time takes effect at a cycle that this
+specification leaves open. Because a write to ``CONTROL`` sets both bits, a
+host that clears and sets the enable while descriptors are outstanding must
+write bit 1 unchanged.
+
+State written by revision A, or by revision B with the bit clear, is a valid
+warm start with the bit set. Its terms are floored at their next write.

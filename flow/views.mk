@@ -1,7 +1,7 @@
 # HAND-OFF VIEWS
-# VIEWS_DESIGN names the revision, and its database is taken from that revision's results.
+# VIEWS_DESIGN names the revision, and its database is taken from that revision's results
+# (revision B's from the ECO stage).
 VIEWS_DESIGN ?= $(DESIGN)
-REVB_RESULTS ?= $(BUILD)/results/sky130hd/$(DESIGN)/revb
 VIEWS_RESULTS_nozzle_monitor = $(RESULTS)
 VIEWS_RESULTS_nozzle_monitor_revb = $(REVB_RESULTS)
 VIEWS_RESULTS ?= $(VIEWS_RESULTS_$(VIEWS_DESIGN))

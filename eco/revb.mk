@@ -1,0 +1,159 @@
+# REVISION B SOURCES
+# Revision B is revision A's sources with the patches below applied to a copy. After revision A
+# changes, apply them again (revb-sources), mend the copy where a hunk is rejected and write the
+# patches back from it (revb-patches).
+REVB = $(CURDIR)/build/revb
+REVB_SOURCES = $(REVB)/src
+REVB_PATCHES = eco/revb_rtl.patch eco/revb_model.patch eco/revb_bench.patch
+REVB_PATCHED_DIRS = rtl model tb
+REVB_DESIGN_JSON = $(REVB)/design.json
+REVB_STAMP = $(REVB_SOURCES)/.patched
+
+.PHONY: revb-sources revb-patches revb-synth revb-eco revb-route revb-finish revb-scan-shift revb-clock-report revb-bench revb-checks revb-signoff
+
+revb-sources: $(REVB_STAMP) $(REVB_DESIGN_JSON)
+
+$(REVB_STAMP): $(REVB_PATCHES) $(shell find $(REVB_PATCHED_DIRS) -type f)
+	rm -rf $(REVB_SOURCES)
+	mkdir -p $(REVB_SOURCES)
+	cp -r $(REVB_PATCHED_DIRS) $(REVB_SOURCES)/
+	for patch in $(REVB_PATCHES); do \
+		patch -p1 -d $(REVB_SOURCES) --forward --no-backup-if-mismatch < $$patch || exit 1; \
+	done
+	touch $@
+
+# The sign-off bench takes twelve runs at most, so the floor run takes the place of the second
+# resets run, which only repeats the first from a random start state.
+REVB_DROPPED_RUN = +test=resets +verilator+rand+reset+2 +verilator+seed+7
+
+$(REVB_DESIGN_JSON): $(DESIGN_JSON) $(REVB_STAMP)
+	jq --arg src build/revb/src/ --arg dropped "$(REVB_DROPPED_RUN)" \
+		'.files |= map($$src + .) | .bench.files |= map($$src + .) | .model = $$src + .model | .bench.plusargs |= map(select(. != $$dropped)) + ["+test=floor"]' \
+		$(DESIGN_JSON) > $@
+	test $$(jq '.bench.plusargs | length' $@) -le 12
+
+# Each folder has a patch of its own, so that each can be rebased alone.
+REVB_PATCH_OF = rtl:revb_rtl model:revb_model tb:revb_bench
+
+revb-patches:
+	test -f $(REVB_STAMP)
+	for pair in $(REVB_PATCH_OF); do \
+		dir=$${pair%%:*}; patch=eco/$${pair#*:}.patch; rm -f $$patch.new; \
+		for file in $$(cd $(REVB_SOURCES) && find $$dir -type f | sort); do \
+			diff -u --label a/$$file --label b/$$file $$file $(REVB_SOURCES)/$$file >> $$patch.new; \
+			test $$? -le 1 || exit 1; \
+		done; \
+		mv $$patch.new $$patch; \
+	done
+	touch $(REVB_STAMP)
+
+# SYNTHESIS
+# The same synthesis as revision A, on the patched copy, into a build folder of its own.
+REVB_BUILD = $(REVB)/flow
+REVB_SYNTH_NETLIST = $(REVB_BUILD)/synth/$(DESIGN).v
+
+revb-synth: revb-sources
+	$(MAKE) --no-print-directory synth DESIGN_JSON=$(REVB_DESIGN_JSON) BUILD=$(REVB_BUILD)
+
+# BENCH
+# Every run of revision B's list in the simulator, the clamp disabled in all but the floor run.
+REVB_BENCH_DIR = $(REVB)/bench
+REVB_BENCH_SOURCES = $$(jq -r '.files[]' $(REVB_DESIGN_JSON)) sim/$(SRAM).sv sim/sky130_fd_sc_hd__sdlclkp_4.sv \
+	$$(jq -r '.bench.files[]' $(REVB_DESIGN_JSON))
+
+revb-bench: revb-sources
+	mkdir -p $(REVB_BENCH_DIR)
+	status=0; run=0; \
+	while read -r arguments; do \
+		run=$$((run + 1)); \
+		$(SIMULATOR) --top $$(jq -r .bench.top $(REVB_DESIGN_JSON)) $(REVB_BENCH_SOURCES) $$arguments \
+			> $(REVB_BENCH_DIR)/run$$run.log 2>&1; \
+		verdict=$$(tail -1 $(REVB_BENCH_DIR)/run$$run.log); \
+		echo "$$arguments: $$verdict"; \
+		test "$$verdict" = "BENCH PASS" || status=1; \
+	done < <(jq -r '.bench.plusargs[]' $(REVB_DESIGN_JSON)); \
+	exit $$status
+
+# ECO
+# The changes are made on revision A's routed database, which stays as it is. Timing inside the
+# ECO reads sign-off's extraction of revision A.
+REVA_ODB ?= $(RESULTS)/6_final.odb
+REVA_SDC ?= $(RESULTS)/6_final.sdc
+REVA_PARASITICS ?= build/signoff/$(DESIGN)/parasitics
+REVB_VARIANT = revb
+REVB_RESULTS = $(REVB_BUILD)/results/sky130hd/$(DESIGN)/$(REVB_VARIANT)
+REVB_ECO = $(REVB)/eco
+REVB_FILL_CELLS = sky130_fd_sc_hd__fill_1 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_8
+REVB_LEFS = TECH_LEF=$(TECH_LEF) CELL_LEF=$(CELL_LEF) SRAM_LEF=$(SRAM_LEF)
+
+$(REVA_ODB):
+	$(MAKE) --no-print-directory finish
+
+revb-eco: $(REVB_ECO)/revb_patched.def
+
+$(REVB_ECO)/revb_patched.def: $(REVA_ODB) eco/revb_eco.tcl eco/revb_spef.py $(SRAM_LIB) $(SRAM_LEF)
+	mkdir -p $(REVB_ECO)
+	ODB=$(REVA_ODB) ECO_RESULTS=$(REVB_ECO) \
+		SPEF_SLOW=$(REVA_PARASITICS)/ss_100C_1v60.spef SPEF_FAST=$(REVA_PARASITICS)/ff_n40C_1v95.spef \
+		$(TIMING_SCRIPT) eco/revb_eco.tcl > $(REVB_ECO)/eco.log 2>&1; \
+		status=$$?; grep '^Macro write\|^S6\|^P_INIT\|^Worst\|^ECO cells\|^Round\|^Wires' $(REVB_ECO)/eco.log; test $$status -eq 0
+
+# Every other net is held while the changed nets are routed, and only their wiring is taken back.
+revb-route: $(REVB_ECO)/revb_spliced.def
+
+# A held net that the router cannot keep clear of a freed one is freed in the next round.
+$(REVB_ECO)/revb_routed.def: $(REVB_ECO)/revb_patched.def eco/revb_route.tcl
+	rm -f $(REVB_ECO)/extra_free_nets.txt
+	for round in 1 2 3; do \
+		$(REVB_LEFS) PATCHED_DEF=$< CHANGED_NETS=$(REVB_ECO)/changed_nets.txt ADDED_CELLS=$(REVB_ECO)/added_cells.txt \
+			EXTRA_FREE_NETS=$(REVB_ECO)/extra_free_nets.txt ECO_RESULTS=$(REVB_ECO) ROUTED_DEF=$@ \
+			ECO_ROUTE_OPTIONS="$(ECO_ROUTE_OPTIONS)" $(LAYOUT_SCRIPT) eco/revb_route.tcl > $(REVB_ECO)/route.log 2>&1 || exit 1; \
+		grep '^Nets\|ANT-0002\|GRT-0302\|DRT-0073' $(REVB_ECO)/route.log; \
+		test -s $(REVB_ECO)/route_drc.rpt || break; \
+		echo "Round $$round: $$(grep -c 'violation type' $(REVB_ECO)/route_drc.rpt) violations, their nets freed"; \
+		grep -o 'net:[^ ]*' $(REVB_ECO)/route_drc.rpt | sed 's/^net://' >> $(REVB_ECO)/extra_free_nets.txt; \
+	done
+	test ! -s $(REVB_ECO)/route_drc.rpt
+
+$(REVB_ECO)/revb_spliced.def: $(REVB_ECO)/revb_routed.def eco/revb_splice.py
+	python3 eco/revb_splice.py --patched $(REVB_ECO)/revb_patched.def --routed $< \
+		--nets $(REVB_ECO)/changed_nets.txt $(REVB_ECO)/freed_nets.txt --output $@ > $(REVB_ECO)/splice.log
+	head -3 $(REVB_ECO)/splice.log
+
+# The flow's last steps give the database, DEF, netlist and merged GDS of the new variant.
+REVB_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(FLOW_CONFIG) WORK_HOME=$(REVB_BUILD) BUILD_DIR=$(REVB_BUILD) FLOW_VARIANT=$(REVB_VARIANT) \
+	NUM_CORES=$(NUM_CORES) $(FLOW_TOOLS)
+
+$(REVB_RESULTS)/6_1_fill.odb: $(REVB_ECO)/revb_spliced.def eco/revb_fill.tcl $(REVA_SDC)
+	mkdir -p $(@D)
+	$(REVB_LEFS) SPLICED_DEF=$< ECO_RESULTS=$(REVB_ECO) FILL_CELLS="$(REVB_FILL_CELLS)" FILL_ODB=$@ \
+		$(LAYOUT_SCRIPT) eco/revb_fill.tcl > $(REVB_ECO)/fill.log 2>&1; \
+		status=$$?; grep 'DRT-9912\|ANT-0002\|DPL-0001' $(REVB_ECO)/fill.log; test $$status -eq 0
+	test ! -s $(REVB_ECO)/spliced_drc.rpt
+	cp $(REVA_SDC) $(REVB_RESULTS)/6_1_fill.sdc
+
+revb-finish: $(REVB_RESULTS)/6_1_fill.odb revb-synth
+	$(REVB_FLOW) do-6_report do-gds
+
+# CHECKS
+# The scan shift runs through the chain that gained the new register, and the clock report
+# reads both routed layouts with the flow's own extraction, so that the changed leaf is seen
+# against revision A's.
+revb-scan-shift:
+	$(MAKE) --no-print-directory scan_shift BUILD=$(REVB_BUILD) SCAN_LAYOUT=$(REVB_RESULTS)/6_final.odb
+
+revb-clock-report: kit
+	$(MAKE) --no-print-directory clock-report CTS_ODB=$(RESULTS)/6_final.odb CLOCK_DIR=$(REVB)/clock/a \
+		SPEF=$(RESULTS)/6_final.spef
+	$(MAKE) --no-print-directory clock-report CTS_ODB=$(REVB_RESULTS)/6_final.odb CLOCK_DIR=$(REVB)/clock/b \
+		SPEF=$(REVB_RESULTS)/6_final.spef
+
+revb-checks: revb-bench revb-scan-shift revb-clock-report
+
+# SIGN-OFF
+# The drc, lvs, power and ir checks take most of the machine and are run on their own.
+REVB_SIGNOFF_CHECKS ?= design,bench,frozen,equiv,rtl,structure,crossings,placement,macros,grid,routing,antenna,parasitics,slack,electrical,clocks,goals
+
+revb-signoff:
+	signoff run signoff/$(DESIGN)_revb.toml --only $(REVB_SIGNOFF_CHECKS) --out build/signoff/$(DESIGN)_revb -j 4

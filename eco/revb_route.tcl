@@ -1,0 +1,163 @@
+# LOAD
+# This session starts from the patched DEF, since the router stops on the database at this step.
+read_lef $::env(TECH_LEF)
+read_lef $::env(CELL_LEF)
+read_lef $::env(SRAM_LEF)
+read_def $::env(PATCHED_DEF)
+set_thread_count 4
+set output $::env(ECO_RESULTS)
+set route_options [expr { [info exists ::env(ECO_ROUTE_OPTIONS)] ? $::env(ECO_ROUTE_OPTIONS) : "" }]
+set block [ord::get_db_block]
+set tech [[ord::get_db] getTech]
+
+set changed [dict create]
+set file [open $::env(CHANGED_NETS)]
+foreach name [split [string trim [read $file]] \n] {
+  dict set changed $name 1
+}
+close $file
+
+# FREED NETS
+# Wires of other nets over a new cell, up to met2, would shut its pins in. Those nets stay
+# regular, so that the router may move them to reach the pins. Clock nets are never freed.
+set margin [ord::microns_to_dbu 1.5]
+set bucket [ord::microns_to_dbu 10]
+set boxes [dict create]
+set file [open $::env(ADDED_CELLS)]
+foreach name [split [string trim [read $file]] \n] {
+  set box [[$block findInst $name] getBBox]
+  set area [list [expr { [$box xMin] - $margin }] [expr { [$box yMin] - $margin }] \
+    [expr { [$box xMax] + $margin }] [expr { [$box yMax] + $margin }]]
+  for { set i [expr { [lindex $area 0] / $bucket }] } { $i <= [lindex $area 2] / $bucket } { incr i } {
+    for { set j [expr { [lindex $area 1] / $bucket }] } { $j <= [lindex $area 3] / $bucket } { incr j } {
+      dict lappend boxes "$i $j" $area
+    }
+  }
+}
+close $file
+
+proc covers_new_cell { x1 y1 x2 y2 } {
+  for { set i [expr { $x1 / $::bucket }] } { $i <= $x2 / $::bucket } { incr i } {
+    for { set j [expr { $y1 / $::bucket }] } { $j <= $y2 / $::bucket } { incr j } {
+      if { ![dict exists $::boxes "$i $j"] } {
+        continue
+      }
+      foreach area [dict get $::boxes "$i $j"] {
+        lassign $area a1 b1 a2 b2
+        if { $x1 < $a2 && $x2 > $a1 && $y1 < $b2 && $y2 > $b1 } {
+          return 1
+        }
+      }
+    }
+  }
+  return 0
+}
+
+set shape [odb::dbShape]
+set iterator [odb::dbWireShapeItr]
+set freed {}
+foreach net [$block getNets] {
+  if { [$net isSpecial] || [dict exists $changed [$net getName]] || [$net getSigType] eq "CLOCK" } {
+    continue
+  }
+  set wire [$net getWire]
+  if { $wire eq "NULL" } {
+    continue
+  }
+  $iterator begin $wire
+  while { [$iterator next $shape] } {
+    if { [$shape isVia] } {
+      set via [$shape getTechVia]
+      set level [expr { $via eq "NULL" ? 1 : [[$via getBottomLayer] getRoutingLevel] }]
+    } else {
+      set level [[$shape getTechLayer] getRoutingLevel]
+    }
+    if { $level <= 3 && [covers_new_cell [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]] } {
+      lappend freed $net
+      dict set changed [$net getName] 1
+      break
+    }
+  }
+}
+# Nets that an earlier round left in a violation with a freed net are freed as well.
+if { [info exists ::env(EXTRA_FREE_NETS)] && [file exists $::env(EXTRA_FREE_NETS)] } {
+  set file [open $::env(EXTRA_FREE_NETS)]
+  foreach name [lsort -unique [split [string trim [read $file]] \n]] {
+    set net [$block findNet $name]
+    if { $net eq "NULL" || [dict exists $changed $name] || [$net getSigType] eq "CLOCK" || [$net isSpecial] } {
+      continue
+    }
+    lappend freed $net
+    dict set changed $name 1
+  }
+  close $file
+}
+
+set file [open $output/freed_nets.txt w]
+foreach net $freed {
+  puts $file [$net getName]
+}
+close $file
+puts "Nets freed around new cells: [llength $freed]"
+
+# HELD NETS
+# Every other routed net becomes special, its wiring copied shape by shape into special wires.
+# The router then neither rips them up nor moves them, clock nets included.
+set held {}
+foreach net [$block getNets] {
+  if { [$net isSpecial] || [dict exists $changed [$net getName]] } {
+    continue
+  }
+  set wire [$net getWire]
+  if { $wire eq "NULL" } {
+    continue
+  }
+  set special [odb::dbSWire_create $net ROUTED]
+  $iterator begin $wire
+  while { [$iterator next $shape] } {
+    if { [$shape isVia] } {
+      set via [$shape getTechVia]
+      if { $via eq "NULL" } {
+        set via [$shape getVia]
+      }
+      lassign [$shape getViaXY] x y
+      odb::dbSBox_create $special $via $x $y NONE
+    } else {
+      odb::dbSBox_create $special [$shape getTechLayer] [$shape xMin] [$shape yMin] \
+        [$shape xMax] [$shape yMax] NONE
+    }
+  }
+  odb::dbWire_destroy $wire
+  $net setSpecial
+  lappend held $net
+}
+puts "Nets held: [llength $held], nets to route or free: [dict size $changed]"
+
+# ROUTE
+set_routing_layers -signal met1-met4 -clock met1-met4
+set_global_routing_layer_adjustment met1-met4 0.2
+global_route -congestion_report_file $output/route_congestion.rpt
+detailed_route -output_drc $output/route_drc.rpt -droute_end_iter 64 -verbose 1 {*}$route_options
+
+# Long new nets can break the antenna rule again once they are routed in detail. Jumpers
+# come first, since they add no cell, and only a third round may add diodes.
+for { set round 1 } { $round <= 3 && [check_antennas] > 0 } { incr round } {
+  if { $round < 3 } {
+    repair_antennas -ratio_margin 30 -jumper_only
+  } else {
+    repair_antennas -ratio_margin 30
+  }
+  detailed_route -output_drc $output/route_drc.rpt -droute_end_iter 64 -verbose 1 {*}$route_options
+}
+check_antennas -report_file $output/antenna.rpt
+
+# WRITE
+# Only the changed and freed nets' wiring is taken from here. The held nets' copies go, since
+# DEF can't carry some of their shapes as special wires.
+foreach net $held {
+  foreach special [$net getSWires] {
+    odb::dbSWire_destroy $special
+  }
+  $net clearSpecial
+}
+write_def $::env(ROUTED_DEF)
