@@ -26,7 +26,7 @@ $(REVB_STAMP): $(REVB_PATCHES) $(shell find $(REVB_PATCHED_DIRS) -type f)
 # resets run, which only repeats the first from a random start state.
 REVB_DROPPED_RUN = +test=resets +verilator+rand+reset+2 +verilator+seed+7
 
-$(REVB_DESIGN_JSON): $(DESIGN_JSON) $(REVB_STAMP)
+$(REVB_DESIGN_JSON): $(DESIGN_JSON) $(REVB_STAMP) eco/revb.mk
 	jq --arg src build/revb/src/ --arg dropped "$(REVB_DROPPED_RUN)" \
 		'.files |= map($$src + .) | .bench.files |= map($$src + .) | .model = $$src + .model | .bench.plusargs |= map(select(. != $$dropped)) + ["+test=floor"]' \
 		$(DESIGN_JSON) > $@
