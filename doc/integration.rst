@@ -155,7 +155,13 @@ Revision A reads bit 1 as 0 and ignores it. Both revisions have the same
 outline, pins, grid and clock tree; revision B was made by an ECO on revision
 A's routed database, so its timing views differ only on the lanes' write
 paths and the control register. The interface specification's section
-"Revision B" gives the floor bit for bit.
+"Revision B" gives the floor bit for bit. Both revisions' views name the cell
+``nozzle_monitor``, and their files carry the revision's name.
+
+Revision B does not sign off yet: its layout of run r10 misses setup by
+3.9 ns at ss on the floor paths and breaks the slew limit on 259 pins of the
+ECO's nets. Its views describe that layout, and its timing model carries
+those paths, which end inside the block, not at its ports.
 
 Views
 -----

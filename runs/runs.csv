@@ -9,3 +9,5 @@ r07,2026-12-22,24784a3 (layout of r05),full sign-off run: PASS,0.241,0.000,0.087
 r08a,2026-12-23,20612d4 with the write registers held in each read band,global route failed (GRT-0232),-1.483,-10.551,0.106,congestion in the read bands,,7497238,92350
 r08b,2026-12-23,20612d4 with the write registers held in each quad,route and GDS,-4.507,-597.611,0.141,1714 tracks,0,7497238,92814
 r08,2026-12-23,249ba80 (RTL 20612d4),full sign-off run: PASS,0.173,0.000,0.078,0,0,7497238,102932
+r09,2026-12-23,revision B stage on r07's database (prototype),ECO routed; sign-off with --only passes,0.204,,0.080,,0,,
+r10,2026-12-23,005905d (revision B on r08's database),full sign-off run: FAIL (slack and electrical),-3.918,,0.078,,0,7497238,103331

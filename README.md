@@ -9,7 +9,10 @@ recursive least squares with forgetting in two tracker lanes, extracts ring
 frequency, damping and amplitude, and sends a verdict against the nozzle's
 baseline to the nozzle-compensation block. Configuration arrives on a register
 ring on its own 25 MHz clock. The block is built flat in sky130hd with twelve
-`sky130_sram_2kbyte_1rw1r_32x512_8` macros.
+`sky130_sram_2kbyte_1rw1r_32x512_8` macros. Two revisions are delivered:
+`nozzle_monitor` (revision A) and `nozzle_monitor_revb` (revision B), which
+floors the covariance terms p11 and p22 behind a new control bit and is made
+by an ECO on revision A's routed database.
 
 ![routed layout](doc/layout.png)
 
@@ -45,6 +48,27 @@ derate and are estimates.
 | S6 slack for revision B | at least 3 ns | 3.75 ns (stage report on sign-off's parasitics) | r08, 249ba80 | met |
 | scan | 8 chains, 7 on clk and 1 on ring_clk | 1,744 flops a chain on clk, 121 on ring_clk, shift passes | r08, 249ba80 | met |
 
+Revision B, run r10 (ECO of 005905d on the layout of r08, judged with the
+configuration of efd3093), against the same limits:
+
+| target | limit | measured, revision B | run, commit | state |
+| --- | --- | --- | --- | --- |
+| ECO size | at most 400 cells added or moved | 399 added, 0 moved, resized or removed; 1,045 nets rerouted, 1 clock net (the leaf of the new register) | r10, 005905d | met |
+| frozen parts | clock tree, macros, base netlist, grid, pins, outline | frozen check 10 of 10 | r10, 005905d | met |
+| core clock 108 MHz | no negative slack | setup -3.918 ns (ss), hold +0.078 ns (ff) | r10, 005905d | missed |
+| slew, capacitance | Liberty and SDC limits | 259 pins over slew, 14 over capacitance at ss | r10, 005905d | missed |
+| function | equal to its RTL, bench with the clamp off and on | equivalence, rtl, bench (12 runs, with `+test=floor`), gate simulation, coverage and mutants pass | r10, efd3093 | met |
+| DRC, LVS, drop | as revision A | 0 DRC, LVS clean, 0.796% drop | r10, 005905d | met |
+
+The hand-off views of each revision are built by `make views` (revision B
+with `VIEWS_DESIGN=nozzle_monitor_revb`) into build/views/NAME: the GDS, the
+LEF abstract, the netlist with and without supply pins, SPEF and a Liberty
+timing model at ss, tt and ff (one corner a session), and the SDC of each
+mode written out standalone. `make views-check` compares them with the layout
+(10 ps or 2% on every port arc); it passes on the layouts of r08 and r10 and
+fails on its bad inputs. doc/integration.rst is the note for chip
+integration.
+
 The outline is decided by the 56% utilization and the 1.3 aspect, not by the
 size estimate: the kit's macro is 0.2845 mm2, not the 0.25 mm2 that the
 estimate assumed, so twelve macros and 0.86 mm2 of cells need a core of about
@@ -69,12 +93,24 @@ RTL freeze: the RTL is frozen at commit 20612d4. It was frozen first at
 findings A1 to A4 of its amendment (doc/design_review.rst). A later RTL change
 needs a reason from a report, a review or a failing test.
 
+Revision A's release run (`signoff run --release`, commit 5306cb4, build of
+r08) gave SIGNOFF PASS with 30 checks including the record.
+
 Open:
 
-- The placed design missed its judging target (-1.229 ns against -0.46 ns);
-  timing repair after the clock tree closed it, and two trials that held the
-  write registers in the read bands made routing worse (runs/r08).
-- The DRC deck did not check density.
+- Revision B does not sign off (run r10): setup -3.918 ns at ss and 259
+  pins over the slew limit on the ECO's own nets, which wander through the
+  dense read band of lane 1. Repairing them took 475 cells, over the bound
+  of 400. The cause and the next step (room for the clamp reserved in
+  revision A's layout) are in runs/r10. It stands in signoff/pending, so the
+  delivery as a whole is not signed off and `signoff run --release` was not
+  passed on revision B.
+- The placed design of revision A missed its judging target (-1.229 ns
+  against -0.46 ns); timing repair after the clock tree closed it, and two
+  trials that held the write registers in the read bands made routing worse
+  (runs/r08).
+- The DRC deck did not check density. The hand-off GDS keeps the pin shapes
+  on datatype 16 only.
 
 ## Building and testing
 
@@ -89,7 +125,8 @@ Open:
 | `make scan_shift`, `make scan_shift_cut` | gate-level shift through every chain, and its failure on a cut chain |
 | `make clock-report`, `make clock-report-bad` | insertion delay and skew at ss, and the failure on a bad tree |
 | `make equivalence` | equivalence of a netlist with the RTL |
-| `make signoff` | the flow to GDS, the whole sign-off run and the project's own checks |
+| `make signoff` | both revisions to GDS, the whole sign-off run on each, their views and the project's own checks |
+| `make revb-finish`, `make revb-checks`, `make revb-signoff` | revision B: patched sources, synthesis, the ECO on revision A's routed database and its GDS; its bench, scan shift and clock report; sign-off without DRC, LVS, power and drop |
 | `make bench-lanes1` | the one-lane testbench (outside sign-off, since it sets the parameter) |
 | `make reset-check`, `make reset-check-bad` | four-state check that no control output is unknown after reset, and its failure without the core reset |
 | `make picture` | the layout picture of the routed design |
@@ -98,8 +135,8 @@ Open:
 | `make views`, `make views-check`, `make views-check-bad` | hand-off views of a revision, their check against the layout, and its failure on bad inputs |
 
 Sign-off is the machine's `signoff` command, configured in
-signoff/nozzle_monitor.toml with the locked limits of the specification in
-signoff/nozzle_monitor.limits.toml. Open items stand in signoff/pending and
+signoff/nozzle_monitor.toml and signoff/nozzle_monitor_revb.toml with the
+locked limits of the specification in signoff/NAME.limits.toml. Open items stand in signoff/pending and
 tb/pending. The programs that run each step, and their versions, are listed in
 [tools/README.rst](tools/README.rst).
 
@@ -116,6 +153,7 @@ tb/pending. The programs that run each step, and their versions, are listed in
 | scripts/ | the project's own checks and the picture script |
 | tests/ | the accuracy run, the scan shift bench and bad inputs for the own checks |
 | signoff/ | sign-off configuration, limits and pending list |
-| doc/ | specification, plan, floorplan, clock tree, review, verification |
+| doc/ | specification, plan, floorplan, clock tree, review, verification, integration notes, hand-off views |
+| eco/ | revision B: patches, the ECO stage and its make include |
 | runs/ | the table of runs and a record of each run that decided something |
 | tools/ | everything that names a particular tool |
