@@ -39,19 +39,19 @@ Slow corner (ss, 100 C, 1.60 V, max RC), mission-mode constraints, 5 % OCV,
     wns max -0.282
     worst slack min 0.151
 
-=======  =========  ========  =======
-group    endpoints  worst ns  failing
-=======  =========  ========  =======
-S0             356     1.070        0
-S1             954    -0.087        3
-S2           1,956    -0.282       33
-S3             828     0.187        0
-S4           1,326    -0.147       19
-S5           1,064    -0.181       69
-S6             604    -0.126       65
-SRAM pins    1,264     4.339        0
-other       16,984    -0.120        9
-=======  =========  ========  =======
+=========  =========  ========  =======
+group      endpoints  worst ns  failing
+=========  =========  ========  =======
+S0               356     1.070        0
+S1               954    -0.087        3
+S2             1,956    -0.282       33
+S3               828     0.187        0
+S4             1,326    -0.147       19
+S5             1,064    -0.181       69
+S6               604    -0.126       65
+SRAM pins      1,264     4.339        0
+other         16,984    -0.120        9
+=========  =========  ========  =======
 
 S0 figures rest on the typical-only SRAM view with its 10 % derate, so they
 are estimates.

@@ -52,19 +52,19 @@ this run printed them. In the plan's naming each is the stage before it (group
 S6 is stage S5), and the SRAM pins hold stage S6 and the slot command. Later
 reports use the plan's naming.
 
-=======  =========  ========  =======
-group    endpoints  worst ns  failing
-=======  =========  ========  =======
-S0             636     0.247        0
-S1           1,152     1.545        0
-S2           2,520    -0.138        1
-S3           1,020     0.133        0
-S4           1,374    -0.094        2
-S5           1,320    -0.139        8
-S6             604    -0.111       12
-SRAM pins    1,264     4.256        0
-other       16,984    -0.068        2
-=======  =========  ========  =======
+=========  =========  ========  =======
+group      endpoints  worst ns  failing
+=========  =========  ========  =======
+S0               636     0.247        0
+S1             1,152     1.545        0
+S2             2,520    -0.138        1
+S3             1,020     0.133        0
+S4             1,374    -0.094        2
+S5             1,320    -0.139        8
+S6               604    -0.111       12
+SRAM pins      1,264     4.256        0
+other         16,984    -0.068        2
+=========  =========  ========  =======
 
 S0 figures rest on the typical-only SRAM view and are estimates.
 

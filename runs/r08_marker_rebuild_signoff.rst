@@ -116,6 +116,8 @@ figure                          r07             r08
 synthesized cells               81,154          82,056
 placed cells                    97,166          102,932
 die                             7,524,850 um2   7,549,781 um2
+utilization, starting           56.9%           56.9%
+utilization, final (sign-off)   not recorded    60.4%
 placed WNS                      -0.261 ns       -1.229 ns
 setup slack, ss                 +0.241 ns       +0.173 ns
 hold slack, ff                  +0.087 ns       +0.078 ns
@@ -124,7 +126,7 @@ power (tt, workload)            316 mW          324 mW
 drop, strap ends                not run         0.790%
 drop, all met5 pins             0.096%          0.097%
 lines, branches covered         99.2%, 98.7%    99.4%, 98.9%
-mutants caught (main, control)  29/30, 20/20     27/30, 19/20
+mutants caught (main, control)  29/30, 20/20    27/30, 19/20
 ==============================  ==============  ==============
 
 The die stays under the goal of 7,600,000 um2. The project's own checks on
