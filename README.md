@@ -136,8 +136,7 @@ Open:
 
 Sign-off is the machine's `signoff` command, configured in
 signoff/nozzle_monitor.toml and signoff/nozzle_monitor_revb.toml with the
-locked limits of the specification in signoff/NAME.limits.toml. Open items stand in signoff/pending and
-tb/pending. The programs that run each step, and their versions, are listed in
+locked limits of the specification in signoff/NAME.limits.toml. Open items stand in signoff/pending, one row each with its figure. The programs that run each step, and their versions, are listed in
 [tools/README.rst](tools/README.rst).
 
 ## Layout of the repository
@@ -146,7 +145,7 @@ tb/pending. The programs that run each step, and their versions, are listed in
 | --- | --- |
 | rtl/ | SystemVerilog RTL, one module per file |
 | model/ | the reference model |
-| tb/ | the testbench and its pending list |
+| tb/ | the testbenches |
 | sim/ | cycle models of the SRAM and the clock-gate cell for simulation |
 | constraints/ | SDC by mode, arranged by clock and interface |
 | flow/ | flow settings and layout hooks |
