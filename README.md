@@ -136,7 +136,9 @@ Open:
 
 Sign-off is the machine's `signoff` command, configured in
 signoff/nozzle_monitor.toml and signoff/nozzle_monitor_revb.toml with the
-locked limits of the specification in signoff/NAME.limits.toml. Open items stand in signoff/pending, one row each with its figure. The programs that run each step, and their versions, are listed in
+locked limits of the specification in signoff/NAME.limits.toml. Open items
+stand in signoff/pending, one row each with its figure. The programs that run
+each step, and their versions, are listed in
 [tools/README.rst](tools/README.rst).
 
 ## Layout of the repository
