@@ -306,9 +306,9 @@ proc register_centre { prefix name bits } {
   return [centre $registers]
 }
 
-# The legalizer spreads a compare placed in a full area over tens of microns. Each compare goes
-# instead to the point within 40 um of its registers that has the most free room around it,
-# since every register output also runs to it.
+# The legalizer spreads a compare placed in a full area over tens of microns, and its nets then
+# wander through the crowded read band. Each compare goes instead to the point within 150 um of
+# its registers that costs least, counting 300 um for a full area against the distance.
 set site_bucket [ord::microns_to_dbu 10]
 set used_area [dict create]
 set bucket_area [expr { $site_bucket * $site_bucket / 1000 }]
@@ -331,7 +331,7 @@ foreach inst [$block getInsts] {
 }
 
 proc roomy_site { x y } {
-  set reach 4
+  set reach 15
   set best {}
   set best_cost 1e18
   set core [$::block getCoreArea]
@@ -355,7 +355,7 @@ proc roomy_site { x y } {
         continue
       }
       set free [expr { 1.0 - double($used) / $full }]
-      set cost [expr { hypot($cx - $x, $cy - $y) + [ord::microns_to_dbu 100] * (1.0 - $free) }]
+      set cost [expr { hypot($cx - $x, $cy - $y) + [ord::microns_to_dbu 300] * (1.0 - $free) }]
       if { $cost < $best_cost } {
         set best_cost $cost
         set best [list $cx $cy]
