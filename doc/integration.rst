@@ -158,8 +158,8 @@ paths and the control register. The interface specification's section
 "Revision B" gives the floor bit for bit. Both revisions' views name the cell
 ``nozzle_monitor``, and their files carry the revision's name.
 
-Revision B does not sign off yet: its layout of run r10 misses setup by
-3.9 ns at ss on the floor paths and breaks the slew limit on 259 pins of the
+Revision B does not sign off yet: its layout of run r11 misses setup by
+0.70 ns at ss on the floor paths and breaks the slew limit on 138 pins of the
 ECO's nets. Its views describe that layout, and its timing model carries
 those paths, which end inside the block, not at its ports.
 

@@ -11,3 +11,4 @@ r08b,2026-12-23,20612d4 with the write registers held in each quad,route and GDS
 r08,2026-12-23,249ba80 (RTL 20612d4),full sign-off run: PASS,0.173,0.000,0.078,0,0,7497238,102932
 r09,2026-12-23,revision B stage on r07's database (prototype),ECO routed; sign-off with --only passes,0.204,,0.080,,0,,
 r10,2026-12-23,005905d (revision B on r08's database),full sign-off run: FAIL (slack and electrical),-3.918,,0.078,,0,7497238,103331
+r11,2026-12-23,c5fa192 (revision B compares out of the read bands),full sign-off run: OPEN (slack and electrical),-0.700,,0.078,,0,7497238,103331

@@ -48,17 +48,17 @@ derate and are estimates.
 | S6 slack for revision B | at least 3 ns | 3.75 ns (stage report on sign-off's parasitics) | r08, 249ba80 | met |
 | scan | 8 chains, 7 on clk and 1 on ring_clk | 1,744 flops a chain on clk, 121 on ring_clk, shift passes | r08, 249ba80 | met |
 
-Revision B, run r10 (ECO of 005905d on the layout of r08, judged with the
-configuration of efd3093), against the same limits:
+Revision B, run r11 (ECO of c5fa192 on the layout of r08), against the same
+limits:
 
 | target | limit | measured, revision B | run, commit | state |
 | --- | --- | --- | --- | --- |
-| ECO size | at most 400 cells added or moved | 399 added, 0 moved, resized or removed; 1,045 nets rerouted, 1 clock net (the leaf of the new register) | r10, 005905d | met |
-| frozen parts | clock tree, macros, base netlist, grid, pins, outline | frozen check 10 of 10 | r10, 005905d | met |
-| core clock 108 MHz | no negative slack | setup -3.918 ns (ss), hold +0.078 ns (ff) | r10, 005905d | missed |
-| slew, capacitance | Liberty and SDC limits | 259 pins over slew, 14 over capacitance at ss | r10, 005905d | missed |
-| function | equal to its RTL, bench with the clamp off and on | equivalence, rtl, bench (12 runs, with `+test=floor`), gate simulation, coverage and mutants pass | r10, efd3093 | met |
-| DRC, LVS, drop | as revision A | 0 DRC, LVS clean, 0.796% drop | r10, 005905d | met |
+| ECO size | at most 400 cells added or moved | 399 added, 0 moved, resized or removed; 779 nets rerouted, 1 clock net (the leaf of the new register) | r11, c5fa192 | met |
+| frozen parts | clock tree, macros, base netlist, grid, pins, outline | frozen check 10 of 10 | r11, c5fa192 | met |
+| core clock 108 MHz | no negative slack | setup -0.700 ns (ss), hold +0.078 ns (ff) | r11, c5fa192 | missed |
+| slew, capacitance | Liberty and SDC limits | 138 pins over slew at ss, capacitance clean | r11, c5fa192 | missed |
+| function | equal to its RTL, bench with the clamp off and on | equivalence, rtl, bench (12 runs, with `+test=floor`), gate simulation pass; 99.0% and 98.3% covered; 28 of 30 and 20 of 20 mutants | r11, c5fa192 | met |
+| DRC, LVS, drop | as revision A | 0 DRC, LVS clean, 0.795% drop | r11, c5fa192 | met |
 
 The hand-off views of each revision are built by `make views` (revision B
 with `VIEWS_DESIGN=nozzle_monitor_revb`) into build/views/NAME: the GDS, the
@@ -98,13 +98,13 @@ r08) gave SIGNOFF PASS with 30 checks including the record.
 
 Open:
 
-- Revision B does not sign off (run r10): setup -3.918 ns at ss and 259
-  pins over the slew limit on the ECO's own nets, which wander through the
-  dense read band of lane 1. Repairing them took 475 cells, over the bound
-  of 400. The cause and the next step (room for the clamp reserved in
-  revision A's layout) are in runs/r10. It stands in signoff/pending, so the
-  delivery as a whole is not signed off and `signoff run --release` was not
-  passed on revision B.
+- Revision B does not sign off (run r11): setup -0.700 ns at ss and 138
+  pins over the slew limit, on the floor bits that run 1.1 mm from lane 1's
+  `P_INIT` copy to its p22 compare. The buffers that would mend them take
+  the ECO past its 400 cells (a repair took it to 475). Runs r10 and r11 give
+  the cause and the next step, room for the clamp reserved in revision A's
+  layout. It stands in signoff/pending, so the delivery as a whole is not
+  signed off, and `signoff run --release` was not passed on revision B.
 - The placed design of revision A missed its judging target (-1.229 ns
   against -0.46 ns); timing repair after the clock tree closed it, and two
   trials that held the write registers in the read bands made routing worse
