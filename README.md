@@ -116,7 +116,7 @@ Open:
 
 | command | what it does |
 | --- | --- |
-| `bash .ci/run` | the CI test command: function checks, the flow through routing and the GDS, early sign-off, floorplan, scan, clock and reset checks with their bad inputs, equivalence of the placed netlist, a routed-design sign-off, the one-lane bench |
+| `bash .ci/run` | the CI test command: function checks, the flow through routing and the GDS, early sign-off, floorplan, scan, clock and reset checks with their bad inputs, equivalence of the placed netlist, a routed-design sign-off, the hand-off views and their check, the one-lane bench |
 | `make synth` | synthesis of the RTL in design.json |
 | `make place` | floorplan, scan swap, placement and scan stitching |
 | `make cts route finish` | clock tree, routing, GDS |
