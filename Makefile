@@ -1,5 +1,9 @@
 SHELL = /bin/bash
 
+# A recipe that fails after writing its target, such as a check on a written layout, must not
+# leave the target looking up to date.
+.DELETE_ON_ERROR:
+
 DESIGN = nozzle_monitor
 LANES = 2
 DESIGN_JSON ?= design.json
