@@ -669,36 +669,36 @@ set control_low [add_net u_registers.read_control_low]
 add_cell u_registers.read_control_low_gate nor4b_1 $x $y [list \
   A [lindex $address 1] B [lindex $address 2] C [lindex $address 3] D_N [lindex $address 0] Y $control_low]
 
-set next_pin [$control_register findITerm D]
-set old_next [$next_pin getNet]
-set new_next [add_net u_registers.read_control_next]
-lappend touched_nets $old_next
-$next_pin disconnect
-$next_pin connect $new_next
-add_cell u_registers.read_control_gate a41o_1 $x $y [list \
-  A1 $load A2 $control_low A3 $upper_zero A4 $clamp B1 $old_next X $new_next]
+# The gate takes the register's old next value on B1 and the read-back terms on A1 onward.
+proc or_into_next { register name master terms } {
+  set next_pin [$register findITerm D]
+  set old_next [$next_pin getNet]
+  set new_next [add_net u_registers.read_${name}_next]
+  lappend ::touched_nets $old_next
+  $next_pin disconnect
+  $next_pin connect $new_next
+  set connections {}
+  set index 0
+  foreach term $terms {
+    lappend connections A[incr index] $term
+  }
+  add_cell u_registers.read_${name}_gate $master $::x $::y [concat $connections [list B1 $old_next X $new_next]]
+}
 
-set next_pin [$identity_register findITerm D]
-set old_next [$next_pin getNet]
-set new_next [add_net u_registers.read_identity_next]
-lappend touched_nets $old_next
-$next_pin disconnect
-$next_pin connect $new_next
-add_cell u_registers.read_identity_gate a31o_1 $x $y [list \
-  A1 $load A2 $identity_low A3 $upper_zero B1 $old_next X $new_next]
+or_into_next $control_register control a41o_1 [list $load $control_low $upper_zero $clamp]
+or_into_next $identity_register identity a31o_1 [list $load $identity_low $upper_zero]
 
 puts "ECO cells added: [llength $added]"
 
 # LEGALIZE NEW CELLS
-# Every other instance is locked for the legalizer and gets its own status back afterwards.
+# Every other instance is locked for the legalizer and stays locked, so that no later step of the
+# ECO moves it.
 set new_cells [dict create]
 foreach inst $added {
   dict set new_cells $inst 1
 }
-set statuses {}
 foreach inst [$block getInsts] {
   if { ![dict exists $new_cells $inst] && [$inst isPlaced] } {
-    lappend statuses $inst [$inst getPlacementStatus] [$inst getLocation]
     $inst setPlacementStatus LOCKED
   }
 }
