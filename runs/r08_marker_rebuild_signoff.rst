@@ -136,6 +136,15 @@ fails), clock insertion and skew (and the skipped branch fails), the
 four-state reset check (and the check without the core reset fails), the
 one-lane bench, and the placed netlist's equivalence with the RTL.
 
+Release run
+-----------
+
+``signoff run --release`` on 5306cb4, which adds the bench's missed slot on
+every channel to this build, gave ``SIGNOFF PASS nozzle_monitor: 30 passed;
+not applicable: frozen, rebuilt, levels, faults``, the record within its
+bounds, and 20 of 20 control mutants (r08r). Before the rebuild, the same
+feed points on the layout of r07 had given a drop of 0.787% (r07i).
+
 Not done or weak
 ----------------
 

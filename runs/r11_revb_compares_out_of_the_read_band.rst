@@ -73,3 +73,8 @@ it would be sound with a bench assertion, but the slew limit holds whatever
 the timing exception, and every buffer that the long nets would need takes
 the ECO past 400 cells. The room for both has to come from revision A's
 layout, as runs/r10 says.
+
+The ECO script was tidied afterwards (fdc23e5: one procedure for both
+read-back gates, a dead list of placement statuses removed). Run again on
+r08's layout, it wrote the same patched DEF and netlist and the same final
+DEF (r11v), so the figures above stand for it.

@@ -12,3 +12,10 @@ r08,2026-12-23,249ba80 (RTL 20612d4),full sign-off run: PASS,0.173,0.000,0.078,0
 r09,2026-12-23,revision B stage on r07's database (prototype),ECO routed; sign-off with --only passes,0.204,,0.080,,0,,
 r10,2026-12-23,005905d (revision B on r08's database),full sign-off run: FAIL (slack and electrical),-3.918,,0.078,,0,7497238,103331
 r11,2026-12-23,c5fa192 (revision B compares out of the read bands),full sign-off run: OPEN (slack and electrical),-0.700,,0.078,,0,7497238,103331
+r07i,2026-12-23,9aff9d3 (layout of r07),sign-off power and ir fed at the met5 strap ends: 0.787% drop,,,,,,,
+r08r,2026-12-23,5306cb4 (build of r08),release run of revision A: PASS,0.173,0.000,0.078,0,0,7497238,102932
+r10a,2026-12-23,005905d with 10 um of freed nets round new cells (scratch),revision B slack and electrical: FAIL,-3.860,,0.078,,,,
+r10b,2026-12-23,005905d with only clock nets held (scratch),revision B slack and electrical: FAIL,-2.879,,0.078,,,,
+r10c,2026-12-23,005905d with repair of the ECO's nets (scratch),ECO at global route: 475 cells; not routed,-2.044,,0.078,,,,
+r11a,2026-12-23,c5fa192 with p22 floor copies halfway (scratch),revision B slack and electrical: FAIL,-0.834,,0.078,,,,
+r11v,2026-12-23,fdc23e5 (ECO script mended; layout of r11),ECO rerun: patched DEF and netlist and final DEF unchanged,,,,,,,
