@@ -31,6 +31,8 @@ LAYOUT_SCRIPT = $(LAYPNR) -exit
 
 # Detailed routing in an ECO cures antennas with metal bridges alone, so that it adds no cells.
 ECO_ROUTE_OPTIONS = -bridge_antennas
+# The ECO's long nets get their greatest lengths from laypnr's set_net_routing.
+ECO_ROUTE_HOOK = tools/eco_route.tcl
 
 # PARASITICS FOR THE VIEWS
 # laypnr's own extract_parasitics read 8% more capacitance than sign-off's extraction from the same
