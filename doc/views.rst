@@ -25,7 +25,7 @@ Views
 ==================================  ==========================================================
 file                                contents
 ==================================  ==========================================================
-``DESIGN.gds``                      the final layout, copied
+``DESIGN.gds``                      the final layout, pin shapes also on the drawing layers
 ``DESIGN.lef``                      abstract: pins, and every used layer blocked over the die
 ``DESIGN.v``                        final netlist
 ``DESIGN_supplies.v``               final netlist with supply connections
@@ -166,11 +166,26 @@ counted into the arcs (about 110 ps at ss), a derate missing or applied twice
 moved by one met2 track (0.46 um) and a copy of the ss model with that pin's
 rising setup 50 ps later (``tests/cases/views_bad.py``), and requires the check
 to fail ``lef pins`` on the first and ``ss_100C_1v60 setup`` on the second.
+It also requires the GDS check below to fail on the flow's own GDS.
+
+GDS pins
+--------
+
+The flow's GDS draws each port on its metal's pin datatype (16), and the routed
+wire covers only part of it: on revision A, 56 pieces of met2 (1.8 um2) and
+140 of met3 (15.9 um2) lay on the pin datatype alone, so a top that joins the
+block on the drawing datatype (20) would miss them. ``scripts/views/pin_drawing.py``
+copies every pin shape of the top cell onto the drawing datatype of its metal
+(254 shapes on revision A, the met5 supply pins included), and with ``--check``
+fails unless each pin shape is covered there, or if the top cell has none.
+The copies add metal only where the port already is, which the router keeps
+clear of other nets; the kit's DRC deck was not run on the view's GDS, since
+sign-off judges the flow's.
 
 Revision A
 ----------
 
-We ran the views and the check on the routed database of revision A (run
+The views and the check were run on the routed database of revision A (run
 r07). Every group passed, with these worst differences (model less flat):
 
 ======  ==========  ==========  =====================  =====================
@@ -206,9 +221,6 @@ Most of the check's own time goes to reading the 150 MB DEF.
 Not checked
 -----------
 
-* The GDS is the flow's, with pin shapes on datatype 16 only. KLayout's DRC
-  and a top that joins the pins on datatype 20 need them copied there, which
-  the views do not do.
 * The shift constraints are written but no model is made in shift mode.
 * The LEF's obstructions are checked against the extent of each layer's
   wiring, not shape by shape.

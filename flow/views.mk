@@ -12,6 +12,8 @@ VIEWS_ODB ?= $(VIEWS_RESULTS)/6_final.odb
 VIEWS_DEF ?= $(VIEWS_RESULTS)/6_final.def
 VIEWS_GDS ?= $(VIEWS_RESULTS)/6_final.gds
 VIEWS = $(CURDIR)/build/views/$(VIEWS_DESIGN)
+# The Python that has the klayout module, for the GDS's pin shapes.
+PYTHON_EXE ?= $(error PYTHON_EXE names no Python with the klayout module)
 
 # CORNERS
 # Each corner takes its cell Liberty, the SRAM's typical view and the kit's RC rules.
@@ -47,8 +49,10 @@ views-files: $(VIEWS_LAYOUT) $(VIEWS_SPEF) $(VIEWS_SDC) $(VIEWS_LIBERTY)
 $(VIEWS)/logs:
 	mkdir -p $@
 
-$(VIEWS)/$(VIEWS_DESIGN).gds: $(VIEWS_GDS) | $(VIEWS)/logs
-	cp $< $@
+# The flow's GDS with each pin shape copied onto its metal's drawing layer, where a top joins it.
+$(VIEWS)/$(VIEWS_DESIGN).gds: $(VIEWS_GDS) scripts/views/pin_drawing.py | $(VIEWS)/logs
+	$(PYTHON_EXE) scripts/views/pin_drawing.py --input $< --output $@ > $(VIEWS)/logs/gds.log 2>&1 \
+		|| { cat $(VIEWS)/logs/gds.log; exit 1; }
 
 $(VIEWS)/$(VIEWS_DESIGN).lef $(VIEWS)/$(VIEWS_DESIGN).v $(VIEWS)/$(VIEWS_DESIGN)_supplies.v &: $(VIEWS_ODB) \
 		scripts/views/layout_views.tcl | $(VIEWS)/logs
@@ -106,9 +110,10 @@ views-check:
 	$(MAKE) --no-print-directory -j2 views-files $(VIEWS_PORTS)
 	$(VIEWS_CHECK) --lef $(VIEWS)/$(VIEWS_DESIGN).lef \
 		$(foreach corner,$(VIEWS_CORNERS),--corner $(corner) $(VIEWS)/liberty/$(VIEWS_DESIGN)_$(corner).lib $(VIEWS)/check/ports_$(corner).txt)
+	$(PYTHON_EXE) scripts/views/pin_drawing.py --check $(VIEWS)/$(VIEWS_DESIGN).gds
 
-# A copy of the abstract with one pin moved, and one of the ss model with one setup arc
-# altered, must each fail the check.
+# A copy of the abstract with one pin moved, one of the ss model with one setup arc altered,
+# and the flow's GDS, whose pin shapes are not all drawn, must each fail the check.
 views-check-bad:
 	$(MAKE) --no-print-directory -j2 $(VIEWS_PORTS)
 	mkdir -p $(VIEWS)/bad
@@ -124,3 +129,6 @@ views-check-bad:
 		> $(VIEWS)/bad/altered_arc.txt
 	grep '^FAIL' $(VIEWS)/bad/altered_arc.txt
 	grep -q '^FAIL ss_100C_1v60 setup' $(VIEWS)/bad/altered_arc.txt
+	! $(PYTHON_EXE) scripts/views/pin_drawing.py --check $(VIEWS_GDS) > $(VIEWS)/bad/flow_gds.txt
+	cat $(VIEWS)/bad/flow_gds.txt
+	grep -q '^FAIL gds pins' $(VIEWS)/bad/flow_gds.txt
