@@ -543,7 +543,9 @@ slot on. The core reset clears ``CONTROL`` [1] with the enable.
 The floor uses the lane's registered copy of ``P_INIT``. ``CONTROL`` [1] may
 therefore be changed, like ``P_INIT``, only while no descriptor is
 outstanding, and a change at any other time takes effect at a cycle that this
-specification leaves open. Because a write to ``CONTROL`` sets both bits, a
+specification leaves open; the state write at that cycle may also take a floor
+or a clamp decision that is neither the old nor the new one, since revision B
+gives the paths from both registers to the state macros two cycles. Because a write to ``CONTROL`` sets both bits, a
 host that clears and sets the enable while descriptors are outstanding must
 write bit 1 unchanged.
 

@@ -89,7 +89,7 @@
      prediction_made[id] = 1'b1;
      prediction_oscillatory[id] = oscillatory;
      prediction_frequency[id] = frequency;
-@@ -2533,6 +2586,70 @@
+@@ -2533,6 +2586,91 @@
      check_sample_balance("load");
    endtask
  
@@ -157,14 +157,36 @@
 +    check_registers(DUT, 16);
 +  endtask
 +
++  // FLOOR HAZARD
++  // Not a sign-off run: P_INIT written while descriptors are outstanding, which the interface
++  // specification forbids, must trip the RTL's floor_change_check, the check that the floor's
++  // two-cycle paths rest on.
++  task automatic test_floor_hazard();
++    prepare();
++    if (revision == 0) begin
++      fail("revision A has no floor");
++      return;
++    end
++    register_write(1, 3);
++    for (int c = 0; c < 16; c++) begin
++      fork
++        automatic int ch = c;
++        floor_channel(ch, 4);
++      join_none
++    end
++    for (int k = 0; k < 40; k++) register_write(4, k % 2 ? 32'h10_0000 : 32'h08_0000);
++    wait_threads(16, 400000);
++  endtask
++
    // RANDOM TEST
    task automatic test_random();
      int phases = 3;
-@@ -2586,6 +2703,7 @@
+@@ -2586,6 +2724,8 @@
        "workload": test_workload();
        "markers": test_markers();
        "load": test_load();
 +      "floor": test_floor();
++      "floor_hazard": test_floor_hazard();
        default: fail($sformatf("unknown test %s", test));
      endcase
      if (broken_runs != 0 && test != "ring" && test != "resets")

@@ -91,7 +91,7 @@
  
    // COMPLETION
    output logic                  comp_push,
-@@ -201,7 +202,18 @@
+@@ -201,7 +202,25 @@
    logic [127:0] read_word;
    logic [127:0] write_word;
  
@@ -108,6 +108,13 @@
 +  assign p22_written = (clamp_enable && s6_p22 < covariance_floor) ? covariance_floor : s6_p22;
 +
 +  assign write_word = {s6_x2, s6_x1, p22_written, s6_p12, p11_written, s6_a2, s6_a1};
++
++  // The floor's paths from s0_p_init and from the clamp enable have two cycles for setup in
++  // revision B's constraints. That holds since neither changes at an edge after which the state
++  // macros take a write at the next edge, P_INIT and CONTROL [1] being written only while no
++  // descriptor is outstanding.
++  floor_change_check: assert property (@(posedge clk) ($changed(s0_p_init) || $changed(clamp_enable)) |-> !s6_write)
++    else $error("floor_change_check: s0_p_init or the clamp enable changed at the edge before a state write");
  
    state_bank #(
      .DEPTH_BITS (DEPTH_BITS)

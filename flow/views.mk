@@ -11,6 +11,9 @@ endif
 VIEWS_ODB ?= $(VIEWS_RESULTS)/6_final.odb
 VIEWS_DEF ?= $(VIEWS_RESULTS)/6_final.def
 VIEWS_GDS ?= $(VIEWS_RESULTS)/6_final.gds
+# Constraints that a revision adds to both modes.
+VIEWS_REVISION_SDC_nozzle_monitor_revb = constraints/revb_floor.sdc
+VIEWS_REVISION_SDC ?= $(VIEWS_REVISION_SDC_$(VIEWS_DESIGN))
 VIEWS = $(CURDIR)/build/views/$(VIEWS_DESIGN)
 # The Python that has the klayout module, for the GDS's pin shapes.
 PYTHON_EXE ?= $(error PYTHON_EXE names no Python with the klayout module)
@@ -73,14 +76,14 @@ $(VIEWS)/constraints/func.sdc $(VIEWS)/constraints/model.sdc &: $(VIEWS_ODB) $(V
 		$(SLOW_CELL_LIB) $(SRAM_LIB) $(CONSTRAINT_FILES) scripts/views/constraints.tcl | $(VIEWS)/logs
 	mkdir -p $(@D)
 	LIBS="$(SLOW_CELL_LIB) $(SRAM_LIB)" ODB=$(VIEWS_ODB) SPEF=$(VIEWS)/parasitics/ss_100C_1v60.spef \
-		MODE_SDC=constraints/func.sdc SDC=$(VIEWS)/constraints/func.sdc MODEL_SDC=$(VIEWS)/constraints/model.sdc \
+		MODE_SDC="constraints/func.sdc $(VIEWS_REVISION_SDC)" SDC=$(VIEWS)/constraints/func.sdc MODEL_SDC=$(VIEWS)/constraints/model.sdc \
 		$(call run_session,constraints_func,$(LAYOUT_SCRIPT) scripts/views/constraints.tcl)
 
 $(VIEWS)/constraints/shift.sdc: $(VIEWS_ODB) $(VIEWS)/parasitics/ss_100C_1v60.spef \
 		$(SLOW_CELL_LIB) $(SRAM_LIB) $(CONSTRAINT_FILES) scripts/views/constraints.tcl | $(VIEWS)/logs
 	mkdir -p $(@D)
 	LIBS="$(SLOW_CELL_LIB) $(SRAM_LIB)" ODB=$(VIEWS_ODB) SPEF=$(VIEWS)/parasitics/ss_100C_1v60.spef \
-		MODE_SDC=constraints/shift.sdc SDC=$@ \
+		MODE_SDC="constraints/shift.sdc $(VIEWS_REVISION_SDC)" SDC=$@ \
 		$(call run_session,constraints_shift,$(LAYOUT_SCRIPT) scripts/views/constraints.tcl)
 
 # TIMING MODELS

@@ -7,9 +7,12 @@ read_spef $::env(SPEF)
 
 # MODE
 # Port delays count from the mean clock arrival on the built tree, which is measured while the
-# constraints are read, so the parasitics are read first.
+# constraints are read, so the parasitics are read first. MODE_SDC lists the mode's file and
+# the revision's own, in that order.
 set ::clock_tree_built 1
-read_sdc $::env(MODE_SDC)
+foreach sdc $::env(MODE_SDC) {
+  read_sdc $sdc
+}
 write_sdc -digits 4 $::env(SDC)
 
 proc lines_of { path } {
