@@ -9,7 +9,7 @@ REVB_PATCHED_DIRS = rtl model tb
 REVB_DESIGN_JSON = $(REVB)/design.json
 REVB_STAMP = $(REVB_SOURCES)/.patched
 
-.PHONY: revb-sources revb-patches revb-synth revb-eco revb-route revb-finish revb-scan-shift revb-clock-report revb-bench revb-checks revb-signoff
+.PHONY: revb-sources revb-patches revb-synth revb-eco revb-route revb-finish revb-scan-shift revb-clock-report revb-bench revb-floor-check-bad revb-checks revb-signoff
 
 revb-sources: $(REVB_STAMP) $(REVB_DESIGN_JSON)
 
@@ -91,9 +91,9 @@ $(REVA_ODB):
 
 revb-eco: $(REVB_ECO)/revb_patched.def
 
-$(REVB_ECO)/revb_patched.def: $(REVA_ODB) eco/revb_eco.tcl eco/revb_spef.py $(SRAM_LIB) $(SRAM_LEF)
+$(REVB_ECO)/revb_patched.def: $(REVA_ODB) eco/revb_eco.tcl eco/revb_spef.py constraints/revb_floor.sdc $(SRAM_LIB) $(SRAM_LEF)
 	mkdir -p $(REVB_ECO)
-	ODB=$(REVA_ODB) ECO_RESULTS=$(REVB_ECO) \
+	ODB=$(REVA_ODB) ECO_RESULTS=$(REVB_ECO) REVISION_SDC=constraints/revb_floor.sdc \
 		SPEF_SLOW=$(REVA_PARASITICS)/ss_100C_1v60.spef SPEF_FAST=$(REVA_PARASITICS)/ff_n40C_1v95.spef \
 		$(TIMING_SCRIPT) eco/revb_eco.tcl > $(REVB_ECO)/eco.log 2>&1; \
 		status=$$?; grep '^Macro write\|^S6\|^P_INIT\|^Worst\|^ECO cells\|^Round\|^Wires' $(REVB_ECO)/eco.log; test $$status -eq 0
@@ -101,17 +101,19 @@ $(REVB_ECO)/revb_patched.def: $(REVA_ODB) eco/revb_eco.tcl eco/revb_spef.py $(SR
 # Every other net is held while the changed nets are routed, and only their wiring is taken back.
 revb-route: $(REVB_ECO)/revb_spliced.def
 
-# A held net that the router cannot keep clear of a freed one is freed in the next round.
-$(REVB_ECO)/revb_routed.def: $(REVB_ECO)/revb_patched.def eco/revb_route.tcl
-	rm -f $(REVB_ECO)/extra_free_nets.txt
-	for round in 1 2 3; do \
+# A held net that the router cannot keep clear of a freed one is freed in the next round, with
+# every net that has wires next to the violation.
+$(REVB_ECO)/revb_routed.def: $(REVB_ECO)/revb_patched.def eco/revb_route.tcl $(ECO_ROUTE_HOOK)
+	rm -f $(REVB_ECO)/extra_free_nets.txt $(REVB_ECO)/extra_free_boxes.txt
+	for round in 1 2 3 4; do \
 		$(REVB_LEFS) PATCHED_DEF=$< CHANGED_NETS=$(REVB_ECO)/changed_nets.txt ADDED_CELLS=$(REVB_ECO)/added_cells.txt \
-			EXTRA_FREE_NETS=$(REVB_ECO)/extra_free_nets.txt ECO_RESULTS=$(REVB_ECO) ROUTED_DEF=$@ \
-			ECO_ROUTE_OPTIONS="$(ECO_ROUTE_OPTIONS)" $(LAYOUT_SCRIPT) eco/revb_route.tcl > $(REVB_ECO)/route.log 2>&1 || exit 1; \
+			EXTRA_FREE_NETS=$(REVB_ECO)/extra_free_nets.txt EXTRA_FREE_BOXES=$(REVB_ECO)/extra_free_boxes.txt ECO_RESULTS=$(REVB_ECO) ROUTED_DEF=$@ \
+			ECO_ROUTE_OPTIONS="$(ECO_ROUTE_OPTIONS)" ECO_ROUTE_HOOK=$(ECO_ROUTE_HOOK) $(LAYOUT_SCRIPT) eco/revb_route.tcl > $(REVB_ECO)/route.log 2>&1 || exit 1; \
 		grep '^Nets\|ANT-0002\|GRT-0302\|DRT-0073' $(REVB_ECO)/route.log; \
 		test -s $(REVB_ECO)/route_drc.rpt || break; \
-		echo "Round $$round: $$(grep -c 'violation type' $(REVB_ECO)/route_drc.rpt) violations, their nets freed"; \
+		echo "Round $$round: $$(grep -c 'violation type' $(REVB_ECO)/route_drc.rpt) violations, their nets and areas freed"; \
 		grep -o 'net:[^ ]*' $(REVB_ECO)/route_drc.rpt | sed 's/^net://' >> $(REVB_ECO)/extra_free_nets.txt; \
+		grep 'bbox = ' $(REVB_ECO)/route_drc.rpt >> $(REVB_ECO)/extra_free_boxes.txt; \
 	done
 	test ! -s $(REVB_ECO)/route_drc.rpt
 
@@ -149,7 +151,17 @@ revb-clock-report: kit
 	$(MAKE) --no-print-directory clock-report CTS_ODB=$(REVB_RESULTS)/6_final.odb CLOCK_DIR=$(REVB)/clock/b \
 		SPEF=$(REVB_RESULTS)/6_final.spef
 
-revb-checks: revb-bench revb-scan-shift revb-clock-report
+# The floor's two-cycle paths (constraints/revb_floor.sdc) rest on floor_change_check in the RTL,
+# which every bench run checks. A run that writes P_INIT while descriptors are outstanding, which
+# the interface specification forbids, must trip it.
+revb-floor-check-bad: revb-sources
+	mkdir -p $(REVB_BENCH_DIR)
+	$(SIMULATOR) --top $$(jq -r .bench.top $(REVB_DESIGN_JSON)) $(REVB_BENCH_SOURCES) +test=floor_hazard \
+		> $(REVB_BENCH_DIR)/floor_hazard.log 2>&1; true
+	grep -m1 'floor_change_check:' $(REVB_BENCH_DIR)/floor_hazard.log
+	test "$$(tail -1 $(REVB_BENCH_DIR)/floor_hazard.log)" = "BENCH FAIL"
+
+revb-checks: revb-bench revb-floor-check-bad revb-scan-shift revb-clock-report
 
 # SIGN-OFF
 # The drc, lvs, power and ir checks take most of the machine and are run on their own.

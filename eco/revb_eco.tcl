@@ -417,7 +417,18 @@ proc bits { first last } {
 
 # LANE CLAMP ENABLE
 # Each lane takes the enable inverted from the spare inverter of the spare group beside its p22
-# registers. A buffer beside the spare carries it on to the p11 compare.
+# registers. A buffer beside the spare carries it on to both compares, so that the spare drives
+# that buffer alone, and a repeater halfway takes it on to the p11 compare. The enable reaches
+# the two spares through a repeater halfway between its register and them.
+set spares {}
+foreach spare_group {lane0_lower lane1_upper} {
+  lappend spares [$block findInst spare_${spare_group}_4]
+}
+lassign [centre $spares] spares_x spares_y
+lassign [centre [list [$block findInst u_registers.clamp_enable_buffer]]] x y
+set clamp_spread [add_net u_registers.clamp_enable_spread]
+lassign [roomy_site [expr { ($x + $spares_x) / 2 }] [expr { ($y + $spares_y) / 2 }]] x y
+add_cell revb_cell_clamp_enable_repeater buf_16 $x $y [list A $clamp_driven X $clamp_spread]
 set enable_inverted [dict create]
 foreach lane $lanes spare_group {lane0_lower lane1_upper} {
   set spare [$block findInst spare_${spare_group}_4]
@@ -425,15 +436,19 @@ foreach lane $lanes spare_group {lane0_lower lane1_upper} {
   set inverted [add_net revb_lane${lane}_clamp_enable_inverted]
   $spare setDoNotTouch 0
   [$spare findITerm A] disconnect
-  [$spare findITerm A] connect $clamp_driven
+  [$spare findITerm A] connect $clamp_spread
   [$spare findITerm Y] connect $inverted
   $spare setDoNotTouch 1
   lappend touched_nets $tied $inverted
   lassign [centre [list $spare]] x y
   set north [add_net revb_lane${lane}_p11_clamp_enable_inverted]
   add_cell revb_cell_lane${lane}_p11_clamp_enable_buffer buf_16 $x $y [list A $inverted X $north]
-  dict set enable_inverted $lane p22 $inverted
-  dict set enable_inverted $lane p11 $north
+  lassign [register_centre "g_lane\[$lane\].u_lane" s6_p11 [bits 0 23]] p11_x p11_y
+  lassign [roomy_site [expr { ($x + $p11_x) / 2 }] [expr { ($y + $p11_y) / 2 }]] x y
+  set onward [add_net revb_lane${lane}_p11_clamp_enable_onward]
+  add_cell revb_cell_lane${lane}_p11_clamp_enable_repeater buf_8 $x $y [list A $north X $onward]
+  dict set enable_inverted $lane p22 $north
+  dict set enable_inverted $lane p11 $onward
 }
 
 # FLOOR COPIES
@@ -442,7 +457,7 @@ foreach lane $lanes spare_group {lane0_lower lane1_upper} {
 # P_INIT registers: inverted where a maj3 takes the bit, buffered where a carry group starts
 # and for the sign, since a buffer loads the register less. The sign has a third copy for the
 # p22 bits in macro 3, and a register far from the others first gets a buffer of its own.
-set group_starts {0 2 4 6 9 12}
+set group_starts {0 3 7 11}
 foreach lane $lanes {
   set prefix "g_lane\[$lane\].u_lane"
   lassign [register_centre $prefix s0_p_init [bits 8 22]] centre_x centre_y
@@ -465,11 +480,11 @@ foreach lane $lanes {
     foreach region $regions {
       if { $inverted } {
         set net [add_net revb_lane${lane}_${region}_floor_inverted_$index]
-        set master [expr { $region eq "p11" ? "inv_6" : "inv_8" }]
+        set master inv_8
         add_cell revb_cell_lane${lane}_${region}_floor_inverter_$index $master $x $y [list A $source Y $net]
       } else {
         set net [add_net revb_lane${lane}_${region}_floor_$index]
-        set master [expr { $region eq "p11" ? "buf_8" : "buf_12" }]
+        set master buf_12
         add_cell revb_cell_lane${lane}_${region}_floor_buffer_$index $master $x $y [list A $source X $net]
       }
       dict set floor_copy $lane $region $index [list $net $inverted]
@@ -482,7 +497,7 @@ foreach lane $lanes {
 # then ~a[23] & (any | carry) for a floor of 0 or more and ~a[23] | (all & carry) for a negative
 # one, with any and all over a[22:15]. The compare gives keep = ~select, a >= floor or the
 # clamp off.
-set groups {{0 2} {2 2} {4 2} {6 3} {9 3} {12 3}}
+set groups {{0 3} {3 4} {7 4} {11 4}}
 foreach lane $lanes {
   set prefix "g_lane\[$lane\].u_lane"
   foreach term $terms {
@@ -494,14 +509,29 @@ foreach lane $lanes {
       lappend value [value_tap [q_net "$prefix.s6_$term\[$bit\]\$_DFF_P_"] $x $y]
     }
 
-    # The p22 compare lies on the way from the P_INIT registers to macro 2, so its copies are
-    # buffered again there for the multiplexers of macro 2.
+    # p22's write pins in macro 2 face the channel that runs from the P_INIT copies, and its
+    # write registers stand on the far side of macro 2. Each p22 copy runs along the channel to
+    # its multiplexer, and a repeater where the gap between macros 2 and 3 meets the channel
+    # takes it on through the gap to the compare.
     if { $term eq "p22" } {
+      set pins {}
+      foreach bit [bits 0 15] {
+        lappend pins [dict get $pin_of $lane $term $bit]
+      }
+      lassign [centre $pins] pins_x pins_y
+      set west [[$block findInst "g_lane\[$lane\].u_lane.u_state.g_word\[2\].u_sram"] getBBox]
+      set east [[$block findInst "g_lane\[$lane\].u_lane.u_state.g_word\[3\].u_sram"] getBBox]
+      set outward [expr { $pins_y > ([$west yMin] + [$west yMax]) / 2 ? 1 : -1 }]
+      set edge [expr { $outward > 0 ? [$west yMax] : [$west yMin] }]
+      lassign [roomy_site [expr { ([$west xMax] + [$east xMin]) / 2.0 }] \
+        [expr { $edge + $outward * [ord::microns_to_dbu 12] }]] gap_x gap_y
+      puts "Lane $lane p22 repeaters at [ord::dbu_to_microns [expr {int($gap_x)}]] [ord::dbu_to_microns [expr {int($gap_y)}]] um"
       for { set bit 0 } { $bit < 16 } { incr bit } {
         lassign [dict get $floor_copy $lane p22 $bit] net inverted
-        set onward [add_net ${net}_onward]
-        add_cell revb_cell_lane${lane}_p22_floor_onward_$bit buf_8 $x $y [list A $net X $onward]
-        dict set floor_copy $lane p22_macro $bit [list $onward $inverted]
+        set onward [add_net [$net getName]_onward]
+        add_cell revb_cell_lane${lane}_p22_floor_onward_$bit buf_8 $gap_x $gap_y [list A $net X $onward]
+        dict set floor_copy $lane p22_macro $bit [list $net $inverted]
+        dict set floor_copy $lane p22 $bit [list $onward $inverted]
       }
     }
     set floor {}
@@ -584,7 +614,10 @@ foreach lane $lanes {
     }
 
     # One select buffer per macro, and one multiplexer at each write data pin. An inverted floor
-    # bit goes to an a2bb2o, pin = (floor & select) | (a & ~select), a true one to a mux2.
+    # bit goes to an a2bb2o, pin = (floor & select) | (a & ~select), a true one to a mux2. p22's
+    # macro 3 takes its select from macro 2's buffer, along the channel that joins their pins,
+    # so that the compare's select net runs to macro 2 alone.
+    set feed $select
     set by_macro [dict create]
     for { set bit 0 } { $bit < 24 } { incr bit } {
       dict lappend by_macro [[[dict get $pin_of $lane $term $bit] getInst] getName] $bit
@@ -601,7 +634,8 @@ foreach lane $lanes {
       set row_y [expr { $edge + $outward * [ord::microns_to_dbu 12] }]
       set word [regsub {.*g_word\\?\[([0-9]+)\\?\].*} $macro {\1}]
       set macro_select [add_net ${name}_select_inverted_$word]
-      add_cell ${cells}_select_buffer_$word buf_8 $pin_x $row_y [list A $select X $macro_select]
+      add_cell ${cells}_select_buffer_$word buf_12 $pin_x $row_y [list A $feed X $macro_select]
+      set feed $macro_select
       set region $term
       if { $term eq "p22" } {
         set region [expr { [lindex $macro_bits 0] >= 16 ? "sign3" : "p22_macro" }]
@@ -809,6 +843,8 @@ foreach corner {slow fast} variable {SPEF_SLOW SPEF_FAST} {
     $::env($variable) $output/unchanged_$corner.spef
   read_spef -corner $corner $output/unchanged_$corner.spef
 }
+# The floor's two-cycle paths are constrained once its cells exist.
+read_sdc $::env(REVISION_SDC)
 report_s6 after
 report_worst after
 report_check_types -max_slew -max_capacitance -max_fanout -violators

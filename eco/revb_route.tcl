@@ -17,6 +17,47 @@ foreach name [split [string trim [read $file]] \n] {
 }
 close $file
 
+# LONG NETS
+# Round the held nets, some long changed nets went two to four times their span (a stored value
+# 3.5 mm for 0.8 mm, the clamp enable 4.5 mm for 2.0 mm) and broke the slew limit. A changed net whose pins span
+# over 100 um may be at most a quarter longer than its span plus 50 um. Held to met3 and met4
+# as well, such nets needed 123 antenna diodes. The rule comes from the hook that
+# ECO_ROUTE_HOOK names.
+source $::env(ECO_ROUTE_HOOK)
+set long_nets {}
+foreach name [dict keys $changed] {
+  set net [$block findNet $name]
+  if { $net eq "NULL" } {
+    error "Changed net $name is not in the design."
+  }
+  if { [$net getSigType] eq "CLOCK" } {
+    continue
+  }
+  set boxes {}
+  foreach iterm [$net getITerms] {
+    lappend boxes [[$iterm getInst] getBBox]
+  }
+  foreach bterm [$net getBTerms] {
+    lappend boxes [$bterm getBBox]
+  }
+  if { [llength $boxes] < 2 } {
+    continue
+  }
+  set x1 1e18; set y1 1e18; set x2 -1e18; set y2 -1e18
+  foreach box $boxes {
+    set x1 [expr { min($x1, ([$box xMin] + [$box xMax]) / 2.0) }]
+    set x2 [expr { max($x2, ([$box xMin] + [$box xMax]) / 2.0) }]
+    set y1 [expr { min($y1, ([$box yMin] + [$box yMax]) / 2.0) }]
+    set y2 [expr { max($y2, ([$box yMin] + [$box yMax]) / 2.0) }]
+  }
+  set span [ord::dbu_to_microns [expr { int($x2 - $x1 + $y2 - $y1) }]]
+  if { $span > 100 } {
+    lappend long_nets [list $name [expr { int(1.25 * $span + 50) }]]
+  }
+}
+eco_route_long_nets $long_nets
+puts "Long nets with a greatest length: [llength $long_nets]"
+
 # FREED NETS
 # Wires of other nets over a new cell, up to met2, would shut its pins in. Those nets stay
 # regular, so that the router may move them to reach the pins. Clock nets are never freed.
@@ -35,6 +76,24 @@ foreach name [split [string trim [read $file]] \n] {
   }
 }
 close $file
+# So is the area within 10 um of each violation that an earlier round left.
+if { [info exists ::env(EXTRA_FREE_BOXES)] && [file exists $::env(EXTRA_FREE_BOXES)] } {
+  set file [open $::env(EXTRA_FREE_BOXES)]
+  set around [ord::microns_to_dbu 10]
+  foreach line [split [string trim [read $file]] \n] {
+    if { ![regexp {\(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} $line -> x1 y1 x2 y2] } {
+      error "Unparsed violation box: $line"
+    }
+    set area [list [expr { [ord::microns_to_dbu $x1] - $around }] [expr { [ord::microns_to_dbu $y1] - $around }] \
+      [expr { [ord::microns_to_dbu $x2] + $around }] [expr { [ord::microns_to_dbu $y2] + $around }]]
+    for { set i [expr { [lindex $area 0] / $bucket }] } { $i <= [lindex $area 2] / $bucket } { incr i } {
+      for { set j [expr { [lindex $area 1] / $bucket }] } { $j <= [lindex $area 3] / $bucket } { incr j } {
+        dict lappend boxes "$i $j" $area
+      }
+    }
+  }
+  close $file
+}
 
 proc covers_new_cell { x1 y1 x2 y2 } {
   for { set i [expr { $x1 / $::bucket }] } { $i <= $x2 / $::bucket } { incr i } {
