@@ -158,10 +158,13 @@ paths and the control register. The interface specification's section
 "Revision B" gives the floor bit for bit. Both revisions' views name the cell
 ``nozzle_monitor``, and their files carry the revision's name.
 
-Revision B does not sign off yet: its layout of run r11 misses setup by
-0.70 ns at ss on the floor paths and breaks the slew limit on 138 pins of the
-ECO's nets. Its views describe that layout, and its timing model carries
-those paths, which end inside the block, not at its ports.
+Revision B does not sign off yet: its layout of run r12 meets timing in both
+modes at every corner, but 30 pins of nine ECO nets break the slew limit at
+ss (worst 1.248 ns against 1.0). Its views describe that layout. Revision B
+gives the paths from each lane's ``P_INIT`` copy through the floor, and from
+the clamp enable, to the state macros two cycles (constraints/revb_floor.sdc,
+which its standalone SDC files carry); these paths end inside the block, so
+its timing models' port arcs are not touched by them.
 
 Views
 -----

@@ -206,6 +206,20 @@ ring at their own firing's angle, ``STAT_DROPPED`` must stay 0, and
 ``STAT_DISCARDED`` must count exactly the 140 samples of channel 9's first
 firing. This covers review findings L4 and A4.
 
+Revision B's floor check
+------------------------
+
+Revision B gives the paths from each lane's ``P_INIT`` copy through the floor,
+and from the clamp enable, to the state macros two cycles. Its RTL asserts
+what that rests on (``floor_change_check`` in the tracker lane): neither
+register changes at an edge after which the lane writes its state macros at
+the next edge. The assertion holds in all twelve bench runs of revision B,
+and the floor run changes ``P_INIT`` seven times, so its condition is met.
+The bench's ``floor_hazard`` run, which is not a sign-off run, writes
+``P_INIT`` forty times while windows are open, as the interface
+specification forbids, and ``make revb-floor-check-bad`` requires the
+assertion to fire there; it does.
+
 Known weaknesses
 ----------------
 

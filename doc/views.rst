@@ -224,5 +224,13 @@ Not checked
 * The shift constraints are written but no model is made in shift mode.
 * The LEF's obstructions are checked against the extent of each layer's
   wiring, not shape by shape.
-* Revision B has no database yet, so ``VIEWS_DESIGN=nozzle_monitor_revb`` has
-  not been run.
+* The kit's DRC deck was not run on the views' GDS, only on the flow's.
+
+Revision B
+----------
+
+On the layout of run r12 the views of revision B and the check passed in
+every group (worst arc difference +8.8 ps, clock to output late at ss, on
+``scan_out[7]``), the 254 pin shapes were on their drawing layers, and each
+bad input failed. Its constraints carry the floor's two-cycle paths
+(``VIEWS_REVISION_SDC``), which end inside the block.

@@ -16,7 +16,7 @@ VIEWS_REVISION_SDC_nozzle_monitor_revb = constraints/revb_floor.sdc
 VIEWS_REVISION_SDC ?= $(VIEWS_REVISION_SDC_$(VIEWS_DESIGN))
 VIEWS = $(CURDIR)/build/views/$(VIEWS_DESIGN)
 # The Python that has the klayout module, for the GDS's pin shapes.
-PYTHON_EXE ?= $(error PYTHON_EXE names no Python with the klayout module)
+PYTHON_EXE ?= $(firstword $(wildcard /opt/eda/bin/python3) python3)
 
 # CORNERS
 # Each corner takes its cell Liberty, the SRAM's typical view and the kit's RC rules.

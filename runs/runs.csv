@@ -19,3 +19,14 @@ r10b,2026-12-23,005905d with only clock nets held (scratch),revision B slack and
 r10c,2026-12-23,005905d with repair of the ECO's nets (scratch),ECO at global route: 475 cells; not routed,-2.044,,0.078,,,,
 r11a,2026-12-23,c5fa192 with p22 floor copies halfway (scratch),revision B slack and electrical: FAIL,-0.834,,0.078,,,,
 r11v,2026-12-23,fdc23e5 (ECO script mended; layout of r11),ECO rerun: patched DEF and netlist and final DEF unchanged,,,,,,,
+r12a,2026-12-23,2e59440 with the p22 compare at its write pins (scratch),revision B slack and electrical: FAIL (208 slew pins),-0.343,,0.078,,,,
+r12b,2026-12-23,2e59440 with p22 floor repeaters at the macro gap (scratch),ECO route: 3 violations left after 3 rounds,,,,,,,
+r12c,2026-12-23,r12b with the area round each violation freed (scratch),revision B slack and electrical: FAIL (55 slew pins),-1.047,,0.078,,,,
+r12d,2026-12-23,r12c with long changed nets on met3 and met4 (scratch),revision B slack and electrical: FAIL (125 slew pins; 123 antenna diodes),-0.790,,0.078,,,,
+r12e,2026-12-23,r12c with a greatest length on long changed nets (scratch),revision B slack and electrical: FAIL (32 slew pins),-1.327,,0.078,,,,
+r12f,2026-12-23,r12e with met1 at a tenth of its room and chained select buffers (scratch),ECO route: 1 violation left after 3 rounds,,,,,,,
+r12g,2026-12-23,r12f with 10 um freed round violations and the floor's two cycles (scratch),revision B slack and electrical: FAIL (66 slew pins),-0.329,,0.078,,,,
+r12h,2026-12-23,r12g with the clamp enable's two cycles and repeaters and carry groups of 3-4 (scratch; committed as 3fa0475),revision B slack and electrical: slack PASS; 30 slew pins,0.143,0.000,0.078,,,,
+r12i,2026-12-23,r12h with p22 copies driving the gap repeaters alone (scratch),revision B slack and electrical: 52 slew pins and 2 capacitance pins,0.146,0.000,0.078,,,,
+r12j,2026-12-23,r12h with the p11 compare within 60 um (scratch),revision B slack and electrical: 53 slew pins and 1 capacitance pin,0.153,0.000,0.078,,,,
+r12,2026-12-23,3fa0475 (ECO on the layout of r08),revision B whole sign-off: OPEN (30 slew pins at ss),0.143,0.000,0.078,0,0,7497238,103322
