@@ -139,6 +139,13 @@ proc q_net { name } {
   return [[$inst findITerm Q] getNet]
 }
 
+# The row 12 um outside the face of a macro that holds the pins at height pin_y.
+proc face_row { macro_box pin_y } {
+  set outward [expr { $pin_y > ([$macro_box yMin] + [$macro_box yMax]) / 2 ? 1 : -1 }]
+  set edge [expr { $outward > 0 ? [$macro_box yMax] : [$macro_box yMin] }]
+  return [expr { $edge + $outward * [ord::microns_to_dbu 12] }]
+}
+
 proc centre { objects } {
   set x 0.0
   set y 0.0
@@ -430,8 +437,7 @@ set clamp_spread [add_net u_registers.clamp_enable_spread]
 lassign [roomy_site [expr { ($x + $spares_x) / 2 }] [expr { ($y + $spares_y) / 2 }]] x y
 add_cell revb_cell_clamp_enable_repeater buf_16 $x $y [list A $clamp_driven X $clamp_spread]
 set enable_inverted [dict create]
-foreach lane $lanes spare_group {lane0_lower lane1_upper} {
-  set spare [$block findInst spare_${spare_group}_4]
+foreach lane $lanes spare $spares {
   set tied [[$spare findITerm A] getNet]
   set inverted [add_net revb_lane${lane}_clamp_enable_inverted]
   $spare setDoNotTouch 0
@@ -521,10 +527,7 @@ foreach lane $lanes {
       lassign [centre $pins] pins_x pins_y
       set west [[$block findInst "g_lane\[$lane\].u_lane.u_state.g_word\[2\].u_sram"] getBBox]
       set east [[$block findInst "g_lane\[$lane\].u_lane.u_state.g_word\[3\].u_sram"] getBBox]
-      set outward [expr { $pins_y > ([$west yMin] + [$west yMax]) / 2 ? 1 : -1 }]
-      set edge [expr { $outward > 0 ? [$west yMax] : [$west yMin] }]
-      lassign [roomy_site [expr { ([$west xMax] + [$east xMin]) / 2.0 }] \
-        [expr { $edge + $outward * [ord::microns_to_dbu 12] }]] gap_x gap_y
+      lassign [roomy_site [expr { ([$west xMax] + [$east xMin]) / 2.0 }] [face_row $west $pins_y]] gap_x gap_y
       puts "Lane $lane p22 repeaters at [ord::dbu_to_microns [expr {int($gap_x)}]] [ord::dbu_to_microns [expr {int($gap_y)}]] um"
       for { set bit 0 } { $bit < 16 } { incr bit } {
         lassign [dict get $floor_copy $lane p22 $bit] net inverted
@@ -629,9 +632,7 @@ foreach lane $lanes {
       }
       lassign [centre $pins] pin_x pin_y
       set macro_box [[$block findInst $macro] getBBox]
-      set outward [expr { $pin_y > ([$macro_box yMin] + [$macro_box yMax]) / 2 ? 1 : -1 }]
-      set edge [expr { $outward > 0 ? [$macro_box yMax] : [$macro_box yMin] }]
-      set row_y [expr { $edge + $outward * [ord::microns_to_dbu 12] }]
+      set row_y [face_row $macro_box $pin_y]
       set word [regsub {.*g_word\\?\[([0-9]+)\\?\].*} $macro {\1}]
       set macro_select [add_net ${name}_select_inverted_$word]
       add_cell ${cells}_select_buffer_$word buf_12 $pin_x $row_y [list A $feed X $macro_select]

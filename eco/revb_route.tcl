@@ -19,9 +19,9 @@ close $file
 
 # LONG NETS
 # Round the held nets, some long changed nets went two to four times their span (a stored value
-# 3.5 mm for 0.8 mm, the clamp enable 4.5 mm for 2.0 mm) and broke the slew limit. A changed net whose pins span
-# over 100 um may be at most a quarter longer than its span plus 50 um. Held to met3 and met4
-# as well, such nets needed 123 antenna diodes. The rule comes from the hook that
+# 3.5 mm for 0.8 mm, the clamp enable 4.5 mm for 2.0 mm) and broke the slew limit. A changed net
+# whose pins span over 100 um may be at most a quarter longer than its span plus 50 um. Held to
+# met3 and met4 as well, such nets needed 123 antenna diodes. The rule comes from the hook that
 # ECO_ROUTE_HOOK names.
 source $::env(ECO_ROUTE_HOOK)
 set long_nets {}
@@ -64,16 +64,22 @@ puts "Long nets with a greatest length: [llength $long_nets]"
 set margin [ord::microns_to_dbu 1.5]
 set bucket [ord::microns_to_dbu 10]
 set boxes [dict create]
+
+# An area {x1 y1 x2 y2} whose nets are freed, filed under each bucket that it touches.
+proc free_area { area } {
+  lassign $area x1 y1 x2 y2
+  for { set i [expr { $x1 / $::bucket }] } { $i <= $x2 / $::bucket } { incr i } {
+    for { set j [expr { $y1 / $::bucket }] } { $j <= $y2 / $::bucket } { incr j } {
+      dict lappend ::boxes "$i $j" $area
+    }
+  }
+}
+
 set file [open $::env(ADDED_CELLS)]
 foreach name [split [string trim [read $file]] \n] {
   set box [[$block findInst $name] getBBox]
-  set area [list [expr { [$box xMin] - $margin }] [expr { [$box yMin] - $margin }] \
+  free_area [list [expr { [$box xMin] - $margin }] [expr { [$box yMin] - $margin }] \
     [expr { [$box xMax] + $margin }] [expr { [$box yMax] + $margin }]]
-  for { set i [expr { [lindex $area 0] / $bucket }] } { $i <= [lindex $area 2] / $bucket } { incr i } {
-    for { set j [expr { [lindex $area 1] / $bucket }] } { $j <= [lindex $area 3] / $bucket } { incr j } {
-      dict lappend boxes "$i $j" $area
-    }
-  }
 }
 close $file
 # So is the area within 10 um of each violation that an earlier round left.
@@ -84,13 +90,8 @@ if { [info exists ::env(EXTRA_FREE_BOXES)] && [file exists $::env(EXTRA_FREE_BOX
     if { ![regexp {\(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} $line -> x1 y1 x2 y2] } {
       error "Unparsed violation box: $line"
     }
-    set area [list [expr { [ord::microns_to_dbu $x1] - $around }] [expr { [ord::microns_to_dbu $y1] - $around }] \
+    free_area [list [expr { [ord::microns_to_dbu $x1] - $around }] [expr { [ord::microns_to_dbu $y1] - $around }] \
       [expr { [ord::microns_to_dbu $x2] + $around }] [expr { [ord::microns_to_dbu $y2] + $around }]]
-    for { set i [expr { [lindex $area 0] / $bucket }] } { $i <= [lindex $area 2] / $bucket } { incr i } {
-      for { set j [expr { [lindex $area 1] / $bucket }] } { $j <= [lindex $area 3] / $bucket } { incr j } {
-        dict lappend boxes "$i $j" $area
-      }
-    }
   }
   close $file
 }
