@@ -137,3 +137,13 @@ Ten cells remain under the bound of 400, enough for a buffer on each of the
 nine nets. The next step is an ECO stage of its own on this routed database
 that puts one repeater on each net that sign-off lists and routes only
 those nets, as the stage here does; it was not done in this session.
+
+Afterwards
+----------
+
+CI from a clean clone with an empty HOME passed 16 of 16 steps on 73c8562
+(r12c1), the views check now with the GDS pin check among them. The ECO
+scripts were then tidied (05cac97: one procedure for a macro's face row and
+one for a freed area). Run again on r08's layout, they wrote the same patched
+DEF, freed nets, spliced DEF and final DEF (r12v), so the figures above stand
+for 05cac97 too.

@@ -30,3 +30,6 @@ r12h,2026-12-23,r12g with the clamp enable's two cycles and repeaters and carry 
 r12i,2026-12-23,r12h with p22 copies driving the gap repeaters alone (scratch),revision B slack and electrical: 52 slew pins and 2 capacitance pins,0.146,0.000,0.078,,,,
 r12j,2026-12-23,r12h with the p11 compare within 60 um (scratch),revision B slack and electrical: 53 slew pins and 1 capacitance pin,0.153,0.000,0.078,,,,
 r12,2026-12-23,3fa0475 (ECO on the layout of r08),revision B whole sign-off: OPEN (30 slew pins at ss),0.143,0.000,0.078,0,0,7497238,103322
+r12w,2026-12-23,3fa0475 (layout of r12),revision B views and their check: PASS; bad inputs fail; bench; floor check fails on floor_hazard; scan shift; clock report: PASS,,,,,,,
+r12c1,2026-12-23,73c8562 (clean clone; empty HOME),CI (.ci/run): 16 of 16 steps pass,,,,,,,
+r12v,2026-12-23,05cac97 (ECO scripts mended; layout of r12),ECO rerun: patched DEF; freed nets; spliced and final DEF unchanged,,,,,,,
