@@ -9,7 +9,7 @@ REVB_PATCHED_DIRS = rtl model tb
 REVB_DESIGN_JSON = $(REVB)/design.json
 REVB_STAMP = $(REVB_SOURCES)/.patched
 
-.PHONY: revb-sources revb-patches revb-synth revb-eco revb-route revb-finish revb-scan-shift revb-clock-report revb-bench revb-floor-check-bad revb-checks revb-signoff
+.PHONY: revb-sources revb-patches revb-synth revb-eco revb-route revb-mend revb-finish revb-scan-shift revb-clock-report revb-bench revb-floor-check-bad revb-checks revb-signoff
 
 revb-sources: $(REVB_STAMP) $(REVB_DESIGN_JSON)
 
@@ -91,7 +91,7 @@ $(REVA_ODB):
 
 revb-eco: $(REVB_ECO)/revb_patched.def
 
-$(REVB_ECO)/revb_patched.def: $(REVA_ODB) eco/revb_eco.tcl eco/revb_spef.py constraints/revb_floor.sdc $(SRAM_LIB) $(SRAM_LEF)
+$(REVB_ECO)/revb_patched.def: $(REVA_ODB) eco/revb_eco.tcl eco/revb_place.tcl eco/revb_spef.py constraints/revb_floor.sdc $(SRAM_LIB) $(SRAM_LEF)
 	mkdir -p $(REVB_ECO)
 	ODB=$(REVA_ODB) ECO_RESULTS=$(REVB_ECO) REVISION_SDC=constraints/revb_floor.sdc \
 		SPEF_SLOW=$(REVA_PARASITICS)/ss_100C_1v60.spef SPEF_FAST=$(REVA_PARASITICS)/ff_n40C_1v95.spef \
@@ -99,40 +99,73 @@ $(REVB_ECO)/revb_patched.def: $(REVA_ODB) eco/revb_eco.tcl eco/revb_spef.py cons
 		status=$$?; grep '^Macro write\|^S6\|^P_INIT\|^Worst\|^ECO cells\|^Round\|^Wires' $(REVB_ECO)/eco.log; test $$status -eq 0
 
 # Every other net is held while the changed nets are routed, and only their wiring is taken back.
+# A held net that the router cannot keep clear of a freed one is freed in the next round, with
+# every net that has wires next to the violation. The arguments are the stage's folder, which
+# holds its changed_nets.txt and added_cells.txt, its patched DEF, the routed DEF and the layers
+# of its long nets (empty for any).
+define route_changed_nets
+	rm -f $(1)/extra_free_nets.txt $(1)/extra_free_boxes.txt
+	for round in 1 2 3 4; do \
+		$(REVB_LEFS) PATCHED_DEF=$(2) CHANGED_NETS=$(1)/changed_nets.txt ADDED_CELLS=$(1)/added_cells.txt \
+			EXTRA_FREE_NETS=$(1)/extra_free_nets.txt EXTRA_FREE_BOXES=$(1)/extra_free_boxes.txt ECO_RESULTS=$(1) ROUTED_DEF=$(3) \
+			LONG_NET_LAYERS=$(4) ECO_ROUTE_OPTIONS="$(ECO_ROUTE_OPTIONS)" ECO_ROUTE_HOOK=$(ECO_ROUTE_HOOK) \
+			$(LAYOUT_SCRIPT) eco/revb_route.tcl > $(1)/route.log 2>&1 || exit 1; \
+		grep '^Nets\|ANT-0002\|GRT-0302\|DRT-0073' $(1)/route.log; \
+		test -s $(1)/route_drc.rpt || break; \
+		echo "Round $$round: $$(grep -c 'violation type' $(1)/route_drc.rpt) violations, their nets and areas freed"; \
+		grep -o 'net:[^ ]*' $(1)/route_drc.rpt | sed 's/^net://' >> $(1)/extra_free_nets.txt; \
+		grep 'bbox = ' $(1)/route_drc.rpt >> $(1)/extra_free_boxes.txt; \
+	done
+	test ! -s $(1)/route_drc.rpt
+endef
+
+# The routed nets' wiring, changed and freed, goes into the patched DEF. The arguments are the
+# stage's folder, its patched DEF, the routed DEF and the spliced DEF.
+define splice_routed_nets
+	python3 eco/revb_splice.py --patched $(2) --routed $(3) \
+		--nets $(1)/changed_nets.txt $(1)/freed_nets.txt --output $(4) > $(1)/splice.log
+	head -3 $(1)/splice.log
+endef
+
 revb-route: $(REVB_ECO)/revb_spliced.def
 
-# A held net that the router cannot keep clear of a freed one is freed in the next round, with
-# every net that has wires next to the violation.
 $(REVB_ECO)/revb_routed.def: $(REVB_ECO)/revb_patched.def eco/revb_route.tcl $(ECO_ROUTE_HOOK)
-	rm -f $(REVB_ECO)/extra_free_nets.txt $(REVB_ECO)/extra_free_boxes.txt
-	for round in 1 2 3 4; do \
-		$(REVB_LEFS) PATCHED_DEF=$< CHANGED_NETS=$(REVB_ECO)/changed_nets.txt ADDED_CELLS=$(REVB_ECO)/added_cells.txt \
-			EXTRA_FREE_NETS=$(REVB_ECO)/extra_free_nets.txt EXTRA_FREE_BOXES=$(REVB_ECO)/extra_free_boxes.txt ECO_RESULTS=$(REVB_ECO) ROUTED_DEF=$@ \
-			ECO_ROUTE_OPTIONS="$(ECO_ROUTE_OPTIONS)" ECO_ROUTE_HOOK=$(ECO_ROUTE_HOOK) $(LAYOUT_SCRIPT) eco/revb_route.tcl > $(REVB_ECO)/route.log 2>&1 || exit 1; \
-		grep '^Nets\|ANT-0002\|GRT-0302\|DRT-0073' $(REVB_ECO)/route.log; \
-		test -s $(REVB_ECO)/route_drc.rpt || break; \
-		echo "Round $$round: $$(grep -c 'violation type' $(REVB_ECO)/route_drc.rpt) violations, their nets and areas freed"; \
-		grep -o 'net:[^ ]*' $(REVB_ECO)/route_drc.rpt | sed 's/^net://' >> $(REVB_ECO)/extra_free_nets.txt; \
-		grep 'bbox = ' $(REVB_ECO)/route_drc.rpt >> $(REVB_ECO)/extra_free_boxes.txt; \
-	done
-	test ! -s $(REVB_ECO)/route_drc.rpt
+	$(call route_changed_nets,$(REVB_ECO),$<,$@)
 
 $(REVB_ECO)/revb_spliced.def: $(REVB_ECO)/revb_routed.def eco/revb_splice.py
-	python3 eco/revb_splice.py --patched $(REVB_ECO)/revb_patched.def --routed $< \
-		--nets $(REVB_ECO)/changed_nets.txt $(REVB_ECO)/freed_nets.txt --output $@ > $(REVB_ECO)/splice.log
-	head -3 $(REVB_ECO)/splice.log
+	$(call splice_routed_nets,$(REVB_ECO),$(REVB_ECO)/revb_patched.def,$<,$@)
+
+# SLEW MEND
+# The second stage starts from the first stage's routed layout, puts a repeater on each net
+# that sign-off of that layout found over the slew limit, and routes those nets as the first
+# stage routes its own.
+REVB_MEND = $(REVB)/mend
+
+revb-mend: $(REVB_MEND)/mend_spliced.def
+
+$(REVB_MEND)/mend_patched.def: $(REVB_ECO)/revb_spliced.def eco/revb_mend.tcl eco/revb_place.tcl
+	mkdir -p $(REVB_MEND)
+	$(REVB_LEFS) SPLICED_DEF=$< ECO_RESULTS=$(REVB_MEND) PATCHED_DEF=$@ \
+		$(LAYOUT_SCRIPT) eco/revb_mend.tcl > $(REVB_MEND)/mend.log 2>&1; \
+		status=$$?; grep '^Repeater\|^Mend\|^Round' $(REVB_MEND)/mend.log; test $$status -eq 0
+
+$(REVB_MEND)/mend_routed.def: $(REVB_MEND)/mend_patched.def eco/revb_route.tcl $(ECO_ROUTE_HOOK)
+	$(call route_changed_nets,$(REVB_MEND),$<,$@)
+
+$(REVB_MEND)/mend_spliced.def: $(REVB_MEND)/mend_routed.def eco/revb_splice.py
+	$(call splice_routed_nets,$(REVB_MEND),$(REVB_MEND)/mend_patched.def,$<,$@)
 
 # The flow's last steps give the database, DEF, netlist and merged GDS of the new variant.
 REVB_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(FLOW_CONFIG) WORK_HOME=$(REVB_BUILD) BUILD_DIR=$(REVB_BUILD) FLOW_VARIANT=$(REVB_VARIANT) \
 	NUM_CORES=$(NUM_CORES) $(FLOW_TOOLS)
 
-$(REVB_RESULTS)/6_1_fill.odb: $(REVB_ECO)/revb_spliced.def eco/revb_fill.tcl $(REVA_SDC)
+$(REVB_RESULTS)/6_1_fill.odb: $(REVB_MEND)/mend_spliced.def eco/revb_fill.tcl eco/revb_place.tcl $(REVA_SDC)
 	mkdir -p $(@D)
-	$(REVB_LEFS) SPLICED_DEF=$< ECO_RESULTS=$(REVB_ECO) FILL_CELLS="$(REVB_FILL_CELLS)" FILL_ODB=$@ \
-		$(LAYOUT_SCRIPT) eco/revb_fill.tcl > $(REVB_ECO)/fill.log 2>&1; \
-		status=$$?; grep 'DRT-9912\|ANT-0002\|DPL-0001' $(REVB_ECO)/fill.log; test $$status -eq 0
-	test ! -s $(REVB_ECO)/spliced_drc.rpt
+	$(REVB_LEFS) SPLICED_DEF=$< ECO_RESULTS=$(REVB_MEND) FILL_CELLS="$(REVB_FILL_CELLS)" FILL_ODB=$@ \
+		$(LAYOUT_SCRIPT) eco/revb_fill.tcl > $(REVB_MEND)/fill.log 2>&1; \
+		status=$$?; grep 'DRT-9912\|ANT-0002\|DPL-0001' $(REVB_MEND)/fill.log; test $$status -eq 0
+	test ! -s $(REVB_MEND)/spliced_drc.rpt
 	cp $(REVA_SDC) $(REVB_RESULTS)/6_1_fill.sdc
 
 revb-finish: $(REVB_RESULTS)/6_1_fill.odb revb-synth

@@ -9,6 +9,7 @@ source $::env(PARASITICS)
 set_thread_count 4
 set output $::env(ECO_RESULTS)
 file mkdir $output
+source [file join [file dirname [info script]] revb_place.tcl]
 
 # Timing reads sign-off's own extraction of the start layout, one file for each corner. An
 # extraction inside this session (extract_parasitics) annotates neither corner, and its hold
@@ -726,98 +727,11 @@ or_into_next $identity_register identity a31o_1 [list $load $identity_low $upper
 puts "ECO cells added: [llength $added]"
 
 # LEGALIZE NEW CELLS
-# Every other instance is locked for the legalizer and stays locked, so that no later step of the
-# ECO moves it.
-set new_cells [dict create]
-foreach inst $added {
-  dict set new_cells $inst 1
-}
-foreach inst [$block getInsts] {
-  if { ![dict exists $new_cells $inst] && [$inst isPlaced] } {
-    $inst setPlacementStatus LOCKED
-  }
-}
-detailed_placement
-
-# Clock wires are held when the changed nets are routed, so a new cell may not stand under a
-# clock wire on met1 or below. Such a cell is moved off by a blockage over its place, in rounds.
-set bucket [ord::microns_to_dbu 10]
-set clock_shapes [dict create]
-set shape [odb::dbShape]
-set iterator [odb::dbWireShapeItr]
-foreach net [$block getNets] {
-  if { [$net getSigType] ne "CLOCK" || [$net getWire] eq "NULL" } {
-    continue
-  }
-  $iterator begin [$net getWire]
-  while { [$iterator next $shape] } {
-    if { [$shape isVia] } {
-      set level [[[$shape getTechVia] getBottomLayer] getRoutingLevel]
-    } else {
-      set level [[$shape getTechLayer] getRoutingLevel]
-    }
-    if { $level > 2 } {
-      continue
-    }
-    set area [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
-    for { set i [expr { [$shape xMin] / $bucket }] } { $i <= [$shape xMax] / $bucket } { incr i } {
-      for { set j [expr { [$shape yMin] / $bucket }] } { $j <= [$shape yMax] / $bucket } { incr j } {
-        dict lappend clock_shapes "$i $j" $area
-      }
-    }
-  }
-}
-
-proc under_clock_wire { inst } {
-  set box [$inst getBBox]
-  for { set i [expr { [$box xMin] / $::bucket }] } { $i <= [$box xMax] / $::bucket } { incr i } {
-    for { set j [expr { [$box yMin] / $::bucket }] } { $j <= [$box yMax] / $::bucket } { incr j } {
-      if { ![dict exists $::clock_shapes "$i $j"] } {
-        continue
-      }
-      foreach area [dict get $::clock_shapes "$i $j"] {
-        lassign $area x1 y1 x2 y2
-        if { $x1 < [$box xMax] && $x2 > [$box xMin] && $y1 < [$box yMax] && $y2 > [$box yMin] } {
-          return 1
-        }
-      }
-    }
-  }
-  return 0
-}
-
-set blockages {}
-for { set round 1 } { $round <= 6 } { incr round } {
-  set covered {}
-  foreach inst $added {
-    if { [under_clock_wire $inst] } {
-      lappend covered $inst
-    }
-  }
-  puts "Round $round: [llength $covered] new cells under clock wires"
-  if { [llength $covered] == 0 } {
-    break
-  }
-  foreach inst $covered {
-    set box [$inst getBBox]
-    lappend blockages [odb::dbBlockage_create $block [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-  }
-  detailed_placement
-}
-foreach blockage $blockages {
-  odb::dbBlockage_destroy $blockage
-}
-
-set moved 0
-puts "ECO cells moved: $moved"
+puts "ECO cells moved: [place_new_cells $added]"
 check_placement -verbose
 
 # SUPPLIES
-add_global_connection -net VDD -pin_pattern {^VPWR$} -power
-add_global_connection -net VDD -pin_pattern {^VPB$}
-add_global_connection -net VSS -pin_pattern {^VGND$} -ground
-add_global_connection -net VSS -pin_pattern {^VNB$}
-global_connect
+connect_supplies
 
 # GLOBAL ROUTE
 # The changed nets are routed globally here only for timing. Their wiring comes from a session

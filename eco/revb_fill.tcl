@@ -1,9 +1,6 @@
 # LOAD
-read_lef $::env(TECH_LEF)
-read_lef $::env(CELL_LEF)
-read_lef $::env(SRAM_LEF)
-read_def $::env(SPLICED_DEF)
-set_thread_count 4
+source [file join [file dirname [info script]] revb_place.tcl]
+read_layout $::env(SPLICED_DEF)
 
 # CHECK
 # The spliced wiring is checked whole before fill, since the changed nets were routed around
@@ -13,11 +10,7 @@ check_antennas -report_file $::env(ECO_RESULTS)/spliced_antenna.rpt
 
 # FILL AND SUPPLIES
 filler_placement $::env(FILL_CELLS)
-add_global_connection -net VDD -pin_pattern {^VPWR$} -power
-add_global_connection -net VDD -pin_pattern {^VPB$}
-add_global_connection -net VSS -pin_pattern {^VGND$} -ground
-add_global_connection -net VSS -pin_pattern {^VNB$}
-global_connect
+connect_supplies
 check_placement
 
 # WRITE

@@ -1,0 +1,118 @@
+# PLACEMENT AND SUPPLIES OF NEW CELLS
+# Procedures shared by both stages of the revision B ECO and by its fill step.
+
+# The kit's and the macro's LEFs and a DEF of the layout, in a session of four threads.
+proc read_layout { def } {
+  read_lef $::env(TECH_LEF)
+  read_lef $::env(CELL_LEF)
+  read_lef $::env(SRAM_LEF)
+  read_def $def
+  set_thread_count 4
+}
+
+# Legalize the cells in the list added. Every other instance is locked for the legalizer and
+# stays locked, so that no later step of the ECO moves it. Clock wires are held when the
+# changed nets are routed, so a new cell may not stand under a clock wire on met1 or below.
+# Such a cell is moved off by a blockage over its place, in rounds. Returns how many other
+# instances moved, which the locks should keep at none.
+proc place_new_cells { added } {
+  set block [ord::get_db_block]
+  set new_cells [dict create]
+  foreach inst $added {
+    dict set new_cells $inst 1
+  }
+  set before [dict create]
+  foreach inst [$block getInsts] {
+    if { ![dict exists $new_cells $inst] && [$inst isPlaced] } {
+      $inst setPlacementStatus LOCKED
+      dict set before $inst [list {*}[$inst getLocation] [$inst getOrient]]
+    }
+  }
+  detailed_placement
+
+  set bucket [ord::microns_to_dbu 10]
+  set clock_shapes [dict create]
+  set shape [odb::dbShape]
+  set iterator [odb::dbWireShapeItr]
+  foreach net [$block getNets] {
+    if { [$net getSigType] ne "CLOCK" || [$net getWire] eq "NULL" } {
+      continue
+    }
+    $iterator begin [$net getWire]
+    while { [$iterator next $shape] } {
+      if { [$shape isVia] } {
+        set via [$shape getTechVia]
+        if { $via eq "NULL" } {
+          set via [$shape getVia]
+        }
+        set level [[$via getBottomLayer] getRoutingLevel]
+      } else {
+        set level [[$shape getTechLayer] getRoutingLevel]
+      }
+      if { $level > 2 } {
+        continue
+      }
+      set area [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+      for { set i [expr { [$shape xMin] / $bucket }] } { $i <= [$shape xMax] / $bucket } { incr i } {
+        for { set j [expr { [$shape yMin] / $bucket }] } { $j <= [$shape yMax] / $bucket } { incr j } {
+          dict lappend clock_shapes "$i $j" $area
+        }
+      }
+    }
+  }
+
+  set blockages {}
+  for { set round 1 } { $round <= 6 } { incr round } {
+    set covered {}
+    foreach inst $added {
+      if { [under_clock_wire $inst $clock_shapes $bucket] } {
+        lappend covered $inst
+      }
+    }
+    puts "Round $round: [llength $covered] new cells under clock wires"
+    if { [llength $covered] == 0 } {
+      break
+    }
+    foreach inst $covered {
+      set box [$inst getBBox]
+      lappend blockages [odb::dbBlockage_create $block [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+    detailed_placement
+  }
+  foreach blockage $blockages {
+    odb::dbBlockage_destroy $blockage
+  }
+  set moved 0
+  dict for { inst place } $before {
+    if { [list {*}[$inst getLocation] [$inst getOrient]] ne $place } {
+      incr moved
+    }
+  }
+  return $moved
+}
+
+proc under_clock_wire { inst clock_shapes bucket } {
+  set box [$inst getBBox]
+  for { set i [expr { [$box xMin] / $bucket }] } { $i <= [$box xMax] / $bucket } { incr i } {
+    for { set j [expr { [$box yMin] / $bucket }] } { $j <= [$box yMax] / $bucket } { incr j } {
+      if { ![dict exists $clock_shapes "$i $j"] } {
+        continue
+      }
+      foreach area [dict get $clock_shapes "$i $j"] {
+        lassign $area x1 y1 x2 y2
+        if { $x1 < [$box xMax] && $x2 > [$box xMin] && $y1 < [$box yMax] && $y2 > [$box yMin] } {
+          return 1
+        }
+      }
+    }
+  }
+  return 0
+}
+
+proc connect_supplies {} {
+  add_global_connection -net VDD -pin_pattern {^VPWR$} -power
+  add_global_connection -net VDD -pin_pattern {^VPB$}
+  add_global_connection -net VSS -pin_pattern {^VGND$} -ground
+  add_global_connection -net VSS -pin_pattern {^VNB$}
+  global_connect
+}
