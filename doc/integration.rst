@@ -158,13 +158,17 @@ paths and the control register. The interface specification's section
 "Revision B" gives the floor bit for bit. Both revisions' views name the cell
 ``nozzle_monitor``, and their files carry the revision's name.
 
-Revision B does not sign off yet: its layout of run r12 meets timing in both
-modes at every corner, but 30 pins of nine ECO nets break the slew limit at
-ss (worst 1.248 ns against 1.0). Its views describe that layout. Revision B
-gives the paths from each lane's ``P_INIT`` copy through the floor, and from
-the clamp enable, to the state macros two cycles (constraints/revb_floor.sdc,
-which its standalone SDC files carry); these paths end inside the block, so
-its timing models' port arcs are not touched by them.
+Revision B signs off on its layout of run r13 (SIGNOFF PASS), and its views
+describe that layout. Revision B gives the paths from each lane's ``P_INIT``
+copy through the floor, and from the clamp enable, to the state macros two
+cycles (constraints/revb_floor.sdc, which its standalone SDC files carry);
+these paths end inside the block, so its timing models' port arcs are not
+touched by them. On the same tree, sign-off reads revision B's ``clk``
+insertion as 3.17, 1.75 and 1.16 ns at ss, tt and ff (46, 25 and 11 ps more
+than revision A's; the cause, in the extraction of the changed wiring or the
+new register on its leaf, was not traced) and its skew as 0.514 ns; ``ring_clk`` is 1.34, 0.76 and 0.52 ns
+as in revision A. Balance the front end and the scheduler against the views
+of the revision that is placed.
 
 Views
 -----

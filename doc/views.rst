@@ -229,7 +229,7 @@ Not checked
 Revision B
 ----------
 
-On the layout of run r12 the views of revision B and the check passed in
+On the layout of run r13 the views of revision B and the check passed in
 every group (worst arc difference +8.8 ps, clock to output late at ss, on
 ``scan_out[7]``), the 254 pin shapes were on their drawing layers, and each
 bad input failed. Its constraints carry the floor's two-cycle paths

@@ -33,3 +33,9 @@ r12,2026-12-23,3fa0475 (ECO on the layout of r08),revision B whole sign-off: OPE
 r12w,2026-12-23,3fa0475 (layout of r12),revision B views and their check: PASS; bad inputs fail; bench; floor check fails on floor_hazard; scan shift; clock report: PASS,,,,,,,
 r12c1,2026-12-23,73c8562 (clean clone; empty HOME),CI (.ci/run): 16 of 16 steps pass,,,,,,,
 r12v,2026-12-23,05cac97 (ECO scripts mended; layout of r12),ECO rerun: patched DEF; freed nets; spliced and final DEF unchanged,,,,,,,
+r13a,2026-12-23,3fa0475 with a mend stage: five gap-side buf_8 and four buf_4 (scratch),revision B slack and electrical: 9 slew pins at ss and 2 at tt,0.143,0.000,0.078,,,,
+r13b,2026-12-23,mend with lane 0's p22 copies and gap nets held to met3 and met4 (scratch),revision B slack and electrical: 30 slew pins at ss,0.140,0.000,0.078,,,,
+r13c,2026-12-23,mend with the gap repeaters at macro 3's north-east corner fed from the p11 copies (scratch),revision B slack and electrical: 29 slew pins at ss and 2 at tt,0.144,0.000,0.078,,,,
+r13d,2026-12-23,mend with the gap repeaters below the mouth and stronger p22 copy drivers (scratch),revision B slack and electrical: PASS (0 slew pins),0.146,0.000,0.078,,,,
+r13,2026-12-23,8c033d5 (ECO in two stages on the layout of r08),revision B whole sign-off: PASS (30 checks; recorded),0.146,0.000,0.078,0,0,7497238,103327
+r13w,2026-12-23,8c033d5 (layout of r13),revision B views and their check: PASS; bad inputs fail; bench; floor check fails on floor_hazard; scan shift; clock report: PASS,,,,,,,

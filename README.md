@@ -48,18 +48,18 @@ derate and are estimates.
 | S6 slack for revision B | at least 3 ns | 3.75 ns (stage report on sign-off's parasitics) | r08, 249ba80 | met |
 | scan | 8 chains, 7 on clk and 1 on ring_clk | 1,744 flops a chain on clk, 121 on ring_clk, shift passes | r08, 249ba80 | met |
 
-Revision B, run r12 (ECO of 3fa0475 on the layout of r08), against the same
-limits:
+Revision B, run r13 (ECO of 8c033d5 on the layout of r08, in two stages), against
+the same limits:
 
 | target | limit | measured, revision B | run, commit | state |
 | --- | --- | --- | --- | --- |
-| ECO size | at most 400 cells added or moved | 390 added, 0 moved, resized or removed; 883 nets rerouted, 1 clock net (the leaf of the new register) | r12, 3fa0475 | met |
-| frozen parts | clock tree, macros, base netlist, grid, pins, outline | frozen check 10 of 10 | r12, 3fa0475 | met |
-| core clock 108 MHz | no negative slack | setup +0.143 ns (ss), hold +0.078 ns (ff); the floor and the clamp enable have two cycles to the state macros, on an RTL assertion | r12, 3fa0475 | met |
-| scan shift 25 MHz | no negative slack | setup +0.788 ns (ss), hold +0.078 ns (ff) | r12, 3fa0475 | met |
-| slew, capacitance | Liberty and SDC limits | 30 pins on nine nets over slew at ss (worst 1.248 ns against 1.0), tt and ff clean; capacitance clean | r12, 3fa0475 | missed |
-| function | equal to its RTL, bench with the clamp off and on | equivalence, rtl, bench (12 runs, with `+test=floor`), gate simulation pass; 93% and 100% of mutants | r12, 3fa0475 | met |
-| DRC, LVS, drop | as revision A | 0 DRC, LVS clean, 0.794% drop | r12, 3fa0475 | met |
+| ECO size | at most 400 cells added or moved | 395 added (390 by the first stage, 5 by the slew mend), 0 moved, resized or removed; 974 nets rerouted; the clock tree's one change is the leaf that gained the new register | r13, 8c033d5 | met |
+| frozen parts | clock tree, macros, base netlist, grid, pins, outline | frozen check 10 of 10 | r13, 8c033d5 | met |
+| core clock 108 MHz | no negative slack | setup +0.146 ns (ss), hold +0.078 ns (ff); the floor and the clamp enable have two cycles to the state macros, on an RTL assertion | r13, 8c033d5 | met |
+| scan shift 25 MHz | no negative slack | setup +0.788 ns (ss), hold +0.078 ns (ff) | r13, 8c033d5 | met |
+| slew, capacitance | Liberty and SDC limits | 19 of 19 items pass; worst cell pin 0.966 ns at ss against 1.0 | r13, 8c033d5 | met |
+| function | equal to its RTL, bench with the clamp off and on | equivalence, rtl, bench (12 runs, with `+test=floor`), gate simulation pass; 93% and 100% of mutants | r13, 8c033d5 | met |
+| DRC, LVS, drop | as revision A | 0 DRC, LVS clean, 0.794% drop | r13, 8c033d5 | met |
 
 The hand-off views of each revision are built by `make views` (revision B
 with `VIEWS_DESIGN=nozzle_monitor_revb`) into build/views/NAME: the GDS, the
@@ -67,7 +67,7 @@ LEF abstract, the netlist with and without supply pins, SPEF and a Liberty
 timing model at ss, tt and ff (one corner a session), and the SDC of each
 mode written out standalone. `make views-check` compares them with the layout
 (10 ps or 2% on every port arc) and checks that every pin shape of the GDS is
-on its drawing layer; it passes on the layouts of r08 and r12 and fails on its
+on its drawing layer; it passes on the layouts of r08 and r13 and fails on its
 bad inputs. doc/integration.rst is the note for chip
 integration.
 
@@ -89,6 +89,17 @@ scan targets, scan shift, clock insertion and skew, four-state reset) pass
 and fail on their bad inputs. Every path through the SRAMs, and the power and
 drop figures, rest on the macros' typical-only view and are estimates.
 
+Revision B passes the whole sign-off command too (SIGNOFF PASS, run r13: 30
+checks, its figures recorded in runs/signoff.csv), with its own bench runs
+(the clamp off and, in `+test=floor`, on at and next to every floor
+boundary), the frozen parts of revision A's layout held, and 395 cells added
+against the bound of 400. Its ECO has two stages on revision A's routed
+database: the function (eco/revb_eco.tcl) and a slew mend
+(eco/revb_mend.tcl) on the first stage's routed layout; runs/r13 gives the
+trials and the counts. The project's own checks (bench, the floor check's
+failure under forbidden `P_INIT` writes, scan shift, clock report, views)
+pass on it.
+
 RTL freeze: the RTL is frozen at commit 20612d4. It was frozen first at
 06c10a1; the one change after that adds the first-of-firing marker
 (`sense_first`), because of case 2 of the design review's second reading and
@@ -100,21 +111,14 @@ r08) gave SIGNOFF PASS with 30 checks including the record.
 
 Open:
 
-- Revision B does not sign off (run r12, SIGNOFF OPEN, 29 passed): slack
-  now passes in both modes at every corner, but 30 pins on nine nets break
-  the slew limit at ss (worst 1.248 ns against 1.0): five of lane 0's p22
-  floor copies, three of lane 0's p11 write register outputs that its compare
-  loads, and lane 1's `P_INIT` copy of bit 16. Ten cells remain under the
-  bound of 400, one for each net; the repeaters, by an ECO stage of their own
-  on the routed database, are not done. It stands in signoff/pending, so the
-  delivery as a whole is not signed off, no revision B figures are recorded
-  in runs/signoff.csv, and `signoff run --release` was not passed on revision
-  B (runs/r12).
 - The placed design of revision A missed its judging target (-1.229 ns
   against -0.46 ns); timing repair after the clock tree closed it, and two
   trials that held the write registers in the read bands made routing worse
   (runs/r08).
-- The DRC deck did not check density.
+- The DRC deck did not check density, and the kit's DRC was not run on the
+  views' GDS.
+- Revision B's slew margin is 34 ps at ss on its worst cell pin, and several
+  of lane 0's floor nets lie between 0.85 and 0.95 ns (runs/r13).
 
 ## Building and testing
 
@@ -130,7 +134,7 @@ Open:
 | `make clock-report`, `make clock-report-bad` | insertion delay and skew at ss, and the failure on a bad tree |
 | `make equivalence` | equivalence of a netlist with the RTL |
 | `make signoff` | both revisions to GDS, the whole sign-off run on each, their views and the project's own checks |
-| `make revb-finish`, `make revb-checks`, `make revb-signoff` | revision B: patched sources, synthesis, the ECO on revision A's routed database and its GDS; its bench, the floor check's failure when `P_INIT` changes under open windows (`make revb-floor-check-bad`), scan shift and clock report; sign-off without DRC, LVS, power and drop |
+| `make revb-finish`, `make revb-checks`, `make revb-signoff` | revision B: patched sources, synthesis, the ECO on revision A's routed database (the function, then the slew mend, each routed with every other wire held) and its GDS; its bench, the floor check's failure when `P_INIT` changes under open windows (`make revb-floor-check-bad`), scan shift and clock report; sign-off without DRC, LVS, power and drop |
 | `make bench-lanes1` | the one-lane testbench (outside sign-off, since it sets the parameter) |
 | `make reset-check`, `make reset-check-bad` | four-state check that no control output is unknown after reset, and its failure without the core reset |
 | `make picture` | the layout picture of the routed design |
