@@ -39,3 +39,5 @@ r13c,2026-12-23,mend with the gap repeaters at macro 3's north-east corner fed f
 r13d,2026-12-23,mend with the gap repeaters below the mouth and stronger p22 copy drivers (scratch),revision B slack and electrical: PASS (0 slew pins),0.146,0.000,0.078,,,,
 r13,2026-12-23,8c033d5 (ECO in two stages on the layout of r08),revision B whole sign-off: PASS (30 checks; recorded),0.146,0.000,0.078,0,0,7497238,103327
 r13w,2026-12-23,8c033d5 (layout of r13),revision B views and their check: PASS; bad inputs fail; bench; floor check fails on floor_hazard; scan shift; clock report: PASS,,,,,,,
+r14a,2026-12-23,735dc9f (layout of r08),revision A release (signoff run --release): PASS (30 checks; record compared),0.173,0.000,0.078,0,0,7497238,102932
+r14b,2026-12-23,735dc9f (layout of r13),revision B release (signoff run --release): PASS (31 checks; record compared),0.146,0.000,0.078,0,0,7497238,103327

@@ -20,6 +20,18 @@ The picture is the routed layout of run r08 (state quads west, record column
 east, lane back ends and the extractor in the central column), drawn by
 `make picture`.
 
+## Release 1.0
+
+| revision | release run | commit | verdict | layout |
+| --- | --- | --- | --- | --- |
+| `nozzle_monitor` (A) | r14a, `signoff run --release` | 735dc9f | SIGNOFF PASS: 30 passed, record included; not applicable: frozen, rebuilt, levels, faults | r08 |
+| `nozzle_monitor_revb` (B) | r14b, `signoff run --release` | 735dc9f | SIGNOFF PASS: 31 passed, record included; not applicable: rebuilt, levels, faults | r13 |
+
+Both release runs started at 735dc9f; the one commit after it on their way
+(ad68f00) changes only tools/README.rst, which no check reads. The tables
+below give each revision's targets against its measured results, from the
+runs that built the layouts the release runs judged.
+
 ## Targets and results
 
 Figures are from the runs in [runs/](runs/runs.csv), each named with its run
@@ -106,8 +118,9 @@ RTL freeze: the RTL is frozen at commit 20612d4. It was frozen first at
 findings A1 to A4 of its amendment (doc/design_review.rst). A later RTL change
 needs a reason from a report, a review or a failing test.
 
-Revision A's release run (`signoff run --release`, commit 5306cb4, build of
-r08) gave SIGNOFF PASS with 30 checks including the record.
+Both revisions pass `signoff run --release` (runs r14a and r14b on 735dc9f,
+table above), the record of each included; revision A's earlier release run
+on 5306cb4 judged the same layout.
 
 Open:
 
