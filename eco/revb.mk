@@ -101,14 +101,13 @@ $(REVB_ECO)/revb_patched.def: $(REVA_ODB) eco/revb_eco.tcl eco/revb_place.tcl ec
 # Every other net is held while the changed nets are routed, and only their wiring is taken back.
 # A held net that the router cannot keep clear of a freed one is freed in the next round, with
 # every net that has wires next to the violation. The arguments are the stage's folder, which
-# holds its changed_nets.txt and added_cells.txt, its patched DEF, the routed DEF and the layers
-# of its long nets (empty for any).
+# holds its changed_nets.txt and added_cells.txt, its patched DEF and the routed DEF.
 define route_changed_nets
 	rm -f $(1)/extra_free_nets.txt $(1)/extra_free_boxes.txt
 	for round in 1 2 3 4; do \
 		$(REVB_LEFS) PATCHED_DEF=$(2) CHANGED_NETS=$(1)/changed_nets.txt ADDED_CELLS=$(1)/added_cells.txt \
 			EXTRA_FREE_NETS=$(1)/extra_free_nets.txt EXTRA_FREE_BOXES=$(1)/extra_free_boxes.txt ECO_RESULTS=$(1) ROUTED_DEF=$(3) \
-			LONG_NET_LAYERS=$(4) ECO_ROUTE_OPTIONS="$(ECO_ROUTE_OPTIONS)" ECO_ROUTE_HOOK=$(ECO_ROUTE_HOOK) \
+			ECO_ROUTE_OPTIONS="$(ECO_ROUTE_OPTIONS)" ECO_ROUTE_HOOK=$(ECO_ROUTE_HOOK) \
 			$(LAYOUT_SCRIPT) eco/revb_route.tcl > $(1)/route.log 2>&1 || exit 1; \
 		grep '^Nets\|ANT-0002\|GRT-0302\|DRT-0073' $(1)/route.log; \
 		test -s $(1)/route_drc.rpt || break; \
@@ -136,9 +135,9 @@ $(REVB_ECO)/revb_spliced.def: $(REVB_ECO)/revb_routed.def eco/revb_splice.py
 	$(call splice_routed_nets,$(REVB_ECO),$(REVB_ECO)/revb_patched.def,$<,$@)
 
 # SLEW MEND
-# The second stage starts from the first stage's routed layout, puts a repeater on each net
-# that sign-off of that layout found over the slew limit, and routes those nets as the first
-# stage routes its own.
+# The second stage starts from the first stage's routed layout, moves and resizes first-stage
+# cells and adds repeaters where sign-off of that layout found pins over the slew limit, and
+# routes the nets it changed as the first stage routes its own.
 REVB_MEND = $(REVB)/mend
 
 revb-mend: $(REVB_MEND)/mend_spliced.def

@@ -55,11 +55,8 @@ foreach name [dict keys $changed] {
     lappend long_nets [list $name [expr { int(1.25 * $span + 50) }]]
   }
 }
-# A stage may also keep its long nets to a range of layers (LONG_NET_LAYERS): met3 and met4
-# have a sixth of the resistance of met1 and met2 for a track.
-set long_layers [expr { [info exists ::env(LONG_NET_LAYERS)] ? $::env(LONG_NET_LAYERS) : "" }]
-eco_route_long_nets $long_nets $long_layers
-puts "Long nets with a greatest length: [llength $long_nets], layers: [expr { $long_layers eq "" ? "any" : $long_layers }]"
+eco_route_long_nets $long_nets
+puts "Long nets with a greatest length: [llength $long_nets]"
 
 # FREED NETS
 # Wires of other nets over a new cell, up to met2, would shut its pins in. Those nets stay
