@@ -166,9 +166,9 @@ these paths end inside the block, so its timing models' port arcs are not
 touched by them. On the same tree, sign-off reads revision B's ``clk``
 insertion as 3.17, 1.75 and 1.16 ns at ss, tt and ff (46, 25 and 11 ps more
 than revision A's; the cause, in the extraction of the changed wiring or the
-new register on its leaf, was not traced) and its skew as 0.514 ns; ``ring_clk`` is 1.34, 0.76 and 0.52 ns
-as in revision A. Balance the front end and the scheduler against the views
-of the revision that is placed.
+new register on its leaf, was not traced) and its skew as 0.514 ns;
+``ring_clk`` is 1.34, 0.76 and 0.52 ns as in revision A. Balance the front end
+and the scheduler against the views of the revision that is placed.
 
 Views
 -----

@@ -132,6 +132,11 @@ Open:
   views' GDS.
 - Revision B's slew margin is 34 ps at ss on its worst cell pin, and several
   of lane 0's floor nets lie between 0.85 and 0.95 ns (runs/r13).
+- `make signoff` has not been run end to end from a clean checkout. Its parts
+  were: CI builds revision A to GDS from a clean clone, revision B's two ECO
+  stages were rerun from revision A's layout in a separate folder with the
+  same DEFs as a result, and each revision's whole sign-off and release run
+  passed on the layouts in the build folder.
 
 ## Building and testing
 
