@@ -42,4 +42,5 @@ r13w,2026-12-23,8c033d5 (layout of r13),revision B views and their check: PASS; 
 r14a,2026-12-23,735dc9f (layout of r08),revision A release (signoff run --release): PASS (30 checks; record compared),0.173,0.000,0.078,0,0,7497238,102932
 r14b,2026-12-23,735dc9f (layout of r13),revision B release (signoff run --release): PASS (31 checks; record compared),0.146,0.000,0.078,0,0,7497238,103327
 r14c1,2026-12-23,7b8d4ee (clean clone; empty HOME),CI (.ci/run): 16 of 16 steps pass,,,,,,,
-r13v,2026-12-23,a rerun of both ECO stages in a separate build folder after the route hook lost its layer option,ECO rerun: patched; spliced; mend and final DEF and final netlist identical to r13,,,,,,,
+r13v,2026-12-23,99eec9c (both ECO stages rerun in a separate build folder; route hook without its layer option),ECO rerun: patched; spliced; mend and final DEF and final netlist identical to r13,,,,,,,
+r14c2,2026-12-23,fd49a7b (clean clone; empty HOME),CI (.ci/run): 16 of 16 steps pass,,,,,,,
