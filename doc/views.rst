@@ -166,7 +166,8 @@ counted into the arcs (about 110 ps at ss), a derate missing or applied twice
 moved by one met2 track (0.46 um) and a copy of the ss model with that pin's
 rising setup 50 ps later (``tests/cases/views_bad.py``), and requires the check
 to fail ``lef pins`` on the first and ``ss_100C_1v60 setup`` on the second.
-It also requires the GDS check below to fail on the flow's own GDS.
+It also requires the GDS check and the edge DRC below to fail on the flow's own
+GDS.
 
 GDS pins
 --------
@@ -179,8 +180,26 @@ copies every pin shape of the top cell onto the drawing datatype of its metal
 (254 shapes on revision A, the met5 supply pins included), and with ``--check``
 fails unless each pin shape is covered there, or if the top cell has none.
 The copies add metal only where the port already is, which the router keeps
-clear of other nets; the kit's DRC deck was not run on the view's GDS, since
-sign-off judges the flow's.
+clear of other nets.
+
+Edge DRC
+--------
+
+Sign-off's DRC judges the flow's GDS, so the added pin metal is checked on its
+own. Every pin lies on the outline and every macro is at least 43 um inside
+it, so ``scripts/views/edge_band.py`` cuts a band of 20 um along the outline
+out of the hand-off GDS (about 750,000 shapes, no SRAM) and the kit's KLayout
+deck (``sky130A_mr.drc``, back-end and grid rules) runs on it in about 30 s.
+The cut leaves wires, via arrays and met5 straps short at the band's inner
+edge, so the check passes a violation within 1 um of that edge and fails on
+any other, and also fails if there is none there, since the run then saw no
+shapes.
+
+On revision A's hand-off GDS all 2,293 violations lie at the cut. On the
+flow's own GDS the same run finds four more, met3 minimum area (m3.6) at the
+wire ends of four west pins (for example 0.38 by 0.32 um at x 0.27 um,
+y 1,239.8 um), which the pin copies make whole. ``make views-check-bad``
+requires that failure.
 
 Revision A
 ----------
@@ -224,7 +243,12 @@ Not checked
 * The shift constraints are written but no model is made in shift mode.
 * The LEF's obstructions are checked against the extent of each layer's
   wiring, not shape by shape.
-* The kit's DRC deck was not run on the views' GDS, only on the flow's.
+* The kit's DRC deck ran on the views' GDS only in the band along the outline,
+  with its front-end rules off. Away from the band the pin copies (the met5
+  supply pins) lie wholly on metal that the flow's GDS already draws, so
+  there the hand-off GDS has no metal that sign-off's DRC did not see.
+* The density rules were not checked. The kit's density deck measures against
+  a chip boundary, and metal fill is placed at chip level.
 
 Revision B
 ----------

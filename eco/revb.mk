@@ -9,7 +9,7 @@ REVB_PATCHED_DIRS = rtl model tb
 REVB_DESIGN_JSON = $(REVB)/design.json
 REVB_STAMP = $(REVB_SOURCES)/.patched
 
-.PHONY: revb-sources revb-patches revb-synth revb-eco revb-route revb-mend revb-finish revb-scan-shift revb-clock-report revb-bench revb-floor-check-bad revb-checks revb-signoff
+.PHONY: revb-sources revb-patches revb-synth revb-eco revb-route revb-mend revb-finish revb-scan-shift revb-clock-report revb-bench revb-floor-check-bad revb-checks revb-picture revb-signoff
 
 revb-sources: $(REVB_STAMP) $(REVB_DESIGN_JSON)
 
@@ -194,6 +194,19 @@ revb-floor-check-bad: revb-sources
 	test "$$(tail -1 $(REVB_BENCH_DIR)/floor_hazard.log)" = "BENCH FAIL"
 
 revb-checks: revb-bench revb-floor-check-bad revb-scan-shift revb-clock-report
+
+# PICTURE
+# The cells that revision B adds, and their nets, over revision A's placement. Filler and decap
+# cells are left out, since the ECO replaces those it places over.
+placed_cells = awk '/^COMPONENTS/,/^END COMPONENTS/' $(1) | awk '$$1 == "-" && $$3 !~ /__(fill|decap)/ { print $$2 }' | sort
+
+revb-picture: $(REVB_RESULTS)/6_final.def $(FINAL_DEF)
+	comm -13 <($(call placed_cells,$(FINAL_DEF))) <($(call placed_cells,$<)) > $(REVB)/added_cells.txt
+	QT_QPA_PLATFORM=offscreen TECH_LEF=$(TECH_LEF) CELL_LEF=$(CELL_LEF) SRAM_LEF=$(SRAM_LEF) DEF=$< \
+		ADDED=$(REVB)/added_cells.txt IMAGE=$(REVB)/layout.png WIDTH=1400 \
+		openroad -gui -exit scripts/layout_picture.tcl < /dev/null > $(REVB)/picture.log 2>&1
+	grep '^Added cells' $(REVB)/picture.log
+	convert $(REVB)/layout.png -resize 640x -colors 64 doc/layout_revb.png
 
 # SIGN-OFF
 # The drc, lvs, power and ir checks take most of the machine and are run on their own.

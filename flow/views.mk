@@ -114,9 +114,25 @@ views-check:
 	$(VIEWS_CHECK) --lef $(VIEWS)/$(VIEWS_DESIGN).lef \
 		$(foreach corner,$(VIEWS_CORNERS),--corner $(corner) $(VIEWS)/liberty/$(VIEWS_DESIGN)_$(corner).lib $(VIEWS)/check/ports_$(corner).txt)
 	$(PYTHON_EXE) scripts/views/pin_drawing.py --check $(VIEWS)/$(VIEWS_DESIGN).gds
+	$(call edge_band_run,$(VIEWS)/$(VIEWS_DESIGN).gds,$(VIEWS)/drc)
+	$(EDGE_BAND_CHECK) $(VIEWS)/drc/band.gds $(VIEWS)/drc/band.lyrdb
+
+# EDGE DRC
+# The kit's back-end rules on a band along the outline of a GDS, where the pins are.
+KIT_DRC_DECK = $(PDK_ROOT)/sky130A/libs.tech/klayout/drc/sky130A_mr.drc
+EDGE_BAND_UM = 20
+
+define edge_band_run
+	mkdir -p $(2)
+	$(PYTHON_EXE) scripts/views/edge_band.py --band $(EDGE_BAND_UM) --clip $(1) $(2)/band.gds
+	klayout -b -r $(KIT_DRC_DECK) -rd input=$(2)/band.gds -rd top_cell=edge_band -rd report=$(2)/band.lyrdb \
+		-rd thr=2 -rd feol=0 -rd beol=1 -rd offgrid=1 > $(2)/band.log 2>&1 || { tail $(2)/band.log; exit 1; }
+endef
+EDGE_BAND_CHECK = $(PYTHON_EXE) scripts/views/edge_band.py --band $(EDGE_BAND_UM) --check
 
 # A copy of the abstract with one pin moved, one of the ss model with one setup arc altered,
-# and the flow's GDS, whose pin shapes are not all drawn, must each fail the check.
+# and the flow's GDS, whose pin shapes are not all drawn, must each fail the check. On the flow's
+# GDS the kit's rules find met3 wire ends at four west pins under the minimum area.
 views-check-bad:
 	$(MAKE) --no-print-directory -j2 $(VIEWS_PORTS)
 	mkdir -p $(VIEWS)/bad
@@ -135,3 +151,7 @@ views-check-bad:
 	! $(PYTHON_EXE) scripts/views/pin_drawing.py --check $(VIEWS_GDS) > $(VIEWS)/bad/flow_gds.txt
 	cat $(VIEWS)/bad/flow_gds.txt
 	grep -q '^FAIL gds pins' $(VIEWS)/bad/flow_gds.txt
+	$(call edge_band_run,$(VIEWS_GDS),$(VIEWS)/bad/drc)
+	! $(EDGE_BAND_CHECK) $(VIEWS)/bad/drc/band.gds $(VIEWS)/bad/drc/band.lyrdb > $(VIEWS)/bad/drc/check.txt
+	cat $(VIEWS)/bad/drc/check.txt
+	grep -q '^FAIL edge band: .* in m3.6' $(VIEWS)/bad/drc/check.txt

@@ -73,14 +73,22 @@ the same limits:
 | function | equal to its RTL, bench with the clamp off and on | equivalence, rtl, bench (12 runs, with `+test=floor`), gate simulation pass; 93% and 100% of mutants | r13, 8c033d5 | met |
 | DRC, LVS, drop | as revision A | 0 DRC, LVS clean, 0.794% drop | r13, 8c033d5 | met |
 
+![revision B's added cells and their nets](doc/layout_revb.png)
+
+The 395 cells that revision B adds and their 638 nets (yellow) over the
+placement of revision A, drawn from the layout of r13 by `make revb-picture`.
+Most of them build the two lanes' floors and carry them to the lanes' state
+macros in the west quads.
+
 The hand-off views of each revision are built by `make views` (revision B
 with `VIEWS_DESIGN=nozzle_monitor_revb`) into build/views/NAME: the GDS, the
 LEF abstract, the netlist with and without supply pins, SPEF and a Liberty
 timing model at ss, tt and ff (one corner a session), and the SDC of each
 mode written out standalone. `make views-check` compares them with the layout
-(10 ps or 2% on every port arc) and checks that every pin shape of the GDS is
-on its drawing layer; it passes on the layouts of r08 and r13 and fails on its
-bad inputs. doc/integration.rst is the note for chip
+(10 ps or 2% on every port arc), checks that every pin shape of the GDS is
+on its drawing layer, and runs the kit's back-end DRC rules on a band along
+the outline, where the pins are; it passes on the layouts of r08 and r13 and
+fails on its bad inputs. doc/integration.rst is the note for chip
 integration.
 
 The outline is decided by the 56% utilization and the 1.3 aspect, not by the
@@ -128,8 +136,9 @@ Open:
   against -0.46 ns); timing repair after the clock tree closed it, and two
   trials that held the write registers in the read bands made routing worse
   (runs/r08).
-- The DRC deck did not check density, and the kit's DRC was not run on the
-  views' GDS.
+- The DRC deck did not check density. The kit's back-end rules ran on the
+  views' GDS only in a band of 20 um along the outline, where its pin
+  metal differs from the flow's GDS (doc/views.rst).
 - Revision B's slew margin is 34 ps at ss on its worst cell pin, and several
   of lane 0's floor nets lie between 0.85 and 0.95 ns (runs/r13).
 - `make signoff` has not been run end to end from a clean checkout. Its parts
@@ -155,7 +164,7 @@ Open:
 | `make revb-finish`, `make revb-checks`, `make revb-signoff` | revision B: patched sources, synthesis, the ECO on revision A's routed database (the function, then the slew mend, each routed with every other wire held) and its GDS; its bench, the floor check's failure when `P_INIT` changes under open windows (`make revb-floor-check-bad`), scan shift and clock report; sign-off without DRC, LVS, power and drop |
 | `make bench-lanes1` | the one-lane testbench (outside sign-off, since it sets the parameter) |
 | `make reset-check`, `make reset-check-bad` | four-state check that no control output is unknown after reset, and its failure without the core reset |
-| `make picture` | the layout picture of the routed design |
+| `make picture`, `make revb-picture` | the layout picture of the routed design, and revision B's added cells and nets over it |
 | `make stage-slack` | slack by lane stage on the routed layout with sign-off's parasitics |
 | `make power-sources` | the static drop's feed points at the met5 strap ends, from the routed layout |
 | `make views`, `make views-check`, `make views-check-bad` | hand-off views of a revision, their check against the layout, and its failure on bad inputs |
