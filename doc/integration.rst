@@ -181,5 +181,7 @@ SDC of each mode written out standalone. Each timing model is written in a
 session with its one corner loaded, from the mission constraints without a
 driving cell on the clock ports, and ``make views-check`` compares the
 abstract with the layout and each model's port arcs with flat timing of the
-routed netlist at the same corner. The note "Hand-off views" gives the
-details and the tolerances.
+routed netlist at the same corner. The GDS has every pin shape also on its
+metal's drawing layer, and the kit's back-end DRC rules are run on a band of
+20 um along its outline, where these shapes are. The note "Hand-off views"
+gives the details and the tolerances.

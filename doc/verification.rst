@@ -233,19 +233,23 @@ Known weaknesses
   netlist they are driven by the last flop of each chain, so no single
   expected value serves both. The scan shift simulation checks them in the
   layout instead.
-* One mutant survives the sign-off draw: ``u_classifier.nozzle[9]`` inverted
-  in its hold path, so that the bit toggles while no entry is being judged.
-  The register is loaded at P+34 and read only at P+35, P+37 and P+39, where
-  the toggled value equals the loaded one, and two entries are always at
-  least 16 edges apart. No input sequence after reset can show it, so no test
-  can catch it; a bench copy with the mutant passes every run. The draw still
-  passes its bar.
-* Two more survived the draw of run r08, and neither can be seen at the
-  ports. Each makes a core reset load one channel's pending nozzle (mutant 24)
-  or its slot count (mutant 27) instead of leaving it, but the pending nozzle
-  is read only after a descriptor has loaded it, and the slot count is read
-  only while the binding is valid, which the reset clears and a descriptor's
-  arrival sets together with a count of 0.
+* Three mutants of the sign-off draw survive in revision A (numbers 24, 27
+  and 31 in runs r14a, r15 and r16a) and two in revision B (27 and 31 in runs
+  r13, r15 and r16b). None of them can be seen at the ports, and sign-off's proof of
+  each runs out of its time on the whole design, except that of mutant 24 in
+  revision B, which proves it equivalent. No test can catch them, so none was
+  added. The draws still pass their bars.
+
+  * Mutant 31 inverts ``u_classifier.nozzle[9]`` in its hold path, so that
+    the bit toggles while no entry is being judged. The register is loaded at
+    P+34 and read only at P+35, P+37 and P+39, where the toggled value equals
+    the loaded one, and two entries are always at least 16 edges apart. A
+    bench copy with the mutant passes every run.
+  * Mutants 24 and 27 make a core reset load one channel's pending nozzle
+    (24) or its slot count (27) instead of leaving it. The pending nozzle is
+    read only after a descriptor has loaded it, and the slot count is read
+    only while the binding is valid, which the reset clears and a
+    descriptor's arrival sets together with a count of 0.
 * The control draw's survivor of run r08 held channel 14's missed-slot flag
   clear. No run had a missed slot on that channel; ``+test=cases`` now has
   one on every channel, and a copy with the flag held clear on any channel

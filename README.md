@@ -24,13 +24,16 @@ east, lane back ends and the extractor in the central column), drawn by
 
 | revision | release run | commit | verdict | layout |
 | --- | --- | --- | --- | --- |
-| `nozzle_monitor` (A) | r14a, `signoff run --release` | 735dc9f | SIGNOFF PASS: 30 passed, record included; not applicable: frozen, rebuilt, levels, faults | r08 |
-| `nozzle_monitor_revb` (B) | r14b, `signoff run --release` | 735dc9f | SIGNOFF PASS: 31 passed, record included; not applicable: rebuilt, levels, faults | r13 |
+| `nozzle_monitor` (A) | r16a, `signoff run --release` | 613b9e2 | SIGNOFF PASS: 30 passed, record included; not applicable: frozen, rebuilt, levels, faults | r15 (equal to r08) |
+| `nozzle_monitor_revb` (B) | r16b, `signoff run --release` | 613b9e2 | SIGNOFF PASS: 31 passed, record included; not applicable: rebuilt, levels, faults | r15 (equal to r13) |
 
-Both release runs started at 735dc9f; the one commit after it on their way
-(ad68f00) changes only tools/README.rst, which no check reads. The tables
-below give each revision's targets against its measured results, from the
-runs that built the layouts the release runs judged.
+Both revisions were rebuilt from a clean checkout by `make signoff` (run r15,
+d9afb40, 108 minutes), which passed the whole sign-off command on each and the
+project's own checks. The release runs then judged those layouts in the same
+clone at 613b9e2, whose one commit after d9afb40 touches no file that sign-off
+reads. The rebuilt DEFs and netlists equal, byte for byte, those of runs r08
+and r13, so the tables below give each revision's targets against the
+results of the runs that first built them.
 
 ## Targets and results
 
@@ -73,12 +76,10 @@ the same limits:
 | function | equal to its RTL, bench with the clamp off and on | equivalence, rtl, bench (12 runs, with `+test=floor`), gate simulation pass; 93% and 100% of mutants | r13, 8c033d5 | met |
 | DRC, LVS, drop | as revision A | 0 DRC, LVS clean, 0.794% drop | r13, 8c033d5 | met |
 
-![revision B's added cells and their nets](doc/layout_revb.png)
-
-The 395 cells that revision B adds and their 638 nets (yellow) over the
-placement of revision A, drawn from the layout of r13 by `make revb-picture`.
-Most of them build the two lanes' floors and carry them to the lanes' state
-macros in the west quads.
+[doc/layout_revb.png](doc/layout_revb.png) shows the 395 cells that revision B
+adds and their 638 nets over the placement of revision A, drawn from the layout
+of r13 by `make revb-picture`. Most of them build the two lanes' floors and
+carry them to the lanes' state macros in the west quads.
 
 The hand-off views of each revision are built by `make views` (revision B
 with `VIEWS_DESIGN=nozzle_monitor_revb`) into build/views/NAME: the GDS, the
@@ -126,9 +127,10 @@ RTL freeze: the RTL is frozen at commit 20612d4. It was frozen first at
 findings A1 to A4 of its amendment (doc/design_review.rst). A later RTL change
 needs a reason from a report, a review or a failing test.
 
-Both revisions pass `signoff run --release` (runs r14a and r14b on 735dc9f,
-table above), the record of each included; revision A's earlier release run
-on 5306cb4 judged the same layout.
+Both revisions pass `signoff run --release` on the layouts of a clean
+checkout (runs r16a and r16b on 613b9e2, table above), the record of each
+included. The earlier release runs r14a and r14b on 735dc9f judged the same
+layouts in the working build folder (runs/r14, runs/r15).
 
 Open:
 
@@ -141,11 +143,10 @@ Open:
   metal differs from the flow's GDS (doc/views.rst).
 - Revision B's slew margin is 34 ps at ss on its worst cell pin, and several
   of lane 0's floor nets lie between 0.85 and 0.95 ns (runs/r13).
-- `make signoff` has not been run end to end from a clean checkout. Its parts
-  were: CI builds revision A to GDS from a clean clone, revision B's two ECO
-  stages were rerun from revision A's layout in a separate folder with the
-  same DEFs as a result, and each revision's whole sign-off and release run
-  passed on the layouts in the build folder.
+- Three mutants of revision A's draw (24, 27 and 31) and two of revision
+  B's (27 and 31) survive. None can be seen at the ports, and sign-off's
+  proof runs out of time on them, so no test was added (doc/verification.rst).
+- `make signoff` does not run the own checks' bad inputs; CI runs them.
 
 ## Building and testing
 
