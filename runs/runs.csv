@@ -47,3 +47,4 @@ r14c2,2026-12-23,fd49a7b (clean clone; empty HOME),CI (.ci/run): 16 of 16 steps 
 r15,2026-12-23,d9afb40 (clean clone; make signoff; 107.6 min),both revisions rebuilt and signed off: PASS (30 and 31 checks); own checks pass; DEFs and netlists equal to r08 and r13; figures of revision A,0.173,0.000,0.078,0,0,7497238,102932
 r16a,2026-12-23,613b9e2 (clean clone; layout of r15),revision A release (signoff run --release): PASS (30 checks; record compared),0.173,0.000,0.078,0,0,7497238,102932
 r16b,2026-12-23,613b9e2 (clean clone; layout of r15),revision B release (signoff run --release): PASS (31 checks; record compared),0.146,0.000,0.078,0,0,7497238,103327
+r16c,2026-12-23,6a4fed4 (clean clone; empty HOME),CI (.ci/run): 16 of 16 steps pass in 21.9 min; edge DRC passes and fails the flow's GDS,,,,,,,
