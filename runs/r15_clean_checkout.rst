@@ -75,3 +75,8 @@ clone was made (it passed on the same GDS files in the working build folder),
 and the bad inputs of the floorplan, scan, clock, reset and views checks,
 which ``make signoff`` does not include (CI runs them). The HOME
 was the machine's own, not an empty one as in CI.
+
+A probe of the kit's density deck (``met_min_ca_density.lydrc``) on revision
+A's GDS was stopped: it divides by the area of layer 235/4, which in a block
+GDS is every standard cell's own boundary rather than the block's outline,
+so its figures would not be the block's density. Density stays unchecked.

@@ -48,3 +48,4 @@ r15,2026-12-23,d9afb40 (clean clone; make signoff; 107.6 min),both revisions reb
 r16a,2026-12-23,613b9e2 (clean clone; layout of r15),revision A release (signoff run --release): PASS (30 checks; record compared),0.173,0.000,0.078,0,0,7497238,102932
 r16b,2026-12-23,613b9e2 (clean clone; layout of r15),revision B release (signoff run --release): PASS (31 checks; record compared),0.146,0.000,0.078,0,0,7497238,103327
 r16c,2026-12-23,6a4fed4 (clean clone; empty HOME),CI (.ci/run): 16 of 16 steps pass in 21.9 min; edge DRC passes and fails the flow's GDS,,,,,,,
+r15v,2026-12-23,613b9e2 (working build; layouts of r08 and r13),views check with the edge DRC: A and B pass (2293 and 2330 violations all at the cut); views-check-bad on A fails the flow's GDS on 4 m3.6 as required,,,,,,,
