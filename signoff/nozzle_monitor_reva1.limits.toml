@@ -1,0 +1,1 @@
+include = "signoff/nozzle_monitor.limits.toml"
