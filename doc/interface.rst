@@ -551,3 +551,37 @@ write bit 1 unchanged.
 
 State written by revision A, or by revision B with the bit clear, is a valid
 warm start with the bit set. Its terms are floored at their next write.
+
+Revision A1
+-----------
+
+Revision A1 is revision A with one sticky status flag, command lost, for a
+host whose write to ``COMMAND`` is ignored because a command is running. It is
+limited to revision A's metal layers. Everything not named here
+behaves exactly as in revision A. Revision B has no such flag, and its
+``COMMAND`` [1] reads 0.
+
+=================  =====================  ====================================
+item               revision A             revision A1
+=================  =====================  ====================================
+``ID``             0x4E4D0002             0x4E4D0022 (revision field 2)
+``COMMAND`` [1]    reads 0                command lost, read-only, reset 0
+``CONTROL`` [1]    reads 0, ignores       reads 0, ignores writes
+                   writes
+=================  =====================  ====================================
+
+The flag is set at the edge of a ring write to ``COMMAND`` that revision A
+ignores because a command is running, that is, a write at an edge at which
+``COMMAND`` [0] reads 1. It is set by such a write whatever the value written,
+so a write of a code other than 1 to 4 while busy sets it too. It is cleared
+at the edge of a write that starts a command, and by the core reset. A write
+of another code while no command runs neither sets nor clears it, and a read
+of ``COMMAND`` leaves it as it is. The ring reset does not change it. The
+flag's register is on the core clock, so a ring read of ``COMMAND`` returns
+busy and the flag as they are at the edge at which the core takes the access.
+
+The flag does not tell the codes apart because revision A's netlist decodes
+the command code only together with the idle condition, in the start strobes
+of the record commands and of the snapshot. No net separates a write of
+codes 1 to 4 from a write of another code while a command runs, and a change
+of the metal layers can't add that decode.
