@@ -241,6 +241,7 @@ signoff: power-sources
 ci-function:
 	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants --out build/signoff/function -j 6
 
+include eco/revision.mk
 include eco/revb.mk
 include flow/views.mk
 

@@ -1,51 +1,22 @@
 # REVISION B SOURCES
-# Revision B is revision A's sources with the patches below applied to a copy. After revision A
-# changes, apply them again (revb-sources), mend the copy where a hunk is rejected and write the
-# patches back from it (revb-patches).
 REVB = $(CURDIR)/build/revb
 REVB_SOURCES = $(REVB)/src
 REVB_PATCHES = eco/revb_rtl.patch eco/revb_model.patch eco/revb_bench.patch
-REVB_PATCHED_DIRS = rtl model tb
 REVB_DESIGN_JSON = $(REVB)/design.json
 REVB_STAMP = $(REVB_SOURCES)/.patched
 
-.PHONY: revb-sources revb-patches revb-synth revb-eco revb-route revb-mend revb-finish revb-scan-shift revb-clock-report revb-bench revb-floor-check-bad revb-checks revb-picture revb-signoff
+.PHONY: revb-sources revb-patches revb-synth revb-eco revb-route revb-mend revb-finish revb-scan-shift revb-clock-report revb-bench revb-floor-check-bad revb-placement revb-placement-bad revb-checks revb-picture revb-signoff
 
 revb-sources: $(REVB_STAMP) $(REVB_DESIGN_JSON)
 
-$(REVB_STAMP): $(REVB_PATCHES) $(shell find $(REVB_PATCHED_DIRS) -type f)
-	rm -rf $(REVB_SOURCES)
-	mkdir -p $(REVB_SOURCES)
-	cp -r $(REVB_PATCHED_DIRS) $(REVB_SOURCES)/
-	for patch in $(REVB_PATCHES); do \
-		patch -p1 -d $(REVB_SOURCES) --forward --no-backup-if-mismatch < $$patch || exit 1; \
-	done
-	touch $@
+$(REVB_STAMP): $(REVB_PATCHES) $(shell find $(PATCHED_DIRS) -type f)
+	$(call apply_patches,$(REVB_SOURCES),$(REVB_PATCHES))
 
-# The sign-off bench takes twelve runs at most, so the floor run takes the place of the second
-# resets run, which only repeats the first from a random start state.
-REVB_DROPPED_RUN = +test=resets +verilator+rand+reset+2 +verilator+seed+7
-
-$(REVB_DESIGN_JSON): $(DESIGN_JSON) $(REVB_STAMP) eco/revb.mk
-	jq --arg src build/revb/src/ --arg dropped "$(REVB_DROPPED_RUN)" \
-		'.files |= map($$src + .) | .bench.files |= map($$src + .) | .model = $$src + .model | .bench.plusargs |= map(select(. != $$dropped)) + ["+test=floor"]' \
-		$(DESIGN_JSON) > $@
-	test $$(jq '.bench.plusargs | length' $@) -le 12
-
-# Each folder has a patch of its own, so that each can be rebased alone.
-REVB_PATCH_OF = rtl:revb_rtl model:revb_model tb:revb_bench
+$(REVB_DESIGN_JSON): $(DESIGN_JSON) $(REVB_STAMP) eco/revb.mk eco/revision.mk
+	$(call revision_design,$(REVB_SOURCES),$@,+test=floor)
 
 revb-patches:
-	test -f $(REVB_STAMP)
-	for pair in $(REVB_PATCH_OF); do \
-		dir=$${pair%%:*}; patch=eco/$${pair#*:}.patch; rm -f $$patch.new; \
-		for file in $$(cd $(REVB_SOURCES) && find $$dir -type f | sort); do \
-			diff -u --label a/$$file --label b/$$file $$file $(REVB_SOURCES)/$$file >> $$patch.new; \
-			test $$? -le 1 || exit 1; \
-		done; \
-		mv $$patch.new $$patch; \
-	done
-	touch $(REVB_STAMP)
+	$(call write_patches,$(REVB_SOURCES),rtl:revb_rtl model:revb_model tb:revb_bench)
 
 # SYNTHESIS
 # The same synthesis as revision A, on the patched copy, into a build folder of its own.
@@ -58,21 +29,10 @@ revb-synth: revb-sources
 # BENCH
 # Every run of revision B's list in the simulator, the clamp disabled in all but the floor run.
 REVB_BENCH_DIR = $(REVB)/bench
-REVB_BENCH_SOURCES = $$(jq -r '.files[]' $(REVB_DESIGN_JSON)) sim/$(SRAM).sv sim/sky130_fd_sc_hd__sdlclkp_4.sv \
-	$$(jq -r '.bench.files[]' $(REVB_DESIGN_JSON))
+REVB_BENCH_SOURCES = $(call bench_sources,$(REVB_DESIGN_JSON))
 
 revb-bench: revb-sources
-	mkdir -p $(REVB_BENCH_DIR)
-	status=0; run=0; \
-	while read -r arguments; do \
-		run=$$((run + 1)); \
-		$(SIMULATOR) --top $$(jq -r .bench.top $(REVB_DESIGN_JSON)) $(REVB_BENCH_SOURCES) $$arguments \
-			> $(REVB_BENCH_DIR)/run$$run.log 2>&1; \
-		verdict=$$(tail -1 $(REVB_BENCH_DIR)/run$$run.log); \
-		echo "$$arguments: $$verdict"; \
-		test "$$verdict" = "BENCH PASS" || status=1; \
-	done < <(jq -r '.bench.plusargs[]' $(REVB_DESIGN_JSON)); \
-	exit $$status
+	$(call run_bench,$(REVB_DESIGN_JSON),$(REVB_BENCH_DIR))
 
 # ECO
 # The changes are made on revision A's routed database, which stays as it is. Timing inside the
@@ -101,13 +61,14 @@ $(REVB_ECO)/revb_patched.def: $(REVA_ODB) eco/revb_eco.tcl eco/revb_place.tcl ec
 # Every other net is held while the changed nets are routed, and only their wiring is taken back.
 # A held net that the router cannot keep clear of a freed one is freed in the next round, with
 # every net that has wires next to the violation. The arguments are the stage's folder, which
-# holds its changed_nets.txt and added_cells.txt, its patched DEF and the routed DEF.
+# holds its changed_nets.txt and added_cells.txt, its patched DEF, the routed DEF and, for a
+# change to the metal layers alone, 1.
 define route_changed_nets
 	rm -f $(1)/extra_free_nets.txt $(1)/extra_free_boxes.txt
 	for round in 1 2 3 4; do \
 		$(REVB_LEFS) PATCHED_DEF=$(2) CHANGED_NETS=$(1)/changed_nets.txt ADDED_CELLS=$(1)/added_cells.txt \
 			EXTRA_FREE_NETS=$(1)/extra_free_nets.txt EXTRA_FREE_BOXES=$(1)/extra_free_boxes.txt ECO_RESULTS=$(1) ROUTED_DEF=$(3) \
-			ECO_ROUTE_OPTIONS="$(ECO_ROUTE_OPTIONS)" ECO_ROUTE_HOOK=$(ECO_ROUTE_HOOK) \
+			ECO_ROUTE_OPTIONS="$(ECO_ROUTE_OPTIONS)" ECO_ROUTE_HOOK=$(ECO_ROUTE_HOOK) ECO_METAL_ONLY=$(4) \
 			$(LAYOUT_SCRIPT) eco/revb_route.tcl > $(1)/route.log 2>&1 || exit 1; \
 		grep '^Nets\|ANT-0002\|GRT-0302\|DRT-0073' $(1)/route.log; \
 		test -s $(1)/route_drc.rpt || break; \
@@ -193,7 +154,18 @@ revb-floor-check-bad: revb-sources
 	grep -m1 'floor_change_check:' $(REVB_BENCH_DIR)/floor_hazard.log
 	test "$$(tail -1 $(REVB_BENCH_DIR)/floor_hazard.log)" = "BENCH FAIL"
 
-revb-checks: revb-bench revb-floor-check-bad revb-scan-shift revb-clock-report
+# The frozen check looks past the macros and cells that its except names, so the placement of
+# every macro and cell of revision A is compared here, fill and decap aside.
+revb-placement: $(REVB_RESULTS)/6_final.def $(FINAL_DEF)
+	python3 eco/compare_placement.py $(FINAL_DEF) $<
+
+# A copy with one state macro moved must fail the compare.
+revb-placement-bad: $(REVB_RESULTS)/6_final.def $(FINAL_DEF)
+	cp $< $(REVB)/moved_macro.def
+	python3 tests/faults/move_component.py $(REVB)/moved_macro.def "g_lane[0].u_lane.u_state.g_word[1].u_sram" 60
+	! python3 eco/compare_placement.py $(FINAL_DEF) $(REVB)/moved_macro.def
+
+revb-checks: revb-bench revb-floor-check-bad revb-scan-shift revb-clock-report revb-placement
 
 # PICTURE
 # The cells that revision B adds, and their nets, over revision A's placement. Filler and decap

@@ -33,6 +33,21 @@ figure = "eco_cells"
 value = "cells_added + cells_moved"
 max = 400
 
+# The frozen check looks past the state macros that the except names, so a move of one of them
+# would pass it. The ECO moves no cell of revision A, and this bound holds it to that.
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+# A state macro moved in the final layout passes the frozen check, which the except blinds to it,
+# and must fail the compare of revision A's and B's placements.
+[[fault]]
+name = "moved_state_macro"
+build = "python3 tests/faults/move_component.py build/revb/flow/results/sky130hd/nozzle_monitor/revb/6_final.def g_lane[0].u_lane.u_state.g_word[1].u_sram 60"
+needs = ["build/flow/results/sky130hd/nozzle_monitor/base/6_final.def", "build/revb/flow/results/sky130hd/nozzle_monitor/revb/6_final.def"]
+command = "make -s revb-placement"
+says = "macros: 11 of 12 in place"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/func.sdc", "constraints/revb_floor.sdc"]
