@@ -223,15 +223,20 @@ early:
 ci-routed:
 	signoff run signoff/$(DESIGN).toml --only placement,macros,grid,routing,antenna,parasitics,slack,electrical,clocks --out build/signoff/routed -j 8
 
-# Both revisions from a clean checkout to GDS, the whole sign-off run on each, their views and
-# the project's own checks. Revision B is made from revision A's routed database and sign-off's
-# extraction of it, so revision A is judged first. Every step runs before make reports a failure.
+# Every revision from a clean checkout, the whole sign-off run on each, their views and the
+# project's own checks. Revisions B and A1 are made from revision A's routed database and
+# sign-off's extraction of it, so revision A is judged first. Revision A1 stops at its ECO's
+# judgement, which its spares fail, so this target fails until a floorplan serves it. Every step
+# runs before make reports a failure.
 signoff: power-sources
 	status=0; \
 	signoff run signoff/$(DESIGN).toml --out build/signoff/$(DESIGN) -j 10 || status=1; \
 	$(MAKE) --no-print-directory revb-finish || status=1; \
 	signoff run signoff/$(DESIGN)_revb.toml --out build/signoff/$(DESIGN)_revb -j 10 || status=1; \
-	for check in check-floorplan scan_shift clock-report reset-check bench-lanes1 revb-checks views-check; do \
+	$(MAKE) --no-print-directory reva1-eco reva1-synth || status=1; \
+	signoff run signoff/$(DESIGN)_reva1.toml --out build/signoff/$(DESIGN)_reva1 -j 10 || status=1; \
+	$(MAKE) --no-print-directory reva1-judge || status=1; \
+	for check in check-floorplan scan_shift clock-report reset-check bench-lanes1 revb-checks reva1-placement views-check; do \
 		$(MAKE) --no-print-directory $$check || status=1; \
 	done; \
 	$(MAKE) --no-print-directory views-check VIEWS_DESIGN=$(DESIGN)_revb || status=1; \
@@ -243,6 +248,7 @@ ci-function:
 
 include eco/revision.mk
 include eco/revb.mk
+include eco/reva1.mk
 include flow/views.mk
 
 clean:

@@ -139,13 +139,60 @@ Cells placed with the floorplan
   buf_12 on the nearest free site outside the keep-out, mirrored so that its
   output faces the pin (review B3). On the first placement the outputs were
   7 to 12.6 um from their pins. The buffers are fixed and dont_touch.
-- Spare cells for revision B are fixed in five groups: one halfway along each
+- Spare cells are fixed in five groups: one halfway along each
   column gap, where a lane's write data runs to its macros, and one in the
   central column by the ring pins, where the control register is loaded. A
   lane group holds two mux2, one each of nand2, nor2, inv, xnor2, a21oi and
   o21ai, and one scan flop with reset. The control group holds eight gates and two such
   flops. Inputs are tied low, and gates are dont_touch. Flops are not, because
   the clock tree builder stops at a dont_touch flop.
+
+Spare pool
+----------
+
+The pool holds 46 cells in five groups, with a tie cell in each. Revision B
+took one inverter from each of two lane groups to carry its clamp enable.
+Revision A1 takes none, because its trial (runs/r17) showed that the pool
+can't build it. So every released layout holds the cells below.
+
+=====================  ==============  ======================================  ==========  ====
+group                  place (um)      cells                                   revision B  left
+=====================  ==============  ======================================  ==========  ====
+``spare_control``      1585, 49        2 mux2, 2 nand2, 2 nor2, 2 inv,         none        10
+                                       2 scan flops with reset
+``spare_lane0_upper``  829, 2152       2 mux2, nand2, nor2, inv, xnor2,        none        9
+                                       a21oi, o21ai, scan flop with reset
+``spare_lane0_lower``  829, 1531       as above                                one inv     8
+``spare_lane1_upper``  832, 876        as above                                one inv     8
+``spare_lane1_lower``  829, 248        as above                                none        9
+=====================  ==============  ======================================  ==========  ====
+
+The control group was placed by the ring pins, where the plan put the ring
+and its register loading. The placer put that logic in the middle band
+instead: the ``COMMAND`` decode, the start strobes and the return registers
+lie about 1.6 mm from the group, around (2100, 1160). A net of that length
+carries about 0.27 pF at ss, more than any spare (0.19 pF for a mux2_2, 0.21
+pF for an inv_2) or any of the decode's gates can drive. The start strobe of
+the snapshot comes from a nor4_1 with 17 fF left below its 20 fF limit, so
+a spare that takes it must stand within about 70 um of it.
+
+For a later revision of the floorplan we would size and spread the pool so:
+
+- Place each group after a first placement, beside the logic it serves (the
+  register decode and the return registers for a register change, the write
+  registers for a lane change), not where the plan expects that logic. The
+  floorplan check then holds every group within 100 um of its logic.
+- Size a group for the largest change it is kept for, plus one gate of each
+  kind. Revision A1 needs one scan flop, three mux2, two nand2, two nor2 and
+  two inverters in one place, so the control group falls one mux2 short even
+  where it stands near its logic.
+- Add small groups (a scan flop, two mux2, two nand2, two nor2, two
+  inverters, an a21oi and two buf_4 as repeaters) on a pitch of about 400 um
+  over the cell areas of the central column and the middle band, about 20
+  groups and 250 cells, or 0.3% of the placed cells. Such a grid serves
+  changes whose inputs come from registers or strong gates, which drive
+  0.1 pF or more (about 500 um of wire). A net from a weak gate, such as the
+  snapshot strobe, still needs a group beside its logic.
 
 Floorplan check
 ---------------
@@ -178,5 +225,5 @@ Open points
 - Six macros have their top edge outside the 0.8 to 1.5 um window. If global
   routing overflows at those edges, the core's lower edge or height can be
   moved by a few rows.
-- The control register's spare group stands where the plan puts the ring and
-  its register loading. It is to be checked against the placed register.
+- The control register's spare group stands 1.6 mm from the placed register
+  decode, too far for any change through it (section Spare pool).

@@ -170,6 +170,19 @@ new register on its leaf, was not traced) and its skew as 0.514 ns;
 ``ring_clk`` is 1.34, 0.76 and 0.52 ns as in revision A. Balance the front end
 and the scheduler against the views of the revision that is placed.
 
+Revision A1
+-----------
+
+Revision A1 is specified as revision A with a sticky command-lost flag in
+``COMMAND`` bit 1 and ``ID`` revision 2, to be made on revision A's metal
+layers alone (interface specification, section "Revision A1"). It is not
+delivered. The floorplan's spare cells stand 1.6 mm from the register decode
+that the flag needs, and no spare can drive nets of that length (run r17 and
+the floorplan note, section Spare pool). So no layout, views or release of
+revision A1 exist, and a chip that needs the flag must take a base-layer
+change. Only revision A1 would carry the flag. Revisions A and B read
+``COMMAND`` bit 1 as 0.
+
 Views
 -----
 

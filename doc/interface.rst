@@ -578,7 +578,9 @@ at the edge of a write that starts a command, and by the core reset. A write
 of another code while no command runs neither sets nor clears it, and a read
 of ``COMMAND`` leaves it as it is. The ring reset does not change it. The
 flag's register is on the core clock, so a ring read of ``COMMAND`` returns
-busy and the flag as they are at the edge at which the core takes the access.
+busy and the flag as they are just before the edge at which the core takes
+the access. The register table above gives revision A's ``ID`` and
+``COMMAND``, and this section overrides it for revision A1.
 
 The flag does not tell the codes apart because revision A's netlist decodes
 the command code only together with the idle condition, in the start strobes

@@ -220,6 +220,32 @@ The bench's ``floor_hazard`` run, which is not a sign-off run, writes
 specification forbids, and ``make revb-floor-check-bad`` requires the
 assertion to fire there; it does.
 
+Revision A1's flag
+------------------
+
+Revision A1's list replaces the second resets run with ``+test=lost``. Every
+read of ``COMMAND`` in it is checked against an expected value as well as the
+model. It writes codes 1 to 4, 0, 5, 0xFFFFFFFF and 0x80000003 while a clear
+of the records runs, and each sets the flag, which later reads leave set. It
+writes unknown codes while idle, with the flag set and clear, starts each
+command code to clear the flag, and writes other registers (also addresses
+with the low bits of ``COMMAND``) while busy. A write is swept one ring cycle
+at a time across the end of a clear. A ring reset alone keeps the flag and a
+core reset alone clears it, in a clear and while idle, and 21 core resets are
+swept across a ``COMMAND`` write to reach accesses at the first edges after
+the reset. ``ID`` must read 0x4E4D0022. The runs also go beside classifier
+traffic.
+
+The ring can't hit a record read, a record write or the snapshot while it is
+busy: ring accesses lie about 40 core cycles apart, and those commands end
+within about 16 cycles (a snapshot within one). Every busy write therefore
+meets a clear, and the bench checks that a write just after each short
+command finds the core idle. Sign-off drew no mutant on the flag, so 15 were
+made by hand in a copy of the model standing as the design, and
+``+test=lost`` caught all of them. One, which leaves the flag clear at the
+last step of a clear, is caught only by the comparison with the model, in
+traffic, since in a quiet core the sweep never lands on that step.
+
 Known weaknesses
 ----------------
 

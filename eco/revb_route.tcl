@@ -200,9 +200,11 @@ global_route -congestion_report_file $output/route_congestion.rpt
 detailed_route -output_drc $output/route_drc.rpt -droute_end_iter 64 -verbose 1 {*}$route_options
 
 # Long new nets can break the antenna rule again once they are routed in detail. Jumpers
-# come first, since they add no cell, and only a third round may add diodes.
+# come first, since they add no cell, and only a third round may add diodes, unless the change
+# is to the metal layers alone.
+set diodes [expr { !([info exists ::env(ECO_METAL_ONLY)] && $::env(ECO_METAL_ONLY) eq "1") }]
 for { set round 1 } { $round <= 3 && [check_antennas] > 0 } { incr round } {
-  if { $round < 3 } {
+  if { $round < 3 || !$diodes } {
     repair_antennas -ratio_margin 30 -jumper_only
   } else {
     repair_antennas -ratio_margin 30

@@ -49,3 +49,8 @@ r16a,2026-12-23,613b9e2 (clean clone; layout of r15),revision A release (signoff
 r16b,2026-12-23,613b9e2 (clean clone; layout of r15),revision B release (signoff run --release): PASS (31 checks; record compared),0.146,0.000,0.078,0,0,7497238,103327
 r16c,2026-12-23,6a4fed4 (clean clone; empty HOME),CI (.ci/run): 16 of 16 steps pass in 21.9 min; edge DRC passes and fails the flow's GDS,,,,,,,
 r15v,2026-12-23,613b9e2 (working build; layouts of r08 and r13),views check with the edge DRC: A and B pass (2293 and 2330 violations all at the cut); views-check-bad on A fails the flow's GDS on 4 m3.6 as required,,,,,,,
+r17a,2026-12-24,d1997ab (new machine; empty build folder; working build),revision A rebuilt and signed off: PASS (30 checks; record 19 of 19 compared),0.173,0.000,0.078,0,0,7497238,102932
+r17,2026-12-24,f176c18 with the uncommitted A1 ECO stage (layout of r17a),revision A1 ECO with the floorplan's spares: 10 spares connected and 3 cells rewired; global-route timing setup -16.549 ns with 49 slew and 11 capacitance violations added; judgement fails; not routed,-16.549,,0.078,,,,
+r17b,2026-12-24,f176c18 with the uncommitted A1 configuration (connected layout of r17),revision A1 trial (--only design frozen goals equiv rtl structure crossings): all pass but goals (no bench figures in the run); cells added/removed/resized/moved 0; nets rerouted 14,,,,,,,
+r17c,2026-12-24,bb664df (revision B rebuilt in the working build; equal counts to r13),revision B faults: a moved state macro passes frozen; with the placement compare as the fault's command it is caught,,,,,,,
+r17d,2026-12-24,f176c18 with the uncommitted A1 configuration (connected layout of r17),revision A1 whole sign-off: FAIL (27 passed; routing opens, parasitics, drc, lvs and record fail on the unrouted nets and the missing GDS); bench, equiv, rtl, frozen, goals, faults pass,,,,,,,

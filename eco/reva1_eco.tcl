@@ -1,0 +1,366 @@
+# LOAD
+define_corners slow fast
+foreach lib $::env(SLOW_LIBS) { read_liberty -corner slow $lib }
+foreach lib $::env(FAST_LIBS) { read_liberty -corner fast $lib }
+read_db $::env(ODB)
+set ::clock_tree_built 1
+read_sdc $::env(MODE_SDC)
+source $::env(PARASITICS)
+set_thread_count 4
+set output $::env(ECO_RESULTS)
+file mkdir $output
+read_spef -corner slow $::env(SPEF_SLOW)
+read_spef -corner fast $::env(SPEF_FAST)
+source $::env(ECO_NETS)
+
+set block [ord::get_db_block]
+set touched_nets {}
+set connected {}
+
+proc report_worst { label } {
+  puts [format "Worst slack %s: setup %.3f ns, hold %.3f ns" $label \
+    [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]]]
+}
+report_worst before
+report_checks -path_delay max -format end -group_path_count 3
+set before [dict create setup [sta::time_sta_ui [sta::worst_slack_cmd max]] \
+  slew [sta::max_slew_violation_count] capacitance [sta::max_capacitance_violation_count] \
+  fanout [sta::max_fanout_violation_count]]
+
+proc instance { name } {
+  set inst [$::block findInst $name]
+  if { $inst eq "NULL" } {
+    error "No instance $name."
+  }
+  return $inst
+}
+
+proc centre_of { inst } {
+  set box [$inst getBBox]
+  return [list [expr { ([$box xMin] + [$box xMax]) / 2 }] [expr { ([$box yMin] + [$box yMax]) / 2 }]]
+}
+
+# The net of the finder's list for a function, in the polarity asked for, whose driver is a gate
+# nearest the point given. A register's own output is left out, since the RTL's signal may be a
+# gate after it (the core reset passes the scan multiplexer).
+proc function_net { key inverted x y } {
+  set best ""
+  set best_distance 1e18
+  foreach { name polarity } $::eco_net($key) {
+    if { $polarity != $inverted } {
+      continue
+    }
+    set net [$::block findNet $name]
+    if { $net eq "NULL" } {
+      error "Net $name of $key is not in the layout."
+    }
+    set driver [$net getFirstOutput]
+    if { $driver eq "NULL" || [regexp {__s?e?df} [[[$driver getInst] getMaster] getName]] } {
+      continue
+    }
+    lassign [centre_of [$driver getInst]] dx dy
+    set distance [expr { abs($dx - $x) + abs($dy - $y) }]
+    if { $distance < $best_distance } {
+      set best $net
+      set best_distance $distance
+    }
+  }
+  if { $best eq "" } {
+    error "No net for $key with inversion $inverted."
+  }
+  puts [format "Net for %s%s: %s, driven %.0f um from the spares" [expr { $inverted ? "not " : "" }] $key \
+    [$best getName] [ord::dbu_to_microns [expr { int($best_distance) }]]]
+  return $best
+}
+
+# Connect a pin to a net, taking it off the net it had. Both nets are rerouted.
+proc rewire { inst pin net } {
+  set iterm [$inst findITerm $pin]
+  if { $iterm eq "NULL" } {
+    error "No pin $pin on [$inst getName]."
+  }
+  # Spare gates are dont_touch, which the database also holds against a new connection.
+  set kept [$inst isDoNotTouch]
+  $inst setDoNotTouch 0
+  set old [$iterm getNet]
+  if { $old ne "NULL" } {
+    lappend ::touched_nets $old
+    $iterm disconnect
+  }
+  $iterm connect $net
+  $inst setDoNotTouch $kept
+  lappend ::touched_nets $net
+  if { [string match spare_* [$inst getName]] } {
+    lappend ::connected $inst
+  }
+}
+
+proc new_net { name } {
+  set net [odb::dbNet_create $::block $name]
+  if { $net eq "NULL" } {
+    error "Net $name exists."
+  }
+  return $net
+}
+
+# The spare gates of the control group, by kind, in the order the floorplan placed them.
+proc spares_of { group kind } {
+  set found {}
+  foreach inst [$::block getInsts] {
+    if { [regexp "^spare_${group}_\[0-9\]+\$" [$inst getName]] && [[$inst getMaster] getName] eq "sky130_fd_sc_hd__$kind" } {
+      lappend found $inst
+    }
+  }
+  return [lsort -command { apply { { a b } { expr { [regsub {.*_} [$a getName] {}] - [regsub {.*_} [$b getName] {}] } } } } $found]
+}
+
+# SPARES
+# The flag and its read-back take the control group whole: one scan flop, both nor2, both nand2,
+# both inverters and one mux2. The identity bit needs a third mux2, which only a lane group holds.
+lassign [spares_of control mux2_2] next_mux read_mux
+lassign [spares_of control nand2_2] set_gate hold_gate
+lassign [spares_of control nor2_2] busy_gate start_gate
+lassign [spares_of control inv_2] next_inverter read_inverter
+set flag [lindex [spares_of control sdfrtp_1] 0]
+set tie [instance spare_control_tie]
+lassign [centre_of $flag] spare_x spare_y
+
+# SCAN AND CLOCK
+# The flag joins the chain ahead of the nearest scan flop on an ungated leaf of clk, and takes that
+# flop's clock leaf and scan enable, so that the new shift paths see the leaf's own skew only.
+proc clock_root { net } {
+  while { 1 } {
+    set driver [$net getFirstOutput]
+    if { $driver eq "NULL" } {
+      return [list [$net getName] 0]
+    }
+    set master [[[$driver getInst] getMaster] getName]
+    if { [regexp {dlclkp} $master] } {
+      return [list [$net getName] 1]
+    }
+    if { ![regexp {__clk(buf|inv|dlybuf)|__buf_|__inv_} $master] } {
+      return [list [$net getName] 0]
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+}
+
+set follower ""
+set follower_distance 1e18
+foreach inst [$block getInsts] {
+  if { [string match spare_* [$inst getName]] || ![regexp {__sdf[a-z]+_[0-9]+$} [[$inst getMaster] getName]] } {
+    continue
+  }
+  lassign [centre_of $inst] x y
+  set distance [expr { abs($x - $spare_x) + abs($y - $spare_y) }]
+  if { $distance >= $follower_distance } {
+    continue
+  }
+  lassign [clock_root [[$inst findITerm CLK] getNet]] root gated
+  if { $root ne "clk" || $gated } {
+    continue
+  }
+  set follower $inst
+  set follower_distance $distance
+}
+if { $follower eq "" } {
+  error "No scan flop on an ungated leaf of clk."
+}
+set leaf [[$follower findITerm CLK] getNet]
+set chain_in [[$follower findITerm SCD] getNet]
+puts [format "Chain: the flag goes ahead of %s, %.0f um away, on leaf %s" [$follower getName] \
+  [ord::dbu_to_microns [expr { int($follower_distance) }]] [$leaf getName]]
+
+# FUNCTION NETS
+set not_command [function_net command_address 1 $spare_x $spare_y]
+set not_busy [function_net busy 1 $spare_x $spare_y]
+set write [function_net write 0 $spare_x $spare_y]
+set start_record [function_net start_record 0 $spare_x $spare_y]
+set start_snapshot [function_net start_snapshot 0 $spare_x $spare_y]
+set core_reset [function_net core_reset 0 $spare_x $spare_y]
+set identity [function_net identity_address 0 $spare_x $spare_y]
+
+# Load that each function net's driver can still take, before the change.
+foreach net [list $not_command $not_busy $write $start_record $start_snapshot $core_reset $identity] {
+  report_check_types -max_capacitance -verbose -net [$net getName] -digits 4
+}
+
+# COMMAND LOST
+# next = busy write ? 1 : (lost and no start ? not in reset : 0), from the finder's nets. The
+# mux takes the core reset where the flag holds, since the write and start nets are already low
+# in reset.
+set lost [new_net reva1_command_lost]
+set busy_command [new_net reva1_busy_command]
+set set_n [new_net reva1_lost_set_n]
+set no_start [new_net reva1_no_start]
+set hold_n [new_net reva1_lost_hold_n]
+set next_n [new_net reva1_lost_next_n]
+set next [new_net reva1_lost_next]
+set high [new_net spare_control_high]
+
+rewire $busy_gate A $not_command
+rewire $busy_gate B $not_busy
+rewire $busy_gate Y $busy_command
+rewire $set_gate A $busy_command
+rewire $set_gate B $write
+rewire $set_gate Y $set_n
+rewire $start_gate A $start_record
+rewire $start_gate B $start_snapshot
+rewire $start_gate Y $no_start
+rewire $hold_gate A $lost
+rewire $hold_gate B $no_start
+rewire $hold_gate Y $hold_n
+rewire $next_mux A0 $core_reset
+rewire $next_mux A1 $set_n
+rewire $next_mux S $hold_n
+rewire $next_mux X $next_n
+rewire $next_inverter A $next_n
+rewire $next_inverter Y $next
+
+rewire $tie HI $high
+rewire $flag D $next
+rewire $flag RESET_B $high
+rewire $flag CLK $leaf
+rewire $flag SCE [[$follower findITerm SCE] getNet]
+rewire $flag SCD $chain_in
+rewire $flag Q $lost
+rewire $follower SCD $lost
+
+# READ BACK
+# Each return register's next value is an o2bb2ai whose B2 carries the read data inverted and
+# whose B1 is the access strobe inverted. COMMAND bit 1 takes the flag there when the address is
+# COMMAND, and ID bit 5 (revision field 2) reads 1.
+proc read_data_pin { bit } {
+  set register [instance "u_ring.return_data\\\[$bit\\\]\$_DFFE_PP_"]
+  set driver [[[$register findITerm D] getNet] getFirstOutput]
+  if { $driver eq "NULL" || ![string match *__o2bb2ai_* [[[$driver getInst] getMaster] getName]] } {
+    error "Return register $bit has no o2bb2ai on its next value."
+  }
+  set strobe [[[$driver getInst] findITerm B1] getNet]
+  if { [lsearch -exact $::eco_net(access) [$strobe getName]] < 0
+       || [lindex $::eco_net(access) [expr { [lsearch -exact $::eco_net(access) [$strobe getName]] + 1 }]] != 1 } {
+    error "Return register $bit: B1 is not the inverted access strobe."
+  }
+  return [[$driver getInst] findITerm B2]
+}
+
+set command_pin [read_data_pin 1]
+set command_data [$command_pin getNet]
+set lost_n [new_net reva1_command_lost_n]
+set command_read [new_net reva1_command_read_n]
+rewire $read_inverter A $lost
+rewire $read_inverter Y $lost_n
+rewire $read_mux A0 $lost_n
+rewire $read_mux A1 $command_data
+rewire $read_mux S $not_command
+rewire $read_mux X $command_read
+rewire [$command_pin getInst] B2 $command_read
+
+set identity_pin [read_data_pin 5]
+set identity_data [$identity_pin getNet]
+set identity_mux ""
+set identity_distance 1e18
+lassign [centre_of [$identity_pin getInst]] x y
+foreach inst [$block getInsts] {
+  if { [regexp {^spare_lane[0-9]+_(upper|lower)_[0-9]+$} [$inst getName]] && [[$inst getMaster] getName] eq "sky130_fd_sc_hd__mux2_2" } {
+    lassign [centre_of $inst] mx my
+    set distance [expr { abs($mx - $x) + abs($my - $y) }]
+    if { $distance < $identity_distance } {
+      set identity_mux $inst
+      set identity_distance $distance
+    }
+  }
+}
+regexp {^(spare_lane[0-9]+_(upper|lower))_} [$identity_mux getName] -> identity_group
+set identity_read [new_net reva1_identity_read_n]
+rewire $identity_mux A0 $identity_data
+rewire $identity_mux A1 [$block findNet ${identity_group}_low]
+rewire $identity_mux S $identity
+rewire $identity_mux X $identity_read
+rewire [$identity_pin getInst] B2 $identity_read
+puts [format "Identity bit: %s, %.0f um from the return register" [$identity_mux getName] \
+  [ord::dbu_to_microns [expr { int($identity_distance) }]]]
+
+# GLOBAL ROUTE
+# The changed nets are routed globally here only for timing. Their wiring comes from a session of
+# its own, in which every other net is held.
+set_routing_layers -signal met1-met4 -clock met1-met4
+global_route -start_incremental
+set touched_nets [lsort -unique $touched_nets]
+set changed [open $output/changed_nets.txt w]
+foreach net $touched_nets {
+  if { [$net getWire] ne "NULL" } {
+    odb::dbWire_destroy [$net getWire]
+  }
+  puts $changed [$net getName]
+}
+close $changed
+puts "Spares connected: [llength [lsort -unique $connected]], nets to route: [llength $touched_nets]"
+global_route -end_incremental -congestion_report_file $output/congestion.rpt
+
+# AFTER
+# Changed nets take the global route estimate, and every other net sign-off's extraction again.
+estimate_parasitics -global_routing
+foreach corner {slow fast} variable {SPEF_SLOW SPEF_FAST} {
+  exec python3 [file join [file dirname [info script]] revb_spef.py] --nets $output/changed_nets.txt \
+    $::env($variable) $output/unchanged_$corner.spef
+  read_spef -corner $corner $output/unchanged_$corner.spef
+}
+report_worst after
+# Each changed net's driver and the span of its pins, half the perimeter of their box.
+foreach net $touched_nets {
+  set driver [$net getFirstOutput]
+  if { $driver eq "NULL" } {
+    continue
+  }
+  set xs {}
+  set ys {}
+  foreach iterm [$net getITerms] {
+    lassign [centre_of [$iterm getInst]] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  set span [expr { [tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] }]
+  puts [format "Changed net %-36s from %-26s %-24s pins %3d, span %6.0f um" [$net getName] \
+    [[$driver getInst] getName] [[[$driver getInst] getMaster] getName] [llength $xs] [ord::dbu_to_microns $span]]
+}
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+report_checks -path_delay max -through [get_pins [$flag getName]/D] -fields {cap slew} -digits 3
+report_checks -path_delay max -through [get_pins [$read_mux getName]/X] -fields {cap slew} -digits 3
+report_checks -path_delay max -through [get_pins [$identity_mux getName]/X] -fields {cap slew} -digits 3
+report_checks -path_delay min -through [get_pins [$follower getName]/SCD] -fields {cap slew} -digits 3
+
+# VERDICT
+# Detailed routing starts only from a change whose nets meet timing and add no electrical
+# violation. This session reads the start layout's worst setup path 0.2 ns below sign-off (a
+# result queue path at -0.062 ns), so the whole layout is held to its own start instead.
+set changed_setup 1e9
+set changed_hold 1e9
+foreach net $touched_nets {
+  set driver [$net getFirstOutput]
+  if { $driver eq "NULL" || [$net getSigType] eq "CLOCK" } {
+    continue
+  }
+  set pin [get_pins [[$driver getInst] getName]/[[$driver getMTerm] getName]]
+  set changed_setup [expr { min($changed_setup, [get_property $pin slack_max]) }]
+  set changed_hold [expr { min($changed_hold, [get_property $pin slack_min]) }]
+}
+set verdict [open $output/verdict.txt w]
+puts $verdict [format "changed_setup_slack_ns %.3f" $changed_setup]
+puts $verdict [format "changed_hold_slack_ns %.3f" $changed_hold]
+puts $verdict [format "setup_slack_loss_ns %.3f" \
+  [expr { max(0.0, [dict get $before setup] - [sta::time_sta_ui [sta::worst_slack_cmd max]]) }]]
+puts $verdict "added_slew_violations [expr { [sta::max_slew_violation_count] - [dict get $before slew] }]"
+puts $verdict "added_capacitance_violations [expr { [sta::max_capacitance_violation_count] - [dict get $before capacitance] }]"
+puts $verdict "added_fanout_violations [expr { [sta::max_fanout_violation_count] - [dict get $before fanout] }]"
+close $verdict
+
+# WRITE
+# The route step frees the wires over the cells in this list, which it calls added.
+set file [open $output/added_cells.txt w]
+foreach inst [lsort -unique $connected] {
+  puts $file [$inst getName]
+}
+close $file
+write_def $output/reva1_patched.def
+write_verilog $output/reva1_patched.v

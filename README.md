@@ -12,7 +12,10 @@ ring on its own 25 MHz clock. The block is built flat in sky130hd with twelve
 `sky130_sram_2kbyte_1rw1r_32x512_8` macros. Two revisions are delivered:
 `nozzle_monitor` (revision A) and `nozzle_monitor_revb` (revision B), which
 floors the covariance terms p11 and p22 behind a new control bit and is made
-by an ECO on revision A's routed database.
+by an ECO on revision A's routed database. A third, `nozzle_monitor_reva1`
+(revision A1), is specified as revision A with a command-lost flag made on
+the metal layers alone, but the floorplan's spare cells can't build it, so it
+is not delivered.
 
 ![routed layout](doc/layout.png)
 
@@ -26,6 +29,7 @@ east, lane back ends and the extractor in the central column), drawn by
 | --- | --- | --- | --- | --- |
 | `nozzle_monitor` (A) | r16a, `signoff run --release` | 613b9e2 | SIGNOFF PASS: 30 passed, record included; not applicable: frozen, rebuilt, levels, faults | r15 (equal to r08) |
 | `nozzle_monitor_revb` (B) | r16b, `signoff run --release` | 613b9e2 | SIGNOFF PASS: 31 passed, record included; not applicable: rebuilt, levels, faults | r15 (equal to r13) |
+| `nozzle_monitor_reva1` (A1) | none | none | not released: no layout (run r17) | none: 0 cells added; the trial connected 10 spares and 3 cells and left 14 nets unrouted; all 46 spares are left |
 
 Both revisions were rebuilt from a clean checkout by `make signoff` (run r15,
 d9afb40, 108 minutes), which passed the whole sign-off command on each and the
@@ -121,6 +125,31 @@ trials and the counts. The project's own checks (bench, the floor check's
 failure under forbidden `P_INIT` writes, scan shift, clock report, views)
 pass on it.
 
+Revision A1 does not sign off, and is not delivered. Its ECO
+(eco/reva1_eco.tcl, `make reva1-eco`) connects spares in place on revision
+A's routed database: the whole control group and one lane group's mux2, with
+three cells of revision A rewired and no cell added, moved or resized. Sign-off
+proves that netlist equal to revision A1's RTL, its frozen check passes with
+the base layers, met5 and via4 held, and revision A1's bench (with
+`+test=lost` for the flag) passes. But the control group stands 1.6 mm from
+the register decode that it must take, and no spare can drive such a net:
+the ECO's own timing reads -16.5 ns with 49 slew and 11 capacitance
+violations added, so its judgement (`make reva1-judge`) stops it before
+routing. runs/r17 gives the failing paths, and what would work: ten spares
+(one scan flop, three mux2, two nand2, two nor2, two inverters) within about
+70 um of the decode, a base-layer change with this floorplan. doc/floorplan.rst
+says how the pool would be placed and sized in a later floorplan. Sign-off of
+the connected layout (run r17d) lists its open nets, their missing
+parasitics, the GDS checks and the record in signoff/pending.
+
+The frozen check has one except list for all its keeps, so a move of a
+listed cell passes it: a moved state macro passed revision B's (runs/r17).
+Revision B's and A1's configurations therefore hold `cells_moved` to 0, and
+their faults move a state macro and a spare and require the placement
+compare (`make revb-placement`, `make reva1-placement`) to fail. On the
+rebuilt layouts it finds every macro and cell of revision A in place in
+revision B.
+
 RTL freeze: the RTL is frozen at commit 20612d4. It was frozen first at
 06c10a1; the one change after that adds the first-of-firing marker
 (`sense_first`), because of case 2 of the design review's second reading and
@@ -147,6 +176,9 @@ Open:
   B's (27 and 31) survive. None can be seen at the ports, and sign-off's
   proof runs out of time on them, so no test was added (doc/verification.rst).
 - `make signoff` does not run the own checks' bad inputs; CI runs them.
+- Revision A1 is not built (above and runs/r17), so `make signoff` ends in
+  its judgement and fails, and there is no release 1.1. Revision A1's slack
+  and electrical checks pass only because its 25 changed nets have no wires.
 
 ## Building and testing
 
@@ -161,8 +193,10 @@ Open:
 | `make scan_shift`, `make scan_shift_cut` | gate-level shift through every chain, and its failure on a cut chain |
 | `make clock-report`, `make clock-report-bad` | insertion delay and skew at ss, and the failure on a bad tree |
 | `make equivalence` | equivalence of a netlist with the RTL |
-| `make signoff` | both revisions to GDS, the whole sign-off run on each, their views and the project's own checks |
+| `make signoff` | revisions A and B to GDS and revision A1 to its ECO's judgement, the whole sign-off run on each, their views and the project's own checks |
 | `make revb-finish`, `make revb-checks`, `make revb-signoff` | revision B: patched sources, synthesis, the ECO on revision A's routed database (the function, then the slew mend, each routed with every other wire held) and its GDS; its bench, the floor check's failure when `P_INIT` changes under open windows (`make revb-floor-check-bad`), scan shift and clock report; sign-off without DRC, LVS, power and drop |
+| `make reva1-eco`, `make reva1-judge`, `make reva1-bench`, `make reva1-placement` | revision A1: the nets of revision A's netlist that carry the decode, the spares connected in place with the changed nets' timing at global route, the judgement that refuses routing on a failing change, the bench of its patched sources, and the placement compare |
+| `make revb-placement`, `make revb-placement-bad` | every macro and cell of revision A in place in revision B, and the compare failing on a moved state macro |
 | `make bench-lanes1` | the one-lane testbench (outside sign-off, since it sets the parameter) |
 | `make reset-check`, `make reset-check-bad` | four-state check that no control output is unknown after reset, and its failure without the core reset |
 | `make picture`, `make revb-picture` | the layout picture of the routed design, and revision B's added cells and nets over it |
@@ -171,7 +205,8 @@ Open:
 | `make views`, `make views-check`, `make views-check-bad` | hand-off views of a revision, their check against the layout, and its failure on bad inputs |
 
 Sign-off is the machine's `signoff` command, configured in
-signoff/nozzle_monitor.toml and signoff/nozzle_monitor_revb.toml with the
+signoff/nozzle_monitor.toml, signoff/nozzle_monitor_revb.toml and
+signoff/nozzle_monitor_reva1.toml with the
 locked limits of the specification in signoff/NAME.limits.toml. Open items
 stand in signoff/pending, one row each with its figure. The programs that run
 each step, and their versions, are listed in
@@ -188,9 +223,9 @@ each step, and their versions, are listed in
 | constraints/ | SDC by mode, arranged by clock and interface |
 | flow/ | flow settings and layout hooks |
 | scripts/ | the project's own checks and the picture script |
-| tests/ | the accuracy run, the scan shift bench and bad inputs for the own checks |
+| tests/ | the accuracy run, the scan shift bench, bad inputs for the own checks and sign-off's faults |
 | signoff/ | sign-off configuration, limits and pending list |
 | doc/ | specification, plan, floorplan, clock tree, review, verification, integration notes, hand-off views |
-| eco/ | revision B: patches, the ECO stage and its make include |
+| eco/ | revisions B and A1: patches, the ECO stages and their make includes |
 | runs/ | the table of runs and a record of each run that decided something |
 | tools/ | everything that names a particular tool |
