@@ -236,7 +236,7 @@ signoff: power-sources
 	$(MAKE) --no-print-directory reva1-eco reva1-synth || status=1; \
 	signoff run signoff/$(DESIGN)_reva1.toml --out build/signoff/$(DESIGN)_reva1 -j 10 || status=1; \
 	$(MAKE) --no-print-directory reva1-judge || status=1; \
-	for check in check-floorplan scan_shift clock-report reset-check bench-lanes1 revb-checks reva1-placement views-check; do \
+	for check in check-floorplan scan_shift clock-report reset-check bench-lanes1 revb-checks reva1-placement reva1-scan-shift views-check; do \
 		$(MAKE) --no-print-directory $$check || status=1; \
 	done; \
 	$(MAKE) --no-print-directory views-check VIEWS_DESIGN=$(DESIGN)_revb || status=1; \

@@ -5,7 +5,7 @@ REVA1_PATCHES = eco/reva1_rtl.patch eco/reva1_model.patch eco/reva1_bench.patch
 REVA1_DESIGN_JSON = $(REVA1)/design.json
 REVA1_STAMP = $(REVA1_SOURCES)/.patched
 
-.PHONY: reva1-sources reva1-patches reva1-synth reva1-bench reva1-bench-one reva1-eco reva1-placement reva1-judge reva1-route reva1-finish reva1-trial-signoff reva1-signoff
+.PHONY: reva1-sources reva1-patches reva1-synth reva1-bench reva1-bench-one reva1-eco reva1-placement reva1-scan-shift reva1-judge reva1-route reva1-finish reva1-trial-signoff reva1-signoff
 
 reva1-sources: $(REVA1_STAMP) $(REVA1_DESIGN_JSON)
 
@@ -65,6 +65,10 @@ $(REVA1_ECO)/reva1_patched.def: $(REVA1_ECO)/nets.tcl $(REVA_ODB) eco/reva1_eco.
 # every macro and cell of revision A is compared with the ECO's layout, fill and decap aside.
 reva1-placement:
 	python3 eco/compare_placement.py $(FINAL_DEF) $(REVA1_ECO)/reva1_patched.def
+
+# The scan shift runs through the chain that the flag joins, on the ECO's connected layout.
+reva1-scan-shift: $(REVA1_ECO)/reva1_patched.def
+	$(MAKE) --no-print-directory scan_shift BUILD=$(REVA1_BUILD) SCAN_LAYOUT=$(REVA1_ECO)/reva1_patched.odb
 
 # The changed nets are routed only from a change that meets timing and the electrical limits in
 # the ECO's own timing, since detailed routing can only lengthen them.

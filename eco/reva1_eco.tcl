@@ -364,3 +364,4 @@ foreach inst [lsort -unique $connected] {
 close $file
 write_def $output/reva1_patched.def
 write_verilog $output/reva1_patched.v
+write_db $output/reva1_patched.odb

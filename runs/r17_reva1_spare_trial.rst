@@ -47,7 +47,11 @@ spare_lane1_upper_0   mux2      ``ID`` bit 5 (revision field 2) of the read data
 Sign-off proves the connected netlist equal to revision A1's synthesized RTL
 and to its RTL (run r17b, equiv and rtl pass, with the RTL's flag register
 matched to the spare flop). The function is right, and only distance is
-wrong.
+wrong. The scan shift on the connected layout (``make reva1-scan-shift``)
+passes, with the flag at the head of chain 2::
+
+    Chain 2: 1745 flops, 1761 bits checked, 0 wrong.
+    Scan shift PASSED: 8 chains, 1761 bits each.
 
 Why it fails
 ------------

@@ -30,7 +30,7 @@ except = [
   "_118143_",
   "g_lane[1].u_lane.s6_p11[19]$_DFF_P_",
 ]
-reason = "the revision A1 ECO: spare_control_0 to 7 are the flag's next-value gates and the read-back of COMMAND bit 1, spare_control_8 the flag's register (a new sink on the clock leaf of lane 1's write registers) and spare_lane1_upper_0 the read-back of ID bit 5; _120519_ and _118143_ are the next-value gates of the return registers of bits 1 and 5, which take the read-back on B2, and the scan flop g_lane[1].u_lane.s6_p11[19] takes the flag on its scan input"
+reason = "the revision A1 ECO: spare_control_0 to 7 are the flag's next-value gates and the read-back of COMMAND bit 1, spare_control_8 the flag's register (a new sink on the clock leaf of lane 1's write registers, at the head of scan chain 2) and spare_lane1_upper_0 the read-back of ID bit 5; _120519_ and _118143_ are the next-value gates of the return registers of bits 1 and 5, which take the read-back on B2, and the scan flop g_lane[1].u_lane.s6_p11[19] takes the flag on its scan input"
 
 [[goal]]
 figure = "cells_added"

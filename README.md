@@ -195,7 +195,7 @@ Open:
 | `make equivalence` | equivalence of a netlist with the RTL |
 | `make signoff` | revisions A and B to GDS and revision A1 to its ECO's judgement, the whole sign-off run on each, their views and the project's own checks |
 | `make revb-finish`, `make revb-checks`, `make revb-signoff` | revision B: patched sources, synthesis, the ECO on revision A's routed database (the function, then the slew mend, each routed with every other wire held) and its GDS; its bench, the floor check's failure when `P_INIT` changes under open windows (`make revb-floor-check-bad`), scan shift and clock report; sign-off without DRC, LVS, power and drop |
-| `make reva1-eco`, `make reva1-judge`, `make reva1-bench`, `make reva1-placement` | revision A1: the nets of revision A's netlist that carry the decode, the spares connected in place with the changed nets' timing at global route, the judgement that refuses routing on a failing change, the bench of its patched sources, and the placement compare |
+| `make reva1-eco`, `make reva1-judge`, `make reva1-bench`, `make reva1-placement`, `make reva1-scan-shift` | revision A1: the nets of revision A's netlist that carry the decode, the spares connected in place with the changed nets' timing at global route, the judgement that refuses routing on a failing change, the bench of its patched sources, the placement compare, and the scan shift through the chain that the flag joins |
 | `make revb-placement`, `make revb-placement-bad` | every macro and cell of revision A in place in revision B, and the compare failing on a moved state macro |
 | `make bench-lanes1` | the one-lane testbench (outside sign-off, since it sets the parameter) |
 | `make reset-check`, `make reset-check-bad` | four-state check that no control output is unknown after reset, and its failure without the core reset |
