@@ -176,7 +176,13 @@ of 12 in place``. On the rebuilt layouts the compare reads::
     cells: 155493 of 155493 in place
 
 where cells are every component of revision A other than macros, fill and
-decap. Revision B's ECO left 102,617 of them FIXED that revision A had as
+decap. The whole sign-off of revision B with the new goal and fault (run
+r17e) passes::
+
+    PASS  goals        5 of 5 items passed
+    PASS  faults       1 of 1 items passed
+    PASS  record       21 of 21 items passed
+    SIGNOFF PASS nozzle_monitor_revb: 32 passed; not applicable: rebuilt, levels Revision B's ECO left 102,617 of them FIXED that revision A had as
 PLACED, which neither check counts as a move.
 
 The bench

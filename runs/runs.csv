@@ -54,3 +54,4 @@ r17,2026-12-24,f176c18 with the uncommitted A1 ECO stage (layout of r17a),revisi
 r17b,2026-12-24,f176c18 with the uncommitted A1 configuration (connected layout of r17),revision A1 trial (--only design frozen goals equiv rtl structure crossings): all pass but goals (no bench figures in the run); cells added/removed/resized/moved 0; nets rerouted 14,,,,,,,
 r17c,2026-12-24,bb664df (revision B rebuilt in the working build; equal counts to r13),revision B faults: a moved state macro passes frozen; with the placement compare as the fault's command it is caught,,,,,,,
 r17d,2026-12-24,f176c18 with the uncommitted A1 configuration (connected layout of r17),revision A1 whole sign-off: FAIL (27 passed; routing opens, parasitics, drc, lvs and record fail on the unrouted nets and the missing GDS); bench, equiv, rtl, frozen, goals, faults pass,,,,,,,
+r17e,2026-12-24,bb664df (revision B rebuilt in the working build),revision B whole sign-off with the cells_moved goal and the moved-macro fault: PASS (32 checks; faults 1 of 1; record 21 of 21 compared),0.146,0.000,0.078,0,0,7497238,

@@ -29,7 +29,7 @@ east, lane back ends and the extractor in the central column), drawn by
 | --- | --- | --- | --- | --- |
 | `nozzle_monitor` (A) | r16a, `signoff run --release` | 613b9e2 | SIGNOFF PASS: 30 passed, record included; not applicable: frozen, rebuilt, levels, faults | r15 (equal to r08) |
 | `nozzle_monitor_revb` (B) | r16b, `signoff run --release` | 613b9e2 | SIGNOFF PASS: 31 passed, record included; not applicable: rebuilt, levels, faults | r15 (equal to r13) |
-| `nozzle_monitor_reva1` (A1) | none | none | not released: no layout (run r17) | none: 0 cells added; the trial connected 10 spares and 3 cells and left 14 nets unrouted; all 46 spares are left |
+| `nozzle_monitor_reva1` (A1) | none | none | not released: no layout (run r17) | none: 0 cells added; the trial connected 10 spares, rewired 3 cells and left 25 nets unrouted (14 of them revision A's); all 46 spares are left |
 
 Both revisions were rebuilt from a clean checkout by `make signoff` (run r15,
 d9afb40, 108 minutes), which passed the whole sign-off command on each and the
@@ -38,6 +38,10 @@ clone at 613b9e2, whose one commit after d9afb40 touches no file that sign-off
 reads. The rebuilt DEFs and netlists equal, byte for byte, those of runs r08
 and r13, so the tables below give each revision's targets against the
 results of the runs that first built them.
+
+On a new machine both were rebuilt again from an empty build folder and pass
+the whole sign-off command with the same figures (runs r17a and r17e,
+revision B's configuration now with a goal and a fault more).
 
 ## Targets and results
 
@@ -148,7 +152,8 @@ Revision B's and A1's configurations therefore hold `cells_moved` to 0, and
 their faults move a state macro and a spare and require the placement
 compare (`make revb-placement`, `make reva1-placement`) to fail. On the
 rebuilt layouts it finds every macro and cell of revision A in place in
-revision B.
+revision B, and revision B passes the whole sign-off command with the goal
+and the fault (run r17e on bb664df: SIGNOFF PASS, 32 checks).
 
 RTL freeze: the RTL is frozen at commit 20612d4. It was frozen first at
 06c10a1; the one change after that adds the first-of-firing marker
