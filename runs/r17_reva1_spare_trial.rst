@@ -132,7 +132,11 @@ ECO's connected layout (run r17d, before the pending rows were written)::
 Bench (16 of 16), coverage, mutants, gatesim, equiv, rtl, frozen, goals and
 faults pass. Slack and electrical pass only because the 25 changed nets have
 no wires and so no load; the ECO's global-route timing above is the one that
-counts. The five failing checks are listed in signoff/pending with this run.
+counts. The five failing checks are listed in signoff/pending with this run, and
+the same command then reads (run r17f)::
+
+    SIGNOFF OPEN nozzle_monitor_reva1 (not signed off): 27 passed; open:
+    routing, drc, lvs, parasitics, record; not applicable: rebuilt, levels
 
 The frozen check and its fault
 ------------------------------

@@ -55,3 +55,4 @@ r17b,2026-12-24,f176c18 with the uncommitted A1 configuration (connected layout 
 r17c,2026-12-24,bb664df (revision B rebuilt in the working build; equal counts to r13),revision B faults: a moved state macro passes frozen; with the placement compare as the fault's command it is caught,,,,,,,
 r17d,2026-12-24,f176c18 with the uncommitted A1 configuration (connected layout of r17),revision A1 whole sign-off: FAIL (27 passed; routing opens, parasitics, drc, lvs and record fail on the unrouted nets and the missing GDS); bench, equiv, rtl, frozen, goals, faults pass,,,,,,,
 r17e,2026-12-24,bb664df (revision B rebuilt in the working build),revision B whole sign-off with the cells_moved goal and the moved-macro fault: PASS (32 checks; faults 1 of 1; record 21 of 21 compared),0.146,0.000,0.078,0,0,7497238,
+r17f,2026-12-24,c0f0aa9 (working build; connected layout of r17),revision A1 whole sign-off with its pending rows: OPEN (27 passed; open: routing, drc, lvs, parasitics, record),,,,,,,

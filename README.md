@@ -29,7 +29,7 @@ east, lane back ends and the extractor in the central column), drawn by
 | --- | --- | --- | --- | --- |
 | `nozzle_monitor` (A) | r16a, `signoff run --release` | 613b9e2 | SIGNOFF PASS: 30 passed, record included; not applicable: frozen, rebuilt, levels, faults | r15 (equal to r08) |
 | `nozzle_monitor_revb` (B) | r16b, `signoff run --release` | 613b9e2 | SIGNOFF PASS: 31 passed, record included; not applicable: rebuilt, levels, faults | r15 (equal to r13) |
-| `nozzle_monitor_reva1` (A1) | none | none | not released: no layout (run r17) | none: 0 cells added; the trial connected 10 spares, rewired 3 cells and left 25 nets unrouted (14 of them revision A's); all 46 spares are left |
+| `nozzle_monitor_reva1` (A1) | none | none | not released: no layout (run r17); SIGNOFF OPEN on the connected layout (r17f, c0f0aa9) | none: 0 cells added; the trial connected 10 spares, rewired 3 cells and left 25 nets unrouted (14 of them revision A's); all 46 spares are left |
 
 Both revisions were rebuilt from a clean checkout by `make signoff` (run r15,
 d9afb40, 108 minutes), which passed the whole sign-off command on each and the
@@ -143,8 +143,8 @@ routing. runs/r17 gives the failing paths, and what would work: ten spares
 (one scan flop, three mux2, two nand2, two nor2, two inverters) within about
 70 um of the decode, a base-layer change with this floorplan. doc/floorplan.rst
 says how the pool would be placed and sized in a later floorplan. Sign-off of
-the connected layout (run r17d) lists its open nets, their missing
-parasitics, the GDS checks and the record in signoff/pending.
+the connected layout is SIGNOFF OPEN (run r17f): its open nets, their missing
+parasitics, the GDS checks and the record stand in signoff/pending.
 
 The frozen check has one except list for all its keeps, so a move of a
 listed cell passes it: a moved state macro passed revision B's (runs/r17).
