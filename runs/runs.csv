@@ -56,3 +56,5 @@ r17c,2026-12-24,bb664df (revision B rebuilt in the working build; equal counts t
 r17d,2026-12-24,f176c18 with the uncommitted A1 configuration (connected layout of r17),revision A1 whole sign-off: FAIL (27 passed; routing opens, parasitics, drc, lvs and record fail on the unrouted nets and the missing GDS); bench, equiv, rtl, frozen, goals, faults pass,,,,,,,
 r17e,2026-12-24,bb664df (revision B rebuilt in the working build),revision B whole sign-off with the cells_moved goal and the moved-macro fault: PASS (32 checks; faults 1 of 1; record 21 of 21 compared),0.146,0.000,0.078,0,0,7497238,
 r17f,2026-12-24,c0f0aa9 (working build; connected layout of r17),revision A1 whole sign-off with its pending rows: OPEN (27 passed; open: routing, drc, lvs, parasitics, record),,,,,,,
+r17g,2026-12-24,61a809f (clean clone; empty HOME),CI (.ci/run): 16 of 16 steps pass in 24.4 min,,,,,,,
+r17h,2026-12-24,61a809f (working build; layout of r17e),revision B's own checks (make revb-checks): 12 bench runs pass; floor check fires; scan shift passes; clock report 3.297/0.546 ns on A and 3.403/0.529 ns on B; placement compare 12 of 12 macros and 155493 cells in place,,,,,,,
