@@ -5,7 +5,7 @@ REVA1_PATCHES = eco/reva1_rtl.patch eco/reva1_model.patch eco/reva1_bench.patch
 REVA1_DESIGN_JSON = $(REVA1)/design.json
 REVA1_STAMP = $(REVA1_SOURCES)/.patched
 
-.PHONY: reva1-sources reva1-patches reva1-synth reva1-bench reva1-bench-one reva1-eco reva1-placement reva1-scan-shift reva1-judge reva1-route reva1-finish reva1-trial-signoff reva1-signoff
+.PHONY: reva1-sources reva1-patches reva1-synth reva1-bench reva1-bench-one reva1-eco reva1-placement reva1-scan-shift reva1-judge reva1-route reva1-finish
 
 reva1-sources: $(REVA1_STAMP) $(REVA1_DESIGN_JSON)
 
@@ -20,7 +20,6 @@ reva1-patches:
 
 # SYNTHESIS
 REVA1_BUILD = $(REVA1)/flow
-REVA1_SYNTH_NETLIST = $(REVA1_BUILD)/synth/$(DESIGN).v
 
 reva1-synth: reva1-sources
 	$(MAKE) --no-print-directory synth DESIGN_JSON=$(REVA1_DESIGN_JSON) BUILD=$(REVA1_BUILD)
@@ -55,7 +54,7 @@ $(REVA1_ECO)/nets.tcl: $(REVA_ODB) eco/reva1_nets.py
 
 reva1-eco: $(REVA1_ECO)/reva1_patched.def
 
-$(REVA1_ECO)/reva1_patched.def: $(REVA1_ECO)/nets.tcl $(REVA_ODB) eco/reva1_eco.tcl eco/revb_spef.py $(SRAM_LIB) $(SRAM_LEF)
+$(REVA1_ECO)/reva1_patched.def: $(REVA1_ECO)/nets.tcl $(REVA_ODB) eco/reva1_eco.tcl eco/revb_place.tcl eco/revb_spef.py $(SRAM_LIB) $(SRAM_LEF)
 	ODB=$(REVA_ODB) ECO_RESULTS=$(REVA1_ECO) ECO_NETS=$< \
 		SPEF_SLOW=$(REVA_PARASITICS)/ss_100C_1v60.spef SPEF_FAST=$(REVA_PARASITICS)/ff_n40C_1v95.spef \
 		$(TIMING_SCRIPT) eco/reva1_eco.tcl > $(REVA1_ECO)/eco.log 2>&1; \

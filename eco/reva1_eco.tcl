@@ -9,18 +9,14 @@ source $::env(PARASITICS)
 set_thread_count 4
 set output $::env(ECO_RESULTS)
 file mkdir $output
-read_spef -corner slow $::env(SPEF_SLOW)
-read_spef -corner fast $::env(SPEF_FAST)
+source [file join [file dirname [info script]] revb_place.tcl]
+read_signoff_parasitics
 source $::env(ECO_NETS)
 
 set block [ord::get_db_block]
 set touched_nets {}
 set connected {}
 
-proc report_worst { label } {
-  puts [format "Worst slack %s: setup %.3f ns, hold %.3f ns" $label \
-    [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]]]
-}
 report_worst before
 report_checks -path_delay max -format end -group_path_count 3
 set before [dict create setup [sta::time_sta_ui [sta::worst_slack_cmd max]] \
@@ -40,12 +36,26 @@ proc centre_of { inst } {
   return [list [expr { ([$box xMin] + [$box xMax]) / 2 }] [expr { ([$box yMin] + [$box yMax]) / 2 }]]
 }
 
+# The instance of a list nearest a point, and its distance.
+proc nearest { instances x y } {
+  set best ""
+  set best_distance 1e18
+  foreach inst $instances {
+    lassign [centre_of $inst] ix iy
+    set distance [expr { abs($ix - $x) + abs($iy - $y) }]
+    if { $distance < $best_distance } {
+      set best $inst
+      set best_distance $distance
+    }
+  }
+  return [list $best $best_distance]
+}
+
 # The net of the finder's list for a function, in the polarity asked for, whose driver is a gate
 # nearest the point given. A register's own output is left out, since the RTL's signal may be a
 # gate after it (the core reset passes the scan multiplexer).
 proc function_net { key inverted x y } {
-  set best ""
-  set best_distance 1e18
+  set net_of [dict create]
   foreach { name polarity } $::eco_net($key) {
     if { $polarity != $inverted } {
       continue
@@ -55,22 +65,18 @@ proc function_net { key inverted x y } {
       error "Net $name of $key is not in the layout."
     }
     set driver [$net getFirstOutput]
-    if { $driver eq "NULL" || [regexp {__s?e?df} [[[$driver getInst] getMaster] getName]] } {
-      continue
-    }
-    lassign [centre_of [$driver getInst]] dx dy
-    set distance [expr { abs($dx - $x) + abs($dy - $y) }]
-    if { $distance < $best_distance } {
-      set best $net
-      set best_distance $distance
+    if { $driver ne "NULL" && ![regexp {__s?e?df} [[[$driver getInst] getMaster] getName]] } {
+      dict set net_of [$driver getInst] $net
     }
   }
-  if { $best eq "" } {
+  lassign [nearest [dict keys $net_of] $x $y] driver distance
+  if { $driver eq "" } {
     error "No net for $key with inversion $inverted."
   }
+  set net [dict get $net_of $driver]
   puts [format "Net for %s%s: %s, driven %.0f um from the spares" [expr { $inverted ? "not " : "" }] $key \
-    [$best getName] [ord::dbu_to_microns [expr { int($best_distance) }]]]
-  return $best
+    [$net getName] [ord::dbu_to_microns [expr { int($distance) }]]]
+  return $net
 }
 
 # Connect a pin to a net, taking it off the net it had. Both nets are rerouted.
@@ -145,24 +151,16 @@ proc clock_root { net } {
   }
 }
 
-set follower ""
-set follower_distance 1e18
+set scan_flops {}
 foreach inst [$block getInsts] {
   if { [string match spare_* [$inst getName]] || ![regexp {__sdf[a-z]+_[0-9]+$} [[$inst getMaster] getName]] } {
     continue
   }
-  lassign [centre_of $inst] x y
-  set distance [expr { abs($x - $spare_x) + abs($y - $spare_y) }]
-  if { $distance >= $follower_distance } {
-    continue
+  if { [clock_root [[$inst findITerm CLK] getNet]] eq {clk 0} } {
+    lappend scan_flops $inst
   }
-  lassign [clock_root [[$inst findITerm CLK] getNet]] root gated
-  if { $root ne "clk" || $gated } {
-    continue
-  }
-  set follower $inst
-  set follower_distance $distance
 }
+lassign [nearest $scan_flops $spare_x $spare_y] follower follower_distance
 if { $follower eq "" } {
   error "No scan flop on an ungated leaf of clk."
 }
@@ -237,8 +235,8 @@ proc read_data_pin { bit } {
     error "Return register $bit has no o2bb2ai on its next value."
   }
   set strobe [[[$driver getInst] findITerm B1] getNet]
-  if { [lsearch -exact $::eco_net(access) [$strobe getName]] < 0
-       || [lindex $::eco_net(access) [expr { [lsearch -exact $::eco_net(access) [$strobe getName]] + 1 }]] != 1 } {
+  set found [lsearch -exact $::eco_net(access) [$strobe getName]]
+  if { $found < 0 || [lindex $::eco_net(access) [expr { $found + 1 }]] != 1 } {
     error "Return register $bit: B1 is not the inverted access strobe."
   }
   return [[$driver getInst] findITerm B2]
@@ -258,19 +256,13 @@ rewire [$command_pin getInst] B2 $command_read
 
 set identity_pin [read_data_pin 5]
 set identity_data [$identity_pin getNet]
-set identity_mux ""
-set identity_distance 1e18
-lassign [centre_of [$identity_pin getInst]] x y
+set lane_muxes {}
 foreach inst [$block getInsts] {
   if { [regexp {^spare_lane[0-9]+_(upper|lower)_[0-9]+$} [$inst getName]] && [[$inst getMaster] getName] eq "sky130_fd_sc_hd__mux2_2" } {
-    lassign [centre_of $inst] mx my
-    set distance [expr { abs($mx - $x) + abs($my - $y) }]
-    if { $distance < $identity_distance } {
-      set identity_mux $inst
-      set identity_distance $distance
-    }
+    lappend lane_muxes $inst
   }
 }
+lassign [nearest $lane_muxes {*}[centre_of [$identity_pin getInst]]] identity_mux identity_distance
 regexp {^(spare_lane[0-9]+_(upper|lower))_} [$identity_mux getName] -> identity_group
 set identity_read [new_net reva1_identity_read_n]
 rewire $identity_mux A0 $identity_data
@@ -299,13 +291,7 @@ puts "Spares connected: [llength [lsort -unique $connected]], nets to route: [ll
 global_route -end_incremental -congestion_report_file $output/congestion.rpt
 
 # AFTER
-# Changed nets take the global route estimate, and every other net sign-off's extraction again.
-estimate_parasitics -global_routing
-foreach corner {slow fast} variable {SPEF_SLOW SPEF_FAST} {
-  exec python3 [file join [file dirname [info script]] revb_spef.py] --nets $output/changed_nets.txt \
-    $::env($variable) $output/unchanged_$corner.spef
-  read_spef -corner $corner $output/unchanged_$corner.spef
-}
+read_unchanged_parasitics $output
 report_worst after
 # Each changed net's driver and the span of its pins, half the perimeter of their box.
 foreach net $touched_nets {

@@ -11,13 +11,6 @@ set output $::env(ECO_RESULTS)
 file mkdir $output
 source [file join [file dirname [info script]] revb_place.tcl]
 
-# Timing reads sign-off's own extraction of the start layout, one file for each corner. An
-# extraction inside this session (extract_parasitics) annotates neither corner, and its hold
-# read -0.058 ns where sign-off read +0.087 ns.
-proc read_signoff_parasitics {} {
-  read_spef -corner slow $::env(SPEF_SLOW)
-  read_spef -corner fast $::env(SPEF_FAST)
-}
 read_signoff_parasitics
 
 set block [ord::get_db_block]
@@ -98,10 +91,6 @@ foreach lane $lanes {
 }
 
 # BEFORE
-proc report_worst { label } {
-  puts [format "Worst slack %s: setup %.3f ns, hold %.3f ns" $label \
-    [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]]]
-}
 report_s6 before
 report_worst before
 
@@ -750,14 +739,7 @@ puts "Wires destroyed on $destroyed nets, [llength [lsort -unique $touched_nets]
 global_route -end_incremental -congestion_report_file $output/congestion.rpt
 
 # AFTER
-# New nets and nets whose pins changed take the global route estimate, and every other net
-# sign-off's extraction again, from copies of it without the changed nets.
-estimate_parasitics -global_routing
-foreach corner {slow fast} variable {SPEF_SLOW SPEF_FAST} {
-  exec python3 [file join [file dirname [info script]] revb_spef.py] --nets $output/changed_nets.txt \
-    $::env($variable) $output/unchanged_$corner.spef
-  read_spef -corner $corner $output/unchanged_$corner.spef
-}
+read_unchanged_parasitics $output
 # The floor's two-cycle paths are constrained once its cells exist.
 read_sdc $::env(REVISION_SDC)
 report_s6 after

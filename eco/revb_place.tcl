@@ -1,5 +1,6 @@
-# PLACEMENT AND SUPPLIES OF NEW CELLS
-# Procedures shared by both stages of the revision B ECO and by its fill step.
+# PLACEMENT, SUPPLIES AND TIMING OF AN ECO
+# Procedures shared by the ECO stages of revisions B and A1 and by their last steps.
+set ::eco_scripts [file dirname [info script]]
 
 # The kit's and the macro's LEFs and a DEF of the layout, in a session of four threads.
 proc read_layout { def } {
@@ -115,4 +116,28 @@ proc connect_supplies {} {
   add_global_connection -net VSS -pin_pattern {^VGND$} -ground
   add_global_connection -net VSS -pin_pattern {^VNB$}
   global_connect
+}
+
+# Timing reads sign-off's own extraction of the start layout, one file for each corner. An
+# extraction inside this session (extract_parasitics) annotates neither corner, and its hold
+# read -0.058 ns where sign-off read +0.087 ns.
+proc read_signoff_parasitics {} {
+  read_spef -corner slow $::env(SPEF_SLOW)
+  read_spef -corner fast $::env(SPEF_FAST)
+}
+
+# After the changed nets' global route, they take its estimate, and every other net sign-off's
+# extraction again, from copies of it without the changed nets listed in the folder given.
+proc read_unchanged_parasitics { output } {
+  estimate_parasitics -global_routing
+  foreach corner {slow fast} variable {SPEF_SLOW SPEF_FAST} {
+    exec python3 [file join $::eco_scripts revb_spef.py] --nets $output/changed_nets.txt \
+      $::env($variable) $output/unchanged_$corner.spef
+    read_spef -corner $corner $output/unchanged_$corner.spef
+  }
+}
+
+proc report_worst { label } {
+  puts [format "Worst slack %s: setup %.3f ns, hold %.3f ns" $label \
+    [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]]]
 }
