@@ -58,3 +58,8 @@ r17e,2026-12-24,bb664df (revision B rebuilt in the working build),revision B who
 r17f,2026-12-24,c0f0aa9 (working build; connected layout of r17),revision A1 whole sign-off with its pending rows: OPEN (27 passed; open: routing, drc, lvs, parasitics, record),,,,,,,
 r17g,2026-12-24,61a809f (clean clone; empty HOME),CI (.ci/run): 16 of 16 steps pass in 24.4 min,,,,,,,
 r17h,2026-12-24,61a809f (working build; layout of r17e),revision B's own checks (make revb-checks): 12 bench runs pass; floor check fires; scan shift passes; clock report 3.297/0.546 ns on A and 3.403/0.529 ns on B; placement compare 12 of 12 macros and 155493 cells in place,,,,,,,
+r17a2,2026-12-24,a63ebfe (working build; layout of r17a),revision A whole sign-off again: PASS (30 checks); started by mistake through make -n signoff (its recipe calls make) and its chain stopped after this step,0.173,0.000,0.078,0,0,7497238,102932
+r17e0,2026-12-24,bb664df (working build),revision B whole sign-off: killed after 21 min (frozen and equiv had passed) when memory ran out with three sign-off runs side by side; rerun alone as r17e,,,,,,,
+r17c2,2026-12-24,bb664df (working build),revision B faults with the fault aimed at goals:cells_moved: ERROR (sign-off takes no fault on goals); changed to the placement compare's command for r17c,,,,,,,
+r17i,2026-12-24,f176c18 with the uncommitted A1 patches (build/reva1_tb),revision A1 bench work: 12 runs of A1's list pass; --only design bench coverage mutants PASS (98.99% lines; 98.54% branches; 28 of 30 and 20 of 20); a model that sets the flag only for codes 1 to 4 fails +test=lost (167 mismatches); 15 hand-made flag mutants caught,,,,,,,
+r17j,2026-12-24,0721137 (working build),ECO stages rerun after the shared procedures: revision B's patched DEF and revision A1's patched DEF byte for byte as before; A1 verdict unchanged,,,,,,,
