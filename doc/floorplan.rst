@@ -152,8 +152,8 @@ Spare pool
 
 The pool holds 46 cells in five groups, with a tie cell in each. Revision B
 took one inverter from each of two lane groups to carry its clamp enable.
-Revision A1 takes none, because its trial (runs/r17) showed that the pool
-can't build it. So every released layout holds the cells below.
+Revision A1 takes none of them, because its trial (runs/r17) showed that this
+pool can't build it.
 
 =====================  ==============  ======================================  ==========  ====
 group                  place (um)      cells                                   revision B  left
@@ -176,23 +176,138 @@ pF for an inv_2) or any of the decode's gates can drive. The start strobe of
 the snapshot comes from a nor4_1 with 17 fF left below its 20 fF limit, so
 a spare that takes it must stand within about 70 um of it.
 
-For a later revision of the floorplan we would size and spread the pool so:
+Revision A1's pool
+~~~~~~~~~~~~~~~~~~
 
-- Place each group after a first placement, beside the logic it serves (the
-  register decode and the return registers for a register change, the write
-  registers for a lane change), not where the plan expects that logic. The
-  floorplan check then holds every group within 100 um of its logic.
-- Size a group for the largest change it is kept for, plus one gate of each
-  kind. Revision A1 needs one scan flop, three mux2, two nand2, two nor2 and
-  two inverters in one place, so the control group falls one mux2 short even
-  where it stands near its logic.
-- Add small groups (a scan flop, two mux2, two nand2, two nor2, two
-  inverters, an a21oi and two buf_4 as repeaters) on a pitch of about 400 um
-  over the cell areas of the central column and the middle band, about 20
-  groups and 250 cells, or 0.3% of the placed cells. Such a grid serves
-  changes whose inputs come from registers or strong gates, which drive
-  0.1 pF or more (about 500 um of wire). A net from a weak gate, such as the
-  snapshot strobe, still needs a group beside its logic.
+Revision A1 gets new base layers: a second pool is added to revision A's
+routed layout by a stage of its own, and the command-lost flag is then made
+from it on met1 to met4 alone. Revision A's pool stays as it is. The rules
+are those that the trial taught.
+
+- A group is placed after placement, beside the logic that it serves, and
+  that logic is found by query on the routed layout.
+- A group is sized for the largest change it is kept for, plus one cell of
+  each kind it holds.
+- Small groups with repeaters cover the rest of the cell area on a pitch of
+  about 400 um, for changes whose nets are not known yet.
+
+Groups
+^^^^^^
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 60 10
+
+   * - group
+     - placed at the centroid of
+     - count
+   * - ``spare_register``
+     - the return registers (``u_ring.return_data``) and the register decode (the cells that read the transfer buffer's address)
+     - 1
+   * - ``spare_lane<L>_<field>``
+     - a field of lane L's write register (``s6_*``) of 8 bits or more; fields whose centroids lie within 200 um of each other share one group
+     - 8
+   * - ``spare_result``
+     - the registers that drive the ``result_`` ports
+     - 1
+   * - ``spare_descriptor``
+     - the registers that the ``desc_`` ports feed
+     - 1
+   * - ``spare_grid<i>_<j>``
+     - a point of a 400 um grid over the core, moved to the nearest row outside the macros and their keep-outs; none where another group stands within 200 um
+     - about 30
+
+On revision A's layout the write-register fields fall into four places for
+each lane: p11 by word 1, p12 and p22 by word 2, a1 and a2 in the read band,
+and x1, x2, the address and the nozzle in the central column.
+
+====================  =====  ================================================================
+make-up               cells  kinds
+====================  =====  ================================================================
+register              19     2 sdfrtp_1, 4 mux2_2, 3 nand2_2, 3 nor2_2, 3 inv_2, xnor2_2,
+                             a21oi_2, o21ai_2, buf_4
+lane and interface    18     2 sdfrtp_1, 3 mux2_2, 2 nand2_2, 2 nor2_2, 2 inv_2, 2 xnor2_2,
+                             2 a21oi_2, 2 o21ai_2, buf_4
+grid                  12     sdfrtp_1, 2 mux2_2, 2 nand2_2, 2 nor2_2, 2 inv_2, a21oi_2,
+                             2 buf_4
+====================  =====  ================================================================
+
+Every group also holds one conb_1. The sizes come from the changes that each
+group is kept for.
+
+- The register group serves a register change. The largest known is revision
+  A1's flag with its read-back: one scan flop, three mux2, two nand2, two nor2
+  and two inverters. One of each kind is added to that.
+- A lane or interface group serves a condition on one field: a four-bit
+  compare (two xnor2, an a21oi and an o21ai), a flop, two mux2, a nand2, a
+  nor2 and an inverter. That is revision A's lane group, and one of each kind
+  is added to it.
+- A grid group serves a small change far from any logic group, and its two
+  buf_4 repeat a net that must cross to it.
+
+With about 40 groups the pool adds about 600 cells with its ties, about 0.6%
+of revision A's 102,932 placed cells (0.4% counting the 52,561 tap cells).
+The grid is the largest part, and its pitch sets the count.
+
+Sites
+^^^^^
+
+- A spare takes free sites, nearest its group's target first and at most
+  60 um from it. Fill is removed under it, and no other cell moves.
+- The cell's box must be clear of every met1 shape of the held routing (wires
+  and vias), and of clock wires on met1 and below, so that the tie net can
+  reach each of its pins with every other wire held. A site under such a
+  shape is skipped.
+- Fill goes back into the sites that the pool left free.
+
+Ties and flops
+^^^^^^^^^^^^^^
+
+- The conb_1 stands at the group's target. Its LO ties every input of the
+  group and its HI stays open for a change.
+- A spare flop's CLK, RESET_B, D, SCD and SCE are tied low, so it holds 0 and
+  the clock tree keeps every leaf and its skew as built. A change connects
+  CLK to the nearest ungated leaf of ``clk``, RESET_B to the tie's HI, and
+  SCD and SCE ahead of the nearest scan flop on that leaf, whose chain it
+  joins.
+- Gates are dont_touch. The pool is inert, so revision A's slack stands, and
+  the stage is held to it within 10 ps at ss and ff.
+
+Reach
+^^^^^
+
+A change through a group must keep each new net within its driver's load.
+Routed wire in this block carries about 0.17 fF/um at ss (0.27 pF over
+1.6 mm in the trial), and we allow half of a spare's limit, to leave room
+for slew and timing.
+
+========  ==================  ====================
+kind      limit at ss (pF)    wire at half (um)
+========  ==================  ====================
+buf_4     0.353               1,000
+inv_2     0.210               600
+mux2_2    0.187               550
+nand2_2   0.184               540
+sdfrtp_1  0.115               340
+nor2_2    0.086               250
+xnor2_2   0.076               220
+========  ==================  ====================
+
+A net that a change takes from the design loads its driver with the spare's
+input (1.5 to 8.7 fF) and the wire. From a weak gate that is the tighter
+bound: the snapshot strobe's nor4_1, with 17 fF left, takes a nand2_2 or
+nor2_2 input within about 70 um. Each function of a change therefore takes
+the spare of its kind nearest the drivers of its inputs. A grid point is
+never more than 400 um from a grid group, so a net between groups needs at
+most one buf_4.
+
+Revision A1's flag
+^^^^^^^^^^^^^^^^^^
+
+The flag takes from the register group one scan flop, three mux2, two nand2,
+two nor2 and two inverters, with the tie's HI for the flop's reset. The
+functions are those of the trial (runs/r17) and of doc/interface.rst (section
+Revision A1). The register group keeps one of each kind after it.
 
 Floorplan check
 ---------------
@@ -226,4 +341,5 @@ Open points
   routing overflows at those edges, the core's lower edge or height can be
   moved by a few rows.
 - The control register's spare group stands 1.6 mm from the placed register
-  decode, too far for any change through it (section Spare pool).
+  decode, too far for any change through it (section Spare pool). Revision
+  A1's pool serves the register change instead (section Revision A1's pool).
