@@ -42,6 +42,8 @@ EXTRACT_SCRIPT = openroad -exit
 
 # SIMULATION
 SIMULATOR = poppy sim --threads 4
+# Every register of the design starts from a drawn value.
+RANDOM_START = --two-state=random:7 --two-state-module $(DESIGN)
 gate_simulation = $(SIMULATOR) -nospecify +define+FUNCTIONAL +define+UNIT_DELAY=\#1 --top $(1) $(2) $(3)
 
 # EQUIVALENCE
