@@ -1,17 +1,18 @@
 # LOAD
+# Port delays count from the mean clock arrival on the built tree, which the SDC measures as it
+# is read, so sign-off's parasitics are read first, as in sign-off's own timing.
 define_corners slow fast
 foreach lib $::env(SLOW_LIBS) { read_liberty -corner slow $lib }
 foreach lib $::env(FAST_LIBS) { read_liberty -corner fast $lib }
 read_db $::env(ODB)
+set_thread_count 4
+source [file join [file dirname [info script]] revb_place.tcl]
+read_signoff_parasitics
 set ::clock_tree_built 1
 read_sdc $::env(MODE_SDC)
 source $::env(PARASITICS)
-set_thread_count 4
 set output $::env(ECO_RESULTS)
 file mkdir $output
-source [file join [file dirname [info script]] revb_place.tcl]
-
-read_signoff_parasitics
 
 set block [ord::get_db_block]
 set db [ord::get_db]
