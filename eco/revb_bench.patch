@@ -89,7 +89,24 @@
      prediction_made[id] = 1'b1;
      prediction_oscillatory[id] = oscillatory;
      prediction_frequency[id] = frequency;
-@@ -2533,6 +2586,91 @@
+@@ -1200,11 +1253,16 @@
+     ring_rst_n = 1'b1;
+   endtask
+ 
++  // The design's assertions hold from the first core reset on. From a random start state no
++  // register has a value before it, so they are armed once the reset has reached every register.
++  initial $assertoff;
++
+   task automatic start_up(int core_edges = 4);
+     fork
+       begin
+         repeat (core_edges) @(posedge clk);
+         rst_n <= 1'b1;
++        $asserton;
+         @(posedge clk);
+         compare_core = 1'b1;
+       end
+@@ -2533,6 +2591,91 @@
      check_sample_balance("load");
    endtask
  
@@ -181,7 +198,7 @@
    // RANDOM TEST
    task automatic test_random();
      int phases = 3;
-@@ -2586,6 +2724,8 @@
+@@ -2586,6 +2729,8 @@
        "workload": test_workload();
        "markers": test_markers();
        "load": test_load();

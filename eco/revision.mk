@@ -32,9 +32,11 @@ endef
 
 # BENCH
 # The sign-off bench takes twelve runs at most, so a revision's own run takes the place of the
-# second resets run, which only repeats the first from a random start state. The arguments are
-# the copy's folder, the design file to write and the added run.
+# second resets run, which repeats the first from a random start state. The revision's own bench
+# makes that run in the simulator, from a random start of its own. The arguments are the copy's
+# folder, the design file to write and the added run.
 SECOND_RESETS_RUN = +test=resets +verilator+rand+reset+2 +verilator+seed+7
+RANDOM_RESETS_RUN = +test=resets $(RANDOM_START)
 
 define revision_design
 	jq --arg src $(patsubst $(CURDIR)/%,%,$(1))/ --arg dropped "$(SECOND_RESETS_RUN)" --arg added "$(3)" \
@@ -43,8 +45,8 @@ define revision_design
 	test $$(jq '.bench.plusargs | length' $(2)) -le 12
 endef
 
-# Each run of a design file's list in the simulator. The arguments are the design file and the
-# folder for the logs.
+# Each run of a design file's list in the simulator, and the random-start resets run. The
+# arguments are the design file and the folder for the logs.
 bench_sources = $$(jq -r '.files[]' $(1)) sim/$(SRAM).sv sim/sky130_fd_sc_hd__sdlclkp_4.sv $$(jq -r '.bench.files[]' $(1))
 
 define run_bench
@@ -54,9 +56,9 @@ define run_bench
 		run=$$((run + 1)); \
 		$(SIMULATOR) --top $$(jq -r .bench.top $(1)) $(call bench_sources,$(1)) $$arguments \
 			> $(2)/run$$run.log 2>&1; \
-		verdict=$$(tail -1 $(2)/run$$run.log); \
-		echo "$$arguments: $$verdict"; \
-		test "$$verdict" = "BENCH PASS" || status=1; \
-	done < <(jq -r '.bench.plusargs[]' $(1)); \
+		exit_status=$$?; verdict=$$(tail -1 $(2)/run$$run.log); \
+		echo "$$arguments: $$verdict, exit $$exit_status"; \
+		test "$$verdict" = "BENCH PASS" -a $$exit_status -eq 0 || status=1; \
+	done < <(jq -r '.bench.plusargs[]' $(1); echo "$(RANDOM_RESETS_RUN)"); \
 	exit $$status
 endef
