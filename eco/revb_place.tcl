@@ -42,10 +42,7 @@ proc place_new_cells { added } {
     $iterator begin [$net getWire]
     while { [$iterator next $shape] } {
       if { [$shape isVia] } {
-        set via [$shape getTechVia]
-        if { $via eq "NULL" } {
-          set via [$shape getVia]
-        }
+        set via [via_of $shape]
         set level [[$via getBottomLayer] getRoutingLevel]
       } else {
         set level [[$shape getTechLayer] getRoutingLevel]
@@ -102,6 +99,31 @@ proc under_clock_wire { inst clock_shapes bucket } {
       foreach area [dict get $clock_shapes "$i $j"] {
         lassign $area x1 y1 x2 y2
         if { $x1 < [$box xMax] && $x2 > [$box xMin] && $y1 < [$box yMax] && $y2 > [$box yMin] } {
+          return 1
+        }
+      }
+    }
+  }
+  return 0
+}
+
+# The via of a wire shape, a technology via or one of the block's own.
+proc via_of { shape } {
+  set via [$shape getTechVia]
+  return [expr { $via eq "NULL" ? [$shape getVia] : $via }]
+}
+
+# Whether a box overlaps any of the boxes filed by bucket in a dictionary, under keys of the
+# prefix given and the bucket's two indices.
+proc overlaps_filed { filed prefix bucket x1 y1 x2 y2 } {
+  for { set i [expr { $x1 / $bucket }] } { $i <= $x2 / $bucket } { incr i } {
+    for { set j [expr { $y1 / $bucket }] } { $j <= $y2 / $bucket } { incr j } {
+      if { ![dict exists $filed "$prefix$i $j"] } {
+        continue
+      }
+      foreach box [dict get $filed "$prefix$i $j"] {
+        lassign $box a1 b1 a2 b2
+        if { $x1 < $a2 && $x2 > $a1 && $y1 < $b2 && $y2 > $b1 } {
           return 1
         }
       }

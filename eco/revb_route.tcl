@@ -1,5 +1,6 @@
 # LOAD
 # This session starts from the patched DEF, since the router stops on the database at this step.
+source [file join [file dirname [info script]] revb_place.tcl]
 read_lef $::env(TECH_LEF)
 read_lef $::env(CELL_LEF)
 read_lef $::env(SRAM_LEF)
@@ -97,27 +98,16 @@ if { [info exists ::env(EXTRA_FREE_BOXES)] && [file exists $::env(EXTRA_FREE_BOX
 }
 
 proc covers_new_cell { x1 y1 x2 y2 } {
-  for { set i [expr { $x1 / $::bucket }] } { $i <= $x2 / $::bucket } { incr i } {
-    for { set j [expr { $y1 / $::bucket }] } { $j <= $y2 / $::bucket } { incr j } {
-      if { ![dict exists $::boxes "$i $j"] } {
-        continue
-      }
-      foreach area [dict get $::boxes "$i $j"] {
-        lassign $area a1 b1 a2 b2
-        if { $x1 < $a2 && $x2 > $a1 && $y1 < $b2 && $y2 > $b1 } {
-          return 1
-        }
-      }
-    }
-  }
-  return 0
+  return [overlaps_filed $::boxes "" $::bucket $x1 $y1 $x2 $y2]
 }
 
+# A stage that placed its cells clear of the held wires frees none.
+set hold_all [expr { [info exists ::env(ECO_HOLD_ALL)] && $::env(ECO_HOLD_ALL) eq "1" }]
 set shape [odb::dbShape]
 set iterator [odb::dbWireShapeItr]
 set freed {}
 foreach net [$block getNets] {
-  if { [$net isSpecial] || [dict exists $changed [$net getName]] || [$net getSigType] eq "CLOCK" } {
+  if { $hold_all || [$net isSpecial] || [dict exists $changed [$net getName]] || [$net getSigType] eq "CLOCK" } {
     continue
   }
   set wire [$net getWire]
@@ -176,10 +166,7 @@ foreach net [$block getNets] {
   $iterator begin $wire
   while { [$iterator next $shape] } {
     if { [$shape isVia] } {
-      set via [$shape getTechVia]
-      if { $via eq "NULL" } {
-        set via [$shape getVia]
-      }
+      set via [via_of $shape]
       lassign [$shape getViaXY] x y
       odb::dbSBox_create $special $via $x $y NONE
     } else {
