@@ -39,7 +39,7 @@ SRAM_LEF = $(KIT)/$(SRAM).lef
 FLOW_SDC = constraints/flow.sdc
 SYNTH_DONT_USE = sky130_fd_sc_hd__probe_* sky130_fd_sc_hd__probec_* sky130_fd_sc_hd__lpflow_*
 
-.PHONY: all kit synth floorplan place early power-sources stage-slack clean check-floorplan check-floorplan-bad bench-lanes1 picture ci-function cts route finish clock-report clock-report-bad ci-routed reset-check reset-check-bad signoff
+.PHONY: reva-checks all kit synth floorplan place early power-sources stage-slack clean check-floorplan check-floorplan-bad bench-lanes1 picture ci-function cts route finish clock-report clock-report-bad ci-routed reset-check reset-check-bad signoff
 
 all: place
 
@@ -225,22 +225,48 @@ ci-routed:
 
 # Every revision from a clean checkout, the whole sign-off run on each, their views and the
 # project's own checks. Revisions B and A1 are made from revision A's routed database and
-# sign-off's extraction of it, so revision A is judged first. Revision A1 stops at its ECO's
-# judgement, which its spares fail, so this target fails until a floorplan serves it. Every step
-# runs before make reports a failure.
+# sign-off's extraction of it, so revision A is judged first. Each revision's steps run even
+# where another revision's fail, and the target fails while any revision is open.
+SIGNOFF_REVISIONS = reva revb reva1
+# A release run gives SIGNOFF_FLAGS=--release, so that the layouts rebuilt here are judged by the
+# release bars at once.
+SIGNOFF_FLAGS ?=
+
+.PHONY: $(SIGNOFF_REVISIONS:%=signoff-%)
+
 signoff: power-sources
-	status=0; \
-	signoff run signoff/$(DESIGN).toml --out build/signoff/$(DESIGN) -j 10 || status=1; \
-	$(MAKE) --no-print-directory revb-finish || status=1; \
-	signoff run signoff/$(DESIGN)_revb.toml --out build/signoff/$(DESIGN)_revb -j 10 || status=1; \
-	$(MAKE) --no-print-directory reva1-eco reva1-synth || status=1; \
-	signoff run signoff/$(DESIGN)_reva1.toml --out build/signoff/$(DESIGN)_reva1 -j 10 || status=1; \
-	$(MAKE) --no-print-directory reva1-judge || status=1; \
-	for check in check-floorplan scan_shift clock-report reset-check bench-lanes1 revb-checks reva1-placement reva1-scan-shift views-check; do \
-		$(MAKE) --no-print-directory $$check || status=1; \
+	status=0; rm -f build/signoff_revisions.txt; \
+	for revision in $(SIGNOFF_REVISIONS); do \
+		$(MAKE) --no-print-directory signoff-$$revision && result=passed || { result=open; status=1; }; \
+		echo "signoff-$$revision: $$result" | tee -a build/signoff_revisions.txt; \
 	done; \
-	$(MAKE) --no-print-directory views-check VIEWS_DESIGN=$(DESIGN)_revb || status=1; \
 	exit $$status
+
+# A revision's layout, its whole sign-off, its own checks and its views, each step run before
+# make reports a failure. The arguments are the layout's target, the revision's name and its
+# checks' target.
+define revision_signoff
+	status=0; \
+	$(MAKE) --no-print-directory $(1) || status=1; \
+	signoff run signoff/$(2).toml --out build/signoff/$(2) -j 10 $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) --no-print-directory $(3) || status=1; \
+	$(MAKE) --no-print-directory views-check VIEWS_DESIGN=$(2) || status=1; \
+	exit $$status
+endef
+
+run_steps = status=0; for step in $(1); do $(MAKE) --no-print-directory $$step || status=1; done; exit $$status
+
+signoff-reva:
+	$(call revision_signoff,finish,$(DESIGN),reva-checks)
+
+reva-checks:
+	$(call run_steps,check-floorplan scan_shift clock-report reset-check bench-lanes1)
+
+signoff-revb:
+	$(call revision_signoff,revb-finish,$(DESIGN)_revb,revb-checks)
+
+signoff-reva1:
+	$(call revision_signoff,reva1-finish,$(DESIGN)_reva1,reva1-checks)
 
 # The function checks need only the sources.
 ci-function:

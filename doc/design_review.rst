@@ -168,3 +168,142 @@ sense port. One more reading of the amended plan gave these findings.
      - none for the design as built
      - the arithmetic specification already skips the factor on the correction with the three P terms, and its reciprocal uses d = lambda + q
      - ``+test=cases`` (long zero run, then ringing)
+
+Revision A1's spare pool
+------------------------
+
+The plan of revision A1's pool (doc/floorplan.rst, section Revision A1's
+pool) was read once before its stage was written, by a reviewer who saw only
+the interface specification, the plan and the kit's cell data. The reviewer
+worked the flag, a change in each lane's write register, a net from a weak
+gate and the pool's effects through the plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 10 30 24
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - P1
+     - the flag's section does not name the ``ID`` change (bit 5 set), whose read cone revision A's synthesis removed
+     - serious
+     - the third mux2 of the register group drives bit 5's return register from the register group's tie when the address is ``ID``; the plan names it
+     - ``+test=lost`` reads ``ID``; sign-off's equiv, rtl and gatesim on revision A1
+   * - P2
+     - the flag's functions rest on nets (a ``COMMAND`` write strobe, busy, the start strobes, the ``COMMAND`` select) that the plan does not show exist
+     - moderate
+     - the stage finds each net by random simulation of revision A's netlist and stops on one not found; doc/interface.rst explains why the flag can't tell the codes apart
+     - the metal stage's log (a line for each net, with its driver's distance)
+   * - P3
+     - the register make-up is the flag's cells plus one of each kind
+     - none
+     -
+     -
+   * - P4
+     - the group's target leaves out the busy flop and the start strobes, so its spares may stand far from some of the flag's inputs
+     - moderate
+     - each function takes the spare of its kind nearest the pins it joins, not the first in the group
+     - the metal stage's log (a line for each spare, with its distance)
+   * - P5
+     - a lane group can't hold or force a field bit by bit: 24 bits need 24 mux2 against 3
+     - serious
+     - none in the pool: a lane group serves a change through a net that the field's bits share (a write enable, a mask byte) or on a few bits; a change of every bit is a base-layer ECO like revision B's, and the plan says so
+     - none; stated in the plan
+   * - P6
+     - a field spread along a 683 um macro face can put its far bits beyond the reach of a nor2_2 or xnor2_2
+     - moderate
+     - none in this stage; the plan's reach table gives the limit and the pool stage's log the farthest cell of each group
+     - the pool stage's log
+   * - P7
+     - a new control bit needs a flop and two mux2 in the register group, which keeps one mux2 after the flag, and a route of 0.7 to 2.8 mm to a lane needs one buf_4 per 1,000 um
+     - moderate
+     - the plan states one buf_4 per 1,000 um of route, taken from the grid groups along it; the make-up is kept, since the flag is the largest register change known
+     - none until such a change is made
+   * - P8
+     - a spare input 70 um from the snapshot strobe's nor4_1 spends its whole 17 fF margin and slows the strobe by about 0.8 ns
+     - serious
+     - the nor2 that takes the strobe is the one of the register group nearest the nor4_1 alone, and the metal stage's judgement refuses any added capacitance or slew violation
+     - the metal stage's verdict, and sign-off's electrical and slack checks on revision A1
+   * - P9
+     - the reach table follows from its basis but omits a21oi_2 and o21ai_2
+     - none
+     - rows added
+     -
+   * - P10
+     - "clear of every met1 shape" catches the supply rails; no placing order and no failure rule
+     - moderate
+     - the rails are left out of the rule, the tie is placed first and then the widest cells, a grid point with no room is left out and a logic group without room stops the stage
+     - the pool stage's log
+   * - P11
+     - a change that frees a tie input by a cut could float the pins behind it on the tie net
+     - moderate
+     - a change disconnects the pin in the database, and the tie net is routed again as a changed net
+     - sign-off's routing (opens) and structure checks on revision A1
+   * - P12
+     - the plan does not say whether mcon is among revision A1's masks, and no spare output can be connected without it
+     - moderate
+     - mcon, met1 to met4 and via to via3 are the metal-layer set; li1 and the cells below stay as the pool stage left them
+     - sign-off's frozen check (base_layers) against the pool stage
+   * - P13
+     - the pool holds no antenna diode, and a metal-only change can't add one
+     - moderate
+     - the metal stage repairs antennas by jumpers alone
+     - sign-off's antenna check on revision A1
+   * - P14
+     - the tie nets add wiring where met1 and met2 are busiest
+     - minor
+     - the pool stage routes them with every other wire held and stops on any violation
+     - the pool stage's route (no violation, no net freed)
+   * - P15
+     - power grid
+     - none
+     - inert cells on the existing rails
+     - sign-off's grid and drop checks on revision A1
+   * - P16
+     - a flop that joins a leaf adds load to it, so the leaf's hold must be checked again
+     - minor
+     - none beyond the checks
+     - the metal stage's hold slack on the changed nets, and sign-off's hold at ff
+   * - P17
+     - the chain that the flag joins grows by one
+     - minor
+     - the flag joins ahead of the nearest scan flop on an ungated leaf; the floorplan check runs on revision A's placed layout, where the pool does not yet exist
+     - the scan shift on revision A1's final layout
+   * - P18
+     - "within 10 ps" needs a metric
+     - minor
+     - the worst setup and hold slack of each mode at ss and ff from sign-off's slack check, against revision A's
+     - the pool stage's sign-off run
+   * - P19
+     - the cell count (about 600, 0.6%)
+     - none
+     -
+     -
+   * - P20
+     - "at most one buf_4 between groups" does not follow, and the grid's move and merge order is open
+     - moderate
+     - the plan gives one buf_4 per 1,000 um of route and the grid's order (south to north, west to east, a point moved off a macro before it is compared with the groups)
+     - the pool stage's log lists every grid group
+   * - P21
+     - 0.17 fF/um rests on one net and on a Manhattan span
+     - minor
+     - none; the figure is an estimate, and every change is timed on its own routed wires
+     - the metal stage's global-route timing
+   * - P22
+     - the lane make-up text calls two xnor2 with an a21oi and an o21ai a four-bit compare, and revision A's lane group holds one xnor2
+     - moderate
+     - the text now calls it a two-bit compare, and the make-up is revision A's lane group with one of each kind added
+     -
+   * - P23
+     - the interface specification said revision A1 keeps revision A's base layers
+     - moderate
+     - doc/interface.rst now states the new base layers and the pool
+     -
+   * - P24
+     - smaller wording gaps (after placement, dont_touch flops, names of shared lane groups)
+     - minor
+     - reworded in the plan
+     -

@@ -180,12 +180,12 @@ Revision A1's pool
 ~~~~~~~~~~~~~~~~~~
 
 Revision A1 gets new base layers: a second pool is added to revision A's
-routed layout by a stage of its own, and the command-lost flag is then made
-from it on met1 to met4 alone. Revision A's pool stays as it is. The rules
-are those that the trial taught.
+routed layout by a stage of its own (``make reva1-pool``), and the
+command-lost flag is then made from it on the metal layers alone. Revision A's
+pool stays as it is. The rules are those that the trial taught.
 
-- A group is placed after placement, beside the logic that it serves, and
-  that logic is found by query on the routed layout.
+- A group is placed on the routed layout, beside the logic that it serves,
+  and that logic is found by query.
 - A group is sized for the largest change it is kept for, plus one cell of
   each kind it holds.
 - Small groups with repeaters cover the rest of the cell area on a pitch of
@@ -200,13 +200,13 @@ Groups
 
    * - group
      - placed at the centroid of
-     - count
+     - on revision A
    * - ``spare_register``
-     - the return registers (``u_ring.return_data``) and the register decode (the cells that read the transfer buffer's address)
+     - the return registers (``u_ring.return_data``), the register decode (the cells that read the transfer buffer's address) and the drivers of each decode net that revision A1's flag takes (the ``COMMAND`` select, busy, the write strobe, both start strobes and the ``ID`` select, found by random simulation of revision A's netlist), each taken as one point
      - 1
    * - ``spare_lane<L>_<field>``
-     - a field of lane L's write register (``s6_*``) of 8 bits or more; fields whose centroids lie within 200 um of each other share one group
-     - 8
+     - a field of lane L's write register (``s6_*``) of 8 bits or more; fields are taken in name order, and one whose centroid lies within 200 um of a group's joins it, which then stands at the mean; the group is named after its first field
+     - 9
    * - ``spare_result``
      - the registers that drive the ``result_`` ports
      - 1
@@ -214,12 +214,16 @@ Groups
      - the registers that the ``desc_`` ports feed
      - 1
    * - ``spare_grid<i>_<j>``
-     - a point of a 400 um grid over the core, moved to the nearest row outside the macros and their keep-outs; none where another group stands within 200 um
-     - about 30
+     - a point of a 400 um grid over the core, taken from south to north and west to east; a point on a macro moves 20 um outside its nearer side, and is then dropped if another group stands within 200 um
+     - 33
+   * - total
+     -
+     - 45
 
-On revision A's layout the write-register fields fall into four places for
-each lane: p11 by word 1, p12 and p22 by word 2, a1 and a2 in the read band,
-and x1, x2, the address and the nozzle in the central column.
+On revision A's layout lane 0's fields fall into four groups: a1 with a2, p11,
+p12 with p22, and the address with the nozzle, x1 and x2. Lane 1's fall into
+five, since its a1 and a2 stand 700 um apart and its nozzle 205 um from its
+address.
 
 ====================  =====  ================================================================
 make-up               cells  kinds
@@ -238,48 +242,70 @@ group is kept for.
 - The register group serves a register change. The largest known is revision
   A1's flag with its read-back: one scan flop, three mux2, two nand2, two nor2
   and two inverters. One of each kind is added to that.
-- A lane or interface group serves a condition on one field: a four-bit
-  compare (two xnor2, an a21oi and an o21ai), a flop, two mux2, a nand2, a
-  nor2 and an inverter. That is revision A's lane group, and one of each kind
-  is added to it.
+- A lane or interface group serves a condition on one field through a net
+  that its bits share, such as a write enable or a mask byte, or a change of
+  a few bits: a two-bit compare (two xnor2, an a21oi and an o21ai), a flop,
+  two mux2, a nand2, a nor2 and an inverter. That is revision A's lane group
+  with one of each kind added. A change of every bit of a field, such as
+  revision B's clamp, takes hundreds of cells and is a base-layer ECO.
 - A grid group serves a small change far from any logic group, and its two
   buf_4 repeat a net that must cross to it.
 
-With about 40 groups the pool adds about 600 cells with its ties, about 0.6%
-of revision A's 102,932 placed cells (0.4% counting the 52,561 tap cells).
-The grid is the largest part, and its pitch sets the count.
+The pool holds 613 spares and 45 ties, 658 cells: 57 sdfrtp_1, 103 mux2_2,
+91 nand2_2, 91 nor2_2, 91 inv_2, 23 xnor2_2, 56 a21oi_2, 23 o21ai_2 and
+78 buf_4. That is 0.64% of revision A's 102,932 placed cells, or 0.42%
+counting the 52,561 tap cells, in the lower half of the range that a spare
+pool usually takes. The grid gives 429 of the cells, so its pitch sets the
+count. A tighter pitch would have put groups into the dense write channels,
+where the grid groups already take up to 214 um to find room.
 
 Sites
 ^^^^^
 
-- A spare takes free sites, nearest its group's target first and at most
-  60 um from it. Fill is removed under it, and no other cell moves.
-- The cell's box must be clear of every met1 shape of the held routing (wires
-  and vias), and of clock wires on met1 and below, so that the tie net can
-  reach each of its pins with every other wire held. A site under such a
-  shape is skipped.
-- Fill goes back into the sites that the pool left free.
+- A spare takes free sites, nearest its group's target first. Fill is
+  removed under it, no other cell moves, and fill goes back into the sites
+  that the pool left free.
+- Each input pin must keep a point where a met1 pad fits clear of every held
+  met1 shape (wires and vias, supply rails aside), and the cell's own met1
+  (the flops' and xnor2's obstructions and RESET_B) must keep the met1
+  spacing from them. Then the tie net reaches every pin with every other
+  wire held.
+- The tie is placed first and then the widest cells. A grid point with no
+  room for its whole group within 240 um is left out, and a logic group
+  without room stops the stage.
+- The router has the last word: a spare with a pin it can't reach, or in a
+  violation with a held wire, is placed again away from that place, in up to
+  eight rounds. On revision A's layout the fifth round routed clean.
+
+On revision A's layout most groups stand within 50 um of their targets. The
+flops of the groups in the dense write channels and at the result registers
+went farther, up to 131 um for a logic group and 214 um for a grid group,
+because a flop needs three free met1 tracks over 9 um of row.
 
 Ties and flops
 ^^^^^^^^^^^^^^
 
 - The conb_1 stands at the group's target. Its LO ties every input of the
-  group and its HI stays open for a change.
+  group and its HI stays open for a change. A change disconnects the pin it
+  takes, and the tie net is routed again with the changed nets.
 - A spare flop's CLK, RESET_B, D, SCD and SCE are tied low, so it holds 0 and
   the clock tree keeps every leaf and its skew as built. A change connects
   CLK to the nearest ungated leaf of ``clk``, RESET_B to the tie's HI, and
   SCD and SCE ahead of the nearest scan flop on that leaf, whose chain it
   joins.
-- Gates are dont_touch. The pool is inert, so revision A's slack stands, and
-  the stage is held to it within 10 ps at ss and ff.
+- Every spare and tie is dont_touch. The pool is inert, so revision A's
+  slack stands, and the pool stage is held within 10 ps of revision A's
+  worst setup and hold slack in each mode at ss and ff.
+- The metal-layer set of a later change is mcon, met1 to met4 and their vias.
+  Antennas are repaired by jumpers, since no diode can be added.
 
 Reach
 ^^^^^
 
 A change through a group must keep each new net within its driver's load.
-Routed wire in this block carries about 0.17 fF/um at ss (0.27 pF over
-1.6 mm in the trial), and we allow half of a spare's limit, to leave room
-for slew and timing.
+Routed wire in this block carries about 0.17 fF/um at ss (0.27 pF over a
+1.6 mm span in the trial), and we allow half of a spare's limit, to leave
+room for slew and timing.
 
 ========  ==================  ====================
 kind      limit at ss (pF)    wire at half (um)
@@ -290,24 +316,37 @@ mux2_2    0.187               550
 nand2_2   0.184               540
 sdfrtp_1  0.115               340
 nor2_2    0.086               250
+o21ai_2   0.082               240
+a21oi_2   0.078               230
 xnor2_2   0.076               220
 ========  ==================  ====================
 
 A net that a change takes from the design loads its driver with the spare's
 input (1.5 to 8.7 fF) and the wire. From a weak gate that is the tighter
 bound: the snapshot strobe's nor4_1, with 17 fF left, takes a nand2_2 or
-nor2_2 input within about 70 um. Each function of a change therefore takes
-the spare of its kind nearest the drivers of its inputs. A grid point is
-never more than 400 um from a grid group, so a net between groups needs at
-most one buf_4.
+nor2_2 input within about 70 um at its limit and 15 um at half of it. Each
+function of a change therefore takes the spare of its kind nearest the pins
+it joins, and the change's own timing, on its global routes, decides. A net
+that runs between groups takes a buf_4 for each 1,000 um, from the groups
+along its way.
 
 Revision A1's flag
 ^^^^^^^^^^^^^^^^^^
 
 The flag takes from the register group one scan flop, three mux2, two nand2,
-two nor2 and two inverters, with the tie's HI for the flop's reset. The
-functions are those of the trial (runs/r17) and of doc/interface.rst (section
-Revision A1). The register group keeps one of each kind after it.
+two nor2 and two inverters, with the tie's HI for the flop's reset and its
+LO for ``ID`` bit 5. The functions are those of the trial (runs/r17) and of
+doc/interface.rst (section Revision A1).
+
+- Two nor2 give the busy write to ``COMMAND`` and the absence of a start,
+  two nand2 the set and the hold terms, a mux2 and an inverter the next value
+  with the core reset, and the flop holds the flag.
+- An inverter and a mux2 put the flag onto ``COMMAND`` [1]'s return register
+  when the address is ``COMMAND``.
+- A mux2 puts the tie's LO onto the inverted read data of ``ID`` bit 5 when
+  the address is ``ID``, so that it reads 1.
+
+The register group keeps one of each kind after it.
 
 Floorplan check
 ---------------

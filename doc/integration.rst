@@ -173,21 +173,26 @@ and the scheduler against the views of the revision that is placed.
 Revision A1
 -----------
 
-Revision A1 is specified as revision A with a sticky command-lost flag in
-``COMMAND`` bit 1 and ``ID`` revision 2, to be made on revision A's metal
-layers alone (interface specification, section "Revision A1"). It is not
-delivered. The floorplan's spare cells stand 1.6 mm from the register decode
-that the flag needs, and no spare can drive nets of that length (run r17 and
-the floorplan note, section Spare pool). So no layout, views or release of
-revision A1 exist, and a chip that needs the flag must take a base-layer
-change. Only revision A1 would carry the flag. Revisions A and B read
-``COMMAND`` bit 1 as 0.
+Revision A1 (``nozzle_monitor_reva1``) is revision A with a sticky
+command-lost flag in ``COMMAND`` bit 1 and ``ID`` revision 2 (interface
+specification, section "Revision A1"). It has its own base layers: revision
+A's cells, macros, tree and wiring stay in place, and a second spare pool of
+658 cells is added where fill stood (doc/floorplan.rst, section Revision A1's
+pool). The flag is then made from that pool on mcon, met1 to met4 and their
+vias alone, so a later change of revision A1 can again be made on the metal
+masks. Its pins, outline, supply straps, met5, via4 and clock tree are
+revision A's, and one clock leaf gains the flag's register.
+
+Only revision A1 carries the flag and the new base layers. Revisions A and B
+read ``COMMAND`` bit 1 as 0 and keep revision A's base layers. Revision A1
+does not have revision B's clamp.
 
 Views
 -----
 
-``make views`` builds the views of revision A and ``make views
-VIEWS_DESIGN=nozzle_monitor_revb`` those of revision B, each into
+``make views`` builds the views of revision A, and ``make views
+VIEWS_DESIGN=nozzle_monitor_revb`` and ``VIEWS_DESIGN=nozzle_monitor_reva1``
+those of revisions B and A1, each into
 ``build/views/DESIGN``: the GDS, the LEF abstract, the netlist with and
 without supply pins, SPEF and a Liberty timing model at ss, tt and ff, and the
 SDC of each mode written out standalone. Each timing model is written in a

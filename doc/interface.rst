@@ -556,8 +556,10 @@ Revision A1
 -----------
 
 Revision A1 is revision A with one sticky status flag, command lost, for a
-host whose write to ``COMMAND`` is ignored because a command is running. It is
-limited to revision A's metal layers. Everything not named here
+host whose write to ``COMMAND`` is ignored because a command is running. Its
+base layers are revision A's with a second spare pool added (doc/floorplan.rst,
+section Revision A1's pool), and the flag is made from that pool on the metal
+layers alone. Everything not named here
 behaves exactly as in revision A. Revision B has no such flag, and its
 ``COMMAND`` [1] reads 0.
 
@@ -585,5 +587,5 @@ the access. The register table above gives revision A's ``ID`` and
 The flag does not tell the codes apart because revision A's netlist decodes
 the command code only together with the idle condition, in the start strobes
 of the record commands and of the snapshot. No net separates a write of
-codes 1 to 4 from a write of another code while a command runs, and a change
-of the metal layers can't add that decode.
+codes 1 to 4 from a write of another code while a command runs, and the
+flag's few spares can't add that decode.

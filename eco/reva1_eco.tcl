@@ -1,16 +1,18 @@
 # LOAD
+# Port delays count from the mean clock arrival on the built tree, which the SDC measures as it
+# is read, so sign-off's parasitics are read first, as in sign-off's own timing.
 define_corners slow fast
 foreach lib $::env(SLOW_LIBS) { read_liberty -corner slow $lib }
 foreach lib $::env(FAST_LIBS) { read_liberty -corner fast $lib }
 read_db $::env(ODB)
+set_thread_count 4
+source [file join [file dirname [info script]] revb_place.tcl]
+read_signoff_parasitics
 set ::clock_tree_built 1
 read_sdc $::env(MODE_SDC)
 source $::env(PARASITICS)
-set_thread_count 4
 set output $::env(ECO_RESULTS)
 file mkdir $output
-source [file join [file dirname [info script]] revb_place.tcl]
-read_signoff_parasitics
 source $::env(ECO_NETS)
 
 set block [ord::get_db_block]
@@ -53,8 +55,19 @@ proc nearest { instances x y } {
 
 # The net of the finder's list for a function, in the polarity asked for, whose driver is a gate
 # nearest the point given. A register's own output is left out, since the RTL's signal may be a
-# gate after it (the core reset passes the scan multiplexer).
+# gate after it (the core reset passes the scan multiplexer). A gate of drive 1 other than a
+# buffer is taken only where the function has no other net, since it has little load to spare.
 proc function_net { key inverted x y } {
+  set strong [dict create]
+  foreach { name polarity } $::eco_net($key) {
+    set driver [[$::block findNet $name] getFirstOutput]
+    if { $polarity == $inverted && $driver ne "NULL" } {
+      set master [[[$driver getInst] getMaster] getName]
+      if { ![regexp {__s?e?df} $master] && ([regexp {__(buf|clkbuf|inv|clkinv)_} $master] || ![regexp {_1$} $master]) } {
+        dict set strong $name 1
+      }
+    }
+  }
   set net_of [dict create]
   foreach { name polarity } $::eco_net($key) {
     if { $polarity != $inverted } {
@@ -65,6 +78,9 @@ proc function_net { key inverted x y } {
       error "Net $name of $key is not in the layout."
     }
     set driver [$net getFirstOutput]
+    if { [dict size $strong] > 0 && ![dict exists $strong $name] } {
+      continue
+    }
     if { $driver ne "NULL" && ![regexp {__s?e?df} [[[$driver getInst] getMaster] getName]] } {
       dict set net_of [$driver getInst] $net
     }
@@ -109,27 +125,91 @@ proc new_net { name } {
   return $net
 }
 
-# The spare gates of the control group, by kind, in the order the floorplan placed them.
-proc spares_of { group kind } {
-  set found {}
-  foreach inst [$::block getInsts] {
-    if { [regexp "^spare_${group}_\[0-9\]+\$" [$inst getName]] && [[$inst getMaster] getName] eq "sky130_fd_sc_hd__$kind" } {
-      lappend found $inst
-    }
+# SPARES
+# The flag and its read-back take the register group's spares: one scan flop, three mux2, two
+# nand2, two nor2 and two inverters. Each function takes the spare of its kind nearest the pins
+# it joins, so that a net from a weak gate, such as the snapshot strobe, stays short.
+set pool [dict create]
+foreach inst [$block getInsts] {
+  if { [regexp {^spare_register_[0-9]+$} [$inst getName]] } {
+    dict lappend pool [regsub {^sky130_fd_sc_hd__} [[$inst getMaster] getName] {}] $inst
   }
-  return [lsort -command { apply { { a b } { expr { [regsub {.*_} [$a getName] {}] - [regsub {.*_} [$b getName] {}] } } } } $found]
+}
+set tie [instance spare_register_tie]
+lassign [centre_of $tie] spare_x spare_y
+
+proc take { kind points } {
+  set x 0.0
+  set y 0.0
+  foreach point $points {
+    set x [expr { $x + [lindex $point 0] / double([llength $points]) }]
+    set y [expr { $y + [lindex $point 1] / double([llength $points]) }]
+  }
+  if { ![dict exists $::pool $kind] || [llength [dict get $::pool $kind]] == 0 } {
+    error "No spare $kind is left in the register group."
+  }
+  lassign [nearest [dict get $::pool $kind] $x $y] spare distance
+  dict set ::pool $kind [lsearch -all -inline -not -exact [dict get $::pool $kind] $spare]
+  puts [format "Spare %s (%s) for the point %.0f %.0f um, %.0f um from it" [$spare getName] $kind \
+    [ord::dbu_to_microns [expr { int($x) }]] [ord::dbu_to_microns [expr { int($y) }]] \
+    [ord::dbu_to_microns [expr { int($distance) }]]]
+  return $spare
 }
 
-# SPARES
-# The flag and its read-back take the control group whole: one scan flop, both nor2, both nand2,
-# both inverters and one mux2. The identity bit needs a third mux2, which only a lane group holds.
-lassign [spares_of control mux2_2] next_mux read_mux
-lassign [spares_of control nand2_2] set_gate hold_gate
-lassign [spares_of control nor2_2] busy_gate start_gate
-lassign [spares_of control inv_2] next_inverter read_inverter
-set flag [lindex [spares_of control sdfrtp_1] 0]
-set tie [instance spare_control_tie]
-lassign [centre_of $flag] spare_x spare_y
+proc driver_at { net } {
+  set driver [$net getFirstOutput]
+  if { $driver eq "NULL" } {
+    error "Net [$net getName] has no driver."
+  }
+  return [centre_of [$driver getInst]]
+}
+
+# FUNCTION NETS
+set not_command [function_net command_address 1 $spare_x $spare_y]
+set not_busy [function_net busy 1 $spare_x $spare_y]
+set write [function_net write 0 $spare_x $spare_y]
+set start_record [function_net start_record 0 $spare_x $spare_y]
+set start_snapshot [function_net start_snapshot 0 $spare_x $spare_y]
+set core_reset [function_net core_reset 0 $spare_x $spare_y]
+set identity [function_net identity_address 0 $spare_x $spare_y]
+
+# Load that each function net's driver can still take, before the change.
+foreach net [list $not_command $not_busy $write $start_record $start_snapshot $core_reset $identity] {
+  report_check_types -max_capacitance -verbose -net [$net getName] -digits 4
+}
+
+# Each return register's next value is an o2bb2ai whose B2 carries the read data inverted and
+# whose B1 is the access strobe inverted.
+proc read_data_pin { bit } {
+  set register [instance "u_ring.return_data\\\[$bit\\\]\$_DFFE_PP_"]
+  set driver [[[$register findITerm D] getNet] getFirstOutput]
+  if { $driver eq "NULL" || ![string match *__o2bb2ai_* [[[$driver getInst] getMaster] getName]] } {
+    error "Return register $bit has no o2bb2ai on its next value."
+  }
+  set strobe [[[$driver getInst] findITerm B1] getNet]
+  set found [lsearch -exact $::eco_net(access) [$strobe getName]]
+  if { $found < 0 || [lindex $::eco_net(access) [expr { $found + 1 }]] != 1 } {
+    error "Return register $bit: B1 is not the inverted access strobe."
+  }
+  return [[$driver getInst] findITerm B2]
+}
+set command_pin [read_data_pin 1]
+set identity_pin [read_data_pin 5]
+set command_point [centre_of [$command_pin getInst]]
+set identity_point [centre_of [$identity_pin getInst]]
+
+# The snapshot strobe's nor4_1 has 17 fF left, so its gate stands nearest it alone.
+set busy_gate [take nor2_2 [list [driver_at $not_command] [driver_at $not_busy]]]
+set start_gate [take nor2_2 [list [driver_at $start_snapshot]]]
+set set_gate [take nand2_2 [list [driver_at $write] [centre_of $busy_gate]]]
+set flag [take sdfrtp_1 [list [centre_of $set_gate] [centre_of $start_gate] $command_point]]
+set hold_gate [take nand2_2 [list [centre_of $flag] [centre_of $start_gate]]]
+set next_mux [take mux2_2 [list [driver_at $core_reset] [centre_of $set_gate] [centre_of $hold_gate]]]
+set next_inverter [take inv_2 [list [centre_of $next_mux] [centre_of $flag]]]
+set read_inverter [take inv_2 [list [centre_of $flag] $command_point]]
+set read_mux [take mux2_2 [list $command_point [driver_at $not_command]]]
+set identity_mux [take mux2_2 [list $identity_point [driver_at $identity]]]
+lassign [centre_of $flag] flag_x flag_y
 
 # SCAN AND CLOCK
 # The flag joins the chain ahead of the nearest scan flop on an ungated leaf of clk, and takes that
@@ -160,7 +240,7 @@ foreach inst [$block getInsts] {
     lappend scan_flops $inst
   }
 }
-lassign [nearest $scan_flops $spare_x $spare_y] follower follower_distance
+lassign [nearest $scan_flops $flag_x $flag_y] follower follower_distance
 if { $follower eq "" } {
   error "No scan flop on an ungated leaf of clk."
 }
@@ -168,20 +248,6 @@ set leaf [[$follower findITerm CLK] getNet]
 set chain_in [[$follower findITerm SCD] getNet]
 puts [format "Chain: the flag goes ahead of %s, %.0f um away, on leaf %s" [$follower getName] \
   [ord::dbu_to_microns [expr { int($follower_distance) }]] [$leaf getName]]
-
-# FUNCTION NETS
-set not_command [function_net command_address 1 $spare_x $spare_y]
-set not_busy [function_net busy 1 $spare_x $spare_y]
-set write [function_net write 0 $spare_x $spare_y]
-set start_record [function_net start_record 0 $spare_x $spare_y]
-set start_snapshot [function_net start_snapshot 0 $spare_x $spare_y]
-set core_reset [function_net core_reset 0 $spare_x $spare_y]
-set identity [function_net identity_address 0 $spare_x $spare_y]
-
-# Load that each function net's driver can still take, before the change.
-foreach net [list $not_command $not_busy $write $start_record $start_snapshot $core_reset $identity] {
-  report_check_types -max_capacitance -verbose -net [$net getName] -digits 4
-}
 
 # COMMAND LOST
 # next = busy write ? 1 : (lost and no start ? not in reset : 0), from the finder's nets. The
@@ -194,7 +260,7 @@ set no_start [new_net reva1_no_start]
 set hold_n [new_net reva1_lost_hold_n]
 set next_n [new_net reva1_lost_next_n]
 set next [new_net reva1_lost_next]
-set high [new_net spare_control_high]
+set high [new_net spare_register_high]
 
 rewire $busy_gate A $not_command
 rewire $busy_gate B $not_busy
@@ -225,24 +291,8 @@ rewire $flag Q $lost
 rewire $follower SCD $lost
 
 # READ BACK
-# Each return register's next value is an o2bb2ai whose B2 carries the read data inverted and
-# whose B1 is the access strobe inverted. COMMAND bit 1 takes the flag there when the address is
-# COMMAND, and ID bit 5 (revision field 2) reads 1.
-proc read_data_pin { bit } {
-  set register [instance "u_ring.return_data\\\[$bit\\\]\$_DFFE_PP_"]
-  set driver [[[$register findITerm D] getNet] getFirstOutput]
-  if { $driver eq "NULL" || ![string match *__o2bb2ai_* [[[$driver getInst] getMaster] getName]] } {
-    error "Return register $bit has no o2bb2ai on its next value."
-  }
-  set strobe [[[$driver getInst] findITerm B1] getNet]
-  set found [lsearch -exact $::eco_net(access) [$strobe getName]]
-  if { $found < 0 || [lindex $::eco_net(access) [expr { $found + 1 }]] != 1 } {
-    error "Return register $bit: B1 is not the inverted access strobe."
-  }
-  return [[$driver getInst] findITerm B2]
-}
-
-set command_pin [read_data_pin 1]
+# COMMAND bit 1 takes the flag when the address is COMMAND, and ID bit 5 (revision field 2)
+# reads 1 when the address is ID.
 set command_data [$command_pin getNet]
 set lost_n [new_net reva1_command_lost_n]
 set command_read [new_net reva1_command_read_n]
@@ -254,24 +304,13 @@ rewire $read_mux S $not_command
 rewire $read_mux X $command_read
 rewire [$command_pin getInst] B2 $command_read
 
-set identity_pin [read_data_pin 5]
 set identity_data [$identity_pin getNet]
-set lane_muxes {}
-foreach inst [$block getInsts] {
-  if { [regexp {^spare_lane[0-9]+_(upper|lower)_[0-9]+$} [$inst getName]] && [[$inst getMaster] getName] eq "sky130_fd_sc_hd__mux2_2" } {
-    lappend lane_muxes $inst
-  }
-}
-lassign [nearest $lane_muxes {*}[centre_of [$identity_pin getInst]]] identity_mux identity_distance
-regexp {^(spare_lane[0-9]+_(upper|lower))_} [$identity_mux getName] -> identity_group
 set identity_read [new_net reva1_identity_read_n]
 rewire $identity_mux A0 $identity_data
-rewire $identity_mux A1 [$block findNet ${identity_group}_low]
+rewire $identity_mux A1 [$block findNet spare_register_low]
 rewire $identity_mux S $identity
 rewire $identity_mux X $identity_read
 rewire [$identity_pin getInst] B2 $identity_read
-puts [format "Identity bit: %s, %.0f um from the return register" [$identity_mux getName] \
-  [ord::dbu_to_microns [expr { int($identity_distance) }]]]
 
 # GLOBAL ROUTE
 # The changed nets are routed globally here only for timing. Their wiring comes from a session of
@@ -317,9 +356,9 @@ report_checks -path_delay max -through [get_pins [$identity_mux getName]/X] -fie
 report_checks -path_delay min -through [get_pins [$follower getName]/SCD] -fields {cap slew} -digits 3
 
 # VERDICT
-# Detailed routing starts only from a change whose nets meet timing and add no electrical
-# violation. This session reads the start layout's worst setup path 0.2 ns below sign-off (a
-# result queue path at -0.062 ns), so the whole layout is held to its own start instead.
+# Detailed routing starts only from a change whose nets and whole layout meet timing and that
+# adds no electrical violation. This session reads the start layout's worst slack within 2 ps of
+# sign-off.
 set changed_setup 1e9
 set changed_hold 1e9
 foreach net $touched_nets {
@@ -334,8 +373,8 @@ foreach net $touched_nets {
 set verdict [open $output/verdict.txt w]
 puts $verdict [format "changed_setup_slack_ns %.3f" $changed_setup]
 puts $verdict [format "changed_hold_slack_ns %.3f" $changed_hold]
-puts $verdict [format "setup_slack_loss_ns %.3f" \
-  [expr { max(0.0, [dict get $before setup] - [sta::time_sta_ui [sta::worst_slack_cmd max]]) }]]
+puts $verdict [format "worst_setup_slack_ns %.3f" [sta::time_sta_ui [sta::worst_slack_cmd max]]]
+puts $verdict [format "worst_hold_slack_ns %.3f" [sta::time_sta_ui [sta::worst_slack_cmd min]]]
 puts $verdict "added_slew_violations [expr { [sta::max_slew_violation_count] - [dict get $before slew] }]"
 puts $verdict "added_capacitance_violations [expr { [sta::max_capacitance_violation_count] - [dict get $before capacitance] }]"
 puts $verdict "added_fanout_violations [expr { [sta::max_fanout_violation_count] - [dict get $before fanout] }]"

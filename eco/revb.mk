@@ -165,20 +165,26 @@ revb-placement-bad: $(REVB_RESULTS)/6_final.def $(FINAL_DEF)
 	python3 tests/faults/move_component.py $(REVB)/moved_macro.def "g_lane[0].u_lane.u_state.g_word[1].u_sram" 60
 	! python3 eco/compare_placement.py $(FINAL_DEF) $(REVB)/moved_macro.def
 
-revb-checks: revb-bench revb-floor-check-bad revb-scan-shift revb-clock-report revb-placement
+revb-checks:
+	$(call run_steps,revb-bench revb-floor-check-bad revb-scan-shift revb-clock-report revb-placement)
 
 # PICTURE
 # The cells that revision B adds, and their nets, over revision A's placement. Filler and decap
 # cells are left out, since the ECO replaces those it places over.
 placed_cells = awk '/^COMPONENTS/,/^END COMPONENTS/' $(1) | awk '$$1 == "-" && $$3 !~ /__(fill|decap)/ { print $$2 }' | sort
 
+# The arguments are the revision's final DEF, its folder and the picture's name in doc/.
+define added_picture
+	comm -13 <($(call placed_cells,$(FINAL_DEF))) <($(call placed_cells,$(1))) > $(2)/added_cells.txt
+	QT_QPA_PLATFORM=offscreen TECH_LEF=$(TECH_LEF) CELL_LEF=$(CELL_LEF) SRAM_LEF=$(SRAM_LEF) DEF=$(1) \
+		ADDED=$(2)/added_cells.txt IMAGE=$(2)/layout.png WIDTH=1400 \
+		openroad -gui -exit scripts/layout_picture.tcl < /dev/null > $(2)/picture.log 2>&1
+	grep '^Added cells' $(2)/picture.log
+	convert $(2)/layout.png -resize 640x -colors 64 doc/$(3)
+endef
+
 revb-picture: $(REVB_RESULTS)/6_final.def $(FINAL_DEF)
-	comm -13 <($(call placed_cells,$(FINAL_DEF))) <($(call placed_cells,$<)) > $(REVB)/added_cells.txt
-	QT_QPA_PLATFORM=offscreen TECH_LEF=$(TECH_LEF) CELL_LEF=$(CELL_LEF) SRAM_LEF=$(SRAM_LEF) DEF=$< \
-		ADDED=$(REVB)/added_cells.txt IMAGE=$(REVB)/layout.png WIDTH=1400 \
-		openroad -gui -exit scripts/layout_picture.tcl < /dev/null > $(REVB)/picture.log 2>&1
-	grep '^Added cells' $(REVB)/picture.log
-	convert $(REVB)/layout.png -resize 640x -colors 64 doc/layout_revb.png
+	$(call added_picture,$<,$(REVB),layout_revb.png)
 
 # SIGN-OFF
 # The drc, lvs, power and ir checks take most of the machine and are run on their own.

@@ -1,9 +1,10 @@
 # HAND-OFF VIEWS
 # VIEWS_DESIGN names the revision, and its database is taken from that revision's results
-# (revision B's from the ECO stage).
+# (revisions B and A1 from their ECO stages).
 VIEWS_DESIGN ?= $(DESIGN)
 VIEWS_RESULTS_nozzle_monitor = $(RESULTS)
 VIEWS_RESULTS_nozzle_monitor_revb = $(REVB_RESULTS)
+VIEWS_RESULTS_nozzle_monitor_reva1 = $(REVA1_RESULTS)
 VIEWS_RESULTS ?= $(VIEWS_RESULTS_$(VIEWS_DESIGN))
 ifeq ($(VIEWS_RESULTS),)
 $(error no database is known for VIEWS_DESIGN=$(VIEWS_DESIGN))

@@ -1,36 +1,39 @@
 include = ["signoff/nozzle_monitor_reva1.limits.toml", "signoff/nozzle_monitor.sources.toml"]
 design = "$reva1/design.json"
 
+# The pool stage's layout is judged by this file with layout set to its DEF, and the frozen
+# parts of the final layout against revision A's with start set to that.
 [vars]
 reva1 = "build/reva1"
+layout = "build/reva1/flow/results/sky130hd/nozzle_monitor/reva1/6_final.def"
+start = "build/reva1/pool/pool_spliced.def"
 
-# The spare pool can't build revision A1 (runs/r17), and its changed nets are not routed. The
-# layout judged is the ECO's connected database, and the checks that need wires are pending.
 [files]
 synth = "$reva1/flow/synth/nozzle_monitor.v"
-def = "$reva1/eco/reva1_patched.def"
+def = "$layout"
 gds = "$reva1/flow/results/sky130hd/nozzle_monitor/reva1/6_final.gds"
 
 [frozen]
-start = "build/flow/results/sky130hd/nozzle_monitor/base/6_final.def"
+start = "$start"
 keep = ["ports", "netlist", "clock_tree", "placement", "base_layers", "pins", "pin_order", "outline"]
 layers = ["met5", "via4"]
 except = [
-  "spare_control_0",
-  "spare_control_1",
-  "spare_control_2",
-  "spare_control_3",
-  "spare_control_4",
-  "spare_control_5",
-  "spare_control_6",
-  "spare_control_7",
-  "spare_control_8",
-  "spare_lane1_upper_0",
+  "spare_register_tie",
+  "spare_register_0",
+  "spare_register_3",
+  "spare_register_4",
+  "spare_register_6",
+  "spare_register_10",
+  "spare_register_12",
+  "spare_register_14",
+  "spare_register_15",
+  "spare_register_16",
+  "spare_register_17",
   "_120519_",
   "_118143_",
-  "g_lane[1].u_lane.s6_p11[19]$_DFF_P_",
+  "u_registers.stat_windows[12]$_DFFE_PP_",
 ]
-reason = "the revision A1 ECO: spare_control_0 to 7 are the flag's next-value gates and the read-back of COMMAND bit 1, spare_control_8 the flag's register (a new sink on the clock leaf of lane 1's write registers, at the head of scan chain 2) and spare_lane1_upper_0 the read-back of ID bit 5; _120519_ and _118143_ are the next-value gates of the return registers of bits 1 and 5, which take the read-back on B2, and the scan flop g_lane[1].u_lane.s6_p11[19] takes the flag on its scan input"
+reason = "the revision A1 change on the metal layers: spare_register_0 is the flag's register (a new sink on an ungated clk leaf, ahead of u_registers.stat_windows[12] in its scan chain, which takes the flag on its scan input), spare_register_16 and 17 (nor2), 10 and 12 (nand2), 3 (mux2) and 14 (inv) make its next value, 15 (inv) and 6 (mux2) its read-back on COMMAND bit 1, 4 (mux2) the read-back of ID bit 5, and the tie gives the flag's reset its high level; _120519_ and _118143_ are the next-value gates of the return registers of bits 1 and 5, which take the read-backs on B2"
 
 [[goal]]
 figure = "cells_added"
@@ -114,10 +117,10 @@ from = ["u_ring.buffer_address", "u_ring.buffer_data", "u_ring.buffer_write"]
 reason = "the transfer buffer is held from R7 until the acknowledge is seen, and the core reads it only at the edge its synchronized request rises"
 
 # A spare moved in the layout passes the frozen check, which the except blinds to it, and must
-# fail the compare of revision A's and A1's placements.
+# fail the compare of the pool stage's and the final placements.
 [[fault]]
 name = "moved_spare"
-build = "python3 tests/faults/move_component.py build/reva1/eco/reva1_patched.def spare_control_0 4.6"
-needs = ["build/flow/results/sky130hd/nozzle_monitor/base/6_final.def", "build/reva1/eco/reva1_patched.def"]
+build = "python3 tests/faults/move_component.py build/reva1/flow/results/sky130hd/nozzle_monitor/reva1/6_final.def spare_register_0 4.6"
+needs = ["build/flow/results/sky130hd/nozzle_monitor/base/6_final.def", "build/reva1/pool/pool_spliced.def", "build/reva1/flow/results/sky130hd/nozzle_monitor/reva1/6_final.def"]
 command = "make -s reva1-placement"
-says = "cells: 155492 of 155493 in place"
+says = "cells: 156150 of 156151 in place"
