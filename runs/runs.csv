@@ -63,3 +63,16 @@ r17e0,2026-12-24,bb664df (working build),revision B whole sign-off: killed after
 r17c2,2026-12-24,bb664df (working build),revision B faults with the fault aimed at goals:cells_moved: ERROR (sign-off takes no fault on goals); changed to the placement compare's command for r17c,,,,,,,
 r17i,2026-12-24,f176c18 with the uncommitted A1 patches (build/reva1_tb),revision A1 bench work: 12 runs of A1's list pass; --only design bench coverage mutants PASS (98.99% lines; 98.54% branches; 28 of 30 and 20 of 20); a model that sets the flag only for codes 1 to 4 fails +test=lost (167 mismatches); 15 hand-made flag mutants caught,,,,,,,
 r17j,2026-12-24,0721137 (working build),ECO stages rerun after the shared procedures: revision B's patched DEF and revision A1's patched DEF byte for byte as before; A1 verdict unchanged,,,,,,,
+r18a1,2026-12-24,2c5859a with the uncommitted pool stage (working build),revision A1 pool stage: the whole cell box clear of held met1 within 60 um: the result group found no room for a flop,,,,,,,
+r18a2,2026-12-24,2c5859a with the uncommitted pool stage (working build),pool stage with a met1 pad free on each input pin: 32 a21oi_2 A1 and 7 conb_1 LO pins shut in after six rounds (MX rows' pins tested unflipped),,,,,,,
+r18a3,2026-12-24,2c5859a with the uncommitted pool stage (working build),pool stage with MX rows flipped: pins reached in five rounds; 28 met1 spacing violations (17 between held wires and the flops' and xnor2's own met1),,,,,,,
+r18a4,2026-12-24,9dbf6b5 (working build),pool stage with the cell's met1 kept 0.14 um from held met1 and reach 240 um: 45 groups; 613 spares and 45 ties; routed in round 5 with no violation and no net freed; every cell and macro of revision A in place,,,,0,0,,156151
+r18b,2026-12-24,9dbf6b5 (working build),sign-off of the pool stage (--only placement routing antenna parasitics slack electrical): PASS on all six; 45 slack items within 0.5 ps of revision A,0.1726,,0.0781,,0,,156151
+r18c1,2026-12-24,2c5859a with the uncommitted stages (working build),revision A1 metal-layer stage with the register group at the return registers and the decode: 6 slew and 2 capacitance violations added at the start strobes (start nor2 94 um from the nor4_1); judgement refused routing,0.174,,0.078,,,,
+r18c2,2026-12-24,2c5859a with the uncommitted stages (working build),metal-layer stage with the group also at the flag's decode drivers: 6 slew violations (nor4_1 1.37 ns; nor3_1 1.35 ns); judgement refused routing,0.174,,0.078,,,,
+r18c3,2026-12-24,9dbf6b5 (working build),metal-layer stage with a nor2 beside each weak decode driver and the record strobe's buffered copy: changed nets +0.795 setup and +0.285 hold; nothing added; routed in one round with no violation (24 changed and 124 freed nets); GDS written,0.174,,0.078,,0,,156151
+r18d,2026-12-24,9dbf6b5 (working build),revision A1's own checks: bench 13 of 13 (with +test=lost and the random-start resets run); placement compares (A in the pool stage; the pool stage in A1); scan shift 8 chains 1761 bits; clock report 3.297/0.437 ns; views check PASS,,,,,,,
+r18t,2026-12-24,51522d1 (build/timing_compare),ECO session load against sign-off's timing on revision A: SDC before SPEF -0.0615 setup at ss; SPEF before SDC +0.1743 (sign-off +0.1730); hold +0.0780 both,0.1743,,0.0780,,,,
+r18r,2026-12-24,65483fa (working build),revision B bench with the random-start resets run: first failed (floor assertion at the first edge before the reset; exit 1 under BENCH PASS); with the assertions armed at reset 13 of 13 pass; +test=floor_hazard still trips it,,,,,,,
+r18e,2026-12-24,9dbf6b5 (working build),revision A1 whole sign-off with --record: SIGNOFF FAIL with 30 passed; frozen failed only on an except name that matches no change (the register group's tie); faults 1 of 1 (moved flag spare caught by the placement compare); DRC and LVS pass; 17 figures recorded,0.1736,,0.0781,,0,,156151
+r18f,2026-12-24,9dbf6b5 (working build),revision A1 frozen against revision A (start set by -D): ports; placement; pins; pin order; outline; met5 and via4 unchanged; netlist 648 and clock tree 56 changes are pool cells added; base layers 3276 fill changes; cells_added 658; removed; resized and moved 0,,,,,,,

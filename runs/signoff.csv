@@ -16,6 +16,23 @@ nozzle_monitor,setup_slack_ns,0.172981
 nozzle_monitor,synth_cells,82056
 nozzle_monitor,timed_endpoints,55138
 nozzle_monitor,wire_length_um,4.7491e+06
+nozzle_monitor_reva1,bench_dropped_samples,0
+nozzle_monitor_reva1,bench_samples_per_kcycle,2000
+nozzle_monitor_reva1,bench_snapshot_end_ns,55206
+nozzle_monitor_reva1,bench_snapshot_start_ns,18926
+nozzle_monitor_reva1,cell_area_um2,1.055e+06
+nozzle_monitor_reva1,core_area_um2,7.49724e+06
+nozzle_monitor_reva1,die_area_um2,7.54978e+06
+nozzle_monitor_reva1,excepted_endpoints,4578
+nozzle_monitor_reva1,exceptions,12
+nozzle_monitor_reva1,hold_slack_ns,0.078129
+nozzle_monitor_reva1,max_delays_ns,9.259
+nozzle_monitor_reva1,period_ns,9.259
+nozzle_monitor_reva1,power_mw,323.666
+nozzle_monitor_reva1,setup_slack_ns,0.173622
+nozzle_monitor_reva1,synth_cells,82594
+nozzle_monitor_reva1,timed_endpoints,55142
+nozzle_monitor_reva1,wire_length_um,4.75529e+06
 nozzle_monitor_revb,bench_dropped_samples,0
 nozzle_monitor_revb,bench_samples_per_kcycle,2000
 nozzle_monitor_revb,bench_snapshot_end_ns,55206

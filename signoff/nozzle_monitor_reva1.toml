@@ -18,7 +18,6 @@ start = "$start"
 keep = ["ports", "netlist", "clock_tree", "placement", "base_layers", "pins", "pin_order", "outline"]
 layers = ["met5", "via4"]
 except = [
-  "spare_register_tie",
   "spare_register_0",
   "spare_register_3",
   "spare_register_4",
@@ -33,7 +32,7 @@ except = [
   "_118143_",
   "u_registers.stat_windows[12]$_DFFE_PP_",
 ]
-reason = "the revision A1 change on the metal layers: spare_register_0 is the flag's register (a new sink on an ungated clk leaf, ahead of u_registers.stat_windows[12] in its scan chain, which takes the flag on its scan input), spare_register_16 and 17 (nor2), 10 and 12 (nand2), 3 (mux2) and 14 (inv) make its next value, 15 (inv) and 6 (mux2) its read-back on COMMAND bit 1, 4 (mux2) the read-back of ID bit 5, and the tie gives the flag's reset its high level; _120519_ and _118143_ are the next-value gates of the return registers of bits 1 and 5, which take the read-backs on B2"
+reason = "the revision A1 change on the metal layers: spare_register_0 is the flag's register (a new sink on an ungated clk leaf, ahead of u_registers.stat_windows[12] in its scan chain, which takes the flag on its scan input), spare_register_16 and 17 (nor2), 10 and 12 (nand2), 3 (mux2) and 14 (inv) make its next value, 15 (inv) and 6 (mux2) its read-back on COMMAND bit 1 and 4 (mux2) the read-back of ID bit 5; the group's tie gives the flag's reset its high level from its open HI pin, which the check does not count as a change; _120519_ and _118143_ are the next-value gates of the return registers of bits 1 and 5, which take the read-backs on B2"
 
 [[goal]]
 figure = "cells_added"

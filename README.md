@@ -9,13 +9,13 @@ recursive least squares with forgetting in two tracker lanes, extracts ring
 frequency, damping and amplitude, and sends a verdict against the nozzle's
 baseline to the nozzle-compensation block. Configuration arrives on a register
 ring on its own 25 MHz clock. The block is built flat in sky130hd with twelve
-`sky130_sram_2kbyte_1rw1r_32x512_8` macros. Two revisions are delivered:
-`nozzle_monitor` (revision A) and `nozzle_monitor_revb` (revision B), which
+`sky130_sram_2kbyte_1rw1r_32x512_8` macros. Three revisions are delivered:
+`nozzle_monitor` (revision A), `nozzle_monitor_revb` (revision B), which
 floors the covariance terms p11 and p22 behind a new control bit and is made
-by an ECO on revision A's routed database. A third, `nozzle_monitor_reva1`
-(revision A1), is specified as revision A with a command-lost flag made on
-the metal layers alone, but the floorplan's spare cells can't build it, so it
-is not delivered.
+by an ECO on revision A's routed database, and `nozzle_monitor_reva1`
+(revision A1), which adds a command-lost flag. Revision A1 has new base
+layers: a stage adds a second spare pool to revision A's routed layout, and
+the flag is made from that pool on the metal layers alone.
 
 ![routed layout](doc/layout.png)
 
@@ -89,15 +89,32 @@ adds and their 638 nets over the placement of revision A, drawn from the layout
 of r13 by `make revb-picture`. Most of them build the two lanes' floors and
 carry them to the lanes' state macros in the west quads.
 
-The hand-off views of each revision are built by `make views` (revision B
-with `VIEWS_DESIGN=nozzle_monitor_revb`) into build/views/NAME: the GDS, the
+Revision A1, run r18 (the pool stage and the metal-layer stage on the layout
+of r08, working build at 9dbf6b5), against revision A's limits:
+
+| target | limit | measured, revision A1 | run, commit | state |
+| --- | --- | --- | --- | --- |
+| spare pool | about 0.3 to 1% of the placed cells, beside the logic it serves and on a 400 um grid | 613 spares and 45 ties in 45 groups (register, nine lane fields, result, descriptor, 33 grid points), 0.64% of 102,932 placed cells | r18a4, 9dbf6b5 | met |
+| pool stage inert | revision A's slack within 10 ps at ss and ff, routed with no open net | 45 slack items within 0.5 ps; routing, antenna, parasitics and electrical pass; every cell and macro of revision A in place | r18b, 9dbf6b5 | met |
+| metal-layer change | no cell added, removed, resized or moved against the pool stage; met1 to met4 and their vias only | 0, 0, 0, 0; 11 spares connected, 3 cells rewired; 24 changed and 124 freed nets routed with every other wire held | r18c3, 9dbf6b5 | met |
+| change timing before routing | no negative slack, no electrical violation added | changed nets +0.795 ns setup and +0.285 ns hold; layout +0.174 and +0.078 ns; none added | r18c3, 9dbf6b5 | met |
+| function | equal to its RTL, bench with the flag | `+test=lost` and the random-start resets run in the own bench (13 of 13) | r18d, 9dbf6b5 | met |
+| scan, clock | flag on a clk leaf and chain, shift passes | chain 4 of 1,745 flops, 1,761 bits shifted on every chain; insertion 3.297 ns, skew 0.437 ns at ss | r18d, 9dbf6b5 | met |
+
+[doc/layout_reva1.png](doc/layout_reva1.png) shows the pool's 658 cells and
+their nets over the placement of revision A, drawn from revision A1's final
+layout by `make reva1-picture`.
+
+The hand-off views of each revision are built by `make views` (revisions B
+and A1 with `VIEWS_DESIGN=nozzle_monitor_revb` or
+`VIEWS_DESIGN=nozzle_monitor_reva1`) into build/views/NAME: the GDS, the
 LEF abstract, the netlist with and without supply pins, SPEF and a Liberty
 timing model at ss, tt and ff (one corner a session), and the SDC of each
 mode written out standalone. `make views-check` compares them with the layout
 (10 ps or 2% on every port arc), checks that every pin shape of the GDS is
 on its drawing layer, and runs the kit's back-end DRC rules on a band along
-the outline, where the pins are; it passes on the layouts of r08 and r13 and
-fails on its bad inputs. doc/integration.rst is the note for chip
+the outline, where the pins are; it passes on the layouts of r08, r13 and
+r18 and fails on its bad inputs. doc/integration.rst is the note for chip
 integration.
 
 The outline is decided by the 56% utilization and the 1.3 aspect, not by the
