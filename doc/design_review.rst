@@ -225,8 +225,8 @@ gate and the pool's effects through the plan.
    * - P8
      - a spare input 70 um from the snapshot strobe's nor4_1 spends its whole 17 fF margin and slows the strobe by about 0.8 ns
      - serious
-     - the nor2 that takes the strobe is the one of the register group nearest the nor4_1 alone, and the metal stage's judgement refuses any added capacitance or slew violation
-     - the metal stage's verdict, and sign-off's electrical and slack checks on revision A1
+     - a nor2 of the register group stands beside each decode gate of drive 1 that has no buffered copy, the record strobe is taken from its buffered copy, and the metal stage's judgement refuses any added capacitance or slew violation; with the nor2 65 um away the first trials added six slew violations (1.37 ns)
+     - the metal stage's verdict (runs/r18, trials r18c1 to r18c3), and sign-off's electrical and slack checks on revision A1
    * - P9
      - the reach table follows from its basis but omits a21oi_2 and o21ai_2
      - none

@@ -220,6 +220,13 @@ Groups
      -
      - 45
 
+A decode net of the flag's that only a gate of drive 1 carries has little
+load to spare, so one nor2 of the register group stands beside its driver
+instead of at the target. On revision A's layout these are the ``COMMAND``
+select (a nand2b_1), busy (a nor2_1) and the snapshot strobe (a nor4_1), and
+their nor2 stand 13 to 22 um from them. The record strobe also comes from a
+gate of drive 1, but the netlist carries a buffered copy of it.
+
 On revision A's layout lane 0's fields fall into four groups: a1 with a2, p11,
 p12 with p22, and the address with the nozzle, x1 and x2. Lane 1's fall into
 five, since its a1 and a2 stand 700 um apart and its nozzle 205 um from its
@@ -241,7 +248,8 @@ group is kept for.
 
 - The register group serves a register change. The largest known is revision
   A1's flag with its read-back: one scan flop, three mux2, two nand2, two nor2
-  and two inverters. One of each kind is added to that.
+  and two inverters. One of each kind is added to that, and its three nor2
+  stand beside the weak decode gates.
 - A lane or interface group serves a condition on one field through a net
   that its bits share, such as a write enable or a mask byte, or a change of
   a few bits: a two-bit compare (two xnor2, an a21oi and an o21ai), a flop,
@@ -324,9 +332,12 @@ xnor2_2   0.076               220
 A net that a change takes from the design loads its driver with the spare's
 input (1.5 to 8.7 fF) and the wire. From a weak gate that is the tighter
 bound: the snapshot strobe's nor4_1, with 17 fF left, takes a nand2_2 or
-nor2_2 input within about 70 um at its limit and 15 um at half of it. Each
-function of a change therefore takes the spare of its kind nearest the pins
-it joins, and the change's own timing, on its global routes, decides. A net
+nor2_2 input within about 70 um at its limit and 15 um at half of it. The
+trial showed that its slew limit binds first: with the nor2 65 um away the
+strobe rose in 1.37 ns against 1.0 ns. Each function of a change therefore
+takes the spare of its kind nearest the pins it joins, a weak gate's net is
+taken from a buffered copy where the netlist has one, and the change's own
+timing, on its global routes, decides. A net
 that runs between groups takes a buf_4 for each 1,000 um, from the groups
 along its way.
 

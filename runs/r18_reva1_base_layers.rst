@@ -115,6 +115,34 @@ spare_register_6              mux2      ``COMMAND`` bit 1 of the read data
 spare_register_4              mux2      ``ID`` bit 5 of the read data, from the tie's LO
 ============================  ========  ====================================================
 
+Sign-off of revision A1
+-----------------------
+
+The whole sign-off run on the final layout with ``--record`` (run r18e)
+passed 30 checks and failed one: the frozen check's except list named the
+register group's tie, on which the check counts no change (its HI pin had
+no net before). With the tie taken off the list, frozen passes 11 of 11
+against the pool stage (cells added, removed, resized and moved 0, 33 nets
+rerouted). The run gave::
+
+    PASS  drc          3 of 3 items passed, 2422 s
+    PASS  lvs          10 of 10 items passed, 1554 s
+    PASS  faults       1 of 1 items passed, 25 s
+    figures: ... setup_slack_ns=0.17362 hold_slack_ns=0.078129 ...
+    SIGNOFF FAIL nozzle_monitor_reva1 (not signed off): 30 passed; failed: frozen; not applicable: rebuilt, levels, record
+
+The fault moves the flag's spare by 4.6 um, which the frozen check passes,
+and the placement compare catches it (``cells: 156150 of 156151 in place``).
+
+Against revision A's layout the same file runs the frozen check with its
+start set to revision A (run r18f, ``-D start=``). Ports, placement, pins,
+pin order, outline, met5 and via4 pass with no change. The netlist item
+lists 648 changes and the clock-tree item 56, all of them added pool cells
+(the pool's 658 less the ten that the except names, and its 57 spare flops
+less the flag), and base_layers lists 3,276 fill cells gone or placed anew.
+Those three fail against revision A by design, since revision A1 has new
+base layers.
+
 The ECO session's timing
 ------------------------
 
