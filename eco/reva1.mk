@@ -95,7 +95,7 @@ REVA1_POOL_PARASITICS = $(REVA1_POOL_SIGNOFF)/parasitics
 
 reva1-pool-signoff: $(REVA1_POOL_PARASITICS)/ss_100C_1v60.spef
 
-$(REVA1_POOL_PARASITICS)/ss_100C_1v60.spef: $(REVA1_POOL_DEF)
+$(REVA1_POOL_PARASITICS)/ss_100C_1v60.spef: $(REVA1_POOL_DEF) $(REVA1_DESIGN_JSON)
 	signoff run signoff/$(DESIGN)_reva1.toml --only placement,routing,antenna,parasitics,slack,electrical \
 		-D layout=$(REVA1_POOL_DEF) --out $(REVA1_POOL_SIGNOFF) -j 10
 
