@@ -76,3 +76,6 @@ r18t,2026-12-24,51522d1 (build/timing_compare),ECO session load against sign-off
 r18r,2026-12-24,65483fa (working build),revision B bench with the random-start resets run: first failed (floor assertion at the first edge before the reset; exit 1 under BENCH PASS); with the assertions armed at reset 13 of 13 pass; +test=floor_hazard still trips it,,,,,,,
 r18e,2026-12-24,9dbf6b5 (working build),revision A1 whole sign-off with --record: SIGNOFF FAIL with 30 passed; frozen failed only on an except name that matches no change (the register group's tie); faults 1 of 1 (moved flag spare caught by the placement compare); DRC and LVS pass; 17 figures recorded,0.1736,,0.0781,,0,,156151
 r18f,2026-12-24,9dbf6b5 (working build),revision A1 frozen against revision A (start set by -D): ports; placement; pins; pin order; outline; met5 and via4 unchanged; netlist 648 and clock tree 56 changes are pool cells added; base layers 3276 fill changes; cells_added 658; removed; resized and moved 0,,,,,,,
+r19a,2026-12-24,9fc466c (clean clone),make signoff SIGNOFF_FLAGS=--release: revision A SIGNOFF PASS (30 passed; record 19 of 19); own checks and views check pass; layout equal to r08,0.1730,,0.0782,,0,,155493
+r19b,2026-12-24,9fc466c (clean clone),same run: revision B SIGNOFF PASS (32 passed; frozen 10 of 10; faults 1 of 1; record 21 of 21); own checks (13 bench runs with the random-start resets run) and views check pass; layout equal to r13; revision A1 stopped at its pool sign-off for want of its design file (97 minutes in all),,,,,,,
+r19c,2026-12-24,2013dd4 (the same clone with build/reva1 removed),make signoff-reva1 SIGNOFF_FLAGS=--release: SIGNOFF PASS (32 passed; frozen 11 of 11; faults 1 of 1; record 19 of 19); own checks and views check pass; layout equal to r18 (63 minutes),0.1736,,0.0781,,0,,156151

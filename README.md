@@ -23,13 +23,41 @@ The picture is the routed layout of run r08 (state quads west, record column
 east, lane back ends and the extractor in the central column), drawn by
 `make picture`.
 
+## Release 1.1
+
+| revision | release run | commit | verdict | layout |
+| --- | --- | --- | --- | --- |
+| `nozzle_monitor` (A) | r19a, `make signoff SIGNOFF_FLAGS=--release` | 9fc466c | SIGNOFF PASS: 30 passed, record included; not applicable: frozen, rebuilt, levels, faults | r19, equal to r08 |
+| `nozzle_monitor_revb` (B) | r19b, the same run | 9fc466c | SIGNOFF PASS: 32 passed, record, faults and frozen included; not applicable: rebuilt, levels | r19, equal to r13 |
+| `nozzle_monitor_reva1` (A1) | r19c, `make signoff-reva1 SIGNOFF_FLAGS=--release` in the same clone | 2013dd4 | SIGNOFF PASS: 32 passed, record, faults and frozen included; not applicable: rebuilt, levels | r19c, equal to r18 |
+
+Revision A1 is new in release 1.1. Revisions A and B are as released in 1.0.
+
+| revision A1 | count |
+| --- | --- |
+| pool stage: cells added | 658: 613 spares (57 sdfrtp_1, 103 mux2_2, 91 nand2_2, 91 nor2_2, 91 inv_2, 23 xnor2_2, 56 a21oi_2, 23 o21ai_2, 78 buf_4) and 45 conb_1 ties, in 45 groups |
+| pool stage: nets changed | 45 tie nets routed, no other net touched |
+| metal-layer stage: spares used | 10 of the register group (1 sdfrtp_1, 3 mux2_2, 2 nand2_2, 2 nor2_2, 2 inv_2) and its tie's HI; 603 spares left, 9 of them in the register group |
+| metal-layer stage: nets changed | 24 changed (12 of them revision A's nets, the register group's two tie nets and 10 new ones), 124 freed around the connected spares and routed again, 10 of those with other wiring; sign-off counts 33 nets rerouted against the pool stage |
+
+`make signoff SIGNOFF_FLAGS=--release` rebuilt revisions A and B from a clean
+checkout at 9fc466c (run r19, 97 minutes) and judged each by the release
+bars, with the project's own checks and each revision's views check. Their
+layouts equal those of release 1.0 byte for byte. In that run revision A1
+stopped at its pool stage's sign-off, for want of its design file, which no
+rule made yet in a clean checkout. 2013dd4 adds the prerequisite, and
+revision A1 was rebuilt in the same clone with its build folder removed
+(run r19c, 63 minutes): both stages, the release-bar sign-off, its own checks
+(bench, placement compares, scan shift, clock report) and its views check
+pass, and its layout equals r18's byte for byte. Timing: setup +0.174 ns at
+ss, hold +0.078 ns at ff. runs/r19 records both runs.
+
 ## Release 1.0
 
 | revision | release run | commit | verdict | layout |
 | --- | --- | --- | --- | --- |
 | `nozzle_monitor` (A) | r16a, `signoff run --release` | 613b9e2 | SIGNOFF PASS: 30 passed, record included; not applicable: frozen, rebuilt, levels, faults | r15 (equal to r08) |
 | `nozzle_monitor_revb` (B) | r16b, `signoff run --release` | 613b9e2 | SIGNOFF PASS: 31 passed, record included; not applicable: rebuilt, levels, faults | r15 (equal to r13) |
-| `nozzle_monitor_reva1` (A1) | none | none | not released: no layout (run r17); SIGNOFF OPEN on the connected layout (r17f, c0f0aa9) | none: 0 cells added; the trial connected 10 spares, rewired 3 cells and left 25 nets unrouted (14 of them revision A's); all 46 spares are left |
 
 Both revisions were rebuilt from a clean checkout by `make signoff` (run r15,
 d9afb40, 108 minutes), which passed the whole sign-off command on each and the
@@ -38,10 +66,6 @@ clone at 613b9e2, whose one commit after d9afb40 touches no file that sign-off
 reads. The rebuilt DEFs and netlists equal, byte for byte, those of runs r08
 and r13, so the tables below give each revision's targets against the
 results of the runs that first built them.
-
-On a new machine both were rebuilt again from an empty build folder and pass
-the whole sign-off command with the same figures (runs r17a and r17e,
-revision B's configuration now with a goal and a fault more).
 
 ## Targets and results
 
@@ -146,22 +170,26 @@ trials and the counts. The project's own checks (bench, the floor check's
 failure under forbidden `P_INIT` writes, scan shift, clock report, views)
 pass on it.
 
-Revision A1 does not sign off, and is not delivered. Its ECO
-(eco/reva1_eco.tcl, `make reva1-eco`) connects spares in place on revision
-A's routed database: the whole control group and one lane group's mux2, with
-three cells of revision A rewired and no cell added, moved or resized. Sign-off
-proves that netlist equal to revision A1's RTL, its frozen check passes with
-the base layers, met5 and via4 held, and revision A1's bench (with
-`+test=lost` for the flag) passes. But the control group stands 1.6 mm from
-the register decode that it must take, and no spare can drive such a net:
-the ECO's own timing reads -16.5 ns with 49 slew and 11 capacitance
-violations added, so its judgement (`make reva1-judge`) stops it before
-routing. runs/r17 gives the failing paths, and what would work: ten spares
-(one scan flop, three mux2, two nand2, two nor2, two inverters) within about
-70 um of the decode, a base-layer change with this floorplan. doc/floorplan.rst
-says how the pool would be placed and sized in a later floorplan. Sign-off of
-the connected layout is SIGNOFF OPEN (run r17f): its open nets, their missing
-parasitics, the GDS checks and the record stand in signoff/pending.
+Revision A1 has new base layers, and its flag is made on the metal layers
+alone. The pool stage (eco/reva1_pool.tcl, `make reva1-pool`) adds the
+second pool to revision A's routed layout, found by query and placed where
+fill stood, and routes its tie nets with every other wire held; sign-off's
+layout and timing checks pass on it, with revision A's slack within 0.5 ps
+(`make reva1-pool-signoff`, run r18b). The metal-layer stage
+(eco/reva1_eco.tcl, `make reva1-eco`, `reva1-judge`, `reva1-route`,
+`reva1-finish`) connects ten spares of the register group and rewires three
+cells, times the change on sign-off's extraction of the pool stage before it
+routes, and adds, removes, resizes and moves no cell. Revision A1's sign-off
+holds it to the pool stage (frozen 11 of 11, goals on added, removed,
+resized and moved cells at 0). Against revision A's layout, the frozen check
+run with its start on revision A (`-D start=...`, run r18f) finds ports,
+placement, pins, pin order, outline, met5 and via4 unchanged; its netlist
+and clock-tree changes are the pool's added cells (648 and its 56 spare
+flops) and its base-layer changes the fill that the pool replaced. The
+placement compare (`make reva1-placement`) finds every cell and macro of
+revision A in the pool stage and every cell of the pool stage in revision
+A1. runs/r17 holds the failed trial on revision A's own pool, runs/r18 the
+two stages with their trials.
 
 The frozen check has one except list for all its keeps, so a move of a
 listed cell passes it: a moved state macro passed revision B's (runs/r17).
@@ -178,10 +206,13 @@ RTL freeze: the RTL is frozen at commit 20612d4. It was frozen first at
 findings A1 to A4 of its amendment (doc/design_review.rst). A later RTL change
 needs a reason from a report, a review or a failing test.
 
-Both revisions pass `signoff run --release` on the layouts of a clean
-checkout (runs r16a and r16b on 613b9e2, table above), the record of each
-included. The earlier release runs r14a and r14b on 735dc9f judged the same
-layouts in the working build folder (runs/r14, runs/r15).
+All three revisions pass the whole sign-off command by the release bars on
+layouts rebuilt from a clean checkout (runs r19a, r19b and r19c, release
+1.1 above); release 1.0's runs r16a and r16b judged revisions A and B on
+613b9e2. The revision benches' second resets run, which their sign-off
+benches leave out to stay at twelve runs, runs in each revision's own bench
+(`make revb-bench`, `make reva1-bench`) from the simulator's random start
+state, and `make signoff` runs those benches.
 
 Open:
 
@@ -198,9 +229,21 @@ Open:
   B's (27 and 31) survive. None can be seen at the ports, and sign-off's
   proof runs out of time on them, so no test was added (doc/verification.rst).
 - `make signoff` does not run the own checks' bad inputs; CI runs them.
-- Revision A1 is not built (above and runs/r17), so `make signoff` ends in
-  its judgement and fails, and there is no release 1.1. Revision A1's slack
-  and electrical checks pass only because its 25 changed nets have no wires.
+- `make signoff` has not run end to end on one commit with all three
+  revisions passing: revision A1 was rebuilt by its own target after a
+  missing prerequisite stopped it in the clean run (runs/r19).
+- The ECO sessions' timing agrees with sign-off's on the worst slack, but
+  laypnr reads output port paths up to 313 ps pessimistic, arcs behind case
+  analysis up to 25 ps optimistic and hold with inputs switching together up
+  to 236 ps pessimistic (runs/r18). The project's stage-slack report and
+  clock report still read the SDC before the parasitics; their port paths
+  were not measured against sign-off.
+- Revision A1's pool places the flops of some groups far from their targets
+  (up to 131 um for a logic group, 214 um for a grid group) in the dense write
+  channels and at the result registers, and a lane group can't change every
+  bit of a field (review finding P5).
+- The frozen check's except list covers every keep, so a spare moved within
+  it passes; the placement compare stands in (the moved-spare fault).
 
 ## Building and testing
 
@@ -215,9 +258,10 @@ Open:
 | `make scan_shift`, `make scan_shift_cut` | gate-level shift through every chain, and its failure on a cut chain |
 | `make clock-report`, `make clock-report-bad` | insertion delay and skew at ss, and the failure on a bad tree |
 | `make equivalence` | equivalence of a netlist with the RTL |
-| `make signoff` | revisions A and B to GDS and revision A1 to its ECO's judgement, the whole sign-off run on each, their views and the project's own checks |
+| `make signoff` | revisions A, B and A1 to GDS, each revision's whole sign-off run, its own checks and its views check, each revision on its own so that an open one stops no other; `SIGNOFF_FLAGS=--release` judges each by the release bars |
 | `make revb-finish`, `make revb-checks`, `make revb-signoff` | revision B: patched sources, synthesis, the ECO on revision A's routed database (the function, then the slew mend, each routed with every other wire held) and its GDS; its bench, the floor check's failure when `P_INIT` changes under open windows (`make revb-floor-check-bad`), scan shift and clock report; sign-off without DRC, LVS, power and drop |
-| `make reva1-eco`, `make reva1-judge`, `make reva1-bench`, `make reva1-placement`, `make reva1-scan-shift` | revision A1: the nets of revision A's netlist that carry the decode, the spares connected in place with the changed nets' timing at global route, the judgement that refuses routing on a failing change, the bench of its patched sources, the placement compare, and the scan shift through the chain that the flag joins |
+| `make reva1-pool`, `make reva1-pool-signoff` | revision A1's pool stage on revision A's routed layout, and sign-off's layout and timing checks on it |
+| `make reva1-eco`, `make reva1-judge`, `make reva1-finish`, `make reva1-checks`, `make reva1-picture` | revision A1's metal-layer stage: the nets of revision A's netlist that carry the decode, the spares connected in place with the changed nets' timing at global route, the judgement that refuses routing on a failing change, the routing and GDS; its bench (with the random-start resets run), placement compares, scan shift and clock report; the pool over revision A's placement |
 | `make revb-placement`, `make revb-placement-bad` | every macro and cell of revision A in place in revision B, and the compare failing on a moved state macro |
 | `make bench-lanes1` | the one-lane testbench (outside sign-off, since it sets the parameter) |
 | `make reset-check`, `make reset-check-bad` | four-state check that no control output is unknown after reset, and its failure without the core reset |
