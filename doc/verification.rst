@@ -223,7 +223,14 @@ assertion to fire there; it does.
 Revision A1's flag
 ------------------
 
-Revision A1's list replaces the second resets run with ``+test=lost``. Every
+Revision A1's list replaces the second resets run with ``+test=lost``, as
+revision B's replaces it with ``+test=floor``. Each revision's own bench
+(``make revb-bench``, ``make reva1-bench``) runs the twelve runs and the
+resets run from the simulator's random start state, and a run passes only on
+its verdict and a zero exit. From that start revision B's floor assertion
+fired at the first edge, before the core reset had reached the registers, so
+the revision B bench arms the design's assertions once the reset has reached
+every register. Every
 read of ``COMMAND`` in it is checked against an expected value as well as the
 model. It writes codes 1 to 4, 0, 5, 0xFFFFFFFF and 0x80000003 while a clear
 of the records runs, and each sets the flag, which later reads leave set. It
