@@ -53,9 +53,9 @@ r17a,2026-12-24,d1997ab (new machine; empty build folder; working build),revisio
 r17,2026-12-24,f176c18 with the uncommitted A1 ECO stage (layout of r17a),revision A1 ECO with the floorplan's spares: 10 spares connected and 3 cells rewired; global-route timing setup -16.549 ns with 49 slew and 11 capacitance violations added; judgement fails; not routed,-16.549,,0.078,,,,
 r17b,2026-12-24,f176c18 with the uncommitted A1 configuration (connected layout of r17),revision A1 trial (--only design frozen goals equiv rtl structure crossings): all pass but goals (no bench figures in the run); cells added/removed/resized/moved 0; nets rerouted 14,,,,,,,
 r17c,2026-12-24,bb664df (revision B rebuilt in the working build; equal counts to r13),revision B faults: a moved state macro passes frozen; with the placement compare as the fault's command it is caught,,,,,,,
-r17d,2026-12-24,f176c18 with the uncommitted A1 configuration (connected layout of r17),revision A1 whole sign-off: FAIL (27 passed; routing opens, parasitics, drc, lvs and record fail on the unrouted nets and the missing GDS); bench, equiv, rtl, frozen, goals, faults pass,,,,,,,
+r17d,2026-12-24,f176c18 with the uncommitted A1 configuration (connected layout of r17),"revision A1 whole sign-off: FAIL (27 passed; routing opens, parasitics, drc, lvs and record fail on the unrouted nets and the missing GDS); bench, equiv, rtl, frozen, goals, faults pass",,,,,,,
 r17e,2026-12-24,bb664df (revision B rebuilt in the working build),revision B whole sign-off with the cells_moved goal and the moved-macro fault: PASS (32 checks; faults 1 of 1; record 21 of 21 compared),0.146,0.000,0.078,0,0,7497238,
-r17f,2026-12-24,c0f0aa9 (working build; connected layout of r17),revision A1 whole sign-off with its pending rows: OPEN (27 passed; open: routing, drc, lvs, parasitics, record),,,,,,,
+r17f,2026-12-24,c0f0aa9 (working build; connected layout of r17),"revision A1 whole sign-off with its pending rows: OPEN (27 passed; open: routing, drc, lvs, parasitics, record)",,,,,,,
 r17g,2026-12-24,61a809f (clean clone; empty HOME),CI (.ci/run): 16 of 16 steps pass in 24.4 min,,,,,,,
 r17h,2026-12-24,61a809f (working build; layout of r17e),revision B's own checks (make revb-checks): 12 bench runs pass; floor check fires; scan shift passes; clock report 3.297/0.546 ns on A and 3.403/0.529 ns on B; placement compare 12 of 12 macros and 155493 cells in place,,,,,,,
 r17a2,2026-12-24,a63ebfe (working build; layout of r17a),revision A whole sign-off again: PASS (30 checks); started by mistake through make -n signoff (its recipe calls make) and its chain stopped after this step,0.173,0.000,0.078,0,0,7497238,102932
@@ -79,3 +79,7 @@ r18f,2026-12-24,9dbf6b5 (working build),revision A1 frozen against revision A (s
 r19a,2026-12-24,9fc466c (clean clone),make signoff SIGNOFF_FLAGS=--release: revision A SIGNOFF PASS (30 passed; record 19 of 19); own checks and views check pass; layout equal to r08,0.1730,,0.0782,,0,,155493
 r19b,2026-12-24,9fc466c (clean clone),same run: revision B SIGNOFF PASS (32 passed; frozen 10 of 10; faults 1 of 1; record 21 of 21); own checks (13 bench runs with the random-start resets run) and views check pass; layout equal to r13; revision A1 stopped at its pool sign-off for want of its design file (97 minutes in all),,,,,,,
 r19c,2026-12-24,2013dd4 (the same clone with build/reva1 removed),make signoff-reva1 SIGNOFF_FLAGS=--release: SIGNOFF PASS (32 passed; frozen 11 of 11; faults 1 of 1; record 19 of 19); own checks and views check pass; layout equal to r18 (63 minutes),0.1736,,0.0781,,0,,156151
+r18b0,2026-12-24,2c5859a with the uncommitted pool stage (working build),first sign-off of a pool stage layout (the trial before the register group took the flag's decode drivers): placement; antenna; electrical; slack pass; routing and parasitics failed only on stale pending rows (nothing failed under them); rows removed,0.1726,,0.0781,,0,,
+r18p,2026-12-24,291a71a (build/pool_test),pool stage rerun after the shared procedures (via_of; overlaps_filed): pool_spliced.def byte for byte as before,,,,,0,,156151
+r18g,2026-12-24,9fc466c (working build),revision A1 frozen check after the except fix (--only frozen): 11 of 11; cells added; removed; resized and moved 0; 33 nets rerouted,,,,,,,
+r18ci,2026-12-24,9dbf6b5 (clean clone with an empty HOME),CI dry run: 16 of 16 steps pass in 24.3 minutes,,,,,,,

@@ -120,10 +120,15 @@ of r08, working build at 9dbf6b5), against revision A's limits:
 | --- | --- | --- | --- | --- |
 | spare pool | about 0.3 to 1% of the placed cells, beside the logic it serves and on a 400 um grid | 613 spares and 45 ties in 45 groups (register, nine lane fields, result, descriptor, 33 grid points), 0.64% of 102,932 placed cells | r18a4, 9dbf6b5 | met |
 | pool stage inert | revision A's slack within 10 ps at ss and ff, routed with no open net | 45 slack items within 0.5 ps; routing, antenna, parasitics and electrical pass; every cell and macro of revision A in place | r18b, 9dbf6b5 | met |
-| metal-layer change | no cell added, removed, resized or moved against the pool stage; met1 to met4 and their vias only | 0, 0, 0, 0; 11 spares connected, 3 cells rewired; 24 changed and 124 freed nets routed with every other wire held | r18c3, 9dbf6b5 | met |
+| metal-layer change | no cell added, removed, resized or moved against the pool stage; met1 to met4 and their vias only | 0, 0, 0, 0; 10 spares and the register group's tie connected, 3 cells rewired; 24 changed and 124 freed nets routed with every other wire held | r18c3, 9dbf6b5 | met |
 | change timing before routing | no negative slack, no electrical violation added | changed nets +0.795 ns setup and +0.285 ns hold; layout +0.174 and +0.078 ns; none added | r18c3, 9dbf6b5 | met |
 | function | equal to its RTL, bench with the flag | `+test=lost` and the random-start resets run in the own bench (13 of 13) | r18d, 9dbf6b5 | met |
 | scan, clock | flag on a clk leaf and chain, shift passes | chain 4 of 1,745 flops, 1,761 bits shifted on every chain; insertion 3.297 ns, skew 0.437 ns at ss | r18d, 9dbf6b5 | met |
+| core clock 108 MHz, func | no negative slack | setup +0.174 ns (ss), hold +0.078 ns (ff) | r19c, 2013dd4 | met |
+| slew, capacitance, fanout | Liberty and SDC limits | 19 of 19 items pass, no pin over | r19c, 2013dd4 | met |
+| frozen parts against the pool stage | every keep, met5 and via4 | frozen 11 of 11; cells added, removed, resized and moved 0; 33 nets rerouted | r19c, 2013dd4 | met |
+| DRC, LVS, drop | as revision A | 0 DRC (236 rules), LVS clean (543,144 instances), 0.791% drop on VDD | r19c, 2013dd4 | met |
+| coverage, mutants | as revision A | 98.99% and 98.54%; 28 of 30 and 20 of 20 | r19c, 2013dd4 | met |
 
 [doc/layout_reva1.png](doc/layout_reva1.png) shows the pool's 658 cells and
 their nets over the placement of revision A, drawn from revision A1's final
@@ -225,8 +230,8 @@ Open:
   metal differs from the flow's GDS (doc/views.rst).
 - Revision B's slew margin is 34 ps at ss on its worst cell pin, and several
   of lane 0's floor nets lie between 0.85 and 0.95 ns (runs/r13).
-- Three mutants of revision A's draw (24, 27 and 31) and two of revision
-  B's (27 and 31) survive. None can be seen at the ports, and sign-off's
+- Three mutants of revision A's draw (24, 27 and 31) and two each of
+  revision B's and A1's (27 and 31) survive. None can be seen at the ports, and sign-off's
   proof runs out of time on them, so no test was added (doc/verification.rst).
 - `make signoff` does not run the own checks' bad inputs; CI runs them.
 - `make signoff` has not run end to end on one commit with all three
