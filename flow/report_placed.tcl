@@ -6,12 +6,14 @@ read_db $::env(ODB)
 
 # PARASITICS
 # A routed database is timed with its propagated clock tree and the extracted
-# parasitics of each corner; a placed one with estimates.
+# parasitics of each corner; a placed one with estimates. The port delays count
+# from the mean clock arrival, which the constraints measure as they are read,
+# so the parasitics come first, as in sign-off's timing.
 if {[info exists ::env(SLOW_SPEF)]} {
   set ::clock_tree_built 1
-  read_sdc $::env(MODE_SDC)
   read_spef -corner slow $::env(SLOW_SPEF)
   read_spef -corner fast $::env(FAST_SPEF)
+  read_sdc $::env(MODE_SDC)
 } else {
   read_sdc $::env(MODE_SDC)
   source $::env(PARASITICS)

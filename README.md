@@ -240,9 +240,12 @@ Open:
 - The ECO sessions' timing agrees with sign-off's on the worst slack, but
   laypnr reads output port paths up to 313 ps pessimistic, arcs behind case
   analysis up to 25 ps optimistic and hold with inputs switching together up
-  to 236 ps pessimistic (runs/r18). The project's stage-slack report and
-  clock report still read the SDC before the parasitics; their port paths
-  were not measured against sign-off.
+  to 236 ps pessimistic (runs/r18). The stage-slack report now reads the
+  parasitics before the constraints and gives +0.174/+0.078 ns on revision
+  A against sign-off's +0.173/+0.078 (run r20s); only its worst slacks were
+  compared, not each port path. The clock report reads the constraints
+  first still; it reports no port path, and clock arrivals at the sinks do
+  not depend on the order.
 - Revision A1's pool places the flops of some groups far from their targets
   (up to 131 um for a logic group, 214 um for a grid group) in the dense write
   channels and at the result registers, and a lane group can't change every
