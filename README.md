@@ -238,7 +238,7 @@ Open:
   revisions passing: revision A1 was rebuilt by its own target after a
   missing prerequisite stopped it in the clean run (runs/r19).
 - The ECO sessions' timing agrees with sign-off's on the worst slack, but
-  laypnr reads output port paths up to 313 ps pessimistic, arcs behind case
+  the layout tool reads output port paths up to 313 ps pessimistic, arcs behind case
   analysis up to 25 ps optimistic and hold with inputs switching together up
   to 236 ps pessimistic (runs/r18). The stage-slack report now reads the
   parasitics before the constraints and gives +0.174/+0.078 ns on revision
