@@ -59,3 +59,6 @@ Not done: ``make signoff`` did not run end to end in one piece on one
 commit. Revisions A and B come from the run at 9fc466c and revision A1 from
 the rerun of its target at 2013dd4, whose one change is revision A1's
 prerequisite.
+
+Run r20 (runs/r20) later ran ``make signoff SIGNOFF_FLAGS=--release`` in
+one piece on 374e5ae from a clean checkout, and all three revisions passed.

@@ -27,9 +27,9 @@ east, lane back ends and the extractor in the central column), drawn by
 
 | revision | release run | commit | verdict | layout |
 | --- | --- | --- | --- | --- |
-| `nozzle_monitor` (A) | r19a, `make signoff SIGNOFF_FLAGS=--release` | 9fc466c | SIGNOFF PASS: 30 passed, record included; not applicable: frozen, rebuilt, levels, faults | r19, equal to r08 |
-| `nozzle_monitor_revb` (B) | r19b, the same run | 9fc466c | SIGNOFF PASS: 32 passed, record, faults and frozen included; not applicable: rebuilt, levels | r19, equal to r13 |
-| `nozzle_monitor_reva1` (A1) | r19c, `make signoff-reva1 SIGNOFF_FLAGS=--release` in the same clone | 2013dd4 | SIGNOFF PASS: 32 passed, record, faults and frozen included; not applicable: rebuilt, levels | r19c, equal to r18 |
+| `nozzle_monitor` (A) | r20, `make signoff SIGNOFF_FLAGS=--release` from a clean checkout | 374e5ae | SIGNOFF PASS: 30 passed, record included; not applicable: frozen, rebuilt, levels, faults | r20, equal to r08 |
+| `nozzle_monitor_revb` (B) | r20, the same run | 374e5ae | SIGNOFF PASS: 32 passed, record, faults and frozen included; not applicable: rebuilt, levels | r20, equal to r13 |
+| `nozzle_monitor_reva1` (A1) | r20, the same run | 374e5ae | SIGNOFF PASS: 32 passed, record, faults and frozen included; not applicable: rebuilt, levels | r20, equal to r18 |
 
 Revision A1 is new in release 1.1. Revisions A and B are as released in 1.0.
 
@@ -40,17 +40,17 @@ Revision A1 is new in release 1.1. Revisions A and B are as released in 1.0.
 | metal-layer stage: spares used | 10 of the register group (1 sdfrtp_1, 3 mux2_2, 2 nand2_2, 2 nor2_2, 2 inv_2) and its tie's HI; 603 spares left, 9 of them in the register group |
 | metal-layer stage: nets changed | 24 changed (12 of them revision A's nets, the register group's two tie nets and 10 new ones), 124 freed around the connected spares and routed again, 10 of those with other wiring; sign-off counts 33 nets rerouted against the pool stage |
 
-`make signoff SIGNOFF_FLAGS=--release` rebuilt revisions A and B from a clean
-checkout at 9fc466c (run r19, 97 minutes) and judged each by the release
-bars, with the project's own checks and each revision's views check. Their
-layouts equal those of release 1.0 byte for byte. In that run revision A1
-stopped at its pool stage's sign-off, for want of its design file, which no
-rule made yet in a clean checkout. 2013dd4 adds the prerequisite, and
-revision A1 was rebuilt in the same clone with its build folder removed
-(run r19c, 63 minutes): both stages, the release-bar sign-off, its own checks
-(bench, placement compares, scan shift, clock report) and its views check
-pass, and its layout equals r18's byte for byte. Timing: setup +0.174 ns at
-ss, hold +0.078 ns at ff. runs/r19 records both runs.
+`make signoff SIGNOFF_FLAGS=--release` rebuilt revisions A, B and A1 (both
+of A1's stages) from a clean checkout at 374e5ae in one run (r20, 134
+minutes) and judged each by the release bars, with the project's own checks
+and each revision's views check; all three passed and the run ended with
+status 0. A's and B's layouts equal those of release 1.0 byte for byte and
+A1's equals r18's. Revision A1's timing: setup +0.174 ns at ss, hold +0.078
+ns at ff. The commits after 374e5ae change the README, runs/ and the routed
+branch of the stage-slack report, which `make signoff` does not run.
+runs/r20 records the run; runs/r19 the earlier two-part run (r19 at
+9fc466c stopped revision A1 for want of its design file; r19c passed it at
+2013dd4).
 
 ## Release 1.0
 
@@ -124,11 +124,11 @@ of r08, working build at 9dbf6b5), against revision A's limits:
 | change timing before routing | no negative slack, no electrical violation added | changed nets +0.795 ns setup and +0.285 ns hold; layout +0.174 and +0.078 ns; none added | r18c3, 9dbf6b5 | met |
 | function | equal to its RTL, bench with the flag | `+test=lost` and the random-start resets run in the own bench (13 of 13) | r18d, 9dbf6b5 | met |
 | scan, clock | flag on a clk leaf and chain, shift passes | chain 4 of 1,745 flops, 1,761 bits shifted on every chain; insertion 3.297 ns, skew 0.437 ns at ss | r18d, 9dbf6b5 | met |
-| core clock 108 MHz, func | no negative slack | setup +0.174 ns (ss), hold +0.078 ns (ff) | r19c, 2013dd4 | met |
-| slew, capacitance, fanout | Liberty and SDC limits | 19 of 19 items pass, no pin over | r19c, 2013dd4 | met |
-| frozen parts against the pool stage | every keep, met5 and via4 | frozen 11 of 11; cells added, removed, resized and moved 0; 33 nets rerouted | r19c, 2013dd4 | met |
-| DRC, LVS, drop | as revision A | 0 DRC (236 rules), LVS clean (543,144 instances), 0.791% drop on VDD | r19c, 2013dd4 | met |
-| coverage, mutants | as revision A | 98.99% and 98.54%; 28 of 30 and 20 of 20 | r19c, 2013dd4 | met |
+| core clock 108 MHz, func | no negative slack | setup +0.174 ns (ss), hold +0.078 ns (ff) | r19c, 2013dd4; r20, 374e5ae the same | met |
+| slew, capacitance, fanout | Liberty and SDC limits | 19 of 19 items pass, no pin over | r19c, 2013dd4; r20, 374e5ae the same | met |
+| frozen parts against the pool stage | every keep, met5 and via4 | frozen 11 of 11; cells added, removed, resized and moved 0; 33 nets rerouted | r19c, 2013dd4; r20, 374e5ae the same | met |
+| DRC, LVS, drop | as revision A | 0 DRC (236 rules), LVS clean (543,144 instances), 0.791% drop on VDD | r19c, 2013dd4; r20, 374e5ae the same | met |
+| coverage, mutants | as revision A | 98.99% and 98.54%; 28 of 30 and 20 of 20 | r19c, 2013dd4; r20, 374e5ae the same | met |
 
 [doc/layout_reva1.png](doc/layout_reva1.png) shows the pool's 658 cells and
 their nets over the placement of revision A, drawn from revision A1's final
@@ -212,8 +212,8 @@ findings A1 to A4 of its amendment (doc/design_review.rst). A later RTL change
 needs a reason from a report, a review or a failing test.
 
 All three revisions pass the whole sign-off command by the release bars on
-layouts rebuilt from a clean checkout (runs r19a, r19b and r19c, release
-1.1 above); release 1.0's runs r16a and r16b judged revisions A and B on
+layouts rebuilt from a clean checkout in one run on one commit (run r20 at
+374e5ae, release 1.1 above); release 1.0's runs r16a and r16b judged revisions A and B on
 613b9e2. The revision benches' second resets run, which their sign-off
 benches leave out to stay at twelve runs, runs in each revision's own bench
 (`make revb-bench`, `make reva1-bench`) from the simulator's random start
@@ -234,9 +234,6 @@ Open:
   revision B's and A1's (27 and 31) survive. None can be seen at the ports, and sign-off's
   proof runs out of time on them, so no test was added (doc/verification.rst).
 - `make signoff` does not run the own checks' bad inputs; CI runs them.
-- `make signoff` has not run end to end on one commit with all three
-  revisions passing: revision A1 was rebuilt by its own target after a
-  missing prerequisite stopped it in the clean run (runs/r19).
 - The ECO sessions' timing agrees with sign-off's on the worst slack, but
   the layout tool reads output port paths up to 313 ps pessimistic, arcs behind case
   analysis up to 25 ps optimistic and hold with inputs switching together up
