@@ -85,3 +85,4 @@ r18g,2026-12-24,9fc466c (working build),revision A1 frozen check after the excep
 r18ci,2026-12-24,9dbf6b5 (clean clone with an empty HOME),CI dry run: 16 of 16 steps pass in 24.3 minutes,,,,,,,
 r20s,2026-12-24,374e5ae with flow/report_placed.tcl reading the parasitics first (working build),"stage-slack on revision A's routed layout with sign-off's parasitics: worst setup +0.174 ns, hold +0.078 ns (before the change -0.062 ns on u_classifier.u_result_queue.head[41]; sign-off +0.173/+0.078)",0.174,0.000,0.078,,,,
 r20,2026-12-24,374e5ae (clean clone; empty build folder),"make signoff SIGNOFF_FLAGS=--release: A SIGNOFF PASS 30; B SIGNOFF PASS 32; A1 SIGNOFF PASS 32; own checks and views checks pass; 134 minutes; every DEF equal to the working build's",0.173,0.000,0.078,,0,,
+r20ci,2026-12-24,5799cd0 (clean clone with an empty HOME),CI dry run: 16 of 16 steps pass in 17.4 minutes,,,,,,,
