@@ -53,3 +53,16 @@ release 1.1 tables therefore stand for this run too.
 
 Not run here: the own checks' bad inputs, which CI runs, and the density
 rules, which sign-off's DRC does not check.
+
+Stage-slack report (run r20s)
+-----------------------------
+
+``make stage-slack`` on revision A's routed layout in the working build,
+with sign-off's extracted parasitics, read the worst setup slack as -0.062
+ns on ``u_classifier.u_result_queue.head[41]$_DFFE_PP_/D`` while sign-off
+reads +0.173 ns: it read the constraints before the parasitics, so the port
+delays' reference pin (the mean clock arrival) was picked without wires, the
+cause found for the ECO sessions in runs/r18. With the parasitics read first
+(f2f38cf) it reads setup +0.174 ns and hold +0.078 ns, and the stage groups
+other than ``other`` are unchanged. Only the worst slacks were compared with
+sign-off's, not each port path.
