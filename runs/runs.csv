@@ -86,3 +86,10 @@ r18ci,2026-12-24,9dbf6b5 (clean clone with an empty HOME),CI dry run: 16 of 16 s
 r20s,2026-12-24,374e5ae with flow/report_placed.tcl reading the parasitics first (working build),"stage-slack on revision A's routed layout with sign-off's parasitics: worst setup +0.174 ns, hold +0.078 ns (before the change -0.062 ns on u_classifier.u_result_queue.head[41]; sign-off +0.173/+0.078)",0.174,0.000,0.078,,,,
 r20,2026-12-24,374e5ae (clean clone; empty build folder),"make signoff SIGNOFF_FLAGS=--release: A SIGNOFF PASS 30; B SIGNOFF PASS 32; A1 SIGNOFF PASS 32; own checks and views checks pass; 134 minutes; every DEF equal to the working build's",0.173,0.000,0.078,,0,,
 r20ci,2026-12-24,5799cd0 (clean clone with an empty HOME),CI dry run: 16 of 16 steps pass in 17.4 minutes,,,,,,,
+r21,2026-12-24,9acff1e (new machine; empty build folder),"make signoff-reva: SIGNOFF PASS (30 passed); own checks and views check pass; power 323.65 mW; cell area 1048760 um2; tables by origin in runs/r21",0.173,0.000,0.078,,0,1048760,102932
+r21t0,2026-12-24,9acff1e with the recovery targets (build/lp; variant t0),"revision A to the tree with the tree database kept: 4_cts.odb equal to revision A's; before repair WNS -2.579 ns at the result queue clock gates, TNS -349.6 ns",-2.579,-349.645,0.027,,,959323,93799
+r21t1,2026-12-24,9acff1e with the recovery targets (variant t1),"placement keeps no buffers or sizes: placed -1.833 ns (A -1.229); after the tree and its repair 977963 um2 (A 987294); global route design area 4529056 um2 (A 4528558)",-1.833,-731.091,0.136,,,900242,86888
+r21t2,2026-12-24,9acff1e with the recovery targets (variant t2),"the flow's power recovery after global-route repair: stopped, its report_power needs one scene (STA-0103); by hand on A's global-route database repair_timing -recover_power 100 changed 4 um2",,,,,,,
+r21t3,2026-12-24,9acff1e with the recovery targets (variant t3),"slack spent for area after the tree on fitted estimates: +0.1% area after the tree, then global route from -1.095 ns resized 45281 cells (+1.8%) and ended at -0.046 ns",-0.046,-0.1,0.150,,,,
+r21t4,2026-12-24,9acff1e with the recovery targets (variant t4),"global-route repair aimed at -0.2 ns: 62180 cells resized (+1.7%) against 33694 at 0; stopped before detailed routing",,,,,,,
+r21e,2026-12-24,9acff1e (working build),"estimate against extraction on A's final netlist (scripts/estimate_error.tcl): setup mean +0.040 placement, -0.135 global routes, -0.047 and -0.051 with the extraction rules; hold at most 0.11 ns too well",,,,,,,
