@@ -307,3 +307,61 @@ gate and the pool's effects through the plan.
      - minor
      - reworded in the plan
      -
+
+Power and area recovery
+-----------------------
+
+The recovery plan (doc/recovery.rst) was reviewed once by a reviewer who had
+no part in it and saw only the specification, the plan and the baseline data
+of revision A and the trials t1 to t6. The reviewer timed trial t6's routed
+layout on an extraction of its own, calibrated on revision A.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 10 30 24
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - R1
+     - on t6 ``result_ready`` to the clock gate enable of ``g_entry[6]`` and ``g_entry[15]`` reads -0.009 ns at ss, where the routed repair read +0.056 ns
+     - serious
+     - the routed repair reads the constraints again on extracted wires, so that the port delays count from sign-off's mean clock arrival (0.067 ns of the error), and repairs to 0.05 ns
+     - sign-off slack on the final layout (runs/r22)
+   * - R2
+     - late arrivals at ss on t6's extracted layout span 0.625 ns over all registers and macro clock pins, against 0.592 ns on revision A
+     - serious
+     - the clock report runs on the tree database, as for revision A, and on the routed layout with sign-off's parasitics, and the limit applies to both
+     - ``make lp-checks`` and the routed clock report in runs/r22
+   * - R3
+     - 310 mW is out of reach with the plan's first fixes: 86% of the repair cells' power is switching power of the nets they drive, which stays with the drivers (t6: 314.3 mW)
+     - serious
+     - two more levers from the baseline: repair spends slack beyond its target for area and power, and may not grow a register for drive, whose clock pin pays every cycle
+     - sign-off power on t8, t9 and the final layout
+   * - R4
+     - nothing holds S6 at the 3 ns that the plan keeps for the revision B clamp; on t6 the worst state macro ``csb0`` falls from 3.748 to 3.264 ns
+     - moderate
+     - none in the flow, since the recovered design is not the base of revision B; the figure is reported and a value under 3 ns is listed
+     - stage-slack report on the final layout
+   * - R5
+     - placement without kept buffers leaves repair_design 4,324 buffers to legalize in place; global-route overflow rises from 336 to 763 tracks
+     - moderate
+     - none: detailed routing ends without violations, and the final layout's routing and DRC are judged by sign-off
+     - sign-off routing, antenna and drc checks
+   * - R6
+     - the least SRAM input hold at ff falls from 0.158 to 0.113 ns (t6), and the macros have typical views only
+     - moderate
+     - none: sign-off derates the macro views by 10% and the slack stays positive; the figure is reported as an estimate
+     - sign-off hold at ff
+   * - R7
+     - nothing checks hold after the routed repair, and the plan said the rules serve one corner
+     - minor
+     - the plan now says why hold stays on fitted values (one rules file serves every corner of a session); sign-off times hold at ff on the final layout
+     - sign-off hold at ff
+   * - R8
+     - the forecast reads the ``s5_j1`` bank up to 0.61 ns too well at placement
+     - minor
+     - none in the flow: the routed repair times every endpoint on extracted wires
+     - sign-off slack

@@ -1,0 +1,140 @@
+Power and area recovery
+=======================
+
+``nozzle_monitor_lp`` is revision A's function on a second implementation that
+takes less cell area and power. It uses revision A's RTL, its synthesized
+netlist, outline, pins, macro placement, power grid and clock tree scripts
+unchanged, so it drops into the chip in revision A's place. Only the
+placement and repair settings differ. They are set in ``flow/lp/config.mk``,
+and the layout is built into ``build/lp`` by the ``lp-*`` targets.
+
+The bounds are revision A's limits and goals, plus 310 mW on the release
+workload at tt and 1,000,000 um2 of cell area (revision A reads 323.6 mW and
+1,048,760 um2).
+
+Baseline
+--------
+
+Revision A grows from 82,068 synthesized cells to 102,932 placed ones. The
+flow's logs and databases of revision A's rebuild (runs/r21) give the growth
+by step:
+
+=================================  ========  ==============  =================
+step                               cells     cell area um2   added area um2
+=================================  ========  ==============  =================
+placed, scan stitched              92,327    928,086
+clock tree, before repair          93,799    959,323         31,237
+repair after the tree              98,725    987,294         27,971
+repair on global routes            102,839   1,048,327       61,033
+=================================  ========  ==============  =================
+
+Cell area counts standard cells without taps and fill. Of the 1,048,760 um2,
+the scan swap takes 77,135 um2, resizing of synthesized cells 39,374 um2,
+setup repair 137,836 um2 (92,095 in buffers and inverters, 45,741 in rebuilt
+logic) and the clock tree 33,810 um2. The placed figure
+already holds 9,907 ``rebuffer`` cells that timing-driven placement kept
+from its repair passes on a half-spread placement (+63,200 um2 at the first
+pass, by its log).
+
+Power on the release workload at tt is 323.6 mW. The macros take 168 mW (72 mW
+from their Liberty and 96 mW stated as 8 mW a macro). Of the other 156 mW,
+sign-off's instance power gives 48 mW to the registers, 44 mW to the
+synthesized logic (42 mW of it in the two lanes), 28 mW to the clock tree
+and gates, and 34 mW to the cells of setup repair (29.7 mW for 14,958 buffers
+and inverters and 4.3 mW for 6,583 cells of rebuilt logic).
+``scripts/area_power_tables.py`` gives the whole split by origin and by
+unit (runs/r21).
+
+Causes
+------
+
+We timed revision A's final netlist three ways and compared every endpoint
+with sign-off's extracted parasitics (``scripts/estimate_error.tcl``):
+
+=====================================  ==========  ===========  ============
+setup at ss, estimate minus extracted  mean (ns)   worst ends   1st to 99th
+                                                   (under 0.5)  percentile
+=====================================  ==========  ===========  ============
+placement, fitted wire values          +0.040      +0.146       -0.18..+0.41
+global routes, fitted wire values      -0.135      -0.163       -0.69..+0.16
+placement, kit's extraction rules      -0.047      +0.013       -0.32..+0.24
+global routes, kit's extraction rules  -0.051      -0.009       -0.29..+0.14
+=====================================  ==========  ===========  ============
+
+* Repair on global routes works against an estimate that reads setup 0.135 ns
+  worse than extraction. On revision A it started from -0.865 ns and resized
+  33,694 cells (28,130 up) and added 5,863 buffers, for 61,000 um2, the
+  largest single growth. On the same netlist extraction reads +0.174 ns where
+  that estimate reads +0.023 ns.
+* Repair after the tree works on a placement estimate that reads the worst
+  endpoints 0.15 ns too well, so it leaves paths that the global routes then
+  over-repair.
+* Timing-driven placement keeps the buffers and sizes that it tries on a
+  half-spread placement. Alone this is no cause: with the kept changes
+  dropped (trial t1) the repair after the tree added them back, and the
+  design reached global route with the same area.
+* The clock gates of the result queue stand at the middle of their registers
+  (doc/clock_tree.rst), up to 600 um from the logic of their enables. Behind
+  the tree their enables are the worst paths (-2.58 ns, with 2.5 ns of slew on
+  the enable nets), but they are 47 nets and a few dozen repair cells.
+* The lanes' write registers stand by the macros' write faces, and S5 carries
+  the wire (-1.23 ns placed, -1.59 ns behind the tree). Trials r08a and r08b
+  held them in the read band or the quad and failed on congestion or timing.
+* Hold repair pads ends to 0.15 ns, against an estimate that reads hold at
+  most 0.11 ns too well at placement and on global routes. It adds 1,852
+  cells (8,009 um2), almost all on scan paths, at 0.07 mW.
+* Repair grew about 1,200 registers to a larger size for drive (1,367
+  ``sdfxtp_2`` and 496 ``sdfxtp_4`` against 488 and 162 synthesized), and a
+  larger register pays at its clock pin in every cycle.
+* The port paths and the state macros' clock arrival are not among the worst
+  paths before repair. The worst port path (``result_ready``) has +0.17 ns at
+  sign-off, and S0 and S6 keep 1.3 and 3.7 ns behind the tree.
+
+Recovery
+--------
+
+1. Setup is repaired on wires forecast from the kit's maximum extraction rules,
+   which sign-off uses at ss, both after the tree and on global routes. Hold
+   is repaired on the fitted values at both corners, as in revision A,
+   because a session's extraction rules serve every corner alike and the
+   maximum rules read hold at ff up to 0.39 ns too well. On revision A's own
+   placement this took the design to global route with +0.12 ns and no setup
+   repair there, and 37,000 um2 less cell area (trial t5).
+2. Timing-driven placement keeps no buffers and sizes from its passes. With
+   the forecast repair this saves another 19,000 um2 at global route (trial
+   t6), where without it it saved nothing (t1).
+3. After detailed routing the constraints are read again on extracted wires,
+   so that the port delays count from the clock arrival that sign-off
+   measures, and setup is repaired once more to a margin of 0.05 ns. On t6,
+   with the global routes' clock arrival, this stage read a ``result_ready``
+   path 0.067 ns better than sign-off and left it at -0.010 ns.
+4. Repair may give slack beyond its target for area and power (t8: 972,000
+   um2 and 312.8 mW, against 993,000 um2 and 314.3 mW for t6).
+5. Repair may not grow a register for drive. A ``sdfxtp_2`` takes 6.2 uW on
+   the workload and a ``sdfxtp_1`` 2.9 uW, mostly at the clock pin in every
+   cycle, and revision A's repair grew about 1,200 registers. A buffer behind
+   the output costs power only when the data moves (trial t9).
+6. The hold margin stays at 0.15 ns. With 0.11 ns (t7) sign-off read hold
+   +0.046 ns against +0.064 ns, for 0.06 mW of hold cells in all.
+7. The clock gates, write registers and tree stay as in revision A. The tree
+   hook is revision A's, and insertion delay and skew are judged by the same
+   clock report against 4.0 and 0.6 ns, on the tree database and on the
+   routed layout with sign-off's parasitics.
+
+Expected result: under 1,000,000 um2 of cell area and about 310 mW. The repair
+cells' 34 mW is mostly switching power of the nets they drive, which stays
+with the drivers, so their removal alone saves about 9 mW (t6). The rest must
+come from the registers (48 mW) and the clock tree (28 mW), which the plan
+touches only through register sizes. The outcome is in runs/r22.
+
+Checks
+------
+
+* The bench, coverage, mutants and equivalence run on the same RTL and its
+  netlist, so the function is revision A's.
+* Sign-off in both modes, the project's own checks (floorplan, scan shift,
+  clock report) and the views check, whose LEF pins and outline are compared
+  with revision A's (``--same-as``).
+* S6 keeps at least 3 ns for the revision B clamp, read from the stage-slack
+  report on the routed layout.
+* The design review of this plan is in doc/design_review.rst (R1 to R8).
