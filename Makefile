@@ -39,7 +39,7 @@ SRAM_LEF = $(KIT)/$(SRAM).lef
 FLOW_SDC = constraints/flow.sdc
 SYNTH_DONT_USE = sky130_fd_sc_hd__probe_* sky130_fd_sc_hd__probec_* sky130_fd_sc_hd__lpflow_*
 
-.PHONY: reva-checks all kit synth floorplan place early power-sources stage-slack clean check-floorplan check-floorplan-bad bench-lanes1 picture ci-function cts route finish clock-report clock-report-bad ci-routed reset-check reset-check-bad signoff
+.PHONY: reva-checks all kit synth floorplan place early power-sources stage-slack tree-slack clean check-floorplan check-floorplan-bad bench-lanes1 picture ci-function cts grt route finish clock-report clock-report-bad ci-routed reset-check reset-check-bad signoff
 
 all: place
 
@@ -138,6 +138,10 @@ equivalence-placed: $(SCAN_LENGTHS)
 cts: place
 	$(FLOW) cts
 
+# Global routing with its repairs, where ideas are judged before detailed routing.
+grt: cts
+	$(FLOW) grt
+
 route: cts
 	$(FLOW) route
 
@@ -154,6 +158,11 @@ stage-slack:
 	ODB=$(RESULTS)/6_final.odb SLOW_SPEF=$(SIGNOFF_OUT)/parasitics/ss_100C_1v60.spef \
 		FAST_SPEF=$(SIGNOFF_OUT)/parasitics/ff_n40C_1v95.spef $(TIMING_SCRIPT) flow/report_placed.tcl \
 		> $(REPORTS)/routed_timing.rpt
+
+# Slack by stage group on the tree before timing repair, where a hook kept that database.
+tree-slack:
+	ODB=$(RESULTS)/4_1_cts_tree.odb CLOCK_TREE=1 $(TIMING_SCRIPT) flow/report_placed.tcl \
+		> $(REPORTS)/tree_timing.rpt
 
 CTS_ODB ?= $(RESULTS)/4_cts.odb
 CLOCK_DIR ?= $(BUILD)/clock
@@ -203,10 +212,12 @@ reset-check-bad:
 # LAYOUT PICTURE
 # doc/layout.png is made here from the routed layout; the view skips cells at small sizes, so it
 # is drawn large and reduced.
+PICTURE ?= doc/layout.png
+
 picture: $(FINAL_DEF)
 	QT_QPA_PLATFORM=offscreen TECH_LEF=$(TECH_LEF) CELL_LEF=$(CELL_LEF) SRAM_LEF=$(SRAM_LEF) DEF=$(FINAL_DEF) \
 		IMAGE=$(BUILD)/layout.png WIDTH=1400 openroad -gui -exit scripts/layout_picture.tcl < /dev/null > $(BUILD)/picture.log 2>&1
-	convert $(BUILD)/layout.png -resize 640x -colors 64 doc/layout.png
+	convert $(BUILD)/layout.png -resize 640x -colors 64 $(PICTURE)
 
 # STATIC DROP FEEDS
 # The chip's met5 straps reach the block at its outline, so the drop is fed at the strap ends there.
@@ -227,7 +238,7 @@ ci-routed:
 # project's own checks. Revisions B and A1 are made from revision A's routed database and
 # sign-off's extraction of it, so revision A is judged first. Each revision's steps run even
 # where another revision's fail, and the target fails while any revision is open.
-SIGNOFF_REVISIONS = reva revb reva1
+SIGNOFF_REVISIONS = reva revb reva1 lp
 # A release run gives SIGNOFF_FLAGS=--release, so that the layouts rebuilt here are judged by the
 # release bars at once.
 SIGNOFF_FLAGS ?=
@@ -268,6 +279,9 @@ signoff-revb:
 signoff-reva1:
 	$(call revision_signoff,reva1-finish,$(DESIGN)_reva1,reva1-checks)
 
+signoff-lp:
+	$(call revision_signoff,lp-finish,$(DESIGN)_lp,lp-checks)
+
 # The function checks need only the sources.
 ci-function:
 	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants --out build/signoff/function -j 6
@@ -276,6 +290,7 @@ include eco/revision.mk
 include eco/revb.mk
 include eco/reva1.mk
 include flow/views.mk
+include flow/lp.mk
 
 clean:
 	rm -rf $(BUILD)

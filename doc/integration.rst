@@ -187,12 +187,35 @@ Only revision A1 carries the flag and the new base layers. Revisions A and B
 read ``COMMAND`` bit 1 as 0 and keep revision A's base layers. Revision A1
 does not have revision B's clamp.
 
+Recovered implementation
+------------------------
+
+``nozzle_monitor_lp`` is revision A's function on a second layout with less
+cell area and power (doc/recovery.rst). It is built from revision A's RTL and
+synthesized netlist, and keeps revision A's outline, pin shapes, macro
+placement, supply grid and strap ends, so it drops into the chip in revision
+A's place: the views check compares its LEF outline and every pin shape with
+revision A's and fails on any difference. Its views name the cell
+``nozzle_monitor``, as revision A's do, and its files carry the name
+``nozzle_monitor_lp``.
+
+What changes for the chip is timing and power. The placement, the repair
+cells and the leaves of the clock tree differ, so its timing models, SPEF and
+netlists are its own, and the front end and the scheduler must be balanced
+against its insertion delay (figures in the README's release 1.2 table),
+which is longer than revision A's because the tree's leaves use smaller
+buffers. Its registers and their scan chains are revision A's, stitched anew
+by location, so the chain order differs and test patterns must be generated
+from its own netlist. Its power on the release workload is lower, and the
+static drop is judged at that power with the same strap-end feeds.
+
 Views
 -----
 
 ``make views`` builds the views of revision A, and ``make views
-VIEWS_DESIGN=nozzle_monitor_revb`` and ``VIEWS_DESIGN=nozzle_monitor_reva1``
-those of revisions B and A1, each into
+VIEWS_DESIGN=nozzle_monitor_revb``, ``VIEWS_DESIGN=nozzle_monitor_reva1`` and
+``VIEWS_DESIGN=nozzle_monitor_lp`` those of revisions B and A1 and of the
+recovered implementation, each into
 ``build/views/DESIGN``: the GDS, the LEF abstract, the netlist with and
 without supply pins, SPEF and a Liberty timing model at ss, tt and ff, and the
 SDC of each mode written out standalone. Each timing model is written in a

@@ -6,13 +6,18 @@ read_db $::env(ODB)
 
 # PARASITICS
 # A routed database is timed with its propagated clock tree and the extracted
-# parasitics of each corner; a placed one with estimates. The port delays count
+# parasitics of each corner; a placed one, or a tree before repair, with estimates. The port delays count
 # from the mean clock arrival, which the constraints measure as they are read,
 # so the parasitics come first, as in sign-off's timing.
 if {[info exists ::env(SLOW_SPEF)]} {
   set ::clock_tree_built 1
   read_spef -corner slow $::env(SLOW_SPEF)
   read_spef -corner fast $::env(FAST_SPEF)
+  read_sdc $::env(MODE_SDC)
+} elseif {[info exists ::env(CLOCK_TREE)]} {
+  set ::clock_tree_built 1
+  source $::env(PARASITICS)
+  estimate_parasitics -placement
   read_sdc $::env(MODE_SDC)
 } else {
   read_sdc $::env(MODE_SDC)

@@ -5,6 +5,7 @@ VIEWS_DESIGN ?= $(DESIGN)
 VIEWS_RESULTS_nozzle_monitor = $(RESULTS)
 VIEWS_RESULTS_nozzle_monitor_revb = $(REVB_RESULTS)
 VIEWS_RESULTS_nozzle_monitor_reva1 = $(REVA1_RESULTS)
+VIEWS_RESULTS_nozzle_monitor_lp = $(LP_RESULTS)
 VIEWS_RESULTS ?= $(VIEWS_RESULTS_$(VIEWS_DESIGN))
 ifeq ($(VIEWS_RESULTS),)
 $(error no database is known for VIEWS_DESIGN=$(VIEWS_DESIGN))
@@ -15,6 +16,9 @@ VIEWS_GDS ?= $(VIEWS_RESULTS)/6_final.gds
 # Constraints that a revision adds to both modes.
 VIEWS_REVISION_SDC_nozzle_monitor_revb = constraints/revb_floor.sdc
 VIEWS_REVISION_SDC ?= $(VIEWS_REVISION_SDC_$(VIEWS_DESIGN))
+# A design that takes revision A's place in the chip must have revision A's outline and pins.
+VIEWS_SAME_AS_nozzle_monitor_lp = $(CURDIR)/build/views/$(DESIGN)/$(DESIGN).lef
+VIEWS_SAME_AS ?= $(VIEWS_SAME_AS_$(VIEWS_DESIGN))
 VIEWS = $(CURDIR)/build/views/$(VIEWS_DESIGN)
 # The Python that has the klayout module, for the GDS's pin shapes.
 PYTHON_EXE ?= $(firstword $(wildcard /opt/eda/bin/python3) python3)
@@ -112,7 +116,8 @@ $(VIEWS)/check/ports_%.txt: $(VIEWS)/$(VIEWS_DESIGN).v $(VIEWS)/parasitics/%.spe
 
 views-check:
 	$(MAKE) --no-print-directory -j2 views-files $(VIEWS_PORTS)
-	$(VIEWS_CHECK) --lef $(VIEWS)/$(VIEWS_DESIGN).lef \
+	$(if $(VIEWS_SAME_AS),$(MAKE) --no-print-directory VIEWS_DESIGN=$(DESIGN) $(VIEWS_SAME_AS))
+	$(VIEWS_CHECK) --lef $(VIEWS)/$(VIEWS_DESIGN).lef $(if $(VIEWS_SAME_AS),--same-as $(VIEWS_SAME_AS)) \
 		$(foreach corner,$(VIEWS_CORNERS),--corner $(corner) $(VIEWS)/liberty/$(VIEWS_DESIGN)_$(corner).lib $(VIEWS)/check/ports_$(corner).txt)
 	$(PYTHON_EXE) scripts/views/pin_drawing.py --check $(VIEWS)/$(VIEWS_DESIGN).gds
 	$(call edge_band_run,$(VIEWS)/$(VIEWS_DESIGN).gds,$(VIEWS)/drc)
@@ -139,11 +144,12 @@ views-check-bad:
 	mkdir -p $(VIEWS)/bad
 	python3 tests/cases/views_bad.py --lef $(VIEWS)/$(VIEWS_DESIGN).lef $(VIEWS)/bad/moved_pin.lef \
 		--liberty $(VIEWS)/liberty/$(VIEWS_DESIGN)_ss_100C_1v60.lib $(VIEWS)/bad/altered_arc.lib
-	! $(VIEWS_CHECK) --lef $(VIEWS)/bad/moved_pin.lef \
+	! $(VIEWS_CHECK) --lef $(VIEWS)/bad/moved_pin.lef $(if $(VIEWS_SAME_AS),--same-as $(VIEWS_SAME_AS)) \
 		--corner ss_100C_1v60 $(VIEWS)/liberty/$(VIEWS_DESIGN)_ss_100C_1v60.lib $(VIEWS)/check/ports_ss_100C_1v60.txt \
 		> $(VIEWS)/bad/moved_pin.txt
 	grep '^FAIL' $(VIEWS)/bad/moved_pin.txt
 	grep -q '^FAIL lef pins' $(VIEWS)/bad/moved_pin.txt
+	$(if $(VIEWS_SAME_AS),grep -q '^FAIL drop-in pins' $(VIEWS)/bad/moved_pin.txt)
 	! $(VIEWS_CHECK) --lef $(VIEWS)/$(VIEWS_DESIGN).lef \
 		--corner ss_100C_1v60 $(VIEWS)/bad/altered_arc.lib $(VIEWS)/check/ports_ss_100C_1v60.txt \
 		> $(VIEWS)/bad/altered_arc.txt

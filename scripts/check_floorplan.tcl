@@ -124,14 +124,24 @@ set block [ord::get_db_block]
 set tech [[ord::get_db] getTech]
 
 # ROUTING LAYERS
-set settings [dict create]
-set config [open $::env(FLOW_CONFIG)]
-foreach line [split [read $config] \n] {
-  if { [regexp {^\s*export\s+(\w+)\s*\??=\s*(.*?)\s*$} $line -> variable value] } {
-    dict set settings $variable $value
+# A settings file may include another by its folder, as the recovered design's does; later
+# settings win, as in make.
+proc read_settings { path settings_name } {
+  upvar $settings_name settings
+  set config [open $path]
+  foreach line [split [read $config] \n] {
+    if { [regexp {^\s*export\s+(\w+)\s*\??=\s*(.*?)\s*$} $line -> variable value] } {
+      dict set settings $variable $value
+    } elseif { [regexp {^\s*include\s+\$\(dir \$\(lastword \$\(MAKEFILE_LIST\)\)\)(\S+)\s*$} $line -> relative] } {
+      read_settings [file join [file dirname $path] $relative] settings
+    } elseif { [regexp {^\s*include\s} $line] } {
+      error "$path: an include that the check can't follow: $line"
+    }
   }
+  close $config
 }
-close $config
+set settings [dict create]
+read_settings $::env(FLOW_CONFIG) settings
 foreach {variable layer} {MIN_ROUTING_LAYER met1 MAX_ROUTING_LAYER met4} {
   set value [expr { [dict exists $settings $variable] ? [dict get $settings $variable] : "unset" }]
   verdict "flow $variable" [expr { $value eq $layer }] "$value, target $layer"

@@ -495,10 +495,31 @@ def check_corner(corner, liberty_path, ports_path, design, def_pins, derates):
         print(f"NOTE {corner} not compared, no clock at the far end: {some(unclocked, 6)}")
 
 
+def check_drop_in(lef_path, reference_path, units):
+    macro = read_lef(lef_path, units)
+    reference = read_lef(reference_path, units)
+    verdict(macro["name"] == reference["name"], "drop-in name", f"macro {macro['name']}, reference {reference['name']}")
+    verdict(macro["size"] == reference["size"] and macro["origin"] == reference["origin"], "drop-in outline",
+            f"{macro['size'][0] / units:.3f} x {macro['size'][1] / units:.3f} um, "
+            f"reference {reference['size'][0] / units:.3f} x {reference['size'][1] / units:.3f} um")
+
+    pins, reference_pins = macro["pins"], reference["pins"]
+    missing = set(reference_pins) - set(pins)
+    extra = set(pins) - set(reference_pins)
+    differing = {name for name in set(pins) & set(reference_pins)
+                 if any(pins[name][key] != reference_pins[name][key] for key in ("shapes", "direction", "use"))}
+    detail = f"{len(reference_pins) - len(missing) - len(differing)} of {len(reference_pins)} pins alike in layer, rectangle, direction and use"
+    for label, names in (("missing", missing), ("extra", extra), ("differing", differing)):
+        if names:
+            detail += f"; {label}: {some(names)}"
+    verdict(not (missing or extra or differing), "drop-in pins", detail)
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--def", dest="layout", required=True)
     parser.add_argument("--lef")
+    parser.add_argument("--same-as", metavar="LEF", help="abstract of the design that this one replaces")
     parser.add_argument("--sdc", help="constraints of the models, for their derates")
     parser.add_argument("--corner", nargs=3, action="append", default=[], metavar=("NAME", "LIBERTY", "PORTS"))
     arguments = parser.parse_args()
@@ -513,6 +534,11 @@ def main():
             check_lef(arguments.lef, design, units, die, def_pins, wiring)
         except (OSError, Unparsed, ValueError, IndexError, KeyError) as error:
             verdict(False, "lef", str(error))
+    if arguments.same_as:
+        try:
+            check_drop_in(arguments.lef, arguments.same_as, units)
+        except (OSError, Unparsed, ValueError, IndexError, KeyError, TypeError) as error:
+            verdict(False, "drop-in", str(error))
     derates = {}
     if arguments.corner:
         try:

@@ -1,0 +1,22 @@
+# THE RECOVERED IMPLEMENTATION
+# nozzle_monitor_lp is revision A's netlist on a layout of its own: the same sources, outline
+# and pins, with the flow settings and hooks of flow/lp/config.mk. It is built in a folder of its
+# own by revision A's targets, which take the folder, settings and variant from here.
+LP_DESIGN = $(DESIGN)_lp
+LP_BUILD = $(CURDIR)/build/lp/flow
+LP_VARIANT ?= lp
+LP_RESULTS = $(LP_BUILD)/results/sky130hd/$(DESIGN)/$(LP_VARIANT)
+LP_MAKE = $(MAKE) --no-print-directory BUILD=$(LP_BUILD) FLOW_CONFIG=$(CURDIR)/flow/lp/config.mk \
+	FLOW_VARIANT=$(LP_VARIANT) SIGNOFF_OUT=build/signoff/$(LP_DESIGN) PICTURE=doc/layout_lp.png
+
+LP_TARGETS = synth floorplan place cts grt route finish stage-slack tree-slack clock-report \
+	check-floorplan scan_shift picture
+.PHONY: $(LP_TARGETS:%=lp-%) lp-checks
+
+$(LP_TARGETS:%=lp-%):
+	$(LP_MAKE) $(@:lp-%=%)
+
+# Revision A's own checks on this layout. The reset check and the one-lane bench run on the RTL,
+# which is revision A's.
+lp-checks:
+	$(call run_steps,lp-check-floorplan lp-scan_shift lp-clock-report)

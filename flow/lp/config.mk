@@ -1,0 +1,27 @@
+# THE RECOVERED IMPLEMENTATION
+# Revision A's function and floorplan, with the flow settings of the recovery plan
+# (doc/recovery.rst). Everything not set here is revision A's.
+include $(dir $(lastword $(MAKEFILE_LIST)))../config.mk
+
+# PLACE
+# Timing-driven placement weights nets by slack but keeps none of the buffers and sizes that
+# it tries while the cells are still spread out (keep_resize_below_overflow 0).
+export GPL_KEEP_OVERFLOW = 0
+
+# CLOCK TREE
+# The leaves of the tree under each tap are built without clkbuf_16.
+export TREE_LEAF_BUFFERS = sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8
+
+# Repair after the tree: setup on wires forecast from the extraction rules, hold as revision A.
+export POST_CTS_TCL = $(PROJECT_DIR)/tools/post_cts_repair.tcl
+export SETUP_RC_RULES = $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.calibre
+
+# GLOBAL ROUTE
+export SKIP_INCREMENTAL_REPAIR = 1
+export POST_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/tools/global_route_repair.tcl
+
+# DETAILED ROUTE
+# Setup is repaired once more on extracted wires, and slack well above the margin is given
+# back for area.
+export POST_DETAIL_ROUTE_TCL = $(PROJECT_DIR)/tools/routed_repair.tcl
+export ROUTED_SETUP_MARGIN ?= 0.05
