@@ -52,7 +52,7 @@ ROWS = [
     ("scan_swap", "scan swap (scan flop less synthesized flop)", "changed",
      "synthesized flop now on the master of its scan twin (``s`` prefix)"),
     ("resizing", "resizing of synthesized cells", "changed",
-     "synthesized cell now of another size (``inv`` and ``clkinv`` are one family, as are ``buf`` and ``clkbuf``)"),
+     "synthesized cell now of another size (``inv``, ``clkinv`` and ``bufinv`` are one family, as are ``buf`` and ``clkbuf``)"),
     ("clock_gates", "clock gates (synthesized)", "clock", "name in the synthesized netlist, master ``*dlclkp*``"),
     ("clock_hand", "clock tree: trunk, branches and taps", "clock",
      "``clkbuf_root``, ``clkbuf_ring_*``, ``clkbuf_gates*``, ``clkbuf_macro*``, ``clkbuf_tap_*``, "
@@ -291,7 +291,7 @@ def read_netlist(path, masters):
 
 def family(master):
     base = re.sub(r"_\d+$", "", master.split("__")[-1])
-    return {"clkinv": "inv", "clkbuf": "buf"}.get(base, base)
+    return {"clkinv": "inv", "bufinv": "inv", "clkbuf": "buf"}.get(base, base)
 
 
 def scan_twin(master):
@@ -351,10 +351,11 @@ class Design:
         return any(self.master(load).kind == "BLOCK" for net in self.outputs[instance] for load, _ in self.loads[net])
 
     def is_repeater(self, instance):
-        return family(self.layout.components[instance]) in ("buf", "inv")
+        return family(self.layout.components[instance]) in ("buf", "inv") \
+            or re.match(r"(dlygate|clkdlybuf)", family(self.layout.components[instance]))
 
-    # The search goes through buffers and inverters, because setup repair may put some between a port
-    # buffer and its port.
+    # The search goes through buffers, inverters and delay cells, because setup and hold repair may
+    # put some between a port buffer and its port.
     def fed_by_port(self, instance, prefix):
         nets = self.inputs[instance]
         for _ in range(8):
