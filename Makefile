@@ -39,7 +39,7 @@ SRAM_LEF = $(KIT)/$(SRAM).lef
 FLOW_SDC = constraints/flow.sdc
 SYNTH_DONT_USE = sky130_fd_sc_hd__probe_* sky130_fd_sc_hd__probec_* sky130_fd_sc_hd__lpflow_*
 
-.PHONY: reva-checks all kit synth floorplan place early power-sources stage-slack tree-slack clean check-floorplan check-floorplan-bad bench-lanes1 picture ci-function cts grt route finish clock-report clock-report-bad ci-routed reset-check reset-check-bad signoff
+.PHONY: reva-checks all kit synth floorplan place early power-sources stage-slack tree-slack clean check-floorplan check-floorplan-bad bench-lanes1 picture ci-function cts grt route finish clock-report clock-report-routed clock-report-bad ci-routed reset-check reset-check-bad signoff
 
 all: place
 
@@ -171,6 +171,12 @@ CLOCK_REPORT = $(TIMING_SCRIPT) scripts/clock_report.tcl
 clock-report: kit
 	mkdir -p $(CLOCK_DIR)
 	ODB=$(CTS_ODB) $(CLOCK_REPORT) > $(CLOCK_DIR)/clock.rpt 2>&1; status=$$?; grep -v '^\[INFO' $(CLOCK_DIR)/clock.rpt; test $$status -eq 0
+
+# The same limits on the routed layout with sign-off's parasitics at ss.
+clock-report-routed: kit
+	mkdir -p $(CLOCK_DIR)
+	ODB=$(RESULTS)/6_final.odb SPEF=$(SIGNOFF_OUT)/parasitics/ss_100C_1v60.spef $(CLOCK_REPORT) > $(CLOCK_DIR)/clock_routed.rpt 2>&1; \
+		status=$$?; grep -v '^\[INFO' $(CLOCK_DIR)/clock_routed.rpt; test $$status -eq 0
 
 # A copy with one branch's taps hung on the trunk must fail the skew limit.
 clock-report-bad: kit

@@ -333,13 +333,13 @@ layout on an extraction of its own, calibrated on revision A.
    * - R2
      - late arrivals at ss on t6's extracted layout span 0.625 ns over all registers and macro clock pins, against 0.592 ns on revision A
      - serious
-     - the clock report runs on the tree database, as for revision A, and on the routed layout with sign-off's parasitics, and the limit applies to both
-     - ``make lp-checks`` and the routed clock report in runs/r22
+     - the clock report runs on the tree database, as for revision A, and on the routed layout with sign-off's parasitics (``clock-report-routed``, in ``lp-checks``), and the limit applies to both; it failed trial t10 (4.179 ns, 0.860 ns), whose leaves were then dropped, and passes revision A (3.546 ns, 0.592 ns)
+     - ``make lp-checks`` (runs/r22)
    * - R3
      - 310 mW is out of reach with the plan's first fixes: 86% of the repair cells' power is switching power of the nets they drive, which stays with the drivers (t6: 314.3 mW)
      - serious
-     - two more levers from the baseline: repair spends slack beyond its target for area and power, and may not grow a register for drive, whose clock pin pays every cycle
-     - sign-off power on t8, t9 and the final layout
+     - two more levers from the baseline: repair spends slack beyond its target for area and power (kept), and may not grow a register for drive (t9, not kept); the reviewer's own proposal, tree leaves without ``clkbuf_16``, saved 2.7 mW (t10) but broke the insertion and skew limits on the routed layout, so it was not kept; the goal is missed and listed pending
+     - sign-off power on t8 to t11 and the final layout (runs/r22)
    * - R4
      - nothing holds S6 at the 3 ns that the plan keeps for the revision B clamp; on t6 the worst state macro ``csb0`` falls from 3.748 to 3.264 ns
      - moderate

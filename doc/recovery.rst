@@ -110,22 +110,35 @@ Recovery
    path 0.067 ns better than sign-off and left it at -0.010 ns.
 4. Repair may give slack beyond its target for area and power (t8: 972,000
    um2 and 312.8 mW, against 993,000 um2 and 314.3 mW for t6).
-5. Repair may not grow a register for drive. A ``sdfxtp_2`` takes 6.2 uW on
-   the workload and a ``sdfxtp_1`` 2.9 uW, mostly at the clock pin in every
-   cycle, and revision A's repair grew about 1,200 registers. A buffer behind
-   the output costs power only when the data moves (trial t9).
-6. The hold margin stays at 0.15 ns. With 0.11 ns (t7) sign-off read hold
+5. The hold margin stays at 0.15 ns. With 0.11 ns (t7) sign-off read hold
    +0.046 ns against +0.064 ns, for 0.06 mW of hold cells in all.
-7. The clock gates, write registers and tree stay as in revision A. The tree
-   hook is revision A's, and insertion delay and skew are judged by the same
-   clock report against 4.0 and 0.6 ns, on the tree database and on the
-   routed layout with sign-off's parasitics.
+6. The clock gates, write registers and tree stay as in revision A.
+   Insertion delay and skew are judged by revision A's clock report against
+   4.0 and 0.6 ns, on the tree database and on the routed layout with
+   sign-off's parasitics (``make lp-clock-report-routed``).
 
-Expected result: under 1,000,000 um2 of cell area and about 310 mW. The repair
-cells' 34 mW is mostly switching power of the nets they drive, which stays
-with the drivers, so their removal alone saves about 9 mW (t6). The rest must
-come from the registers (48 mW) and the clock tree (28 mW), which the plan
-touches only through register sizes. The outcome is in runs/r22.
+Tried and not kept:
+
+* a register may not grow for drive (t9): the registers took 1.7 mW less and
+  the repair buffers on their outputs 3.4 mW more;
+* the tree's leaves built from ``clkbuf_4`` and ``clkbuf_8`` (t10): the tree
+  took 2.7 mW less (311.0 mW in all) and passed the clock report on the tree
+  database (3.662 and 0.293 ns), but on the routed layout with sign-off's
+  parasitics the gated registers of the result queue arrived at 4.179 ns,
+  for a skew of 0.860 ns, against 3.419 and 0.591 ns with revision A's
+  leaves (t8);
+* leaves aimed at a slower slew (t11): 309.96 mW, but setup -0.080 ns into
+  the result queue's clock gates and 1.012 ns of slew on a gated clock net;
+* revision A's placement with these repairs (t12): the routed repair ended at
+  -0.118 ns setup and -0.055 ns hold.
+
+Result (runs/r22): RESULT_AREA um2 of cell area and RESULT_POWER mW, against
+1,048,760 um2 and 323.6 mW for revision A. The power goal is missed and stays
+pending. The repair cells' power is mostly the switching of the nets they
+drive, which stays with the drivers when a repeater goes, so removing about
+half of them saved about 10 mW. The rest would have to come from the
+registers' clock pins (48 mW) and the tree (26 mW), through clock gating in
+the RTL or a tree whose gated branches close with smaller leaves.
 
 Checks
 ------

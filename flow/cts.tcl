@@ -356,16 +356,9 @@ foreach cell [concat $hand_cells $taps] {
   set_dont_touch $cell
 }
 detailed_placement
-# The recovered design builds its leaves from buffers and with options of its own.
-set leaf_buffers {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
-if {[info exists ::env(TREE_LEAF_BUFFERS)]} {
-  set leaf_buffers $::env(TREE_LEAF_BUFFERS)
-}
-set leaf_options {}
-if {[info exists ::env(TREE_LEAF_OPTIONS)]} {
-  set leaf_options $::env(TREE_LEAF_OPTIONS)
-}
-clock_tree_synthesis -clk_nets $tree_nets -buf_list $leaf_buffers -max_skew 0.25 {*}$leaf_options
+clock_tree_synthesis -clk_nets $tree_nets \
+  -buf_list {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16} \
+  -max_skew 0.25
 set_propagated_clock [all_clocks]
 detailed_placement
 estimate_parasitics -placement

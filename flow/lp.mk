@@ -9,14 +9,14 @@ LP_RESULTS = $(LP_BUILD)/results/sky130hd/$(DESIGN)/$(LP_VARIANT)
 LP_MAKE = $(MAKE) --no-print-directory BUILD=$(LP_BUILD) FLOW_CONFIG=$(CURDIR)/flow/lp/config.mk \
 	FLOW_VARIANT=$(LP_VARIANT) SIGNOFF_OUT=build/signoff/$(LP_DESIGN) PICTURE=doc/layout_lp.png
 
-LP_TARGETS = synth floorplan place cts grt route finish stage-slack tree-slack clock-report \
+LP_TARGETS = synth floorplan place cts grt route finish stage-slack tree-slack clock-report clock-report-routed \
 	check-floorplan scan_shift picture
 .PHONY: $(LP_TARGETS:%=lp-%) lp-checks
 
 $(LP_TARGETS:%=lp-%):
 	$(LP_MAKE) $(@:lp-%=%)
 
-# Revision A's own checks on this layout. The reset check and the one-lane bench run on the RTL,
-# which is revision A's.
+# Revision A's own checks on this layout, the clock report also on the routed layout. The reset
+# check and the one-lane bench run on the RTL, which is revision A's.
 lp-checks:
-	$(call run_steps,lp-check-floorplan lp-scan_shift lp-clock-report)
+	$(call run_steps,lp-check-floorplan lp-scan_shift lp-clock-report lp-clock-report-routed)

@@ -93,3 +93,13 @@ r21t2,2026-12-24,9acff1e with the recovery targets (variant t2),"the flow's powe
 r21t3,2026-12-24,9acff1e with the recovery targets (variant t3),"slack spent for area after the tree on fitted estimates: +0.1% area after the tree, then global route from -1.095 ns resized 45281 cells (+1.8%) and ended at -0.046 ns",-0.046,-0.1,0.150,,,,
 r21t4,2026-12-24,9acff1e with the recovery targets (variant t4),"global-route repair aimed at -0.2 ns: 62180 cells resized (+1.7%) against 33694 at 0; stopped before detailed routing",,,,,,,
 r21e,2026-12-24,9acff1e (working build),"estimate against extraction on A's final netlist (scripts/estimate_error.tcl): setup mean +0.040 placement, -0.135 global routes, -0.047 and -0.051 with the extraction rules; hold at most 0.11 ns too well",,,,,,,
+r22t5,2026-12-24,382269f with the uncommitted recovery hooks (build/lp; variant t5),"revision A's placement; setup repaired on wires forecast from the extraction rules after the tree and on global routes, hold on fitted values; routed repair to 0.05 ns: global route +0.123 ns with no setup repair; routed -0.022 then +0.073 ns (the repair's own extraction; no sign-off)",0.073,0.000,0.107,,,1011815,103851
+r22t6,2026-12-24,382269f with the uncommitted recovery hooks (variant t6),"t5 with no kept placement buffers: sign-off setup -0.010 ns on result_ready to a result queue clock gate enable (2 endpoints); power 314.25 mW",-0.010,-0.014,0.065,,,993407,98666
+r22t7,2026-12-24,382269f with the uncommitted recovery hooks (variant t7),"t6 with a hold margin of 0.11 ns: sign-off setup +0.024, hold +0.046 ns; power 315.92 mW; not kept",0.024,0.000,0.046,,,997782,97494
+r22t8,2026-12-24,382269f with the uncommitted recovery hooks (variant t8),"t6 with slack spent for area and power: sign-off setup +0.050, hold +0.050 ns; power 312.80 mW",0.050,0.000,0.050,,,972374,96482
+r22t9,2026-12-24,382269f with the uncommitted recovery hooks (variant t9),"t8 with no register grown for drive: registers -1.72 mW, repair buffers +3.42 mW, tree +0.70 mW; power 313.86 mW; not kept",0.056,0.000,0.107,,,982233,98485
+r22t10,2026-12-24,382269f with the uncommitted recovery hooks (variant t10),"t8 with the tree's leaves without clkbuf_16 and the constraints read again on extracted wires before the routed repair: clock report 3.662/0.293 ns; sign-off setup +0.026, hold +0.058 ns; power 311.01 mW (tree -2.72 mW)",0.026,0.000,0.058,,,983394,98686
+r22t11,2026-12-24,4868547 (variant t11),"t10 with the tree's leaves aimed at 190 ps of slew: clock report 3.535/0.308 ns; power 309.96 mW but setup -0.080 ns from result_ready to the result queue clock gate enables (26 endpoints) and 1.012 ns of slew on a gated clock net; not kept",-0.080,-0.842,0.088,,,,
+r22t12,2026-12-24,4868547 (variant t12),"t10 settings on revision A's placement (buffers kept): routed repair left setup -0.118 and hold -0.055 ns; not kept",-0.118,-3.664,-0.055,,,,
+r23b,2026-12-24,4868547 (working build; revision A of r21),"make signoff-revb: SIGNOFF PASS (32 passed; frozen 10 of 10; faults 1 of 1); 13 bench runs, floor check's failure, scan shift, clock reports, placement compare 12 of 12 macros and views check pass",0.146,0.000,0.078,,0,,
+r22c,2026-12-24,4868547 (routed layouts; sign-off's ss parasitics),"clock report on the routed layouts: revision A 3.546/0.592 ns pass; t8 3.419/0.591 ns pass; t10 (leaves without clkbuf_16) 4.179/0.860 ns FAIL at the result queue's gated registers, so t10's leaves were dropped and its final run stopped in sign-off",,,,,,,

@@ -9,10 +9,8 @@ include $(dir $(lastword $(MAKEFILE_LIST)))../config.mk
 export GPL_KEEP_OVERFLOW = 0
 
 # CLOCK TREE
-# The leaves of the tree under each tap are built without clkbuf_16.
-export TREE_LEAF_BUFFERS = sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8
-
-# Repair after the tree: setup on wires forecast from the extraction rules, hold as revision A.
+# The tree is revision A's. Repair after it: setup on wires forecast from the extraction rules,
+# hold as revision A.
 export POST_CTS_TCL = $(PROJECT_DIR)/tools/post_cts_repair.tcl
 export SETUP_RC_RULES = $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.calibre
 
