@@ -295,8 +295,8 @@ ci-function:
 include eco/revision.mk
 include eco/revb.mk
 include eco/reva1.mk
-include flow/views.mk
 include flow/lp.mk
+include flow/views.mk
 
 clean:
 	rm -rf $(BUILD)

@@ -132,11 +132,11 @@ Tried and not kept:
 * revision A's placement with these repairs (t12): the routed repair ended at
   -0.118 ns setup and -0.055 ns hold.
 
-Result (runs/r22): RESULT_AREA um2 of cell area and RESULT_POWER mW, against
+Result (runs/r22): 972,649 um2 of cell area and 312.8 mW, against
 1,048,760 um2 and 323.6 mW for revision A. The power goal is missed and stays
 pending. The repair cells' power is mostly the switching of the nets they
 drive, which stays with the drivers when a repeater goes, so removing about
-half of them saved about 10 mW. The rest would have to come from the
+half of them saved about 11 mW. The rest would have to come from the
 registers' clock pins (48 mW) and the tree (26 mW), through clock gating in
 the RTL or a tree whose gated branches close with smaller leaves.
 

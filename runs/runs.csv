@@ -103,3 +103,5 @@ r22t11,2026-12-24,4868547 (variant t11),"t10 with the tree's leaves aimed at 190
 r22t12,2026-12-24,4868547 (variant t12),"t10 settings on revision A's placement (buffers kept): routed repair left setup -0.118 and hold -0.055 ns; not kept",-0.118,-3.664,-0.055,,,,
 r23b,2026-12-24,4868547 (working build; revision A of r21),"make signoff-revb: SIGNOFF PASS (32 passed; frozen 10 of 10; faults 1 of 1); 13 bench runs, floor check's failure, scan shift, clock reports, placement compare 12 of 12 macros and views check pass",0.146,0.000,0.078,,0,,
 r22c,2026-12-24,4868547 (routed layouts; sign-off's ss parasitics),"clock report on the routed layouts: revision A 3.546/0.592 ns pass; t8 3.419/0.591 ns pass; t10 (leaves without clkbuf_16) 4.179/0.860 ns FAIL at the result queue's gated registers, so t10's leaves were dropped and its final run stopped in sign-off",,,,,,,
+r22,2026-12-24,cc4ad74 (working build),"make lp-finish and make signoff-lp SIGNOFF_FLAGS=--record: layout equal to t8's; SIGNOFF FAIL 27 passed, open goals:power_mw (312.8 mW against 310), routing's router check killed by the host for memory (signal 9) beside a CI trial; own checks pass (clock report 3.183/0.265 and routed 3.419/0.591 ns); 17 figures recorded",0.050,0.000,0.050,,0,972649,96592
+r22ci,2026-12-24,cc4ad74 (clean clone with an empty HOME),"CI dry run: 16 of 16 steps pass in 51.3 minutes, beside the final sign-off of nozzle_monitor_lp on the same cores",,,,,,,

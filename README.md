@@ -23,6 +23,67 @@ The picture is the routed layout of run r08 (state quads west, record column
 east, lane back ends and the extractor in the central column), drawn by
 `make picture`.
 
+## Release 1.2
+
+Release 1.2 adds `nozzle_monitor_lp`, revision A's function on a second
+implementation with less cell area and power, which drops into the chip in
+revision A's place (same RTL and netlist, outline, pins, macros and grid).
+doc/recovery.rst gives the plan and its causes, runs/r21 the baseline of
+revision A and runs/r22 every change tried. Revisions A, B and A1 are as in
+release 1.1.
+
+| design | release run | commit | verdict | layout |
+| --- | --- | --- | --- | --- |
+| `nozzle_monitor_lp` | r22, `make signoff-lp SIGNOFF_FLAGS=--record` in the working build | cc4ad74 | SIGNOFF FAIL: 27 passed; open: goals (power); routing ended in an error when the host killed its router check for memory; not applicable: frozen, rebuilt, levels, faults, record (recorded) | r22, equal to trial t8 |
+| `nozzle_monitor` (A) | r21, `make signoff-reva` on a new machine | 9acff1e | SIGNOFF PASS: 30 passed | r21 |
+| `nozzle_monitor_revb` (B) | r23b, `make signoff-revb` in the same build | 4868547 | SIGNOFF PASS: 32 passed, frozen and faults included; own checks and views check pass | r23b, figures equal to release 1.1's |
+| `nozzle_monitor_reva1` (A1) | not rebuilt on the new machine | 374e5ae | release 1.1's (r20) | r20 |
+
+![nozzle_monitor_lp](doc/layout_lp.png)
+
+The picture is `nozzle_monitor_lp`'s routed layout (run r22, `make
+lp-picture`), on the floorplan of revision A.
+
+Revision A (run r21) against `nozzle_monitor_lp` (run r22). Cell area is
+sign-off's `cell_area_um2`, the standard cells without taps and fill; the
+split by origin and the power by group come from
+`scripts/area_power_tables.py` on each routed layout and sign-off's instance
+power on the release workload at tt.
+
+| figure | revision A | nozzle_monitor_lp |
+| --- | --- | --- |
+| placed cells | 102,932 | 96,592 |
+| cell area | 1,048,760 um2 | 972,649 um2 (goal 1,000,000) |
+| of which: synthesized cells at their synthesized size | 739,030 um2 | 735,096 um2 |
+| scan swap | 77,135 um2 | 77,135 um2 |
+| resizing of synthesized cells | 39,374 um2 | 8,667 um2 |
+| clock tree and gates | 33,810 um2 | 32,774 um2 |
+| setup repair: buffers and inverters, rebuilt logic | 92,095 and 45,741 um2 | 36,963 and 40,292 um2 |
+| hold and electrical repair | 8,009 and 2,520 um2 | 9,316 and 21,671 um2 |
+| scan buffers, SRAM drivers, ports, ties, spares, antenna | 11,046 um2 | 10,734 um2 |
+| power on the release workload at tt | 323.6 mW | 312.8 mW (goal 310, pending) |
+| of which: macros (Liberty and the stated 8 mW each) | 167.9 mW | 167.9 mW |
+| registers | 48.1 mW | 48.2 mW |
+| clock tree and gates | 28.0 mW | 26.7 mW |
+| logic of the two lanes, of the other units | 42.3 and 1.8 mW | 40.1 and 1.9 mW |
+| setup repair, rebuilt logic | 29.7 and 4.3 mW | 14.4 and 3.8 mW |
+| electrical repair, hold and other cells | 0.9 and 0.7 mW | 9.0 and 0.9 mW |
+| setup at ss, hold at ff (func) | +0.173 ns, +0.078 ns | +0.050 ns, +0.050 ns |
+| insertion delay, skew at ss (clock report, tree database) | 3.272 ns, 0.268 ns | 3.183 ns, 0.265 ns |
+| insertion delay, skew at ss (clock report, routed, sign-off's parasitics) | 3.546 ns, 0.592 ns | 3.419 ns, 0.591 ns |
+| insertion delay, skew at ss (sign-off) | 3.12 ns, 0.461 ns | 3.07 ns, 0.454 ns |
+| static drop at the strap ends | 0.790% | 0.778% |
+| die, utilization (sign-off) | 7.55 mm2, 60.4% | 7.55 mm2, 59.4% |
+
+The power goal is missed by 2.8 mW and stands in signoff/pending. Most of
+the repair cells' power is the switching of the nets they drive, which stays
+with the drivers when a repeater goes; what is left lies in the registers'
+clock pins and the tree. Tree leaves without `clkbuf_16` took 2.7 mW off
+but broke the insertion and skew limits on the routed layout (t10), and
+leaves aimed at a slower slew reached 309.96 mW but broke setup into the
+result queue's clock gates (t11). The starting
+utilization is revision A's (56.9%, same netlist and outline).
+
 ## Release 1.1
 
 | revision | release run | commit | verdict | layout |
@@ -219,8 +280,31 @@ benches leave out to stay at twelve runs, runs in each revision's own bench
 (`make revb-bench`, `make reva1-bench`) from the simulator's random start
 state, and `make signoff` runs those benches.
 
+`nozzle_monitor_lp` (release 1.2) is revision A's netlist on a layout of its
+own: placement keeps no buffers of its timing passes, setup is repaired on
+wires forecast from the kit's maximum extraction rules after the tree and on
+global routes (hold on the fitted values, as before), repair gives spare
+slack back for area and power, and setup is repaired once more on extracted
+wires after routing, with the constraints read again there. Its whole
+sign-off (run r22) passes every check but the power goal (312.8 mW, pending) and the routing check, whose router the host killed for memory while a CI trial ran beside it (a run of it alone, r22r, had not ended when this was written, so routing is not signed off); its own checks (floorplan and scan
+targets, scan shift, clock report on the tree database and on the routed
+layout) and its views check, with the outline and every pin shape compared
+with revision A's, pass. Revision A was rebuilt on a new machine (r21,
+SIGNOFF PASS, the figures of release 1.1) and revision B on that (r23b,
+SIGNOFF PASS 32). The files of release 1.1 were not kept on the old
+machine, so the rebuilt layouts can't be compared with them byte for byte;
+their figures are equal, and runs/r21 gives the hashes that later runs
+compare with.
+
 Open:
 
+- `nozzle_monitor_lp` misses its power goal, 312.8 mW against 310 mW (listed
+  in signoff/pending, runs/r22), and its routing check is not signed off: in
+  its only whole run the host killed the router check for memory, and the
+  check alone had not ended at this commit. No `--release` run was made. Revision A1 was not rebuilt on the new
+  machine, and no clean-checkout run of `make signoff` with all four designs
+  was made for release 1.2. CI builds revision A only, not
+  `nozzle_monitor_lp`.
 - The placed design of revision A missed its judging target (-1.229 ns
   against -0.46 ns); timing repair after the clock tree closed it, and two
   trials that held the write registers in the read bands made routing worse
@@ -263,7 +347,9 @@ Open:
 | `make scan_shift`, `make scan_shift_cut` | gate-level shift through every chain, and its failure on a cut chain |
 | `make clock-report`, `make clock-report-bad` | insertion delay and skew at ss, and the failure on a bad tree |
 | `make equivalence` | equivalence of a netlist with the RTL |
-| `make signoff` | revisions A, B and A1 to GDS, each revision's whole sign-off run, its own checks and its views check, each revision on its own so that an open one stops no other; `SIGNOFF_FLAGS=--release` judges each by the release bars |
+| `make signoff` | revisions A, B and A1 and `nozzle_monitor_lp` to GDS, each design's whole sign-off run, its own checks and its views check, each on its own so that an open one stops no other; `SIGNOFF_FLAGS=--release` judges each by the release bars |
+| `make lp-place`, `make lp-finish`, `make lp-checks`, `make signoff-lp`, `make lp-picture` | `nozzle_monitor_lp` into build/lp with the settings of flow/lp/config.mk (any flow target as `lp-TARGET`; `LP_VARIANT=NAME` builds a trial beside it); its floorplan check, scan shift and clock report; its sign-off, checks and views; its picture |
+| `make grt`, `make tree-slack` | the flow through global routing, where changes are judged, and slack by stage on the tree before repair (where a hook kept that database) |
 | `make revb-finish`, `make revb-checks`, `make revb-signoff` | revision B: patched sources, synthesis, the ECO on revision A's routed database (the function, then the slew mend, each routed with every other wire held) and its GDS; its bench, the floor check's failure when `P_INIT` changes under open windows (`make revb-floor-check-bad`), scan shift and clock report; sign-off without DRC, LVS, power and drop |
 | `make reva1-pool`, `make reva1-pool-signoff` | revision A1's pool stage on revision A's routed layout, and sign-off's layout and timing checks on it |
 | `make reva1-eco`, `make reva1-judge`, `make reva1-finish`, `make reva1-checks`, `make reva1-picture` | revision A1's metal-layer stage: the nets of revision A's netlist that carry the decode, the spares connected in place with the changed nets' timing at global route, the judgement that refuses routing on a failing change, the routing and GDS; its bench (with the random-start resets run), placement compares, scan shift and clock report; the pool over revision A's placement |
@@ -276,8 +362,8 @@ Open:
 | `make views`, `make views-check`, `make views-check-bad` | hand-off views of a revision, their check against the layout, and its failure on bad inputs |
 
 Sign-off is the machine's `signoff` command, configured in
-signoff/nozzle_monitor.toml, signoff/nozzle_monitor_revb.toml and
-signoff/nozzle_monitor_reva1.toml with the
+signoff/nozzle_monitor.toml, signoff/nozzle_monitor_revb.toml,
+signoff/nozzle_monitor_reva1.toml and signoff/nozzle_monitor_lp.toml with the
 locked limits of the specification in signoff/NAME.limits.toml. Open items
 stand in signoff/pending, one row each with its figure. The programs that run
 each step, and their versions, are listed in
@@ -292,8 +378,8 @@ each step, and their versions, are listed in
 | tb/ | the testbenches |
 | sim/ | cycle models of the SRAM and the clock-gate cell for simulation |
 | constraints/ | SDC by mode, arranged by clock and interface |
-| flow/ | flow settings and layout hooks |
-| scripts/ | the project's own checks and the picture script |
+| flow/ | flow settings and layout hooks; flow/lp holds those of `nozzle_monitor_lp` |
+| scripts/ | the project's own checks, the picture script, the area and power tables by origin and the estimate-against-extraction report |
 | tests/ | the accuracy run, the scan shift bench, bad inputs for the own checks and sign-off's faults |
 | signoff/ | sign-off configuration, limits and pending list |
 | doc/ | specification, plan, floorplan, clock tree, review, verification, integration notes, hand-off views |
