@@ -115,7 +115,7 @@ and ``make signoff-lp SIGNOFF_FLAGS=--record`` judged it::
 
 The routing check's router was killed by the host (signal 9) while a CI
 trial ran beside the sign-off and memory ran short; nothing failed in it.
-A run of it alone (r22r, ``--only routing``) had not ended when this record was written, so the routing check is not signed off. Every
+Run alone afterwards (r22r, ``--only routing``) it passed 6 of 6 in 986 s. Every
 other check passed, DRC and LVS included, and the record check wrote the
 design's 17 figures to runs/signoff.csv.
 

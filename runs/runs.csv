@@ -105,3 +105,4 @@ r23b,2026-12-24,4868547 (working build; revision A of r21),"make signoff-revb: S
 r22c,2026-12-24,4868547 (routed layouts; sign-off's ss parasitics),"clock report on the routed layouts: revision A 3.546/0.592 ns pass; t8 3.419/0.591 ns pass; t10 (leaves without clkbuf_16) 4.179/0.860 ns FAIL at the result queue's gated registers, so t10's leaves were dropped and its final run stopped in sign-off",,,,,,,
 r22,2026-12-24,cc4ad74 (working build),"make lp-finish and make signoff-lp SIGNOFF_FLAGS=--record: layout equal to t8's; SIGNOFF FAIL 27 passed, open goals:power_mw (312.8 mW against 310), routing's router check killed by the host for memory (signal 9) beside a CI trial; own checks pass (clock report 3.183/0.265 and routed 3.419/0.591 ns); 17 figures recorded",0.050,0.000,0.050,,0,972649,96592
 r22ci,2026-12-24,cc4ad74 (clean clone with an empty HOME),"CI dry run: 16 of 16 steps pass in 51.3 minutes, beside the final sign-off of nozzle_monitor_lp on the same cores",,,,,,,
+r22r,2026-12-24,867015e (working build; layout of r22),"signoff --only routing on nozzle_monitor_lp alone: PASS 6 of 6 (986 s)",,,,,0,,

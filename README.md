@@ -34,7 +34,7 @@ release 1.1.
 
 | design | release run | commit | verdict | layout |
 | --- | --- | --- | --- | --- |
-| `nozzle_monitor_lp` | r22, `make signoff-lp SIGNOFF_FLAGS=--record` in the working build | cc4ad74 | SIGNOFF FAIL: 27 passed; open: goals (power); routing ended in an error when the host killed its router check for memory; not applicable: frozen, rebuilt, levels, faults, record (recorded) | r22, equal to trial t8 |
+| `nozzle_monitor_lp` | r22, `make signoff-lp SIGNOFF_FLAGS=--record` in the working build | cc4ad74 | SIGNOFF FAIL: 27 passed; open: goals (power); routing ended in an error when the host killed its router check for memory, and passed 6 of 6 run alone (r22r); not applicable: frozen, rebuilt, levels, faults, record (recorded) | r22, equal to trial t8 |
 | `nozzle_monitor` (A) | r21, `make signoff-reva` on a new machine | 9acff1e | SIGNOFF PASS: 30 passed | r21 |
 | `nozzle_monitor_revb` (B) | r23b, `make signoff-revb` in the same build | 4868547 | SIGNOFF PASS: 32 passed, frozen and faults included; own checks and views check pass | r23b, figures equal to release 1.1's |
 | `nozzle_monitor_reva1` (A1) | not rebuilt on the new machine | 374e5ae | release 1.1's (r20) | r20 |
@@ -286,7 +286,7 @@ wires forecast from the kit's maximum extraction rules after the tree and on
 global routes (hold on the fitted values, as before), repair gives spare
 slack back for area and power, and setup is repaired once more on extracted
 wires after routing, with the constraints read again there. Its whole
-sign-off (run r22) passes every check but the power goal (312.8 mW, pending) and the routing check, whose router the host killed for memory while a CI trial ran beside it (a run of it alone, r22r, had not ended when this was written, so routing is not signed off); its own checks (floorplan and scan
+sign-off (run r22) passes every check but the power goal (312.8 mW, pending) and the routing check, whose router the host killed for memory while a CI trial ran beside it; run alone (r22r) that check passed 6 of 6, so every check passes but the open power goal; its own checks (floorplan and scan
 targets, scan shift, clock report on the tree database and on the routed
 layout) and its views check, with the outline and every pin shape compared
 with revision A's, pass. Revision A was rebuilt on a new machine (r21,
@@ -299,9 +299,9 @@ compare with.
 Open:
 
 - `nozzle_monitor_lp` misses its power goal, 312.8 mW against 310 mW (listed
-  in signoff/pending, runs/r22), and its routing check is not signed off: in
-  its only whole run the host killed the router check for memory, and the
-  check alone had not ended at this commit. No `--release` run was made. Revision A1 was not rebuilt on the new
+  in signoff/pending, runs/r22). Its routing check passed only in a run of its
+  own (r22r), after the host killed it for memory in the whole run. No
+  `--release` run was made. Revision A1 was not rebuilt on the new
   machine, and no clean-checkout run of `make signoff` with all four designs
   was made for release 1.2. CI builds revision A only, not
   `nozzle_monitor_lp`.
