@@ -199,12 +199,12 @@ revision A's and fails on any difference. Its views name the cell
 ``nozzle_monitor``, as revision A's do, and its files carry the name
 ``nozzle_monitor_lp``.
 
-What changes for the chip is timing and power. The placement, the repair
-cells and the leaves of the clock tree differ, so its timing models, SPEF and
-netlists are its own, and the front end and the scheduler must be balanced
-against its insertion delay (figures in the README's release 1.2 table),
-which is longer than revision A's because the tree's leaves use smaller
-buffers. Its registers and their scan chains are revision A's, stitched anew
+What changes for the chip is timing and power. The placement and the repair
+cells differ, and revision A's tree script builds its tree on that
+placement, so its timing models, SPEF and netlists are its own. The front end
+and the scheduler must be balanced against its insertion delay, which
+sign-off reads as 3.07 ns at ss against revision A's 3.12 ns (run r22; the
+README's release 1.2 table has the rest). Its registers and their scan chains are revision A's, stitched anew
 by location, so the chain order differs and test patterns must be generated
 from its own netlist. Its power on the release workload is lower, and the
 static drop is judged at that power with the same strap-end feeds.

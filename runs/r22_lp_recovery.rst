@@ -122,7 +122,10 @@ design's 17 figures to runs/signoff.csv.
 The own checks passed: floorplan and scan targets (16 of 16), scan shift
 (8 chains of 1,760 bits), the clock report on the tree database (3.183 ns,
 0.265 ns) and on the routed layout with sign-off's parasitics (3.419 ns,
-0.591 ns). The views check passed, with the LEF outline and all 162 pins equal to
+0.591 ns). In the same chain the views step stopped before it began: the views include
+was read before the recovered design's, so it knew no database for
+``nozzle_monitor_lp``. With the includes swapped (867015e) the views check
+passed, with the LEF outline and all 162 pins equal to
 revision A's, every port arc of the three models within 10 ps of flat
 timing, and no violation in the edge band.
 

@@ -106,3 +106,4 @@ r22c,2026-12-24,4868547 (routed layouts; sign-off's ss parasitics),"clock report
 r22,2026-12-24,cc4ad74 (working build),"make lp-finish and make signoff-lp SIGNOFF_FLAGS=--record: layout equal to t8's; SIGNOFF FAIL 27 passed, open goals:power_mw (312.8 mW against 310), routing's router check killed by the host for memory (signal 9) beside a CI trial; own checks pass (clock report 3.183/0.265 and routed 3.419/0.591 ns); 17 figures recorded",0.050,0.000,0.050,,0,972649,96592
 r22ci,2026-12-24,cc4ad74 (clean clone with an empty HOME),"CI dry run: 16 of 16 steps pass in 51.3 minutes, beside the final sign-off of nozzle_monitor_lp on the same cores",,,,,,,
 r22r,2026-12-24,867015e (working build; layout of r22),"signoff --only routing on nozzle_monitor_lp alone: PASS 6 of 6 (986 s)",,,,,0,,
+r22v,2026-12-24,cc4ad74 with the lp include moved ahead of the views include (working build),"views of nozzle_monitor_lp: in make signoff-lp the views step stopped at parse (no database known for nozzle_monitor_lp, views.mk read before lp.mk); after the include order fix (867015e) make views-check VIEWS_DESIGN=nozzle_monitor_lp passed, drop-in outline and 162 pins equal to revision A's, edge band clean",,,,,,,

@@ -44,7 +44,8 @@ release 1.1.
 The picture is `nozzle_monitor_lp`'s routed layout (run r22, `make
 lp-picture`), on the floorplan of revision A.
 
-Revision A (run r21) against `nozzle_monitor_lp` (run r22). Cell area is
+Revision A (run r21 at 9acff1e) against `nozzle_monitor_lp` (run r22 at
+cc4ad74; the clock report rows from `make lp-checks` in the same run). Cell area is
 sign-off's `cell_area_um2`, the standard cells without taps and fill; the
 split by origin and the power by group come from
 `scripts/area_power_tables.py` on each routed layout and sign-off's instance
