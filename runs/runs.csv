@@ -107,3 +107,4 @@ r22,2026-12-24,cc4ad74 (working build),"make lp-finish and make signoff-lp SIGNO
 r22ci,2026-12-24,cc4ad74 (clean clone with an empty HOME),"CI dry run: 16 of 16 steps pass in 51.3 minutes, beside the final sign-off of nozzle_monitor_lp on the same cores",,,,,,,
 r22r,2026-12-24,867015e (working build; layout of r22),"signoff --only routing on nozzle_monitor_lp alone: PASS 6 of 6 (986 s)",,,,,0,,
 r22v,2026-12-24,cc4ad74 with the lp include moved ahead of the views include (working build),"views of nozzle_monitor_lp: in make signoff-lp the views step stopped at parse (no database known for nozzle_monitor_lp, views.mk read before lp.mk); after the include order fix (867015e) make views-check VIEWS_DESIGN=nozzle_monitor_lp passed, drop-in outline and 162 pins equal to revision A's, edge band clean",,,,,,,
+r22ci2,2026-12-24,95604d9 (clean clone with an empty HOME; nothing else running),"CI dry run: 16 of 16 steps pass in 40.4 minutes, against 17 to 24 minutes on the old machine with the same steps; not traced",,,,,,,

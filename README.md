@@ -302,7 +302,10 @@ Open:
 - `nozzle_monitor_lp` misses its power goal, 312.8 mW against 310 mW (listed
   in signoff/pending, runs/r22). Its routing check passed only in a run of its
   own (r22r), after the host killed it for memory in the whole run. No
-  `--release` run was made. Revision A1 was not rebuilt on the new
+  `--release` run was made.
+- CI passed 16 of 16 steps from a clean clone on 95604d9 but took 40
+  minutes on this machine, against 17 to 24 on the old one with the same
+  steps and an aim of 30; the cause was not traced (runs.csv, r22ci2). Revision A1 was not rebuilt on the new
   machine, and no clean-checkout run of `make signoff` with all four designs
   was made for release 1.2. CI builds revision A only, not
   `nozzle_monitor_lp`.
