@@ -22,6 +22,14 @@ set_keep_registers
 read_rtl -top $::env(SYNTH_TOP) -parameter LANES=$::env(SYNTH_LANES) $::env(SYNTH_FILES)
 read_sdc -read_dir $::env(SYNTH_SDC_DIR) $::env(SYNTH_SDC)
 
+# CLOCK GATES
+# A design that names a gate cell has the enables of its register sets turned into gates of
+# that cell, but for registers behind a gate of the source. The test pin of each gate is tied
+# low here; layout connects it to the scan enable.
+if { [info exists ::env(SYNTH_CLOCK_GATE)] && $::env(SYNTH_CLOCK_GATE) ne "" } {
+  set_clock_gating -cells $::env(SYNTH_CLOCK_GATE) -not_behind_gates
+}
+
 # BUILD
 synthesize -effort $::env(SYNTH_EFFORT) -stages $::env(SYNTH_STAGES)
 

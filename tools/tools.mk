@@ -3,6 +3,9 @@ GATESYN = gatesyn
 SYNTH_SCRIPT = tools/synth.tcl
 SYNTH_THREADS ?= 8
 SYNTH_EFFORT ?= high
+# A gate cell here turns register enables into clock gates; empty, as for every released design,
+# for none. nozzle_monitor_lp passes its LP_CLOCK_GATE.
+SYNTH_CLOCK_GATE ?=
 
 # The script reads its inputs from the environment.
 SYNTHESIZE = SYNTH_TOP=$(DESIGN) \
@@ -21,6 +24,7 @@ SYNTHESIZE = SYNTH_TOP=$(DESIGN) \
 	SYNTH_NETLIST=$(SYNTH_NETLIST) \
 	SYNTH_THREADS=$(SYNTH_THREADS) \
 	SYNTH_EFFORT=$(SYNTH_EFFORT) \
+	SYNTH_CLOCK_GATE=$(SYNTH_CLOCK_GATE) \
 	$(GATESYN) --run-record $(SYNTH_DIR)/run.json $(SYNTH_SCRIPT)
 
 # LAYOUT
