@@ -58,7 +58,11 @@ $(SRAM_LEF): $(SRAM_KIT)/lef/$(SRAM).lef
 # SYNTHESIS
 synth: $(SYNTH_NETLIST)
 
-$(SYNTH_NETLIST): $(RTL_FILES) $(DESIGN_JSON) $(wildcard constraints/*.sdc) tools/synth.tcl $(SRAM_LIB) $(SRAM_LEF)
+# A design whose synthesis settings differ from revision A's names the file that holds them.
+SYNTH_SETTINGS ?=
+
+$(SYNTH_NETLIST): $(RTL_FILES) $(DESIGN_JSON) $(wildcard constraints/*.sdc) tools/synth.tcl $(SRAM_LIB) $(SRAM_LEF) \
+		$(SYNTH_SETTINGS)
 	mkdir -p $(SYNTH_DIR)
 	$(SYNTHESIZE) 2>&1 | tee $(SYNTH_DIR)/synth.log; test $${PIPESTATUS[0]} -eq 0
 

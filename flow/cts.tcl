@@ -209,22 +209,49 @@ lassign [port_point ring_clk] ring_x ring_y
 set trunk_x [expr { max($clock_x, [tcl::mathfunc::max {*}$state_rights] + 12.0) }]
 
 # SINKS
+# The gates of the source take scan_mode at their test pin. Gates that synthesis inferred take
+# the scan enable, through its buffers; they are kept apart, as they gate a few registers each.
+proc driving_port { iterm } {
+  set net [$iterm getNet]
+  while { $net ne "NULL" } {
+    foreach bterm [$net getBTerms] {
+      return [$bterm getName]
+    }
+    set driver {}
+    foreach candidate [$net getITerms] {
+      if { [$candidate isOutputSignal] } {
+        set driver [$candidate getInst]
+      }
+    }
+    if { $driver eq {} || ![regexp {__(buf|clkbuf)_[0-9]+$} [[$driver getMaster] getName]] } {
+      return {}
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  return {}
+}
+
 set clock_net [$block findNet clk]
 set flops {}
 set gates {}
+set inferred_gates {}
 set macro_pins {}
 foreach iterm [input_pins $clock_net] {
   set master [[$iterm getInst] getMaster]
   if { [$master isBlock] } {
     lappend macro_pins $iterm
   } elseif { [string match *dlclkp* [$master getName]] } {
-    lappend gates $iterm
+    if { [driving_port [[$iterm getInst] findITerm SCE]] eq "scan_en" } {
+      lappend inferred_gates $iterm
+    } else {
+      lappend gates $iterm
+    }
   } else {
     lappend flops $iterm
   }
 }
 puts "Clock sinks: [llength $flops] registers, [llength $gates] clock gates,\
-  [llength $macro_pins] macro pins"
+  [llength $inferred_gates] inferred clock gates, [llength $macro_pins] macro pins"
 
 # TRUNK
 set root_net [add_clock_cell clkbuf_root $tree_buffer $clock_x [expr { $core_top - 8.0 }] $clock_net]
@@ -290,7 +317,7 @@ foreach group $macro_groups {
 # registers, which lie spread over the classifier.
 set gate_group 16
 set tree_nets {}
-foreach iterm $gates {
+foreach iterm [concat $gates $inferred_gates] {
   set inst [$iterm getInst]
   set gated [[$inst findITerm GCLK] getNet]
   lappend tree_nets [$gated getName]
@@ -312,32 +339,54 @@ foreach group [split_pins $gates [expr { int(ceil([llength $gates] / double($gat
 # Each part of the floorplan has a branch from the hub: the north and south read bands with the
 # central column beside them, and the middle band, each west and east of the trunk. Its
 # registers fall into compact groups of about tap_size, so that no group reaches round a macro.
-set tap_size 300
-foreach iterm $flops {
+# Inferred gates fall into groups of gate_group in the same parts, each group on a gate tap of
+# its own beside the part's register taps, so that they are clocked about as early as the
+# registers and their registers only a gate later.
+proc part_of { iterm trunk_x middle_top middle_bottom } {
   lassign [pin_point $iterm] x y
   set side [expr { $x < $trunk_x ? "west" : "east" }]
   if { $y > $middle_top } {
-    lappend part_pins(north_$side) $iterm
+    return north_$side
   } elseif { $y < $middle_bottom } {
-    lappend part_pins(south_$side) $iterm
-  } else {
-    lappend part_pins(middle_$side) $iterm
+    return south_$side
   }
+  return middle_$side
+}
+set tap_size 300
+foreach iterm $flops {
+  lappend part_pins([part_of $iterm $trunk_x $middle_top $middle_bottom]) $iterm
+}
+foreach iterm $inferred_gates {
+  lappend part_gates([part_of $iterm $trunk_x $middle_top $middle_bottom]) $iterm
 }
 set index 0
-foreach part [lsort [array names part_pins]] {
+foreach part [lsort -unique [concat [array names part_pins] [array names part_gates]]] {
   set branch [add_clock_cell clkbuf_$part $tree_buffer $trunk_x $middle_band $root_net]
   lappend hand_cells clkbuf_$part
-  set count [expr { max(1, round([llength $part_pins($part)] / double($tap_size))) }]
-  foreach group [split_pins $part_pins($part) $count] {
-    lassign [centroid $group] x y
-    set net [add_clock_cell clkbuf_tap_$index $tree_buffer $x $y $branch]
-    move_pins $group $net
-    lappend tree_nets [$net getName]
-    lappend taps clkbuf_tap_$index
-    incr index
+  set count 0
+  if { [info exists part_pins($part)] } {
+    set count [expr { max(1, round([llength $part_pins($part)] / double($tap_size))) }]
+    foreach group [split_pins $part_pins($part) $count] {
+      lassign [centroid $group] x y
+      set net [add_clock_cell clkbuf_tap_$index $tree_buffer $x $y $branch]
+      move_pins $group $net
+      lappend tree_nets [$net getName]
+      lappend taps clkbuf_tap_$index
+      incr index
+    }
+    puts "Branch $part: [llength $part_pins($part)] registers on $count taps"
   }
-  puts "Branch $part: [llength $part_pins($part)] registers on $count taps"
+  if { [info exists part_gates($part)] } {
+    set gate_index 0
+    foreach group [split_pins $part_gates($part) [expr { int(ceil([llength $part_gates($part)] / double($gate_group))) }]] {
+      lassign [centroid $group] x y
+      set net [add_clock_cell clkbuf_gates_${part}_$gate_index $tree_buffer $x $y $branch]
+      move_pins $group $net
+      lappend taps clkbuf_gates_${part}_$gate_index
+      incr gate_index
+    }
+    puts "Branch $part: [llength $part_gates($part)] inferred clock gates on $gate_index taps"
+  }
 }
 
 # RING CLOCK
@@ -376,7 +425,7 @@ set ::delay_cells {
 }
 set ::balance_tolerance 0.08
 set ::delay_cell_count 0
-set gate_insts [lmap iterm $gates { $iterm getInst }]
+set gate_insts [lmap iterm [concat $gates $inferred_gates] { $iterm getInst }]
 for { set round 1 } { $round <= 3 } { incr round } {
   set gate_latest [lmap inst $gate_insts { latest_arrival [clock_sinks [[$inst findITerm GCLK] getNet]] }]
   set tap_latest [lmap tap $taps { latest_arrival [clock_sinks [[[$block findInst $tap] findITerm X] getNet]] }]

@@ -3,11 +3,17 @@
 # and pins, with the flow settings and hooks of flow/lp/config.mk. It is built in a folder of its
 # own by revision A's targets, which take the folder, settings and variant from here.
 LP_DESIGN = $(DESIGN)_lp
-LP_BUILD = $(CURDIR)/build/lp/flow
+LP_BUILD ?= $(CURDIR)/build/lp/flow
 LP_VARIANT ?= lp
 LP_RESULTS = $(LP_BUILD)/results/sky130hd/$(DESIGN)/$(LP_VARIANT)
+# A gate cell here has synthesis turn the enables of register sets into clock gates of that
+# cell. It is empty: with sky130_fd_sc_hd__sdlclkp_4 (trial r24, in a build folder of its own,
+# LP_BUILD) power fell to 303.6 mW, but the routed tree missed the clock report's insertion and
+# skew limits and setup missed by 0.40 ns (runs/r24).
+LP_CLOCK_GATE ?=
 LP_MAKE = $(MAKE) --no-print-directory BUILD=$(LP_BUILD) FLOW_CONFIG=$(CURDIR)/flow/lp/config.mk \
-	FLOW_VARIANT=$(LP_VARIANT) SIGNOFF_OUT=build/signoff/$(LP_DESIGN) PICTURE=doc/layout_lp.png
+	FLOW_VARIANT=$(LP_VARIANT) SIGNOFF_OUT=build/signoff/$(LP_DESIGN) PICTURE=doc/layout_lp.png \
+	SYNTH_CLOCK_GATE=$(LP_CLOCK_GATE) SYNTH_SETTINGS=flow/lp.mk
 
 LP_TARGETS = synth floorplan place cts grt route finish stage-slack tree-slack clock-report clock-report-routed \
 	check-floorplan scan_shift picture

@@ -95,7 +95,8 @@ SYNTHESIZED_ROWS = ("registers", "logic", "clock_gates")
 UNIT_ROWS = ("registers", "logic")
 LATER = "later"
 
-HAND_CLOCK = re.compile(r"clkbuf_(root|gates(_\d+)?|macros?_[\d_]+|tap_\d+|ring_(root|tap)"
+HAND_CLOCK = re.compile(r"clkbuf_(root|gates(_\d+)?|gates_(north|middle|south)_(east|west)_\d+|macros?_[\d_]+"
+                        r"|tap_\d+|ring_(root|tap)"
                         r"|(north|middle|south)_(east|west))")
 NAME_ROWS = [
     (re.compile(r"hold\d+"), "hold"),
@@ -351,7 +352,7 @@ class Design:
         return any(self.master(load).kind == "BLOCK" for net in self.outputs[instance] for load, _ in self.loads[net])
 
     def is_repeater(self, instance):
-        return family(self.layout.components[instance]) in ("buf", "inv") \
+        return family(self.layout.components[instance]) in ("buf", "bufbuf", "inv") \
             or re.match(r"(dlygate|clkdlybuf)", family(self.layout.components[instance]))
 
     # The search goes through buffers, inverters and delay cells, because setup and hold repair may

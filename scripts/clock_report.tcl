@@ -50,14 +50,17 @@ define_corners slow fast
 foreach lib [env_or SLOW_LIBS ""] { read_liberty -corner slow $lib }
 foreach lib [env_or FAST_LIBS ""] { read_liberty -corner fast $lib }
 read_db $::env(ODB)
+# The parasitics come before the constraints, as in sign-off's timing. Read the other way round,
+# a routed trial with inferred clock gates (runs/r24, cg2) read its latest register 5.432 ns
+# against 4.005 ns.
 set ::clock_tree_built 1
-read_sdc [env_or MODE_SDC constraints/func.sdc]
 if { [env_or SPEF ""] ne "" } {
   read_spef -corner slow $::env(SPEF)
 } else {
   source [env_or PARASITICS flow/parasitics.tcl]
   estimate_parasitics -placement
 }
+read_sdc [env_or MODE_SDC constraints/func.sdc]
 
 # SINKS
 # A pin's late arrival is its latest over the corners, which is the slow corner's (ss, max RC),

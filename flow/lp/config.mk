@@ -3,6 +3,11 @@
 # (doc/recovery.rst). Everything not set here is revision A's.
 include $(dir $(lastword $(MAKEFILE_LIST)))../config.mk
 
+# FLOORPLAN
+# Revision A's hook, then the test pins of any clock gates that synthesis inferred
+# (LP_CLOCK_GATE in flow/lp.mk).
+export POST_TAPCELL_TCL = $(PROJECT_DIR)/flow/lp/post_floorplan.tcl
+
 # PLACE
 # Timing-driven placement weights nets by slack but keeps none of the buffers and sizes that
 # it tries while the cells are still spread out (keep_resize_below_overflow 0).
