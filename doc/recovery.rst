@@ -140,6 +140,24 @@ half of them saved about 11 mW. The rest would have to come from the
 registers' clock pins (48 mW) and the tree (26 mW), through clock gating in
 the RTL or a tree whose gated branches close with smaller leaves.
 
+Clock gating trial (runs/r24): synthesis turned the enables of 2,111
+register bits that no gate of the RTL covers into 155 gates
+(``LP_CLOCK_GATE``), with their test pins on ``scan_en``, and the tree
+script hangs them in groups of 16 on gate taps of each part's branch. The
+registers fell from 48.2 to 37.8 mW and the design to 303.6 mW, under the
+goal, and scan shift passed. But the tree, balanced on placement estimates
+to 3.410/0.258 ns, read 4.005/0.810 ns on the routed layout and setup
+missed by 0.40 ns. Two causes were traced: the first net below each result
+queue gate crosses the macro rows to the entry's 68 registers and is
+routed round the macros, up to 0.6 ns later than estimated; and the delay
+cells that bring the register taps up to the later gates hang on branch
+nets of about 1.6 mm with 0.44 to 0.52 ns of slew, and came 0.10 to 0.31 ns
+late. A greatest length on the clock nets, trunk nets held to met3 and
+met4, the layout tool's routed tree repair and balancing on global routes
+did not mend it. The gates stay off until the tree is rebuilt for them:
+gated trees that keep within a macro row, and taps balanced from a buffer
+beside them.
+
 Checks
 ------
 

@@ -108,3 +108,12 @@ r22ci,2026-12-24,cc4ad74 (clean clone with an empty HOME),"CI dry run: 16 of 16 
 r22r,2026-12-24,867015e (working build; layout of r22),"signoff --only routing on nozzle_monitor_lp alone: PASS 6 of 6 (986 s)",,,,,0,,
 r22v,2026-12-24,cc4ad74 with the lp include moved ahead of the views include (working build),"views of nozzle_monitor_lp: in make signoff-lp the views step stopped at parse (no database known for nozzle_monitor_lp, views.mk read before lp.mk); after the include order fix (867015e) make views-check VIEWS_DESIGN=nozzle_monitor_lp passed, drop-in outline and 162 pins equal to revision A's, edge band clean",,,,,,,
 r22ci2,2026-12-24,95604d9 (clean clone with an empty HOME; nothing else running),"CI dry run: 16 of 16 steps pass in 40.4 minutes, against 17 to 24 minutes on the old machine with the same steps; not traced",,,,,,,
+r24a1,2026-12-24,e0c8332 (working build; revision A of r21),"make signoff-reva1 SIGNOFF_FLAGS=--release: SIGNOFF PASS (32 passed; frozen 11 of 11, faults 1 of 1, record 19 of 19); 13 bench runs, scan shift, clock report, placement compare 12 of 12 macros and 155493 cells and views check pass; figures equal r20's",0.174,0.000,0.078,,0,1055000,
+r24lp,2026-12-25,e0c8332 layout of r22 (working build),"signoff run nozzle_monitor_lp --release alone: SIGNOFF FAIL 29 passed, failed goals (power_mw 312.8 against 310, pending); routing passes in the whole run; record 19 of 19",0.050,0.000,0.050,,0,972650,
+r24cg1,2026-12-24,e0c8332 with uncommitted gating settings (own build folder; variant cg1),"gated netlist (155 gates, 2111 bits), revision A's tree script: clock report on the tree 4.374/0.308 ns FAIL (inferred gates on the gate trunk from the pin, 543 delay cells); power 305.94 mW; not kept",,,,,,,
+r24cg2,2026-12-24,as cg1 with inferred gates on gate taps of each part's branch (variant cg2),"clock report tree 3.410/0.258 ns, routed 4.005/0.810 ns FAIL; sign-off setup -0.402 ns (result_ready to u_sequencer.ready; 96 ends), hold +0.095 ns; power 303.58 mW; scan shift 8 chains pass; not kept",-0.402,-6.075,0.095,,,976861,99463
+r24cg4,2026-12-25,cg2 with repair_clock_tree on the routed tree (variant cg4),round undone by the tool (skew 1050 to 1182 ps by its measure); layout as cg2; not kept,,,,,,,
+r24cg5,2026-12-25,cg2 with set_routing_layers -clock met3-met4 (variant cg5),6_final.def equal to cg2's; not kept,,,,,,,
+r24cg6,2026-12-25,cg2 with a greatest length on every clock net (variant cg6),"routed clock report 3.976/0.794 ns FAIL, setup -0.389 ns (own extraction with sign-off's rules); result queue tree net still 1.7 mm; not kept",-0.389,-5.56,,,,,
+r24cg7,2026-12-25,cg2 with the tree balanced on global routes (variant cg7),"balance target rose each round (3.763, 4.052, 4.105 ns); stopped; not kept",,,,,,,
+r24v,2026-12-25,714e633 settings before commit (working build copies),"revision A from placement with the new tree script: 6_final.def bcbe6f25 equal to r21; nozzle_monitor_lp from scratch, synthesis included and no gate cell: 331fe751 equal to r22; clock reports with parasitics first: A routed 3.546/0.592, lp tree 3.183/0.265, routed 3.419/0.591 ns",,,,,,,

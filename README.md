@@ -29,15 +29,16 @@ Release 1.2 adds `nozzle_monitor_lp`, revision A's function on a second
 implementation with less cell area and power, which drops into the chip in
 revision A's place (same RTL and netlist, outline, pins, macros and grid).
 doc/recovery.rst gives the plan and its causes, runs/r21 the baseline of
-revision A and runs/r22 every change tried. Revisions A, B and A1 are as in
+revision A, runs/r22 every change tried and runs/r24 the clock gating
+trial. Revisions A, B and A1 are as in
 release 1.1.
 
 | design | release run | commit | verdict | layout |
 | --- | --- | --- | --- | --- |
-| `nozzle_monitor_lp` | r22, `make signoff-lp SIGNOFF_FLAGS=--record` in the working build | cc4ad74 | SIGNOFF FAIL: 27 passed; open: goals (power); routing ended in an error when the host killed its router check for memory, and passed 6 of 6 run alone (r22r); not applicable: frozen, rebuilt, levels, faults, record (recorded) | r22, equal to trial t8 |
+| `nozzle_monitor_lp` | r24lp, `signoff run signoff/nozzle_monitor_lp.toml --release` alone on r22's layout (built by `make signoff-lp` at cc4ad74, r22) | e0c8332 | SIGNOFF FAIL: 29 passed, record included; failed: goals (power 312.8 mW against 310, pending); not applicable: frozen, rebuilt, levels, faults | r22, equal to trial t8; rebuilt from scratch at 714e633 byte for byte (r24v) |
 | `nozzle_monitor` (A) | r21, `make signoff-reva` on a new machine | 9acff1e | SIGNOFF PASS: 30 passed | r21 |
 | `nozzle_monitor_revb` (B) | r23b, `make signoff-revb` in the same build | 4868547 | SIGNOFF PASS: 32 passed, frozen and faults included; own checks and views check pass | r23b, figures equal to release 1.1's |
-| `nozzle_monitor_reva1` (A1) | not rebuilt on the new machine | 374e5ae | release 1.1's (r20) | r20 |
+| `nozzle_monitor_reva1` (A1) | r24a1, `make signoff-reva1 SIGNOFF_FLAGS=--release` on revision A of r21 | e0c8332 | SIGNOFF PASS: 32 passed, record, faults and frozen included; own checks and views check pass | r24a1, figures equal to release 1.1's |
 
 ![nozzle_monitor_lp](doc/layout_lp.png)
 
@@ -82,7 +83,14 @@ with the drivers when a repeater goes; what is left lies in the registers'
 clock pins and the tree. Tree leaves without `clkbuf_16` took 2.7 mW off
 but broke the insertion and skew limits on the routed layout (t10), and
 leaves aimed at a slower slew reached 309.96 mW but broke setup into the
-result queue's clock gates (t11). The starting
+result queue's clock gates (t11). Clock gates inferred by synthesis on the
+2,111 register bits that no gate of the RTL covers took the registers from
+48.2 to 37.8 mW and the design to 303.6 mW, but on the routed layout the
+tree read 4.005 ns of insertion and 0.810 ns of skew and setup missed by
+0.40 ns: the trees below the result queue's gates are routed round the
+macros, and the delay cells that balance the taps hang on long branch
+nets (runs/r24, trial cg2). Those gates are therefore left out; the
+settings stay in the flow, off (`LP_CLOCK_GATE`). The starting
 utilization is revision A's (56.9%, same netlist and outline).
 
 ## Release 1.1
@@ -287,12 +295,13 @@ wires forecast from the kit's maximum extraction rules after the tree and on
 global routes (hold on the fitted values, as before), repair gives spare
 slack back for area and power, and setup is repaired once more on extracted
 wires after routing, with the constraints read again there. Its whole
-sign-off (run r22) passes every check but the power goal (312.8 mW, pending) and the routing check, whose router the host killed for memory while a CI trial ran beside it; run alone (r22r) that check passed 6 of 6, so every check passes but the open power goal; its own checks (floorplan and scan
+sign-off with the release bars, run alone (r24lp), passes every check but
+the power goal (312.8 mW, pending), the routing check included; its own checks (floorplan and scan
 targets, scan shift, clock report on the tree database and on the routed
 layout) and its views check, with the outline and every pin shape compared
 with revision A's, pass. Revision A was rebuilt on a new machine (r21,
-SIGNOFF PASS, the figures of release 1.1) and revision B on that (r23b,
-SIGNOFF PASS 32). The files of release 1.1 were not kept on the old
+SIGNOFF PASS, the figures of release 1.1), and revisions B (r23b, SIGNOFF
+PASS 32) and A1 (r24a1, `--release`, SIGNOFF PASS 32) on that. The files of release 1.1 were not kept on the old
 machine, so the rebuilt layouts can't be compared with them byte for byte;
 their figures are equal, and runs/r21 gives the hashes that later runs
 compare with.
@@ -300,14 +309,18 @@ compare with.
 Open:
 
 - `nozzle_monitor_lp` misses its power goal, 312.8 mW against 310 mW (listed
-  in signoff/pending, runs/r22). Its routing check passed only in a run of its
-  own (r22r), after the host killed it for memory in the whole run. No
-  `--release` run was made.
+  in signoff/pending, runs/r22 and r24), so it is not signed off. Inferred
+  clock gates reach 303.6 mW but need a tree whose routed insertion and
+  skew hold: the result queue's gated trees are routed round the macros,
+  up to 0.6 ns later than the tree builder's estimate (runs/r24). Its
+  `--release` run (r24lp) was made on the working build, not from a clean
+  checkout.
 - CI passed 16 of 16 steps from a clean clone on 95604d9 but took 40
   minutes on this machine, against 17 to 24 on the old one with the same
-  steps and an aim of 30; the cause was not traced (runs.csv, r22ci2). Revision A1 was not rebuilt on the new
-  machine, and no clean-checkout run of `make signoff` with all four designs
-  was made for release 1.2. CI builds revision A only, not
+  steps and an aim of 30; the cause was not traced (runs.csv, r22ci2). No clean-checkout run of `make signoff`
+  with all four designs was made for release 1.2; each design was rebuilt
+  and signed off on its own in the working build (r21, r23b, r24a1, r22 and
+  r24lp). CI builds revision A only, not
   `nozzle_monitor_lp`.
 - The placed design of revision A missed its judging target (-1.229 ns
   against -0.46 ns); timing repair after the clock tree closed it, and two
@@ -328,9 +341,10 @@ Open:
   to 236 ps pessimistic (runs/r18). The stage-slack report now reads the
   parasitics before the constraints and gives +0.174/+0.078 ns on revision
   A against sign-off's +0.173/+0.078 (run r20s); only its worst slacks were
-  compared, not each port path. The clock report reads the constraints
-  first still; it reports no port path, and clock arrivals at the sinks do
-  not depend on the order.
+  compared, not each port path. The clock report now reads the
+  parasitics first too: on the routed layout of a trial with inferred clock
+  gates the old order read 5.432 ns where sign-off's order reads 4.005 ns;
+  on revisions A and `nozzle_monitor_lp` the figures are unchanged (r24v).
 - Revision A1's pool places the flops of some groups far from their targets
   (up to 131 um for a logic group, 214 um for a grid group) in the dense write
   channels and at the result registers, and a lane group can't change every
