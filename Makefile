@@ -39,7 +39,7 @@ SRAM_LEF = $(KIT)/$(SRAM).lef
 FLOW_SDC = constraints/flow.sdc
 SYNTH_DONT_USE = sky130_fd_sc_hd__probe_* sky130_fd_sc_hd__probec_* sky130_fd_sc_hd__lpflow_*
 
-.PHONY: reva-checks all kit synth floorplan place early power-sources stage-slack tree-slack clean check-floorplan check-floorplan-bad bench-lanes1 picture ci-function cts grt route finish clock-report clock-report-routed clock-report-bad ci-routed reset-check reset-check-bad signoff
+.PHONY: reva-checks all kit synth floorplan place early power-sources stage-slack tree-slack clean check-floorplan check-floorplan-bad bench-lanes1 picture ci-function cts grt route finish clock-report clock-report-routed clock-report-routed-bad clock-report-bad ci-routed reset-check reset-check-bad signoff
 
 all: place
 
@@ -171,16 +171,29 @@ tree-slack:
 CTS_ODB ?= $(RESULTS)/4_cts.odb
 CLOCK_DIR ?= $(BUILD)/clock
 CLOCK_REPORT = $(TIMING_SCRIPT) scripts/clock_report.tcl
+# The report on a database: its settings (ODB and, on a routed one, SPEF) and the report file.
+run_clock_report = mkdir -p $(CLOCK_DIR); $(1) $(CLOCK_REPORT) > $(CLOCK_DIR)/$(2) 2>&1; \
+	status=$$?; grep -v '^\[INFO' $(CLOCK_DIR)/$(2); test $$status -eq 0
 
 clock-report: kit
-	mkdir -p $(CLOCK_DIR)
-	ODB=$(CTS_ODB) $(CLOCK_REPORT) > $(CLOCK_DIR)/clock.rpt 2>&1; status=$$?; grep -v '^\[INFO' $(CLOCK_DIR)/clock.rpt; test $$status -eq 0
+	$(call run_clock_report,ODB=$(CTS_ODB),clock.rpt)
 
 # The same limits on the routed layout with sign-off's parasitics at ss.
 clock-report-routed: kit
+	$(call run_clock_report,ODB=$(RESULTS)/6_final.odb SPEF=$(SIGNOFF_OUT)/parasitics/ss_100C_1v60.spef,clock_routed.rpt)
+
+# A copy of sign-off's parasitics without the first clock tree net must fail the annotation check.
+clock-report-routed-bad: kit
 	mkdir -p $(CLOCK_DIR)
-	ODB=$(RESULTS)/6_final.odb SPEF=$(SIGNOFF_OUT)/parasitics/ss_100C_1v60.spef $(CLOCK_REPORT) > $(CLOCK_DIR)/clock_routed.rpt 2>&1; \
-		status=$$?; grep -v '^\[INFO' $(CLOCK_DIR)/clock_routed.rpt; test $$status -eq 0
+	awk 'FNR == NR { if (index_ == "" && $$2 ~ /^clknet_/) index_ = $$1; next } \
+		$$1 == "*D_NET" && $$2 == index_ { skip = 1 } !skip { print } skip && $$1 == "*END" { skip = 0 }' \
+		$(SIGNOFF_OUT)/parasitics/ss_100C_1v60.spef $(SIGNOFF_OUT)/parasitics/ss_100C_1v60.spef \
+		> $(CLOCK_DIR)/missing_clock_net.spef
+	! cmp -s $(SIGNOFF_OUT)/parasitics/ss_100C_1v60.spef $(CLOCK_DIR)/missing_clock_net.spef
+	! ODB=$(RESULTS)/6_final.odb SPEF=$(CLOCK_DIR)/missing_clock_net.spef $(CLOCK_REPORT) \
+		> $(CLOCK_DIR)/missing_clock_net.rpt 2>&1
+	grep '^PASS\|^FAIL\|not annotated' $(CLOCK_DIR)/missing_clock_net.rpt
+	grep -q '^FAIL parasitics' $(CLOCK_DIR)/missing_clock_net.rpt
 
 # A copy with one branch's taps hung on the trunk must fail the skew limit.
 clock-report-bad: kit

@@ -168,6 +168,11 @@ earliest and latest arrival and the skew of the registers, of the 24 macro
 clock pins and of both, with the sinks that set them, and fails if the latest
 arrival exceeds ``LATENCY_LIMIT`` (4.0 ns), the skew exceeds ``SKEW_LIMIT``
 (0.6 ns), some register has no clock arrival or the macro pins are not 24.
+With a SPEF it reads the parasitics before the constraints, as sign-off does,
+and fails unless the driver of every clock net takes its parasitics from the
+file and no driver takes them only in part; ``make clock-report-routed-bad``
+drops the first clock tree net from a copy of the file, and the report must
+then fail.
 
 ``tests/cases/clock_skipped_branch.tcl`` makes the bad case: in a copy of the
 layout the taps of the north-west branch hang straight on the trunk, one

@@ -11,8 +11,10 @@ LP_RESULTS = $(LP_BUILD)/results/sky130hd/$(DESIGN)/$(LP_VARIANT)
 # LP_BUILD) power fell to 303.6 mW, but the routed tree missed the clock report's insertion and
 # skew limits and setup missed by 0.40 ns (runs/r24).
 LP_CLOCK_GATE ?=
+# The sign-off folder whose parasitics the routed clock report reads; a trial names its own.
+LP_SIGNOFF_OUT ?= build/signoff/$(LP_DESIGN)
 LP_MAKE = $(MAKE) --no-print-directory BUILD=$(LP_BUILD) FLOW_CONFIG=$(CURDIR)/flow/lp/config.mk \
-	FLOW_VARIANT=$(LP_VARIANT) SIGNOFF_OUT=build/signoff/$(LP_DESIGN) PICTURE=doc/layout_lp.png \
+	FLOW_VARIANT=$(LP_VARIANT) SIGNOFF_OUT=$(LP_SIGNOFF_OUT) PICTURE=doc/layout_lp.png \
 	SYNTH_CLOCK_GATE=$(LP_CLOCK_GATE) SYNTH_SETTINGS=flow/lp.mk
 
 LP_TARGETS = synth floorplan place cts grt route finish stage-slack tree-slack clock-report clock-report-routed \

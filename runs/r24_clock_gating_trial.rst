@@ -141,4 +141,18 @@ synthesis made them. Rebuilt from placement with it, revision A's layout
 equals bcbe6f25 (r21) and ``nozzle_monitor_lp`` rebuilt from scratch
 equals r22's 331fe751 byte for byte.
 
+Correction to commit 714e633. Its message says that the clock report,
+reading the constraints before the parasitics, read 5.432 ns on cg2 where
+the other order reads 4.005 ns. The order was not the cause: ``make
+lp-clock-report-routed`` passed its own sign-off folder to the report
+whatever folder the command line named, so cg2's layout was timed with
+r22's parasitics, and the report did not notice. flow/lp.mk now takes the
+folder from ``LP_SIGNOFF_OUT``, and the report on a routed layout checks
+that every clock net's driver takes its parasitics from the file and no
+driver takes them only in part (``FAIL parasitics``; with r22's file on
+cg2's layout, 256 of 2,161 drivers annotated). ``make
+clock-report-routed-bad`` drops the first clock tree net from a copy of
+revision A's file and fails on it (1,570 of 1,571). The order of reading
+stays as sign-off's; it changes no figure seen here.
+
 Not run: a clean-checkout ``make signoff`` of all four designs.

@@ -50,9 +50,7 @@ define_corners slow fast
 foreach lib [env_or SLOW_LIBS ""] { read_liberty -corner slow $lib }
 foreach lib [env_or FAST_LIBS ""] { read_liberty -corner fast $lib }
 read_db $::env(ODB)
-# The parasitics come before the constraints, as in sign-off's timing. Read the other way round,
-# a routed trial with inferred clock gates (runs/r24, cg2) read its latest register 5.432 ns
-# against 4.005 ns.
+# The parasitics come before the constraints, as in sign-off's timing.
 set ::clock_tree_built 1
 if { [env_or SPEF ""] ne "" } {
   read_spef -corner slow $::env(SPEF)
@@ -61,6 +59,49 @@ if { [env_or SPEF ""] ne "" } {
   estimate_parasitics -placement
 }
 read_sdc [env_or MODE_SDC constraints/func.sdc]
+
+# PARASITICS
+# On a routed layout the driver of every clock net takes its parasitics from the file, and no
+# driver has them only in part. A file of another layout, or one that lacks a clock net, gives
+# arrivals of no wire; in trial r24 another layout's file read 5.432 ns where its own read 4.005.
+proc check_parasitics {} {
+  sta::redirect_string_begin
+  report_parasitic_annotation -report_unannotated
+  set text [sta::redirect_string_end]
+  if { ![regexp {Found ([0-9]+) partially unannotated drivers} $text -> partial] } {
+    verdict parasitics 0 "the annotation report could not be read"
+    return
+  }
+  set unannotated [dict create]
+  foreach line [split $text "\n"] {
+    set name [string map {\\ {}} [string trim $line]]
+    if { $name ne "" && ![string match Found* $name] } {
+      dict set unannotated $name 1
+    }
+  }
+  set drivers 0
+  set missing {}
+  foreach net [[ord::get_db_block] getNets] {
+    if { [$net getSigType] ne "CLOCK" || [$net isSpecial] } {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      if { [$iterm isOutputSignal] } {
+        incr drivers
+        set name [get_full_name [sta::db_to_sta_pin $iterm]]
+        if { [dict exists $unannotated $name] } {
+          lappend missing $name
+        }
+      }
+    }
+  }
+  verdict parasitics [expr { $drivers > 0 && [llength $missing] == 0 && $partial == 0 }] \
+    "[expr { $drivers - [llength $missing] }] of $drivers clock net drivers annotated,\
+    $partial drivers annotated in part"
+  foreach name [lrange $missing 0 9] {
+    puts "           not annotated: $name"
+  }
+}
 
 # SINKS
 # A pin's late arrival is its latest over the corners, which is the slow corner's (ss, max RC),
@@ -80,6 +121,9 @@ foreach pin [all_registers -clock clk -clock_pins] {
 }
 
 # REPORT
+if { [env_or SPEF ""] ne "" } {
+  check_parasitics
+}
 puts "Clock clk: late arrivals at the slow corner, ns"
 verdict sinks [expr { [llength $registers] > 0 && [llength $macros] == 24 && [llength $unclocked] == 0 }] \
   "[llength $registers] registers, [llength $macros] macro clock pins, [llength $unclocked] without a clock arrival"

@@ -342,9 +342,12 @@ Open:
   parasitics before the constraints and gives +0.174/+0.078 ns on revision
   A against sign-off's +0.173/+0.078 (run r20s); only its worst slacks were
   compared, not each port path. The clock report now reads the
-  parasitics first too: on the routed layout of a trial with inferred clock
-  gates the old order read 5.432 ns where sign-off's order reads 4.005 ns;
-  on revisions A and `nozzle_monitor_lp` the figures are unchanged (r24v).
+  parasitics first too, with unchanged figures on revisions A and
+  `nozzle_monitor_lp` (r24v), and on a routed layout it fails unless every
+  clock net's driver takes its parasitics from the file
+  (`make clock-report-routed-bad` drops one clock net from a copy and must
+  fail): `make lp-clock-report-routed` on a trial had read another layout's
+  file and passed over it (runs/r24).
 - Revision A1's pool places the flops of some groups far from their targets
   (up to 131 um for a logic group, 214 um for a grid group) in the dense write
   channels and at the result registers, and a lane group can't change every
