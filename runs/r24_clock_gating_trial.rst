@@ -153,6 +153,11 @@ driver takes them only in part (``FAIL parasitics``; with r22's file on
 cg2's layout, 256 of 2,161 drivers annotated). ``make
 clock-report-routed-bad`` drops the first clock tree net from a copy of
 revision A's file and fails on it (1,570 of 1,571). The order of reading
-stays as sign-off's; it changes no figure seen here.
+stays as sign-off's; it changes no figure seen here. Trial t10's routed
+reading in r22 (4.179 ns, 0.860 ns), on which its tree leaves were dropped,
+was taken before this check existed; its layout and sign-off folder were
+removed for disk space in this run, so whether it read its own file can't
+be checked again. Its figures are of the size that a layout's own file gives
+here (cg2 4.005 ns, 0.810 ns), not of the wrong file's (5.432 ns, 2.696 ns).
 
 Not run: a clean-checkout ``make signoff`` of all four designs.
