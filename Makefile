@@ -254,8 +254,9 @@ early:
 	signoff run signoff/$(DESIGN).toml --early $(PLACED_DEF)
 
 # Placement, macros, supplies, router violations, opens, antennas and slack of the routed design.
+# Its routing check took 25 of CI's 47 minutes at 8 jobs (runs/r24), so it takes 12.
 ci-routed:
-	signoff run signoff/$(DESIGN).toml --only placement,macros,grid,routing,antenna,parasitics,slack,electrical,clocks --out build/signoff/routed -j 8
+	signoff run signoff/$(DESIGN).toml --only placement,macros,grid,routing,antenna,parasitics,slack,electrical,clocks --out build/signoff/routed -j 12
 
 # Every revision from a clean checkout, the whole sign-off run on each, their views and the
 # project's own checks. Revisions B and A1 are made from revision A's routed database and

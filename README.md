@@ -367,6 +367,7 @@ Open:
 | `make check-floorplan`, `make check-floorplan-bad` | floorplan and scan targets, and the check failing on a bad input |
 | `make scan_shift`, `make scan_shift_cut` | gate-level shift through every chain, and its failure on a cut chain |
 | `make clock-report`, `make clock-report-bad` | insertion delay and skew at ss, and the failure on a bad tree |
+| `make clock-report-routed`, `make clock-report-routed-bad` | the same on the routed layout with sign-off's parasitics (`SIGNOFF_OUT`), which every clock net must take from the file, and the failure on a copy of the file without one clock net |
 | `make equivalence` | equivalence of a netlist with the RTL |
 | `make signoff` | revisions A, B and A1 and `nozzle_monitor_lp` to GDS, each design's whole sign-off run, its own checks and its views check, each on its own so that an open one stops no other; `SIGNOFF_FLAGS=--release` judges each by the release bars |
 | `make lp-place`, `make lp-finish`, `make lp-checks`, `make signoff-lp`, `make lp-picture` | `nozzle_monitor_lp` into build/lp with the settings of flow/lp/config.mk (any flow target as `lp-TARGET`; `LP_VARIANT=NAME` builds a trial beside it); its floorplan check, scan shift and clock report; its sign-off, checks and views; its picture |
