@@ -118,3 +118,4 @@ r24cg6,2026-12-25,cg2 with a greatest length on every clock net (variant cg6),"r
 r24cg7,2026-12-25,cg2 with the tree balanced on global routes (variant cg7),"balance target rose each round (3.763, 4.052, 4.105 ns); stopped; not kept",,,,,,,
 r24v,2026-12-25,714e633 settings before commit (working build copies),"revision A from placement with the new tree script: 6_final.def bcbe6f25 equal to r21; nozzle_monitor_lp from scratch, synthesis included and no gate cell: 331fe751 equal to r22; clock reports with parasitics first: A routed 3.546/0.592, lp tree 3.183/0.265, routed 3.419/0.591 ns",,,,,,,
 r24ci,2026-12-25,714e633 (clean clone with an empty HOME),"CI dry run: 16 of 16 steps pass in 46.9 minutes; synthesis and flow 7 min, early sign-off 4.5, own checks and equivalence 1.5, ci-routed 25 (its routing check alone about 14 at 8 jobs), views 6, bench and reset 2; the function checks (22 min) ran beside",,,,,,,
+r24ci2,2026-12-25,01f0949 (clean clone with an empty HOME),"CI dry run: 18 of 18 steps pass in 45.1 minutes, the routed clock report and its failure on a missing clock net included; ci-routed 22.5 min at 12 jobs against 25.4 at 8 (routing check finished at 1352 s against 1522 s)",,,,,,,

@@ -315,9 +315,11 @@ Open:
   up to 0.6 ns later than the tree builder's estimate (runs/r24). Its
   `--release` run (r24lp) was made on the working build, not from a clean
   checkout.
-- CI passed 16 of 16 steps from a clean clone on 95604d9 but took 40
-  minutes on this machine, against 17 to 24 on the old one with the same
-  steps and an aim of 30; the cause was not traced (runs.csv, r22ci2). No clean-checkout run of `make signoff`
+- CI takes 45 minutes on this machine (18 of 18 steps from a clean clone
+  on 01f0949, r24ci2), against 17 to 24 on the old one and an aim of 30.
+  Traced on 714e633 (r24ci): sign-off's checks of the routed design
+  (`ci-routed`) take 22 to 25 minutes, its routing check about 14 of them;
+  12 jobs in place of 8 saved 3 minutes. The step was not cut down. No clean-checkout run of `make signoff`
   with all four designs was made for release 1.2; each design was rebuilt
   and signed off on its own in the working build (r21, r23b, r24a1, r22 and
   r24lp). CI builds revision A only, not
