@@ -179,17 +179,18 @@ clock-report: kit
 	$(call run_clock_report,ODB=$(CTS_ODB),clock.rpt)
 
 # The same limits on the routed layout with sign-off's parasitics at ss.
+ROUTED_SPEF = $(SIGNOFF_OUT)/parasitics/ss_100C_1v60.spef
+
 clock-report-routed: kit
-	$(call run_clock_report,ODB=$(RESULTS)/6_final.odb SPEF=$(SIGNOFF_OUT)/parasitics/ss_100C_1v60.spef,clock_routed.rpt)
+	$(call run_clock_report,ODB=$(RESULTS)/6_final.odb SPEF=$(ROUTED_SPEF),clock_routed.rpt)
 
 # A copy of sign-off's parasitics without the first clock tree net must fail the annotation check.
 clock-report-routed-bad: kit
 	mkdir -p $(CLOCK_DIR)
 	awk 'FNR == NR { if (index_ == "" && $$2 ~ /^clknet_/) index_ = $$1; next } \
 		$$1 == "*D_NET" && $$2 == index_ { skip = 1 } !skip { print } skip && $$1 == "*END" { skip = 0 }' \
-		$(SIGNOFF_OUT)/parasitics/ss_100C_1v60.spef $(SIGNOFF_OUT)/parasitics/ss_100C_1v60.spef \
-		> $(CLOCK_DIR)/missing_clock_net.spef
-	! cmp -s $(SIGNOFF_OUT)/parasitics/ss_100C_1v60.spef $(CLOCK_DIR)/missing_clock_net.spef
+		$(ROUTED_SPEF) $(ROUTED_SPEF) > $(CLOCK_DIR)/missing_clock_net.spef
+	! cmp -s $(ROUTED_SPEF) $(CLOCK_DIR)/missing_clock_net.spef
 	! ODB=$(RESULTS)/6_final.odb SPEF=$(CLOCK_DIR)/missing_clock_net.spef $(CLOCK_REPORT) \
 		> $(CLOCK_DIR)/missing_clock_net.rpt 2>&1
 	grep '^PASS\|^FAIL\|not annotated' $(CLOCK_DIR)/missing_clock_net.rpt
@@ -254,7 +255,8 @@ early:
 	signoff run signoff/$(DESIGN).toml --early $(PLACED_DEF)
 
 # Placement, macros, supplies, router violations, opens, antennas and slack of the routed design.
-# Its routing check took 25 of CI's 47 minutes at 8 jobs (runs/r24), so it takes 12.
+# It took 25 of CI's 47 minutes at 8 jobs, its routing check about 14 of them (runs/r24), so it
+# takes 12.
 ci-routed:
 	signoff run signoff/$(DESIGN).toml --only placement,macros,grid,routing,antenna,parasitics,slack,electrical,clocks --out build/signoff/routed -j 12
 

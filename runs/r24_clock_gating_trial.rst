@@ -103,7 +103,8 @@ What stopped it, traced on cg2's routed layout:
 
 - The tree is balanced on placement estimates, and every part is delayed to
   the latest gate: round 1 found the result queue's gates latest (entry 26
-  at 3.423 ns, against 3.184 ns in r22), so 446 delay cells went in ahead of
+  at 3.423 ns, against 3.184 ns in r22; cg3, a run of the tree step alone
+  with a copy of the script that printed them), so 446 delay cells went in ahead of
   taps and gates.
 - Delay cells ahead of register taps hang on the part branches, whose nets
   run about 1.6 mm from the hub with 0.28 to 0.33 pF and 0.44 to 0.52 ns of
@@ -159,5 +160,10 @@ was taken before this check existed; its layout and sign-off folder were
 removed for disk space in this run, so whether it read its own file can't
 be checked again. Its figures are of the size that a layout's own file gives
 here (cg2 4.005 ns, 0.810 ns), not of the wrong file's (5.432 ns, 2.696 ns).
+
+A first start of cg6 (cg6x) left ``LP_CLOCK_GATE`` at its empty default on
+the trial's build folder: synthesis ran again without gates over the
+trial's netlist, and it was stopped. A gated build now takes a folder of
+its own (``build/lp/flow_CELL``), so the two netlists can't be mixed.
 
 Not run: a clean-checkout ``make signoff`` of all four designs.

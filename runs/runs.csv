@@ -119,3 +119,5 @@ r24cg7,2026-12-25,cg2 with the tree balanced on global routes (variant cg7),"bal
 r24v,2026-12-25,714e633 settings before commit (working build copies),"revision A from placement with the new tree script: 6_final.def bcbe6f25 equal to r21; nozzle_monitor_lp from scratch, synthesis included and no gate cell: 331fe751 equal to r22; clock reports with parasitics first: A routed 3.546/0.592, lp tree 3.183/0.265, routed 3.419/0.591 ns",,,,,,,
 r24ci,2026-12-25,714e633 (clean clone with an empty HOME),"CI dry run: 16 of 16 steps pass in 46.9 minutes; synthesis and flow 7 min, early sign-off 4.5, own checks and equivalence 1.5, ci-routed 25 (its routing check alone about 14 at 8 jobs), views 6, bench and reset 2; the function checks (22 min) ran beside",,,,,,,
 r24ci2,2026-12-25,01f0949 (clean clone with an empty HOME),"CI dry run: 18 of 18 steps pass in 45.1 minutes, the routed clock report and its failure on a missing clock net included; ci-routed 22.5 min at 12 jobs against 25.4 at 8 (routing check finished at 1352 s against 1522 s)",,,,,,,
+r24cg3,2026-12-25,"cg2's placement with a copy of the tree script that prints the latest gates and taps of the first balance round (variant cg3, tree step only)","round 1 latest gate u_result_queue.g_entry[26] at 3.423 ns on gate tap clkbuf_gates_4 (r22: 3.184 ns), inferred gates at most 3.350 ns; so the result queue's gates set the balance target; the print was not kept",,,,,,,
+r24cg6x,2026-12-25,first start of cg6 with the default LP_CLOCK_GATE (empty) on the gated build folder,"synthesis ran again without gates and overwrote the trial's netlist, and placement restarted; killed, the gated netlist made again by make lp-synth with LP_CLOCK_GATE set (equal byte for byte to the trial's) and cg6 started again; a gated build now takes a folder of its own",,,,,,,
