@@ -30,11 +30,12 @@ x0, x1, x2      12      Q0.11   samples, -1 to 1
 a1, a2          16      Q2.13   coefficients, -4 to 4
 p11, p12, p22   24      Q6.17   covariance, -64 to 64
 p0              24      Q6.17   ``P_INIT``
-g1, g2          16      Q3.12   gain vector P phi, saturated
+g1, g2          20      Q7.12   gain vector P phi
 e               16      Q2.13   prediction error, saturated
 d               32      Q8.23   lambda + phi' P phi, at least 0.25
 r               16      Q0.16   reciprocal of the normalized d
-h11, h12, h22   24      Q6.17   g g' / 2^k
+h11, h12, h22   25      Q7.17   g g' / 2^k
+hf11 to hf22    26      Q8.17   h after forgetting
 j1, j2          24      Q6.17   g e / 2^k
 ==============  ======  ======  ============================================
 
@@ -46,8 +47,8 @@ One update takes the state (a1, a2, p11, p12, p22) and the regressors
 
 Gain and error::
 
-    g1 = sat(rnd(p11*x1 + p12*x2, 16), 16)
-    g2 = sat(rnd(p12*x1 + p22*x2, 16), 16)
+    g1 = sat(rnd(p11*x1 + p12*x2, 16), 20)
+    g2 = sat(rnd(p12*x1 + p22*x2, 16), 20)
     e  = sat(rnd(x0*2^13 - (a1*x1 + a2*x2), 11), 16)
 
 Denominator. The quadratic form is taken from P and the regressors directly,
@@ -71,9 +72,9 @@ Reciprocal by linear interpolation between the 32 table entries below::
 
 Outer products, aligned by the exponent::
 
-    h11 = sat(rnd(g1*g1, 7 + k), 24)
-    h12 = sat(rnd(g1*g2, 7 + k), 24)
-    h22 = sat(rnd(g2*g2, 7 + k), 24)
+    h11 = sat(rnd(g1*g1, 7 + k), 25)
+    h12 = sat(rnd(g1*g2, 7 + k), 25)
+    h22 = sat(rnd(g2*g2, 7 + k), 25)
     j1  = sat(rnd(g1*e, 8 + k), 24)
     j2  = sat(rnd(g2*e, 8 + k), 24)
 
@@ -89,11 +90,16 @@ symmetric and positive definite where scaling one term alone would not::
     else:
         pf = p,  hf = h
 
-Update::
+Update. The covariance terms are then bounded so that the diagonal terms are
+not negative and p12 lies between -m and m, m being the smaller of them::
 
-    p11' = sat(pf11 - rnd(hf11 * r, 16), 24)
-    p12' = sat(pf12 - rnd(hf12 * r, 16), 24)
-    p22' = sat(pf22 - rnd(hf22 * r, 16), 24)
+    u11  = sat(pf11 - rnd(hf11 * r, 16), 24)
+    u12  = sat(pf12 - rnd(hf12 * r, 16), 24)
+    u22  = sat(pf22 - rnd(hf22 * r, 16), 24)
+    p11' = max(u11, 0)
+    p22' = max(u22, 0)
+    m    = min(p11', p22')
+    p12' = clamp(u12, -m, m)
     a1'  = sat(a1 + rnd(j1 * r, 20), 16)
     a2'  = sat(a2 + rnd(j2 * r, 20), 16)
 
@@ -104,6 +110,44 @@ leaves a1, a2 and P as they are and only moves the regressors.
 Note that lam = 1 - 2^-F while the scaling uses 1 + 2^-F. Their product
 differs from 1 by 2^-2F, which is below the rounding of the update for F of 4
 or more.
+
+Ranges
+~~~~~~
+
+The bound keeps every P that an update writes positive semidefinite:
+p11 >= 0, p22 >= 0 and |p12| <= min(p11, p22), so p12^2 <= p11 p22. Without
+it, the rounding of a nearly singular P, as after a constant or alternating
+input, can leave a small negative eigenvalue, which forgetting then grows
+during samples without ringing until h leaves its range and P is no longer a
+covariance. Before the rounding, the update (1 + 2^-F) (P - g g' / d) is
+positive semidefinite whenever P is, since d = lam + phi' P phi exceeds
+phi' P phi. The bound is stricter than that: it also cuts p12 where P is
+strongly correlated and its diagonal terms differ, which happens in the first
+updates after the settle.
+
+For a positive semidefinite P, which is every P read from the state bank
+except the start value p0 I with p0 < 0 and the undefined state of a nozzle
+that has had no restart window, the formats above hold every
+intermediate value, and no saturation but that of e and of the final a1, a2
+and P can act:
+
+* \|g\| < 2 * 64 = 128, the range of Q7.12, since \|x\| <= 1 and every
+  term of P lies below 64.
+* phi' P phi >= 0 and lam >= 1/2, so d >= 1/2, k >= -1, and
+  q <= (p11 + p22) \|phi\|^2 < 256, so d < 2^32.
+* g_i^2 <= p_ii q by the Cauchy-Schwarz inequality for P, and
+  q < d < 2^(k+1), so h11 and h22 lie below 2 p_ii < 128 and \|h12\| below
+  128, the range of Q7.17; hf lies below 1.5 * 128 = 192, the range of Q8.17.
+* \|e\| <= 4, so \|j_i\| <= 4 sqrt(p_ii q) / 2^k. For k >= 0 this is below
+  4 sqrt(128) 2^(-k/2) < 46; for k = -1, q < 2^-F and it is below
+  64 * 2^(-F/2) < 46. j stays inside Q6.17.
+
+The gain and the correction therefore always match P, and P keeps tracking
+whatever the samples, window lengths, forgetting shifts and warm or restart
+windows. A start value p0 < 0 is not a covariance: its first update may
+saturate g and h, the bound then writes a positive semidefinite P, mostly 0,
+and such a window gives no useful fit. p0 = 0 keeps P at 0 and the
+coefficients where they are.
 
 Covariance floor (revision B)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -117,7 +161,7 @@ two's-complement number, and rounds toward minus infinity::
     p22w  = max(p22', floor)       if clamp, else p22'
 
 clamp is ``CONTROL`` [1]. The floor acts on the values written to the state
-bank, after the saturation of the update, and on nothing else: p12, a1 and a2
+bank, after the saturation and the bound of the update, and on nothing else: p12, a1 and a2
 are written as computed, and the update of the same sample uses the
 unfloored terms. A slot that does not update the fit writes its P through the
 floor too, so the first slot of a restart window writes max(p0, floor).

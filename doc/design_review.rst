@@ -42,7 +42,7 @@ First review
    * - L1
      - a one-sided reset replays or invents a ring transfer
      - serious
-     - four-phase level handshake, each side idle until the other's signal is low, a request found after a core reset answered as discarded, buffer without reset, core reset state passed into the ring domain
+     - four-phase level handshake, each side idle until the other's signal is low, a request unanswered at the first edge after a core reset answered as discarded, acknowledge and return register held through a core reset, buffer without reset, core reset state passed into the ring domain
      - ``+test=ring``, ``+test=resets``
    * - L2
      - byte-count framing loses alignment after a mid-frame ring reset
@@ -105,8 +105,8 @@ Second reading
    * - 1
      - forgetting applied to each covariance term and saturated alone turns P indefinite after long zero input, and warm start keeps it
      - serious
-     - forgetting is applied to all three terms or to none
-     - ``+test=cases`` (long zero run, then ringing)
+     - forgetting is applied to all three terms or to none; the gain and the outer products are sized for the whole range of P (20 and 25 bits), and each update bounds p12 by the smaller diagonal term and keeps both diagonal terms non-negative, so P stays positive semidefinite and g and h never saturate (arithmetic specification, section Ranges)
+     - ``+test=cases`` (long zero run, then ringing; a warm window after a silent window; 241 nozzles over 12 warm windows each, judged against the true frequency and damping)
    * - 2
      - a pending binding opens on the previous nozzle's remaining ringing when the front end sends more samples than the window takes
      - moderate

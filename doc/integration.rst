@@ -76,10 +76,12 @@ ring inputs and outputs            16 ns of 40 ns              0 ns
 scan ports (shift)                 16 ns of 40 ns              0 ns
 =================================  ==========================  ============
 
-Each output is driven by a register, and the outputs were timed with a load
-of 10 fF. ``rst_n`` and ``ring_rst_n`` are asynchronous to the block: each
-is bounded to one core period of wire (9.259 ns) and has no hold relation,
-and the chip must keep the same bound on them.
+Each output except ``desc_ready`` and ``result_valid`` is driven by a
+register. Those two are registers gated by the synchronized core reset, and
+in scan mode that gate passes ``rst_n`` straight through. The outputs were
+timed with a load of 10 fF. ``rst_n`` and ``ring_rst_n`` are asynchronous to
+the block: each is bounded to one core period of wire (9.259 ns) and has no
+hold relation, and the chip must keep the same bound on them.
 
 Resets
 ------
@@ -177,7 +179,7 @@ Revision A1 (``nozzle_monitor_reva1``) is revision A with a sticky
 command-lost flag in ``COMMAND`` bit 1 and ``ID`` revision 2 (interface
 specification, section "Revision A1"). It has its own base layers: revision
 A's cells, macros, tree and wiring stay in place, and a second spare pool of
-658 cells is added where fill stood (doc/floorplan.rst, section Revision A1's
+658 cells is added where fill stood (Floorplan, section Revision A1's
 pool). The flag is then made from that pool on mcon, met1 to met4 and their
 vias alone, so a later change of revision A1 can again be made on the metal
 masks. Its pins, outline, supply straps, met5, via4 and clock tree are
@@ -191,7 +193,7 @@ Recovered implementation
 ------------------------
 
 ``nozzle_monitor_lp`` is revision A's function on a second layout with less
-cell area and power (doc/recovery.rst). It is built from revision A's RTL and
+cell area and power (Power and area recovery). It is built from revision A's RTL and
 synthesized netlist, and keeps revision A's outline, pin shapes, macro
 placement, supply grid and strap ends, so it drops into the chip in revision
 A's place: the views check compares its LEF outline and every pin shape with

@@ -15,8 +15,10 @@ value can be seen on an output from just after E until the next edge.
 Ports
 -----
 
-All inputs are sampled on the rising edge of their clock, and every output is
-driven by a register.
+All inputs are sampled on the rising edge of their clock. Every output except
+``desc_ready`` and ``result_valid`` is driven by a register. Those two are
+registers gated by the synchronized core reset, and in scan mode that gate
+passes ``rst_n`` straight through.
 
 =======================  =====  ========  =====================================================
 port                     dir    clock     meaning
@@ -93,6 +95,8 @@ called the marked sample below. ``sense_first[k]`` is ignored while
 * At an edge where a slot takes the oldest entry and a sample is written to
   the same channel, the take happens first.
 
+A sample written at an edge sees the bindings as they were before that edge.
+
 The front end delivers one sample per channel every eight cycles (13.5 MS/s
 each), so the two entries absorb the jitter between its order and the slots.
 
@@ -126,10 +130,10 @@ looks at the oldest entry of the channel's buffer:
 * An empty buffer leaves the binding armed.
 
 The armed binding numbers its slots j = 0, 1 and so on from the first slot in
-which it is armed. If slot j = T-1, where T is ``MARKER_TIMEOUT``, does not
-open the window, the binding ends early as timed out. A marked sample in that
-slot opens the window. Only the active binding counts, so a pending binding
-starts its count when it becomes active.
+which it is armed. If the first armed slot with j >= T-1, where T is
+``MARKER_TIMEOUT``, does not open the window, the binding ends early as timed
+out. A marked sample in that slot opens the window. Only the active binding
+counts, so a pending binding starts its count when it becomes active.
 
 When an active binding ends, the pending binding, if any, becomes the active
 binding at the same edge. After a normal close, a time-out, or a marker end
@@ -177,9 +181,11 @@ taken in slot 0. In each slot i = 1 to W-1 the oldest buffer entry decides:
 * If the buffer is empty, the slot is missed, the window is marked invalid,
   and the nozzle's state is not written in that slot.
 
-Unless a marker ends it first, the slot i = W-1 closes the window normally,
-even if a slot was missed. A window ended by a marker keeps in the state bank
-what its earlier slots wrote. The fit state is read from the state bank
+Unless a marker ends it first, the first slot with i >= W-1 closes the window
+normally, even if a slot was missed. Both this close and the marker time-out
+compare with >=, so a window or binding still ends when either register is
+lowered under it. A window ended by a marker keeps in the state bank what its
+earlier slots wrote. The fit state is read from the state bank
 at the window's first slot unless the descriptor had ``desc_restart`` set, in
 which case theta = 0, P = p0 I. In both cases x1 and x2 start at zero, so
 a warm start keeps only the coefficients and covariance of the nozzle's last
@@ -267,7 +273,8 @@ word 0    31:16     baseline damping
 word 1    15:0      baseline amplitude
 word 1    23:16     fault count
 word 1    24        valid flag
-word 1    31:25     zero
+word 1    31:25     not used. A record write stores them as
+                    written, and the classifier writes 0.
 ========  ========  ==========================================
 
 Records survive a core reset. Their power-up contents are random, so the host
@@ -356,9 +363,9 @@ not written into a buffer because its channel has no active binding (or,
 with one lane, belongs to the pair's other channel), and when a slot takes it
 without using it (an unmarked sample ahead of a window, or a marked sample
 that ends a window with no pending binding to open). Every valid sample is
-thus counted once as taken, dropped or discarded, unless a core reset clears
-it from a buffer first. A buffer is not cleared when its channel's binding
-ends, so a sample left in it is counted only when a later slot takes it.
+thus counted once as taken, dropped or discarded, unless a core reset loses it
+(section Resets). A buffer is not cleared when its channel's binding ends, so
+a sample left in it is counted only when a later slot takes it.
 A window is counted as closed when its completion
 entry is pushed, or when an early end writes the early-end queue.
 
@@ -374,13 +381,16 @@ read at T+1, the edge at which its data is loaded into ``RECORD_LOW`` and
 ``RECORD_HIGH``. Clear records takes one step for each address of a lane's
 records, covering every lane in each step: 512 steps with two lanes and 1,024
 with one. It clears busy at its last step. The snapshot acts at the edge
-after the write that starts it.
+after the write that starts it. It copies the counters as they stand before
+the edge at which it acts.
 
 Register ring
 -------------
 
 Controllers form a ring, one per head module, and the host sends one frame
 at a time and waits for it to come back before it sends the next.
+``ring_clk`` may stop between frames while the core runs, and ``ring_rst_n``
+may be asserted while it is stopped.
 
 Frames
 ~~~~~~
@@ -398,9 +408,8 @@ byte    contents
 
 A controller starts a frame only when ``ring_in_valid`` rises after an idle
 cycle, and takes it only when the cycle after its sixth byte is idle. A run of
-valid bytes of any other length is discarded, and after a ring reset the
-controller waits for an idle cycle before it starts a frame. A frame that
-ends while the controller is still busy with an earlier frame is discarded.
+valid bytes of any other length is discarded. A frame that ends while the
+controller is still busy with an earlier frame is discarded.
 
 Number the ``ring_clk`` edges at which the bytes of a taken frame are sampled
 R1 to R6, and the edge at which the idle cycle after them is sampled R7. The
@@ -415,8 +424,8 @@ controller decrements the hop count.
   is returned unchanged).
 
 A frame that reaches its controller while the core is in reset, or whose
-access is abandoned, is returned with the done bit clear and its data
-unchanged.
+request the core answers as discarded, is returned with hop count 0xFF, the
+done bit clear and its data unchanged.
 
 Handshake with the core
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -426,14 +435,16 @@ to the core rises at R8. The request and acknowledge are levels of a
 four-phase handshake, each passed through two flops in the receiving clock
 domain.
 
-1. The core performs the access at the first ``clk`` edge at which its second
-   request flop is high and its acknowledge is low, and raises its
-   acknowledge at the same edge. A read returns the register value as it was
-   before that edge, held in a return register.
+1. The core answers at the first ``clk`` edge at which its second request
+   flop is high, its acknowledge is low and the core is not in reset. It
+   raises its acknowledge at that edge and, unless it discards the request
+   (below), performs the access and loads its return register with the done
+   bit set and the register's value as it was before that edge.
 2. At the first ``ring_clk`` edge A at which the ring side's second
    acknowledge flop is high while its request is high, the ring side takes
-   the returned data and the done status, drops its request, and starts the
-   returned frame: byte k is driven from edge A+k to A+k+1.
+   the done bit and, for a read that is done, the returned value, drops its
+   request, and starts the returned frame: byte k is driven from edge A+k to
+   A+k+1.
 3. The core drops its acknowledge at the first edge at which its second
    request flop is low.
 4. The ring side starts no new access until its second acknowledge flop is low.
@@ -450,22 +461,28 @@ The following details complete the handshake:
 
 The transfer buffer's address and data registers have no reset and are held
 from R7 until the acknowledge is seen, so the core reads them as a qualified
-crossing.
+crossing. On the core side the request flops, the acknowledge and the return
+register have no reset, and the core reset does not change them. The return
+register changes only at the edge at which the acknowledge rises, and holds
+from then until the ring side's request has fallen, whatever core resets come
+between. The ring side therefore reads it as a qualified crossing too.
 
-The core's reset state is passed into the ring domain through two flops. If
-the second of them is high at R7, the request does not rise and the frame
-returns not done. Once the request has risen, the ring side waits for the
-acknowledge whatever the core does, so the done bit always tells what the core
-answered.
+The core's synchronized reset is passed into the ring domain through two
+flops. If the second of them is high at R7, the request does not rise and the
+frame returns not done. Once the request has risen, the ring side waits for
+the acknowledge whatever the core does, so the done bit always tells what the
+core answered.
 
-The core's request flops have no reset, and its acknowledge and return
-registers are cleared by the core reset. A core that finds its second request
-flop high at the first edge after its reset ends answers with a discarded
-status: it raises its acknowledge without performing the access, and the
-frame returns not done. Note that an access that was performed just before a
-core reset, whose acknowledge the reset cleared before the ring side saw it,
-is answered again as discarded, so its frame returns not done although the
-access took place. Its effect is that of the access followed by the reset.
+A flop on ``clk`` keeps the core reset as it was at the previous edge, so it
+is still set at the first edge after a core reset ends. A request whose
+second request flop is high and not yet acknowledged at that edge is answered
+as discarded, because it may have reached the core while the core was in
+reset. The core raises its acknowledge and clears the return register's done
+bit without performing the access, and the return register keeps its data. A
+frame therefore returns either done, with the value read for a read, or not
+done with its data unchanged, and never a mix of the two. An access that the
+core performed before a core reset keeps its done answer, and the reset then
+acts on the registers as usual.
 
 Resets
 ------
@@ -473,26 +490,30 @@ Resets
 ``rst_n`` passes through a reset synchronizer, so it asserts and releases on
 ``clk`` edges two cycles after the port. Every core register that is reset is
 reset synchronously, so no clear reaches a macro input in the middle of a
-cycle. ``ring_rst_n`` asserts the ring registers asynchronously and is
-released through its own synchronizer.
+cycle. ``ring_rst_n`` asserts the ring registers asynchronously. It is
+released through two flops, so the ring registers act from the third
+``ring_clk`` edge after ``ring_rst_n`` rises, and a frame is started only
+after an idle cycle sampled at or after that edge.
 
 ========================  ============================================  ============================
 reset                     clears                                        keeps
 ========================  ============================================  ============================
-core (``rst_n``)          lanes, sequencer, buffers, queues, counters,
-                          commands, configuration registers
-                          (``CONTROL.enable`` = 0), core handshake       state and record macros
-ring (``ring_rst_n``)     frame decoder, output, ring handshake side     core, registers
+core (``rst_n``)          lanes, sequencer, buffers, queues, counters,  state and record macros,
+                          commands, configuration registers             core handshake
+                          (``CONTROL.enable`` = 0)
+ring (``ring_rst_n``)     frame decoder, output, ring handshake side    core, registers
 ========================  ============================================  ============================
 
-During a core reset and at the first edge after it ends, ``desc_ready`` and
-``result_valid`` are low, samples are discarded, and descriptors and results
-in flight are lost. During a ring reset ``ring_out_valid`` is low, and a frame
-being received or sent is lost. A ring reset alone abandons an access in
-flight (the frame is lost, and the core drops its acknowledge when it sees the
-request fall). A core reset alone answers a request that is already in its
-synchronizer when the reset ends as discarded, and performs one that reaches
-it later as usual, so neither reset replays nor invents a register access.
+``desc_ready`` and ``result_valid`` fall just after the second edge at which
+``rst_n`` is sampled low, one edge before the core registers are reset. They
+stay low during the core reset and at the first edge after it ends, and
+descriptors and results in flight are lost. A sample that is sampled at or
+before the last edge of a core reset is neither written nor counted. During a
+ring reset ``ring_out_valid`` is low, and a frame being received or sent is
+lost. A ring reset alone abandons an access in flight (the frame is lost, and
+the core drops its acknowledge when it sees the request fall). A core reset
+alone lets a request in flight finish as section Handshake with the core
+describes, so neither reset replays nor invents a register access.
 
 Minimum reset lengths:
 
@@ -557,11 +578,10 @@ Revision A1
 
 Revision A1 is revision A with one sticky status flag, command lost, for a
 host whose write to ``COMMAND`` is ignored because a command is running. Its
-base layers are revision A's with a second spare pool added (doc/floorplan.rst,
+base layers are revision A's with a second spare pool added (Floorplan,
 section Revision A1's pool), and the flag is made from that pool on the metal
-layers alone. Everything not named here
-behaves exactly as in revision A. Revision B has no such flag, and its
-``COMMAND`` [1] reads 0.
+layers alone. Everything not named here behaves exactly as in revision A.
+Revision B has no such flag, and its ``COMMAND`` [1] reads 0.
 
 =================  =====================  ====================================
 item               revision A             revision A1

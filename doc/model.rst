@@ -63,27 +63,12 @@ Open points
 The specifications leave these questions open. We took the reading a
 designer would most likely take.
 
-* **Core reset and the two outputs.** ``desc_ready`` and ``result_valid``
-  are low from the cycle after the reset synchronizer's output falls, one
-  edge before the queues are cleared.
-* **Hop count of a frame returned not done.** It is 0xFF, as for a frame
-  returned done.
 * **When configuration is read.** ``WINDOW``, ``TRACKER`` and ``P_INIT`` are
   read at the slot's edge E0, and the tolerances between P+35 and P+36.
-  ``WINDOW`` acts on windows in flight, and a window closes at the first slot
-  with i >= W-1.
-* **A lowered marker timeout.** A binding that has already waited T slots or
-  more when ``MARKER_TIMEOUT`` is lowered ends at its next armed slot.
-* **A marked sample left in a buffer.** A binding that ends at the edge at
-  which a marked sample is written to its buffer leaves that sample there,
-  and the channel's next binding opens on it.
 * **Record command steps.** The specification gives C+2 as the earliest
   first step. The model takes each step at the first edge that is allowed,
   so the first step is at C+2 when no classifier entry is near, and clear
   records steps through the addresses in increasing order.
-* **Record words.** A record write stores both words as written, bits 31:25
-  of word 1 included. The classifier writes them as 0, and an invalid window
-  writes nothing.
 * **CORDIC gain constant.** The model uses the integer given, 39797.
   floor(65536 / 1.6468 + 0.5) is 39796; the true gain 1.64676 gives 39797.
 
@@ -109,16 +94,16 @@ and the measures in codes of the result port.
 =====  ======  ===  ===========  ===========  ===========  ============  ===========
 angle  radius  n    a1           a2           frequency    damping       amplitude
 =====  ======  ===  ===========  ===========  ===========  ============  ===========
-0.30   0.980   64   41.7/2024    39.1/1974    13.7/199     181/8633      3.3/398
-0.30   0.980   256  131/1083     132/1053     29.4/94.8    569/4441      1.4/13.9
-0.30   0.995   64   23.7/774     23.9/772     2.2/62.8     95.1/3176     17.0/441
-0.30   0.995   256  5.0/14.0     1.7/10.3     11.9/14.8    6.3/28.3      0.5/1.1
+0.30   0.980   64   93.7/2076    89.1/2024    35.7/221     417/8869      11.3/406
+0.30   0.980   256  154/1106     159/1080     57.4/66.8    689/4561      2.4/14.9
+0.30   0.995   64   64.7/815     68.9/817     20.2/44.8    287/3368      79.0/503
+0.30   0.995   256  3.0/12.0     0.7/9.3      11.9/14.8    1.7/36.3      0.5/1.1
 1.00   0.900   64   11.7/2538    4.2/1892     16.5/2508    26.2/9114     0.2/4.0
 1.00   0.900   256  11.7/2538    4.2/1892     16.5/2508    26.3/9114     0.0/0.0
-1.00   0.980   64   3.3/161      3.6/152      2.1/116      6.5/613       1.2/16.3
-1.00   0.980   256  3.6/75.3     5.9/72.6     2.3/56.2     20.4/293      0.2/4.7
-1.00   0.995   64   2.1/56.1     1.8/54.3     3.5/42.2     9.1/220       0.5/3.3
-1.00   0.995   256  4.3/5.1      1.9/2.3      5.5/6.2      6.8/8.3       0.3/8.6
+1.00   0.980   64   10.3/168     20.6/169     4.1/114      74.5/681      10.2/7.3
+1.00   0.980   256  4.6/76.3     13.9/80.6    1.7/52.2     68.4/341      1.2/3.7
+1.00   0.995   64   5.1/59.1     9.8/62.3     1.5/40.2     45.1/256      11.5/15.3
+1.00   0.995   256  5.3/6.1      1.9/2.3      7.5/8.2      10.8/12.3     1.3/9.6
 1.80   0.900   64   4.5/770      7.0/1203     2.8/720      33.4/5610     0.6/2.2
 1.80   0.900   256  4.5/770      7.0/1203     2.8/720      33.5/5610     0.0/0.0
 1.80   0.980   64   0.0/50.0     2.2/80.6     0.3/42.4     8.3/329       0.4/38.3
@@ -127,10 +112,10 @@ angle  radius  n    a1           a2           frequency    damping       amplitu
 1.80   0.995   256  1.6/1.9      1.2/1.3      0.0/0.4      4.0/4.3       1.7/7.8
 2.50   0.900   64   14.7/5158    11.6/3805    5.3/3473     72.8/20450    0.8/5.8
 2.50   0.900   256  14.8/5158    11.6/3805    5.5/3473     72.8/20450    0.0/0.0
-2.50   0.980   64   12.6/463     10.7/421     6.7/253      33.9/1729     2.3/97.3
-2.50   0.980   256  24.1/226     17.1/205     21.5/127     63.5/833      0.6/9.6
-2.50   0.995   64   6.4/165      3.3/150      6.6/92.9     14.8/608      3.2/80.3
-2.50   0.995   256  1.2/2.3      0.0/1.3      0.8/0.9      1.0/4.3       1.6/10.8
+2.50   0.980   64   22.6/473     24.7/435     2.7/249      97.9/1793     3.3/98.3
+2.50   0.980   256  29.1/231     25.1/213     15.5/121     99.5/869      0.6/9.6
+2.50   0.995   64   15.4/174     17.3/164     0.6/86.9     66.8/660      7.2/84.3
+2.50   0.995   256  2.2/3.3      0.0/1.3      4.8/4.9      5.0/0.3       2.6/11.8
 =====  ======  ===  ===========  ===========  ===========  ============  ===========
 
 At 0.05 rad (all three radii) and at 0.30 rad with r = 0.9, neither the
@@ -141,11 +126,17 @@ and r = 0.995 after 256 samples.
 What the figures say:
 
 * Over the oscillatory cases after 64 samples, the fixed-point error against
-  the real RLS is at most 42 units of 2^-13 in a1 and a2, 17 codes in
-  frequency, 181 in damping and 17 in amplitude. Against the true values the
-  error is 10 to 100 times larger. The fit's own bias (the prior P = 8 I, the
+  the real RLS is at most 94 units of 2^-13 in a1 and a2, 36 codes in
+  frequency, 417 in damping and 79 in amplitude. Against the true values the
+  error is 5 to 100 times larger. The fit's own bias (the prior P = 8 I, the
   settle cut and forgetting at F = 5) sets the accuracy, and the word widths
   and cuts add little to it.
+* Most of the difference from the real RLS comes from the covariance bound
+  of the tracker update (arithmetic specification, section Tracker update).
+  In the first updates after the settle, P is strongly correlated with
+  unequal diagonal terms, and the bound cuts p12 by 4 to 12%. Errors against
+  the true values of more than 100 units move by 2 to 16%, in either
+  direction.
 * The largest fixed-point errors come at low angles, where a1 is close to 2
   and a2 to -1 and the discriminant is a small difference of large terms.
   There the damping reacts most to a small change in a2.

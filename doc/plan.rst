@@ -54,15 +54,17 @@ S1     E2           first half of P.phi, theta.phi and phi'.P.phi, forgetting of
 S2     E3           g, e and d resolved, rounded and saturated
 S3     E4           g.g' and g.e, leading-one detect and normalization of d, table lookup
 S4     E5           reciprocal by interpolation, alignment by the exponent, forgetting of h
-S5     E6           P and theta updates with saturation, into the write register
-S6     E7           write register drives port 0 of the four state macros
+S5     E6           P and theta updates with saturation, diagonal terms kept non-negative
+S6     E7           p12 bounded by the smaller diagonal term, into port 0 of the state macros
 =====  ===========  ==========================================================================
 
 The regressors x1 and x2 are cleared when a window opens, so each lane keeps
 them in per-channel registers, where they and their recodings are ready before
 E0. The quadratic form of d is taken from P and the squared regressors, which
-takes it off the path through g. S6 keeps at least 3 ns of slack for the
-revision B clamp, which goes between the write register and the macro pins.
+takes it off the path through g. The p12 bound of S6 compares p12 with both
+diagonal terms at once. The diagonal terms reach the macro pins without it, so
+their paths keep at least 3 ns of slack for the revision B floor, which goes
+between the write register and the macro pins.
 
 Flow control
 ------------
@@ -110,19 +112,29 @@ clock         frequency                 registers
 ============  ========================  ==========================================
 
 The two domains meet only in the four-phase handshake of the register ring.
-Request, acknowledge and the core's reset state each pass through a
-two-flop synchronizer, and the transfer buffer and the return register are
-held while the other side reads them. The constraints bound these crossings by
-one core period.
+Request, acknowledge and the synchronized core reset each pass through a
+two-flop synchronizer. The transfer buffer is held from the frame's load
+until the acknowledge is seen, and the return register from the acknowledge
+until the request has fallen, so each is read as a qualified crossing. The
+constraints bound these crossings by one core period.
 
-Every core register is reset synchronously from ``reset_sync``, so reset
-assertion is an ordinary timed path and no clear reaches a macro input in the
-middle of a cycle. The ring registers are cleared asynchronously by
-``ring_rst_n`` and released through their own synchronizer. The two timing
-modes are ``func`` and ``shift``. In ``shift`` both clocks run at 25 MHz,
-``scan_en`` and ``scan_mode`` are 1, the clock gates are forced on and both
-reset synchronizers pass their input straight through. There are eight scan
-chains, seven on ``clk`` and one on ``ring_clk``.
+The core side of the handshake has no reset. Its acknowledge falls only when
+the request has fallen, and its return register changes only at the edge at
+which the acknowledge rises, so a core reset can't change an answer that the
+ring side may be loading. A flop that keeps the previous edge's core reset
+marks the first edge after a reset, at which a request whose second request
+flop is high and not yet acknowledged is answered as discarded (interface
+specification, section Handshake with the core).
+
+Every core register that has a reset takes it synchronously from
+``reset_sync``, so reset assertion is an ordinary timed path and no clear
+reaches a macro input in the middle of a cycle. The ring registers are
+cleared asynchronously by ``ring_rst_n`` and released through their own
+synchronizer. The two timing modes are ``func`` and ``shift``. In ``shift``
+both clocks run at 25 MHz, ``scan_en`` and ``scan_mode`` are 1, the clock
+gates are forced on and both reset synchronizers pass their input straight
+through. There are eight scan chains, seven on ``clk`` and one on
+``ring_clk``.
 
 Budgets
 -------

@@ -110,7 +110,12 @@ Runs
        the previous and next controllers) with each controller's ring reset
        released at every byte position and before a frame, for frames
        addressed to it and passing it, and no register changed except by a
-       whole frame addressed to it
+       whole frame addressed to it; reads of ``RECORD_LOW`` with a core reset
+       of 4 and of 12 cycles starting 0 to 15 ``clk`` edges after the
+       request rises, each frame back either done with the register's value
+       or not done with its own data, and ``return_hold_check`` in the RTL
+       on every edge (the return register changes only as the acknowledge
+       rises)
      - L1, L2
    * - ``+test=resets``
      - each reset alone in traffic with an access in the first cycle after it
@@ -148,7 +153,13 @@ Runs
        channel 0 and ending in slot W-2 on channel 15) and must give verdict 3
        with zero measures and an unchanged record, then a clean window judged
        healthy; a core reset in each of the first 14 cycles of a record write
-       command, then all records read back
+       command, then all records read back; the tracker after a silent
+       window (a restart window ringing at 2.53 rad, a warm window of zeros,
+       a warm window ringing at 0.9 rad, which must come within 64 codes of
+       the true frequency 18775 and damping 328); 241 nozzles from 0.50 to
+       2.90 rad in 12 warm windows each of 263 samples at r = 0.98, each
+       window moving the angle by up to 3%, every window from the fourth on
+       within 128 codes of the true frequency and 192 of the true damping
      - L3
    * - ``+test=workload``
      - all sixteen channels bound back to back at 13.5 MS/s per channel with

@@ -34,7 +34,7 @@
        command_new   <= 1'b0;
        command_code  <= '0;
        clear_address <= '0;
-@@ -736,8 +738,11 @@
+@@ -737,8 +739,11 @@
                ADDR_RECORD_LOW:   record_low    <= data;
                ADDR_RECORD_HIGH:  record_high   <= data;
                ADDR_COMMAND:

@@ -1,6 +1,6 @@
 --- a/tb/nozzle_monitor_tb.sv
 +++ b/tb/nozzle_monitor_tb.sv
-@@ -755,15 +755,49 @@
+@@ -767,15 +767,49 @@
                   random_real(300.0, 1900.0), random_real(0.0, 20.0));
    endfunction
  
@@ -52,7 +52,7 @@
      prediction_made[id] = 1'b0;
      if (available < length || (!id_restart[id] && !state_known[nozzle])) begin
        state_known[nozzle] = 1'b0;
-@@ -782,9 +816,13 @@
+@@ -794,9 +828,13 @@
        fit_p12 = state_p12[nozzle];
        fit_p22 = state_p22[nozzle];
      end
@@ -67,7 +67,7 @@
      state_known[nozzle] = 1'b1;
      state_a1[nozzle] = fit_a1;
      state_a2[nozzle] = fit_a2;
-@@ -792,6 +830,21 @@
+@@ -804,6 +842,21 @@
      state_p12[nozzle] = fit_p12;
      state_p22[nozzle] = fit_p22;
      extract(fit_a1, fit_a2, fit_x1, fit_x2, oscillatory, frequency, damping, amplitude);
@@ -89,7 +89,7 @@
      prediction_made[id] = 1'b1;
      prediction_oscillatory[id] = oscillatory;
      prediction_frequency[id] = frequency;
-@@ -1200,11 +1253,16 @@
+@@ -1212,11 +1265,16 @@
      ring_rst_n = 1'b1;
    endtask
  
@@ -106,7 +106,7 @@
          @(posedge clk);
          compare_core = 1'b1;
        end
-@@ -2533,6 +2591,91 @@
+@@ -2545,6 +2603,93 @@
      check_sample_balance("load");
    endtask
  
@@ -130,7 +130,9 @@
 +                               32'h80_0000};
 +    bit clamps[7] = '{1'b0, 1'b1, 1'b1, 1'b1, 1'b1, 1'b1, 1'b1};
 +    int shifts[7] = '{14, 12, 14, 5, 5, 0, 0};
-+    int needed[7] = '{0, 7, 7, 2, 0, 3, 3};
++    // A negative floor is met only by the slots ahead of the first update, which carry the floor that the
++    // restart wrote: an update never leaves a diagonal term negative.
++    int needed[7] = '{0, 7, 7, 2, 0, 2, 2};
 +    int windows[7] = '{3, 6, 3, 2, 2, 2, 2};
 +    longint p0;
 +    prepare();
@@ -198,7 +200,7 @@
    // RANDOM TEST
    task automatic test_random();
      int phases = 3;
-@@ -2586,6 +2729,8 @@
+@@ -2789,6 +2934,8 @@
        "workload": test_workload();
        "markers": test_markers();
        "load": test_load();

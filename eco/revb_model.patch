@@ -1,6 +1,6 @@
 --- a/model/nozzle_arithmetic.sv
 +++ b/model/nozzle_arithmetic.sv
-@@ -181,6 +181,15 @@
+@@ -192,6 +192,15 @@
      return nx;
    endfunction
  
@@ -56,7 +56,7 @@
        settle        <= 8'h08;
        fit           <= 8'h38;
        forget_shift  <= 4'd5;
-@@ -714,7 +718,10 @@
+@@ -715,7 +719,10 @@
            data = transfer_data;
            if (transfer_write)
              case (transfer_address)

@@ -91,11 +91,11 @@
  
    // COMPLETION
    output logic                  comp_push,
-@@ -201,7 +202,25 @@
-   logic [127:0] read_word;
-   logic [127:0] write_word;
+@@ -218,7 +219,25 @@
+     else p12_bounded = s6_p12;
+   end
  
--  assign write_word = {s6_x2, s6_x1, s6_p22, s6_p12, s6_p11, s6_a2, s6_a1};
+-  assign write_word = {s6_x2, s6_x1, s6_p22, p12_bounded, s6_p11, s6_a2, s6_a1};
 +  // COVARIANCE FLOOR
 +  // The diagonal terms are floored at P_INIT / 256 on their way into the state macros. The floor
 +  // comes from the lane's own P_INIT register, which changes only while no descriptor is outstanding.
@@ -107,7 +107,7 @@
 +  assign p11_written = (clamp_enable && s6_p11 < covariance_floor) ? covariance_floor : s6_p11;
 +  assign p22_written = (clamp_enable && s6_p22 < covariance_floor) ? covariance_floor : s6_p22;
 +
-+  assign write_word = {s6_x2, s6_x1, p22_written, s6_p12, p11_written, s6_a2, s6_a1};
++  assign write_word = {s6_x2, s6_x1, p22_written, p12_bounded, p11_written, s6_a2, s6_a1};
 +
 +  // The floor's paths from s0_p_init and from the clamp enable have two cycles for setup in
 +  // revision B's constraints. That holds since neither changes at an edge after which the state

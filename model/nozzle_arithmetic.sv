@@ -127,12 +127,13 @@ package nozzle_arithmetic;
     longint g1, g2, e, q, lam, d, m, r;
     longint h11, h12, h22, j1, j2;
     longint pf11, pf12, pf22, hf11, hf12, hf22;
+    longint u11, u12, u22, bound;
     int     k;
     logic   forget;
 
     // gain and error
-    g1 = sat(rnd(p11 * x1 + p12 * x2, 16), 16);
-    g2 = sat(rnd(p12 * x1 + p22 * x2, 16), 16);
+    g1 = sat(rnd(p11 * x1 + p12 * x2, 16), 20);
+    g2 = sat(rnd(p12 * x1 + p22 * x2, 16), 20);
     e  = sat(rnd(x0 * 8192 - (a1 * x1 + a2 * x2), 11), 16);
 
     // denominator
@@ -147,9 +148,9 @@ package nozzle_arithmetic;
     r = reciprocal(m);
 
     // outer products
-    h11 = sat(rnd(g1 * g1, 7 + k), 24);
-    h12 = sat(rnd(g1 * g2, 7 + k), 24);
-    h22 = sat(rnd(g2 * g2, 7 + k), 24);
+    h11 = sat(rnd(g1 * g1, 7 + k), 25);
+    h12 = sat(rnd(g1 * g2, 7 + k), 25);
+    h22 = sat(rnd(g2 * g2, 7 + k), 25);
     j1  = sat(rnd(g1 * e, 8 + k), 24);
     j2  = sat(rnd(g2 * e, 8 + k), 24);
 
@@ -171,9 +172,19 @@ package nozzle_arithmetic;
     end
 
     // update
-    nx.p11 = 24'(sat(pf11 - rnd(hf11 * r, 16), 24));
-    nx.p12 = 24'(sat(pf12 - rnd(hf12 * r, 16), 24));
-    nx.p22 = 24'(sat(pf22 - rnd(hf22 * r, 16), 24));
+    u11 = sat(pf11 - rnd(hf11 * r, 16), 24);
+    u12 = sat(pf12 - rnd(hf12 * r, 16), 24);
+    u22 = sat(pf22 - rnd(hf22 * r, 16), 24);
+
+    // covariance bound
+    if (u11 < 0) u11 = 0;
+    if (u22 < 0) u22 = 0;
+    bound = (u11 < u22) ? u11 : u22;
+    u12   = clamp(u12, -bound, bound);
+
+    nx.p11 = 24'(u11);
+    nx.p12 = 24'(u12);
+    nx.p22 = 24'(u22);
     nx.a1  = 16'(sat(a1 + rnd(j1 * r, 20), 16));
     nx.a2  = 16'(sat(a2 + rnd(j2 * r, 20), 16));
     nx.x2  = st.x1;

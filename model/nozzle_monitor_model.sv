@@ -428,10 +428,11 @@ module nozzle_monitor_model
       count_windows <= '0;
       count_cycles  <= '0;
       count_discarded <= '0;
-      acknowledge   <= 1'b0;
-      return_done   <= 1'b0;
-      return_data   <= '0;
       first_edge    <= 1'b1;
+
+      // The acknowledge and the return register hold through the core reset, since the ring side may
+      // still be taking the answer. Only a fallen request lowers the acknowledge.
+      if (!request_sync[1]) acknowledge <= 1'b0;
     end else begin
       taken_now   = 0;
       dropped_now = 0;

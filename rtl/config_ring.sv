@@ -177,36 +177,38 @@ module config_ring (
     .q    (request_seen)
   );
 
-  // A request found at the first edge after a core reset may have been performed before it, so it
-  // is answered as discarded rather than performed again.
+  // A request still unanswered at the first edge after a core reset may have been sent to the core
+  // in reset, so it is answered as discarded rather than performed.
   assign reg_access = request_seen && !acknowledge && !core_reset && !reset_recent;
   assign discard = request_seen && !acknowledge && !core_reset && reset_recent;
   assign reg_write = buffer_write;
   assign reg_address = buffer_address;
   assign reg_wdata = buffer_data;
 
+  // The acknowledge and the return register ignore the core reset: the ring side may be loading
+  // the answer until its request falls, and only then may the acknowledge fall.
   always_ff @(posedge clk) begin
     reset_recent <= core_reset;
 
-    if (core_reset)
+    if (!request_seen)
       acknowledge <= 1'b0;
     else if (reg_access || discard)
       acknowledge <= 1'b1;
-    else if (!request_seen)
-      acknowledge <= 1'b0;
   end
 
   // RETURN REGISTER
   always_ff @(posedge clk) begin
-    if (core_reset) begin
-      return_done <= 1'b0;
-      return_data <= 32'd0;
-    end else if (reg_access) begin
+    if (reg_access) begin
       return_done <= 1'b1;
       return_data <= reg_rdata;
     end else if (discard) begin
       return_done <= 1'b0;
     end
   end
+
+  // The ring side loads the answer until its request falls, and only then can the acknowledge fall
+  // and rise again, so a change with no rising acknowledge may be caught half loaded.
+  return_hold_check: assert property (@(posedge clk) ($changed(return_done) || $changed(return_data)) |-> $rose(acknowledge))
+    else $error("return_hold_check: the return register changed with no rising acknowledge");
 
 endmodule

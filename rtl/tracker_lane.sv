@@ -121,19 +121,20 @@ module tracker_lane #(
   logic                  s3_close;
   logic                  s3_close_valid;
   logic                  s3_learn;
+  logic                  s3_update;
   logic                  s3_forget;
   logic [DEPTH_BITS-1:0] s3_address;
   logic [9:0]            s3_nozzle;
   logic [3:0]            s3_shift;
-  logic signed [15:0]    s3_g1;
-  logic signed [15:0]    s3_g2;
+  logic signed [19:0]    s3_g1;
+  logic signed [19:0]    s3_g2;
   logic signed [15:0]    s3_e;
-  logic [7:0]            s3_g1_negative;
-  logic [7:0]            s3_g1_single;
-  logic [7:0]            s3_g1_double;
-  logic [7:0]            s3_g2_negative;
-  logic [7:0]            s3_g2_single;
-  logic [7:0]            s3_g2_double;
+  logic [9:0]            s3_g1_negative;
+  logic [9:0]            s3_g1_single;
+  logic [9:0]            s3_g1_double;
+  logic [9:0]            s3_g2_negative;
+  logic [9:0]            s3_g2_single;
+  logic [9:0]            s3_g2_double;
   logic [31:0]           s3_d;
   logic signed [15:0]    s3_a1;
   logic signed [15:0]    s3_a2;
@@ -146,11 +147,12 @@ module tracker_lane #(
   logic                  s4_close;
   logic                  s4_close_valid;
   logic                  s4_learn;
+  logic                  s4_update;
   logic                  s4_forget;
   logic [DEPTH_BITS-1:0] s4_address;
   logic [9:0]            s4_nozzle;
   logic [3:0]            s4_shift;
-  logic signed [31:0]    s4_outer [5];     // g1 g1, g1 g2, g2 g2, g1 e, g2 e, rounding added
+  logic signed [39:0]    s4_outer [5];     // g1 g1, g1 g2, g2 g2, g1 e, g2 e, rounding added
   logic [3:0]            s4_align;         // 7 + k, from 5 to 15
   logic [4:0]            s4_align_error;   // 8 + k
   logic [4:0]            s4_align_forget;  // 7 + k + F
@@ -168,12 +170,13 @@ module tracker_lane #(
   logic                  s5_close;
   logic                  s5_close_valid;
   logic                  s5_learn;
+  logic                  s5_update;
   logic [DEPTH_BITS-1:0] s5_address;
   logic [9:0]            s5_nozzle;
   logic [15:0]           s5_r [5];         // one copy for each product
-  logic signed [24:0]    s5_h11;
-  logic signed [24:0]    s5_h12;
-  logic signed [24:0]    s5_h22;
+  logic signed [25:0]    s5_h11;
+  logic signed [25:0]    s5_h12;
+  logic signed [25:0]    s5_h22;
   logic signed [23:0]    s5_j1;
   logic signed [23:0]    s5_j2;
   logic signed [15:0]    s5_a1;
@@ -187,6 +190,7 @@ module tracker_lane #(
   logic                  s6_close;
   logic                  s6_close_valid;
   logic                  s6_learn;
+  logic                  s6_update;
   logic [DEPTH_BITS-1:0] s6_address;
   logic [9:0]            s6_nozzle;
   logic signed [15:0]    s6_a1;
@@ -201,7 +205,29 @@ module tracker_lane #(
   logic [127:0] read_word;
   logic [127:0] write_word;
 
-  assign write_word = {s6_x2, s6_x1, s6_p22, s6_p12, s6_p11, s6_a2, s6_a1};
+  // COVARIANCE BOUND
+  // An update keeps |p12| within the smaller diagonal term, which S5 has already made non-negative.
+  // The comparisons run side by side, since this path ends at the macros' setup.
+  logic               p11_smaller;
+  logic               p12_high;
+  logic               p12_low;
+  logic signed [23:0] p11_negated;
+  logic signed [23:0] p22_negated;
+  logic signed [23:0] p12_bounded;
+
+  assign p11_smaller = s6_p11 < s6_p22;
+  assign p12_high = s6_update && (s6_p12 > s6_p11 || s6_p12 > s6_p22);
+  assign p12_low = s6_update && (25'(s6_p12) + 25'(s6_p11) < 25'sd0 || 25'(s6_p12) + 25'(s6_p22) < 25'sd0);
+  assign p11_negated = -s6_p11;
+  assign p22_negated = -s6_p22;
+
+  always_comb begin
+    if (p12_high) p12_bounded = p11_smaller ? s6_p11 : s6_p22;
+    else if (p12_low) p12_bounded = p11_smaller ? p11_negated : p22_negated;
+    else p12_bounded = s6_p12;
+  end
+
+  assign write_word = {s6_x2, s6_x1, s6_p22, p12_bounded, s6_p11, s6_a2, s6_a1};
 
   state_bank #(
     .DEPTH_BITS (DEPTH_BITS)
@@ -552,17 +578,17 @@ module tracker_lane #(
   logic signed [20:0] gain1_round;
   logic signed [20:0] gain2_round;
   logic signed [18:0] error_round;
-  logic signed [15:0] gain1;
-  logic signed [15:0] gain2;
+  logic signed [19:0] gain1;
+  logic signed [19:0] gain2;
   logic signed [15:0] error;
-  logic signed [15:0] gain1_kept;
-  logic signed [15:0] gain2_kept;
-  logic [7:0]         g1_negative;
-  logic [7:0]         g1_single;
-  logic [7:0]         g1_double;
-  logic [7:0]         g2_negative;
-  logic [7:0]         g2_single;
-  logic [7:0]         g2_double;
+  logic signed [19:0] gain1_kept;
+  logic signed [19:0] gain2_kept;
+  logic [9:0]         g1_negative;
+  logic [9:0]         g1_single;
+  logic [9:0]         g1_double;
+  logic [9:0]         g2_negative;
+  logic [9:0]         g2_single;
+  logic [9:0]         g2_double;
   logic signed [24:0] lambda;
   logic signed [49:0] form_sum;
   logic signed [33:0] denominator;
@@ -575,12 +601,12 @@ module tracker_lane #(
   assign error_round = 19'(error_word >>> 11);
 
   always_comb begin
-    if (gain1_round > 21'sd32767) gain1 = 16'sd32767;
-    else if (gain1_round < -21'sd32768) gain1 = -16'sd32768;
-    else gain1 = 16'(gain1_round);
-    if (gain2_round > 21'sd32767) gain2 = 16'sd32767;
-    else if (gain2_round < -21'sd32768) gain2 = -16'sd32768;
-    else gain2 = 16'(gain2_round);
+    if (gain1_round > 21'sd524287) gain1 = 20'sd524287;
+    else if (gain1_round < -21'sd524288) gain1 = -20'sd524288;
+    else gain1 = 20'(gain1_round);
+    if (gain2_round > 21'sd524287) gain2 = 20'sd524287;
+    else if (gain2_round < -21'sd524288) gain2 = -20'sd524288;
+    else gain2 = 20'(gain2_round);
     if (error_round > 19'sd32767) error = 16'sd32767;
     else if (error_round < -19'sd32768) error = -16'sd32768;
     else error = 16'(error_round);
@@ -592,17 +618,17 @@ module tracker_lane #(
   assign denominator = 34'(form_sum >>> 16);
 
   // A sample that does not update the fit gets no gain, so the correction below vanishes.
-  assign gain1_kept = s2_update ? gain1 : 16'sd0;
-  assign gain2_kept = s2_update ? gain2 : 16'sd0;
+  assign gain1_kept = s2_update ? gain1 : 20'sd0;
+  assign gain2_kept = s2_update ? gain2 : 20'sd0;
 
-  booth_digits #(.WIDTH(16)) u_g1_digits (
+  booth_digits #(.WIDTH(20)) u_g1_digits (
     .multiplier (gain1_kept),
     .negative   (g1_negative),
     .single     (g1_single),
     .double     (g1_double)
   );
 
-  booth_digits #(.WIDTH(16)) u_g2_digits (
+  booth_digits #(.WIDTH(20)) u_g2_digits (
     .multiplier (gain2_kept),
     .negative   (g2_negative),
     .single     (g2_single),
@@ -622,6 +648,7 @@ module tracker_lane #(
   always_ff @(posedge clk) begin
     s3_close_valid <= s2_close_valid;
     s3_learn <= s2_learn;
+    s3_update <= s2_update;
     s3_forget <= s2_forget;
     s3_address <= s2_address;
     s3_nozzle <= s2_nozzle;
@@ -648,25 +675,25 @@ module tracker_lane #(
   logic [16:0] mantissa;
   logic [15:0] seed;
   logic [10:0] slope;
-  logic [31:0] outer_sum [5];
-  logic [31:0] outer_carry [5];
-  logic [31:0] rounding_gain;
-  logic [31:0] rounding_error;
+  logic [39:0] outer_sum [5];
+  logic [39:0] outer_carry [5];
+  logic [39:0] rounding_gain;
+  logic [39:0] rounding_error;
 
   // g1 g1, g2 g1, g2 g2, e g1, e g2
   for (genvar n = 0; n < 5; n++) begin : g_outer
-    logic [15:0]      multiplicand;
-    logic [7:0]       negative;
-    logic [7:0]       single;
-    logic [7:0]       double;
-    logic [8:0][31:0] rows;
+    logic [19:0]       multiplicand;
+    logic [9:0]        negative;
+    logic [9:0]        single;
+    logic [9:0]        double;
+    logic [10:0][39:0] rows;
 
-    assign multiplicand = (n == 0) ? s3_g1 : (n < 3) ? s3_g2 : s3_e;
+    assign multiplicand = (n == 0) ? s3_g1 : (n < 3) ? s3_g2 : 20'(s3_e);
     assign negative = (n == 0 || n == 1 || n == 3) ? s3_g1_negative : s3_g2_negative;
     assign single = (n == 0 || n == 1 || n == 3) ? s3_g1_single : s3_g2_single;
     assign double = (n == 0 || n == 1 || n == 3) ? s3_g1_double : s3_g2_double;
 
-    booth_rows #(.MULTIPLICAND_WIDTH(16), .DIGITS(8), .WIDTH(32)) u_rows (
+    booth_rows #(.MULTIPLICAND_WIDTH(20), .DIGITS(10), .WIDTH(40)) u_rows (
       .multiplicand (multiplicand),
       .negative     (negative),
       .single       (single),
@@ -674,7 +701,7 @@ module tracker_lane #(
       .rows         (rows)
     );
 
-    carry_save_tree #(.ROWS(9), .WIDTH(32)) u_tree (
+    carry_save_tree #(.ROWS(11), .WIDTH(40)) u_tree (
       .rows  (rows),
       .sum   (outer_sum[n]),
       .carry (outer_carry[n])
@@ -691,8 +718,8 @@ module tracker_lane #(
   assign mantissa = 17'(s3_d >> align);
 
   // The rounding constants of the alignment join the sums of the outer products.
-  assign rounding_gain = 32'd1 << (align - 4'd1);
-  assign rounding_error = 32'd1 << align;
+  assign rounding_gain = 40'd1 << (align - 4'd1);
+  assign rounding_error = 40'd1 << align;
 
   reciprocal_table u_table (
     .index (mantissa[15:11]),
@@ -713,6 +740,7 @@ module tracker_lane #(
   always_ff @(posedge clk) begin
     s4_close_valid <= s3_close_valid;
     s4_learn <= s3_learn;
+    s4_update <= s3_update;
     s4_forget <= s3_forget;
     s4_address <= s3_address;
     s4_nozzle <= s3_nozzle;
@@ -736,38 +764,41 @@ module tracker_lane #(
   // S4: RECIPROCAL, ALIGNMENT AND FORGETTING
   logic [21:0]        interpolation;
   logic [15:0]        reciprocal;
-  logic signed [24:0] corrected [5];
-  logic signed [23:0] top;
-  logic signed [23:0] bottom;
+  logic signed [25:0] corrected [5];
+  logic signed [24:0] top;
+  logic signed [24:0] bottom;
 
 
   assign interpolation = s4_slope * s4_low;
   assign reciprocal = s4_seed - 16'(interpolation >> 11);
 
-  assign top = 24'sd8388607 >>> s4_shift;
-  assign bottom = -24'sd8388608 >>> s4_shift;
+  assign top = 25'sd16777215 >>> s4_shift;
+  assign bottom = -25'sd16777216 >>> s4_shift;
 
   // Unless it saturates, the forgotten part of a term is the same sum shifted further, so it
   // does not wait for the term.
+  // The outer products saturate at 25 bits and the error products at 24.
   for (genvar n = 0; n < 5; n++) begin : g_align
-    logic signed [31:0] aligned;
-    logic signed [23:0] term;
-    logic signed [23:0] tail;
+    localparam logic signed [39:0] LIMIT = (n < 3) ? 40'sd16777215 : 40'sd8388607;
+
+    logic signed [39:0] aligned;
+    logic signed [24:0] term;
+    logic signed [24:0] tail;
     logic               high;
     logic               low;
 
     assign aligned = s4_outer[n] >>> ((n < 3) ? 5'(s4_align) : s4_align_error);
-    assign high = aligned > 32'sd8388607;
-    assign low = aligned < -32'sd8388608;
-    assign term = high ? 24'sd8388607 : low ? -24'sd8388608 : 24'(aligned);
+    assign high = aligned > LIMIT;
+    assign low = aligned < -LIMIT - 40'sd1;
+    assign term = high ? 25'(LIMIT) : low ? 25'(-LIMIT - 40'sd1) : 25'(aligned);
 
     if (n < 3) begin : g_forget
-      assign tail = !s4_forget ? 24'sd0 : high ? top : low ? bottom : 24'(s4_outer[n] >>> s4_align_forget);
+      assign tail = !s4_forget ? 25'sd0 : high ? top : low ? bottom : 25'(s4_outer[n] >>> s4_align_forget);
     end else begin : g_keep
-      assign tail = 24'sd0;
+      assign tail = 25'sd0;
     end
 
-    assign corrected[n] = 25'(term) + 25'(tail);
+    assign corrected[n] = 26'(term) + 26'(tail);
   end
 
   always_ff @(posedge clk) begin
@@ -783,6 +814,7 @@ module tracker_lane #(
   always_ff @(posedge clk) begin
     s5_close_valid <= s4_close_valid;
     s5_learn <= s4_learn;
+    s5_update <= s4_update;
     s5_address <= s4_address;
     s5_nozzle <= s4_nozzle;
     for (int n = 0; n < 5; n++) begin
@@ -801,14 +833,15 @@ module tracker_lane #(
   end
 
   // S5: COVARIANCE AND COEFFICIENT UPDATE
-  logic signed [41:0] p11_sum;
-  logic signed [41:0] p12_sum;
-  logic signed [41:0] p22_sum;
+  logic signed [42:0] p11_sum;
+  logic signed [42:0] p12_sum;
+  logic signed [42:0] p22_sum;
   logic signed [40:0] a1_sum;
   logic signed [40:0] a2_sum;
-  logic signed [25:0] update11;
-  logic signed [25:0] update12;
-  logic signed [25:0] update22;
+  logic signed [26:0] update11;
+  logic signed [26:0] update12;
+  logic signed [26:0] update22;
+  logic signed [26:0] diagonal_low;
   logic signed [21:0] update1;
   logic signed [21:0] update2;
   logic signed [23:0] p11_next;
@@ -820,26 +853,29 @@ module tracker_lane #(
   // The old value enters the product sum above the rounding point, so one carry network
   // serves both. Each product has its own copy of r, since one register fanned out to all five
   // recoders cost most of a nanosecond. For P, 2^15 - 1 in place of 2^15 keeps the rounding of the subtrahend half up.
-  assign p11_sum = (42'(s5_p11) <<< 16) - s5_h11 * $signed({1'b0, s5_r[0]}) + 42'sd32767;
-  assign p12_sum = (42'(s5_p12) <<< 16) - s5_h12 * $signed({1'b0, s5_r[1]}) + 42'sd32767;
-  assign p22_sum = (42'(s5_p22) <<< 16) - s5_h22 * $signed({1'b0, s5_r[2]}) + 42'sd32767;
+  assign p11_sum = (43'(s5_p11) <<< 16) - s5_h11 * $signed({1'b0, s5_r[0]}) + 43'sd32767;
+  assign p12_sum = (43'(s5_p12) <<< 16) - s5_h12 * $signed({1'b0, s5_r[1]}) + 43'sd32767;
+  assign p22_sum = (43'(s5_p22) <<< 16) - s5_h22 * $signed({1'b0, s5_r[2]}) + 43'sd32767;
   assign a1_sum = (41'(s5_a1) <<< 20) + s5_j1 * $signed({1'b0, s5_r[3]}) + 41'sd524288;
   assign a2_sum = (41'(s5_a2) <<< 20) + s5_j2 * $signed({1'b0, s5_r[4]}) + 41'sd524288;
-  assign update11 = 26'(p11_sum >>> 16);
-  assign update12 = 26'(p12_sum >>> 16);
-  assign update22 = 26'(p22_sum >>> 16);
+  assign update11 = 27'(p11_sum >>> 16);
+  assign update12 = 27'(p12_sum >>> 16);
+  assign update22 = 27'(p22_sum >>> 16);
   assign update1 = 22'(a1_sum >>> 20);
   assign update2 = 22'(a2_sum >>> 20);
 
+  // An update also keeps the diagonal terms from going negative. p12 is bounded in S6.
+  assign diagonal_low = s5_update ? 27'sd0 : -27'sd8388608;
+
   always_comb begin
-    if (update11 > 26'sd8388607) p11_next = 24'sd8388607;
-    else if (update11 < -26'sd8388608) p11_next = -24'sd8388608;
+    if (update11 > 27'sd8388607) p11_next = 24'sd8388607;
+    else if (update11 < diagonal_low) p11_next = 24'(diagonal_low);
     else p11_next = 24'(update11);
-    if (update12 > 26'sd8388607) p12_next = 24'sd8388607;
-    else if (update12 < -26'sd8388608) p12_next = -24'sd8388608;
+    if (update12 > 27'sd8388607) p12_next = 24'sd8388607;
+    else if (update12 < -27'sd8388608) p12_next = -24'sd8388608;
     else p12_next = 24'(update12);
-    if (update22 > 26'sd8388607) p22_next = 24'sd8388607;
-    else if (update22 < -26'sd8388608) p22_next = -24'sd8388608;
+    if (update22 > 27'sd8388607) p22_next = 24'sd8388607;
+    else if (update22 < diagonal_low) p22_next = 24'(diagonal_low);
     else p22_next = 24'(update22);
     if (update1 > 22'sd32767) a1_next = 16'sd32767;
     else if (update1 < -22'sd32768) a1_next = -16'sd32768;
@@ -863,6 +899,7 @@ module tracker_lane #(
   always_ff @(posedge clk) begin
     s6_close_valid <= s5_close_valid;
     s6_learn <= s5_learn;
+    s6_update <= s5_update;
     s6_address <= s5_address;
     s6_nozzle <= s5_nozzle;
     s6_a1 <= a1_next;

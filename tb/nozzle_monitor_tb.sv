@@ -297,12 +297,12 @@ module nozzle_monitor_tb;
 
   function automatic void fit_step(longint x0, int forgetting, bit update);
     longint g1, g2, e, q, lam, d, m, r, low, h11, h12, h22, j1, j2;
-    longint pf11, pf12, pf22, hf11, hf12, hf22;
+    longint pf11, pf12, pf22, hf11, hf12, hf22, bound;
     int k, i;
     bit forget;
     if (update) begin
-      g1 = sat(rnd(fit_p11 * fit_x1 + fit_p12 * fit_x2, 16), 16);
-      g2 = sat(rnd(fit_p12 * fit_x1 + fit_p22 * fit_x2, 16), 16);
+      g1 = sat(rnd(fit_p11 * fit_x1 + fit_p12 * fit_x2, 16), 20);
+      g2 = sat(rnd(fit_p12 * fit_x1 + fit_p22 * fit_x2, 16), 20);
       e = sat(rnd(x0 * 8192 - (fit_a1 * fit_x1 + fit_a2 * fit_x2), 11), 16);
       q = rnd(fit_p11 * fit_x1 * fit_x1 + 2 * fit_p12 * fit_x1 * fit_x2 + fit_p22 * fit_x2 * fit_x2, 16);
       lam = forgetting > 0 ? (longint'(1) <<< 23) - ((longint'(1) <<< 23) >>> forgetting) : (longint'(1) <<< 23);
@@ -313,9 +313,9 @@ module nozzle_monitor_tb;
       i = int'((m >>> 11) & 31);
       low = m & 2047;
       r = RECIPROCAL_SEED[i] - ((RECIPROCAL_SLOPE[i] * low) >>> 11);
-      h11 = sat(rnd(g1 * g1, 7 + k), 24);
-      h12 = sat(rnd(g1 * g2, 7 + k), 24);
-      h22 = sat(rnd(g2 * g2, 7 + k), 24);
+      h11 = sat(rnd(g1 * g1, 7 + k), 25);
+      h12 = sat(rnd(g1 * g2, 7 + k), 25);
+      h22 = sat(rnd(g2 * g2, 7 + k), 25);
       j1 = sat(rnd(g1 * e, 8 + k), 24);
       j2 = sat(rnd(g2 * e, 8 + k), 24);
       forget = forgetting > 0
@@ -341,6 +341,13 @@ module nozzle_monitor_tb;
       fit_p22 = sat(pf22 - rnd(hf22 * r, 16), 24);
       fit_a1 = sat(fit_a1 + rnd(j1 * r, 20), 16);
       fit_a2 = sat(fit_a2 + rnd(j2 * r, 20), 16);
+
+      // covariance bound
+      if (fit_p11 < 0) fit_p11 = 0;
+      if (fit_p22 < 0) fit_p22 = 0;
+      bound = fit_p11 < fit_p22 ? fit_p11 : fit_p22;
+      if (fit_p12 > bound) fit_p12 = bound;
+      if (fit_p12 < -bound) fit_p12 = -bound;
     end
     fit_x2 = fit_x1;
     fit_x1 = x0;
@@ -561,6 +568,11 @@ module nozzle_monitor_tb;
     end while (value[0] === 1'b1 && polls < 200);
     if (value[0] !== 1'b0) fail("command still busy");
   endtask
+
+  // RETURN FRAMES
+  real return_start = 0.0;
+
+  always @(posedge dut_ring_out_valid) return_start = $realtime;
 
   // RECORDS
   bit record_known[NOZZLES];
@@ -2562,6 +2574,191 @@ module nozzle_monitor_tb;
     end
   endtask
 
+  // TRACKING TEST
+  localparam int SWEEP_NOZZLES = 241;
+  localparam int SWEEP_WINDOWS = 12;
+  localparam int SWEEP_JUDGED_FROM = 3;
+  // In the sweep the fit's own errors reach 59 codes of frequency and 85 of damping, near Nyquist, so the bounds allow
+  // about twice that. After the silent window it lands 2 and 4 codes from the true pole. A locked fit is thousands of
+  // codes off, or not oscillatory at all.
+  localparam int SWEEP_FREQUENCY_TOLERANCE = 128;
+  localparam int SWEEP_DAMPING_TOLERANCE = 192;
+  localparam int SILENCE_TOLERANCE = 64;
+  int sweep_ids[SWEEP_NOZZLES][SWEEP_WINDOWS];
+
+  function automatic void make_decay(int count, real angle, real radius, real phase);
+    real value;
+    for (int k = 0; k < count; k++) begin
+      value = 2047.0 * 0.8 * $pow(radius, k) * $cos(angle * k + phase);
+      ringing[k] = $rtoi(value >= 0.0 ? value + 0.5 : value - 0.5);
+    end
+  endfunction
+
+  function automatic int sweep_nozzle(int index);
+    return (index % 16) * 64 + index / 16;
+  endfunction
+
+  function automatic real sweep_start(int index);
+    return real'(50 + index) / 100.0;
+  endfunction
+
+  // Each window moves the resonance by up to 3 percent, in a fixed order over eleven steps.
+  function automatic real sweep_angle(int index, int window);
+    return sweep_start(index) * (1.0 + 0.03 * real'((37 * window) % 11 - 5) / 5.0);
+  endfunction
+
+  function automatic int distance(int a, int b);
+    return a > b ? a - b : b - a;
+  endfunction
+
+  task automatic resonance_channel(int ch);
+    int id;
+    for (int window = 0; window < SWEEP_WINDOWS; window++)
+      for (int index = ch; index < SWEEP_NOZZLES; index += 16) begin
+        make_decay(window_length(), sweep_angle(index, window), 0.98, 0.2 + 0.3 * window);
+        fire(id, sweep_nozzle(index), 1'b0, window == 0, window_length(), 4, front_end_phase(ch), 1'b1);
+        sweep_ids[index][window] = id;
+      end
+    threads_done++;
+  endtask
+
+  task automatic test_tracking();
+    int ids[3];
+    int id, nozzle, damping, frequency, bad_windows, bad_nozzles, silent_nozzles;
+    int worst_frequency, worst_damping;
+    bit bad;
+    prepare();
+
+    // WARM START AFTER A SILENT WINDOW
+    // A silent window leaves the covariance to grow by forgetting alone; the fit must still follow the next ringing.
+    register_write(2, 32'h0000_F808);
+    register_write(3, 5);
+    register_write(4, 32'h0010_0000);
+    nozzle = 5 * 64 + 21;
+    for (int window = 0; window < 3; window++) begin
+      if (window == 0) make_decay(window_length(), 2.53, 0.99, 0.2);
+      else if (window == 1) for (int k = 0; k < window_length(); k++) ringing[k] = 0;
+      else make_decay(window_length(), 0.9, 0.995, 0.3);
+      fire(ids[window], nozzle, 1'b0, window == 0, window_length(), 4, front_end_phase(5), 1'b1);
+    end
+    wait_all_results();
+    frequency = resonance_code(0.9);
+    damping = $rtoi(0.005 * 65536.0 + 0.5);
+    if (id_done[ids[2]] && (id_verdict[ids[2]] == 3 || distance(id_frequency[ids[2]], frequency) > SILENCE_TOLERANCE
+                            || distance(id_damping[ids[2]], damping) > SILENCE_TOLERANCE))
+      fail($sformatf("nozzle %0d after a silent window: verdict %0d, frequency %0d and damping %0d for %0d and %0d",
+                     nozzle, id_verdict[ids[2]], id_frequency[ids[2]], id_damping[ids[2]], frequency, damping));
+    $display("tracking after a silent window: verdict %0d, frequency %0d (true %0d), damping %0d (true %0d)",
+             id_verdict[ids[2]], id_frequency[ids[2]], frequency, id_damping[ids[2]], damping);
+
+    // RESONANCE SWEEP WITH WARM STARTS
+    register_write(2, 32'h0000_FF08);
+    launch_not_before = cycle + 60;
+    for (int c = 0; c < 16; c++) begin
+      fork
+        automatic int ch = c;
+        resonance_channel(ch);
+      join_none
+    end
+    wait_threads(16, 600000);
+    wait_all_results();
+    launch_not_before = 0;
+
+    // JUDGEMENT AGAINST THE TRUE RESONANCE
+    // The first windows are left out, since the restart window's fit is still settling from P = p0 I.
+    damping = $rtoi(0.02 * 65536.0 + 0.5);
+    bad_windows = 0;
+    bad_nozzles = 0;
+    silent_nozzles = 0;
+    worst_frequency = 0;
+    worst_damping = 0;
+    for (int index = 0; index < SWEEP_NOZZLES; index++) begin
+      bad = 1'b0;
+      for (int window = SWEEP_JUDGED_FROM; window < SWEEP_WINDOWS; window++) begin
+        id = sweep_ids[index][window];
+        frequency = resonance_code(sweep_angle(index, window));
+        if (!id_done[id]) continue;
+        if (id_verdict[id] != 3 && distance(id_frequency[id], frequency) > worst_frequency)
+          worst_frequency = distance(id_frequency[id], frequency);
+        if (id_verdict[id] != 3 && distance(id_damping[id], damping) > worst_damping)
+          worst_damping = distance(id_damping[id], damping);
+        if (id_verdict[id] == 3 || distance(id_frequency[id], frequency) > SWEEP_FREQUENCY_TOLERANCE
+            || distance(id_damping[id], damping) > SWEEP_DAMPING_TOLERANCE) begin
+          fail($sformatf("nozzle %0d (w0 %0.2f) window %0d: verdict %0d, frequency %0d and damping %0d for %0d and %0d",
+                         sweep_nozzle(index), sweep_start(index), window, id_verdict[id], id_frequency[id],
+                         id_damping[id], frequency, damping));
+          bad_windows++;
+          bad = 1'b1;
+        end
+      end
+      if (bad) bad_nozzles++;
+      if (id_done[sweep_ids[index][SWEEP_WINDOWS - 1]] && id_verdict[sweep_ids[index][SWEEP_WINDOWS - 1]] == 3)
+        silent_nozzles++;
+    end
+    $display("tracking sweep: %0d windows out of bounds on %0d of %0d nozzles, %0d not oscillatory in the last window",
+             bad_windows, bad_nozzles, SWEEP_NOZZLES, silent_nozzles);
+    $display("tracking sweep: largest errors of the valid windows judged, frequency %0d and damping %0d",
+             worst_frequency, worst_damping);
+    for (int a = 2; a < 5; a++) register_write(a, register_reset(a));
+  endtask
+
+  // ANSWERS TEST
+  // Reads of RECORD_LOW with a core reset that first acts at the edge at which the acknowledge would rise, or 1 to 15
+  // edges later. The frame carries the complement of the register value, so that each byte tells where it came from.
+  task automatic test_answers();
+    bit returned, done;
+    logic [31:0] value, expected, sent;
+    real reset_start;
+    string when;
+    int lengths[2] = '{4, 12};
+    int runs = 0;
+    int answered_resets = 0;
+    prepare();
+    foreach (lengths[l]) begin
+      for (int offset = 0; offset <= 15; offset++) begin
+        expected = {8'hC3, 8'(64 + 16 * l + offset), 8'h5A, 8'(lengths[l])};
+        sent = ~expected;
+        register_write(9, expected);
+        fork
+          ring_access(DUT, 1'b0, 9, sent, returned, done, value, 120);
+          // The request rises at this ring edge and the acknowledge at the third core edge after it. The reset
+          // moves at falling edges, so that no simulator can take it as a change before or after a rising edge.
+          begin
+            @(frame_r7);
+            @(posedge ring_clk);
+            if (offset > 0) begin
+              repeat (offset) @(posedge clk);
+              @(negedge clk);
+            end
+            rst_n <= 1'b0;
+            reset_start = $realtime;
+            repeat (lengths[l]) @(posedge clk);
+            @(negedge clk);
+            rst_n <= 1'b1;
+          end
+        join
+        repeat (6) @(posedge ring_clk);
+        received_frames.delete();
+        runs++;
+
+        // A read that comes back done although the reset began before the frame started back was answered
+        // before the reset acted, and the reset reached the core while the ring side was still to load the answer.
+        if (returned && done && reset_start < return_start) answered_resets++;
+        when = $sformatf("core reset of %0d cycles from %0d edges after the acknowledge", lengths[l], offset);
+        if (!returned) fail($sformatf("read lost, %s", when));
+        else if (done && value !== expected)
+          fail($sformatf("read returned done with %08h, register holds %08h, %s", value, expected, when));
+        else if (!done && value !== sent)
+          fail($sformatf("read returned not done with %08h, request held %08h, %s", value, sent, when));
+      end
+    end
+    $display("answers: %0d reads, %0d answered before a core reset that began before the frame came back", runs,
+             answered_resets);
+    if (answered_resets == 0) fail("no core reset came between an answer and the frame's return");
+    enable_again();
+    check_registers(DUT, 18);
+  endtask
+
   // RUN SELECTION
   initial begin
     string test;
@@ -2579,10 +2776,16 @@ module nozzle_monitor_tb;
       "protocol": test_protocol();
       "random": test_random();
       "review": test_review();
-      "ring": test_ring();
+      "ring": begin
+        test_ring();
+        test_answers();
+      end
       "resets": test_resets();
       "backpressure": test_backpressure();
-      "cases": test_cases();
+      "cases": begin
+        test_cases();
+        test_tracking();
+      end
       "workload": test_workload();
       "markers": test_markers();
       "load": test_load();
