@@ -7,6 +7,13 @@ write_db $::env(RESULTS_DIR)/4_1_cts_tree.odb
 set ::clock_tree_built 1
 read_sdc $::env(CONSTRAINTS_SDC)
 
+# SCAN MODE NETS
+# As revision A: case analysis holds scan_mode at 0, so its nets are repaired with it free.
+unset_case_analysis [get_ports scan_mode]
+estimate_parasitics -placement
+repair_design
+set_case_analysis 0 [get_ports scan_mode]
+
 # SLACK FOR AREA AND POWER
 # Kept in the database, so that the later repairs spend slack beyond their target too.
 set_opt_config -spend_slack 1
