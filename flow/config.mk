@@ -52,5 +52,16 @@ export POST_CTS_TCL = $(PROJECT_DIR)/flow/post_cts.tcl
 export CONSTRAINTS_SDC = $(SDC_FILE)
 
 # REPAIR
-export HOLD_SLACK_MARGIN = 0.15
+# Hold is repaired 0.2 ns past zero, since the flow's wires read the result queue's scan links
+# up to 0.18 ns better at ff than sign-off's extraction.
+export HOLD_SLACK_MARGIN = 0.2
 export SETUP_SLACK_MARGIN = 0.0
+
+# DETAILED ROUTE
+# Setup is repaired once more on wires extracted with the kit's maximum rules, which sign-off uses
+# at ss: on the flow's own wires a port path into the result queue's clock gates read up to
+# 0.09 ns better than in sign-off.
+export POST_DETAIL_ROUTE_TCL = $(PROJECT_DIR)/tools/routed_repair.tcl
+export SETUP_RC_RULES = $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.calibre
+export ROUTED_SETUP_MARGIN ?= 0.05
+export ROUTED_RECOVER ?= 0

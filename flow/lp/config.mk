@@ -17,14 +17,11 @@ export GPL_KEEP_OVERFLOW = 0
 # The tree is revision A's. Repair after it: setup on wires forecast from the extraction rules,
 # hold as revision A.
 export POST_CTS_TCL = $(PROJECT_DIR)/tools/post_cts_repair.tcl
-export SETUP_RC_RULES = $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.calibre
 
 # GLOBAL ROUTE
 export SKIP_INCREMENTAL_REPAIR = 1
 export POST_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/tools/global_route_repair.tcl
 
 # DETAILED ROUTE
-# Setup is repaired once more on extracted wires, and slack well above the margin is given
-# back for area.
-export POST_DETAIL_ROUTE_TCL = $(PROJECT_DIR)/tools/routed_repair.tcl
-export ROUTED_SETUP_MARGIN ?= 0.05
+# As revision A, and slack well above the margin is given back for area.
+export ROUTED_RECOVER = 1
