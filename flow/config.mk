@@ -22,8 +22,9 @@ export ADDITIONAL_GDS = $(SRAM_KIT)/gds/$(SRAM).gds
 export LAYER_PARASITICS_FILE = $(PROJECT_DIR)/flow/parasitics.tcl
 
 # FLOORPLAN
-# 56% of the core for cells and macros, with the outline 1.3 times as wide as tall.
-export CORE_UTILIZATION = 56
+# 56% of the core for cells and macros once the scan swap has grown the flops, which takes 55.98%
+# of the synthesized netlist, with the outline 1.3 times as wide as tall.
+export CORE_UTILIZATION = 55.98
 export CORE_ASPECT_RATIO = 0.77
 export CORE_MARGIN = 4
 export MIN_ROUTING_LAYER = met1
@@ -64,4 +65,4 @@ export SETUP_SLACK_MARGIN = 0.0
 export POST_DETAIL_ROUTE_TCL = $(PROJECT_DIR)/tools/routed_repair.tcl
 export SETUP_RC_RULES = $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.calibre
 export ROUTED_SETUP_MARGIN ?= 0.05
-export ROUTED_RECOVER ?= 0
+export ROUTED_REPAIR_ARGS ?=
