@@ -178,20 +178,14 @@ foreach net [list $not_command $not_busy $write $start_record $start_snapshot $c
   report_check_types -max_capacitance -verbose -net [$net getName] -digits 4
 }
 
-# Each return register's next value is an o2bb2ai whose B2 carries the read data inverted and
-# whose B1 is the access strobe inverted.
+# Each return register is a flop with a data enable, the access strobe, and takes the read data
+# on its D pin in true polarity.
 proc read_data_pin { bit } {
   set register [instance "u_ring.return_data\\\[$bit\\\]\$_DFFE_PP_"]
-  set driver [[[$register findITerm D] getNet] getFirstOutput]
-  if { $driver eq "NULL" || ![string match *__o2bb2ai_* [[[$driver getInst] getMaster] getName]] } {
-    error "Return register $bit has no o2bb2ai on its next value."
+  if { [$register findITerm DE] eq "NULL" || [[[$register findITerm D] getNet] getFirstOutput] eq "NULL" } {
+    error "Return register $bit does not take its read data through a data enable."
   }
-  set strobe [[[$driver getInst] findITerm B1] getNet]
-  set found [lsearch -exact $::eco_net(access) [$strobe getName]]
-  if { $found < 0 || [lindex $::eco_net(access) [expr { $found + 1 }]] != 1 } {
-    error "Return register $bit: B1 is not the inverted access strobe."
-  }
-  return [[$driver getInst] findITerm B2]
+  return [$register findITerm D]
 }
 set command_pin [read_data_pin 1]
 set identity_pin [read_data_pin 5]
@@ -206,7 +200,6 @@ set flag [take sdfrtp_1 [list [centre_of $set_gate] [centre_of $start_gate] $com
 set hold_gate [take nand2_2 [list [centre_of $flag] [centre_of $start_gate]]]
 set next_mux [take mux2_2 [list [driver_at $core_reset] [centre_of $set_gate] [centre_of $hold_gate]]]
 set next_inverter [take inv_2 [list [centre_of $next_mux] [centre_of $flag]]]
-set read_inverter [take inv_2 [list [centre_of $flag] $command_point]]
 set read_mux [take mux2_2 [list $command_point [driver_at $not_command]]]
 set identity_mux [take mux2_2 [list $identity_point [driver_at $identity]]]
 lassign [centre_of $flag] flag_x flag_y
@@ -294,23 +287,20 @@ rewire $follower SCD $lost
 # COMMAND bit 1 takes the flag when the address is COMMAND, and ID bit 5 (revision field 2)
 # reads 1 when the address is ID.
 set command_data [$command_pin getNet]
-set lost_n [new_net reva1_command_lost_n]
-set command_read [new_net reva1_command_read_n]
-rewire $read_inverter A $lost
-rewire $read_inverter Y $lost_n
-rewire $read_mux A0 $lost_n
+set command_read [new_net reva1_command_read]
+rewire $read_mux A0 $lost
 rewire $read_mux A1 $command_data
 rewire $read_mux S $not_command
 rewire $read_mux X $command_read
-rewire [$command_pin getInst] B2 $command_read
+rewire [$command_pin getInst] D $command_read
 
 set identity_data [$identity_pin getNet]
-set identity_read [new_net reva1_identity_read_n]
+set identity_read [new_net reva1_identity_read]
 rewire $identity_mux A0 $identity_data
-rewire $identity_mux A1 [$block findNet spare_register_low]
+rewire $identity_mux A1 $high
 rewire $identity_mux S $identity
 rewire $identity_mux X $identity_read
-rewire [$identity_pin getInst] B2 $identity_read
+rewire [$identity_pin getInst] D $identity_read
 
 # GLOBAL ROUTE
 # The changed nets are routed globally here only for timing. Their wiring comes from a session of

@@ -23,16 +23,15 @@ except = [
   "spare_register_4",
   "spare_register_6",
   "spare_register_10",
-  "spare_register_12",
-  "spare_register_14",
+  "spare_register_11",
   "spare_register_15",
-  "spare_register_16",
   "spare_register_17",
-  "_120519_",
-  "_118143_",
-  "u_registers.stat_windows[12]$_DFFE_PP_",
+  "spare_register_18",
+  "u_ring.return_data[1]$_DFFE_PP_",
+  "u_ring.return_data[5]$_DFFE_PP_",
+  "u_registers.stat_cycles[3]$_DFFE_PP_",
 ]
-reason = "the revision A1 change on the metal layers: spare_register_0 is the flag's register (a new sink on an ungated clk leaf, ahead of u_registers.stat_windows[12] in its scan chain, which takes the flag on its scan input), spare_register_16 and 17 (nor2), 10 and 12 (nand2), 3 (mux2) and 14 (inv) make its next value, 15 (inv) and 6 (mux2) its read-back on COMMAND bit 1 and 4 (mux2) the read-back of ID bit 5; the group's tie gives the flag's reset its high level from its open HI pin, which the check does not count as a change; _120519_ and _118143_ are the next-value gates of the return registers of bits 1 and 5, which take the read-backs on B2"
+reason = "the revision A1 change on the metal layers: spare_register_0 is the flag's register (a new sink on an ungated clk leaf, ahead of u_registers.stat_cycles[3] in its scan chain, which takes the flag on its scan input), spare_register_17 and 18 (nor2), 10 and 11 (nand2), 3 (mux2) and 15 (inv) make its next value, 6 (mux2) its read-back on COMMAND bit 1 and 4 (mux2) the read-back of ID bit 5; the group's tie gives the flag's reset and the ID read-back their high level from its HI pin, which the check does not count as a change; u_ring.return_data[1] and [5], the return registers of bits 1 and 5, take the read-backs on their D pins"
 
 [[goal]]
 figure = "cells_added"
