@@ -121,3 +121,22 @@ r24ci,2026-12-25,714e633 (clean clone with an empty HOME),"CI dry run: 16 of 16 
 r24ci2,2026-12-25,01f0949 (clean clone with an empty HOME),"CI dry run: 18 of 18 steps pass in 45.1 minutes, the routed clock report and its failure on a missing clock net included; ci-routed 22.5 min at 12 jobs against 25.4 at 8 (routing check finished at 1352 s against 1522 s)",,,,,,,
 r24cg3,2026-12-25,"cg2's placement with a copy of the tree script that prints the latest gates and taps of the first balance round (variant cg3, tree step only)","round 1 latest gate u_result_queue.g_entry[26] at 3.423 ns on gate tap clkbuf_gates_4 (r22: 3.184 ns), inferred gates at most 3.350 ns; so the result queue's gates set the balance target; the print was not kept",,,,,,,
 r24cg6x,2026-12-25,first start of cg6 with the default LP_CLOCK_GATE (empty) on the gated build folder,"synthesis ran again without gates and overwrote the trial's netlist, and placement restarted; killed, the gated netlist made again by make lp-synth with LP_CLOCK_GATE set (equal byte for byte to the trial's) and cg6 started again; a gated build now takes a folder of its own",,,,,,,
+r25t1,2026-12-25,"8affe8f's RTL before commit, p12 bounded by two comparisons in series (working build)",finish; placed S6 -0.222 ns against +4.148 ns before the mend; flow's own worst setup at finish +0.09 ns,,,,,,,
+r25t2,2026-12-25,"8affe8f's RTL, 1b7175f's flow (working build copy)","sign-off logic, layout and timing groups: hold at ff missed on 24 scan links of the result queue; slew 1.195 ns on 45 clock-gate test enables against 1.0; structure, equiv, rtl, crossings, routing and LVS pass; DRC stopped for the next trial",,,-0.028,,,985948,100472
+r25t3,2026-12-25,t2 with HOLD_SLACK_MARGIN 0.2 and SLEW_MARGIN 20,sign-off slack and electrical: slew 1.229 ns on 47 test enables,+0.102,,+0.018,,,985823,100436
+r25t5,2026-12-25,"t3 without SLEW_MARGIN, scan_mode's nets repaired after the tree with their wires not estimated","sign-off slack and electrical: setup missed from result_ready into a result queue clock gate; slew 1.327 ns, the test-enable net untouched",-0.088,,+0.086,,,,
+r25t6,2026-12-25,nozzle_monitor_lp on 8affe8f with d2f1a4f's hooks,sign-off whole run (runs/r25),+0.007,,+0.102,,,,
+r25t7,2026-12-25,"t5 with the routed repair and a 35% slew margin, wires still not estimated","sign-off slack and electrical: slew 1.211 ns on the test enables, which the repair never saw",+0.131,,+0.161,,,,
+r25t8,2026-12-25,f5c6fbc: t7 with scan_mode's wires estimated before the repair,sign-off slack and electrical pass; the scan_mode repair put 388 buffers on 378 nets,+0.064,,+0.180,,,,
+r25t10,2026-12-25,f5c6fbc with CORE_UTILIZATION 55.8 (working copy),"sign-off slack, electrical; floorplan 56.7%; routed clock report 3.963/0.954 ns FAIL (result queue latest)",-0.190,,-0.006,,,,
+r25t12,2026-12-25,"t10's placement, hold margin 0.25 ns, routed repair -all_gains",routed clock report 4.012/1.020 ns FAIL,-0.055,,,,,,
+r25t13,2026-12-25,"CORE_UTILIZATION 55.9, routed margin 0.15 ns, -all_gains",floorplan 56.8%; routed clock report 4.230/1.252 ns FAIL,-0.105,,-0.018,,,,
+r25t14,2026-12-25,t13's placement with SETUP_SLACK_MARGIN 0.1,routed repair undid every round (flow's own -0.445 ns); not judged by sign-off,,,,,,,
+r25u92,2026-12-25,CORE_UTILIZATION 55.92,sign-off clocks FAIL (port skew 0.503 ns); routed clock report 4.006/1.021 ns FAIL,+0.079,,+0.049,,,,
+r25u94,2026-12-25,CORE_UTILIZATION 55.94,"sign-off slack, electrical, clocks pass; routed clock report 3.997/0.993 ns FAIL",+0.084,,+0.025,,,,
+r25u96,2026-12-25,CORE_UTILIZATION 55.96,sign-off clocks FAIL (clock slew 156 ps at tt); routed clock report 4.045/0.980 ns FAIL,+0.181,,+0.004,,,,
+r25v98,2026-12-25,"6cd5b6a settings (CORE_UTILIZATION 55.98, hold margin 0.2 ns, routed margin 0.05 ns)","floorplan 56.907%; sign-off slack, electrical, clocks pass; routed clock report 3.738/0.755 ns FAIL",+0.035,,+0.086,,,,
+r25v99,2026-12-25,CORE_UTILIZATION 55.99,"floorplan 56.949%; routed clock report 3.583/0.575 ns PASS; sign-off setup FAIL (result_ready to a result queue gate, rst_n to result_valid in shift), clock slew 153 ps at tt",-0.125,,+0.103,,,,
+r25t15,2026-12-25,"v98's placement, result queue gates aimed 0.3 ns early in the tree (not kept)","sign-off slack, electrical, clocks pass; routed clock report 3.668/0.686 ns FAIL (queue entries 3.053 to 3.668)",+0.084,,+0.069,,,,
+r25a,2026-12-25,f5c6fbc (t8; make finish in the working build gave the same DEF 9d1e94f0),whole sign-off: 27 passed; routing killed for memory (r25ar passed it alone); goals die area 7.6455 mm2; record with earlier figures; floorplan check 57.002% FAIL; routed clock report 3.570/0.602 ns FAIL,+0.064,,+0.180,,0,1169754,118121
+r25v98f,2026-12-25,6cd5b6a (v98),"whole sign-off: SIGNOFF FAIL 28 passed; record failed on wire length only (earlier figures), goals open (die area 7.6482 mm2, pending); own checks and views check pass; routed clock report 3.738/0.755 ns FAIL",+0.035,,+0.086,,0,1157685,127705

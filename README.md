@@ -23,6 +23,34 @@ The picture is the routed layout of run r08 (state quads west, record column
 east, lane back ends and the extractor in the central column), drawn by
 `make picture`.
 
+## Release 1.3 (not released)
+
+The RTL that every design is built from mends two design faults. The
+tracker fit no longer locks at the saturation limits after samples without
+ringing: the gain and outer products are sized for the whole range of P,
+and each update keeps P positive semidefinite (arithmetic specification,
+sections Tracker update and Ranges). A core reset no longer changes the
+register ring's return register while the ring side may be loading it
+(interface specification, section Handshake with the core). The RTL, model,
+bench and documents changed at 8affe8f, and runs/r25 records the choices,
+the tests and every layout since. No design of the mended RTL is signed
+off yet, so release 1.2 below stays the delivered one:
+
+| design | run | commit | state |
+| --- | --- | --- | --- |
+| `nozzle_monitor` (A) | r25v98, whole sign-off run on the layout of 6cd5b6a | 6cd5b6a | SIGNOFF FAIL: 28 passed (DRC, LVS, routing, slack +0.035/+0.086 ns, power 335.6 mW and gate simulation among them); open: goals (die area, pending); failed: record, on the wire length alone, since runs/signoff.csv still held r25a's figures (it now holds these); own checks and views check pass; routed clock report fails (0.755 ns skew) |
+| `nozzle_monitor_reva1` (A1) | r25a1, both stages on r25a's layout (f5c6fbc, the floorplan before 6cd5b6a) | 2375030 | the metal-layer stage finds the mended return registers (flops with a data enable, no reset) and connects nine spares and the tie; its own checks pass (13 bench runs, placement compares, scan shift, clock report); its whole sign-off run stopped at the frozen check, whose except list named release 1.2's spares and now names these; not rebuilt on 6cd5b6a's layout |
+| `nozzle_monitor_lp` | r25t6, its layout on f5c6fbc's floorplan; r25t11 on 55.8% | d2f1a4f | r25t6 passed every check that its whole run finished (26, bench, coverage, mutants, gate simulation, slack, electrical, routing, LVS, power and drop among them) before the run was stopped for memory during DRC; its routed clock report read 0.798 ns of skew; not rebuilt on 6cd5b6a's floorplan (r25t11 missed setup by 0.055 ns and the routed skew by 0.097 ns) |
+| `nozzle_monitor_revb` (B) | r25b, r25b2: the ECO on r25a's layout | f5c6fbc | not signed off: setup -1.03 ns and 115 pins over the slew limit on the floor paths, 404 cells against 400 (r25b2, with fewer floor buffers and without release 1.1's slew mend: -1.07 ns, 111 pins, 384 cells); the floor needs a faster compare or taps nearer the macros |
+
+Revision A's layout of 6cd5b6a misses the project's routed clock report:
+0.755 ns of skew against 0.6 (3.738 ns insertion), so CI fails at that
+step. The result queue's gated trees cross the macro rows and are routed
+round them, and in seven of nine layouts of the mended netlist they came out
+0.45 to 1.0 ns later than the tree's estimate (runs/r25). Its floorplan
+check passes at 56.9%, and the die (7.648 mm2) is over the 7.6 mm2 limit
+set at RTL freeze, which stands in signoff/pending.
+
 ## Release 1.2
 
 Release 1.2 adds `nozzle_monitor_lp`, revision A's function on a second
@@ -308,6 +336,15 @@ compare with.
 
 Open:
 
+- Release 1.3's mended RTL has no signed-off design yet (section Release
+  1.3): revision A's layout misses the routed skew limit (0.755 ns against
+  0.6), which CI checks, because the result queue's gated trees come out
+  late after routing; its die exceeds the 7.6 mm2 limit set at RTL freeze
+  (pending); revision B's ECO misses setup by 1.03 ns on the floor paths
+  and adds 404 cells against 400; revision A1 and `nozzle_monitor_lp` were
+  not rebuilt on the final floorplan. The mended tracker's covariance bound
+  also cuts p12 in the first updates of a window, which moves the fit's
+  error against a real-valued RLS up by about a factor of two (model notes).
 - `nozzle_monitor_lp` misses its power goal, 312.8 mW against 310 mW (listed
   in signoff/pending, runs/r22 and r24), so it is not signed off. Inferred
   clock gates reach 303.6 mW but need a tree whose routed insertion and
