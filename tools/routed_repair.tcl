@@ -10,7 +10,7 @@ read_sdc $::env(CONSTRAINTS_SDC)
 # The routed design is extracted with the kit's maximum rules, which sign-off uses at ss, and
 # setup is repaired to the margin and no further. Hold was repaired on global routes at both
 # corners and is left alone here, since one rules file serves every corner in this step.
-# ROUTED_REPAIR_ARGS adds options: revision A asks for rounds for any gain, nozzle_monitor_lp
+# ROUTED_REPAIR_ARGS adds options: none for revision A, and -recover for nozzle_monitor_lp, which
 # gives slack well above the margin back for area.
 repair_routed_timing -skip_hold {*}$::env(ROUTED_REPAIR_ARGS) \
   -setup_margin $::env(ROUTED_SETUP_MARGIN) \
