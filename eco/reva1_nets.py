@@ -146,7 +146,6 @@ def main():
     snapshot_code = ~upper & low[2] & ~low[1] & ~low[0] & MASK
     code = record_code | snapshot_code
     wanted = {
-        "access": access,
         "write": write,
         "command_address": command_address,
         "identity_address": identity_address,

@@ -140,3 +140,9 @@ r25v99,2026-12-25,CORE_UTILIZATION 55.99,"floorplan 56.949%; routed clock report
 r25t15,2026-12-25,"v98's placement, result queue gates aimed 0.3 ns early in the tree (not kept)","sign-off slack, electrical, clocks pass; routed clock report 3.668/0.686 ns FAIL (queue entries 3.053 to 3.668)",+0.084,,+0.069,,,,
 r25a,2026-12-25,f5c6fbc (t8; make finish in the working build gave the same DEF 9d1e94f0),whole sign-off: 27 passed; routing killed for memory (r25ar passed it alone); goals die area 7.6455 mm2; record with earlier figures; floorplan check 57.002% FAIL; routed clock report 3.570/0.602 ns FAIL,+0.064,,+0.180,,0,1169754,118121
 r25v98f,2026-12-25,6cd5b6a (v98),"whole sign-off: SIGNOFF FAIL 28 passed; record failed on wire length only (earlier figures), goals open (die area 7.6482 mm2, pending); own checks and views check pass; routed clock report 3.738/0.755 ns FAIL",+0.035,,+0.086,,0,1157685,127705
+r25f,2026-12-25,8affe8f's tree (working build),"sign-off lock, design, bench, coverage, mutants: 5 of 5 pass (bench 16 of 16, coverage 3 of 3, mutants 2 of 2 with survivors 27 and 31)",,,,,,,
+r25ar,2026-12-25,"f5c6fbc, layout of r25a",sign-off routing check alone: 6 of 6 pass,,,,,,,
+r25b,2026-12-25,"f5c6fbc, revision B's ECO and slew mend on r25a's layout","sign-off slack, electrical, goals: setup -1.027 ns (57 ends), 115 pins over the slew limit, 1 over capacitance; 409 cells added",-1.027,-24.35,+0.173,,,,
+r25b2,2026-12-25,"r25b with floor buffers only beyond 250 um and no slew mend (trial scripts, not committed)","sign-off slack, electrical: setup -1.066 ns, 111 pins over the slew limit; 384 cells added",-1.066,-27.76,+0.174,,,,
+r25a1,2026-12-25,2375030's metal-layer stage on r25a's layout (pool stage from f5c6fbc),"pool stage: placement, antenna, electrical, parasitics, slack pass; metal stage: 9 spares and the tie, changed nets +1.265/+0.262 ns; own checks pass; whole sign-off stopped after frozen failed on release 1.2's except list",+0.057,,+0.185,,,,
+r25t11,2026-12-25,nozzle_monitor_lp on CORE_UTILIZATION 55.8 (hooks of d2f1a4f),"sign-off slack FAIL (s1 to s2 error sum, 1 end); routed clock report 3.804/0.697 ns FAIL",-0.055,,+0.175,,,,

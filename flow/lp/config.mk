@@ -22,9 +22,6 @@ export POST_CTS_TCL = $(PROJECT_DIR)/tools/post_cts_repair.tcl
 export SKIP_INCREMENTAL_REPAIR = 1
 export POST_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/tools/global_route_repair.tcl
 
-# REPAIR
-export HOLD_SLACK_MARGIN = 0.2
-
 # DETAILED ROUTE
 # As revision A, but slack well above the margin is given back for area.
 export ROUTED_REPAIR_ARGS = -recover
