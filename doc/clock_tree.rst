@@ -77,6 +77,47 @@ Ring clock
     builder builds below it. These registers lie in the central column, 0.85 to
     1.2 mm north of the pin, not by the pin.
 
+Routed tree
+-----------
+
+The balance above rests on estimated wires, and the routed tree differs from
+them in two places. The top nets of the result queue's gated trees span the
+middle band beside the record column, where routing is dense, and with no
+bound the router led them round the crowd to about twice their estimated
+length. The long macro branches run on the tree's wide upper-layer wires and
+come out earlier than estimated. So two steps follow the tree:
+
+- Ahead of global routing every clock net gets a greatest length of 1.1
+  times the Manhattan spanning tree of its pins (30 um at least). The router
+  then routes the clock nets first and leads signal nets round them.
+- After detailed routing the flow extracts the layout with the kit's maximum
+  rules and takes the arrivals below every tap, clock gate and macro pin
+  buffer. A point whose earliest sink lies more than 0.38 ns ahead of the
+  latest sink of the whole tree gets delay cells at its input
+  (``clkdlybuf4s25``, ``s15``, ``clkbuf_2`` and ``clkbuf_1``, about 0.58,
+  0.44, 0.20 and 0.12 ns), enough to bring it halfway between that floor and
+  the room left under the latest sink. The changed nets are routed again and
+  a second round measures once more.
+
+The window of 0.38 ns leaves 0.22 ns of the limit for sign-off's extraction,
+which read the result queue's trees up to 0.13 ns later than the flow's.
+
+On revision A's layout (run r26) the balance delayed 24 points with 30 cells
+in its first round and none in the second. The routed report with sign-off's
+parasitics at ss:
+
+==================  ======  ========  ======  =====
+group               sinks   earliest  latest  skew
+==================  ======  ========  ======  =====
+registers           12,342  3.210     3.629   0.419
+macro clock pins    24      3.222     3.402   0.180
+all                 12,366  3.210     3.629   0.419
+==================  ======  ========  ======  =====
+
+Before these two steps the same placement and tree read 3.738 ns and
+0.755 ns, with the result queue latest and the record column's ``clk1``
+earliest (2.983 ns).
+
 Budget at ss
 ------------
 
@@ -182,8 +223,6 @@ a skew of 0.907 ns (insertion 3.483 ns).
 Open points
 -----------
 
-- All figures rest on estimated wires. The report is to be run again on the
-  global routes and on the extracted SPEF.
 - The tree builder uses ``clkbuf_16`` for most of its levels. A leaf list
   without it may save power at little cost in insertion.
 - The trim makes some gates smaller (``sdlclkp_1`` and ``_2``), and the gates

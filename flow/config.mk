@@ -58,11 +58,16 @@ export CONSTRAINTS_SDC = $(SDC_FILE)
 export HOLD_SLACK_MARGIN = 0.2
 export SETUP_SLACK_MARGIN = 0.0
 
+# GLOBAL ROUTE
+# Clock nets are routed first, each held near the length of its pins' spanning tree.
+export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/tools/clock_lengths.tcl
+
 # DETAILED ROUTE
-# Setup is repaired once more on wires extracted with the kit's maximum rules, which sign-off uses
-# at ss: on the flow's own wires a port path into the result queue's clock gates read up to
-# 0.09 ns better than in sign-off.
-export POST_DETAIL_ROUTE_TCL = $(PROJECT_DIR)/tools/routed_repair.tcl
+# The clock tree is balanced again on routed wires. Setup is then repaired once more on wires
+# extracted with the kit's maximum rules, which sign-off uses at ss: on the flow's own wires a port
+# path into the result queue's clock gates read up to 0.09 ns better than in sign-off.
+export POST_DETAIL_ROUTE_TCL = $(PROJECT_DIR)/flow/post_route.tcl
+export ROUTED_REPAIR_TCL = $(PROJECT_DIR)/tools/routed_repair.tcl
 export SETUP_RC_RULES = $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.calibre
 export ROUTED_SETUP_MARGIN ?= 0.05
 export ROUTED_REPAIR_ARGS ?=
