@@ -2218,6 +2218,16 @@ module nozzle_monitor_tb;
     end
     enable_again();
     check_records(0, NOZZLES - 1);
+
+    // NEGATIVE START VALUE
+    // The slots ahead of the first update carry a negative p0 unclamped, and the model must agree.
+    value = register_value[DUT][4];
+    register_write(4, 32'h00F0_0000);
+    make_ringing(0, window_length(), angles[0], 0.97, 1500.0, 2.0);
+    fire(id, 700, 1'b0, 1'b1, window_length(), 5, -1, 1'b0);
+    wait_all_results();
+    if (!id_done[id]) fail("no result for a window with a negative start value");
+    register_write(4, value);
   endtask
 
   // WORKLOAD TEST
