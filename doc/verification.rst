@@ -153,7 +153,9 @@ Runs
        channel 0 and ending in slot W-2 on channel 15) and must give verdict 3
        with zero measures and an unchanged record, then a clean window judged
        healthy; a core reset in each of the first 14 cycles of a record write
-       command, then all records read back; the tracker after a silent
+       command, then all records read back; a restart window started from
+       a negative ``P_INIT`` (0xF00000), whose slots ahead of the first
+       update carry p0 without the diagonal's clamp; the tracker after a silent
        window (a restart window ringing at 2.53 rad, a warm window of zeros,
        a warm window ringing at 0.9 rad, which must come within 64 codes of
        the true frequency 18775 and damping 328); 241 nozzles from 0.50 to

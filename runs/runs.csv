@@ -146,3 +146,9 @@ r25b,2026-12-25,"f5c6fbc, revision B's ECO and slew mend on r25a's layout","sign
 r25b2,2026-12-25,"r25b with floor buffers only beyond 250 um and no slew mend (trial scripts, not committed)","sign-off slack, electrical: setup -1.066 ns, 111 pins over the slew limit; 384 cells added",-1.066,-27.76,+0.174,,,,
 r25a1,2026-12-25,2375030's metal-layer stage on r25a's layout (pool stage from f5c6fbc),"pool stage: placement, antenna, electrical, parasitics, slack pass; metal stage: 9 spares and the tie, changed nets +1.265/+0.262 ns; own checks pass; whole sign-off stopped after frozen failed on release 1.2's except list",+0.057,,+0.185,,,,
 r25t11,2026-12-25,nozzle_monitor_lp on CORE_UTILIZATION 55.8 (hooks of d2f1a4f),"sign-off slack FAIL (s1 to s2 error sum, 1 end); routed clock report 3.804/0.697 ns FAIL",-0.055,,+0.175,,,,
+r26x1,2026-12-25,"6cd5b6a with every clock net held to met3 and met4 ahead of global routing (trial)","flow extraction: routed clock skew 0.985 ns, insertion 3.933 ns",,,,,,,
+r26x3,2026-12-25,"6cd5b6a with clock net lengths bound to 1.1 times their spanning tree (trial)","sign-off parasitics, slack, electrical, clocks pass; routed clock report 3.629/0.650 ns FAIL",+0.056,,+0.151,,,,
+r26,2026-12-25,d14d231,"whole sign-off: SIGNOFF OPEN, 29 passed, goals open on the die area (pending); routed clock report 3.629/0.419 ns; own checks and views check pass",+0.055,0.000,+0.130,,0,1157966,127787
+r26a1,2026-12-25,"d14d231, revision A1 both stages on r26 (frozen table for this layout)","whole sign-off: SIGNOFF FAIL, 29 passed, failed faults and record (configuration of release 1.2), goals open on the die area; own checks and views check pass",+0.054,,+0.130,,0,1164620,
+r26a1f,2026-12-25,"r26a1 with the fault and record mended","sign-off faults alone: pass",,,,,,,
+r26lp,2026-12-25,"d14d231, nozzle_monitor_lp","routed balance delayed 145 points with 222 cells; setup -0.795 ns, -0.60 after routed repair; stopped",-0.605,-41.6,+0.051,,,,

@@ -19,9 +19,9 @@ the flag is made from that pool on the metal layers alone.
 
 ![routed layout](doc/layout.png)
 
-The picture is the routed layout of run r08 (state quads west, record column
-east, lane back ends and the extractor in the central column), drawn by
-`make picture`.
+The picture is the routed layout of run r26 on d14d231 (state quads west,
+record column east, lane back ends and the extractor in the central column),
+drawn by `make picture`.
 
 ## Release 1.3 (not released)
 
@@ -38,18 +38,20 @@ off yet, so release 1.2 below stays the delivered one:
 
 | design | run | commit | state |
 | --- | --- | --- | --- |
-| `nozzle_monitor` (A) | r25v98, whole sign-off run on the layout of 6cd5b6a | 6cd5b6a | SIGNOFF FAIL: 28 passed (DRC, LVS, routing, slack +0.035/+0.086 ns, power 335.6 mW and gate simulation among them); open: goals (die area, pending); failed: record, on the wire length alone, since runs/signoff.csv still held r25a's figures (it now holds these); own checks and views check pass; routed clock report fails (0.755 ns skew) |
-| `nozzle_monitor_reva1` (A1) | r25a1, both stages on r25a's layout (f5c6fbc, the floorplan before 6cd5b6a) | 2375030 | the metal-layer stage finds the mended return registers (flops with a data enable, no reset) and connects nine spares and the tie; its own checks pass (13 bench runs, placement compares, scan shift, clock report); its whole sign-off run stopped at the frozen check, whose except list named release 1.2's spares and now names these; not rebuilt on 6cd5b6a's layout |
-| `nozzle_monitor_lp` | r25t6, its layout on f5c6fbc's floorplan; r25t11 on 55.8% | d2f1a4f | r25t6 passed every check that its whole run finished (26, bench, coverage, mutants, gate simulation, slack, electrical, routing, LVS, power and drop among them) before the run was stopped for memory during DRC; its routed clock report read 0.798 ns of skew; not rebuilt on 6cd5b6a's floorplan (r25t11 missed setup by 0.055 ns and the routed skew by 0.097 ns) |
+| `nozzle_monitor` (A) | r26, whole sign-off run on the layout of d14d231 | d14d231 | SIGNOFF OPEN: 29 passed (DRC, LVS, routing, slack +0.055/+0.130 ns, clocks, power 335.7 mW and gate simulation among them); open: goals, on the die area alone (pending); own checks, views check and the routed clock report (3.629 ns insertion, 0.419 ns skew) pass |
+| `nozzle_monitor_reva1` (A1) | r26a1, both stages on r26's layout; r26a1f, the fault check alone | d14d231, with this commit's frozen table, fault and record | whole run: 29 passed (frozen 11 of 11, slack +0.054/+0.130 ns, DRC, LVS, bench, mutants and gate simulation among them); failed: faults and record, whose expected cell count and recorded figures were release 1.2's, both mended since (the fault check passes alone; the record check needs a whole run and was not run again); open: goals, on the die area (pending); own checks (13 bench runs, placement compares, scan shift, clock report) and views check pass |
+| `nozzle_monitor_lp` | r26lp, its layout on d14d231 | d14d231 | not closed: its routed tree read 1.0 ns of skew before the balance on routed wires, which then moved 145 points with 222 delay cells and broke setup (-0.80 ns, -0.60 after repair); the run was stopped, and no sign-off was run |
 | `nozzle_monitor_revb` (B) | r25b, r25b2: the ECO on r25a's layout | f5c6fbc | not signed off: setup -1.03 ns and 115 pins over the slew limit on the floor paths, 404 cells against 400 (r25b2, with fewer floor buffers and without release 1.1's slew mend: -1.07 ns, 111 pins, 384 cells); the floor needs a faster compare or taps nearer the macros |
 
-Revision A's layout of 6cd5b6a misses the project's routed clock report:
-0.755 ns of skew against 0.6 (3.738 ns insertion), so CI fails at that
-step. The result queue's gated trees cross the macro rows and are routed
-round them, and in seven of nine layouts of the mended netlist they came out
-0.45 to 1.0 ns later than the tree's estimate (runs/r25). Its floorplan
-check passes at 56.9%, and the die (7.648 mm2) is over the 7.6 mm2 limit
-set at RTL freeze, which stands in signoff/pending.
+The mended netlist's first layouts missed the project's routed clock report
+(0.755 ns of skew against 0.6 on 6cd5b6a's layout): the result queue's
+gated trees, which span the middle band, were routed to twice their
+estimated length and came out late, and the long macro branches early. The
+flow now bounds every clock net's length ahead of global routing and
+balances the tree again on routed wires (doc/clock_tree.rst, section Routed
+tree; runs/r26). Revision A's floorplan check passes at 56.9%, and the die
+(7.648 mm2) is over the 7.6 mm2 limit set at RTL freeze, which stands in
+signoff/pending.
 
 ## Release 1.2
 
@@ -337,14 +339,25 @@ compare with.
 Open:
 
 - Release 1.3's mended RTL has no signed-off design yet (section Release
-  1.3): revision A's layout misses the routed skew limit (0.755 ns against
-  0.6), which CI checks, because the result queue's gated trees come out
-  late after routing; its die exceeds the 7.6 mm2 limit set at RTL freeze
-  (pending); revision B's ECO misses setup by 1.03 ns on the floor paths
-  and adds 404 cells against 400; revision A1 and `nozzle_monitor_lp` were
-  not rebuilt on the final floorplan. The mended tracker's covariance bound
-  also cuts p12 in the first updates of a window, which moves the fit's
-  error against a real-valued RLS up by about a factor of two (model notes).
+  1.3). Revision A passes every check but the die area, 7.648 mm2 against
+  the 7.6 mm2 limit set at RTL freeze (pending), which every design on its
+  outline shares. Revision A1's whole run failed only on its fault's expected
+  count and its recorded figures, which were release 1.2's; both are mended,
+  but no whole run has judged them since. The mended tracker's covariance
+  bound also cuts p12 in the first updates of a window, which moves the
+  fit's error against a real-valued RLS up by about a factor of two (model
+  notes).
+- The routed clock steps (runs/r26) bound each clock net's length and then
+  balance the routed tree with delay cells. The tree's wide upper-layer rule
+  still lets the first net below each result queue gate run to 1.7 times its
+  bound in revision A; `nozzle_monitor_lp` takes that rule off before global
+  routing, revision A, whose layout its revisions are made on, does not.
+- The testbench's own reference fit and the model can disagree on whether a
+  window is oscillatory: with one window more ahead of it in `+test=cases`,
+  the draw of a clean channel's samples shifted and nozzle 584's fit was
+  judged oscillatory by the bench's fit and not by the design and the model
+  (0 mismatches). The new window stands after those checks; the cause was
+  not found (runs/r26).
 - `nozzle_monitor_lp` misses its power goal, 312.8 mW against 310 mW (listed
   in signoff/pending, runs/r22 and r24), so it is not signed off. Inferred
   clock gates reach 303.6 mW but need a tree whose routed insertion and
