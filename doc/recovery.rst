@@ -116,6 +116,14 @@ Recovery
    Insertion delay and skew are judged by revision A's clock report against
    4.0 and 0.6 ns, on the tree database and on the routed layout with
    sign-off's parasitics (``make lp-clock-report-routed``).
+7. Before global routing the tree's upper nets lose their wide,
+   double-spaced rule, and revision A's clock net lengths and balance on
+   routed wires follow. With the rule, the first net below a result queue
+   gate ran to 4.3 times its pins' spanning tree despite its bound, the
+   queue's registers came 0.6 ns later than the tree's estimate, and the
+   balance had to move 145 points, which broke setup by 0.8 ns (run r26lp).
+   Without it the balance moved 28 points with 34 cells, and the routed
+   report read 3.524 ns and 0.410 ns (r26lp2).
 
 Tried and not kept:
 

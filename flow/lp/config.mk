@@ -19,6 +19,9 @@ export GPL_KEEP_OVERFLOW = 0
 export POST_CTS_TCL = $(PROJECT_DIR)/tools/post_cts_repair.tcl
 
 # GLOBAL ROUTE
+# Revision A's clock net lengths, with the tree's non-default rules taken off first.
+export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/lp/pre_global_route.tcl
+export CLOCK_LENGTHS_TCL = $(PROJECT_DIR)/tools/clock_lengths.tcl
 export SKIP_INCREMENTAL_REPAIR = 1
 export POST_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/tools/global_route_repair.tcl
 
