@@ -279,12 +279,15 @@ Known weaknesses
   netlist they are driven by the last flop of each chain, so no single
   expected value serves both. The scan shift simulation checks them in the
   layout instead.
-* Three mutants of the sign-off draw survive in revision A (numbers 24, 27
-  and 31 in runs r14a, r15 and r16a) and two in revision B (27 and 31 in runs
-  r13, r15 and r16b). None of them can be seen at the ports, and sign-off's proof of
-  each runs out of its time on the whole design, except that of mutant 24 in
-  revision B, which proves it equivalent. No test can catch them, so none was
-  added. The draws still pass their bars.
+* Two mutants of the sign-off draw survive in revision A on the mended RTL
+  (27 and 31, run r26f), as they did before it with a third, 24 (runs r14a,
+  r15 and r16a), and two in revision B (27 and 31 in runs r13, r15 and r16b).
+  None of them can be seen at the ports, and sign-off's proof of each runs out
+  of its time on the whole design, except that of mutant 24 in revision B,
+  which proves it equivalent. No test can catch them, so none was added. The
+  draws still pass their bars. Mutant 32 of the mended RTL, which holds lane
+  1's diagonal clamp on in every slot, survived run r26 and is caught since by
+  the negative start value of ``+test=cases``.
 
   * Mutant 31 inverts ``u_classifier.nozzle[9]`` in its hold path, so that
     the bit toggles while no entry is being judged. The register is loaded at

@@ -107,14 +107,36 @@ flow's extraction) and its views check pass.
 ``nozzle_monitor_lp``
 ---------------------
 
-``nozzle_monitor_lp``'s layout with both steps (r26lp) did not close. Before
-the balance, its routed tree read 2.79 to 3.80 ns in the flow's extraction
-(1.0 ns of skew): the macro branches 0.15 ns earlier and the result queue up
-to 0.6 ns later than its tree's estimate (2.946 to 3.205 ns), against
-0.2 ns later in revision A. The balance delayed 145 points with 222 cells
-in two rounds, and setup then missed by 0.80 ns (0.60 ns after the routed
-repair), mostly on paths from the state macros, whose clocks it had moved
-by up to 0.6 ns. The run was stopped. Four of the queue's latest entries
-have a delay cell of the tree's balance at their gate's input, so taking
-those out would lower the latest sink by about 0.2 ns, but more than 100
-points would still need moving; this was not tried.
+``nozzle_monitor_lp``'s first layout with both steps (r26lp) did not close.
+Before the balance, its routed tree read 2.79 to 3.80 ns in the flow's
+extraction (1.0 ns of skew): the macro branches 0.15 ns earlier and the
+result queue up to 0.6 ns later than its tree's estimate (2.946 to
+3.205 ns), against 0.2 ns later in revision A. The balance delayed 145
+points with 222 cells in two rounds, and setup then missed by 0.80 ns
+(0.60 ns after the routed repair), mostly on paths from the state macros,
+whose clocks it had moved by up to 0.6 ns. The run was stopped.
+
+The first net below the latest gate, ``g_entry[32]``'s, had been routed to
+2,722 um against a spanning tree of 639 um and a bound of 703 um; every
+other net of that tree kept within 1.06 times its tree. Revision A's
+latest gate showed the same on a smaller scale (1.66 times). These are the
+nets that carry the tree's wide, double-spaced non-default rule, which the
+router could not fit through the middle band within the bound. With the
+rule taken off those 448 nets before global routing (r26lp2, flow/lp), the
+balance delayed 28 points with 34 cells and the routed repair kept setup
+at +0.057 ns. Whole sign-off run r26lp2::
+
+    SIGNOFF FAIL nozzle_monitor_lp (not signed off): 28 passed; failed: goals, record
+    fail cell_area_um2: 1.0553e+06 (at most 1e+06)
+    fail power_mw: 323.5 (at most 310)                         (pending)
+    fail die_area_um2: 7.6482e+06 (at most 7.6e+06)             (pending)
+    figures: setup_slack_ns=0.08261 hold_slack_ns=0.12725 power_mw=323.5 cell_area_um2=1.0553e+06
+
+The routed clock report reads 3.524 ns and 0.410 ns, and the own checks
+and the views check pass. The cell area goal was set 4.6% below revision
+A's area of release 1.1; revision A now has 1,157,966 um2 and
+``nozzle_monitor_lp`` is 8.9% below it, so the item stands in
+signoff/pending with that reason. The record failed on release 1.2's
+figures of ``nozzle_monitor_lp``; runs/signoff.csv now holds r26lp2's, and
+no whole run has judged them since. Revision A keeps the rule, since its
+layout passes with it and revisions B and A1 are made on that layout.

@@ -20,19 +20,19 @@ nozzle_monitor_lp,bench_dropped_samples,0
 nozzle_monitor_lp,bench_samples_per_kcycle,2000
 nozzle_monitor_lp,bench_snapshot_end_ns,55206
 nozzle_monitor_lp,bench_snapshot_start_ns,18926
-nozzle_monitor_lp,cell_area_um2,972649
-nozzle_monitor_lp,core_area_um2,7.49724e+06
-nozzle_monitor_lp,die_area_um2,7.54978e+06
-nozzle_monitor_lp,excepted_endpoints,4572
+nozzle_monitor_lp,cell_area_um2,1.05532e+06
+nozzle_monitor_lp,core_area_um2,7.59824e+06
+nozzle_monitor_lp,die_area_um2,7.64823e+06
+nozzle_monitor_lp,excepted_endpoints,4574
 nozzle_monitor_lp,exceptions,12
-nozzle_monitor_lp,hold_slack_ns,0.049909
+nozzle_monitor_lp,hold_slack_ns,0.127251
 nozzle_monitor_lp,max_delays_ns,9.259
 nozzle_monitor_lp,period_ns,9.259
-nozzle_monitor_lp,power_mw,312.797
-nozzle_monitor_lp,setup_slack_ns,0.049946
-nozzle_monitor_lp,synth_cells,82056
-nozzle_monitor_lp,timed_endpoints,55138
-nozzle_monitor_lp,wire_length_um,4.61437e+06
+nozzle_monitor_lp,power_mw,323.5
+nozzle_monitor_lp,setup_slack_ns,0.08261
+nozzle_monitor_lp,synth_cells,89920
+nozzle_monitor_lp,timed_endpoints,55739
+nozzle_monitor_lp,wire_length_um,4.93394e+06
 nozzle_monitor_reva1,bench_dropped_samples,0
 nozzle_monitor_reva1,bench_samples_per_kcycle,2000
 nozzle_monitor_reva1,bench_snapshot_end_ns,55206

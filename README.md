@@ -40,7 +40,7 @@ off yet, so release 1.2 below stays the delivered one:
 | --- | --- | --- | --- |
 | `nozzle_monitor` (A) | r26, whole sign-off run on the layout of d14d231 | d14d231 | SIGNOFF OPEN: 29 passed (DRC, LVS, routing, slack +0.055/+0.130 ns, clocks, power 335.7 mW and gate simulation among them); open: goals, on the die area alone (pending); own checks, views check and the routed clock report (3.629 ns insertion, 0.419 ns skew) pass |
 | `nozzle_monitor_reva1` (A1) | r26a1, both stages on r26's layout; r26a1f, the fault check alone | d14d231, with this commit's frozen table, fault and record | whole run: 29 passed (frozen 11 of 11, slack +0.054/+0.130 ns, DRC, LVS, bench, mutants and gate simulation among them); failed: faults and record, whose expected cell count and recorded figures were release 1.2's, both mended since (the fault check passes alone; the record check needs a whole run and was not run again); open: goals, on the die area (pending); own checks (13 bench runs, placement compares, scan shift, clock report) and views check pass |
-| `nozzle_monitor_lp` | r26lp, its layout on d14d231 | d14d231 | not closed: its routed tree read 1.0 ns of skew before the balance on routed wires, which then moved 145 points with 222 delay cells and broke setup (-0.80 ns, -0.60 after repair); the run was stopped, and no sign-off was run |
+| `nozzle_monitor_lp` | r26lp2, whole sign-off run on its layout of this commit, with the tree's non-default rules taken off before global routing | this commit | SIGNOFF FAIL: 28 passed (slack +0.083/+0.127 ns, clocks, DRC, LVS, mutants and gate simulation among them); goals: power 323.5 mW against 310 (pending) and cell area 1,055,321 um2 against 1,000,000, a goal set 4.6% below revision A's area of release 1.1 (now pending: revision A grew to 1,157,966 um2 with the mended lanes); record failed on release 1.2's figures, which runs/signoff.csv now replaces; own checks, views check and the routed clock report (3.524 ns, 0.410 ns) pass |
 | `nozzle_monitor_revb` (B) | r25b, r25b2: the ECO on r25a's layout | f5c6fbc | not signed off: setup -1.03 ns and 115 pins over the slew limit on the floor paths, 404 cells against 400 (r25b2, with fewer floor buffers and without release 1.1's slew mend: -1.07 ns, 111 pins, 384 cells); the floor needs a faster compare or taps nearer the macros |
 
 The mended netlist's first layouts missed the project's routed clock report
@@ -365,11 +365,13 @@ Open:
   up to 0.6 ns later than the tree builder's estimate (runs/r24). Its
   `--release` run (r24lp) was made on the working build, not from a clean
   checkout.
-- CI takes 45 minutes on this machine (18 of 18 steps from a clean clone
-  on 01f0949, r24ci2), against 17 to 24 on the old one and an aim of 30.
-  Traced on 714e633 (r24ci): sign-off's checks of the routed design
-  (`ci-routed`) take 22 to 25 minutes, its routing check about 14 of them;
-  12 jobs in place of 8 saved 3 minutes. The step was not cut down. No clean-checkout run of `make signoff`
+- CI took 25 minutes on this machine (18 of 18 steps from a clean clone
+  on d14d231, r26ci, while other sign-off runs shared it), and 45 minutes
+  on 01f0949 (r24ci2). Traced on 714e633 (r24ci): sign-off's checks of the
+  routed design (`ci-routed`) take 22 to 25 minutes, its routing check about
+  14 of them. The CI run of release 1.3's first commits (435433a) ended
+  after 9 minutes with no space left on the device; this machine's disk
+  then held 130 GB of trial builds, which were removed. No clean-checkout run of `make signoff`
   with all four designs was made for release 1.2; each design was rebuilt
   and signed off on its own in the working build (r21, r23b, r24a1, r22 and
   r24lp). CI builds revision A only, not
@@ -383,8 +385,8 @@ Open:
   metal differs from the flow's GDS (doc/views.rst).
 - Revision B's slew margin is 34 ps at ss on its worst cell pin, and several
   of lane 0's floor nets lie between 0.85 and 0.95 ns (runs/r13).
-- Three mutants of revision A's draw (24, 27 and 31) and two each of
-  revision B's and A1's (27 and 31) survive. None can be seen at the ports, and sign-off's
+- Two mutants of revision A's draw on the mended RTL (27 and 31; 24 too
+  before it) and two each of revision B's and A1's (27 and 31) survive. None can be seen at the ports, and sign-off's
   proof runs out of time on them, so no test was added (doc/verification.rst).
 - `make signoff` does not run the own checks' bad inputs; CI runs them.
 - The ECO sessions' timing agrees with sign-off's on the worst slack, but
