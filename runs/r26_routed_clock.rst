@@ -99,8 +99,11 @@ the layout: the fault's expected count was that of release 1.2's layout, and
 runs/signoff.csv held release 1.2's figures of revision A1. The fault now
 moves ``spare_register_3``, which the frozen table lists, and expects this
 layout's count; run alone on the same layout it passes (r26a1f). The record
-now holds r26a1's figures, but the record check needs a whole run and was
-not run again. Revision A1's own checks (13 bench runs, both placement
+now holds r26a1's figures. A second whole run on the same layout with the
+mended configuration (r26a1c) reads::
+
+    SIGNOFF OPEN nozzle_monitor_reva1 (not signed off): 31 passed; open: goals
+    fail die_area_um2: 7.6482e+06 (at most 7.6e+06)          (pending) Revision A1's own checks (13 bench runs, both placement
 compares, scan shift of eight chains, clock report 3.327/0.332 ns on the
 flow's extraction) and its views check pass.
 
