@@ -5,7 +5,7 @@ REVB_PATCHES = eco/revb_rtl.patch eco/revb_model.patch eco/revb_bench.patch
 REVB_DESIGN_JSON = $(REVB)/design.json
 REVB_STAMP = $(REVB_SOURCES)/.patched
 
-.PHONY: revb-sources revb-patches revb-synth revb-eco revb-route revb-mend revb-finish revb-scan-shift revb-clock-report revb-bench revb-floor-check-bad revb-placement revb-placement-bad revb-checks revb-picture revb-signoff
+.PHONY: revb-sources revb-patches revb-synth revb-eco revb-route revb-mend revb-mend-route revb-finish revb-scan-shift revb-clock-report revb-bench revb-floor-check-bad revb-placement revb-placement-bad revb-checks revb-picture revb-signoff
 
 revb-sources: $(REVB_STAMP) $(REVB_DESIGN_JSON)
 
@@ -70,7 +70,7 @@ define route_changed_nets
 			EXTRA_FREE_NETS=$(1)/extra_free_nets.txt EXTRA_FREE_BOXES=$(1)/extra_free_boxes.txt ECO_RESULTS=$(1) ROUTED_DEF=$(3) \
 			ECO_ROUTE_OPTIONS="$(ECO_ROUTE_OPTIONS)" ECO_ROUTE_HOOK=$(ECO_ROUTE_HOOK) ECO_METAL_ONLY=$(4) \
 			$(LAYOUT_SCRIPT) eco/revb_route.tcl > $(1)/route.log 2>&1 || exit 1; \
-		grep '^Nets\|ANT-0002\|GRT-0302\|DRT-0073' $(1)/route.log; \
+		grep '^Nets\|^Clock\|^Router\|ANT-0002\|GRT-0302\|DRT-0073' $(1)/route.log; \
 		test -s $(1)/route_drc.rpt || break; \
 		echo "Round $$round: $$(grep -c 'violation type' $(1)/route_drc.rpt) violations, their nets and areas freed"; \
 		grep -o 'net:[^ ]*' $(1)/route_drc.rpt | sed 's/^net://' >> $(1)/extra_free_nets.txt; \
@@ -96,21 +96,36 @@ $(REVB_ECO)/revb_spliced.def: $(REVB_ECO)/revb_routed.def eco/revb_splice.py
 	$(call splice_routed_nets,$(REVB_ECO),$(REVB_ECO)/revb_patched.def,$<,$@)
 
 # SLEW MEND
-# The second stage starts from the first stage's routed layout, moves and resizes first-stage
-# cells and adds repeaters where sign-off of that layout found pins over the slew limit, and
-# routes the nets it changed as the first stage routes its own.
+# The second stage starts from the first stage's routed layout, extracted at ss as sign-off
+# extracts it. It gives a larger size to first-stage cells that drive a net over the slew or
+# capacitance limit, and a buffer to cells of revision A whose first-stage loads take them over,
+# and routes the nets it changed as the first stage routes its own. A stage that changes nothing
+# takes the first stage's layout as it is.
 REVB_MEND = $(REVB)/mend
 
 revb-mend: $(REVB_MEND)/mend_spliced.def
 
-$(REVB_MEND)/mend_patched.def: $(REVB_ECO)/revb_spliced.def eco/revb_mend.tcl eco/revb_place.tcl
+$(REVB_MEND)/spliced_ss.spef: $(REVB_ECO)/revb_spliced.def scripts/views/extract.tcl $(SRAM_LEF)
 	mkdir -p $(REVB_MEND)
-	$(REVB_LEFS) SPLICED_DEF=$< ECO_RESULTS=$(REVB_MEND) PATCHED_DEF=$@ \
-		$(LAYOUT_SCRIPT) eco/revb_mend.tcl > $(REVB_MEND)/mend.log 2>&1; \
-		status=$$?; grep '^Repeater\|^Mend\|^Round' $(REVB_MEND)/mend.log; test $$status -eq 0
+	LEFS="$(TECH_LEF) $(CELL_LEF) $(SRAM_LEF)" DEF=$< CORNER=ss_100C_1v60 RULES=$(RC_RULES).max.calibre SPEF=$@ \
+		$(EXTRACT_SCRIPT) scripts/views/extract.tcl > $(REVB_MEND)/extract.log 2>&1
+
+$(REVB_MEND)/mend_patched.def: $(REVB_ECO)/revb_spliced.def $(REVB_MEND)/spliced_ss.spef eco/revb_mend.tcl eco/revb_place.tcl \
+		constraints/revb_floor.sdc
+	$(REVB_LEFS) SPLICED_DEF=$< SPEF_SLOW=$(REVB_MEND)/spliced_ss.spef FIRST_STAGE_CELLS=$(REVB_ECO)/added_cells.txt \
+		REVISION_SDC=constraints/revb_floor.sdc ECO_RESULTS=$(REVB_MEND) PATCHED_DEF=$@ \
+		$(TIMING_SCRIPT) eco/revb_mend.tcl > $(REVB_MEND)/mend.log 2>&1; \
+		status=$$?; grep '^Mend\|^Round\|^Worst' $(REVB_MEND)/mend.log; test $$status -eq 0
 
 $(REVB_MEND)/mend_routed.def: $(REVB_MEND)/mend_patched.def eco/revb_route.tcl $(ECO_ROUTE_HOOK)
-	$(call route_changed_nets,$(REVB_MEND),$<,$@)
+	if test -s $(REVB_MEND)/changed_nets.txt; then \
+		$(MAKE) --no-print-directory revb-mend-route; \
+	else \
+		cp $< $@; : > $(REVB_MEND)/freed_nets.txt; \
+	fi
+
+revb-mend-route:
+	$(call route_changed_nets,$(REVB_MEND),$(REVB_MEND)/mend_patched.def,$(REVB_MEND)/mend_routed.def)
 
 $(REVB_MEND)/mend_spliced.def: $(REVB_MEND)/mend_routed.def eco/revb_splice.py
 	$(call splice_routed_nets,$(REVB_MEND),$(REVB_MEND)/mend_patched.def,$<,$@)

@@ -148,6 +148,56 @@ proc centre { objects } {
   return [list $x $y]
 }
 
+# VALUE TAP SURVEY
+# A compare reads each value bit from the register's buffer tree, which carries it to the write
+# data pin. The register, mostly an sdfxtp_1, also drives the p12 bound, some of it with 0.1 ns
+# to spare, and 25 fF more on its output cost those paths up to 0.46 ns; a net that takes a
+# load is routed again, too. Only nets with 1 ns of slack or more are therefore tapped. Each
+# bit's candidates are read here, before any change: {net inverted arrival slack places size}.
+proc manhattan { from to } {
+  lassign $from x1 y1
+  lassign $to x2 y2
+  return [expr { abs($x1 - $x2) + abs($y1 - $y2) }]
+}
+
+set tap_candidates [dict create]
+foreach lane $lanes {
+  foreach term $terms {
+    for { set bit 0 } { $bit < 24 } { incr bit } {
+      set register [$block findInst "g_lane\[$lane\].u_lane.s6_$term\[$bit\]\$_DFF_P_"]
+      set candidates {}
+      set frontier [list [list [$register findITerm Q] 0 0]]
+      while { [llength $frontier] > 0 } {
+        set frontier [lassign $frontier entry]
+        lassign $entry driver polarity depth
+        if { [$driver getNet] eq "NULL" } {
+          continue
+        }
+        set pin [get_pins "[[$driver getInst] getName]/[[$driver getMTerm] getName]"]
+        set places {}
+        foreach iterm [[$driver getNet] getITerms] {
+          set box [$iterm getBBox]
+          lappend places [list [expr { ([$box xMin] + [$box xMax]) / 2.0 }] [expr { ([$box yMin] + [$box yMax]) / 2.0 }]]
+        }
+        regexp {_([0-9]+)$} [[[$driver getInst] getMaster] getName] -> size
+        lappend candidates [list [$driver getNet] $polarity [get_property $pin arrival_max] \
+          [get_property $pin slack_max] $places $size]
+        if { $depth == 8 } {
+          continue
+        }
+        foreach iterm [[$driver getNet] getITerms] {
+          set load [$iterm getInst]
+          if { [$iterm isInputSignal] && [regexp {__(clk)?(buf|inv|bufinv)_[0-9]+$} [[$load getMaster] getName] -> clock kind] } {
+            lappend frontier [list [$load findITerm [expr { $kind eq "buf" ? "X" : "Y" }]] \
+              [expr { $polarity ^ ($kind ne "buf") }] [expr { $depth + 1 }]]
+          }
+        }
+      }
+      dict set tap_candidates "$lane $term $bit" $candidates
+    }
+  }
+}
+
 # CLAMP ENABLE REGISTER
 # The new bit takes a copy of the gates that load CONTROL.enable, with its own output in place
 # of the enable's and ring data bit 1 in place of bit 0. Gates that see neither are shared, and
@@ -293,9 +343,8 @@ set clamp_driven [add_net u_registers.clamp_enable_buffered]
 add_cell u_registers.clamp_enable_buffer buf_16 $x $y [list A $clamp X $clamp_driven]
 
 # SITES
-# The p11 compare stands at its write registers, the p22 compare at its own, and every floor
-# and sign copy is made at the lane's P_INIT register. p11 goes to macro 1, p22 to macros 2
-# and 3, so each lane has a north region (p11) and a south region (p22).
+# Each compare stands at the roomy point nearest its term's write registers outside the read
+# bands, and each multiplexer at its write data pin. p11 goes to macro 1, p22 to macros 2 and 3.
 proc register_centre { prefix name bits } {
   set registers {}
   foreach bit $bits {
@@ -305,21 +354,29 @@ proc register_centre { prefix name bits } {
 }
 
 # The legalizer spreads a compare placed in a full area over tens of microns, and its nets then
-# wander through the crowded read band. Each compare goes instead to the point within 150 um of
-# its registers that costs least, counting 300 um for a full area against the distance.
+# wander through the crowded area. Each compare goes instead to the point within 600 um of its
+# target that costs least, counting 300 um for a full area against the distance. Soft
+# blockages (column gaps and channels) and the read bands between two macro rows less than
+# 220 um apart, with 60 um beyond their ends, count as full: the router finds no room there
+# for new nets from outside, and on the first layout of this netlist floor nets to compares in
+# lane 1's read band went round macro 1 through the south channel, 2.4 to 3.3 times their span.
 set site_bucket [ord::microns_to_dbu 10]
 set used_area [dict create]
 set bucket_area [expr { $site_bucket * $site_bucket / 1000 }]
+set macro_boxes {}
+set closed [dict create]
 foreach inst [$block getInsts] {
   if { ![$inst isPlaced] } {
     continue
   }
   set box [$inst getBBox]
   if { [[$inst getMaster] isBlock] } {
+    lappend macro_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
     set halo [ord::microns_to_dbu 6]
     for { set i [expr { ([$box xMin] - $halo) / $site_bucket }] } { $i <= ([$box xMax] + $halo) / $site_bucket } { incr i } {
       for { set j [expr { ([$box yMin] - $halo) / $site_bucket }] } { $j <= ([$box yMax] + $halo) / $site_bucket } { incr j } {
         dict set used_area "$i $j" $bucket_area
+        dict set closed "$i $j" 1
       }
     }
     continue
@@ -327,9 +384,35 @@ foreach inst [$block getInsts] {
   set key "[expr { [$box xMin] / $site_bucket }] [expr { [$box yMin] / $site_bucket }]"
   dict incr used_area $key [expr { [$box dx] * [$box dy] / 1000 }]
 }
+foreach blockage [$block getBlockages] {
+  if { ![$blockage isSoft] } {
+    continue
+  }
+  set box [$blockage getBBox]
+  for { set i [expr { [$box xMin] / $site_bucket }] } { $i <= [$box xMax] / $site_bucket } { incr i } {
+    for { set j [expr { [$box yMin] / $site_bucket }] } { $j <= [$box yMax] / $site_bucket } { incr j } {
+      dict set closed "$i $j" 1
+    }
+  }
+}
+foreach upper $macro_boxes {
+  foreach lower $macro_boxes {
+    lassign $upper ux1 uy1 ux2 uy2
+    lassign $lower lx1 ly1 lx2 ly2
+    if { $uy1 <= $ly2 || $uy1 - $ly2 >= [ord::microns_to_dbu 220] } {
+      continue
+    }
+    set reach [ord::microns_to_dbu 60]
+    for { set i [expr { (max($ux1, $lx1) - $reach) / $site_bucket }] } { $i <= (min($ux2, $lx2) + $reach) / $site_bucket } { incr i } {
+      for { set j [expr { $ly2 / $site_bucket }] } { $j <= $uy1 / $site_bucket } { incr j } {
+        dict set closed "$i $j" 1
+      }
+    }
+  }
+}
 
 proc roomy_site { x y } {
-  set reach 15
+  set reach 60
   set best {}
   set best_cost 1e18
   set core [$::block getCoreArea]
@@ -338,11 +421,16 @@ proc roomy_site { x y } {
   set j0 [expr { int($y) / $::site_bucket }]
   for { set i [expr { $i0 - $reach }] } { $i <= $i0 + $reach } { incr i } {
     for { set j [expr { $j0 - $reach }] } { $j <= $j0 + $reach } { incr j } {
+      if { [dict exists $::closed "$i $j"] } {
+        continue
+      }
       set used 0
       for { set a -1 } { $a <= 1 } { incr a } {
         for { set b -1 } { $b <= 1 } { incr b } {
           set key "[expr { $i + $a }] [expr { $j + $b }]"
-          if { [dict exists $::used_area $key] } {
+          if { [dict exists $::closed $key] } {
+            incr used $::bucket_area
+          } elseif { [dict exists $::used_area $key] } {
             incr used [dict get $::used_area $key]
           }
         }
@@ -353,54 +441,12 @@ proc roomy_site { x y } {
         continue
       }
       set free [expr { 1.0 - double($used) / $full }]
-      set cost [expr { hypot($cx - $x, $cy - $y) + [ord::microns_to_dbu 300] * (1.0 - $free) }]
+      set cost [expr { abs($cx - $x) + abs($cy - $y) + [ord::microns_to_dbu 300] * (1.0 - $free) }]
       if { $cost < $best_cost } {
         set best_cost $cost
         set best [list $cx $cy]
       }
     }
-  }
-  return $best
-}
-
-# A write register's output may stand far from the compare. The compare then takes the value
-# from the net of the register's buffer chain that passes nearest, in the same polarity.
-proc net_distance { net x y } {
-  set best 1e18
-  foreach iterm [$net getITerms] {
-    set box [[$iterm getInst] getBBox]
-    set best [expr { min($best, abs(([$box xMin] + [$box xMax]) / 2.0 - $x) + abs(([$box yMin] + [$box yMax]) / 2.0 - $y)) }]
-  }
-  return $best
-}
-
-proc value_tap { net x y } {
-  set best $net
-  set best_distance [net_distance $net $x $y]
-  set frontier [list [list $net 0]]
-  for { set depth 0 } { $depth < 4 } { incr depth } {
-    set next {}
-    foreach entry $frontier {
-      lassign $entry current inverted
-      foreach iterm [$current getITerms] {
-        set master [[[$iterm getInst] getMaster] getName]
-        if { [$iterm getIoType] ne "INPUT" || ![regexp {__(buf|inv)_[0-9]+$} $master -> kind] } {
-          continue
-        }
-        set output [[$iterm getInst] findITerm [expr { $kind eq "buf" ? "X" : "Y" }]]
-        set onward [$output getNet]
-        if { $onward eq "NULL" } {
-          continue
-        }
-        set polarity [expr { $inverted ^ ($kind eq "inv") }]
-        lappend next [list $onward $polarity]
-        if { !$polarity && [net_distance $onward $x $y] < $best_distance } {
-          set best $onward
-          set best_distance [net_distance $onward $x $y]
-        }
-      }
-    }
-    set frontier $next
   }
   return $best
 }
@@ -413,239 +459,391 @@ proc bits { first last } {
   return $list
 }
 
-# LANE CLAMP ENABLE
-# Each lane takes the enable inverted from the spare inverter of the spare group beside its p22
-# registers. A buffer beside the spare carries it on to both compares, so that the spare drives
-# that buffer alone, and a repeater halfway takes it on to the p11 compare. The enable reaches
-# the two spares through a repeater halfway between its register and them.
-set spares {}
-foreach spare_group {lane0_lower lane1_upper} {
-  lappend spares [$block findInst spare_${spare_group}_4]
-}
-lassign [centre $spares] spares_x spares_y
-lassign [centre [list [$block findInst u_registers.clamp_enable_buffer]]] x y
-set clamp_spread [add_net u_registers.clamp_enable_spread]
-lassign [roomy_site [expr { ($x + $spares_x) / 2 }] [expr { ($y + $spares_y) / 2 }]] x y
-add_cell revb_cell_clamp_enable_repeater buf_16 $x $y [list A $clamp_driven X $clamp_spread]
-set enable_inverted [dict create]
-foreach lane $lanes spare $spares {
-  set tied [[$spare findITerm A] getNet]
-  set inverted [add_net revb_lane${lane}_clamp_enable_inverted]
-  $spare setDoNotTouch 0
-  [$spare findITerm A] disconnect
-  [$spare findITerm A] connect $clamp_spread
-  [$spare findITerm Y] connect $inverted
-  $spare setDoNotTouch 1
-  lappend touched_nets $tied $inverted
-  lassign [centre [list $spare]] x y
-  set north [add_net revb_lane${lane}_p11_clamp_enable_inverted]
-  add_cell revb_cell_lane${lane}_p11_clamp_enable_buffer buf_16 $x $y [list A $inverted X $north]
-  lassign [register_centre "g_lane\[$lane\].u_lane" s6_p11 [bits 0 23]] p11_x p11_y
-  lassign [roomy_site [expr { ($x + $p11_x) / 2 }] [expr { ($y + $p11_y) / 2 }]] x y
-  set onward [add_net revb_lane${lane}_p11_clamp_enable_onward]
-  add_cell revb_cell_lane${lane}_p11_clamp_enable_repeater buf_8 $x $y [list A $north X $onward]
-  dict set enable_inverted $lane p22 $north
-  dict set enable_inverted $lane p11 $onward
+# The pins of each term by macro, and the row outside each macro's face where their
+# multiplexers stand.
+foreach lane $lanes {
+  foreach term $terms {
+    set by_macro [dict create]
+    for { set bit 0 } { $bit < 24 } { incr bit } {
+      dict lappend by_macro [[[dict get $pin_of $lane $term $bit] getInst] getName] $bit
+      dict set macro_of $lane $term $bit [[[dict get $pin_of $lane $term $bit] getInst] getName]
+    }
+    dict set macro_bits $lane $term $by_macro
+    dict for { macro macro_bit_list } $by_macro {
+      set pins {}
+      foreach bit $macro_bit_list {
+        lappend pins [dict get $pin_of $lane $term $bit]
+      }
+      lassign [centre $pins] pin_x pin_y
+      dict set face_site $lane $term $macro [list $pin_x [face_row [[$block findInst $macro] getBBox] $pin_y]]
+    }
+    set prefix "g_lane\[$lane\].u_lane"
+    dict set compare_site $lane $term [roomy_site {*}[register_centre $prefix s6_$term [bits 0 23]]]
+  }
 }
 
-# FLOOR COPIES
-# The floor is P_INIT >>> 8 from the lane's own copy of P_INIT, so its bits 15 to 23 are all
-# the sign of P_INIT. Each region gets its own copy of P_INIT bits 8 to 23, made at the lane's
-# P_INIT registers: inverted where a maj3 takes the bit, buffered where a carry group starts
-# and for the sign, since a buffer loads the register less. The sign has a third copy for the
-# p22 bits in macro 3, and a register far from the others first gets a buffer of its own.
-set group_starts {0 3 7 11}
+# The multiplexer rows that a floor bit reaches: its own bit's, and for the sign those of bits
+# 15 to 23.
+proc face_sites { lane term index } {
+  set macros {}
+  foreach bit [expr { $index < 15 ? $index : [bits 15 23] }] {
+    lappend macros [dict get $::macro_of $lane $term $bit]
+  }
+  set sites {}
+  foreach macro [lsort -unique $macros] {
+    lappend sites [dict get $::face_site $lane $term $macro]
+  }
+  return $sites
+}
+
+# FLOOR ROLES
+# Each floor bit leaves its register through a copy beside the register for each group of
+# places it reaches: p11's multiplexers (north) and p22's (south). A compare joins the copy
+# that it takes least out of its way, if by less than 400 um, and gets a copy of its own
+# elsewhere.
 foreach lane $lanes {
   set prefix "g_lane\[$lane\].u_lane"
-  lassign [register_centre $prefix s0_p_init [bits 8 22]] centre_x centre_y
-  for { set bit 8 } { $bit < 24 } { incr bit } {
-    set register "$prefix.s0_p_init\[$bit\]\$_DFF_P_"
-    set source [q_net $register]
-    lassign [centre [list [$block findInst $register]]] x y
-    if { hypot($x - $centre_x, $y - $centre_y) > [ord::microns_to_dbu 100] } {
-      set trunk [add_net revb_lane${lane}_floor_trunk_[expr { $bit - 8 }]]
-      add_cell revb_cell_lane${lane}_floor_trunk_[expr { $bit - 8 }] buf_8 $x $y [list A $source X $trunk]
-      set source $trunk
-      lassign [list $centre_x $centre_y] x y
-    }
-    set index [expr { $bit - 8 }]
-    set inverted [expr { $index < 15 && [lsearch $group_starts $index] < 0 }]
-    set regions {p11 p22}
-    if { $bit == 23 } {
-      lappend regions sign3
-    }
-    foreach region $regions {
-      if { $inverted } {
-        set net [add_net revb_lane${lane}_${region}_floor_inverted_$index]
-        set master inv_8
-        add_cell revb_cell_lane${lane}_${region}_floor_inverter_$index $master $x $y [list A $source Y $net]
-      } else {
-        set net [add_net revb_lane${lane}_${region}_floor_$index]
-        set master buf_12
-        add_cell revb_cell_lane${lane}_${region}_floor_buffer_$index $master $x $y [list A $source X $net]
+  set source_centre [register_centre $prefix s0_p_init [bits 8 23]]
+  dict set face_role $lane p11 north
+  dict set face_role $lane p22 south
+  set ends [dict create]
+  foreach term $terms role {north south} {
+    set most {}
+    dict for { macro macro_bit_list } [dict get $macro_bits $lane $term] {
+      if { [llength $macro_bit_list] > [llength $most] } {
+        set most $macro_bit_list
+        dict set ends $role [dict get $face_site $lane $term $macro]
       }
-      dict set floor_copy $lane $region $index [list $net $inverted]
+    }
+  }
+  foreach term $terms {
+    set site [dict get $compare_site $lane $term]
+    dict set compare_role $lane $term $term
+    set least [ord::microns_to_dbu 400]
+    dict for { role end } $ends {
+      set detour [expr { [manhattan $source_centre $site] + [manhattan $site $end] - [manhattan $source_centre $end] }]
+      if { $detour < $least } {
+        set least $detour
+        dict set compare_role $lane $term $role
+      }
+    }
+    puts [format "Lane %d %s compare at %.0f %.0f um, its floor from the %s copy" $lane $term \
+      {*}[lmap value $site { ord::dbu_to_microns [expr { int($value) }] }] [dict get $compare_role $lane $term]]
+  }
+}
+
+# VALUE TAPS
+# Of the candidates surveyed, a compare takes the one that reaches it first, counting 2 ns a
+# millimetre from the nearest place on the net to the compare, in the polarity that it needs.
+# A driver takes no more than 60 um of new wire for each unit of its size, so that an sdfxtp_1
+# keeps its slew. Where no net of the polarity qualifies, an inverter or buffer at the nearest
+# place of the earliest net drives the tap, and a bit whose nets all lack the slack takes one
+# beside its register.
+proc tap_place { candidate site } {
+  lassign $candidate net polarity arrival slack places size
+  set nearest 1e18
+  set place {}
+  foreach point $places {
+    if { [manhattan $point $site] < $nearest } {
+      set nearest [manhattan $point $site]
+      set place $point
+    }
+  }
+  set score [expr { $arrival + 2.0 * [ord::dbu_to_microns [expr { int($nearest) }]] / 1000.0 }]
+  return [list $score $place [expr { $nearest <= [ord::microns_to_dbu 60] * $size }]]
+}
+
+proc value_net { lane term bit inverted site } {
+  set key "$lane $term $bit $inverted"
+  if { [dict exists $::value_nets $key] } {
+    return [dict get $::value_nets $key]
+  }
+  set direct ""
+  set driven ""
+  foreach candidate [dict get $::tap_candidates "$lane $term $bit"] {
+    lassign $candidate net polarity arrival slack
+    if { $slack < 1.0 } {
+      continue
+    }
+    lassign [tap_place $candidate $site] score place near
+    if { $near && $polarity == $inverted && ($direct eq "" || $score < [lindex $direct 1]) } {
+      set direct [list $net $score]
+    }
+    if { $driven eq "" || $score < [lindex $driven 1] } {
+      set driven [list $net $score $place $polarity]
+    }
+  }
+  set name revb_lane${lane}_${term}_value_${bit}_[expr { $inverted ? "inverted" : "buffered" }]
+  set cell revb_cell_lane${lane}_${term}_value_tap_$bit
+  if { $direct ne "" } {
+    set tap [lindex $direct 0]
+  } elseif { $driven ne "" } {
+    lassign $driven net score place polarity
+    set tap [add_net $name]
+    if { $polarity == $inverted } {
+      add_cell $cell buf_2 {*}$place [list A $net X $tap]
+    } else {
+      add_cell $cell inv_2 {*}$place [list A $net Y $tap]
+    }
+  } else {
+    set register [$::block findInst "g_lane\[$lane\].u_lane.s6_$term\[$bit\]\$_DFF_P_"]
+    set tap [add_net $name]
+    add_cell $cell [expr { $inverted ? "inv_1" : "buf_1" }] {*}[centre [list $register]] \
+      [list A [[$register findITerm Q] getNet] [expr { $inverted ? "Y" : "X" }] $tap]
+  }
+  dict set ::value_nets $key $tap
+  return $tap
+}
+set value_nets [dict create]
+
+# COMPARE GROUPS
+# value >= floor over bits 14:0 is the carry out of value + ~floor + 1. Each group {low size}
+# of bits ripples through maj3 cells for a carry in of 0 and of 1, on true carries or on
+# complements, and each group's carries select the next group's carry in that group's
+# polarity. A group on true carries takes the complement of the floor and one on complements
+# the true floor; the value comes the other way round, but at the group's lowest bit as the
+# floor does. The first group's carry goes straight into the second, so the two share a
+# polarity. Each group works in the polarity that leaves the fewest bits without a value tap
+# of their own, over both compares of a lane where they share the floor's copy; alternate
+# polarities, whose selects invert, win a tie.
+set groups {{0 2} {2 3} {5 3} {8 3} {11 4}}
+set alternate {1 1 0 1 0}
+
+proc value_polarity { bit low true } {
+  return [expr { ($bit == $low) == $true }]
+}
+
+proc missing_taps { lane term low size true } {
+  set site [dict get $::compare_site $lane $term]
+  set missing 0
+  for { set bit $low } { $bit < $low + $size } { incr bit } {
+    set inverted [value_polarity $bit $low $true]
+    set found 0
+    foreach candidate [dict get $::tap_candidates "$lane $term $bit"] {
+      lassign $candidate net polarity arrival slack
+      if { $slack >= 1.0 && $polarity == $inverted && [lindex [tap_place $candidate $site] 2] } {
+        set found 1
+        break
+      }
+    }
+    incr missing [expr { !$found }]
+  }
+  return $missing
+}
+
+foreach lane $lanes {
+  if { [dict get $compare_role $lane p11] eq [dict get $compare_role $lane p22] } {
+    set choices [list $terms]
+  } else {
+    set choices [lmap term $terms { list $term }]
+  }
+  foreach chosen $choices {
+    set polarities {}
+    foreach group $groups default $alternate {
+      lassign $group low size
+      if { $low == 2 } {
+        lappend polarities [lindex $polarities 0]
+        continue
+      }
+      set best $default
+      set best_missing 1e9
+      foreach true [list $default [expr { !$default }]] {
+        set missing 0
+        foreach term $chosen {
+          incr missing [missing_taps $lane $term $low $size $true]
+          if { $low == 0 } {
+            incr missing [missing_taps $lane $term 2 3 $true]
+          }
+        }
+        if { $missing < $best_missing } {
+          set best $true
+          set best_missing $missing
+        }
+      }
+      lappend polarities $best
+    }
+    foreach term $chosen {
+      dict set group_true $lane $term $polarities
+      puts "Lane $lane $term group polarities: $polarities"
+    }
+  }
+  foreach term $terms {
+    foreach group $groups true [dict get $group_true $lane $term] {
+      lassign $group low size
+      for { set bit $low } { $bit < $low + $size } { incr bit } {
+        dict set floor_inverted $lane [dict get $compare_role $lane $term] $bit $true
+      }
     }
   }
 }
 
-# FLOOR COMPARE AND MUX
-# a >= floor, signed: the low 15 bits by carry select (carry of a + ~floor + 1, maj3 ripples),
-# then ~a[23] & (any | carry) for a floor of 0 or more and ~a[23] | (all & carry) for a negative
-# one, with any and all over a[22:15]. The compare gives keep = ~select, a >= floor or the
-# clamp off.
-set groups {{0 3} {3 4} {7 4} {11 4}}
+# FLOOR COPIES
+# The floor is P_INIT >>> 8 from the lane's own copy of P_INIT, so its bits 15 to 23 are all
+# the sign of P_INIT. Each copy carries its bit in the polarity that its compares take, or
+# true where it feeds multiplexers alone. A copy whose way through its places is over 900 um
+# long, and every sign copy, gets the stronger driver.
 foreach lane $lanes {
   set prefix "g_lane\[$lane\].u_lane"
+  for { set index 0 } { $index < 16 } { incr index } {
+    set register [$block findInst "$prefix.s0_p_init\[[expr { $index + 8 }]\]\$_DFF_P_"]
+    set source [[$register findITerm Q] getNet]
+    set here [centre [list $register]]
+    set places [dict create north [face_sites $lane p11 $index] south [face_sites $lane p22 $index]]
+    foreach term $terms {
+      dict lappend places [dict get $compare_role $lane $term] [dict get $compare_site $lane $term]
+    }
+    dict for { role sites } $places {
+      set inverted [expr { [dict exists $floor_inverted $lane $role $index] && [dict get $floor_inverted $lane $role $index] }]
+      set way 0
+      set at $here
+      while { [llength $sites] > 0 } {
+        set nearest 0
+        for { set i 1 } { $i < [llength $sites] } { incr i } {
+          if { [manhattan $at [lindex $sites $i]] < [manhattan $at [lindex $sites $nearest]] } {
+            set nearest $i
+          }
+        }
+        set way [expr { $way + [manhattan $at [lindex $sites $nearest]] }]
+        set at [lindex $sites $nearest]
+        set sites [lreplace $sites $nearest $nearest]
+      }
+      set strong [expr { $index == 15 || $way > [ord::microns_to_dbu 900] }]
+      set master [expr { $inverted ? ($strong ? "bufinv_16" : "bufinv_8") : ($strong ? "buf_12" : "buf_8") }]
+      set net [add_net revb_lane${lane}_floor_${role}_$index]
+      add_cell revb_cell_lane${lane}_floor_${role}_$index $master {*}$here \
+        [list A $source [expr { $inverted ? "Y" : "X" }] $net]
+      dict set floor_copy $lane $role $index $net
+    }
+  }
+}
+
+
+# LANE CLAMP ENABLE
+# The clamp enable has two cycles to the state macros, so only its slew counts. Its buffer
+# feeds a repeater in each lane, placed between the lane's two compares.
+foreach lane $lanes {
+  lassign [dict get $compare_site $lane p11] x1 y1
+  lassign [dict get $compare_site $lane p22] x2 y2
+  lassign [roomy_site [expr { ($x1 + $x2) / 2 }] [expr { ($y1 + $y2) / 2 }]] x y
+  set net [add_net revb_lane${lane}_clamp_enable]
+  add_cell revb_cell_lane${lane}_clamp_enable_repeater buf_8 $x $y [list A $clamp_driven X $net]
+  dict set lane_clamp $lane $net
+}
+
+# FLOOR COMPARE AND MUX
+# keep = clamp off, or value >= floor, signed; each write data pin takes the value where keep
+# is set and the floor elsewhere. With s the floor's sign and c = value[14:0] >= floor[14:0],
+# keep = X | (Y & c), where X = ~clamp | (~value[23] & (s | any of value[22:15])) and
+# Y = s ? all of value[22:15] : ~value[23]. X and Y come from the upper bits while the carry
+# ripples, and one a21oi joins them to c, giving ~keep.
+foreach lane $lanes {
   foreach term $terms {
     set name revb_lane${lane}_$term
     set cells revb_cell_lane${lane}_$term
-    lassign [roomy_site {*}[register_centre $prefix s6_$term [bits 0 23]]] x y
-    set value {}
-    for { set bit 0 } { $bit < 24 } { incr bit } {
-      lappend value [value_tap [q_net "$prefix.s6_$term\[$bit\]\$_DFF_P_"] $x $y]
-    }
-
-    # p22's write pins in macro 2 face the channel that runs from the P_INIT copies, and its
-    # write registers stand on the far side of macro 2. Each p22 copy runs along the channel to
-    # its multiplexer, and a repeater where the gap between macros 2 and 3 meets the channel
-    # takes it on through the gap to the compare.
-    if { $term eq "p22" } {
-      set pins {}
-      foreach bit [bits 0 15] {
-        lappend pins [dict get $pin_of $lane $term $bit]
-      }
-      lassign [centre $pins] pins_x pins_y
-      set west [[$block findInst "g_lane\[$lane\].u_lane.u_state.g_word\[2\].u_sram"] getBBox]
-      set east [[$block findInst "g_lane\[$lane\].u_lane.u_state.g_word\[3\].u_sram"] getBBox]
-      lassign [roomy_site [expr { ([$west xMax] + [$east xMin]) / 2.0 }] [face_row $west $pins_y]] gap_x gap_y
-      puts "Lane $lane p22 repeaters at [ord::dbu_to_microns [expr {int($gap_x)}]] [ord::dbu_to_microns [expr {int($gap_y)}]] um"
-      for { set bit 0 } { $bit < 16 } { incr bit } {
-        lassign [dict get $floor_copy $lane p22 $bit] net inverted
-        set onward [add_net [$net getName]_onward]
-        add_cell revb_cell_lane${lane}_p22_floor_onward_$bit buf_8 $gap_x $gap_y [list A $net X $onward]
-        dict set floor_copy $lane p22_macro $bit [list $net $inverted]
-        dict set floor_copy $lane p22 $bit [list $onward $inverted]
-      }
-    }
-    set floor {}
-    for { set bit 0 } { $bit < 16 } { incr bit } {
-      lappend floor [lindex [dict get $floor_copy $lane $term $bit] 0]
-    }
-    set sign [lindex $floor 15]
+    lassign [dict get $compare_site $lane $term] x y
+    set role [dict get $compare_role $lane $term]
 
     # Low 15 bits
-    set carry {}
-    foreach group $groups {
+    # A select's cell follows the polarities of its group and of the carry that it gives:
+    # a21o, a21oi, o21ai or o21a, and the last gives a true carry.
+    set polarities [dict get $group_true $lane $term]
+    set next_polarities [concat [lrange $polarities 1 end] 1]
+    foreach group $groups true $polarities next $next_polarities {
       lassign $group low size
       set ends {}
       foreach carry_in {0 1} {
-        if { $low == 0 && $carry_in == 0 } {
+        if { $low == 0 && !$carry_in } {
           continue
         }
+        set value [value_net $lane $term $low [value_polarity $low $low $true] [list $x $y]]
+        set floor [dict get $floor_copy $lane $role $low]
         set net [add_net ${name}_carry${carry_in}_$low]
-        if { $carry_in } {
-          add_cell ${cells}_carry1_$low nand2b_2 $x $y [list A_N [lindex $value $low] B [lindex $floor $low] Y $net]
+        if { $carry_in != $true } {
+          add_cell ${cells}_carry${carry_in}_$low nor2b_2 $x $y [list A $value B_N $floor Y $net]
         } else {
-          add_cell ${cells}_carry0_$low nor2b_2 $x $y [list A [lindex $floor $low] B_N [lindex $value $low] Y $net]
+          add_cell ${cells}_carry${carry_in}_$low nand2b_2 $x $y [list A_N $floor B $value Y $net]
         }
         for { set bit [expr { $low + 1 }] } { $bit < $low + $size } { incr bit } {
           set previous $net
           set net [add_net ${name}_carry${carry_in}_$bit]
-          add_cell ${cells}_carry${carry_in}_$bit maj3_2 $x $y \
-            [list A [lindex $value $bit] B [lindex $floor $bit] C $previous X $net]
+          add_cell ${cells}_carry${carry_in}_$bit maj3_2 $x $y [list \
+            A [value_net $lane $term $bit [value_polarity $bit $low $true] [list $x $y]] \
+            B [dict get $floor_copy $lane $role $bit] C $previous X $net]
         }
         lappend ends $net
       }
       if { $low == 0 } {
         set carry [lindex $ends 0]
-      } else {
-        lassign $ends generate select_generate
-        set net [add_net ${name}_carry_[expr { $low + $size - 1 }]]
-        add_cell ${cells}_carry_[expr { $low + $size - 1 }] a21o_2 $x $y \
-          [list A1 $select_generate A2 $carry B1 $generate X $net]
-        set carry $net
+        set carry_true $true
+        continue
       }
+      if { $carry_true != $true } {
+        error "Carry into bit $low has the wrong polarity."
+      }
+      lassign $ends generate select_generate
+      set gate [dict get {11 a21o_2 10 a21oi_2 01 o21ai_2 00 o21a_2} $true$next]
+      set net [add_net ${name}_carry_[expr { $low + $size }]]
+      add_cell ${cells}_carry_[expr { $low + $size }] $gate $x $y \
+        [list A1 $select_generate A2 $carry B1 $generate [expr { [string match *i_2 $gate] ? "Y" : "X" }] $net]
+      set carry $net
+      set carry_true $next
     }
 
-    # Bits 15 to 22
-    foreach { kind first_gate last_gate } { any nor4_2 nand2_2 all nand4_2 nor2_2 } {
+    # Bits 15 to 23
+    set sign [dict get $floor_copy $lane $role 15]
+    set top [value_net $lane $term 23 0 [list $x $y]]
+    foreach { kind gate } { none nor4_2 not_all nand4_2 } {
       set halves {}
       foreach half {low high} half_bits {{15 16 17 18} {19 20 21 22}} {
         set net [add_net ${name}_${kind}_$half]
         set connections {}
         foreach pin {A B C D} bit $half_bits {
-          lappend connections $pin [lindex $value $bit]
+          lappend connections $pin [value_net $lane $term $bit 0 [list $x $y]]
         }
-        add_cell ${cells}_${kind}_$half $first_gate $x $y [concat $connections [list Y $net]]
+        add_cell ${cells}_${kind}_$half $gate $x $y [concat $connections [list Y $net]]
         lappend halves $net
       }
-      set net [add_net ${name}_$kind]
-      add_cell ${cells}_$kind $last_gate $x $y [list A [lindex $halves 0] B [lindex $halves 1] Y $net]
-      set high_part($kind) $net
+      set part($kind) $halves
     }
+    set all [add_net ${name}_all]
+    add_cell ${cells}_all nor2_2 $x $y [list A [lindex $part(not_all) 0] B [lindex $part(not_all) 1] Y $all]
+    set none_above [add_net ${name}_none_above]
+    add_cell ${cells}_none_above and3b_2 $x $y \
+      [list A_N $sign B [lindex $part(none) 0] C [lindex $part(none) 1] X $none_above]
+    set keep_high [add_net ${name}_keep_high]
+    add_cell ${cells}_keep_high o21ai_2 $x $y [list A1 $top A2 $none_above B1 [dict get $lane_clamp $lane] Y $keep_high]
+    set keep_carry [add_net ${name}_keep_carry]
+    add_cell ${cells}_keep_carry a2bb2o_2 $x $y [list A1_N $sign A2_N $top B1 $sign B2 $all X $keep_carry]
+    set clamped [add_net ${name}_clamped]
+    add_cell ${cells}_clamped a21oi_4 $x $y [list A1 $keep_carry A2 $carry B1 $keep_high Y $clamped]
 
-    # Sign bits and select
-    # The enable joins the two halves ahead of the sign mux, off the carry path, so the mux
-    # gives the inverted select itself.
-    set enable_n [dict get $enable_inverted $lane $term]
-    set any_or_off [add_net ${name}_any_or_off]
-    add_cell ${cells}_any_or_off or2_2 $x $y [list A $high_part(any) B $enable_n X $any_or_off]
-    set top_and_on [add_net ${name}_top_and_on]
-    add_cell ${cells}_top_and_on and2b_2 $x $y [list A_N $enable_n B [lindex $value 23] X $top_and_on]
-    set positive [add_net ${name}_keep_positive]
-    add_cell ${cells}_keep_positive o21ba_2 $x $y \
-      [list A1 $any_or_off A2 $carry B1_N $top_and_on X $positive]
-    set negative [add_net ${name}_keep_negative]
-    add_cell ${cells}_keep_negative a21bo_2 $x $y \
-      [list A1 $high_part(all) A2 $carry B1_N $top_and_on X $negative]
-    set select_gate [add_net ${name}_select_inverted_gate]
-    add_cell ${cells}_select_gate mux2_4 $x $y [list A0 $positive A1 $negative S $sign X $select_gate]
-    set select $select_gate
-    if { $term eq "p22" } {
-      set select [add_net ${name}_select_inverted]
-      add_cell ${cells}_select_driver buf_16 $x $y [list A $select_gate X $select]
-    }
-
-    # One select buffer per macro, and one multiplexer at each write data pin. An inverted floor
-    # bit goes to an a2bb2o, pin = (floor & select) | (a & ~select), a true one to a mux2. p22's
-    # macro 3 takes its select from macro 2's buffer, along the channel that joins their pins,
-    # so that the compare's select net runs to macro 2 alone.
-    set feed $select
-    set by_macro [dict create]
-    for { set bit 0 } { $bit < 24 } { incr bit } {
-      dict lappend by_macro [[[dict get $pin_of $lane $term $bit] getInst] getName] $bit
-    }
-    dict for { macro macro_bits } $by_macro {
-      set pins {}
-      foreach bit $macro_bits {
-        lappend pins [dict get $pin_of $lane $term $bit]
-      }
-      lassign [centre $pins] pin_x pin_y
-      set macro_box [[$block findInst $macro] getBBox]
-      set row_y [face_row $macro_box $pin_y]
+    # Each macro's multiplexers take keep from an inverter of their own beside the compare,
+    # sized for the way to them. An inverted floor bit goes to an a2bb2o,
+    # pin = (floor & ~keep) | (value & keep), a true one to a mux2.
+    dict for { macro macro_bit_list } [dict get $macro_bits $lane $term] {
+      lassign [dict get $face_site $lane $term $macro] pin_x row_y
+      set way [manhattan [list $x $y] [list $pin_x $row_y]]
+      set master [expr { $way > [ord::microns_to_dbu 1100] ? "inv_16" : ($way > [ord::microns_to_dbu 600] ? "inv_12" : "inv_8") }]
       set word [regsub {.*g_word\\?\[([0-9]+)\\?\].*} $macro {\1}]
-      set macro_select [add_net ${name}_select_inverted_$word]
-      add_cell ${cells}_select_buffer_$word buf_12 $pin_x $row_y [list A $feed X $macro_select]
-      set feed $macro_select
-      set region $term
-      if { $term eq "p22" } {
-        set region [expr { [lindex $macro_bits 0] >= 16 ? "sign3" : "p22_macro" }]
-      }
-      foreach bit $macro_bits {
+      set keep [add_net ${name}_keep_$word]
+      add_cell ${cells}_keep_driver_$word $master $x $y [list A $clamped Y $keep]
+      puts [format "Lane %d %s macro %s: keep from a %s, %.0f um" $lane $term $word $master [ord::dbu_to_microns [expr { int($way) }]]]
+      foreach bit $macro_bit_list {
         set pin [dict get $pin_of $lane $term $bit]
         set stored [$pin getNet]
-        set clamped [add_net ${name}_value_$bit]
+        set written [add_net ${name}_value_$bit]
         set pin_box [$pin getBBox]
         $pin disconnect
-        $pin connect $clamped
-        lassign [dict get $floor_copy $lane $region [expr { min($bit, 15) }]] floor_net inverted
-        if { $inverted } {
+        $pin connect $written
+        set index [expr { min($bit, 15) }]
+        set face [dict get $face_role $lane $term]
+        set floor [dict get $floor_copy $lane $face $index]
+        if { [dict exists $floor_inverted $lane $face $index] && [dict get $floor_inverted $lane $face $index] } {
           add_cell ${cells}_mux_$bit a2bb2o_2 [$pin_box xMin] $row_y [list \
-            A1_N $floor_net A2_N $macro_select B1 $stored B2 $macro_select X $clamped]
+            A1_N $floor A2_N $keep B1 $stored B2 $keep X $written]
         } else {
           add_cell ${cells}_mux_$bit mux2_2 [$pin_box xMin] $row_y [list \
-            A0 $floor_net A1 $stored S $macro_select X $clamped]
+            A0 $floor A1 $stored S $keep X $written]
         }
       }
     }
@@ -726,26 +924,124 @@ connect_supplies
 # GLOBAL ROUTE
 # The changed nets are routed globally here only for timing. Their wiring comes from a session
 # of its own, in which every other net is held.
-set destroyed 0
-set changed [open $output/changed_nets.txt w]
-foreach net [lsort -unique $touched_nets] {
-  if { [$net getWire] ne "NULL" } {
-    odb::dbWire_destroy [$net getWire]
-    incr destroyed
+proc route_touched_nets {} {
+  set destroyed 0
+  set changed [open $::output/changed_nets.txt w]
+  foreach net [lsort -unique $::touched_nets] {
+    if { [$net getWire] ne "NULL" } {
+      odb::dbWire_destroy [$net getWire]
+      incr destroyed
+    }
+    puts $changed [$net getName]
   }
-  puts $changed [$net getName]
+  close $changed
+  puts "Wires destroyed on $destroyed nets, [llength [lsort -unique $::touched_nets]] nets to route."
+  global_route -end_incremental -congestion_report_file $::output/congestion.rpt
 }
-close $changed
-puts "Wires destroyed on $destroyed nets, [llength [lsort -unique $touched_nets]] nets to route."
-global_route -end_incremental -congestion_report_file $output/congestion.rpt
+route_touched_nets
 
 # AFTER
 read_unchanged_parasitics $output
 # The floor's two-cycle paths are constrained once its cells exist.
 read_sdc $::env(REVISION_SDC)
+report_s6 placed
+report_worst placed
+
+# SLEW REPAIR
+# On the global route's estimate a net that the ECO loads may break the slew or capacitance
+# limit. An ECO cell that drives such a net takes the next size up, and a cell of revision A
+# keeps its own loads and hands the ECO's to a buffer beside it.
+proc limit_violators {} {
+  sta::redirect_string_begin
+  report_check_types -max_slew -max_capacitance -violators
+  set report [sta::redirect_string_end]
+  set nets [dict create]
+  foreach line [split $report \n] {
+    if { ![regexp {^(\S+)/(\S+)\s.*\(VIOLATED\)} $line -> inst_name pin_name] } {
+      continue
+    }
+    set inst [$::block findInst $inst_name]
+    if { $inst eq "NULL" } {
+      continue
+    }
+    set net [[$inst findITerm $pin_name] getNet]
+    if { $net ne "NULL" } {
+      dict set nets $net 1
+    }
+  }
+  return [dict keys $nets]
+}
+
+proc next_size { master } {
+  regexp {^(.*_)([0-9]+)$} $master -> family size
+  foreach larger {2 3 4 6 8 12 16} {
+    if { $larger > $size && [$::db findMaster $family$larger] ne "NULL" } {
+      return $family$larger
+    }
+  }
+  return ""
+}
+
+set added_set [dict create]
+foreach inst $added {
+  dict set added_set $inst 1
+}
+set repaired {}
+set upsized 0
+foreach net [limit_violators] {
+  if { [$net getFirstOutput] eq "NULL" } {
+    continue
+  }
+  set driver [[$net getFirstOutput] getInst]
+  if { [dict exists $added_set $driver] } {
+    set larger [next_size [[$driver getMaster] getName]]
+    if { $larger eq "" } {
+      puts "Slew repair: [$driver getName] has no larger size."
+      continue
+    }
+    $driver swapMaster [$db findMaster $larger]
+    lappend repaired $driver
+    lappend touched_nets $net
+    foreach iterm [$driver getITerms] {
+      if { [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "SIGNAL" } {
+        lappend touched_nets [$iterm getNet]
+      }
+    }
+    incr upsized
+    continue
+  }
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if { [$iterm isInputSignal] && [dict exists $added_set [$iterm getInst]] } {
+      lappend loads $iterm
+    }
+  }
+  if { [llength $loads] == 0 } {
+    continue
+  }
+  set split [add_net [$net getName]_eco]
+  lassign [centre [list $driver]] x y
+  set buffer [add_cell revb_cell_load_buffer_[llength $repaired] buf_4 $x $y [list A $net X $split]]
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $split
+  }
+  lappend repaired $buffer
+}
+puts "Slew repair: $upsized ECO cells sized up, [expr { [llength $repaired] - $upsized }] buffers added"
+
+if { [llength $repaired] > 0 } {
+  global_route -start_incremental
+  puts "ECO cells moved: [place_new_cells $repaired]"
+  check_placement -verbose
+  connect_supplies
+  route_touched_nets
+  read_unchanged_parasitics $output
+}
 report_s6 after
 report_worst after
 report_check_types -max_slew -max_capacitance -max_fanout -violators
+puts "ECO cells added: [llength $added]"
 
 # WRITE
 set cells [open $output/added_cells.txt w]

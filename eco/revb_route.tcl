@@ -150,6 +150,141 @@ foreach net $freed {
 close $file
 puts "Nets freed around new cells: [llength $freed]"
 
+# CLOCK TRUNKS
+# New wires on the tracks beside the clock spine in the central column added 44 fF to the root
+# net and slowed the tree's upper levels by 60 to 80 ps, and the port budgets, which count from
+# the mean clock arrival, moved with them. The free stretches of the tracks on either side of
+# the tree's upper nets, three levels of buffers or more above the registers, are blocked on
+# met2 to met4 for this session. Blocking them beside every net that drives clock buffers left
+# 781 and then 532 router violations, against 166 and 5 without. Each strip is found here as
+# {level layer horizontal across_low across_high along_low along_high} and cut round the shapes
+# that stand on it, which are filed by bucket as the wires are held below.
+proc clock_height { net } {
+  if { [dict exists $::heights $net] } {
+    return [dict get $::heights $net]
+  }
+  set height 0
+  foreach iterm [$net getITerms] {
+    if { [$iterm isInputSignal] && [regexp {__(clk)?(buf|inv|dlybuf|dlygate)[0-9a-z]*_[0-9]+$} [[[$iterm getInst] getMaster] getName]] } {
+      foreach output [[$iterm getInst] getITerms] {
+        if { [$output isOutputSignal] && [$output getNet] ne "NULL" } {
+          set height [expr { max($height, 1 + [clock_height [$output getNet]]) }]
+        }
+      }
+    }
+  }
+  dict set ::heights $net $height
+  return $height
+}
+set heights [dict create]
+
+proc strip_keys { strip } {
+  lassign $strip level layer horizontal across_low across_high along_low along_high
+  set keys {}
+  for { set i [expr { $along_low / $::strip_bucket }] } { $i <= $along_high / $::strip_bucket } { incr i } {
+    for { set j [expr { $across_low / $::strip_bucket }] } { $j <= $across_high / $::strip_bucket } { incr j } {
+      lappend keys [expr { $horizontal ? "$level $i $j" : "$level $j $i" }]
+    }
+  }
+  return $keys
+}
+
+proc side_block { layer horizontal across_low across_high along_low along_high } {
+  if { $horizontal } {
+    return [odb::dbObstruction_create $::block $layer $along_low $across_low $along_high $across_high]
+  }
+  return [odb::dbObstruction_create $::block $layer $across_low $along_low $across_high $along_high]
+}
+
+# A shape {x1 y1 x2 y2} on a routing level, filed where a strip may meet it.
+set standing [dict create]
+proc file_shape { level x1 y1 x2 y2 } {
+  for { set i [expr { $x1 / $::strip_bucket }] } { $i <= $x2 / $::strip_bucket } { incr i } {
+    for { set j [expr { $y1 / $::strip_bucket }] } { $j <= $y2 / $::strip_bucket } { incr j } {
+      if { [dict exists $::strip_buckets "$level $i $j"] } {
+        dict lappend ::standing "$level $i $j" [list $x1 $y1 $x2 $y2]
+      }
+    }
+  }
+}
+
+proc file_wire_shape { shape } {
+  if { [$shape isVia] } {
+    set via [via_of $shape]
+    foreach layer [list [$via getBottomLayer] [$via getTopLayer]] {
+      file_shape [$layer getRoutingLevel] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]
+    }
+  } else {
+    file_shape [[$shape getTechLayer] getRoutingLevel] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]
+  }
+}
+
+set strips {}
+set strip_buckets [dict create]
+set strip_bucket [ord::microns_to_dbu 10]
+foreach net [$block getNets] {
+  if { [$net getSigType] ne "CLOCK" || [$net getWire] eq "NULL" || [dict exists $changed [$net getName]] } {
+    continue
+  }
+  if { [clock_height $net] < 3 } {
+    continue
+  }
+  $iterator begin [$net getWire]
+  while { [$iterator next $shape] } {
+    if { [$shape isVia] || [[$shape getTechLayer] getRoutingLevel] < 2 } {
+      continue
+    }
+    set layer [$shape getTechLayer]
+    set gap [$layer getSpacing]
+    set width [$layer getWidth]
+    set horizontal [expr { [$shape xMax] - [$shape xMin] > [$shape yMax] - [$shape yMin] }]
+    if { $horizontal } {
+      set along [list [$shape xMin] [$shape xMax]]
+      set sides [list [expr { [$shape yMax] + $gap }] [expr { [$shape yMin] - $gap - $width }]]
+    } else {
+      set along [list [$shape yMin] [$shape yMax]]
+      set sides [list [expr { [$shape xMax] + $gap }] [expr { [$shape xMin] - $gap - $width }]]
+    }
+    foreach low $sides {
+      set strip [list [$layer getRoutingLevel] $layer $horizontal $low [expr { $low + $width }] {*}$along]
+      lappend strips $strip
+      foreach key [strip_keys $strip] {
+        dict set strip_buckets $key 1
+      }
+    }
+  }
+}
+
+foreach inst [$block getInsts] {
+  if { [[$inst getMaster] isBlock] } {
+    set box [$inst getBBox]
+    foreach level {2 3 4} {
+      file_shape $level [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+    }
+  }
+}
+foreach net [$block getNets] {
+  if { ![$net isSpecial] } {
+    continue
+  }
+  foreach special [$net getSWires] {
+    foreach box [$special getWires] {
+      if { [$box isVia] } {
+        set via [$box getTechVia]
+        if { $via eq "NULL" } {
+          set via [$box getBlockVia]
+        }
+        set levels [list [[$via getBottomLayer] getRoutingLevel] [[$via getTopLayer] getRoutingLevel]]
+      } else {
+        set levels [list [[$box getTechLayer] getRoutingLevel]]
+      }
+      foreach level $levels {
+        file_shape $level [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+      }
+    }
+  }
+}
+
 # HELD NETS
 # Every other routed net becomes special, its wiring copied shape by shape into special wires.
 # The router then neither rips them up nor moves them, clock nets included.
@@ -165,6 +300,7 @@ foreach net [$block getNets] {
   set special [odb::dbSWire_create $net ROUTED]
   $iterator begin $wire
   while { [$iterator next $shape] } {
+    file_wire_shape $shape
     if { [$shape isVia] } {
       set via [via_of $shape]
       lassign [$shape getViaXY] x y
@@ -179,6 +315,39 @@ foreach net [$block getNets] {
   lappend held $net
 }
 puts "Nets held: [llength $held], nets to route or free: [dict size $changed]"
+
+# The free stretches of each strip, at least 1 um long, held clear of the standing shapes by
+# the layer's spacing.
+set side_blocks {}
+foreach strip $strips {
+  lassign $strip level layer horizontal across_low across_high along_low along_high
+  set gap [$layer getSpacing]
+  set cuts {}
+  foreach key [strip_keys $strip] {
+    if { ![dict exists $standing $key] } {
+      continue
+    }
+    foreach box [dict get $standing $key] {
+      lassign $box x1 y1 x2 y2
+      lassign [expr { $horizontal ? [list $y1 $y2 $x1 $x2] : [list $x1 $x2 $y1 $y2] }] c1 c2 a1 a2
+      if { $c1 < $across_high + $gap && $c2 > $across_low - $gap && $a1 < $along_high + $gap && $a2 > $along_low - $gap } {
+        lappend cuts [list [expr { $a1 - $gap }] [expr { $a2 + $gap }]]
+      }
+    }
+  }
+  set start $along_low
+  foreach cut [lsort -integer -index 0 $cuts] {
+    lassign $cut cut_low cut_high
+    if { $cut_low - $start >= [ord::microns_to_dbu 1] } {
+      lappend side_blocks [side_block $layer $horizontal $across_low $across_high $start $cut_low]
+    }
+    set start [expr { max($start, $cut_high) }]
+  }
+  if { $along_high - $start >= [ord::microns_to_dbu 1] } {
+    lappend side_blocks [side_block $layer $horizontal $across_low $across_high $start $along_high]
+  }
+}
+puts "Clock trunk side tracks blocked: [llength $side_blocks] stretches of [llength $strips] strips"
 
 # ROUTE
 set_routing_layers -signal met1-met4 -clock met1-met4
@@ -200,9 +369,38 @@ for { set round 1 } { $round <= 3 && [check_antennas] > 0 } { incr round } {
 }
 check_antennas -report_file $output/antenna.rpt
 
+# The blocked side tracks are not in the written layout, so a violation against one of them
+# alone is left out of the report that the next round reads. The router keeps some at the
+# ends and jogs of clock wires.
+set file [open $output/route_drc.rpt]
+set lines [split [read $file] \n]
+close $file
+set kept {}
+set entry {}
+foreach line [concat $lines [list "violation type:"]] {
+  if { [string match "violation type:*" $line] } {
+    if { [llength $entry] > 0 && ![string match "*obstruction:*" [join $entry]] } {
+      lappend kept {*}$entry
+    }
+    set entry {}
+  }
+  if { $line ne "" } {
+    lappend entry $line
+  }
+}
+set file [open $output/route_drc.rpt w]
+if { [llength $kept] > 0 } {
+  puts $file [join $kept \n]
+}
+close $file
+puts "Router violations against real shapes: [llength [lsearch -all $kept "violation type:*"]]"
+
 # WRITE
 # Only the changed and freed nets' wiring is taken from here. The held nets' copies go, since
-# DEF can't carry some of their shapes as special wires.
+# DEF can't carry some of their shapes as special wires, and so do the blocked side tracks.
+foreach obstruction $side_blocks {
+  odb::dbObstruction_destroy $obstruction
+}
 foreach net $held {
   foreach special [$net getSWires] {
     odb::dbSWire_destroy $special

@@ -23,10 +23,8 @@ except = [
   "g_lane[1].u_lane.u_state.g_word[1].u_sram",
   "g_lane[1].u_lane.u_state.g_word[2].u_sram",
   "g_lane[1].u_lane.u_state.g_word[3].u_sram",
-  "spare_lane0_lower_4",
-  "spare_lane1_upper_4",
 ]
-reason = "the revision B ECO: revb_cell_* are the floor compares, copies and multiplexers, u_registers.clamp_enable* the CONTROL bit 1 register (a new sink on the configuration clock leaf) and its load, u_registers.read_* the read-back of CONTROL bit 1 and ID bit 4; CONTROL.enable takes the new register on its scan input, the two return registers take the read-back on their next-value input, the state macros of p11 and p22 take their write data from the multiplexers, and one spare inverter in each lane carries the clamp enable"
+reason = "the revision B ECO: revb_cell_* are the floor compares with their value taps and keep inverters, the floor copies, the clamp enable repeaters, the multiplexers and the buffers that take ECO loads off revision A nets, u_registers.clamp_enable* the CONTROL bit 1 register (a new sink on the configuration clock leaf) and its load, u_registers.read_* the read-back of CONTROL bit 1 and ID bit 4; CONTROL.enable takes the new register on its scan input, the two return registers take the read-back on their next-value input and the state macros of p11 and p22 take their write data from the multiplexers"
 
 [[goal]]
 figure = "eco_cells"
