@@ -143,3 +143,49 @@ signoff/pending with that reason. The record failed on release 1.2's
 figures of ``nozzle_monitor_lp``; runs/signoff.csv now holds r26lp2's, and
 no whole run has judged them since. Revision A keeps the rule, since its
 layout passes with it and revisions B and A1 are made on that layout.
+
+Revision B
+----------
+
+Revision B's ECO was written again for the mended layout, since release
+1.2's floor missed setup by 1.03 ns on it (r25b). On 6cd5b6a's layout the old
+floor's worst path took 0.73 ns in the value taps, 3.89 ns in a ripple of
+maj3 cells, 1.02 ns in keep and select, and 1.58 ns in select buffers that
+ran through another macro's row. The new ECO script:
+
+* compares in five carry-select groups, each in the polarity that needs the
+  fewest taps, with one gate joining the upper bits to the carry (about
+  3.3 ns from the taps to keep, against 5.6 ns), checked against the RTL
+  patch's floor in a bit-level model of every group polarity;
+* gives each macro's multiplexers a keep inverter of their own;
+* places the compares outside the macros, their halos and the read bands,
+  nearest their registers;
+* takes each value from the net of the register's buffer tree that reaches
+  the compare first with at least 1 ns of slack, since taps on the s6
+  registers' outputs cost the p12 bound up to 0.46 ns;
+* makes two floor copies a bit and lane beside the P_INIT registers;
+* blocks the free tracks beside the clock tree's upper nets while the changed
+  nets are routed, after new wires beside the clock spine had moved the mean
+  clock arrival, and with it the port budgets, by 62 ps.
+
+The mend now extracts the first stage's routed layout as sign-off does and
+sizes up first-stage drivers, or buffers first-stage loads off revision A
+nets, where a pin is over the slew or capacitance limit. Trials on 6cd5b6a's
+layout took the floor from -1.03 ns to +0.40 ns; the best (t5) missed setup
+by 0.020 ns on a revision A path whose nets the first stage had freed and
+rerouted, and had 13 pins over the slew limit, with 392 cells.
+
+On r26's layout (r26b) the first stage added 385 cells and routed 4,927
+nets in three rounds, and the mend added 4 cells, sized up 22 and routed 725
+nets. Sign-off's slack and electrical checks::
+
+    PASS  slack        45 of 45 items passed        setup +0.021 ns, hold +0.130 ns
+    FAIL  electrical   17 of 19 items passed
+    fail slew/func/ss_100C_1v60: 9 pins over; worst _082479_/A 1.349 ns (at most 1)
+
+Six of the pins lie on lane 1's ``s6_p22[11]`` output, which drives a value
+tap of the first stage beside revision A's loads, and three on floor copies
+at lane 0's and lane 1's p22 multiplexers (1.03 to 1.09 ns). The mend's own
+extraction read them under the limit. A second mend pass on its own routed
+layout, and the whole sign-off run, were not made, so revision B is not
+signed off.

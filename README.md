@@ -41,7 +41,7 @@ off yet, so release 1.2 below stays the delivered one:
 | `nozzle_monitor` (A) | r26, whole sign-off run on the layout of d14d231 | d14d231 | SIGNOFF OPEN: 29 passed (DRC, LVS, routing, slack +0.055/+0.130 ns, clocks, power 335.7 mW and gate simulation among them); open: goals, on the die area alone (pending); own checks, views check and the routed clock report (3.629 ns insertion, 0.419 ns skew) pass |
 | `nozzle_monitor_reva1` (A1) | r26a1c, whole sign-off run of both stages on r26's layout | f69315f (frozen table, fault and record for this layout) | SIGNOFF OPEN: 31 passed (frozen 11 of 11, faults, record, slack +0.054/+0.130 ns, DRC, LVS, bench, mutants and gate simulation among them); open: goals, on the die area alone (pending); own checks (13 bench runs, placement compares, scan shift, clock report) and views check pass (r26a1) |
 | `nozzle_monitor_lp` | r26lp2, whole sign-off run on its layout, with the tree's non-default rules taken off before global routing | ad6ec0b | SIGNOFF FAIL: 28 passed (slack +0.083/+0.127 ns, clocks, DRC, LVS, mutants and gate simulation among them); goals: power 323.5 mW against 310 (pending) and cell area 1,055,321 um2 against 1,000,000, a goal set 4.6% below revision A's area of release 1.1 (now pending: revision A grew to 1,157,966 um2 with the mended lanes); record failed on release 1.2's figures, which runs/signoff.csv now replaces; own checks, views check and the routed clock report (3.524 ns, 0.410 ns) pass |
-| `nozzle_monitor_revb` (B) | r25b, r25b2: the ECO on r25a's layout | f5c6fbc | not signed off: setup -1.03 ns and 115 pins over the slew limit on the floor paths, 404 cells against 400 (r25b2, with fewer floor buffers and without release 1.1's slew mend: -1.07 ns, 111 pins, 384 cells); the floor needs a faster compare or taps nearer the macros |
+| `nozzle_monitor_revb` (B) | r26b, the ECO scripts of 5d842d2 on r26's layout | 5d842d2 | not signed off: sign-off's slack check passes (setup +0.021 ns, hold +0.130 ns) with 389 cells added against 400, and its electrical check fails on 9 pins over the slew limit (worst 1.349 ns, lane 1's s6_p22[11] output with a value tap); the whole sign-off run was not made |
 
 The mended netlist's first layouts missed the project's routed clock report
 (0.755 ns of skew against 0.6 on 6cd5b6a's layout): the result queue's
@@ -341,7 +341,9 @@ Open:
 - Release 1.3's mended RTL has no signed-off design yet (section Release
   1.3). Revision A passes every check but the die area, 7.648 mm2 against
   the 7.6 mm2 limit set at RTL freeze (pending), which every design on its
-  outline shares. Revision A1 likewise (r26a1c). The mended tracker's covariance
+  outline shares. Revision A1 likewise (r26a1c). `nozzle_monitor_lp` also
+  misses its power and cell area goals (both pending), and revision B's new
+  ECO misses the slew limit on 9 pins (r26b). The mended tracker's covariance
   bound also cuts p12 in the first updates of a window, which moves the
   fit's error against a real-valued RLS up by about a factor of two (model
   notes).
