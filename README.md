@@ -32,8 +32,9 @@ and each update keeps P positive semidefinite (arithmetic specification,
 sections Tracker update and Ranges). A core reset no longer changes the
 register ring's return register while the ring side may be loading it
 (interface specification, section Handshake with the core). The RTL, model,
-bench and documents changed at 8affe8f, and runs/r25 records the choices,
-the tests and every layout since. No design of the mended RTL is signed
+bench and documents changed at 8affe8f. runs/r25 records the choices, the
+tests and the first layouts, and runs/r26 the routed clock steps and the
+layouts of every design since. No design of the mended RTL is signed
 off yet, so release 1.2 below stays the delivered one:
 
 | design | run | commit | state |
