@@ -157,3 +157,4 @@ r26ci,2026-12-25,"d14d231, CI from a clean clone (bash .ci/run)","18 of 18 steps
 r26lp2,2026-12-25,"nozzle_monitor_lp with the tree's non-default rules taken off before global routing","whole sign-off: SIGNOFF FAIL, 28 passed, goals (power pending, cell area 1,055,321 against 1,000,000) and record (release 1.2 figures); routed clock report 3.524/0.410 ns; own checks and views check pass",+0.083,,+0.127,,0,1055321,
 r26a1c,2026-12-25,"f69315f, revision A1 on r26 with the mended frozen table, fault and record","whole sign-off: SIGNOFF OPEN, 31 passed, goals open on the die area (pending)",+0.054,,+0.130,,0,1164620,
 r26b,2026-12-25,"revision B's new ECO scripts on r26's layout","sign-off slack pass (45 of 45), electrical FAIL (9 pins over the slew limit, worst 1.349 ns); 389 cells added, 22 sized up",+0.021,,+0.130,,,,
+r26ci2,2026-12-25,"3c9ea18, CI from a clean clone (bash .ci/run)","18 of 18 steps pass in 24 minutes; 6_final.def equal to r26's (sha256 19fc0496...)",,,,,,,
