@@ -46,33 +46,7 @@ proc move_pins { iterms net } {
   }
 }
 
-proc input_pins { net } {
-  set pins {}
-  foreach iterm [$net getITerms] {
-    if { [$iterm isInputSignal] } {
-      lappend pins $iterm
-    }
-  }
-  return $pins
-}
-
-# Register and macro clock pins below a net, through tree cells and clock gates.
-proc clock_sinks { net } {
-  set sinks {}
-  set nets [list $net]
-  while { [llength $nets] > 0 } {
-    set nets [lassign $nets current]
-    foreach iterm [input_pins $current] {
-      set inst [$iterm getInst]
-      if { [regexp {clkbuf|clkdlybuf|dlclkp} [[$inst getMaster] getName]] } {
-        lappend nets [[$inst getFirstOutput] getNet]
-      } else {
-        lappend sinks $iterm
-      }
-    }
-  }
-  return $sinks
-}
+source [file join [file dirname [info script]] clock_nets.tcl]
 
 proc latest_arrival { iterms } {
   set latest 0.0

@@ -13,40 +13,7 @@ set clock_delay_cells {
   sky130_fd_sc_hd__clkbuf_1 0.12
 }
 
-proc clock_input_pins { net } {
-  set pins {}
-  foreach iterm [$net getITerms] {
-    if { [$iterm isInputSignal] } {
-      lappend pins $iterm
-    }
-  }
-  return $pins
-}
-
-# Register and macro clock pins below a net, through tree cells but not through clock gates
-proc balance_sinks { net } {
-  set sinks {}
-  set nets [list $net]
-  while { [llength $nets] > 0 } {
-    set nets [lassign $nets current]
-    foreach iterm [clock_input_pins $current] {
-      set inst [$iterm getInst]
-      set master [[$inst getMaster] getName]
-      if { [regexp {dlclkp} $master] } {
-        continue
-      }
-      if { [regexp {clkbuf|clkdlybuf|dlygate} $master] } {
-        set output [$inst getFirstOutput]
-        if { $output ne "NULL" && [$output getNet] ne "NULL" } {
-          lappend nets [$output getNet]
-        }
-      } else {
-        lappend sinks $iterm
-      }
-    }
-  }
-  return $sinks
-}
+source [file join [file dirname [info script]] clock_nets.tcl]
 
 proc arrival_range { sinks } {
   set earliest 1e9
@@ -72,7 +39,7 @@ foreach inst [$block getInsts] {
 set clock_delay_count 0
 for { set round 1 } { $round <= 2 } { incr round } {
   extract_parasitics -for_timing -ext_model_file $::env(SETUP_RC_RULES)
-  set ranges [lmap inst $points { arrival_range [balance_sinks [[$inst getFirstOutput] getNet]] }]
+  set ranges [lmap inst $points { arrival_range [clock_sinks [[$inst getFirstOutput] getNet] 0] }]
   set latest [tcl::mathfunc::max {*}[lmap range $ranges { lindex $range 1 }]]
   set floor [expr { $latest - $clock_window }]
 
