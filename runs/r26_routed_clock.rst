@@ -51,7 +51,12 @@ took the latest sink from 3.584 to 3.499 ns in the flow's extraction. The
 remaining spread lies between the queue and the macro branches, and no
 bound on wire can close it. The router's own tree repair on routed wires was
 tried once on v98: it counts the clock gates' own clock pins in its skew
-(933 ps), so its first round made that figure worse and was undone.
+(933 ps), so its first round made that figure worse and was undone (r26ct1).
+
+A first version of the balance with a window of 0.45 ns, run on r26x3's
+routed database (r26ct2), added 14 cells and read 0.437 ns in the flow's
+extraction; with sign-off reading about 0.09 ns more than the flow on r26x3,
+the window was narrowed to 0.38 ns.
 
 The balance on routed wires (``flow/post_route.tcl``) delays each tap, gate
 or macro buffer whose earliest sink lies more than 0.38 ns ahead of the

@@ -158,3 +158,8 @@ r26lp2,2026-12-25,"nozzle_monitor_lp with the tree's non-default rules taken off
 r26a1c,2026-12-25,"f69315f, revision A1 on r26 with the mended frozen table, fault and record","whole sign-off: SIGNOFF OPEN, 31 passed, goals open on the die area (pending)",+0.054,,+0.130,,0,1164620,
 r26b,2026-12-25,"revision B's new ECO scripts on r26's layout","sign-off slack pass (45 of 45), electrical FAIL (9 pins over the slew limit, worst 1.349 ns); 389 cells added, 22 sized up",+0.021,,+0.130,,,,
 r26ci2,2026-12-25,"3c9ea18, CI from a clean clone (bash .ci/run)","18 of 18 steps pass in 24 minutes; 6_final.def equal to r26's (sha256 19fc0496...)",,,,,,,
+r26ct1,2026-12-25,"6cd5b6a layout v98, the router's own clock tree repair on routed wires (trial)","its skew counts the clock gates' own clock pins (933 ps); round 1 made it 1015 ps and was undone",,,,,,,
+r26ct2,2026-12-25,"r26x3's routed database with the balance on routed wires at a window of 0.45 ns (trial)","14 delay cells; flow extraction skew 0.437 ns (0.563 before)",+0.09,,+0.12,,0,,
+r26a1k,2026-12-25,"d14d231, revision A1 whole sign-off with release 1.2's frozen table","stopped after frozen failed (8 of 11: five listed names matched no change) to mend the table",,,,,,,
+r26lpd,2026-12-25,"nozzle_monitor_lp, detailed route of r26lp's global routes with no balance (diagnosis)","flow extraction 2.79 to 3.80 ns; first net below g_entry[32]'s gate 2722 um against a 639 um spanning tree",,,,,,,
+r26lpg,2026-12-25,"r26lp2's layout, sign-off placement, power and goals","goals read die area, power and cell area as open (pending); bench figures not measured in this subset",,,,,,,
