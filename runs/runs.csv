@@ -163,3 +163,4 @@ r26ct2,2026-12-25,"r26x3's routed database with the balance on routed wires at a
 r26a1k,2026-12-25,"d14d231, revision A1 whole sign-off with release 1.2's frozen table","stopped after frozen failed (8 of 11: five listed names matched no change) to mend the table",,,,,,,
 r26lpd,2026-12-25,"nozzle_monitor_lp, detailed route of r26lp's global routes with no balance (diagnosis)","flow extraction 2.79 to 3.80 ns; first net below g_entry[32]'s gate 2722 um against a 639 um spanning tree",,,,,,,
 r26lpg,2026-12-25,"r26lp2's layout, sign-off placement, power and goals","goals read die area, power and cell area as open (pending); bench figures not measured in this subset",,,,,,,
+r26ci3,2026-12-25,"4f988b0, CI from a clean clone (bash .ci/run)","18 of 18 steps pass in 27 minutes; 6_final.def equal to r26's (sha256 19fc0496...)",,,,,,,
