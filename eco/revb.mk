@@ -61,14 +61,15 @@ $(REVB_ECO)/revb_patched.def: $(REVA_ODB) eco/revb_eco.tcl eco/revb_place.tcl ec
 # Every other net is held while the changed nets are routed, and only their wiring is taken back.
 # A held net that the router cannot keep clear of a freed one is freed in the next round, with
 # every net that has wires next to the violation. The arguments are the stage's folder, which
-# holds its changed_nets.txt and added_cells.txt, its patched DEF, the routed DEF and, for a
-# change to the metal layers alone, 1.
+# holds its changed_nets.txt and added_cells.txt, its patched DEF, the routed DEF, for a change
+# to the metal layers alone 1, and the span in um over which a changed net's length is bounded
+# (100 where it is not given).
 define route_changed_nets
 	rm -f $(1)/extra_free_nets.txt $(1)/extra_free_boxes.txt
 	for round in 1 2 3 4; do \
 		$(REVB_LEFS) PATCHED_DEF=$(2) CHANGED_NETS=$(1)/changed_nets.txt ADDED_CELLS=$(1)/added_cells.txt \
 			EXTRA_FREE_NETS=$(1)/extra_free_nets.txt EXTRA_FREE_BOXES=$(1)/extra_free_boxes.txt ECO_RESULTS=$(1) ROUTED_DEF=$(3) \
-			ECO_ROUTE_OPTIONS="$(ECO_ROUTE_OPTIONS)" ECO_ROUTE_HOOK=$(ECO_ROUTE_HOOK) ECO_METAL_ONLY=$(4) \
+			ECO_ROUTE_OPTIONS="$(ECO_ROUTE_OPTIONS)" ECO_ROUTE_HOOK=$(ECO_ROUTE_HOOK) ECO_METAL_ONLY=$(4) ECO_BOUND_SPAN=$(5) \
 			$(LAYOUT_SCRIPT) eco/revb_route.tcl > $(1)/route.log 2>&1 || exit 1; \
 		grep '^Nets\|^Clock\|^Router\|ANT-0002\|GRT-0302\|DRT-0073' $(1)/route.log; \
 		test -s $(1)/route_drc.rpt || break; \
@@ -96,51 +97,62 @@ $(REVB_ECO)/revb_spliced.def: $(REVB_ECO)/revb_routed.def eco/revb_splice.py
 	$(call splice_routed_nets,$(REVB_ECO),$(REVB_ECO)/revb_patched.def,$<,$@)
 
 # SLEW MEND
-# The second stage starts from the first stage's routed layout, extracted at ss as sign-off
-# extracts it. It gives a larger size to first-stage cells that drive a net over the slew or
-# capacitance limit, and a buffer to cells of revision A whose first-stage loads take them over,
-# and routes the nets it changed as the first stage routes its own. A stage that changes nothing
-# takes the first stage's layout as it is.
+# A mend stage starts from the routed layout before it, extracted at ss as sign-off extracts it.
+# It gives a larger size to revision B's cells that drive a net over the slew or capacitance
+# limit, or a buffer halfway to the far loads of one that has the largest size, and a buffer to
+# cells of revision A whose loads of revision B take them over, and routes the nets it changed as
+# the first stage routes its own, each of them bounded in length. A stage that changes nothing
+# takes the layout before it as it is. The second stage takes what the first one's routing left
+# over the limits.
 REVB_MEND = $(REVB)/mend
+REVB_MEND2 = $(REVB)/mend2
+REVB_MENDED = $(REVB_MEND2)/mend_spliced.def
 
-revb-mend: $(REVB_MEND)/mend_spliced.def
+revb-mend: $(REVB_MENDED)
 
-$(REVB_MEND)/spliced_ss.spef: $(REVB_ECO)/revb_spliced.def scripts/views/extract.tcl $(SRAM_LEF)
-	mkdir -p $(REVB_MEND)
-	LEFS="$(TECH_LEF) $(CELL_LEF) $(SRAM_LEF)" DEF=$< CORNER=ss_100C_1v60 RULES=$(RC_RULES).max.calibre SPEF=$@ \
-		$(EXTRACT_SCRIPT) scripts/views/extract.tcl > $(REVB_MEND)/extract.log 2>&1
+# The arguments are the stage's folder, the routed layout before it and the lists of cells that
+# revision B placed or resized before it, which the stages that wrote that layout wrote with it.
+define mend_stage
+$(1)/spliced_ss.spef: $(2) scripts/views/extract.tcl $$(SRAM_LEF)
+	mkdir -p $(1)
+	LEFS="$$(TECH_LEF) $$(CELL_LEF) $$(SRAM_LEF)" DEF=$$< CORNER=ss_100C_1v60 RULES=$$(RC_RULES).max.calibre SPEF=$$@ \
+		$$(EXTRACT_SCRIPT) scripts/views/extract.tcl > $(1)/extract.log 2>&1
 
-$(REVB_MEND)/mend_patched.def: $(REVB_ECO)/revb_spliced.def $(REVB_MEND)/spliced_ss.spef eco/revb_mend.tcl eco/revb_place.tcl \
-		constraints/revb_floor.sdc
-	$(REVB_LEFS) SPLICED_DEF=$< SPEF_SLOW=$(REVB_MEND)/spliced_ss.spef FIRST_STAGE_CELLS=$(REVB_ECO)/added_cells.txt \
-		REVISION_SDC=constraints/revb_floor.sdc ECO_RESULTS=$(REVB_MEND) PATCHED_DEF=$@ \
-		$(TIMING_SCRIPT) eco/revb_mend.tcl > $(REVB_MEND)/mend.log 2>&1; \
-		status=$$?; grep '^Mend\|^Round\|^Worst' $(REVB_MEND)/mend.log; test $$status -eq 0
+$(1)/mend_patched.def: $(2) $(1)/spliced_ss.spef eco/revb_mend.tcl eco/revb_place.tcl constraints/revb_floor.sdc
+	cat $(3) > $(1)/earlier_cells.txt
+	$$(REVB_LEFS) SPLICED_DEF=$$< SPEF_SLOW=$(1)/spliced_ss.spef EARLIER_CELLS=$(1)/earlier_cells.txt \
+		REVISION_SDC=constraints/revb_floor.sdc ECO_RESULTS=$(1) PATCHED_DEF=$$@ \
+		$$(TIMING_SCRIPT) eco/revb_mend.tcl > $(1)/mend.log 2>&1; \
+		status=$$$$?; grep '^Mend\|^Round\|^Worst' $(1)/mend.log; test $$$$status -eq 0
 
-$(REVB_MEND)/mend_routed.def: $(REVB_MEND)/mend_patched.def eco/revb_route.tcl $(ECO_ROUTE_HOOK)
-	if test -s $(REVB_MEND)/changed_nets.txt; then \
-		$(MAKE) --no-print-directory revb-mend-route; \
+$(1)/mend_routed.def: $(1)/mend_patched.def eco/revb_route.tcl $$(ECO_ROUTE_HOOK)
+	if test -s $(1)/changed_nets.txt; then \
+		$$(MAKE) --no-print-directory revb-mend-route MEND_STAGE=$(1); \
 	else \
-		cp $< $@; : > $(REVB_MEND)/freed_nets.txt; \
+		cp $$< $$@; : > $(1)/freed_nets.txt; \
 	fi
 
-revb-mend-route:
-	$(call route_changed_nets,$(REVB_MEND),$(REVB_MEND)/mend_patched.def,$(REVB_MEND)/mend_routed.def)
+$(1)/mend_spliced.def: $(1)/mend_routed.def eco/revb_splice.py
+	$$(call splice_routed_nets,$(1),$(1)/mend_patched.def,$$<,$$@)
+endef
 
-$(REVB_MEND)/mend_spliced.def: $(REVB_MEND)/mend_routed.def eco/revb_splice.py
-	$(call splice_routed_nets,$(REVB_MEND),$(REVB_MEND)/mend_patched.def,$<,$@)
+$(eval $(call mend_stage,$(REVB_MEND),$(REVB_ECO)/revb_spliced.def,$(REVB_ECO)/added_cells.txt))
+$(eval $(call mend_stage,$(REVB_MEND2),$(REVB_MEND)/mend_spliced.def,$(REVB_ECO)/added_cells.txt $(REVB_MEND)/added_cells.txt))
+
+revb-mend-route:
+	$(call route_changed_nets,$(MEND_STAGE),$(MEND_STAGE)/mend_patched.def,$(MEND_STAGE)/mend_routed.def,,0)
 
 # The flow's last steps give the database, DEF, netlist and merged GDS of the new variant.
 REVB_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(FLOW_CONFIG) WORK_HOME=$(REVB_BUILD) BUILD_DIR=$(REVB_BUILD) FLOW_VARIANT=$(REVB_VARIANT) \
 	NUM_CORES=$(NUM_CORES) $(FLOW_TOOLS)
 
-$(REVB_RESULTS)/6_1_fill.odb: $(REVB_MEND)/mend_spliced.def eco/revb_fill.tcl eco/revb_place.tcl $(REVA_SDC)
+$(REVB_RESULTS)/6_1_fill.odb: $(REVB_MENDED) eco/revb_fill.tcl eco/revb_place.tcl $(REVA_SDC)
 	mkdir -p $(@D)
-	$(REVB_LEFS) SPLICED_DEF=$< ECO_RESULTS=$(REVB_MEND) FILL_CELLS="$(REVB_FILL_CELLS)" FILL_ODB=$@ \
-		$(LAYOUT_SCRIPT) eco/revb_fill.tcl > $(REVB_MEND)/fill.log 2>&1; \
-		status=$$?; grep 'DRT-9912\|ANT-0002\|DPL-0001' $(REVB_MEND)/fill.log; test $$status -eq 0
-	test ! -s $(REVB_MEND)/spliced_drc.rpt
+	$(REVB_LEFS) SPLICED_DEF=$< ECO_RESULTS=$(REVB_MEND2) FILL_CELLS="$(REVB_FILL_CELLS)" FILL_ODB=$@ \
+		$(LAYOUT_SCRIPT) eco/revb_fill.tcl > $(REVB_MEND2)/fill.log 2>&1; \
+		status=$$?; grep 'DRT-9912\|ANT-0002\|DPL-0001' $(REVB_MEND2)/fill.log; test $$status -eq 0
+	test ! -s $(REVB_MEND2)/spliced_drc.rpt
 	cp $(REVA_SDC) $(REVB_RESULTS)/6_1_fill.sdc
 
 revb-finish: $(REVB_RESULTS)/6_1_fill.odb revb-synth

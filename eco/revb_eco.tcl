@@ -951,37 +951,6 @@ report_worst placed
 # On the global route's estimate a net that the ECO loads may break the slew or capacitance
 # limit. An ECO cell that drives such a net takes the next size up, and a cell of revision A
 # keeps its own loads and hands the ECO's to a buffer beside it.
-proc limit_violators {} {
-  sta::redirect_string_begin
-  report_check_types -max_slew -max_capacitance -violators
-  set report [sta::redirect_string_end]
-  set nets [dict create]
-  foreach line [split $report \n] {
-    if { ![regexp {^(\S+)/(\S+)\s.*\(VIOLATED\)} $line -> inst_name pin_name] } {
-      continue
-    }
-    set inst [$::block findInst $inst_name]
-    if { $inst eq "NULL" } {
-      continue
-    }
-    set net [[$inst findITerm $pin_name] getNet]
-    if { $net ne "NULL" } {
-      dict set nets $net 1
-    }
-  }
-  return [dict keys $nets]
-}
-
-proc next_size { master } {
-  regexp {^(.*_)([0-9]+)$} $master -> family size
-  foreach larger {2 3 4 6 8 12 16} {
-    if { $larger > $size && [$::db findMaster $family$larger] ne "NULL" } {
-      return $family$larger
-    }
-  }
-  return ""
-}
-
 set added_set [dict create]
 foreach inst $added {
   dict set added_set $inst 1
@@ -989,17 +958,12 @@ foreach inst $added {
 set repaired {}
 set upsized 0
 foreach net [limit_violators] {
-  if { [$net getFirstOutput] eq "NULL" } {
-    continue
-  }
-  set driver [[$net getFirstOutput] getInst]
-  if { [dict exists $added_set $driver] } {
-    set larger [next_size [[$driver getMaster] getName]]
-    if { $larger eq "" } {
-      puts "Slew repair: [$driver getName] has no larger size."
-      continue
-    }
-    $driver swapMaster [$db findMaster $larger]
+  lassign [slew_remedy $net $added_set] remedy argument
+  if { $remedy eq "largest" } {
+    puts "Slew repair: [[[$net getFirstOutput] getInst] getName] has no larger size."
+  } elseif { $remedy eq "resize" } {
+    set driver [[$net getFirstOutput] getInst]
+    $driver swapMaster [$db findMaster $argument]
     lappend repaired $driver
     lappend touched_nets $net
     foreach iterm [$driver getITerms] {
@@ -1008,25 +972,16 @@ foreach net [limit_violators] {
       }
     }
     incr upsized
-    continue
-  }
-  set loads {}
-  foreach iterm [$net getITerms] {
-    if { [$iterm isInputSignal] && [dict exists $added_set [$iterm getInst]] } {
-      lappend loads $iterm
+  } elseif { $remedy eq "buffer" } {
+    set split [add_net [$net getName]_eco]
+    lassign [centre [list [[$net getFirstOutput] getInst]]] x y
+    set buffer [add_cell revb_cell_load_buffer_[llength $repaired] buf_4 $x $y [list A $net X $split]]
+    foreach iterm $argument {
+      $iterm disconnect
+      $iterm connect $split
     }
+    lappend repaired $buffer
   }
-  if { [llength $loads] == 0 } {
-    continue
-  }
-  set split [add_net [$net getName]_eco]
-  lassign [centre [list $driver]] x y
-  set buffer [add_cell revb_cell_load_buffer_[llength $repaired] buf_4 $x $y [list A $net X $split]]
-  foreach iterm $loads {
-    $iterm disconnect
-    $iterm connect $split
-  }
-  lappend repaired $buffer
 }
 puts "Slew repair: $upsized ECO cells sized up, [expr { [llength $repaired] - $upsized }] buffers added"
 

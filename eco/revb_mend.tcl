@@ -1,9 +1,10 @@
 # SLEW MEND
-# The second stage of the revision B ECO, on the first stage's routed layout with sign-off's
-# extraction of it at ss, where the slew limit binds. Where a net that the first stage drives or loads breaks the slew or
-# capacitance limit, the first stage's driver takes a larger size, and a cell of revision A
-# hands the first stage's loads to a buffer beside it. Only the nets of the cells changed here
-# and the nets whose wires cover those cells are routed again.
+# A mend stage of the revision B ECO, on the routed layout of the stage before with sign-off's
+# extraction of it at ss, where the slew limit binds. Where a net that revision B's cells drive
+# or load breaks the slew or capacitance limit, revision B's driver takes a larger size, and a
+# cell of revision A hands revision B's loads to a buffer beside it. Only the nets of the cells
+# changed here and the nets whose wires cover those cells are routed again. EARLIER_CELLS lists
+# the cells that revision B's stages before this one placed or resized.
 
 # LOAD
 source [file join [file dirname [info script]] revb_place.tcl]
@@ -21,41 +22,16 @@ file mkdir $output
 set block [ord::get_db_block]
 set db [ord::get_db]
 
-set first_stage [dict create]
-set file [open $::env(FIRST_STAGE_CELLS)]
-foreach name [split [string trim [read $file]] \n] {
-  dict set first_stage [$block findInst $name] 1
+set earlier [dict create]
+set file [open $::env(EARLIER_CELLS)]
+foreach name [lsort -unique [split [string trim [read $file]] \n]] {
+  dict set earlier [$block findInst $name] 1
 }
 close $file
 
 # BEFORE
 report_worst before
 report_check_types -max_slew -max_capacitance -violators
-
-# VIOLATING NETS
-sta::redirect_string_begin
-report_check_types -max_slew -max_capacitance -violators
-set report [sta::redirect_string_end]
-set nets [dict create]
-foreach line [split $report \n] {
-  if { ![regexp {^(\S+)/(\S+)\s.*\(VIOLATED\)} $line -> inst_name pin_name] } {
-    continue
-  }
-  set inst [$block findInst $inst_name]
-  if { $inst ne "NULL" && [[$inst findITerm $pin_name] getNet] ne "NULL" } {
-    dict set nets [[$inst findITerm $pin_name] getNet] 1
-  }
-}
-
-proc next_size { master } {
-  regexp {^(.*_)([0-9]+)$} $master -> family size
-  foreach larger {2 3 4 6 8 12 16} {
-    if { $larger > $size && [$::db findMaster $family$larger] ne "NULL" } {
-      return $family$larger
-    }
-  }
-  return ""
-}
 
 proc distance_to { point iterm } {
   set box [[$iterm getInst] getBBox]
@@ -75,9 +51,14 @@ proc load_centre { loads } {
 }
 
 # A buffer of the master given at the place given, on a net of its own, for the loads listed.
+# Its name and its net's carry the stage's folder name (mend, mend2), so that stages differ.
 proc buffer_loads { net loads master place } {
-  set split [odb::dbNet_create $::block [$net getName]_mend_[llength $::added]]
-  set buffer [odb::dbInst_create $::block [$::db findMaster sky130_fd_sc_hd__$master] revb_cell_mend_buffer_[llength $::added]]
+  set stage [file tail $::output]
+  set split [odb::dbNet_create $::block [$net getName]_${stage}_[llength $::added]]
+  set buffer [odb::dbInst_create $::block [$::db findMaster sky130_fd_sc_hd__$master] revb_cell_${stage}_buffer_[llength $::added]]
+  if { $split eq "NULL" || $buffer eq "NULL" } {
+    error "A buffer or net named for [$net getName] in stage $stage exists already."
+  }
   $buffer setLocation {*}[lmap value $place { expr { int($value) } }]
   $buffer setPlacementStatus PLACED
   [$buffer findITerm A] connect $net
@@ -96,36 +77,35 @@ proc buffer_loads { net loads master place } {
 set added {}
 set changed_cells {}
 set touched_nets {}
-foreach net [dict keys $nets] {
-  if { [$net getFirstOutput] eq "NULL" } {
-    continue
-  }
-  set driver [[$net getFirstOutput] getInst]
-  if { [dict exists $first_stage $driver] } {
-    set larger [next_size [[$driver getMaster] getName]]
-    if { $larger eq "" } {
-      # A driver of the largest size keeps its near loads, and a buffer among the loads that
-      # lie further than half the way to the furthest takes those.
-      set box [$driver getBBox]
-      set here [list [expr { ([$box xMin] + [$box xMax]) / 2 }] [expr { ([$box yMin] + [$box yMax]) / 2 }]]
-      set far 0
-      foreach iterm [$net getITerms] {
-        if { [$iterm isInputSignal] } {
-          set far [expr { max($far, [distance_to $here $iterm]) }]
-        }
+foreach net [limit_violators] {
+  lassign [slew_remedy $net $earlier] remedy argument
+  if { $remedy eq "largest" } {
+    # A driver of the largest size keeps its near loads, and a buffer takes the loads that lie
+    # further than half the way to the furthest. The buffer stands halfway between the driver
+    # and those loads' centre, since on a net of a millimetre or more the wire itself makes
+    # the slew, which a buffer at the far end would still see at its input.
+    set box [[[$net getFirstOutput] getInst] getBBox]
+    set here [list [expr { ([$box xMin] + [$box xMax]) / 2 }] [expr { ([$box yMin] + [$box yMax]) / 2 }]]
+    set far 0
+    foreach iterm [$net getITerms] {
+      if { [$iterm isInputSignal] } {
+        set far [expr { max($far, [distance_to $here $iterm]) }]
       }
-      set loads {}
-      foreach iterm [$net getITerms] {
-        if { [$iterm isInputSignal] && [distance_to $here $iterm] > $far / 2 } {
-          lappend loads $iterm
-        }
-      }
-      set buffer [buffer_loads $net $loads buf_8 [load_centre $loads]]
-      puts "Mend: [$buffer getName] on [$net getName] for [llength $loads] far loads"
-      continue
     }
-    puts "Mend: [$driver getName] on [$net getName] from [[$driver getMaster] getName] to $larger"
-    $driver swapMaster [$db findMaster $larger]
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if { [$iterm isInputSignal] && [distance_to $here $iterm] > $far / 2 } {
+        lappend loads $iterm
+      }
+    }
+    lassign [load_centre $loads] x y
+    set halfway [list [expr { ([lindex $here 0] + $x) / 2 }] [expr { ([lindex $here 1] + $y) / 2 }]]
+    set buffer [buffer_loads $net $loads buf_8 $halfway]
+    puts "Mend: [$buffer getName] on [$net getName] for [llength $loads] far loads"
+  } elseif { $remedy eq "resize" } {
+    set driver [[$net getFirstOutput] getInst]
+    puts "Mend: [$driver getName] on [$net getName] from [[$driver getMaster] getName] to $argument"
+    $driver swapMaster [$db findMaster $argument]
     $driver setPlacementStatus PLACED
     lappend changed_cells $driver
     foreach iterm [$driver getITerms] {
@@ -133,23 +113,15 @@ foreach net [dict keys $nets] {
         lappend touched_nets [$iterm getNet]
       }
     }
-    continue
+  } elseif { $remedy eq "buffer" } {
+    set box [[[$net getFirstOutput] getInst] getBBox]
+    set buffer [buffer_loads $net $argument buf_4 [list [$box xMin] [$box yMin]]]
+    puts "Mend: [$buffer getName] on [$net getName] for [llength $argument] loads of revision B"
+  } elseif { [$net getFirstOutput] ne "NULL" } {
+    puts "Mend: [$net getName] carries no load of revision B, left as it is."
   }
-  set loads {}
-  foreach iterm [$net getITerms] {
-    if { [$iterm isInputSignal] && [dict exists $first_stage [$iterm getInst]] } {
-      lappend loads $iterm
-    }
-  }
-  if { [llength $loads] == 0 } {
-    puts "Mend: [$net getName] carries no load of the first stage, left as it is."
-    continue
-  }
-  set box [$driver getBBox]
-  set buffer [buffer_loads $net $loads buf_4 [list [$box xMin] [$box yMin]]]
-  puts "Mend: [$buffer getName] on [$net getName] for [llength $loads] loads of the first stage"
 }
-puts "Mend cells added: [llength $added], first-stage cells sized up: [expr { [llength $changed_cells] - [llength $added] }]"
+puts "Mend cells added: [llength $added], earlier cells sized up: [expr { [llength $changed_cells] - [llength $added] }]"
 
 # LEGALIZE AND CONNECT
 # The new and resized cells are legalized, and no other cell moves.
@@ -167,7 +139,7 @@ foreach net [lsort -unique $touched_nets] {
   puts $file [$net getName]
 }
 close $file
-# The route session frees the wires over every cell placed here, new or first-stage.
+# The route session frees the wires over every cell placed here, new or resized.
 set file [open $output/added_cells.txt w]
 foreach inst $changed_cells {
   puts $file [$inst getName]

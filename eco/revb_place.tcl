@@ -163,3 +163,59 @@ proc report_worst { label } {
   puts [format "Worst slack %s: setup %.3f ns, hold %.3f ns" $label \
     [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]]]
 }
+
+# SLEW AND CAPACITANCE
+# The nets with a pin over the slew or capacitance limit, in the order of the report.
+proc limit_violators {} {
+  set block [ord::get_db_block]
+  sta::redirect_string_begin
+  report_check_types -max_slew -max_capacitance -violators
+  set report [sta::redirect_string_end]
+  set nets [dict create]
+  foreach line [split $report \n] {
+    if { ![regexp {^(\S+)/(\S+)\s.*\(VIOLATED\)} $line -> inst_name pin_name] } {
+      continue
+    }
+    set inst [$block findInst $inst_name]
+    if { $inst eq "NULL" } {
+      continue
+    }
+    set net [[$inst findITerm $pin_name] getNet]
+    if { $net ne "NULL" } {
+      dict set nets $net 1
+    }
+  }
+  return [dict keys $nets]
+}
+
+proc next_size { master } {
+  regexp {^(.*_)([0-9]+)$} $master -> family size
+  foreach larger {2 3 4 6 8 12 16} {
+    if { $larger > $size && [[ord::get_db] findMaster $family$larger] ne "NULL" } {
+      return $family$larger
+    }
+  }
+  return ""
+}
+
+# What an ECO stage does with a net over a limit, given the dict of the cells that revision B
+# placed: {resize MASTER} where one of them drives it and has a larger size, {largest} where it
+# has none, {buffer LOADS} with those cells' input pins where a cell of revision A drives it,
+# and {} where it has no driver or none of those loads.
+proc slew_remedy { net revision_b } {
+  if { [$net getFirstOutput] eq "NULL" } {
+    return {}
+  }
+  set driver [[$net getFirstOutput] getInst]
+  if { [dict exists $revision_b $driver] } {
+    set larger [next_size [[$driver getMaster] getName]]
+    return [expr { $larger eq "" ? [list largest] : [list resize $larger] }]
+  }
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if { [$iterm isInputSignal] && [dict exists $revision_b [$iterm getInst]] } {
+      lappend loads $iterm
+    }
+  }
+  return [expr { [llength $loads] > 0 ? [list buffer $loads] : {} }]
+}

@@ -21,9 +21,12 @@ close $file
 # LONG NETS
 # Round the held nets, some long changed nets went two to four times their span (a stored value
 # 3.5 mm for 0.8 mm, the clamp enable 4.5 mm for 2.0 mm) and broke the slew limit. A changed net
-# whose pins span over 100 um may be at most a quarter longer than its span plus 50 um. Held to
-# met3 and met4 as well, such nets needed 123 antenna diodes. The rule comes from the hook that
+# whose pins span over ECO_BOUND_SPAN um (100 where it is not given) may be at most a quarter
+# longer than its span plus 50 um. Held to met3 and met4 as well, such nets needed 123 antenna
+# diodes. The slew mends bound every net they change, since a short net too can go round the
+# held wires far enough to break the slew limit. The rule comes from the hook that
 # ECO_ROUTE_HOOK names.
+set bound_span [expr { [info exists ::env(ECO_BOUND_SPAN)] && $::env(ECO_BOUND_SPAN) ne "" ? $::env(ECO_BOUND_SPAN) : 100 }]
 source $::env(ECO_ROUTE_HOOK)
 set long_nets {}
 foreach name [dict keys $changed] {
@@ -52,7 +55,7 @@ foreach name [dict keys $changed] {
     set y2 [expr { max($y2, ([$box yMin] + [$box yMax]) / 2.0) }]
   }
   set span [ord::dbu_to_microns [expr { int($x2 - $x1 + $y2 - $y1) }]]
-  if { $span > 100 } {
+  if { $span > $bound_span } {
     lappend long_nets [list $name [expr { int(1.25 * $span + 50) }]]
   }
 }
