@@ -61,8 +61,20 @@ synth: $(SYNTH_NETLIST)
 # A design whose synthesis settings differ from revision A's names the file that holds them.
 SYNTH_SETTINGS ?=
 
-$(SYNTH_NETLIST): $(RTL_FILES) $(DESIGN_JSON) $(wildcard constraints/*.sdc) tools/synth.tcl $(SRAM_LIB) $(SRAM_LEF) \
-		$(SYNTH_SETTINGS)
+# Synthesis is redone when its inputs' content changes, not their dates: the stamp holds their
+# hashes and is written again only when they differ, and make then finds it no newer than the
+# netlist.
+SYNTH_INPUTS = $(RTL_FILES) $(DESIGN_JSON) $(wildcard constraints/*.sdc) tools/synth.tcl $(SRAM_LIB) $(SRAM_LEF) \
+	$(SYNTH_SETTINGS)
+SYNTH_STAMP = $(SYNTH_DIR)/inputs.sha256
+
+.PHONY: FORCE
+$(SYNTH_STAMP): $(SYNTH_INPUTS) FORCE
+	mkdir -p $(@D)
+	sha256sum $(SYNTH_INPUTS) > $@.new
+	if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(SYNTH_NETLIST): $(SYNTH_STAMP)
 	mkdir -p $(SYNTH_DIR)
 	$(SYNTHESIZE) 2>&1 | tee $(SYNTH_DIR)/synth.log; test $${PIPESTATUS[0]} -eq 0
 
