@@ -33,16 +33,21 @@ sections Tracker update and Ranges). A core reset no longer changes the
 register ring's return register while the ring side may be loading it
 (interface specification, section Handshake with the core). The RTL, model,
 bench and documents changed at 8affe8f. runs/r25 records the choices, the
-tests and the first layouts, and runs/r26 the routed clock steps and the
-layouts of every design since. No design of the mended RTL is signed
-off yet, so release 1.2 below stays the delivered one:
+tests and the first layouts, runs/r26 the routed clock steps and the
+layouts of revision A and `nozzle_monitor_lp`, and runs/r27 revision B's
+second slew mend and the whole runs of revisions B and A1 and
+`nozzle_monitor_lp` on them. Every design of the mended RTL passes every
+sign-off check but the goals that stand in signoff/pending (the die area
+of every design on revision A's outline, and `nozzle_monitor_lp`'s power
+and cell area), so none is signed off, and release 1.2 below stays the
+delivered one:
 
 | design | run | commit | state |
 | --- | --- | --- | --- |
 | `nozzle_monitor` (A) | r26, whole sign-off run on the layout of d14d231 | d14d231 | SIGNOFF OPEN: 29 passed (DRC, LVS, routing, slack +0.055/+0.130 ns, clocks, power 335.7 mW and gate simulation among them); open: goals, on the die area alone (pending); own checks, views check and the routed clock report (3.629 ns insertion, 0.419 ns skew) pass |
-| `nozzle_monitor_reva1` (A1) | r26a1c, whole sign-off run of both stages on r26's layout | f69315f (frozen table, fault and record for this layout) | SIGNOFF OPEN: 31 passed (frozen 11 of 11, faults, record, slack +0.054/+0.130 ns, DRC, LVS, bench, mutants and gate simulation among them); open: goals, on the die area alone (pending); own checks (13 bench runs, placement compares, scan shift, clock report) and views check pass (r26a1) |
-| `nozzle_monitor_lp` | r26lp2, whole sign-off run on its layout, with the tree's non-default rules taken off before global routing | ad6ec0b | SIGNOFF FAIL: 28 passed (slack +0.083/+0.127 ns, clocks, DRC, LVS, mutants and gate simulation among them); goals: power 323.5 mW against 310 (pending) and cell area 1,055,321 um2 against 1,000,000, a goal set 4.6% below revision A's area of release 1.1 (now pending: revision A grew to 1,157,966 um2 with the mended lanes); record failed on release 1.2's figures, which runs/signoff.csv now replaces; own checks, views check and the routed clock report (3.524 ns, 0.410 ns) pass |
-| `nozzle_monitor_revb` (B) | r26b, the ECO scripts of 5d842d2 on r26's layout | 5d842d2 | not signed off: sign-off's slack check passes (setup +0.021 ns, hold +0.130 ns) with 389 cells added against 400, and its electrical check fails on 9 pins over the slew limit (worst 1.349 ns, lane 1's s6_p22[11] output with a value tap); the whole sign-off run was not made |
+| `nozzle_monitor_reva1` (A1) | r27a1, `make signoff-reva1` on both stages rebuilt on r26's layout | 85b733d | SIGNOFF OPEN: 31 passed (frozen 11 of 11, faults, record, slack +0.054/+0.130 ns, DRC, LVS, bench, mutants and gate simulation among them); open: goals, on the die area alone (pending); own checks (bench runs, placement compares, scan shift, clock report) and views check pass; the rebuild differs from r26a1c's layout in the wiring of 11 nets (runs/r27) |
+| `nozzle_monitor_lp` | r27lp, `make signoff-lp` on r26lp2's layout, whose tree's non-default rules are taken off before global routing | bf498bf | SIGNOFF OPEN: 29 passed (record, slack +0.083/+0.127 ns, clocks, DRC, LVS, mutants and gate simulation among them); open: goals, on the die area, power 323.5 mW against 310 and cell area 1,055,321 um2 against 1,000,000, a goal set 4.6% below revision A's area of release 1.1 (all three pending; revision A grew to 1,157,966 um2 with the mended lanes); own checks, views check and the routed clock report (3.524 ns, 0.410 ns) pass |
+| `nozzle_monitor_revb` (B) | r27b2, whole sign-off run on r27b's layout: the ECO's function stage and two slew mends on r26's layout (`make signoff-revb`, r27b) | 85b733d | SIGNOFF OPEN: 31 passed (frozen 10 of 10, faults, record, slack +0.020/+0.130 ns, electrical, DRC, LVS, bench, mutants and gate simulation among them); open: goals, on the die area alone (pending); 390 cells added against 400; own checks and views check pass (r27b) |
 
 The mended netlist's first layouts missed the project's routed clock report
 (0.755 ns of skew against 0.6 on 6cd5b6a's layout): the result queue's
@@ -209,10 +214,11 @@ the same limits:
 | function | equal to its RTL, bench with the clamp off and on | equivalence, rtl, bench (12 runs, with `+test=floor`), gate simulation pass; 93% and 100% of mutants | r13, 8c033d5 | met |
 | DRC, LVS, drop | as revision A | 0 DRC, LVS clean, 0.794% drop | r13, 8c033d5 | met |
 
-[doc/layout_revb.png](doc/layout_revb.png) shows the 395 cells that revision B
-adds and their 638 nets over the placement of revision A, drawn from the layout
-of r13 by `make revb-picture`. Most of them build the two lanes' floors and
-carry them to the lanes' state macros in the west quads.
+[doc/layout_revb.png](doc/layout_revb.png) shows the 390 cells that release
+1.3's revision B adds and their 608 nets over the placement of revision A,
+drawn from the layout of r27b by `make revb-picture` (r13's layout had 395
+cells and 638 nets). Most of them build the two lanes' floors and carry them
+to the lanes' state macros in the west quads.
 
 Revision A1, run r18 (the pool stage and the metal-layer stage on the layout
 of r08, working build at 9dbf6b5), against revision A's limits:
@@ -340,14 +346,22 @@ compare with.
 Open:
 
 - Release 1.3's mended RTL has no signed-off design yet (section Release
-  1.3). Revision A passes every check but the die area, 7.648 mm2 against
-  the 7.6 mm2 limit set at RTL freeze (pending), which every design on its
-  outline shares. Revision A1 likewise (r26a1c). `nozzle_monitor_lp` also
-  misses its power and cell area goals (both pending), and revision B's new
-  ECO misses the slew limit on 9 pins (r26b). The mended tracker's covariance
+  1.3). Every design passes every check but the die area, 7.648 mm2
+  against the 7.6 mm2 limit set at RTL freeze (pending), which every design
+  on revision A's outline shares; `nozzle_monitor_lp` also misses its power
+  and cell area goals (both pending). The mended tracker's covariance
   bound also cuts p12 in the first updates of a window, which moves the
   fit's error against a real-valued RLS up by about a factor of two (model
   notes).
+- Revision B's slew margin is 10 ps at ss on its worst cell pin (lane 0's
+  p22 multiplexer of bit 5, 0.99 ns), and 81 cell pins lie between 0.85 and
+  1.0 ns, most on its floor copies and value taps; 10 of its 400 cells are
+  left for a further mend (runs/r27).
+- Revision A1's layout rebuilt on 85b733d differs from r26a1c's in the
+  wiring of 11 nets, with the same cells and connections; its whole run
+  (r27a1) gives the same figures. Its pool stage gives one DEF with the
+  scripts of bf498bf and of 85b733d, so the scripts are not the cause, and
+  the cause was not found (runs/r27).
 - The routed clock steps (runs/r26) bound each clock net's length and then
   balance the routed tree with delay cells. The tree's wide upper-layer rule
   still lets the first net below each result queue gate run to 1.7 times its
@@ -385,12 +399,13 @@ Open:
 - The DRC deck did not check density. The kit's back-end rules ran on the
   views' GDS only in a band of 20 um along the outline, where its pin
   metal differs from the flow's GDS (doc/views.rst).
-- Revision B's slew margin is 34 ps at ss on its worst cell pin, and several
-  of lane 0's floor nets lie between 0.85 and 0.95 ns (runs/r13).
 - Two mutants of revision A's draw on the mended RTL (27 and 31; 24 too
   before it) and two each of revision B's and A1's (27 and 31) survive. None can be seen at the ports, and sign-off's
   proof runs out of time on them, so no test was added (doc/verification.rst).
 - `make signoff` does not run the own checks' bad inputs; CI runs them.
+- Synthesis is redone when its inputs' content changes; the layout and ECO
+  stages after it still follow file dates, so a script edited without a
+  change in what it does makes them run again.
 - The ECO sessions' timing agrees with sign-off's on the worst slack, but
   the layout tool reads output port paths up to 313 ps pessimistic, arcs behind case
   analysis up to 25 ps optimistic and hold with inputs switching together up
@@ -428,7 +443,7 @@ Open:
 | `make signoff` | revisions A, B and A1 and `nozzle_monitor_lp` to GDS, each design's whole sign-off run, its own checks and its views check, each on its own so that an open one stops no other; `SIGNOFF_FLAGS=--release` judges each by the release bars |
 | `make lp-place`, `make lp-finish`, `make lp-checks`, `make signoff-lp`, `make lp-picture` | `nozzle_monitor_lp` into build/lp with the settings of flow/lp/config.mk (any flow target as `lp-TARGET`; `LP_VARIANT=NAME` builds a trial beside it); its floorplan check, scan shift and clock report; its sign-off, checks and views; its picture |
 | `make grt`, `make tree-slack` | the flow through global routing, where changes are judged, and slack by stage on the tree before repair (where a hook kept that database) |
-| `make revb-finish`, `make revb-checks`, `make revb-signoff` | revision B: patched sources, synthesis, the ECO on revision A's routed database (the function, then the slew mend, each routed with every other wire held) and its GDS; its bench, the floor check's failure when `P_INIT` changes under open windows (`make revb-floor-check-bad`), scan shift and clock report; sign-off without DRC, LVS, power and drop |
+| `make revb-finish`, `make revb-checks`, `make revb-signoff` | revision B: patched sources, synthesis, the ECO on revision A's routed database (the function, then two slew mends, each routed with every other wire held) and its GDS; its bench, the floor check's failure when `P_INIT` changes under open windows (`make revb-floor-check-bad`), scan shift and clock report; sign-off without DRC, LVS, power and drop |
 | `make reva1-pool`, `make reva1-pool-signoff` | revision A1's pool stage on revision A's routed layout, and sign-off's layout and timing checks on it |
 | `make reva1-eco`, `make reva1-judge`, `make reva1-finish`, `make reva1-checks`, `make reva1-picture` | revision A1's metal-layer stage: the nets of revision A's netlist that carry the decode, the spares connected in place with the changed nets' timing at global route, the judgement that refuses routing on a failing change, the routing and GDS; its bench (with the random-start resets run), placement compares, scan shift and clock report; the pool over revision A's placement |
 | `make revb-placement`, `make revb-placement-bad` | every macro and cell of revision A in place in revision B, and the compare failing on a moved state macro |
