@@ -168,3 +168,4 @@ r27lp,2026-12-25,"bf498bf, nozzle_monitor_lp: make signoff-lp on r26lp2's layout
 r27b,2026-12-25,"85b733d, revision B: the ECO's first stage, two slew mends and the finish on r26's layout (6_final.def sha256 ef7ea19b...)","sign-off slack and electrical: PASS (45 of 45, 19 of 19); 390 cells added (385, 4 and 1), 23 resized; then make signoff-revb: SIGNOFF FAIL, 30 passed, record failed on release 1.2's figures, goals open on the die area (pending); own checks and views check pass",+0.020,,+0.130,,0,1162944,
 r27a1,2026-12-25,"85b733d, revision A1 rebuilt on r26's layout (6_final.def sha256 81f73fe1...; 11 nets wired otherwise than r26a1c)","make signoff-reva1: SIGNOFF OPEN, 31 passed (frozen 11 of 11, faults, record), goals open on the die area (pending); own checks and views check pass",+0.054,,+0.130,,0,1164624,
 r27b2,2026-12-25,"85b733d, revision B: signoff run on r27b's layout (6_final.def sha256 ef7ea19b...) with its figures in runs/signoff.csv","whole sign-off: SIGNOFF OPEN, 31 passed (record 21 of 21, frozen 10 of 10, faults), goals open on the die area (pending)",+0.020,,+0.130,,0,1162944,
+r27ci,2026-12-26,"7e0d88a, CI from a clean clone (bash .ci/run)","18 of 18 steps pass in 25 minutes; 6_final.def equal to r26's (sha256 19fc0496...)",,,,,,,

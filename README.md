@@ -380,9 +380,10 @@ Open:
   up to 0.6 ns later than the tree builder's estimate (runs/r24). Its
   `--release` run (r24lp) was made on the working build, not from a clean
   checkout.
-- CI took 24 and 25 minutes on this machine (18 of 18 steps from a clean
-  clone on 3c9ea18 and d14d231, r26ci2 and r26ci, while other sign-off runs
-  shared it; the routed DEF equals r26's), and 45 minutes
+- CI took 24 to 27 minutes on this machine (18 of 18 steps from a clean
+  clone on d14d231, 3c9ea18, 4f988b0 and 7e0d88a, r26ci, r26ci2, r26ci3 and
+  r27ci, some while other sign-off runs shared it; the routed DEF equals
+  r26's), and 45 minutes
   on 01f0949 (r24ci2). Traced on 714e633 (r24ci): sign-off's checks of the
   routed design (`ci-routed`) take 22 to 25 minutes, its routing check about
   14 of them. The CI run of release 1.3's first commits (435433a) ended
