@@ -52,6 +52,13 @@ Changes
 Revision B (r27b)
 -----------------
 
+Two attempts stopped before this run (r27bx): the mend stage template
+first expanded the extraction rules' variables before they were defined,
+so extraction got an empty rule file name and crashed, and the second
+mend's first buffer then took the name of the first mend's, since both
+counted from 0. The template now defers those variables, and each stage's
+buffers and nets carry its folder's name.
+
 The first stage added 385 cells and routed 4,927 nets in three rounds, as
 in r26b. The first mend made the same 26 changes as in r26b (4 buffers, 22
 resized), with its three far-load buffers now halfway, and routed 644 nets in two

@@ -169,3 +169,6 @@ r27b,2026-12-25,"85b733d, revision B: the ECO's first stage, two slew mends and 
 r27a1,2026-12-25,"85b733d, revision A1 rebuilt on r26's layout (6_final.def sha256 81f73fe1...; 11 nets wired otherwise than r26a1c)","make signoff-reva1: SIGNOFF OPEN, 31 passed (frozen 11 of 11, faults, record), goals open on the die area (pending); own checks and views check pass",+0.054,,+0.130,,0,1164624,
 r27b2,2026-12-25,"85b733d, revision B: signoff run on r27b's layout (6_final.def sha256 ef7ea19b...) with its figures in runs/signoff.csv","whole sign-off: SIGNOFF OPEN, 31 passed (record 21 of 21, frozen 10 of 10, faults), goals open on the die area (pending)",+0.020,,+0.130,,0,1162944,
 r27ci,2026-12-26,"7e0d88a, CI from a clean clone (bash .ci/run)","18 of 18 steps pass in 25 minutes; 6_final.def equal to r26's (sha256 19fc0496...)",,,,,,,
+r27bx,2026-12-25,"working tree before 85b733d, revision B's mend stages (failed attempts)","stopped twice: the first mend stage template expanded the extraction rules' variables before they were defined (extraction segfaulted on an empty rule file name), and the second mend's first buffer took the name of the first mend's buffer (dbInst_create returned NULL); both mended before r27b",,,,,,,
+r27a1p,2026-12-25,"bf498bf and the working tree of 85b733d, revision A1's pool stage built in folders of their own (diagnosis)","pool_spliced.def sha256 a3e6006a... from both scripts, equal to the rebuilt revision A1's; the route script change is not the cause of the 11 nets wired otherwise",,,,,,,
+r27st,2026-12-26,"f337ba1's Makefile in a clone (test of the synthesis stamp)","synthesis 2 minutes; touching every RTL file and design.json left the netlist as it was; one added comment line started synthesis again",,,,,,,
