@@ -145,7 +145,7 @@ and P can act:
 The gain and the correction therefore always match P, and P keeps tracking
 whatever the samples, window lengths, forgetting shifts and warm or restart
 windows. A start value p0 < 0 is not a covariance: its first update may
-saturate g and h, the bound then writes a positive semidefinite P, mostly 0,
+saturate h and j, the bound then writes a positive semidefinite P, mostly 0,
 and such a window gives no useful fit. p0 = 0 keeps P at 0 and the
 coefficients where they are.
 
