@@ -19,6 +19,39 @@ value is the integer divided by 2^f. The operators are:
 * ``sat(a, n)``: a clamped to the range -2^(n-1) to 2^(n-1)-1.
 * ``clamp(a, lo, hi)``: a clamped to lo to hi.
 * ``isqrt(a)``: the largest integer y with y*y <= a, for a >= 0.
+* ``fw(a, b, t)``: the fixed-width product of a and b, truncated below column t
+  (section Fixed-width products).
+
+Fixed-width products
+--------------------
+
+Most products of the update are rounded well above their lowest bit. They are
+therefore formed as compensated fixed-width modified Booth products, which drop
+the partial-product columns below a column t and take the compensation bias
+from the Booth encoder outputs (Fixed-width modified Booth multiplier with
+error compensation, sections 2 and 3).
+
+The multiplier b, a two's-complement number of even width n, is recoded into
+the radix-4 digits and sign flags::
+
+    delta_i = b[2i-1] + b[2i] - 2*b[2i+1]      for i = 0 to n/2 - 1, b[-1] = 0
+    s_i     = b[2i+1]
+
+Each digit's partial product is truncated to a multiple of 2^t, toward minus
+infinity, and added with the sign of its flag::
+
+    fw(a, b, t) = sum over i of  (-1)^s_i * 2^t * ((|delta_i| * a * 4^i) >>> t)
+
+A digit with 2i >= t keeps its whole partial product, so fw(a, b, 0) = a*b.
+In hardware, the rows of the digits with 2i < t lose their columns below t,
+and the carry-in that a negative row needs moves from column 2i to column t.
+That carry-in is the compensation bias. It makes the truncation error
+a*b - fw(a, b, t) the sum of the dropped parts, each with the sign of its
+digit, so the parts of positive and negative digits offset each other. The
+error's magnitude is below c * 2^t, c being the number of digits with 2i < t,
+and it is 0 when a = 0. A digit 0 written as 111 (s_i = 1) adds 0 like any
+other zero digit. The multiplier is always the second operand, at its own
+width (x1 and x2 have six digits, their products twelve).
 
 Formats
 -------
@@ -47,14 +80,17 @@ One update takes the state (a1, a2, p11, p12, p22) and the regressors
 
 Gain and error::
 
-    g1 = sat(rnd(p11*x1 + p12*x2, 16), 20)
-    g2 = sat(rnd(p12*x1 + p22*x2, 16), 20)
+    g1 = sat(rnd(fw(p11, x1, 11) + fw(p12, x2, 11), 16), 20)
+    g2 = sat(rnd(fw(p12, x1, 11) + fw(p22, x2, 11), 16), 20)
     e  = sat(rnd(x0*2^13 - (a1*x1 + a2*x2), 11), 16)
 
 Denominator. The quadratic form is taken from P and the regressors directly,
-so it does not depend on the rounding of g::
+so it does not depend on the rounding of g. Its multipliers are the exact
+24-bit products of the regressors. Only the columns from 22 up are kept,
+since the normalization below keeps the 17 leading bits of d, and the error
+of the dropped columns lies below 2^11 (section Ranges)::
 
-    q   = rnd(p11*x1*x1 + 2*p12*x1*x2 + p22*x2*x2, 16)
+    q   = (fw(p11, x1*x1, 22) + fw(2*p12, x1*x2, 22) + fw(p22, x2*x2, 22)) >>> 16
     lam = 2^23 - (2^23 >>> F)      if F > 0, else 2^23
     d   = max(lam + q, 2^21)
 
@@ -93,15 +129,18 @@ symmetric and positive definite where scaling one term alone would not::
 Update. The covariance terms are then bounded so that the diagonal terms are
 not negative and p12 lies between -m and m, m being the smaller of them::
 
-    u11  = sat(pf11 - rnd(hf11 * r, 16), 24)
-    u12  = sat(pf12 - rnd(hf12 * r, 16), 24)
-    u22  = sat(pf22 - rnd(hf22 * r, 16), 24)
+    u11  = sat(pf11 - rnd(fw(hf11, r, 14), 16), 24)
+    u12  = sat(pf12 - rnd(fw(hf12, r, 14), 16), 24)
+    u22  = sat(pf22 - rnd(fw(hf22, r, 14), 16), 24)
     p11' = max(u11, 0)
     p22' = max(u22, 0)
     m    = min(p11', p22')
     p12' = clamp(u12, -m, m)
-    a1'  = sat(a1 + rnd(j1 * r, 20), 16)
-    a2'  = sat(a2 + rnd(j2 * r, 20), 16)
+    a1'  = sat(a1 + rnd(fw(j1, r, 16), 20), 16)
+    a2'  = sat(a2 + rnd(fw(j2, r, 16), 20), 16)
+
+Here the multiplier r is the 16-bit reciprocal read as an 18-bit
+two's-complement number (nine digits). The outer products h and j are exact.
 
 The regressors then move on: x2' = x1, x1' = x0. A sample that does not update
 the fit (the first samples of a window, see the interface specification)
@@ -131,18 +170,28 @@ that has had no restart window, the formats above hold every
 intermediate value, and no saturation but that of e and of the final a1, a2
 and P can act:
 
-* \|g\| < 2 * 64 = 128, the range of Q7.12, since \|x\| <= 1 and every
-  term of P lies below 64.
-* phi' P phi >= 0 and lam >= 1/2, so d >= 1/2, k >= -1, and
-  q <= (p11 + p22) \|phi\|^2 < 256, so d < 2^32.
-* g_i^2 <= p_ii q by the Cauchy-Schwarz inequality for P, and
-  q < d < 2^(k+1), so h11 and h22 lie below 2 p_ii < 128 and \|h12\| below
-  128, the range of Q7.17; hf lies below 1.5 * 128 = 192, the range of Q8.17.
-* \|e\| <= 4, so \|j_i\| <= 4 sqrt(p_ii q) / 2^k. For k >= 0 this is below
-  4 sqrt(128) 2^(-k/2) < 46; for k = -1, q < 2^-F and it is below
-  64 * 2^(-F/2) < 46. j stays inside Q6.17.
+* P phi lies between -128 + 2^-16 and 128 - 2^-5, since \|x\| <= 1, a
+  positive sample is at most 1 - 2^-11 and every term of P lies below 64. The
+  fixed-width products of g err by less than 12 * 2^11 in Q.28, which is 3/8
+  of g's last bit, so the rounded g stays inside Q7.12 and differs from
+  P phi by less than 7/8 of its last bit.
+* phi' P phi >= 0, and the fixed-width products of q err by less than
+  33 * 2^22 in Q.39, which is 2112 units of d. With lam >= 1/2,
+  d >= 2^22 - 2112 and k >= -2, where k = -2 needs F = 1 and
+  phi' P phi < 2^-12. Also q < (p11 + p22) \|phi\|^2 + 2^-12 <= 256, so
+  d < 2^32.
+* (P phi)_i^2 <= p_ii phi' P phi by the Cauchy-Schwarz inequality for P, and
+  d < 2^(k+1), so h_ii = g_i^2 / 2^k < 2 g_i^2 / d. With q <= 256 and
+  lam >= 1/2, 2 p_ii q / d < 127.76, and g's error adds less than 0.01, so h11
+  and h22 lie below 128, the range of Q7.17. \|h12\| <= sqrt(h11 h22) lies
+  below 128 too, and hf lies below 1.5 * 128 = 192, the range of Q8.17.
+* \|e\| <= 4, so \|j_i\| < 4 (sqrt(p_ii q) + 2^-12) / 2^k. For k >= 0 this
+  is below 4 sqrt(128) 2^(-k/2) + 2^-10 < 46; for k = -1, q < 2^-F and it is
+  below 64 * 2^(-F/2) + 2^-9 < 46; for k = -2 it is below 2. j stays inside
+  Q6.17.
 
-The gain and the correction therefore always match P, and P keeps tracking
+The gain and the correction therefore always match P to within their
+rounding, and P keeps tracking
 whatever the samples, window lengths, forgetting shifts and warm or restart
 windows. A start value p0 < 0 is not a covariance: its first update may
 saturate h and j, the bound then writes a positive semidefinite P, mostly 0,

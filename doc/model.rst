@@ -21,7 +21,12 @@ file                               contents
 =================================  ==============================================================
 
 The arithmetic is written once, in 64-bit integers, exactly as the arithmetic
-specification states it. The bench and the accuracy run use the same package.
+specification states it. The fixed-width products fw(a, b, t) are one
+function, ``fixed_width_product``, which recodes the multiplier at the width
+the arithmetic specification gives it (six digits for x1 and x2, twelve for
+their products, nine for r). The cycle model and the accuracy run use the
+package. The bench's own fit has its own copy of the arithmetic, written
+apart from it.
 
 The cycle model keeps its own copy of everything that holds state, and
 updates it with nonblocking assignments on the same edges as the design:
@@ -94,28 +99,28 @@ and the measures in codes of the result port.
 =====  ======  ===  ===========  ===========  ===========  ============  ===========
 angle  radius  n    a1           a2           frequency    damping       amplitude
 =====  ======  ===  ===========  ===========  ===========  ============  ===========
-0.30   0.980   64   93.7/2076    89.1/2024    35.7/221     417/8869      11.3/406
-0.30   0.980   256  154/1106     159/1080     57.4/66.8    689/4561      2.4/14.9
-0.30   0.995   64   64.7/815     68.9/817     20.2/44.8    287/3368      79.0/503
-0.30   0.995   256  3.0/12.0     0.7/9.3      11.9/14.8    1.7/36.3      0.5/1.1
-1.00   0.900   64   11.7/2538    4.2/1892     16.5/2508    26.2/9114     0.2/4.0
-1.00   0.900   256  11.7/2538    4.2/1892     16.5/2508    26.3/9114     0.0/0.0
-1.00   0.980   64   10.3/168     20.6/169     4.1/114      74.5/681      10.2/7.3
-1.00   0.980   256  4.6/76.3     13.9/80.6    1.7/52.2     68.4/341      1.2/3.7
-1.00   0.995   64   5.1/59.1     9.8/62.3     1.5/40.2     45.1/256      11.5/15.3
-1.00   0.995   256  5.3/6.1      1.9/2.3      7.5/8.2      10.8/12.3     1.3/9.6
-1.80   0.900   64   4.5/770      7.0/1203     2.8/720      33.4/5610     0.6/2.2
-1.80   0.900   256  4.5/770      7.0/1203     2.8/720      33.5/5610     0.0/0.0
-1.80   0.980   64   0.0/50.0     2.2/80.6     0.3/42.4     8.3/329       0.4/38.3
-1.80   0.980   256  1.6/21.0     7.4/41.6     3.3/16.4     21.5/161      1.0/5.4
-1.80   0.995   64   1.4/18.9     1.5/29.3     1.7/16.4     0.7/112       2.7/32.9
-1.80   0.995   256  1.6/1.9      1.2/1.3      0.0/0.4      4.0/4.3       1.7/7.8
-2.50   0.900   64   14.7/5158    11.6/3805    5.3/3473     72.8/20450    0.8/5.8
-2.50   0.900   256  14.8/5158    11.6/3805    5.5/3473     72.8/20450    0.0/0.0
-2.50   0.980   64   22.6/473     24.7/435     2.7/249      97.9/1793     3.3/98.3
-2.50   0.980   256  29.1/231     25.1/213     15.5/121     99.5/869      0.6/9.6
-2.50   0.995   64   15.4/174     17.3/164     0.6/86.9     66.8/660      7.2/84.3
-2.50   0.995   256  2.2/3.3      0.0/1.3      4.8/4.9      5.0/0.3       2.6/11.8
+0.30   0.980   64   90.7/2073    91.1/2026    65.7/251     429/8881      29.3/424
+0.30   0.980   256  144/1096     162/1083     113/10.8     704/4577      2.4/14.9
+0.30   0.995   64   62.7/813     71.9/820     44.2/20.8    299/3380      124/548
+0.30   0.995   256  2.0/11.0     5.7/14.3     14.1/11.2    17.7/52.3     3.5/4.1
+1.00   0.900   64   10.7/2537    5.2/1892     16.5/2508    22.2/9110     0.2/4.0
+1.00   0.900   256  10.7/2537    5.2/1892     16.5/2508    22.3/9110     0.0/0.0
+1.00   0.980   64   9.3/167      20.6/169     4.1/114      74.5/681      11.2/6.3
+1.00   0.980   256  0.6/72.3     21.9/88.6    15.7/38.2    96.4/369      1.2/3.7
+1.00   0.995   64   4.1/58.1     9.8/62.3     0.5/38.2     41.1/252      13.5/17.3
+1.00   0.995   256  4.3/5.1      1.9/2.3      5.5/6.2      6.8/8.3       0.3/8.6
+1.80   0.900   64   6.5/772      9.0/1204     6.8/724      37.4/5614     0.6/2.2
+1.80   0.900   256  6.5/772      9.0/1204     6.8/724      37.5/5614     0.0/0.0
+1.80   0.980   64   3.0/53.0     4.2/82.6     3.7/46.4     16.3/337      2.4/40.3
+1.80   0.980   256  10.4/33.0    13.4/47.6    8.7/28.4     53.5/193      1.0/5.4
+1.80   0.995   64   2.4/19.9     2.5/30.3     1.7/16.4     4.7/116       3.7/33.9
+1.80   0.995   256  1.6/1.9      3.2/3.3      2.0/1.6      16.0/16.3     1.7/7.8
+2.50   0.900   64   15.7/5159    8.6/3802     15.3/3483    56.8/20434    0.8/5.8
+2.50   0.900   256  15.8/5159    8.6/3802     15.5/3483    56.8/20434    0.0/0.0
+2.50   0.980   64   21.6/472     27.7/438     5.3/241      118/1813      3.3/98.3
+2.50   0.980   256  36.1/238     31.1/219     21.5/127     124/893       0.6/9.6
+2.50   0.995   64   16.4/175     21.3/168     5.4/80.9     86.8/680      6.2/83.3
+2.50   0.995   256  2.2/3.3      4.0/5.3      5.2/5.1      19.0/24.3     1.4/7.8
 =====  ======  ===  ===========  ===========  ===========  ============  ===========
 
 At 0.05 rad (all three radii) and at 0.30 rad with r = 0.9, neither the
@@ -126,13 +131,15 @@ and r = 0.995 after 256 samples.
 What the figures say:
 
 * Over the oscillatory cases after 64 samples, the fixed-point error against
-  the real RLS is at most 94 units of 2^-13 in a1 and a2, 36 codes in
-  frequency, 417 in damping and 79 in amplitude. Against the true values the
-  error is 5 to 100 times larger. The fit's own bias (the prior P = 8 I, the
+  the real RLS is at most 91 units of 2^-13 in a1 and a2, 66 codes in
+  frequency, 429 in damping and 124 in amplitude. Against the true values the
+  error is mostly 5 to 100 times larger. The fit's own bias (the prior P = 8 I, the
   settle cut and forgetting at F = 5) sets the accuracy, and the word widths
   and cuts add little to it.
 * Most of the difference from the real RLS comes from the covariance bound
-  of the tracker update (arithmetic specification, section Tracker update).
+  of the tracker update (arithmetic specification, section Tracker update),
+  and at 0.30 rad from the fixed-width products (section Fixed-width
+  products), whose truncation moves the frequency and amplitude there most.
   In the first updates after the settle, P is strongly correlated with
   unequal diagonal terms, and the bound cuts p12 by 4 to 12%. Errors against
   the true values of more than 100 units move by 2 to 16%, in either

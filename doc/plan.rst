@@ -50,8 +50,8 @@ setup and 5% derate.
 stage  register at  work
 =====  ===========  ==========================================================================
 S0     E1           macro read data, new sample, command, recoded regressors and their squares
-S1     E2           first half of P.phi, theta.phi and phi'.P.phi, forgetting of P
-S2     E3           g, e and d resolved, rounded and saturated
+S1     E2           P.phi and theta.phi rounded, first half of phi'.P.phi, forgetting of P
+S2     E3           g and e saturated, d resolved
 S3     E4           g.g' and g.e, leading-one detect and normalization of d, table lookup
 S4     E5           reciprocal by interpolation, alignment by the exponent, forgetting of h
 S5     E6           P and theta updates with saturation, diagonal terms kept non-negative
@@ -59,9 +59,12 @@ S6     E7           p12 bounded by the smaller diagonal term, into port 0 of the
 =====  ===========  ==========================================================================
 
 The regressors x1 and x2 are cleared when a window opens, so each lane keeps
-them in per-channel registers, where they and their recodings are ready before
-E0. The quadratic form of d is taken from P and the squared regressors, which
-takes it off the path through g. The p12 bound of S6 compares p12 with both
+them in per-channel registers, where they are ready before E0. The quadratic
+form of d is taken from P and the squared regressors, which takes it off the
+path through g. The products that are rounded well above their lowest bit are
+fixed-width products (arithmetic specification, section Fixed-width
+products), and the three products of the quadratic form share one carry-save
+tree. The p12 bound of S6 compares p12 with both
 diagonal terms at once. The diagonal terms reach the macro pins without it, so
 their paths keep at least 3 ns of slack for the revision B floor, which goes
 between the write register and the macro pins.

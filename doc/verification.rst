@@ -155,13 +155,25 @@ Runs
        healthy; a core reset in each of the first 14 cycles of a record write
        command, then all records read back; a restart window started from
        a negative ``P_INIT`` (0xF00000), whose slots ahead of the first
-       update carry p0 without the diagonal's clamp; the tracker after a silent
+       update carry p0 without the diagonal's clamp, and which the bench's own
+       fit predicts; the tracker after a silent
        window (a restart window ringing at 2.53 rad, a warm window of zeros,
        a warm window ringing at 0.9 rad, which must come within 64 codes of
        the true frequency 18775 and damping 328); 241 nozzles from 0.50 to
        2.90 rad in 12 warm windows each of 263 samples at r = 0.98, each
        window moving the angle by up to 3%, every window from the fourth on
-       within 128 codes of the true frequency and 192 of the true damping
+       within 128 codes of the true frequency and 192 of the true damping;
+       windows at the ends of the ranges of the arithmetic specification
+       (section Ranges), from ``P_INIT`` 0x7FFFFF with forgetting shifts 5, 1,
+       0 and 15, and from 0x010000 (F = 1), 0, 0x800000, 0xF00000 and
+       0xFFFFFF: restart and warm windows of 263 samples of constant 2047
+       and -2048, alternating full-scale input, ringing clipped to full
+       scale, the cycle 0, 181, -2048, and inputs of +1 and -1. On every
+       update from a positive semidefinite P the bench's fit checks each
+       range claim of that section and the truncation bound of every
+       fixed-width product. The run requires g above 125, h above 123, d
+       above 251, k = -2 and j above 11, and at least one window whose
+       results exact products would change
      - L3
    * - ``+test=workload``
      - all sixteen channels bound back to back at 13.5 MS/s per channel with

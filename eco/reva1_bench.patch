@@ -12,7 +12,7 @@
  
 --- a/tb/nozzle_monitor_tb.sv
 +++ b/tb/nozzle_monitor_tb.sv
-@@ -419,7 +419,7 @@
+@@ -527,7 +527,7 @@
    function automatic logic [31:0] register_stored(int address, logic [31:0] data);
      int settle, length;
      case (address)
@@ -21,7 +21,7 @@
        2: begin
          settle = int'(data[7:0]);
          length = int'(data[15:8]);
-@@ -552,7 +552,9 @@
+@@ -660,7 +660,9 @@
      if (register_known[target][address] && value !== register_value[target][address])
        fail($sformatf("controller %0d register %0h reads %0h, expected %0h", target, address, value,
                       register_value[target][address]));
@@ -32,7 +32,7 @@
    endtask
  
    task automatic check_registers(int target = DUT, int count = 18);
-@@ -1235,7 +1237,7 @@
+@@ -1372,7 +1374,7 @@
    task automatic read_identity(int target = DUT);
      logic [31:0] value;
      register_read(0, value, target);
@@ -41,7 +41,7 @@
        fail($sformatf("ID reads %08h", value));
      revision = int'(value[7:4]);
      registers_after_reset(target);
-@@ -2759,6 +2761,367 @@
+@@ -2986,6 +2988,367 @@
      check_registers(DUT, 18);
    endtask
  
@@ -409,7 +409,7 @@
    // RUN SELECTION
    initial begin
      string test;
-@@ -2789,9 +3152,10 @@
+@@ -3016,9 +3379,10 @@
        "workload": test_workload();
        "markers": test_markers();
        "load": test_load();

@@ -1,6 +1,6 @@
 --- a/tb/nozzle_monitor_tb.sv
 +++ b/tb/nozzle_monitor_tb.sv
-@@ -767,15 +767,49 @@
+@@ -881,6 +881,37 @@
                   random_real(300.0, 1900.0), random_real(0.0, 20.0));
    endfunction
  
@@ -38,21 +38,32 @@
    // REFERENCE FIT OF A CLEAN WINDOW
    function automatic void predict_window(int id, int available);
      int nozzle = id_nozzle[id];
-     int settle = window_settle();
+@@ -888,8 +919,11 @@
      int length = window_length();
      int forgetting = int'(register_value[DUT][3][3:0]);
--    longint p0 = longint'(register_value[DUT][4][23:0]);
--    bit oscillatory;
-+    longint p0 = longint'($signed(register_value[DUT][4][23:0]));
+     longint p0 = longint'($signed(register_value[DUT][4][23:0]));
+-    bit oscillatory, exact_oscillatory;
 +    bit clamp = register_value[DUT][1][1];
 +    longint start[5];
-+    bit oscillatory, other_oscillatory;
-     int frequency, damping, amplitude;
++    bit oscillatory, other_oscillatory, exact_oscillatory;
+     int frequency, damping, amplitude, exact_frequency, exact_damping, exact_amplitude;
 +    int other_frequency, other_damping, other_amplitude;
      prediction_made[id] = 1'b0;
+     prediction_exact_differs[id] = 1'b0;
      if (available < length || (!id_restart[id] && !state_known[nozzle])) begin
-       state_known[nozzle] = 1'b0;
-@@ -794,9 +828,13 @@
+@@ -907,7 +941,10 @@
+       fit_p22 = exact_state[nozzle][4];
+       fit_x1 = 0;
+       fit_x2 = 0;
+-      for (int i = 0; i < length; i++) fit_step(longint'(ringing[i]), forgetting, i >= (settle > 2 ? settle : 2), 1'b1);
++      for (int i = 0; i < length; i++) begin
++        fit_step(longint'(ringing[i]), forgetting, i >= (settle > 2 ? settle : 2), 1'b1);
++        if (clamp) floor_apply(p0);
++      end
+       exact_state[nozzle] = '{fit_a1, fit_a2, fit_p11, fit_p12, fit_p22};
+       exact_known[nozzle] = 1'b1;
+       extract(fit_a1, fit_a2, fit_x1, fit_x2, exact_oscillatory, exact_frequency, exact_damping, exact_amplitude);
+@@ -927,9 +964,13 @@
        fit_p12 = state_p12[nozzle];
        fit_p22 = state_p22[nozzle];
      end
@@ -67,7 +78,7 @@
      state_known[nozzle] = 1'b1;
      state_a1[nozzle] = fit_a1;
      state_a2[nozzle] = fit_a2;
-@@ -804,6 +842,21 @@
+@@ -937,6 +978,21 @@
      state_p12[nozzle] = fit_p12;
      state_p22[nozzle] = fit_p22;
      extract(fit_a1, fit_a2, fit_x1, fit_x2, oscillatory, frequency, damping, amplitude);
@@ -86,10 +97,10 @@
 +          || other_amplitude != amplitude)
 +        floor_visible[p0]++;
 +    end
-     prediction_made[id] = 1'b1;
-     prediction_oscillatory[id] = oscillatory;
-     prediction_frequency[id] = frequency;
-@@ -1212,11 +1265,16 @@
+     if (exact_known[nozzle])
+       prediction_exact_differs[id] = exact_oscillatory != oscillatory
+                                      || (oscillatory && (exact_frequency != frequency || exact_damping != damping
+@@ -1349,11 +1405,16 @@
      ring_rst_n = 1'b1;
    endtask
  
@@ -106,7 +117,7 @@
          @(posedge clk);
          compare_core = 1'b1;
        end
-@@ -2545,6 +2603,93 @@
+@@ -2772,6 +2833,93 @@
      check_sample_balance("load");
    endtask
  
@@ -200,7 +211,7 @@
    // RANDOM TEST
    task automatic test_random();
      int phases = 3;
-@@ -2789,6 +2934,8 @@
+@@ -3016,6 +3164,8 @@
        "workload": test_workload();
        "markers": test_markers();
        "load": test_load();

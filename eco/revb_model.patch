@@ -1,6 +1,6 @@
 --- a/model/nozzle_arithmetic.sv
 +++ b/model/nozzle_arithmetic.sv
-@@ -192,6 +192,15 @@
+@@ -213,6 +213,15 @@
      return nx;
    endfunction
  

@@ -91,7 +91,7 @@
  
    // COMPLETION
    output logic                  comp_push,
-@@ -218,7 +219,25 @@
+@@ -217,7 +218,25 @@
      else p12_bounded = s6_p12;
    end
  

@@ -116,6 +116,26 @@ package nozzle_arithmetic;
     return recip_seed(i) - ((recip_slope(i) * low) >>> 11);
   endfunction
 
+  // FIXED-WIDTH PRODUCTS
+  // fw(a, b, t) of the arithmetic specification, section Fixed-width products. The multiplier b is
+  // read as an n-bit two's-complement number and recoded into n/2 radix-4 digits delta_i with sign
+  // flags s_i = b[2i+1]. Each digit's partial product |delta_i| * a * 4^i is truncated to a multiple
+  // of 2^t, toward minus infinity, and added with the sign (-1)^s_i.
+  function automatic longint fixed_width_product(longint a, longint b, int n, int t);
+    longint sum = 0;
+    longint below, middle, sign, magnitude, part;
+    for (int i = 0; i < n / 2; i++) begin
+      below     = (i == 0) ? 0 : ((b >>> (2 * i - 1)) & 1);
+      middle    = (b >>> (2 * i)) & 1;
+      sign      = (b >>> (2 * i + 1)) & 1;
+      magnitude = below + middle - 2 * sign;
+      if (magnitude < 0) magnitude = -magnitude;
+      part = ((magnitude * a * (longint'(1) <<< (2 * i))) >>> t) * (longint'(1) <<< t);
+      sum  = (sign != 0) ? sum - part : sum + part;
+    end
+    return sum;
+  endfunction
+
   // TRACKER UPDATE
   function automatic tracker_state_t tracker_update(tracker_state_t st, logic signed [11:0] sample,
                                                      logic [3:0] forget_shift);
@@ -131,13 +151,14 @@ package nozzle_arithmetic;
     int     k;
     logic   forget;
 
-    // gain and error
-    g1 = sat(rnd(p11 * x1 + p12 * x2, 16), 20);
-    g2 = sat(rnd(p12 * x1 + p22 * x2, 16), 20);
+    // gain and error, x1 and x2 as multipliers of six digits
+    g1 = sat(rnd(fixed_width_product(p11, x1, 12, 11) + fixed_width_product(p12, x2, 12, 11), 16), 20);
+    g2 = sat(rnd(fixed_width_product(p12, x1, 12, 11) + fixed_width_product(p22, x2, 12, 11), 16), 20);
     e  = sat(rnd(x0 * 8192 - (a1 * x1 + a2 * x2), 11), 16);
 
-    // denominator
-    q   = rnd(p11 * x1 * x1 + 2 * p12 * x1 * x2 + p22 * x2 * x2, 16);
+    // denominator, the exact 24-bit products of the regressors as multipliers of twelve digits
+    q   = (fixed_width_product(p11, x1 * x1, 24, 22) + fixed_width_product(2 * p12, x1 * x2, 24, 22)
+           + fixed_width_product(p22, x2 * x2, 24, 22)) >>> 16;
     lam = (f > 0) ? (longint'(1) <<< 23) - ((longint'(1) <<< 23) >>> f) : (longint'(1) <<< 23);
     d   = lam + q;
     if (d < (longint'(1) <<< 21)) d = longint'(1) <<< 21;
@@ -171,10 +192,10 @@ package nozzle_arithmetic;
       hf11 = h11;  hf12 = h12;  hf22 = h22;
     end
 
-    // update
-    u11 = sat(pf11 - rnd(hf11 * r, 16), 24);
-    u12 = sat(pf12 - rnd(hf12 * r, 16), 24);
-    u22 = sat(pf22 - rnd(hf22 * r, 16), 24);
+    // update, r read as an 18-bit multiplier of nine digits
+    u11 = sat(pf11 - rnd(fixed_width_product(hf11, r, 18, 14), 16), 24);
+    u12 = sat(pf12 - rnd(fixed_width_product(hf12, r, 18, 14), 16), 24);
+    u22 = sat(pf22 - rnd(fixed_width_product(hf22, r, 18, 14), 16), 24);
 
     // covariance bound
     if (u11 < 0) u11 = 0;
@@ -185,8 +206,8 @@ package nozzle_arithmetic;
     nx.p11 = 24'(u11);
     nx.p12 = 24'(u12);
     nx.p22 = 24'(u22);
-    nx.a1  = 16'(sat(a1 + rnd(j1 * r, 20), 16));
-    nx.a2  = 16'(sat(a2 + rnd(j2 * r, 20), 16));
+    nx.a1  = 16'(sat(a1 + rnd(fixed_width_product(j1, r, 18, 16), 20), 16));
+    nx.a2  = 16'(sat(a2 + rnd(fixed_width_product(j2, r, 18, 16), 20), 16));
     nx.x2  = st.x1;
     nx.x1  = sample;
     return nx;

@@ -51,9 +51,6 @@ module tracker_lane #(
   logic signed [11:0]    s0_x0;
   logic signed [11:0]    s0_x1;
   logic signed [11:0]    s0_x2;
-  logic signed [23:0]    s0_x11;           // x1 x1
-  logic signed [23:0]    s0_x12;           // x1 x2
-  logic signed [23:0]    s0_x22;           // x2 x2
   logic [3:0]            s0_shift;
   logic [23:0]           s0_p_init;
 
@@ -98,18 +95,11 @@ module tracker_lane #(
   logic [DEPTH_BITS-1:0] s2_address;
   logic [9:0]            s2_nozzle;
   logic [3:0]            s2_shift;
-  logic [36:0]           s2_gain1_sum;
-  logic [36:0]           s2_gain1_carry;
-  logic [36:0]           s2_gain2_sum;
-  logic [36:0]           s2_gain2_carry;
-  logic [29:0]           s2_error_sum;
-  logic [29:0]           s2_error_carry;
-  logic [49:0]           s2_form11_sum;
-  logic [49:0]           s2_form11_carry;
-  logic [49:0]           s2_form12_sum;
-  logic [49:0]           s2_form12_carry;
-  logic [49:0]           s2_form22_sum;
-  logic [49:0]           s2_form22_carry;
+  logic signed [20:0]    s2_gain1;         // rounded, not yet saturated
+  logic signed [20:0]    s2_gain2;
+  logic signed [18:0]    s2_error;
+  logic [49:22]          s2_form_sum;
+  logic [49:22]          s2_form_carry;
   logic signed [15:0]    s2_a1;
   logic signed [15:0]    s2_a2;
   logic signed [23:0]    s2_p11;
@@ -152,10 +142,10 @@ module tracker_lane #(
   logic [DEPTH_BITS-1:0] s4_address;
   logic [9:0]            s4_nozzle;
   logic [3:0]            s4_shift;
-  logic signed [39:0]    s4_outer [5];     // g1 g1, g1 g2, g2 g2, g1 e, g2 e, rounding added
-  logic [3:0]            s4_align;         // 7 + k, from 5 to 15
-  logic [4:0]            s4_align_error;   // 8 + k
-  logic [4:0]            s4_align_forget;  // 7 + k + F
+  logic signed [39:5]    s4_outer [5];     // g1 g1, g1 g2, g2 g2, g1 e, g2 e, rounding added
+  logic [3:0]            s4_align;         // 2 + k, from 0 to 10
+  logic [3:0]            s4_align_error;   // 3 + k
+  logic [4:0]            s4_align_forget;  // 2 + k + F
   logic [15:0]           s4_seed;
   logic [10:0]           s4_slope;
   logic [10:0]           s4_low;
@@ -260,14 +250,6 @@ module tracker_lane #(
   end
 
   // S0: CAPTURE THE SLOT
-  logic signed [23:0] head_x11;
-  logic signed [23:0] head_x12;
-  logic signed [23:0] head_x22;
-
-  assign head_x11 = ring_x1[0] * ring_x1[0];
-  assign head_x12 = ring_x1[0] * ring_x2[0];
-  assign head_x22 = ring_x2[0] * ring_x2[0];
-
   always_ff @(posedge clk) begin
     if (core_reset) begin
       s0_write <= 1'b0;
@@ -288,14 +270,14 @@ module tracker_lane #(
     s0_x0 <= slot_sample;
     s0_x1 <= slot_first ? 12'sd0 : ring_x1[0];
     s0_x2 <= slot_first ? 12'sd0 : ring_x2[0];
-    s0_x11 <= slot_first ? 24'sd0 : head_x11;
-    s0_x12 <= slot_first ? 24'sd0 : head_x12;
-    s0_x22 <= slot_first ? 24'sd0 : head_x22;
     s0_shift <= forget_shift;
     s0_p_init <= p_init;
   end
 
   // S0: STATE READ AND RECODING
+  logic signed [23:0] x11;
+  logic signed [23:0] x12;
+  logic signed [23:0] x22;
   logic [5:0]  x1_negative;
   logic [5:0]  x1_single;
   logic [5:0]  x1_double;
@@ -312,6 +294,10 @@ module tracker_lane #(
   logic [11:0] x22_single;
   logic [11:0] x22_double;
 
+  assign x11 = s0_x1 * s0_x1;
+  assign x12 = s0_x1 * s0_x2;
+  assign x22 = s0_x2 * s0_x2;
+
   booth_digits #(.WIDTH(12)) u_x1_digits (
     .multiplier (s0_x1),
     .negative   (x1_negative),
@@ -327,21 +313,21 @@ module tracker_lane #(
   );
 
   booth_digits #(.WIDTH(24)) u_x11_digits (
-    .multiplier (s0_x11),
+    .multiplier (x11),
     .negative   (x11_negative),
     .single     (x11_single),
     .double     (x11_double)
   );
 
   booth_digits #(.WIDTH(24)) u_x12_digits (
-    .multiplier (s0_x12),
+    .multiplier (x12),
     .negative   (x12_negative),
     .single     (x12_single),
     .double     (x12_double)
   );
 
   booth_digits #(.WIDTH(24)) u_x22_digits (
-    .multiplier (s0_x22),
+    .multiplier (x22),
     .negative   (x22_negative),
     .single     (x22_single),
     .double     (x22_double)
@@ -400,31 +386,28 @@ module tracker_lane #(
   assign forget_fits = (forget11[24] == forget11[23]) && (forget12[24] == forget12[23]) && (forget22[24] == forget22[23]);
   assign forget = s1_update && (s1_shift != 4'd0) && forget_fits;
 
-  // Products leave this stage as sum and carry words, the rounding constants already added.
-  logic [6:0][36:0]  gain11_rows;
-  logic [6:0][36:0]  gain12_rows;
-  logic [6:0][36:0]  gain21_rows;
-  logic [6:0][36:0]  gain22_rows;
+  // The gain and the error are resolved in this stage, beside the longer quadratic form, which
+  // leaves it as sum and carry words.
+  logic [7:0][36:0]  gain11_rows;
+  logic [7:0][36:0]  gain12_rows;
+  logic [7:0][36:0]  gain21_rows;
+  logic [7:0][36:0]  gain22_rows;
   logic [6:0][29:0]  predict1_rows;
   logic [6:0][29:0]  predict2_rows;
-  logic [12:0][49:0] form11_rows;
-  logic [12:0][49:0] form12_rows;
-  logic [12:0][49:0] form22_rows;
+  logic [13:0][49:0] form11_rows;
+  logic [13:0][49:0] form12_rows;
+  logic [13:0][49:0] form22_rows;
   logic [36:0]       gain1_sum;
   logic [36:0]       gain1_carry;
   logic [36:0]       gain2_sum;
   logic [36:0]       gain2_carry;
   logic [29:0]       error_sum;
   logic [29:0]       error_carry;
-  logic [49:0]       form11_sum;
-  logic [49:0]       form11_carry;
-  logic [49:0]       form12_sum;
-  logic [49:0]       form12_carry;
-  logic [49:0]       form22_sum;
-  logic [49:0]       form22_carry;
+  logic [49:0]       form_sum;
+  logic [49:0]       form_carry;
 
   // gain
-  booth_rows #(.MULTIPLICAND_WIDTH(24), .DIGITS(6), .WIDTH(37)) u_gain11_rows (
+  booth_rows #(.MULTIPLICAND_WIDTH(24), .DIGITS(6), .WIDTH(37), .TRUNCATE(11)) u_gain11_rows (
     .multiplicand (s1_p11),
     .negative     (s1_x1_negative),
     .single       (s1_x1_single),
@@ -432,7 +415,7 @@ module tracker_lane #(
     .rows         (gain11_rows)
   );
 
-  booth_rows #(.MULTIPLICAND_WIDTH(24), .DIGITS(6), .WIDTH(37)) u_gain12_rows (
+  booth_rows #(.MULTIPLICAND_WIDTH(24), .DIGITS(6), .WIDTH(37), .TRUNCATE(11)) u_gain12_rows (
     .multiplicand (s1_p12),
     .negative     (s1_x2_negative),
     .single       (s1_x2_single),
@@ -440,7 +423,7 @@ module tracker_lane #(
     .rows         (gain12_rows)
   );
 
-  booth_rows #(.MULTIPLICAND_WIDTH(24), .DIGITS(6), .WIDTH(37)) u_gain21_rows (
+  booth_rows #(.MULTIPLICAND_WIDTH(24), .DIGITS(6), .WIDTH(37), .TRUNCATE(11)) u_gain21_rows (
     .multiplicand (s1_p12),
     .negative     (s1_x1_negative),
     .single       (s1_x1_single),
@@ -448,7 +431,7 @@ module tracker_lane #(
     .rows         (gain21_rows)
   );
 
-  booth_rows #(.MULTIPLICAND_WIDTH(24), .DIGITS(6), .WIDTH(37)) u_gain22_rows (
+  booth_rows #(.MULTIPLICAND_WIDTH(24), .DIGITS(6), .WIDTH(37), .TRUNCATE(11)) u_gain22_rows (
     .multiplicand (s1_p22),
     .negative     (s1_x2_negative),
     .single       (s1_x2_single),
@@ -456,13 +439,13 @@ module tracker_lane #(
     .rows         (gain22_rows)
   );
 
-  carry_save_tree #(.ROWS(15), .WIDTH(37)) u_gain1_tree (
+  carry_save_tree #(.ROWS(17), .WIDTH(37)) u_gain1_tree (
     .rows  ({37'd32768, gain12_rows, gain11_rows}),
     .sum   (gain1_sum),
     .carry (gain1_carry)
   );
 
-  carry_save_tree #(.ROWS(15), .WIDTH(37)) u_gain2_tree (
+  carry_save_tree #(.ROWS(17), .WIDTH(37)) u_gain2_tree (
     .rows  ({37'd32768, gain22_rows, gain21_rows}),
     .sum   (gain2_sum),
     .carry (gain2_carry)
@@ -492,7 +475,7 @@ module tracker_lane #(
   );
 
   // quadratic form
-  booth_rows #(.MULTIPLICAND_WIDTH(24), .DIGITS(12), .WIDTH(50)) u_form11_rows (
+  booth_rows #(.MULTIPLICAND_WIDTH(24), .DIGITS(12), .WIDTH(50), .TRUNCATE(22)) u_form11_rows (
     .multiplicand (s1_p11),
     .negative     (s1_x11_negative),
     .single       (s1_x11_single),
@@ -500,7 +483,7 @@ module tracker_lane #(
     .rows         (form11_rows)
   );
 
-  booth_rows #(.MULTIPLICAND_WIDTH(25), .DIGITS(12), .WIDTH(50)) u_form12_rows (
+  booth_rows #(.MULTIPLICAND_WIDTH(25), .DIGITS(12), .WIDTH(50), .TRUNCATE(22)) u_form12_rows (
     .multiplicand ({s1_p12, 1'b0}),
     .negative     (s1_x12_negative),
     .single       (s1_x12_single),
@@ -508,7 +491,7 @@ module tracker_lane #(
     .rows         (form12_rows)
   );
 
-  booth_rows #(.MULTIPLICAND_WIDTH(24), .DIGITS(12), .WIDTH(50)) u_form22_rows (
+  booth_rows #(.MULTIPLICAND_WIDTH(24), .DIGITS(12), .WIDTH(50), .TRUNCATE(22)) u_form22_rows (
     .multiplicand (s1_p22),
     .negative     (s1_x22_negative),
     .single       (s1_x22_single),
@@ -516,23 +499,25 @@ module tracker_lane #(
     .rows         (form22_rows)
   );
 
-  carry_save_tree #(.ROWS(13), .WIDTH(50)) u_form11_tree (
-    .rows  (form11_rows),
-    .sum   (form11_sum),
-    .carry (form11_carry)
+  carry_save_tree #(.ROWS(42), .WIDTH(50)) u_form_tree (
+    .rows  ({form22_rows, form12_rows, form11_rows}),
+    .sum   (form_sum),
+    .carry (form_carry)
   );
 
-  carry_save_tree #(.ROWS(13), .WIDTH(50)) u_form12_tree (
-    .rows  (form12_rows),
-    .sum   (form12_sum),
-    .carry (form12_carry)
-  );
+  logic signed [36:0] gain1_word;
+  logic signed [36:0] gain2_word;
+  logic signed [29:0] error_word;
+  logic signed [20:0] gain1_round;
+  logic signed [20:0] gain2_round;
+  logic signed [18:0] error_round;
 
-  carry_save_tree #(.ROWS(13), .WIDTH(50)) u_form22_tree (
-    .rows  (form22_rows),
-    .sum   (form22_sum),
-    .carry (form22_carry)
-  );
+  assign gain1_word = gain1_sum + gain1_carry;
+  assign gain2_word = gain2_sum + gain2_carry;
+  assign error_word = error_sum + error_carry;
+  assign gain1_round = 21'(gain1_word >>> 16);
+  assign gain2_round = 21'(gain2_word >>> 16);
+  assign error_round = 19'(error_word >>> 11);
 
   always_ff @(posedge clk) begin
     if (core_reset) begin
@@ -552,18 +537,11 @@ module tracker_lane #(
     s2_address <= s1_address;
     s2_nozzle <= s1_nozzle;
     s2_shift <= s1_shift;
-    s2_gain1_sum <= gain1_sum;
-    s2_gain1_carry <= gain1_carry;
-    s2_gain2_sum <= gain2_sum;
-    s2_gain2_carry <= gain2_carry;
-    s2_error_sum <= error_sum;
-    s2_error_carry <= error_carry;
-    s2_form11_sum <= form11_sum;
-    s2_form11_carry <= form11_carry;
-    s2_form12_sum <= form12_sum;
-    s2_form12_carry <= form12_carry;
-    s2_form22_sum <= form22_sum;
-    s2_form22_carry <= form22_carry;
+    s2_gain1 <= gain1_round;
+    s2_gain2 <= gain2_round;
+    s2_error <= error_round;
+    s2_form_sum <= form_sum[49:22];
+    s2_form_carry <= form_carry[49:22];
     s2_a1 <= s1_a1;
     s2_a2 <= s1_a2;
     s2_p11 <= forget ? 24'(forget11) : s1_p11;
@@ -572,12 +550,6 @@ module tracker_lane #(
   end
 
   // S2: GAIN, ERROR AND DENOMINATOR
-  logic signed [36:0] gain1_word;
-  logic signed [36:0] gain2_word;
-  logic signed [29:0] error_word;
-  logic signed [20:0] gain1_round;
-  logic signed [20:0] gain2_round;
-  logic signed [18:0] error_round;
   logic signed [19:0] gain1;
   logic signed [19:0] gain2;
   logic signed [15:0] error;
@@ -590,32 +562,24 @@ module tracker_lane #(
   logic [9:0]         g2_single;
   logic [9:0]         g2_double;
   logic signed [24:0] lambda;
-  logic signed [49:0] form_sum;
+  logic signed [49:0] form_word;
   logic signed [33:0] denominator;
 
-  assign gain1_word = s2_gain1_sum + s2_gain1_carry;
-  assign gain2_word = s2_gain2_sum + s2_gain2_carry;
-  assign error_word = s2_error_sum + s2_error_carry;
-  assign gain1_round = 21'(gain1_word >>> 16);
-  assign gain2_round = 21'(gain2_word >>> 16);
-  assign error_round = 19'(error_word >>> 11);
-
   always_comb begin
-    if (gain1_round > 21'sd524287) gain1 = 20'sd524287;
-    else if (gain1_round < -21'sd524288) gain1 = -20'sd524288;
-    else gain1 = 20'(gain1_round);
-    if (gain2_round > 21'sd524287) gain2 = 20'sd524287;
-    else if (gain2_round < -21'sd524288) gain2 = -20'sd524288;
-    else gain2 = 20'(gain2_round);
-    if (error_round > 19'sd32767) error = 16'sd32767;
-    else if (error_round < -19'sd32768) error = -16'sd32768;
-    else error = 16'(error_round);
+    if (s2_gain1 > 21'sd524287) gain1 = 20'sd524287;
+    else if (s2_gain1 < -21'sd524288) gain1 = -20'sd524288;
+    else gain1 = 20'(s2_gain1);
+    if (s2_gain2 > 21'sd524287) gain2 = 20'sd524287;
+    else if (s2_gain2 < -21'sd524288) gain2 = -20'sd524288;
+    else gain2 = 20'(s2_gain2);
+    if (s2_error > 19'sd32767) error = 16'sd32767;
+    else if (s2_error < -19'sd32768) error = -16'sd32768;
+    else error = 16'(s2_error);
   end
 
   assign lambda = (s2_shift == 4'd0) ? 25'sd8388608 : 25'sd8388608 - (25'sd8388608 >>> s2_shift);
-  assign form_sum = s2_form11_sum + s2_form11_carry + s2_form12_sum + s2_form12_carry + s2_form22_sum + s2_form22_carry
-                  + (50'(lambda) <<< 16) + 50'sd32768;
-  assign denominator = 34'(form_sum >>> 16);
+  assign form_word = {s2_form_sum + s2_form_carry, 22'd0} + (50'(lambda) <<< 16);
+  assign denominator = 34'(form_word >>> 16);
 
   // A sample that does not update the fit gets no gain, so the correction below vanishes.
   assign gain1_kept = s2_update ? gain1 : 20'sd0;
@@ -682,26 +646,30 @@ module tracker_lane #(
 
   // g1 g1, g2 g1, g2 g2, e g1, e g2
   for (genvar n = 0; n < 5; n++) begin : g_outer
-    logic [19:0]       multiplicand;
-    logic [9:0]        negative;
-    logic [9:0]        single;
-    logic [9:0]        double;
-    logic [10:0][39:0] rows;
+    localparam int MULTIPLICAND_WIDTH = (n < 3) ? 20 : 16;
 
-    assign multiplicand = (n == 0) ? s3_g1 : (n < 3) ? s3_g2 : 20'(s3_e);
+    logic [MULTIPLICAND_WIDTH-1:0] multiplicand;
+    logic [9:0]                    negative;
+    logic [9:0]                    single;
+    logic [9:0]                    double;
+    logic [11:0][39:0]             rows;
+
+    assign multiplicand = (n == 0) ? MULTIPLICAND_WIDTH'(s3_g1) : (n < 3) ? MULTIPLICAND_WIDTH'(s3_g2) : MULTIPLICAND_WIDTH'(s3_e);
     assign negative = (n == 0 || n == 1 || n == 3) ? s3_g1_negative : s3_g2_negative;
     assign single = (n == 0 || n == 1 || n == 3) ? s3_g1_single : s3_g2_single;
     assign double = (n == 0 || n == 1 || n == 3) ? s3_g1_double : s3_g2_double;
 
-    booth_rows #(.MULTIPLICAND_WIDTH(20), .DIGITS(10), .WIDTH(40)) u_rows (
+    booth_rows #(.MULTIPLICAND_WIDTH(MULTIPLICAND_WIDTH), .DIGITS(10), .WIDTH(40)) u_rows (
       .multiplicand (multiplicand),
       .negative     (negative),
       .single       (single),
       .double       (double),
-      .rows         (rows)
+      .rows         (rows[10:0])
     );
 
-    carry_save_tree #(.ROWS(11), .WIDTH(40)) u_tree (
+    assign rows[11] = (n < 3) ? rounding_gain : rounding_error;
+
+    carry_save_tree #(.ROWS(12), .WIDTH(40)) u_tree (
       .rows  (rows),
       .sum   (outer_sum[n]),
       .carry (outer_carry[n])
@@ -746,11 +714,11 @@ module tracker_lane #(
     s4_nozzle <= s3_nozzle;
     s4_shift <= s3_shift;
     for (int n = 0; n < 5; n++) begin
-      s4_outer[n] <= outer_sum[n] + outer_carry[n] + ((n < 3) ? rounding_gain : rounding_error);
+      s4_outer[n] <= 35'((outer_sum[n] + outer_carry[n]) >> 5);
     end
-    s4_align <= align;
-    s4_align_error <= 5'(align) + 5'd1;
-    s4_align_forget <= 5'(align) + 5'(s3_shift);
+    s4_align <= align - 4'd5;
+    s4_align_error <= align - 4'd4;
+    s4_align_forget <= 5'(align) - 5'd5 + 5'(s3_shift);
     s4_seed <= seed;
     s4_slope <= slope;
     s4_low <= mantissa[10:0];
@@ -767,7 +735,6 @@ module tracker_lane #(
   logic signed [25:0] corrected [5];
   logic signed [24:0] top;
   logic signed [24:0] bottom;
-
 
   assign interpolation = s4_slope * s4_low;
   assign reciprocal = s4_seed - 16'(interpolation >> 11);
@@ -787,7 +754,7 @@ module tracker_lane #(
     logic               high;
     logic               low;
 
-    assign aligned = s4_outer[n] >>> ((n < 3) ? 5'(s4_align) : s4_align_error);
+    assign aligned = s4_outer[n] >>> ((n < 3) ? s4_align : s4_align_error);
     assign high = aligned > LIMIT;
     assign low = aligned < -LIMIT - 40'sd1;
     assign term = high ? 25'(LIMIT) : low ? 25'(-LIMIT - 40'sd1) : 25'(aligned);
@@ -849,15 +816,64 @@ module tracker_lane #(
   logic signed [23:0] p22_next;
   logic signed [15:0] a1_next;
   logic signed [15:0] a2_next;
+  logic [42:0]        update_sum [5];
 
   // The old value enters the product sum above the rounding point, so one carry network
   // serves both. Each product has its own copy of r, since one register fanned out to all five
   // recoders cost most of a nanosecond. For P, 2^15 - 1 in place of 2^15 keeps the rounding of the subtrahend half up.
-  assign p11_sum = (43'(s5_p11) <<< 16) - s5_h11 * $signed({1'b0, s5_r[0]}) + 43'sd32767;
-  assign p12_sum = (43'(s5_p12) <<< 16) - s5_h12 * $signed({1'b0, s5_r[1]}) + 43'sd32767;
-  assign p22_sum = (43'(s5_p22) <<< 16) - s5_h22 * $signed({1'b0, s5_r[2]}) + 43'sd32767;
-  assign a1_sum = (41'(s5_a1) <<< 20) + s5_j1 * $signed({1'b0, s5_r[3]}) + 41'sd524288;
-  assign a2_sum = (41'(s5_a2) <<< 20) + s5_j2 * $signed({1'b0, s5_r[4]}) + 41'sd524288;
+  for (genvar n = 0; n < 5; n++) begin : g_update
+    localparam int MULTIPLICAND_WIDTH = (n < 3) ? 26 : 24;
+    localparam int TRUNCATE = (n < 3) ? 14 : 16;
+    localparam int WIDTH = (n < 3) ? 43 : 41;
+    localparam int ROWS = 9 + 3;
+
+    logic [MULTIPLICAND_WIDTH-1:0] multiplicand;
+    logic [WIDTH-1:0]              start;
+    logic [8:0]                    negative;
+    logic [8:0]                    single;
+    logic [8:0]                    double;
+    logic [ROWS-1:0][WIDTH-1:0]    rows;
+    logic [WIDTH-1:0]              sum;
+    logic [WIDTH-1:0]              carry;
+
+    assign multiplicand = (n == 0) ? MULTIPLICAND_WIDTH'(s5_h11) : (n == 1) ? MULTIPLICAND_WIDTH'(s5_h12)
+                        : (n == 2) ? MULTIPLICAND_WIDTH'(s5_h22) : (n == 3) ? MULTIPLICAND_WIDTH'(s5_j1) : MULTIPLICAND_WIDTH'(s5_j2);
+    assign start = (n == 0) ? (WIDTH'(s5_p11) << 16) + WIDTH'(32767) : (n == 1) ? (WIDTH'(s5_p12) << 16) + WIDTH'(32767)
+                 : (n == 2) ? (WIDTH'(s5_p22) << 16) + WIDTH'(32767) : (n == 3) ? (WIDTH'(s5_a1) << 20) + WIDTH'(524288)
+                 : (WIDTH'(s5_a2) << 20) + WIDTH'(524288);
+
+    booth_digits #(.WIDTH(18)) u_r_digits (
+      .multiplier ({2'b00, s5_r[n]}),
+      .negative   (negative),
+      .single     (single),
+      .double     (double)
+    );
+
+    // The covariance terms take the product off, by negated digits.
+    booth_rows #(.MULTIPLICAND_WIDTH(MULTIPLICAND_WIDTH), .DIGITS(9), .WIDTH(WIDTH), .TRUNCATE(TRUNCATE)) u_rows (
+      .multiplicand (multiplicand),
+      .negative     ((n < 3) ? ~negative : negative),
+      .single       (single),
+      .double       (double),
+      .rows         (rows[ROWS-2:0])
+    );
+
+    assign rows[ROWS-1] = start;
+
+    carry_save_tree #(.ROWS(ROWS), .WIDTH(WIDTH)) u_tree (
+      .rows  (rows),
+      .sum   (sum),
+      .carry (carry)
+    );
+
+    assign update_sum[n] = 43'(sum + carry);
+  end
+
+  assign p11_sum = update_sum[0];
+  assign p12_sum = update_sum[1];
+  assign p22_sum = update_sum[2];
+  assign a1_sum = 41'(update_sum[3]);
+  assign a2_sum = 41'(update_sum[4]);
   assign update11 = 27'(p11_sum >>> 16);
   assign update12 = 27'(p12_sum >>> 16);
   assign update22 = 27'(p22_sum >>> 16);

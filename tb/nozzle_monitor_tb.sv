@@ -293,31 +293,133 @@ module nozzle_monitor_tb;
     return root;
   endfunction
 
+  // FIXED-WIDTH PRODUCTS
+  // The arithmetic specification, section Fixed-width products: the multiplier b, 2 * digits bits wide, is recoded
+  // into radix-4 digits, and each digit's partial product keeps only its columns from t up, cut toward minus
+  // infinity, before it is added with the sign of its digit. The truncation error a*b - fw(a, b, t) must stay below
+  // 2^t times the number of digits that start below column t, and must be 0 for a = 0.
+  int range_reports = 0;
+
+  function automatic void range_broken(string text);
+    failures++;
+    if (range_reports < 20) $error("%0.3f ns: range claim broken, %s", $realtime, text);
+    range_reports++;
+  endfunction
+
+  function automatic longint fixed_width(longint a, longint b, int digits, int t);
+    logic [64:0] multiplier = {64'(b), 1'b0};
+    longint kept = -(longint'(1) <<< t);
+    longint total = 0;
+    longint row, error;
+    int digit, cut = 0;
+    if (!fits(b, 2 * digits)) range_broken($sformatf("multiplier %0d wider than %0d digits", b, digits));
+    for (int i = 0; i < digits; i++) begin
+      digit = int'(multiplier[2 * i]) + int'(multiplier[2 * i + 1]) - 2 * int'(multiplier[2 * i + 2]);
+      row = (digit < 0 ? -longint'(digit) : longint'(digit)) * a * (longint'(1) <<< (2 * i));
+      row = row & kept;
+      total = multiplier[2 * i + 2] ? total - row : total + row;
+      if (2 * i < t) cut++;
+    end
+    error = a * b - total;
+    if (error < 0) error = -error;
+    if (error != 0 && (a == 0 || error >= (longint'(cut) <<< t)))
+      range_broken($sformatf("fw(%0d, %0d, %0d) = %0d, error %0d", a, b, t, total, error));
+    return total;
+  endfunction
+
+  // RANGES
+  // The claims of the arithmetic specification, section Ranges, for an update from a positive semidefinite P, and
+  // the extremes that such updates reached. The limit cases must reach the ends of the ranges that they claim.
+  longint range_updates = 0;
+  longint range_g = 0, range_h = 0, range_hf = 0, range_j = 0, range_d_low = 0, range_d_high = 0;
+  int range_k_lowest = 0;
+
+  function automatic void range_restart();
+    range_updates = 0;
+    range_g = 0;
+    range_h = 0;
+    range_hf = 0;
+    range_j = 0;
+    range_d_low = longint'(1) <<< 40;
+    range_d_high = 0;
+    range_k_lowest = 0;
+  endfunction
+
+  function automatic longint magnitude(longint a);
+    return a < 0 ? -a : a;
+  endfunction
+
+  function automatic longint larger(longint a, longint b);
+    return a > b ? a : b;
+  endfunction
+
   longint fit_a1 = 0, fit_a2 = 0, fit_p11 = 0, fit_p12 = 0, fit_p22 = 0, fit_x1 = 0, fit_x2 = 0;
 
-  function automatic void fit_step(longint x0, int forgetting, bit update);
+  // One sample of the tracker update. With exact set, every product is exact and q is rounded half up, which is the
+  // arithmetic without fixed-width products; that fit only tells which results the fixed-width products change.
+  function automatic void fit_step(longint x0, int forgetting, bit update, bit exact = 1'b0);
     longint g1, g2, e, q, lam, d, m, r, low, h11, h12, h22, j1, j2;
-    longint pf11, pf12, pf22, hf11, hf12, hf22, bound;
-    int k, i;
-    bit forget;
+    longint pf11, pf12, pf22, hf11, hf12, hf22, bound, gain1, gain2, form;
+    int k, i, gain_cut, form_cut, covariance_cut, coefficient_cut;
+    bit forget, covariance;
     if (update) begin
-      g1 = sat(rnd(fit_p11 * fit_x1 + fit_p12 * fit_x2, 16), 20);
-      g2 = sat(rnd(fit_p12 * fit_x1 + fit_p22 * fit_x2, 16), 20);
+      gain_cut = exact ? 0 : 11;
+      form_cut = exact ? 0 : 22;
+      covariance_cut = exact ? 0 : 14;
+      coefficient_cut = exact ? 0 : 16;
+      covariance = !exact && fit_p11 >= 0 && fit_p22 >= 0 && fit_p12 * fit_p12 <= fit_p11 * fit_p22;
+      gain1 = fit_p11 * fit_x1 + fit_p12 * fit_x2;
+      gain2 = fit_p12 * fit_x1 + fit_p22 * fit_x2;
+      form = fit_p11 * fit_x1 * fit_x1 + 2 * fit_p12 * fit_x1 * fit_x2 + fit_p22 * fit_x2 * fit_x2;
+      g1 = rnd(fixed_width(fit_p11, fit_x1, 6, gain_cut) + fixed_width(fit_p12, fit_x2, 6, gain_cut), 16);
+      g2 = rnd(fixed_width(fit_p12, fit_x1, 6, gain_cut) + fixed_width(fit_p22, fit_x2, 6, gain_cut), 16);
+      if (covariance) begin
+        range_updates++;
+        range_g = larger(range_g, larger(magnitude(g1), magnitude(g2)));
+        if (!fits(g1, 20) || !fits(g2, 20)) range_broken($sformatf("g %0d %0d outside Q7.12", g1, g2));
+        if (8 * magnitude(g1 * 65536 - gain1) >= 7 * 65536 || 8 * magnitude(g2 * 65536 - gain2) >= 7 * 65536)
+          range_broken($sformatf("g %0d %0d from P phi %0d %0d in Q.28", g1, g2, gain1, gain2));
+      end
+      g1 = sat(g1, 20);
+      g2 = sat(g2, 20);
       e = sat(rnd(x0 * 8192 - (fit_a1 * fit_x1 + fit_a2 * fit_x2), 11), 16);
-      q = rnd(fit_p11 * fit_x1 * fit_x1 + 2 * fit_p12 * fit_x1 * fit_x2 + fit_p22 * fit_x2 * fit_x2, 16);
+      q = (fixed_width(fit_p11, fit_x1 * fit_x1, 12, form_cut) + fixed_width(2 * fit_p12, fit_x1 * fit_x2, 12, form_cut)
+           + fixed_width(fit_p22, fit_x2 * fit_x2, 12, form_cut) + (exact ? 32768 : 0)) >>> 16;
       lam = forgetting > 0 ? (longint'(1) <<< 23) - ((longint'(1) <<< 23) >>> forgetting) : (longint'(1) <<< 23);
       d = lam + q;
+      if (covariance) begin
+        range_d_low = d < range_d_low ? d : range_d_low;
+        range_d_high = larger(range_d_high, d);
+        if (d < (longint'(1) <<< 22) - 2112 || q >= (longint'(1) <<< 31))
+          range_broken($sformatf("d %0d with q %0d and F %0d", d, q, forgetting));
+      end
       if (d < (longint'(1) <<< 21)) d = longint'(1) <<< 21;
       k = bit_length(d) - 24;
       m = d >>> (7 + k);
       i = int'((m >>> 11) & 31);
       low = m & 2047;
       r = RECIPROCAL_SEED[i] - ((RECIPROCAL_SLOPE[i] * low) >>> 11);
-      h11 = sat(rnd(g1 * g1, 7 + k), 25);
-      h12 = sat(rnd(g1 * g2, 7 + k), 25);
-      h22 = sat(rnd(g2 * g2, 7 + k), 25);
-      j1 = sat(rnd(g1 * e, 8 + k), 24);
-      j2 = sat(rnd(g2 * e, 8 + k), 24);
+      h11 = rnd(g1 * g1, 7 + k);
+      h12 = rnd(g1 * g2, 7 + k);
+      h22 = rnd(g2 * g2, 7 + k);
+      j1 = rnd(g1 * e, 8 + k);
+      j2 = rnd(g2 * e, 8 + k);
+      if (covariance) begin
+        if (k < range_k_lowest) range_k_lowest = k;
+        range_h = larger(range_h, larger(h11, larger(h22, magnitude(h12))));
+        range_j = larger(range_j, larger(magnitude(j1), magnitude(j2)));
+        if (k == -2 && (forgetting != 1 || form >= (longint'(1) <<< 27)))
+          range_broken($sformatf("k = -2 with F %0d and phi' P phi %0d in Q.39", forgetting, form));
+        if (!fits(h11, 25) || !fits(h12, 25) || !fits(h22, 25))
+          range_broken($sformatf("h %0d %0d %0d outside Q7.17", h11, h12, h22));
+        if (!fits(j1, 24) || !fits(j2, 24) || (k == -2 && (magnitude(j1) >= 262144 || magnitude(j2) >= 262144)))
+          range_broken($sformatf("j %0d %0d outside its range at k = %0d", j1, j2, k));
+      end
+      h11 = sat(h11, 25);
+      h12 = sat(h12, 25);
+      h22 = sat(h22, 25);
+      j1 = sat(j1, 24);
+      j2 = sat(j2, 24);
       forget = forgetting > 0
                && fits(fit_p11 + (fit_p11 >>> forgetting), 24)
                && fits(fit_p12 + (fit_p12 >>> forgetting), 24)
@@ -336,11 +438,17 @@ module nozzle_monitor_tb;
         hf12 = h12 + (h12 >>> forgetting);
         hf22 = h22 + (h22 >>> forgetting);
       end
-      fit_p11 = sat(pf11 - rnd(hf11 * r, 16), 24);
-      fit_p12 = sat(pf12 - rnd(hf12 * r, 16), 24);
-      fit_p22 = sat(pf22 - rnd(hf22 * r, 16), 24);
-      fit_a1 = sat(fit_a1 + rnd(j1 * r, 20), 16);
-      fit_a2 = sat(fit_a2 + rnd(j2 * r, 20), 16);
+      if (covariance) begin
+        range_hf = larger(range_hf, larger(hf11, larger(hf22, magnitude(hf12))));
+        if (!fits(hf11, 26) || !fits(hf12, 26) || !fits(hf22, 26))
+          range_broken($sformatf("hf %0d %0d %0d outside Q8.17", hf11, hf12, hf22));
+      end
+      // r is the multiplier of nine digits, read as an 18-bit two's-complement number
+      fit_p11 = sat(pf11 - rnd(fixed_width(hf11, r, 9, covariance_cut), 16), 24);
+      fit_p12 = sat(pf12 - rnd(fixed_width(hf12, r, 9, covariance_cut), 16), 24);
+      fit_p22 = sat(pf22 - rnd(fixed_width(hf22, r, 9, covariance_cut), 16), 24);
+      fit_a1 = sat(fit_a1 + rnd(fixed_width(j1, r, 9, coefficient_cut), 20), 16);
+      fit_a2 = sat(fit_a2 + rnd(fixed_width(j2, r, 9, coefficient_cut), 20), 16);
 
       // covariance bound
       if (fit_p11 < 0) fit_p11 = 0;
@@ -709,6 +817,11 @@ module nozzle_monitor_tb;
   longint state_p12[NOZZLES];
   longint state_p22[NOZZLES];
   int ringing[4096];
+  // The same chain of windows with exact products, followed where compare_exact is set.
+  bit compare_exact = 1'b0;
+  bit exact_known[NOZZLES];
+  longint exact_state[NOZZLES][5];
+  bit prediction_exact_differs[IDS];
 
   initial begin
     for (int c = 0; c < 16; c++) begin
@@ -718,6 +831,7 @@ module nozzle_monitor_tb;
     for (int n = 0; n < NOZZLES; n++) begin
       nozzle_ready[n] = 1'b0;
       state_known[n] = 1'b0;
+      exact_known[n] = 1'b0;
       state_a1[n] = 0;
       state_a2[n] = 0;
       state_p11[n] = 0;
@@ -773,13 +887,32 @@ module nozzle_monitor_tb;
     int settle = window_settle();
     int length = window_length();
     int forgetting = int'(register_value[DUT][3][3:0]);
-    longint p0 = longint'(register_value[DUT][4][23:0]);
-    bit oscillatory;
-    int frequency, damping, amplitude;
+    longint p0 = longint'($signed(register_value[DUT][4][23:0]));
+    bit oscillatory, exact_oscillatory;
+    int frequency, damping, amplitude, exact_frequency, exact_damping, exact_amplitude;
     prediction_made[id] = 1'b0;
+    prediction_exact_differs[id] = 1'b0;
     if (available < length || (!id_restart[id] && !state_known[nozzle])) begin
       state_known[nozzle] = 1'b0;
+      exact_known[nozzle] = 1'b0;
       return;
+    end
+    // The window with exact products, from the state that they left, tells whether the fixed-width products show.
+    if (compare_exact && (id_restart[id] || exact_known[nozzle])) begin
+      if (id_restart[id]) exact_state[nozzle] = '{0, 0, p0, 0, p0};
+      fit_a1 = exact_state[nozzle][0];
+      fit_a2 = exact_state[nozzle][1];
+      fit_p11 = exact_state[nozzle][2];
+      fit_p12 = exact_state[nozzle][3];
+      fit_p22 = exact_state[nozzle][4];
+      fit_x1 = 0;
+      fit_x2 = 0;
+      for (int i = 0; i < length; i++) fit_step(longint'(ringing[i]), forgetting, i >= (settle > 2 ? settle : 2), 1'b1);
+      exact_state[nozzle] = '{fit_a1, fit_a2, fit_p11, fit_p12, fit_p22};
+      exact_known[nozzle] = 1'b1;
+      extract(fit_a1, fit_a2, fit_x1, fit_x2, exact_oscillatory, exact_frequency, exact_damping, exact_amplitude);
+    end else begin
+      exact_known[nozzle] = 1'b0;
     end
     if (id_restart[id]) begin
       fit_a1 = 0;
@@ -804,6 +937,10 @@ module nozzle_monitor_tb;
     state_p12[nozzle] = fit_p12;
     state_p22[nozzle] = fit_p22;
     extract(fit_a1, fit_a2, fit_x1, fit_x2, oscillatory, frequency, damping, amplitude);
+    if (exact_known[nozzle])
+      prediction_exact_differs[id] = exact_oscillatory != oscillatory
+                                     || (oscillatory && (exact_frequency != frequency || exact_damping != damping
+                                                         || exact_amplitude != amplitude));
     prediction_made[id] = 1'b1;
     prediction_oscillatory[id] = oscillatory;
     prediction_frequency[id] = frequency;
@@ -2126,6 +2263,84 @@ module nozzle_monitor_tb;
     threads_done++;
   endtask
 
+  // LIMIT CASES
+  // Windows at the ends of the ranges that the arithmetic specification claims in its section Ranges, where the
+  // fixed-width products also change the results seen at the ports. Each pattern fills a window:
+  //   0 constant 2047, 1 constant -2048, 2 alternating from -2048, 3 alternating from 2047, 4 ringing clipped to
+  //   full scale, 5 the cycle 0, 181, -2048, 6 constant 1, 7 alternating from -1.
+  // A constant input leaves P to grow by forgetting along the direction that it does not excite, and alternating
+  // input then drives P phi, q and h towards their limits; small inputs after large ones, or from a small P_INIT
+  // with F = 1, give d below 2^22 and k = -2; the cycle of pattern 5 drives j up.
+  function automatic void make_limit_window(int pattern, int count);
+    case (pattern)
+      4: make_ringing(0, count, 0.9, 0.995, 2600.0, 0.0);
+      default:
+        for (int i = 0; i < count; i++)
+          case (pattern)
+            0: ringing[i] = 2047;
+            1: ringing[i] = -2048;
+            2: ringing[i] = i % 2 ? 2047 : -2048;
+            3: ringing[i] = i % 2 ? -2048 : 2047;
+            5: ringing[i] = i % 3 == 0 ? 0 : (i % 3 == 1 ? 181 : -2048);
+            6: ringing[i] = 1;
+            default: ringing[i] = i % 2 ? 1 : -1;
+          endcase
+    endcase
+  endfunction
+
+  task automatic limit_cases();
+    logic [23:0] starts[9] = '{24'h7F_FFFF, 24'h7F_FFFF, 24'h7F_FFFF, 24'h7F_FFFF, 24'h01_0000, 24'h00_0000,
+                               24'h80_0000, 24'hF0_0000, 24'hFF_FFFF};
+    int shifts[9] = '{5, 1, 0, 15, 1, 5, 5, 1, 15};
+    // The windows of each channel, the first a restart window and the others warm.
+    string orders[4] = '{"02134", "20413", "5252", "2760"};
+    int ids[4][5];
+    int differs, changed, windows;
+    logic [31:0] window, tracker, start;
+    window = register_value[DUT][2];
+    tracker = register_value[DUT][3];
+    start = register_value[DUT][4];
+    register_write(2, 32'h0000_FF08);
+    range_restart();
+    compare_exact = 1'b1;
+    changed = 0;
+    windows = 0;
+    foreach (starts[s]) begin
+      register_write(4, {8'h00, starts[s]});
+      register_write(3, shifts[s]);
+      for (int c = 0; c < 4; c++)
+        for (int w = 0; w < orders[c].len(); w++) begin
+          make_limit_window(int'(orders[c][w]) - 48, window_length());
+          fire(ids[c][w], (4 * c + 1) * 64 + 50, 1'b0, w == 0, window_length(), 4, front_end_phase(4 * c + 1), 1'b1);
+        end
+      wait_all_results();
+      differs = 0;
+      for (int c = 0; c < 4; c++)
+        for (int w = 0; w < orders[c].len(); w++) begin
+          windows++;
+          if (!id_done[ids[c][w]])
+            fail($sformatf("no result for limit window %0d of nozzle %0d", w, (4 * c + 1) * 64 + 50));
+          else if (prediction_exact_differs[ids[c][w]]) differs++;
+        end
+      $display("limits: P_INIT %06h, F %0d: %0d windows whose results exact products would change", starts[s],
+               shifts[s], differs);
+      changed += differs;
+    end
+    compare_exact = 1'b0;
+    $display("limits: %0d windows, %0d of them changed by exact products; from a positive semidefinite P, %0d updates",
+             windows, changed, range_updates);
+    $display("limits: largest |g| %0d, h %0d, hf %0d, |j| %0d; d from %0d to %0d; smallest k %0d", range_g, range_h,
+             range_hf, range_j, range_d_low, range_d_high, range_k_lowest);
+    // The ends that the cases must reach: g above 125, h above 123, d above 251, k = -2 and j above 11.
+    if (changed == 0) fail("no limit window tells the fixed-width products from exact ones");
+    if (range_g < 125 * 4096 || range_h < 123 * 131072 || range_d_high < 251 * 8388608 || range_k_lowest != -2
+        || range_j < 11 * 131072)
+      fail("the limit cases fell short of the ends of the ranges");
+    register_write(2, window);
+    register_write(3, tracker);
+    register_write(4, start);
+  endtask
+
   task automatic test_cases();
     int id, ids[4], id_first, id_second, gap;
     int nozzles[2] = '{200, 600};
@@ -2224,10 +2439,12 @@ module nozzle_monitor_tb;
     value = register_value[DUT][4];
     register_write(4, 32'h00F0_0000);
     make_ringing(0, window_length(), angles[0], 0.97, 1500.0, 2.0);
-    fire(id, 700, 1'b0, 1'b1, window_length(), 5, -1, 1'b0);
+    fire(id, 700, 1'b0, 1'b1, window_length(), 5, -1, 1'b1);
     wait_all_results();
     if (!id_done[id]) fail("no result for a window with a negative start value");
     register_write(4, value);
+
+    limit_cases();
   endtask
 
   // WORKLOAD TEST
@@ -2588,9 +2805,9 @@ module nozzle_monitor_tb;
   localparam int SWEEP_NOZZLES = 241;
   localparam int SWEEP_WINDOWS = 12;
   localparam int SWEEP_JUDGED_FROM = 3;
-  // In the sweep the fit's own errors reach 59 codes of frequency and 85 of damping, near Nyquist, so the bounds allow
-  // about twice that. After the silent window it lands 2 and 4 codes from the true pole. A locked fit is thousands of
-  // codes off, or not oscillatory at all.
+  // In the sweep the fit's own errors reach 49 codes of frequency and 109 of damping, near Nyquist, and the bounds
+  // allow 2.6 and 1.8 times that. After the silent window it lands 4 and 0 codes from the true pole. A locked fit is
+  // thousands of codes off, or not oscillatory at all.
   localparam int SWEEP_FREQUENCY_TOLERANCE = 128;
   localparam int SWEEP_DAMPING_TOLERANCE = 192;
   localparam int SILENCE_TOLERANCE = 64;
