@@ -15,3 +15,17 @@ read_sdc $::env(CONSTRAINTS_SDC)
 repair_routed_timing -skip_hold {*}$::env(ROUTED_REPAIR_ARGS) \
   -setup_margin $::env(ROUTED_SETUP_MARGIN) \
   -extract_args [list -ext_model_file $::env(SETUP_RC_RULES)]
+
+# SHIFT MODE
+# A design that names the shift mode's constraints in ROUTED_SHIFT_SDC repairs them too. Shift
+# times the core reset input through the synchronizers' scan bypass to the resets and to
+# desc_ready, paths that the flow's constraints leave out, and nozzle_monitor_lp's recovery
+# leaves their repeaters small. The mode is read over the flow's constraints, repaired without
+# recovery, and the flow's constraints are read back.
+if { [info exists ::env(ROUTED_SHIFT_SDC)] && $::env(ROUTED_SHIFT_SDC) ne "" } {
+  read_sdc $::env(ROUTED_SHIFT_SDC)
+  repair_routed_timing -skip_hold -setup_margin $::env(ROUTED_SETUP_MARGIN) \
+    -extract_args [list -ext_model_file $::env(SETUP_RC_RULES)]
+  unset_case_analysis [get_ports scan_en]
+  read_sdc $::env(CONSTRAINTS_SDC)
+}
