@@ -64,10 +64,11 @@ export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/tools/clock_lengths.tcl
 
 # DETAILED ROUTE
 # The clock tree is balanced again on routed wires. Setup is then repaired once more on wires
-# extracted with the kit's maximum rules, which sign-off uses at ss: on the flow's own wires a port
-# path into the result queue's clock gates read up to 0.09 ns better than in sign-off.
+# extracted with the kit's maximum rules, which sign-off uses at ss. The repair's own extraction
+# read the port paths from result_ready into the result queue's clock gates up to 0.09 ns better
+# than sign-off, so it aims 0.10 ns past zero.
 export POST_DETAIL_ROUTE_TCL = $(PROJECT_DIR)/flow/post_route.tcl
 export ROUTED_REPAIR_TCL = $(PROJECT_DIR)/tools/routed_repair.tcl
 export SETUP_RC_RULES = $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.calibre
-export ROUTED_SETUP_MARGIN ?= 0.05
+export ROUTED_SETUP_MARGIN ?= 0.10
 export ROUTED_REPAIR_ARGS ?=

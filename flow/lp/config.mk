@@ -26,5 +26,7 @@ export SKIP_INCREMENTAL_REPAIR = 1
 export POST_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/tools/global_route_repair.tcl
 
 # DETAILED ROUTE
-# As revision A, but slack well above the margin is given back for area.
+# As revision A, but slack well above the margin is given back for area, and the shift mode's
+# paths from the core reset input are repaired after it.
 export ROUTED_REPAIR_ARGS = -recover
+export ROUTED_SHIFT_SDC = $(PROJECT_DIR)/constraints/shift.sdc
