@@ -98,8 +98,8 @@ module tracker_lane #(
   logic signed [20:0]    s2_gain1;         // rounded, not yet saturated
   logic signed [20:0]    s2_gain2;
   logic signed [18:0]    s2_error;
-  logic [49:22]          s2_form_sum;
-  logic [49:22]          s2_form_carry;
+  logic [27:0]           s2_form_sum;      // bits 49 to 22
+  logic [27:0]           s2_form_carry;
   logic signed [15:0]    s2_a1;
   logic signed [15:0]    s2_a2;
   logic signed [23:0]    s2_p11;
@@ -142,7 +142,7 @@ module tracker_lane #(
   logic [DEPTH_BITS-1:0] s4_address;
   logic [9:0]            s4_nozzle;
   logic [3:0]            s4_shift;
-  logic signed [39:5]    s4_outer [5];     // g1 g1, g1 g2, g2 g2, g1 e, g2 e, rounding added
+  logic signed [34:0]    s4_outer [5];     // g1 g1, g1 g2, g2 g2, g1 e, g2 e, rounding added, bits 39 to 5
   logic [3:0]            s4_align;         // 2 + k, from 0 to 10
   logic [3:0]            s4_align_error;   // 3 + k
   logic [4:0]            s4_align_forget;  // 2 + k + F
