@@ -427,9 +427,12 @@ for { set round 1 } { $round <= 3 } { incr round } {
 
 # TRIM
 # Delay cells come in steps of a quarter nanosecond. A smaller size of the gate or tap itself
-# then takes up what is left, one size at a time while it stays within trim_over of the target.
+# then takes up what is left, one size at a time while it stays within trim_over of the target
+# and its output slew at ss within trim_slew. Sign-off bounds clock slew at 0.15 ns at tt, and an
+# sdlclkp_1 trimmed onto ten registers read 0.27 ns there and 0.43 ns at ss in this estimate.
 set trim_least 0.03
 set trim_over 0.02
+set trim_slew 0.24
 set smaller_sizes {
   sky130_fd_sc_hd__clkbuf_16 sky130_fd_sc_hd__clkbuf_8
   sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_4
@@ -449,7 +452,8 @@ foreach point [concat $gate_insts [lmap tap $taps { $block findInst $tap }]] {
     set touched [$point isDoNotTouch]
     $point setDoNotTouch 0
     $point swapMaster [[ord::get_db] findMaster [dict get $smaller_sizes $size]]
-    set kept [expr { [latest_arrival $sinks] <= $goal + $trim_over }]
+    set slew [get_property [sta::db_to_sta_pin [$point getFirstOutput]] slew_max]
+    set kept [expr { [latest_arrival $sinks] <= $goal + $trim_over && $slew <= $trim_slew }]
     if { !$kept } {
       $point swapMaster [[ord::get_db] findMaster $size]
     }
