@@ -127,7 +127,7 @@ proc new_net { name } {
 
 # SPARES
 # The flag and its read-back take the register group's spares: one scan flop, three mux2, two
-# nand2, two nor2 and two inverters. Each function takes the spare of its kind nearest the pins
+# nand2 (three where the COMMAND decode is joined), two nor2 and two inverters. Each function takes the spare of its kind nearest the pins
 # it joins, so that a net from a weak gate, such as the snapshot strobe, stays short.
 set pool [dict create]
 foreach inst [$block getInsts] {
@@ -165,13 +165,32 @@ proc driver_at { net } {
 }
 
 # FUNCTION NETS
-set not_command [function_net command_address 1 $spare_x $spare_y]
+# Where no net carries the whole COMMAND address decode, the group's third nand2 joins the two
+# decode nets whose AND it is.
+if { [llength $::eco_net(command_address)] > 0 } {
+  set not_command [function_net command_address 1 $spare_x $spare_y]
+} else {
+  set parts [lmap name $::eco_parts(command_address) { $block findNet $name }]
+  set decode_gate [take nand2_2 [lmap part $parts { driver_at $part }]]
+  set not_command [new_net reva1_not_command]
+  rewire $decode_gate A [lindex $parts 0]
+  rewire $decode_gate B [lindex $parts 1]
+  rewire $decode_gate Y $not_command
+}
 set not_busy [function_net busy 1 $spare_x $spare_y]
 set write [function_net write 0 $spare_x $spare_y]
 set start_record [function_net start_record 0 $spare_x $spare_y]
 set start_snapshot [function_net start_snapshot 0 $spare_x $spare_y]
 set core_reset [function_net core_reset 0 $spare_x $spare_y]
-set identity [function_net identity_address 0 $spare_x $spare_y]
+# Where the identity decode is carried in inverted polarity alone, its multiplexer takes its
+# inputs the other way round.
+set identity_inverted 1
+foreach { name polarity } $::eco_net(identity_address) {
+  if { $polarity == 0 } {
+    set identity_inverted 0
+  }
+}
+set identity [function_net identity_address $identity_inverted $spare_x $spare_y]
 
 # Load that each function net's driver can still take, before the change.
 foreach net [list $not_command $not_busy $write $start_record $start_snapshot $core_reset $identity] {
@@ -296,8 +315,8 @@ rewire [$command_pin getInst] D $command_read
 
 set identity_data [$identity_pin getNet]
 set identity_read [new_net reva1_identity_read]
-rewire $identity_mux A0 $identity_data
-rewire $identity_mux A1 $high
+rewire $identity_mux [expr { $identity_inverted ? "A1" : "A0" }] $identity_data
+rewire $identity_mux [expr { $identity_inverted ? "A0" : "A1" }] $high
 rewire $identity_mux S $identity
 rewire $identity_mux X $identity_read
 rewire [$identity_pin getInst] D $identity_read

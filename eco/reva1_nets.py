@@ -2,6 +2,7 @@
 """Find the nets of a routed netlist that carry given functions of the register decode."""
 
 import argparse
+import itertools
 import random
 import re
 import sys
@@ -190,7 +191,28 @@ def main():
             print(f"{key}: {nets or 'no net'}")
             output.write(f"set eco_decode({key}) {len(found[key])}\n")
 
-    missing = [key for key in wanted if not found[key]]
+        # PARTS
+        # Where no net carries the whole command decode, two nets of address decodes whose AND it
+        # is serve, for a spare nand2 to join.
+        parts = []
+        if not found["command_address"]:
+            bits = [fixed[name] for name in address]
+            cubes = set()
+            for literals in itertools.product((0, 1, 2), repeat=len(bits)):
+                cube = MASK
+                for value, literal in zip(bits, literals):
+                    if literal < 2:
+                        cube &= value if literal else ~value & MASK
+                cubes.add(cube)
+            covers = sorted(net for net, value in simulator.values.items()
+                            if net in drivers and value in cubes and value & command_address == command_address
+                            and value != MASK)
+            parts = next(([first, second] for first, second in itertools.combinations(covers, 2)
+                          if simulator.values[first] & simulator.values[second] == command_address), [])
+            print(f"command_address parts: {' '.join(parts) or 'no pair'}")
+        output.write(f"set eco_parts(command_address) [list {' '.join('{' + net + '}' for net in parts)}]\n")
+
+    missing = [key for key in wanted if not found[key] and not (key == "command_address" and parts)]
     if missing:
         sys.exit(f"reva1_nets: no net for {', '.join(missing)}")
 

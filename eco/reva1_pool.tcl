@@ -142,8 +142,12 @@ foreach { label list } [list "return registers" $return_registers "register deco
 source $::env(REGISTER_NETS)
 set points [list [centroid [lsort -unique $return_registers]] [centroid [lsort -unique $decode]]]
 foreach key {command_address busy write start_record start_snapshot identity_address} {
+  set names [lmap { name polarity } $eco_net($key) { set name }]
+  if { [llength $names] == 0 } {
+    set names $eco_parts($key)
+  }
   set drivers {}
-  foreach { name polarity } $eco_net($key) {
+  foreach name $names {
     set net [$block findNet $name]
     if { $net eq "NULL" || [$net getFirstOutput] eq "NULL" } {
       error "Net $name of $key has no driver."

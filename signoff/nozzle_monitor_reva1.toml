@@ -18,20 +18,21 @@ start = "$start"
 keep = ["ports", "netlist", "clock_tree", "placement", "base_layers", "pins", "pin_order", "outline"]
 layers = ["met5", "via4"]
 except = [
-  "spare_register_1",
+  "spare_register_0",
   "spare_register_3",
   "spare_register_4",
   "spare_register_5",
   "spare_register_10",
+  "spare_register_11",
   "spare_register_12",
   "spare_register_14",
-  "spare_register_17",
+  "spare_register_16",
   "spare_register_18",
   "u_ring.return_data[1]$_DFFE_PP_",
   "u_ring.return_data[5]$_DFFE_PP_",
-  "u_registers.stat_cycles[4]$_DFFE_PP_",
+  "u_registers.stat_windows[20]$_DFFE_PP_",
 ]
-reason = "the revision A1 change on the metal layers: spare_register_1 is the flag's register (a new sink on an ungated clk leaf, ahead of u_registers.stat_cycles[4] in its scan chain, which takes the flag on its scan input), spare_register_17 and 18 (nor2), 10 and 12 (nand2), 3 (mux2) and 14 (inv) make its next value, 5 (mux2) its read-back on COMMAND bit 1 and 4 (mux2) the read-back of ID bit 5; the group's tie gives the flag's reset and the ID read-back their high level from its HI pin, which the check does not count as a change; u_ring.return_data[1] and [5], the return registers of bits 1 and 5, take the read-backs on their D pins"
+reason = "the revision A1 change on the metal layers: spare_register_0 is the flag's register (a new sink on an ungated clk leaf, ahead of u_registers.stat_windows[20] in its scan chain, which takes the flag on its scan input), spare_register_10 (nand2) joins the two decode nets whose AND is the COMMAND address, 18 and 16 (nor2), 11 and 12 (nand2), 4 (mux2) and 14 (inv) make its next value, 3 (mux2) its read-back on COMMAND bit 1 and 5 (mux2) the read-back of ID bit 5; the group's tie gives the flag's reset and the ID read-back their high level from its HI pin, which the check does not count as a change; u_ring.return_data[1] and [5], the return registers of bits 1 and 5, take the read-backs on their D pins"
 
 [[goal]]
 figure = "cells_added"
@@ -121,4 +122,4 @@ name = "moved_spare"
 build = "python3 tests/faults/move_component.py build/reva1/flow/results/sky130hd/nozzle_monitor/reva1/6_final.def spare_register_3 4.6"
 needs = ["build/flow/results/sky130hd/nozzle_monitor/base/6_final.def", "build/reva1/pool/pool_spliced.def", "build/reva1/flow/results/sky130hd/nozzle_monitor/reva1/6_final.def"]
 command = "make -s reva1-placement"
-says = "cells: 182486 of 182487 in place"
+says = "cells: 162079 of 162080 in place"
