@@ -13,9 +13,15 @@ export POST_TAPCELL_TCL = $(PROJECT_DIR)/flow/lp/post_floorplan.tcl
 # it tries while the cells are still spread out (keep_resize_below_overflow 0).
 export GPL_KEEP_OVERFLOW = 0
 
+# TIES
+# Every stage that legalizes cells keeps a site free beside each tie (flow/lp/tie_padding.tcl).
+export PRE_DETAIL_PLACE_TCL = $(PROJECT_DIR)/flow/lp/tie_padding.tcl
+export PRE_DETAIL_ROUTE_TCL = $(PROJECT_DIR)/flow/lp/tie_padding.tcl
+
 # CLOCK TREE
-# The tree is revision A's. Repair after it: setup on wires forecast from the extraction rules,
-# hold as revision A.
+# The tree is revision A's, with the ties padded. Repair after it: setup on wires forecast from
+# the extraction rules, hold as revision A.
+export PRE_CTS_TCL = $(PROJECT_DIR)/flow/lp/cts.tcl
 export POST_CTS_TCL = $(PROJECT_DIR)/tools/post_cts_repair.tcl
 
 # GLOBAL ROUTE

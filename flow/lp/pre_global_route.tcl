@@ -1,3 +1,5 @@
+source [file join [file dirname [info script]] tie_padding.tcl]
+
 # CLOCK NET RULES
 # The tree's upper nets lose their wide, double-spaced rule, with which the router led them round
 # the crowd in the middle band however short their bound: the first net below a result queue gate
