@@ -154,7 +154,7 @@ Ranges
 ~~~~~~
 
 The bound keeps every P that an update writes positive semidefinite:
-p11 >= 0, p22 >= 0 and |p12| <= min(p11, p22), so p12^2 <= p11 p22. Without
+p11 >= 0, p22 >= 0 and \|p12\| <= min(p11, p22), so p12^2 <= p11 p22. Without
 it, the rounding of a nearly singular P, as after a constant or alternating
 input, can leave a small negative eigenvalue, which forgetting then grows
 during samples without ringing until h leaves its range and P is no longer a

@@ -1,7 +1,7 @@
 Integration notes
 =================
 
-The nozzle monitor is a hard block of 3130.085 by 2412.005 um in sky130hd,
+The nozzle monitor is a hard block of 3120.635 by 2404.730 um in sky130hd,
 one per head module. It holds twelve ``sky130_sram_2kbyte_1rw1r_32x512_8``
 macros and about 103,000 cells, runs its core on ``clk`` at 108 MHz and its
 register ring on ``ring_clk`` at 25 MHz, and draws its supplies from met5
@@ -129,12 +129,12 @@ longest firing period that the head uses.
 Power and static drop
 ---------------------
 
-On the bench's sustained workload at tt the block draws 324 mW, of which the
+On the bench's sustained workload at tt the block draws 315 mW, of which the
 macros take 168 mW (their Liberty figures and 8 mW each on top) and the clock
-tree 28 mW. With the drop fed at the met5 strap ends on the outline, where
-the chip's straps join, the worst static drop is 14.2 mV, 0.790% of 1.80 V.
-Fed over every met5 pin shape, as if the chip's grid were ideal over the
-whole block, it is 0.097%. The block is designed for 2% so that the chip's
+tree 27 mW (run r28a). With the drop fed at the met5 strap ends on the
+outline, where the chip's straps join, the worst static drop is 13.9 mV,
+0.773% of 1.80 V (r28a). Fed over every met5 pin shape, as if the chip's grid
+were ideal over the whole block, it was 0.097% on the layout of run r08. The block is designed for 2% so that the chip's
 own straps keep the rest of the 3% budget; the first figure is the block's
 share to add to the chip's drop up to the outline.
 

@@ -105,9 +105,13 @@ Recovery
    t6), where without it it saved nothing (t1).
 3. After detailed routing the constraints are read again on extracted wires,
    so that the port delays count from the clock arrival that sign-off
-   measures, and setup is repaired once more to a margin of 0.05 ns. On t6,
+   measures, and setup is repaired once more to a margin of 0.10 ns. On t6,
    with the global routes' clock arrival, this stage read a ``result_ready``
-   path 0.067 ns better than sign-off and left it at -0.010 ns.
+   path 0.067 ns better than sign-off and left it at -0.010 ns. The shift
+   mode's constraints are then read and repaired in a second pass, since the
+   flow's constraints hold ``scan_mode`` at 0 and leave out the paths from
+   ``rst_n`` through the synchronizers' scan bypass, which the recovery
+   otherwise leaves small (-0.436 ns in shift on run r28).
 4. Repair may give slack beyond its target for area and power (t8: 972,000
    um2 and 312.8 mW, against 993,000 um2 and 314.3 mW for t6).
 5. The hold margin stays at 0.15 ns. With 0.11 ns (t7) sign-off read hold
@@ -124,6 +128,9 @@ Recovery
    balance had to move 145 points, which broke setup by 0.8 ns (run r26lp).
    Without it the balance moved 28 points with 34 cells, and the routed
    report read 3.524 ns and 0.410 ns (r26lp2).
+8. Every stage that legalizes keeps a site free beside each ``conb_1`` tie,
+   which breaks the kit's npc.2 rule where it abuts an ``o21ai_0`` (two
+   markers on run r28's first layout).
 
 Tried and not kept:
 
@@ -141,8 +148,9 @@ Tried and not kept:
   -0.118 ns setup and -0.055 ns hold.
 
 Result (runs/r22): 972,649 um2 of cell area and 312.8 mW, against
-1,048,760 um2 and 323.6 mW for revision A. The power goal is missed and stays
-pending. The repair cells' power is mostly the switching of the nets they
+1,048,760 um2 and 323.6 mW for revision A. The power goal was missed there;
+on the fixed-width RTL of release 1.3 it is met (run r28lp: 960,980 um2
+and 304.0 mW). The repair cells' power is mostly the switching of the nets they
 drive, which stays with the drivers when a repeater goes, so removing about
 half of them saved about 11 mW. The rest would have to come from the
 registers' clock pins (48 mW) and the tree (26 mW), through clock gating in

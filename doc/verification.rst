@@ -291,9 +291,10 @@ Known weaknesses
   netlist they are driven by the last flop of each chain, so no single
   expected value serves both. The scan shift simulation checks them in the
   layout instead.
-* Two mutants of the sign-off draw survive in revision A on the mended RTL
-  (27 and 31, run r26f), as they did before it with a third, 24 (runs r14a,
-  r15 and r16a), and two in revision B (27 and 31 in runs r13, r15 and r16b).
+* Two mutants of the sign-off draw survive in revision A on the fixed-width
+  RTL (28 and 33, run r28a), the same two faults as 27 and 31 on the mended
+  RTL (run r26f), as they did before it with a third, 24 (runs r14a, r15 and
+  r16a), and two in revision B (27 and 31 in runs r13, r15 and r16b).
   None of them can be seen at the ports, and sign-off's proof of each runs out
   of its time on the whole design, except that of mutant 24 in revision B,
   which proves it equivalent. No test can catch them, so none was added. The

@@ -172,3 +172,12 @@ r27ci,2026-12-26,"7e0d88a, CI from a clean clone (bash .ci/run)","18 of 18 steps
 r27bx,2026-12-25,"working tree before 85b733d, revision B's mend stages (failed attempts)","stopped twice: the first mend stage template expanded the extraction rules' variables before they were defined (extraction segfaulted on an empty rule file name), and the second mend's first buffer took the name of the first mend's buffer (dbInst_create returned NULL); both mended before r27b",,,,,,,
 r27a1p,2026-12-25,"bf498bf and the working tree of 85b733d, revision A1's pool stage built in folders of their own (diagnosis)","pool_spliced.def sha256 a3e6006a... from both scripts, equal to the rebuilt revision A1's; the route script change is not the cause of the 11 nets wired otherwise",,,,,,,
 r27st,2026-12-26,"f337ba1's Makefile in a clone (test of the synthesis stamp)","synthesis 2 minutes; touching every RTL file and design.json left the netlist as it was; one added comment line started synthesis again",,,,,,,
+r28ls,2026-12-26,"0e0b04e and working trees to c11a846, tracker_lane synthesized alone (hierarchy kept and flat)","lane logic 268,900 um2 and 2,429 registers on the mended RTL; 220,618 um2 and 1,940 on the fixed-width RTL (flat); trials: forgetting through r in place of h (-1.5k um2, not kept), r at 14 bits (-2k um2, not kept)",,,,,,,
+r28s,2026-12-26,"c11a846, synthesis of the whole design","82,822 cells, 11,485 registers, 4,176,187 um2 (89,932 and 4,256,533 before)",,,,,,4176187,82822
+r28p,2026-12-26,"working trees before f5af63c, nozzle_monitor_lp power probes (signoff --only power)","311.92 mW on the first fixed-width RTL's layout; 303.97 mW on the final RTL's layout in a scratch copy (ROUTED_SETUP_MARGIN 0.05, no shift pass)",,,,,,,
+r28x,2026-12-26,"f5af63c's netlist in a scratch copy, revision A's routed repair trials (sign-off slack check)","margin 0.05: -0.0123 ns (result_ready to a result queue gate); 0.10: +0.0013; 0.15: -0.0157; exact extraction, with and without -all_gains: -0.0139",-0.0123,,0.029,,,,
+r28b,2026-12-26,"revision B's ECO on r28a's layout (scratch and build/revb)","first stage 414 cells (taps within 60 um a unit of drive); 389 at 100 um, mends 17 and 7, setup -0.352 ns after the first; 380 at 150 um, mends 20 and 6, setup -0.259 ns and hold -0.087 ns after the first; 406 with compares let into the read bands; none within 400",,,,,,,
+r28a,2026-12-26,"490b1ff (layout of 63d7d35), revision A: make finish, whole sign-off run with --record, own checks, placed-netlist equivalence, views check","whole sign-off: SIGNOFF PASS, 29 passed; floorplan 56.8%, clock report 3.228/0.277 ns (tree) and 3.617/0.382 ns (routed); own checks, equivalence and views check pass; two earlier whole runs on the layouts of this RTL stopped or failed (register check on words declared from bits 22 and 5; drop feeds off the new outline, clock slew at tt)",+0.105,0.000,+0.059,,0,1045600,82810
+r28a1,2026-12-26,"6969b99, revision A1: both stages on r28a's layout, whole sign-off run with --record, own checks, views check","whole sign-off: SIGNOFF FAIL, 30 passed (frozen 11 of 11, faults, goals); failed: routing, one tile's checker killed for memory (exit -9) while two other whole runs shared the machine; own checks and views check pass; the first whole run was killed for memory",+0.104,,+0.059,,,1052000,83339
+r28a1r,2026-12-26,"6969b99, revision A1: signoff --only routing on r28a1's layout","routing 6 of 6 pass (SIGNOFF PARTIAL)",,,,,,,
+r28lp,2026-12-26,"9edc539, nozzle_monitor_lp: layout with ties padded and the shift mode repaired after routing, whole sign-off run with --record, own checks, views check","whole sign-off: SIGNOFF PASS, 29 passed, goals included (cell area 960,980 um2, power 303.97 mW); own checks, routed clock report 3.575/0.377 ns and views check pass; earlier runs: shift-mode setup -0.436 ns (first layout), DRC npc.2 at two ties (second), one whole run killed for memory",+0.184,,+0.103,,0,960980,82810

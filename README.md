@@ -19,7 +19,7 @@ the flag is made from that pool on the metal layers alone.
 
 ![routed layout](doc/layout.png)
 
-The picture is the routed layout of run r26 on d14d231 (state quads west,
+The picture is the routed layout of run r28 on 63d7d35 (state quads west,
 record column east, lane back ends and the extractor in the central column),
 drawn by `make picture`.
 
@@ -31,33 +31,31 @@ ringing: the gain and outer products are sized for the whole range of P,
 and each update keeps P positive semidefinite (arithmetic specification,
 sections Tracker update and Ranges). A core reset no longer changes the
 register ring's return register while the ring side may be loading it
-(interface specification, section Handshake with the core). The RTL, model,
-bench and documents changed at 8affe8f. runs/r25 records the choices, the
-tests and the first layouts, runs/r26 the routed clock steps and the
-layouts of revision A and `nozzle_monitor_lp`, and runs/r27 revision B's
-second slew mend and the whole runs of revisions B and A1 and
-`nozzle_monitor_lp` on them. Every design of the mended RTL passes every
-sign-off check but the goals that stand in signoff/pending (the die area
-of every design on revision A's outline, and `nozzle_monitor_lp`'s power
-and cell area), so none is signed off, and release 1.2 below stays the
-delivered one:
+(interface specification, section Handshake with the core). The wider
+tracker lanes of that mend cost every design its die goal and
+`nozzle_monitor_lp` its power and cell area goals, so the products of the
+update that are rounded well above their lowest bit are now compensated
+fixed-width Booth products (arithmetic specification, section Fixed-width
+products), and the lanes carry 489 fewer registers each. runs/r25 records
+the mend, runs/r26 the routed clock steps, runs/r27 revision B's second
+slew mend, and runs/r28 the fixed-width products and the layouts and whole
+sign-off runs on them. Revision B is not built on this RTL: its ECO needs
+more cells than the 400 that the requirements allow (below), so release 1.2
+stays the delivered one.
 
 | design | run | commit | state |
 | --- | --- | --- | --- |
-| `nozzle_monitor` (A) | r26, whole sign-off run on the layout of d14d231 | d14d231 | SIGNOFF OPEN: 29 passed (DRC, LVS, routing, slack +0.055/+0.130 ns, clocks, power 335.7 mW and gate simulation among them); open: goals, on the die area alone (pending); own checks, views check and the routed clock report (3.629 ns insertion, 0.419 ns skew) pass |
-| `nozzle_monitor_reva1` (A1) | r27a1, `make signoff-reva1` on both stages rebuilt on r26's layout | 85b733d | SIGNOFF OPEN: 31 passed (frozen 11 of 11, faults, record, slack +0.054/+0.130 ns, DRC, LVS, bench, mutants and gate simulation among them); open: goals, on the die area alone (pending); own checks (bench runs, placement compares, scan shift, clock report) and views check pass; the rebuild differs from r26a1c's layout in the wiring of 11 nets (runs/r27) |
-| `nozzle_monitor_lp` | r27lp, `make signoff-lp` on r26lp2's layout, whose tree's non-default rules are taken off before global routing | bf498bf | SIGNOFF OPEN: 29 passed (record, slack +0.083/+0.127 ns, clocks, DRC, LVS, mutants and gate simulation among them); open: goals, on the die area, power 323.5 mW against 310 and cell area 1,055,321 um2 against 1,000,000, a goal set 4.6% below revision A's area of release 1.1 (all three pending; revision A grew to 1,157,966 um2 with the mended lanes); own checks, views check and the routed clock report (3.524 ns, 0.410 ns) pass |
-| `nozzle_monitor_revb` (B) | r27b2, whole sign-off run on r27b's layout: the ECO's function stage and two slew mends on r26's layout (`make signoff-revb`, r27b) | 85b733d | SIGNOFF OPEN: 31 passed (frozen 10 of 10, faults, record, slack +0.020/+0.130 ns, electrical, DRC, LVS, bench, mutants and gate simulation among them); open: goals, on the die area alone (pending); 390 cells added against 400; own checks and views check pass (r27b) |
+| `nozzle_monitor` (A) | r28a, whole sign-off run with `--record` on the layout of 63d7d35 | 490b1ff | SIGNOFF PASS: 29 passed (slack +0.105/+0.059 ns, clocks with a clock slew of 148 ps at tt against 150, power 315.5 mW, drop 0.77%, DRC, LVS, bench, coverage 99.4% and 99%, mutants 28 of 30 and 20 of 20, gate simulation); own checks (floorplan 56.8%, scan shift, clock report 3.228/0.277 ns on the tree and 3.617/0.382 ns routed, reset check, one-lane bench), equivalence of the placed netlist and views check pass |
+| `nozzle_monitor_reva1` (A1) | r28a1, both stages on r28a's layout, whole sign-off run with `--record` | 6969b99 | SIGNOFF FAIL: 30 passed (frozen 11 of 11, faults, goals with no cell added, slack +0.104/+0.059 ns, power 315.5 mW, DRC, LVS, bench, mutants 28 of 30, gate simulation); failed: routing, whose checker on one tile was killed for memory while two other whole runs shared the machine (run alone on the same layout, r28a1r, the routing check passes: SIGNOFF PARTIAL, 1 passed); own checks (13 bench runs, placement compares, scan shift, clock report 3.448/0.384 ns) and views check pass |
+| `nozzle_monitor_lp` | r28lp, layout with ties padded and the shift mode repaired after routing, whole sign-off run with `--record` | 9edc539 | SIGNOFF PASS: 29 passed (goals: cell area 960,980 um2 against 1,000,000 and power 304.0 mW against 310; slack +0.184/+0.103 ns, clocks, DRC, LVS, drop 0.78%, bench, mutants 28 of 30 and 20 of 20, gate simulation); own checks (floorplan, scan shift, clock report 3.190/0.271 ns on the tree and 3.575/0.377 ns routed) and views check pass |
+| `nozzle_monitor_revb` (B) | not built on this RTL | | the ECO needs more than its bound of 400 cells on r28a's layout (section What is closed and what is open) |
 
-The mended netlist's first layouts missed the project's routed clock report
-(0.755 ns of skew against 0.6 on 6cd5b6a's layout): the result queue's
-gated trees, which span the middle band, were routed to twice their
-estimated length and came out late, and the long macro branches early. The
-flow now bounds every clock net's length ahead of global routing and
-balances the tree again on routed wires (doc/clock_tree.rst, section Routed
-tree; runs/r26). Revision A's floorplan check passes at 56.9%, and the die
-(7.648 mm2) is over the 7.6 mm2 limit set at RTL freeze, which stands in
-signoff/pending.
+| figure | release 1.2 | mended RTL (r26, r26lp2) | fixed-width products (r28) |
+| --- | --- | --- | --- |
+| synthesized cells | 82,056 | 89,920 | 82,810 |
+| die of A, A1 and `nozzle_monitor_lp` (goal 7.6 mm2) | 7.55 mm2 | 7.648 mm2 | 7.504 mm2 (3,120.6 x 2,404.7 um) |
+| revision A: cell area, power | 1,048,760 um2, 323.6 mW | 1,157,966 um2, 335.7 mW | 1,045,600 um2, 315.5 mW |
+| `nozzle_monitor_lp`: cell area (goal 1,000,000 um2), power (goal 310 mW) | 972,649 um2, 312.8 mW | 1,055,321 um2, 323.5 mW | 960,980 um2, 304.0 mW |
 
 ## Release 1.2
 
@@ -214,10 +212,10 @@ the same limits:
 | function | equal to its RTL, bench with the clamp off and on | equivalence, rtl, bench (12 runs, with `+test=floor`), gate simulation pass; 93% and 100% of mutants | r13, 8c033d5 | met |
 | DRC, LVS, drop | as revision A | 0 DRC, LVS clean, 0.794% drop | r13, 8c033d5 | met |
 
-[doc/layout_revb.png](doc/layout_revb.png) shows the 390 cells that release
-1.3's revision B adds and their 608 nets over the placement of revision A,
-drawn from the layout of r27b by `make revb-picture` (r13's layout had 395
-cells and 638 nets). Most of them build the two lanes' floors and carry them
+[doc/layout_revb.png](doc/layout_revb.png) shows the 390 cells that revision
+B added on the mended RTL before the fixed-width products, and their 608
+nets over that RTL's placement of revision A, drawn from the layout of r27b
+by `make revb-picture` (r13's layout had 395 cells and 638 nets). Most of them build the two lanes' floors and carry them
 to the lanes' state macros in the west quads.
 
 Revision A1, run r18 (the pool stage and the metal-layer stage on the layout
@@ -345,23 +343,17 @@ compare with.
 
 Open:
 
-- Release 1.3's mended RTL has no signed-off design yet (section Release
-  1.3). Every design passes every check but the die area, 7.648 mm2
-  against the 7.6 mm2 limit set at RTL freeze (pending), which every design
-  on revision A's outline shares; `nozzle_monitor_lp` also misses its power
-  and cell area goals (both pending). The mended tracker's covariance
-  bound also cuts p12 in the first updates of a window, which moves the
-  fit's error against a real-valued RLS up by about a factor of two (model
-  notes).
-- Revision B's slew margin is 10 ps at ss on its worst cell pin (lane 0's
-  p22 multiplexer of bit 5, 0.99 ns), and 81 cell pins lie between 0.85 and
-  1.0 ns, most on its floor copies and value taps; 10 of its 400 cells are
-  left for a further mend (runs/r27).
-- Revision A1's layout rebuilt on 85b733d differs from r26a1c's in the
-  wiring of 11 nets, with the same cells and connections; its whole run
-  (r27a1) gives the same figures. Its pool stage gives one DEF with the
-  scripts of bf498bf and of 85b733d, so the scripts are not the cause, and
-  the cause was not found (runs/r27).
+- Revision B is not built on release 1.3's fixed-width RTL. On r28's layout
+  of revision A its ECO's first stage needs 414 cells against the bound of
+  400 cells added or moved, before its slew mends add more. Lane 1's write
+  registers stand in the middle of its read band, where no compare may
+  stand, about 600 um from the nearest point where one may, so every bit of
+  its two compares takes a value tap. Taps that may drive 100 or 150 um of
+  wire for each unit of drive took the first stage to 389 and 380 cells,
+  but the mends then added 24 and 26 cells, and setup missed by 0.26 to
+  0.35 ns after the first mend; compares let into the read bands took 406
+  cells with floor copies of their own (runs/r28). Revision B's last layout
+  (r27b2) belongs to the mended RTL before the fixed-width products.
 - The routed clock steps (runs/r26) bound each clock net's length and then
   balance the routed tree with delay cells. The tree's wide upper-layer rule
   still lets the first net below each result queue gate run to 1.7 times its
@@ -373,14 +365,15 @@ Open:
   judged oscillatory by the bench's fit and not by the design and the model
   (0 mismatches). The new window stands after those checks; the cause was
   not found (runs/r26).
-- `nozzle_monitor_lp` misses its power goal, 312.8 mW against 310 mW (listed
-  in signoff/pending, runs/r22 and r24), so it is not signed off. Inferred
-  clock gates reach 303.6 mW but need a tree whose routed insertion and
-  skew hold: the result queue's gated trees are routed round the macros,
-  up to 0.6 ns later than the tree builder's estimate (runs/r24). Its
-  `--release` run (r24lp) was made on the working build, not from a clean
-  checkout.
-- CI took 24 to 27 minutes on this machine (18 of 18 steps from a clean
+- `nozzle_monitor_lp` meets its power goal on release 1.3's fixed-width
+  RTL (304.0 mW against 310, r28lp); on release 1.2's RTL it missed it at
+  312.8 mW (runs/r22 and r24). Its runs were made on the working build, not
+  from a clean checkout.
+- CI was not run from a clean clone on the fixed-width RTL before it was
+  committed: its steps, with revision A's whole run in place of
+  `ci-routed`, passed one by one in the working build (r28a); a clean
+  clone's layout was not compared with that build's. Earlier, CI
+  took 24 to 27 minutes on this machine (18 of 18 steps from a clean
   clone on d14d231, 3c9ea18, 4f988b0 and 7e0d88a, r26ci, r26ci2, r26ci3 and
   r27ci, some while other sign-off runs shared it; the routed DEF equals
   r26's), and 45 minutes
@@ -400,9 +393,11 @@ Open:
 - The DRC deck did not check density. The kit's back-end rules ran on the
   views' GDS only in a band of 20 um along the outline, where its pin
   metal differs from the flow's GDS (doc/views.rst).
-- Two mutants of revision A's draw on the mended RTL (27 and 31; 24 too
-  before it) and two each of revision B's and A1's (27 and 31) survive. None can be seen at the ports, and sign-off's
-  proof runs out of time on them, so no test was added (doc/verification.rst).
+- Two mutants of revision A's draw survive on the fixed-width RTL (28 and
+  33, run r28a), the same two faults as 27 and 31 of the mended RTL's draw
+  (24 too before it), and two of revision B's draw before the fixed-width
+  RTL (27 and 31). None can be seen at the ports, and sign-off's proof runs
+  out of time on them, so no test was added (doc/verification.rst).
 - `make signoff` does not run the own checks' bad inputs; CI runs them.
 - Synthesis is redone when its inputs' content changes; the layout and ECO
   stages after it still follow file dates, so a script edited without a
