@@ -127,8 +127,9 @@ proc new_net { name } {
 
 # SPARES
 # The flag and its read-back take the register group's spares: one scan flop, three mux2, two
-# nand2 (three where the COMMAND decode is joined), two nor2 and two inverters. Each function takes the spare of its kind nearest the pins
-# it joins, so that a net from a weak gate, such as the snapshot strobe, stays short.
+# nand2 (three where the COMMAND decode is joined), two nor2 and two inverters. Each function
+# takes the spare of its kind nearest the pins it joins, so that a net from a weak gate, such as
+# the snapshot strobe, stays short.
 set pool [dict create]
 foreach inst [$block getInsts] {
   if { [regexp {^spare_register_[0-9]+$} [$inst getName]] } {
