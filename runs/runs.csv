@@ -181,3 +181,4 @@ r28a,2026-12-26,"490b1ff (layout of 63d7d35), revision A: make finish, whole sig
 r28a1,2026-12-26,"6969b99, revision A1: both stages on r28a's layout, whole sign-off run with --record, own checks, views check","whole sign-off: SIGNOFF FAIL, 30 passed (frozen 11 of 11, faults, goals); failed: routing, one tile's checker killed for memory (exit -9) while two other whole runs shared the machine; own checks and views check pass; the first whole run was killed for memory",+0.104,,+0.059,,,1052000,83339
 r28a1r,2026-12-26,"6969b99, revision A1: signoff --only routing on r28a1's layout","routing 6 of 6 pass (SIGNOFF PARTIAL)",,,,,,,
 r28lp,2026-12-26,"9edc539, nozzle_monitor_lp: layout with ties padded and the shift mode repaired after routing, whole sign-off run with --record, own checks, views check","whole sign-off: SIGNOFF PASS, 29 passed, goals included (cell area 960,980 um2, power 303.97 mW); own checks, routed clock report 3.575/0.377 ns and views check pass; earlier runs: shift-mode setup -0.436 ns (first layout), DRC npc.2 at two ties (second), one whole run killed for memory",+0.184,,+0.103,,0,960980,82810
+r28f,2026-12-26,"function checks of the fixed-width RTL (signoff --only lock,design,bench,coverage,mutants)","on the working tree before f5af63c, whose covariance and form cuts were 12 and 20 (an earlier run): lock, design, bench 16 of 16, coverage, mutants pass (survivors 28 and 33); on the final RTL the run was stopped after bench 16 of 16 passed, and the whole runs r28a, r28a1 and r28lp judged it",,,,,,,

@@ -352,8 +352,9 @@ Open:
   wire for each unit of drive took the first stage to 389 and 380 cells,
   but the mends then added 24 and 26 cells, and setup missed by 0.26 to
   0.35 ns after the first mend; compares let into the read bands took 406
-  cells with floor copies of their own (runs/r28). Revision B's last layout
-  (r27b2) belongs to the mended RTL before the fixed-width products.
+  cells with floor copies of their own (runs/r28; the miss stands in
+  signoff/pending). Revision B's last layout (r27b2) belongs to the mended
+  RTL before the fixed-width products.
 - The routed clock steps (runs/r26) bound each clock net's length and then
   balance the routed tree with delay cells. The tree's wide upper-layer rule
   still lets the first net below each result queue gate run to 1.7 times its
