@@ -343,8 +343,13 @@ set clamp_driven [add_net u_registers.clamp_enable_buffered]
 add_cell u_registers.clamp_enable_buffer buf_16 $x $y [list A $clamp X $clamp_driven]
 
 # SITES
-# Each compare stands at the roomy point nearest its term's write registers outside the read
-# bands, and each multiplexer at its write data pin. p11 goes to macro 1, p22 to macros 2 and 3.
+# Each compare stands on the row outside the write face of the macro that holds its term's low
+# bits, each bit of its carry chain and each multiplexer at that bit's write data pin, where the
+# value's own net ends; the upper bits' gates stand at the face that holds bit 23. p11 goes to
+# macro 1, p22 to macros 2 (bits 0 to 15) and 3 (bits 16 to 23). A compare beside its write
+# registers reads its values where they start, but the registers of a lane may stand in a read
+# band, closed to new cells, hundreds of microns from a point where a compare may stand, and every
+# bit then needs a tap of its own and the keep nets cross the quad.
 proc register_centre { prefix name bits } {
   set registers {}
   foreach bit $bits {
@@ -353,13 +358,12 @@ proc register_centre { prefix name bits } {
   return [centre $registers]
 }
 
-# The legalizer spreads a compare placed in a full area over tens of microns, and its nets then
-# wander through the crowded area. Each compare goes instead to the point within 600 um of its
-# target that costs least, counting 300 um for a full area against the distance. Soft
-# blockages (column gaps and channels) and the read bands between two macro rows less than
-# 220 um apart, with 60 um beyond their ends, count as full: the router finds no room there
-# for new nets from outside, and on the first layout of this netlist floor nets to compares in
-# lane 1's read band went round macro 1 through the south channel, 2.4 to 3.3 times their span.
+# The legalizer spreads a cell placed in a full area over tens of microns, and its nets then
+# wander through the crowded area. A lane's clamp enable repeater goes instead to the point
+# within 600 um of its target that costs least, counting 300 um for a full area against the
+# distance. Soft blockages (column gaps and channels) and the read bands between two macro rows
+# less than 220 um apart, with 60 um beyond their ends, count as full: the router finds no room
+# there for new nets from outside.
 set site_bucket [ord::microns_to_dbu 10]
 set used_area [dict create]
 set bucket_area [expr { $site_bucket * $site_bucket / 1000 }]
@@ -477,8 +481,12 @@ foreach lane $lanes {
       lassign [centre $pins] pin_x pin_y
       dict set face_site $lane $term $macro [list $pin_x [face_row [[$block findInst $macro] getBBox] $pin_y]]
     }
-    set prefix "g_lane\[$lane\].u_lane"
-    dict set compare_site $lane $term [roomy_site {*}[register_centre $prefix s6_$term [bits 0 23]]]
+    for { set bit 0 } { $bit < 24 } { incr bit } {
+      lassign [centre [list [dict get $pin_of $lane $term $bit]]] pin_x pin_y
+      dict set bit_site $lane $term $bit [list $pin_x [lindex [dict get $face_site $lane $term [dict get $macro_of $lane $term $bit]] 1]]
+    }
+    dict set compare_site $lane $term [dict get $face_site $lane $term [dict get $macro_of $lane $term 0]]
+    dict set upper_site $lane $term [dict get $face_site $lane $term [dict get $macro_of $lane $term 23]]
   }
 }
 
@@ -533,8 +541,9 @@ foreach lane $lanes {
 }
 
 # VALUE TAPS
-# Of the candidates surveyed, a compare takes the one that reaches it first, counting 2 ns a
-# millimetre from the nearest place on the net to the compare, in the polarity that it needs.
+# Of the candidates surveyed, a gate takes the one that reaches it first, counting 2 ns a
+# millimetre from the nearest place on the net to the gate's site, in the polarity that it
+# needs; at the write data pin that is mostly the pin's own net.
 # A driver takes no more than 60 um of new wire for each unit of its size, so that an sdfxtp_1
 # keeps its slew. Where no net of the polarity qualifies, an inverter or buffer at the nearest
 # place of the earliest net drives the tap, and a bit whose nets all lack the slack takes one
@@ -600,24 +609,24 @@ set value_nets [dict create]
 # value >= floor over bits 14:0 is the carry out of value + ~floor + 1. Each group {low size}
 # of bits ripples through maj3 cells for a carry in of 0 and of 1, on true carries or on
 # complements, and each group's carries select the next group's carry in that group's
-# polarity. A group on true carries takes the complement of the floor and one on complements
-# the true floor; the value comes the other way round, but at the group's lowest bit as the
-# floor does. The first group's carry goes straight into the second, so the two share a
+# polarity. A group on true carries takes the true value and the complement of the floor, and
+# one on complements the other way round; its lowest bit is an and2 or an or2 (the generate
+# and the propagate). The first group's carry goes straight into the second, so the two share a
 # polarity. Each group works in the polarity that leaves the fewest bits without a value tap
 # of their own, over both compares of a lane where they share the floor's copy; alternate
 # polarities, whose selects invert, win a tie.
 set groups {{0 2} {2 3} {5 3} {8 3} {11 4}}
 set alternate {1 1 0 1 0}
 
-proc value_polarity { bit low true } {
-  return [expr { ($bit == $low) == $true }]
+proc value_polarity { true } {
+  return [expr { !$true }]
 }
 
 proc missing_taps { lane term low size true } {
-  set site [dict get $::compare_site $lane $term]
   set missing 0
   for { set bit $low } { $bit < $low + $size } { incr bit } {
-    set inverted [value_polarity $bit $low $true]
+    set site [dict get $::bit_site $lane $term $bit]
+    set inverted [value_polarity $true]
     set found 0
     foreach candidate [dict get $::tap_candidates "$lane $term $bit"] {
       lassign $candidate net polarity arrival slack
@@ -720,10 +729,10 @@ foreach lane $lanes {
 
 # LANE CLAMP ENABLE
 # The clamp enable has two cycles to the state macros, so only its slew counts. Its buffer
-# feeds a repeater in each lane, placed between the lane's two compares.
+# feeds a repeater in each lane, placed between the upper bits' gates of the lane's two compares.
 foreach lane $lanes {
-  lassign [dict get $compare_site $lane p11] x1 y1
-  lassign [dict get $compare_site $lane p22] x2 y2
+  lassign [dict get $upper_site $lane p11] x1 y1
+  lassign [dict get $upper_site $lane p22] x2 y2
   lassign [roomy_site [expr { ($x1 + $x2) / 2 }] [expr { ($y1 + $y2) / 2 }]] x y
   set net [add_net revb_lane${lane}_clamp_enable]
   add_cell revb_cell_lane${lane}_clamp_enable_repeater buf_8 $x $y [list A $clamp_driven X $net]
@@ -755,19 +764,18 @@ foreach lane $lanes {
         if { $low == 0 && !$carry_in } {
           continue
         }
-        set value [value_net $lane $term $low [value_polarity $low $low $true] [list $x $y]]
+        set site [dict get $bit_site $lane $term $low]
+        set value [value_net $lane $term $low [value_polarity $true] $site]
         set floor [dict get $floor_copy $lane $role $low]
         set net [add_net ${name}_carry${carry_in}_$low]
-        if { $carry_in != $true } {
-          add_cell ${cells}_carry${carry_in}_$low nor2b_2 $x $y [list A $value B_N $floor Y $net]
-        } else {
-          add_cell ${cells}_carry${carry_in}_$low nand2b_2 $x $y [list A_N $floor B $value Y $net]
-        }
+        add_cell ${cells}_carry${carry_in}_$low [expr { $carry_in != $true ? "and2_2" : "or2_2" }] {*}$site \
+          [list A $value B $floor X $net]
         for { set bit [expr { $low + 1 }] } { $bit < $low + $size } { incr bit } {
           set previous $net
+          set site [dict get $bit_site $lane $term $bit]
           set net [add_net ${name}_carry${carry_in}_$bit]
-          add_cell ${cells}_carry${carry_in}_$bit maj3_2 $x $y [list \
-            A [value_net $lane $term $bit [value_polarity $bit $low $true] [list $x $y]] \
+          add_cell ${cells}_carry${carry_in}_$bit maj3_2 {*}$site [list \
+            A [value_net $lane $term $bit [value_polarity $true] $site] \
             B [dict get $floor_copy $lane $role $bit] C $previous X $net]
         }
         lappend ends $net
@@ -783,37 +791,47 @@ foreach lane $lanes {
       lassign $ends generate select_generate
       set gate [dict get {11 a21o_2 10 a21oi_2 01 o21ai_2 00 o21a_2} $true$next]
       set net [add_net ${name}_carry_[expr { $low + $size }]]
-      add_cell ${cells}_carry_[expr { $low + $size }] $gate $x $y \
+      add_cell ${cells}_carry_[expr { $low + $size }] $gate {*}[dict get $bit_site $lane $term [expr { $low + $size - 1 }]] \
         [list A1 $select_generate A2 $carry B1 $generate [expr { [string match *i_2 $gate] ? "Y" : "X" }] $net]
       set carry $net
       set carry_true $next
     }
 
     # Bits 15 to 23
+    # These gates stand at the face that holds bit 23. Where that is another macro's face, X and
+    # Y cross to the carry's face through repeaters, since they are ready well before the carry.
     set sign [dict get $floor_copy $lane $role 15]
-    set top [value_net $lane $term 23 0 [list $x $y]]
+    lassign [dict get $upper_site $lane $term] ux uy
+    set top [value_net $lane $term 23 0 [list $ux $uy]]
     foreach { kind gate } { none nor4_2 not_all nand4_2 } {
       set halves {}
       foreach half {low high} half_bits {{15 16 17 18} {19 20 21 22}} {
         set net [add_net ${name}_${kind}_$half]
         set connections {}
         foreach pin {A B C D} bit $half_bits {
-          lappend connections $pin [value_net $lane $term $bit 0 [list $x $y]]
+          lappend connections $pin [value_net $lane $term $bit 0 [list $ux $uy]]
         }
-        add_cell ${cells}_${kind}_$half $gate $x $y [concat $connections [list Y $net]]
+        add_cell ${cells}_${kind}_$half $gate $ux $uy [concat $connections [list Y $net]]
         lappend halves $net
       }
       set part($kind) $halves
     }
     set all [add_net ${name}_all]
-    add_cell ${cells}_all nor2_2 $x $y [list A [lindex $part(not_all) 0] B [lindex $part(not_all) 1] Y $all]
+    add_cell ${cells}_all nor2_2 $ux $uy [list A [lindex $part(not_all) 0] B [lindex $part(not_all) 1] Y $all]
     set none_above [add_net ${name}_none_above]
-    add_cell ${cells}_none_above and3b_2 $x $y \
+    add_cell ${cells}_none_above and3b_2 $ux $uy \
       [list A_N $sign B [lindex $part(none) 0] C [lindex $part(none) 1] X $none_above]
     set keep_high [add_net ${name}_keep_high]
-    add_cell ${cells}_keep_high o21ai_2 $x $y [list A1 $top A2 $none_above B1 [dict get $lane_clamp $lane] Y $keep_high]
+    add_cell ${cells}_keep_high o21ai_2 $ux $uy [list A1 $top A2 $none_above B1 [dict get $lane_clamp $lane] Y $keep_high]
     set keep_carry [add_net ${name}_keep_carry]
-    add_cell ${cells}_keep_carry a2bb2o_2 $x $y [list A1_N $sign A2_N $top B1 $sign B2 $all X $keep_carry]
+    add_cell ${cells}_keep_carry a2bb2o_2 $ux $uy [list A1_N $sign A2_N $top B1 $sign B2 $all X $keep_carry]
+    if { [manhattan [list $ux $uy] [list $x $y]] > [ord::microns_to_dbu 200] } {
+      foreach kind {keep_high keep_carry} {
+        set far [add_net ${name}_${kind}_far]
+        add_cell ${cells}_${kind}_repeater buf_12 $ux $uy [list A [set $kind] X $far]
+        set $kind $far
+      }
+    }
     set clamped [add_net ${name}_clamped]
     add_cell ${cells}_clamped a21oi_4 $x $y [list A1 $keep_carry A2 $carry B1 $keep_high Y $clamped]
 
