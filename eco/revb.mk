@@ -5,7 +5,7 @@ REVB_PATCHES = eco/revb_rtl.patch eco/revb_model.patch eco/revb_bench.patch
 REVB_DESIGN_JSON = $(REVB)/design.json
 REVB_STAMP = $(REVB_SOURCES)/.patched
 
-.PHONY: revb-sources revb-patches revb-synth revb-eco revb-route revb-mend revb-mend-route revb-finish revb-scan-shift revb-clock-report revb-bench revb-floor-check-bad revb-placement revb-placement-bad revb-cone-check revb-cone-check-bad revb-checks revb-picture revb-signoff
+.PHONY: revb-sources revb-patches revb-synth revb-eco revb-route revb-mend revb-mend-route revb-finish revb-scan-shift revb-clock-report revb-bench revb-floor-check-bad revb-placement revb-placement-bad revb-cone-check revb-cone-check-bad revb-synth-equivalence revb-checks revb-picture revb-signoff
 
 revb-sources: $(REVB_STAMP) $(REVB_DESIGN_JSON)
 
@@ -211,8 +211,15 @@ revb-cone-check-bad: $(REVB_RESULTS)/6_final.v $(RESULTS)/6_final.v
 	python3 tests/faults/swap_inputs.py $(REVB_CONE_BAD) 'u_extractor.envelope[20]$$_DFFE_PP_' 'u_extractor.envelope[21]$$_DFFE_PP_' D
 	! python3 scripts/cone_compare.py --reference $(RESULTS)/6_final.v --candidate $(REVB_CONE_BAD) '$(REVB_CONE_REGISTERS)'
 
+# The cone compare joins these proofs: revision A's synthesized netlist equals its RTL, and so
+# does revision B's, whose extractor is the same text. With sign-off's proof of revision A's final
+# netlist against its synthesis, revision B's envelope registers then equal its synthesis.
+revb-synth-equivalence: revb-sources
+	$(MAKE) --no-print-directory equivalence EQ_NAME=reva_synth
+	$(MAKE) --no-print-directory equivalence DESIGN_JSON=$(REVB_DESIGN_JSON) BUILD=$(REVB_BUILD) EQ_NAME=revb_synth
+
 revb-checks:
-	$(call run_steps,revb-bench revb-floor-check-bad revb-scan-shift revb-clock-report revb-placement revb-cone-check revb-cone-check-bad)
+	$(call run_steps,revb-bench revb-floor-check-bad revb-scan-shift revb-clock-report revb-placement revb-cone-check revb-cone-check-bad revb-synth-equivalence)
 
 # PICTURE
 # The cells that revision B adds, and their nets, over revision A's placement. Filler and decap
