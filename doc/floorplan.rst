@@ -150,10 +150,11 @@ Cells placed with the floorplan
 Spare pool
 ----------
 
-The pool holds 46 cells in five groups, with a tie cell in each. Revision B
-took one inverter from each of two lane groups to carry its clamp enable.
-Revision A1 takes none of them, because its trial (runs/r17) showed that this
-pool can't build it.
+The pool holds 46 cells in five groups, with a tie cell in each. Neither
+revision B nor revision A1 takes any of them. Revision B's compares stand at
+the state macros' write faces, about 700 um from the lane groups, and its
+clamp enable repeaters are cells of its own. Revision A1's trial (runs/r17)
+showed that this pool can't build its flag.
 
 =====================  ==============  ======================================  ==========  ====
 group                  place (um)      cells                                   revision B  left
@@ -162,8 +163,8 @@ group                  place (um)      cells                                   r
                                        2 scan flops with reset
 ``spare_lane0_upper``  829, 2152       2 mux2, nand2, nor2, inv, xnor2,        none        9
                                        a21oi, o21ai, scan flop with reset
-``spare_lane0_lower``  829, 1531       as above                                one inv     8
-``spare_lane1_upper``  832, 876        as above                                one inv     8
+``spare_lane0_lower``  829, 1531       as above                                none        9
+``spare_lane1_upper``  832, 876        as above                                none        9
 ``spare_lane1_lower``  829, 248        as above                                none        9
 =====================  ==============  ======================================  ==========  ====
 

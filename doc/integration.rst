@@ -160,17 +160,20 @@ paths and the control register. The interface specification's section
 "Revision B" gives the floor bit for bit. Both revisions' views name the cell
 ``nozzle_monitor``, and their files carry the revision's name.
 
-Revision B signs off on its layout of run r13 (SIGNOFF PASS), and its views
-describe that layout. Revision B gives the paths from each lane's ``P_INIT``
-copy through the floor, and from the clamp enable, to the state macros two
-cycles (constraints/revb_floor.sdc, which its standalone SDC files carry);
-these paths end inside the block, so its timing models' port arcs are not
-touched by them. On the same tree, sign-off reads revision B's ``clk``
-insertion as 3.17, 1.75 and 1.16 ns at ss, tt and ff (46, 25 and 11 ps more
-than revision A's; the cause, in the extraction of the changed wiring or the
-new register on its leaf, was not traced) and its skew as 0.514 ns;
-``ring_clk`` is 1.34, 0.76 and 0.52 ns as in revision A. Balance the front end
-and the scheduler against the views of the revision that is placed.
+Revision B's views describe its layout of run r29, an ECO on revision A's
+layout of r28, whose sign-off is open on one item that the command's prover
+can't decide (README, section What is closed and what is open). Revision B
+gives the paths from each lane's ``P_INIT`` copy through the floor, and from
+the clamp enable, to the state macros two cycles
+(constraints/revb_floor.sdc, which its standalone SDC files carry); these
+paths end inside the block, so its timing models' port arcs are not touched
+by them. On the same tree, sign-off reads revision B's mean ``clk`` arrival
+as 3.257, 1.803 and 1.196 ns at ss, tt and ff (14, 6 and 3 ps more than
+revision A's; the cause, in the extraction of the changed wiring or the new
+register on its leaf, was not traced) and its skew as 0.363 ns, as in
+revision A; ``ring_clk`` is 1.853, 1.047 and 0.707 ns, within 2 ps of
+revision A's. Balance the front end and the scheduler against the views of
+the revision that is placed.
 
 Revision A1
 -----------

@@ -245,6 +245,30 @@ The bench's ``floor_hazard`` run, which is not a sign-off run, writes
 specification forbids, and ``make revb-floor-check-bad`` requires the
 assertion to fire there; it does.
 
+Revision B's envelope registers
+-------------------------------
+
+Sign-off's equivalence check proves revision B's final netlist against the
+synthesis of its patched RTL. It leaves bits 10 to 40 of the extractor's
+envelope undecided (signoff/pending): that synthesis built the envelope's
+multiply and subtract from other gates than revision A's synthesis did, the
+ECO keeps revision A's gates, and the prover's bound ends before it matches
+the two structures. Three checks of the project stand in:
+
+- ``make revb-cone-check`` walks the cones of the 41 envelope registers back
+  to registers and ports in both revisions' final netlists and requires every
+  cell to be the same, with its master and connections, and the cones to end
+  on the same registers and ports (scripts/cone_compare.py).
+  ``make revb-cone-check-bad`` swaps the next-state nets of bits 20 and 21 in
+  a copy of revision B's netlist and requires the compare to fail; it does.
+- Revision A's sign-off proves its final netlist equal to its synthesized
+  netlist, those registers included.
+- ``make revb-synth-equivalence`` proves each revision's synthesized netlist
+  equal to its RTL, and the patch leaves the extractor's text as it is.
+
+Sign-off's rtl check of revision B passes, with these registers on random
+cycles.
+
 Revision A1's flag
 ------------------
 
@@ -294,7 +318,9 @@ Known weaknesses
 * Two mutants of the sign-off draw survive in revision A on the fixed-width
   RTL (28 and 33, run r28a), the same two faults as 27 and 31 on the mended
   RTL (run r26f), as they did before it with a third, 24 (runs r14a, r15 and
-  r16a), and two in revision B (27 and 31 in runs r13, r15 and r16b).
+  r16a), and two in revision B (27 and 31 in runs r13, r15 and r16b). On
+  the fixed-width RTL revision B's draw leaves 28 and 33, those same two
+  faults, and control mutant 94 (run r29b2).
   None of them can be seen at the ports, and sign-off's proof of each runs out
   of its time on the whole design, except that of mutant 24 in revision B,
   which proves it equivalent. No test can catch them, so none was added. The
@@ -307,6 +333,12 @@ Known weaknesses
     P+34 and read only at P+35, P+37 and P+39, where the toggled value equals
     the loaded one, and two entries are always at least 16 edges apart. A
     bench copy with the mutant passes every run.
+  * Control mutant 94 of revision B's draw holds the classifier's load of
+    ``frequency`` on, so the register takes ``ext_frequency`` at every edge.
+    The extractor changes ``ext_frequency`` one edge before ``ext_valid``
+    rises and not again for 16 edges (a pop waits for 15 free stages of its
+    history), and the classifier reads ``frequency`` only in the six edges
+    after that load, so the value read is the same.
   * Mutants 24 and 27 make a core reset load one channel's pending nozzle
     (24) or its slot count (27) instead of leaving it. The pending nozzle is
     read only after a descriptor has loaded it, and the slot count is read

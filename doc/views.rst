@@ -177,7 +177,7 @@ wire covers only part of it: on revision A, 56 pieces of met2 (1.8 um2) and
 140 of met3 (15.9 um2) lay on the pin datatype alone, so a top that joins the
 block on the drawing datatype (20) would miss them. ``scripts/views/pin_drawing.py``
 copies every pin shape of the top cell onto the drawing datatype of its metal
-(254 shapes on revision A, the met5 supply pins included), and with ``--check``
+(252 shapes on revision A of r28, the met5 supply pins included), and with ``--check``
 fails unless each pin shape is covered there, or if the top cell has none.
 The copies add metal only where the port already is, which the router keeps
 clear of other nets.
@@ -253,8 +253,9 @@ Not checked
 Revision B
 ----------
 
-On the layout of run r13 the views of revision B and the check passed in
-every group (worst arc difference +8.8 ps, clock to output late at ss, on
-``scan_out[7]``), the 254 pin shapes were on their drawing layers, and each
-bad input failed. Its constraints carry the floor's two-cycle paths
-(``VIEWS_REVISION_SDC``), which end inside the block.
+On the layout of run r29 the views of revision B and the check passed in
+every group (worst arc difference +9.0 ps, clock to output late at ss, on
+``result_fault_count[5]``), and the 252 pin shapes were on their drawing
+layers. The bad inputs were last run on revision A's views (r29ci). Its
+constraints carry the floor's two-cycle paths (``VIEWS_REVISION_SDC``),
+which end inside the block.

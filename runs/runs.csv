@@ -182,3 +182,9 @@ r28a1,2026-12-26,"6969b99, revision A1: both stages on r28a's layout, whole sign
 r28a1r,2026-12-26,"6969b99, revision A1: signoff --only routing on r28a1's layout","routing 6 of 6 pass (SIGNOFF PARTIAL)",,,,,,,
 r28lp,2026-12-26,"9edc539, nozzle_monitor_lp: layout with ties padded and the shift mode repaired after routing, whole sign-off run with --record, own checks, views check","whole sign-off: SIGNOFF PASS, 29 passed, goals included (cell area 960,980 um2, power 303.97 mW); own checks, routed clock report 3.575/0.377 ns and views check pass; earlier runs: shift-mode setup -0.436 ns (first layout), DRC npc.2 at two ties (second), one whole run killed for memory",+0.184,,+0.103,,0,960980,82810
 r28f,2026-12-26,"function checks of the fixed-width RTL (signoff --only lock,design,bench,coverage,mutants)","on the working tree before f5af63c, whose covariance and form cuts were 12 and 20 (an earlier run): lock, design, bench 16 of 16, coverage, mutants pass (survivors 28 and 33); on the final RTL the run was stopped after bench 16 of 16 passed, and the whole runs r28a, r28a1 and r28lp judged it",,,,,,,
+r29b,2026-12-26,"cb182df, revision B: the ECO with the compares at the write faces and two slew mends on r28a's routed database, GDS","first stage 351 cells (3 value taps), S6 +0.600 ns at global route; routed clean in two rounds (1,212 nets spliced, 277 others rerouted); mends 6 buffers and 4 resizes; 357 cells added, 0 moved",,,,,0,,
+r29b1,2026-12-26,"cb182df, revision B: whole sign-off run -j 6 with --record, revision A1's whole run and CI sharing the machine","SIGNOFF FAIL, 30 passed; failed: equiv (31 of 11,486 registers undecided, bits 10 to 40 of u_extractor.envelope); frozen 10 of 10, goals (eco_cells 357), faults pass; own checks and views check pass",+0.096,,+0.059,,0,1050460,82730
+r29eq,2026-12-26,"revision B: the equivalence checker on the final netlist against the patched RTL with revision A's synthesis stages; then both synthesized netlists against their RTL","final netlist: INCONCLUSIVE after 1,200 s on 60 points (s5_r bits 10 to 15); revision A's and B's synthesized netlists: EQUIVALENT",,,,,,,
+r29a1,2026-12-26,"6969b99, revision A1: whole sign-off run -j 8 with --record on r28a1's layout, revision B's whole run sharing the machine","SIGNOFF PASS, 31 passed (frozen 11 of 11, faults, goals, routing 6 of 6)",+0.104,,+0.059,,0,1052000,83339
+r29ci,2026-12-26,"cb182df: bash .ci/run on a clean clone, empty HOME, revision B's whole run sharing the machine","18 of 18 steps pass in 35 minutes; routed DEF equals the working build's (r28a)",,,,,,,
+r29b2,2026-12-26,"019c8a5, revision B: whole sign-off run -j 10 with --record and the equiv row in signoff/pending, alone on the machine","SIGNOFF OPEN, 30 passed; open: equiv (tool row); frozen 10 of 10, goals (357 added, 0 moved), faults, mutants 28 of 30 and 19 of 20 pass; cone compare, its bad input and both synthesis proofs pass",+0.096,,+0.059,,0,1050460,82730

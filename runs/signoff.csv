@@ -54,18 +54,18 @@ nozzle_monitor_revb,bench_dropped_samples,0
 nozzle_monitor_revb,bench_samples_per_kcycle,2000
 nozzle_monitor_revb,bench_snapshot_end_ns,55206
 nozzle_monitor_revb,bench_snapshot_start_ns,18926
-nozzle_monitor_revb,cell_area_um2,1.16294e+06
-nozzle_monitor_revb,core_area_um2,7.59824e+06
-nozzle_monitor_revb,die_area_um2,7.64823e+06
-nozzle_monitor_revb,eco_cells,390
+nozzle_monitor_revb,cell_area_um2,1.05046e+06
+nozzle_monitor_revb,core_area_um2,7.44974e+06
+nozzle_monitor_revb,die_area_um2,7.50428e+06
+nozzle_monitor_revb,eco_cells,357
 nozzle_monitor_revb,excepted_endpoints,5352
 nozzle_monitor_revb,exceptions,16
-nozzle_monitor_revb,hold_slack_ns,0.129532
+nozzle_monitor_revb,hold_slack_ns,0.059134
 nozzle_monitor_revb,max_delays_ns,9.259
 nozzle_monitor_revb,multicycles,3
 nozzle_monitor_revb,period_ns,9.259
-nozzle_monitor_revb,power_mw,336.791
-nozzle_monitor_revb,setup_slack_ns,0.019813
-nozzle_monitor_revb,synth_cells,90290
-nozzle_monitor_revb,timed_endpoints,55743
-nozzle_monitor_revb,wire_length_um,5.33571e+06
+nozzle_monitor_revb,power_mw,315.958
+nozzle_monitor_revb,setup_slack_ns,0.095655
+nozzle_monitor_revb,synth_cells,82730
+nozzle_monitor_revb,timed_endpoints,51895
+nozzle_monitor_revb,wire_length_um,4.71586e+06

@@ -38,24 +38,27 @@ update that are rounded well above their lowest bit are now compensated
 fixed-width Booth products (arithmetic specification, section Fixed-width
 products), and the lanes carry 489 fewer registers each. runs/r25 records
 the mend, runs/r26 the routed clock steps, runs/r27 revision B's second
-slew mend, and runs/r28 the fixed-width products and the layouts and whole
-sign-off runs on them. Revision B is not built on this RTL: its ECO needs
-more cells than the 400 that the requirements allow (below), so release 1.2
-stays the delivered one.
+slew mend, runs/r28 the fixed-width products and the layouts and whole
+sign-off runs on them, and runs/r29 revision B on them: its floor compares
+now stand at the state macros' write faces, where each write data pin's own
+net carries the value, and the ECO adds 357 cells. Revision B's sign-off is
+open on one item that the sign-off command's prover can't decide (below),
+so release 1.3 is not released and release 1.2 stays the delivered one.
 
 | design | run | commit | state |
 | --- | --- | --- | --- |
 | `nozzle_monitor` (A) | r28a, whole sign-off run with `--record` on the layout of 63d7d35 | 490b1ff | SIGNOFF PASS: 29 passed (slack +0.105/+0.059 ns, clocks with a clock slew of 148 ps at tt against 150, power 315.5 mW, drop 0.77%, DRC, LVS, bench, coverage 99.4% and 99%, mutants 28 of 30 and 20 of 20, gate simulation); own checks (floorplan 56.8%, scan shift, clock report 3.228/0.277 ns on the tree and 3.617/0.382 ns routed, reset check, one-lane bench), equivalence of the placed netlist and views check pass |
-| `nozzle_monitor_reva1` (A1) | r28a1, both stages on r28a's layout, whole sign-off run with `--record` | 6969b99 | SIGNOFF FAIL: 30 passed (frozen 11 of 11, faults, goals with no cell added, slack +0.104/+0.059 ns, power 315.5 mW, DRC, LVS, bench, mutants 28 of 30, gate simulation); failed: routing, whose checker on one tile was killed for memory while two other whole runs shared the machine (run alone on the same layout, r28a1r, the routing check passes: SIGNOFF PARTIAL, 1 passed); own checks (13 bench runs, placement compares, scan shift, clock report 3.448/0.384 ns) and views check pass |
+| `nozzle_monitor_reva1` (A1) | r29a1, both stages on r28a's layout (r28a1), whole sign-off run with `--record` | 6969b99 | SIGNOFF PASS: 31 passed (frozen 11 of 11, faults, goals with no cell added, routing, slack +0.104/+0.059 ns, power 315.5 mW, DRC, LVS, bench, mutants, gate simulation); own checks (13 bench runs, placement compares, scan shift, clock report 3.448/0.384 ns, r28a1) and views check pass; r28a1's whole run had failed only on a routing tile's checker killed for memory |
 | `nozzle_monitor_lp` | r28lp, layout with ties padded and the shift mode repaired after routing, whole sign-off run with `--record` | 9edc539 | SIGNOFF PASS: 29 passed (goals: cell area 960,980 um2 against 1,000,000 and power 304.0 mW against 310; slack +0.184/+0.103 ns, clocks, DRC, LVS, drop 0.78%, bench, mutants 28 of 30 and 20 of 20, gate simulation); own checks (floorplan, scan shift, clock report 3.190/0.271 ns on the tree and 3.575/0.377 ns routed) and views check pass |
-| `nozzle_monitor_revb` (B) | not built on this RTL | | the ECO needs more than its bound of 400 cells on r28a's layout (section What is closed and what is open) |
+| `nozzle_monitor_revb` (B) | r29b2, the ECO of cb182df on r28a's layout, whole sign-off run with `--record` | 019c8a5 | SIGNOFF OPEN: 30 passed, open: equiv, a 'tool:' row (31 envelope registers undecided; the cone compare and the synthesis proofs stand in); frozen 10 of 10, goals (357 cells added, 0 moved), faults, slack +0.096/+0.059 ns, power 316.0 mW, drop 0.78%, DRC, LVS, bench, coverage 98.7% and 97.6%, mutants 28 of 30 and 19 of 20, gate simulation; own checks (13 bench runs, the floor check's bad input, scan shift, clock report 3.453/0.384 ns, placement compare, cone compare and its bad input, synthesis proofs) and views check pass |
 
 | figure | release 1.2 | mended RTL (r26, r26lp2) | fixed-width products (r28) |
 | --- | --- | --- | --- |
 | synthesized cells | 82,056 | 89,920 | 82,810 |
-| die of A, A1 and `nozzle_monitor_lp` (goal 7.6 mm2) | 7.55 mm2 | 7.648 mm2 | 7.504 mm2 (3,120.6 x 2,404.7 um) |
+| die of A, B, A1 and `nozzle_monitor_lp` (goal 7.6 mm2) | 7.55 mm2 | 7.648 mm2 | 7.504 mm2 (3,120.6 x 2,404.7 um) |
 | revision A: cell area, power | 1,048,760 um2, 323.6 mW | 1,157,966 um2, 335.7 mW | 1,045,600 um2, 315.5 mW |
 | `nozzle_monitor_lp`: cell area (goal 1,000,000 um2), power (goal 310 mW) | 972,649 um2, 312.8 mW | 1,055,321 um2, 323.5 mW | 960,980 um2, 304.0 mW |
+| revision B: cells added by the ECO (at most 400) | 395 (r13) | 390 (r27b2) | 357 (r29) |
 
 ## Release 1.2
 
@@ -212,11 +215,12 @@ the same limits:
 | function | equal to its RTL, bench with the clamp off and on | equivalence, rtl, bench (12 runs, with `+test=floor`), gate simulation pass; 93% and 100% of mutants | r13, 8c033d5 | met |
 | DRC, LVS, drop | as revision A | 0 DRC, LVS clean, 0.794% drop | r13, 8c033d5 | met |
 
-[doc/layout_revb.png](doc/layout_revb.png) shows the 390 cells that revision
-B added on the mended RTL before the fixed-width products, and their 608
-nets over that RTL's placement of revision A, drawn from the layout of r27b
-by `make revb-picture` (r13's layout had 395 cells and 638 nets). Most of them build the two lanes' floors and carry them
-to the lanes' state macros in the west quads.
+[doc/layout_revb.png](doc/layout_revb.png) shows the 357 cells that revision
+B adds on the fixed-width RTL, and their 512 nets, over r28a's placement of
+revision A, drawn from the layout of r29 by `make revb-picture` (r13's
+layout had 395 cells and 638 nets). The compares and multiplexers stand in
+rows along the state macros' write faces; the long nets carry the floor
+from each lane's `P_INIT` copy in the central column to those faces.
 
 Revision A1, run r18 (the pool stage and the metal-layer stage on the layout
 of r08, working build at 9dbf6b5), against revision A's limits:
@@ -269,16 +273,26 @@ scan targets, scan shift, clock insertion and skew, four-state reset) pass
 and fail on their bad inputs. Every path through the SRAMs, and the power and
 drop figures, rest on the macros' typical-only view and are estimates.
 
-Revision B passes the whole sign-off command too (SIGNOFF PASS, run r13: 30
-checks, its figures recorded in runs/signoff.csv), with its own bench runs
-(the clamp off and, in `+test=floor`, on at and next to every floor
-boundary), the frozen parts of revision A's layout held, and 395 cells added
-against the bound of 400. Its ECO has two stages on revision A's routed
-database: the function (eco/revb_eco.tcl) and a slew mend
-(eco/revb_mend.tcl) on the first stage's routed layout; runs/r13 gives the
-trials and the counts. The project's own checks (bench, the floor check's
-failure under forbidden `P_INIT` writes, scan shift, clock report, views)
-pass on it.
+Revision B on the fixed-width RTL (run r29b2) passes every check of the
+whole sign-off command but one, whose item stands in signoff/pending as a
+'tool:' row: SIGNOFF OPEN, 30 passed, open: equiv. Its own bench runs (the clamp off and, in
+`+test=floor`, on at and next to every floor boundary) pass, the frozen
+parts of revision A's layout are held, and the ECO adds 357 cells against
+the bound of 400. Sign-off's proof of the final netlist against the
+synthesis of the patched RTL leaves bits 10 to 40 of the extractor's
+envelope undecided: that synthesis built the envelope's multiply from other
+gates than revision A's, which the ECO keeps. The project's checks stand in
+for it (doc/verification.rst, section Revision B's envelope registers):
+every cell of those registers' cones is revision A's (`make
+revb-cone-check`, which fails on its bad input), revision A's sign-off
+proves them equal to its synthesis, and both synthesized netlists are proved
+equal to their RTL (`make revb-synth-equivalence`). The ECO has three stages
+on revision A's routed database: the function (eco/revb_eco.tcl) and two
+slew mends (eco/revb_mend.tcl), each routed with every other wire held;
+runs/r29 gives the counts. The project's own checks (bench, the floor
+check's failure under forbidden `P_INIT` writes, scan shift, clock report,
+placement compare, cone compare, views) pass on it. Release 1.1's revision
+B (run r13) passed the whole command.
 
 Revision A1 has new base layers, and its flag is made on the metal layers
 alone. The pool stage (eco/reva1_pool.tcl, `make reva1-pool`) adds the
@@ -343,18 +357,20 @@ compare with.
 
 Open:
 
-- Revision B is not built on release 1.3's fixed-width RTL. On r28's layout
-  of revision A its ECO's first stage needs 414 cells against the bound of
-  400 cells added or moved, before its slew mends add more. Lane 1's write
-  registers stand in the middle of its read band, where no compare may
-  stand, about 600 um from the nearest point where one may, so every bit of
-  its two compares takes a value tap. Taps that may drive 100 or 150 um of
-  wire for each unit of drive took the first stage to 389 and 380 cells,
-  but the mends then added 24 and 26 cells, and setup missed by 0.26 to
-  0.35 ns after the first mend; compares let into the read bands took 406
-  cells with floor copies of their own (runs/r28; the miss stands in
-  signoff/pending). Revision B's last layout (r27b2) belongs to the mended
-  RTL before the fixed-width products.
+- Revision B's sign-off equivalence check is open on a 'tool:' row: the
+  proof of its final netlist against the synthesis of the patched RTL
+  leaves the next states of 31 registers undecided, bits 10 to 40 of the
+  extractor's envelope, a 41-bit multiply and subtract that synthesis of the
+  patched RTL built from other gates than revision A's synthesis. The ECO
+  keeps revision A's gates there. The project's equivalence checker, run on
+  the final netlist against the patched RTL and guided by revision A's
+  synthesis stages, ran out of its 20 minutes on 60 other points. The cone compare, revision A's sign-off proof
+  and the two synthesis proofs stand in (above; runs/r29). Revision B is
+  therefore not signed off on this RTL (SIGNOFF OPEN), and its figures
+  are those of r29b2.
+- Revision B's worst S6 path runs through the four-bit ripple of the
+  compare's last group; its margin at the global route estimate was 0.600
+  ns (runs/r29), against 3 ns or more before the ECO.
 - The routed clock steps (runs/r26) bound each clock net's length and then
   balance the routed tree with delay cells. The tree's wide upper-layer rule
   still lets the first net below each result queue gate run to 1.7 times its
@@ -370,23 +386,22 @@ Open:
   RTL (304.0 mW against 310, r28lp); on release 1.2's RTL it missed it at
   312.8 mW (runs/r22 and r24). Its runs were made on the working build, not
   from a clean checkout.
-- CI was not run from a clean clone on the fixed-width RTL before it was
-  committed: its steps, with revision A's whole run in place of
-  `ci-routed`, passed one by one in the working build (r28a); a clean
-  clone's layout was not compared with that build's. Earlier, CI
-  took 24 to 27 minutes on this machine (18 of 18 steps from a clean
-  clone on d14d231, 3c9ea18, 4f988b0 and 7e0d88a, r26ci, r26ci2, r26ci3 and
-  r27ci, some while other sign-off runs shared it; the routed DEF equals
-  r26's), and 45 minutes
-  on 01f0949 (r24ci2). Traced on 714e633 (r24ci): sign-off's checks of the
-  routed design (`ci-routed`) take 22 to 25 minutes, its routing check about
-  14 of them. The CI run of release 1.3's first commits (435433a) ended
-  after 9 minutes with no space left on the device; this machine's disk
-  then held 130 GB of trial builds, which were removed. No clean-checkout run of `make signoff`
-  with all four designs was made for release 1.2; each design was rebuilt
-  and signed off on its own in the working build (r21, r23b, r24a1, r22 and
-  r24lp). CI builds revision A only, not
-  `nozzle_monitor_lp`.
+- CI from a clean clone on cb182df (r29ci, empty HOME, revision B's whole
+  run sharing the machine) passed 18 of 18 steps in 35 minutes, and its
+  routed DEF equals the working build's (r28a). The commits after cb182df
+  change revision B's checks, the documents and the run records, which CI
+  does not run. Earlier, CI took 24 to 27 minutes on this machine (18 of 18
+  steps from a clean clone on d14d231, 3c9ea18, 4f988b0 and 7e0d88a, r26ci,
+  r26ci2, r26ci3 and r27ci, some while other sign-off runs shared it), and 45
+  minutes on 01f0949 (r24ci2). Traced on 714e633 (r24ci): sign-off's checks
+  of the routed design (`ci-routed`) take 22 to 25 minutes, its routing
+  check about 14 of them. The CI run of release 1.3's first commits
+  (435433a) ended after 9 minutes with no space left on the device; this
+  machine's disk then held 130 GB of trial builds, which were removed. No
+  clean-checkout run of `make signoff` with all four designs was made for
+  release 1.2 or 1.3; each design was rebuilt and signed off on its own in
+  the working build (release 1.3: r28a, r28lp, r29a1 and r29b2). CI builds
+  revision A only, not `nozzle_monitor_lp` or the revisions.
 - The placed design of revision A missed its judging target (-1.229 ns
   against -0.46 ns); timing repair after the clock tree closed it, and two
   trials that held the write registers in the read bands made routing worse
@@ -396,8 +411,9 @@ Open:
   metal differs from the flow's GDS (doc/views.rst).
 - Two mutants of revision A's draw survive on the fixed-width RTL (28 and
   33, run r28a), the same two faults as 27 and 31 of the mended RTL's draw
-  (24 too before it), and two of revision B's draw before the fixed-width
-  RTL (27 and 31). None can be seen at the ports, and sign-off's proof runs
+  (24 too before it), and three of revision B's (28, 33 and control 94, run
+  r29b2; 27 and 31 before the fixed-width RTL). None can be seen at the
+  ports, and sign-off's proof runs
   out of time on them, so no test was added (doc/verification.rst).
 - `make signoff` does not run the own checks' bad inputs; CI runs them.
 - Synthesis is redone when its inputs' content changes; the layout and ECO
@@ -440,7 +456,7 @@ Open:
 | `make signoff` | revisions A, B and A1 and `nozzle_monitor_lp` to GDS, each design's whole sign-off run, its own checks and its views check, each on its own so that an open one stops no other; `SIGNOFF_FLAGS=--release` judges each by the release bars |
 | `make lp-place`, `make lp-finish`, `make lp-checks`, `make signoff-lp`, `make lp-picture` | `nozzle_monitor_lp` into build/lp with the settings of flow/lp/config.mk (any flow target as `lp-TARGET`; `LP_VARIANT=NAME` builds a trial beside it); its floorplan check, scan shift and clock report; its sign-off, checks and views; its picture |
 | `make grt`, `make tree-slack` | the flow through global routing, where changes are judged, and slack by stage on the tree before repair (where a hook kept that database) |
-| `make revb-finish`, `make revb-checks`, `make revb-signoff` | revision B: patched sources, synthesis, the ECO on revision A's routed database (the function, then two slew mends, each routed with every other wire held) and its GDS; its bench, the floor check's failure when `P_INIT` changes under open windows (`make revb-floor-check-bad`), scan shift and clock report; sign-off without DRC, LVS, power and drop |
+| `make revb-finish`, `make revb-checks`, `make revb-signoff` | revision B: patched sources, synthesis, the ECO on revision A's routed database (the function, then two slew mends, each routed with every other wire held) and its GDS; its bench, the floor check's failure when `P_INIT` changes under open windows (`make revb-floor-check-bad`), scan shift, clock report, placement compare, the envelope cones against revision A's (`make revb-cone-check`, and `revb-cone-check-bad` on a copy with two inputs swapped) and both synthesized netlists against their RTL (`make revb-synth-equivalence`); sign-off without DRC, LVS, power and drop |
 | `make reva1-pool`, `make reva1-pool-signoff` | revision A1's pool stage on revision A's routed layout, and sign-off's layout and timing checks on it |
 | `make reva1-eco`, `make reva1-judge`, `make reva1-finish`, `make reva1-checks`, `make reva1-picture` | revision A1's metal-layer stage: the nets of revision A's netlist that carry the decode, the spares connected in place with the changed nets' timing at global route, the judgement that refuses routing on a failing change, the routing and GDS; its bench (with the random-start resets run), placement compares, scan shift and clock report; the pool over revision A's placement |
 | `make revb-placement`, `make revb-placement-bad` | every macro and cell of revision A in place in revision B, and the compare failing on a moved state macro |
