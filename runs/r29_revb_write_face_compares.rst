@@ -144,14 +144,16 @@ for 16 edges around each load; doc/verification.rst). Mean ``clk`` arrival
 revision A's; skew 0.363 ns and clock slew 148.33 ps at tt, as in revision
 A.
 
-Own checks (``make revb-checks`` before the cone compare and the synthesis
-proofs were added, which were then run on their own and pass): 13 bench
+Own checks (``make revb-checks``, all eight steps, exit 0; its first run
+came before the cone compare and the synthesis proofs were added): 13 bench
 runs pass (the floor run and the random-start resets run included), the
 floor check fails on forbidden ``P_INIT`` writes as it must, scan shift
 passes on 8 chains (1,641 bits each), the clock report reads 3.448/0.384 ns
 on revision A and 3.453/0.384 ns on revision B (flow extraction), and the
 placement compare finds 12 of 12 macros and 161,396 of 161,396 cells of
-revision A in place. The views check passes (worst arc +9.0 ps, clock to
+revision A in place, the cone compare passes and fails on its bad input, and
+both synthesized netlists are proved equal to their RTL. The views check
+passes (worst arc +9.0 ps, clock to
 output late at ss on ``result_fault_count[5]``; 252 pin shapes on their
 drawing layers).
 
@@ -170,4 +172,6 @@ CI
 r29ci, ``HOME`` empty, ``bash .ci/run`` on a clean clone of cb182df beside
 the lock, with revision B's whole run sharing the machine: 18 of 18 steps
 pass in 35 minutes, and the routed DEF equals the working build's (r28a,
-md5 84e9b0c3...).
+md5 84e9b0c3...). r29ci2, the same on 2a24eda, alone on the machine: 18 of
+18 in 35 minutes (the function checks, which run beside the flow, end
+last), the same DEF.

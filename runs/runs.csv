@@ -188,3 +188,5 @@ r29eq,2026-12-26,"revision B: the equivalence checker on the final netlist again
 r29a1,2026-12-26,"6969b99, revision A1: whole sign-off run -j 8 with --record on r28a1's layout, revision B's whole run sharing the machine","SIGNOFF PASS, 31 passed (frozen 11 of 11, faults, goals, routing 6 of 6)",+0.104,,+0.059,,0,1052000,83339
 r29ci,2026-12-26,"cb182df: bash .ci/run on a clean clone, empty HOME, revision B's whole run sharing the machine","18 of 18 steps pass in 35 minutes; routed DEF equals the working build's (r28a)",,,,,,,
 r29b2,2026-12-26,"019c8a5, revision B: whole sign-off run -j 10 with --record and the equiv row in signoff/pending, alone on the machine","SIGNOFF OPEN, 30 passed; open: equiv (tool row); frozen 10 of 10, goals (357 added, 0 moved), faults, mutants 28 of 30 and 19 of 20 pass; cone compare, its bad input and both synthesis proofs pass",+0.096,,+0.059,,0,1050460,82730
+r29ci2,2026-12-26,"2a24eda: bash .ci/run on a clean clone, empty HOME, alone on the machine","18 of 18 steps pass in 35 minutes; routed DEF equals the working build's (r28a)",,,,,,,
+r29bc,2026-12-26,"f394a72, revision B: make revb-checks, all eight steps","exit 0 in 2 minutes: 13 bench runs, the floor check's bad input, scan shift, clock report 3.453/0.384 ns, placement compare, cone compare and its bad input, both synthesis proofs",,,,,,,

@@ -48,7 +48,7 @@ so release 1.3 is not released and release 1.2 stays the delivered one.
 | design | run | commit | state |
 | --- | --- | --- | --- |
 | `nozzle_monitor` (A) | r28a, whole sign-off run with `--record` on the layout of 63d7d35 | 490b1ff | SIGNOFF PASS: 29 passed (slack +0.105/+0.059 ns, clocks with a clock slew of 148 ps at tt against 150, power 315.5 mW, drop 0.77%, DRC, LVS, bench, coverage 99.4% and 99%, mutants 28 of 30 and 20 of 20, gate simulation); own checks (floorplan 56.8%, scan shift, clock report 3.228/0.277 ns on the tree and 3.617/0.382 ns routed, reset check, one-lane bench), equivalence of the placed netlist and views check pass |
-| `nozzle_monitor_reva1` (A1) | r29a1, both stages on r28a's layout (r28a1), whole sign-off run with `--record` | 6969b99 | SIGNOFF PASS: 31 passed (frozen 11 of 11, faults, goals with no cell added, routing, slack +0.104/+0.059 ns, power 315.5 mW, DRC, LVS, bench, mutants, gate simulation); own checks (13 bench runs, placement compares, scan shift, clock report 3.448/0.384 ns, r28a1) and views check pass; r28a1's whole run had failed only on a routing tile's checker killed for memory |
+| `nozzle_monitor_reva1` (A1) | r29a1, both stages on r28a's layout (r28a1), whole sign-off run with `--record` | 6969b99 | SIGNOFF PASS: 31 passed (frozen 11 of 11, faults, goals with no cell added, routing, slack +0.104/+0.059 ns, power 315.5 mW, DRC, LVS, bench, mutants 28 of 30 and 20 of 20, gate simulation); own checks (13 bench runs, placement compares, scan shift, clock report 3.448/0.384 ns, r28a1) and views check pass; r28a1's whole run had failed only on a routing tile's checker killed for memory |
 | `nozzle_monitor_lp` | r28lp, layout with ties padded and the shift mode repaired after routing, whole sign-off run with `--record` | 9edc539 | SIGNOFF PASS: 29 passed (goals: cell area 960,980 um2 against 1,000,000 and power 304.0 mW against 310; slack +0.184/+0.103 ns, clocks, DRC, LVS, drop 0.78%, bench, mutants 28 of 30 and 20 of 20, gate simulation); own checks (floorplan, scan shift, clock report 3.190/0.271 ns on the tree and 3.575/0.377 ns routed) and views check pass |
 | `nozzle_monitor_revb` (B) | r29b2, the ECO of cb182df on r28a's layout, whole sign-off run with `--record` | 019c8a5 | SIGNOFF OPEN: 30 passed, open: equiv, a 'tool:' row (31 envelope registers undecided; the cone compare and the synthesis proofs stand in); frozen 10 of 10, goals (357 cells added, 0 moved), faults, slack +0.096/+0.059 ns, power 316.0 mW, drop 0.78%, DRC, LVS, bench, coverage 98.7% and 97.6%, mutants 28 of 30 and 19 of 20, gate simulation; own checks (13 bench runs, the floor check's bad input, scan shift, clock report 3.453/0.384 ns, placement compare, cone compare and its bad input, synthesis proofs) and views check pass |
 
@@ -386,11 +386,11 @@ Open:
   RTL (304.0 mW against 310, r28lp); on release 1.2's RTL it missed it at
   312.8 mW (runs/r22 and r24). Its runs were made on the working build, not
   from a clean checkout.
-- CI from a clean clone on cb182df (r29ci, empty HOME, revision B's whole
-  run sharing the machine) passed 18 of 18 steps in 35 minutes, and its
-  routed DEF equals the working build's (r28a). The commits after cb182df
-  change revision B's checks, the documents and the run records, which CI
-  does not run. Earlier, CI took 24 to 27 minutes on this machine (18 of 18
+- CI from a clean clone with an empty HOME passed 18 of 18 steps on
+  cb182df (r29ci, 35 minutes, revision B's whole run sharing the machine)
+  and on 2a24eda (r29ci2, 35 minutes alone), and each routed DEF equals the
+  working build's (r28a). The commits after 2a24eda change the README and
+  the run records. Earlier, CI took 24 to 27 minutes on this machine (18 of 18
   steps from a clean clone on d14d231, 3c9ea18, 4f988b0 and 7e0d88a, r26ci,
   r26ci2, r26ci3 and r27ci, some while other sign-off runs shared it), and 45
   minutes on 01f0949 (r24ci2). Traced on 714e633 (r24ci): sign-off's checks
