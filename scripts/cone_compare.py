@@ -20,7 +20,25 @@ OUTPUT_PINS = {"X", "Y", "Q", "Q_N", "HI", "LO", "GCLK", "COUT", "SUM"}
 CLOCK_PINS = {"CLK", "CLK_N", "GATE", "GATE_N", "clk0", "clk1"}
 
 INSTANCE = re.compile(r"^\s*(\w+)\s+(\\\S+|\w+)\s*\((.*)\)\s*$", re.S)
-CONNECTION = re.compile(r"\.(\w+)\s*\(\s*(\\\S+|[^()\s]*)\s*\)")
+CONNECTION = re.compile(r"\.(\w+)\s*\(\s*(\{[^{}]*\}|\\\S+|[^()\s]*)\s*\)")
+NET = re.compile(r"\\\S+|[^\s,]+")
+
+
+def connections_of(path, pins):
+    """{pin: net} of one cell; a bus pin's concatenation gives pin[i] for each bit, first the
+    highest. A pin connection that can't be read fails the check."""
+    connections = {}
+    found = CONNECTION.findall(pins)
+    if len(re.findall(r"\.\w+\s*\(", pins)) != len(found):
+        raise SystemExit(f"{path}: can't read a pin connection in: {pins[:120]}")
+    for pin, net in found:
+        if net.startswith("{"):
+            nets = NET.findall(net[1:-1])
+            for index, bit_net in enumerate(nets):
+                connections[f"{pin}[{len(nets) - 1 - index}]"] = bit_net.strip()
+        else:
+            connections[pin] = net.strip()
+    return connections
 
 
 def read_netlist(path):
@@ -38,7 +56,7 @@ def read_netlist(path):
         if not match:
             raise SystemExit(f"{path}: can't read the statement: {statement[:120]}")
         master, name, pins = match.groups()
-        connections = {pin: net for pin, net in CONNECTION.findall(pins)}
+        connections = connections_of(path, pins)
         cells[name.lstrip("\\")] = (master, connections)
     if not cells:
         raise SystemExit(f"{path}: no cells")
