@@ -49,6 +49,14 @@ clamp enable and read-back      12                  12
 total                           414                 351
 ==============================  ==================  ===================
 
+A first try of the change (r29bx, not committed) left the upper bits' gates
+without repeaters and read their bit-15 tap at the bit's own pin: 344
+cells, and S6 at -1.108 ns at global route, from an o21ai_4 driving the
+1,040 um to the other face at a slew of 2.1 ns and a revision A net loaded
+from there. The slew repair took it to +0.219 ns with a buffer on that net.
+The committed version reads bit 15 where the upper gates stand and puts a
+buf_12 on each of the two terms that cross.
+
 Compare sites: lane 0 p11 at (1368, 2371) in the north channel, p22 at
 (377, 1304) in the middle band; lane 1 p11 at (1368, 34) in the south
 channel, p22 at (377, 1103). Worst S6 slack at the global-route estimate
@@ -78,6 +86,9 @@ routed database, 09:10 to 09:28:
 
 Whole runs
 ----------
+
+A first whole run without ``--record`` was stopped after 11 minutes, with
+every check so far passing, and started again with it (r29b1).
 
 r29b1, ``signoff run signoff/nozzle_monitor_revb.toml -j 6 --record`` while
 revision A1's whole run and later CI shared the machine (118 minutes)::
@@ -170,7 +181,9 @@ CI
 --
 
 r29ci, ``HOME`` empty, ``bash .ci/run`` on a clean clone of cb182df beside
-the lock, with revision B's whole run sharing the machine: 18 of 18 steps
+the lock, with revision B's whole run sharing the machine (a first start
+with the whole environment cleared failed at once for want of the kit's
+path, and was stopped): 18 of 18 steps
 pass in 35 minutes, and the routed DEF equals the working build's (r28a,
 md5 84e9b0c3...). r29ci2, the same on 2a24eda, alone on the machine: 18 of
 18 in 35 minutes (the function checks, which run beside the flow, end

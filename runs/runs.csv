@@ -190,3 +190,7 @@ r29ci,2026-12-26,"cb182df: bash .ci/run on a clean clone, empty HOME, revision B
 r29b2,2026-12-26,"019c8a5, revision B: whole sign-off run -j 10 with --record and the equiv row in signoff/pending, alone on the machine","SIGNOFF OPEN, 30 passed; open: equiv (tool row); frozen 10 of 10, goals (357 added, 0 moved), faults, mutants 28 of 30 and 19 of 20 pass; cone compare, its bad input and both synthesis proofs pass",+0.096,,+0.059,,0,1050460,82730
 r29ci2,2026-12-26,"2a24eda: bash .ci/run on a clean clone, empty HOME, alone on the machine","18 of 18 steps pass in 35 minutes; routed DEF equals the working build's (r28a)",,,,,,,
 r29bc,2026-12-26,"f394a72, revision B: make revb-checks, all eight steps","exit 0 in 2 minutes: 13 bench runs, the floor check's bad input, scan shift, clock report 3.453/0.384 ns, placement compare, cone compare and its bad input, both synthesis proofs",,,,,,,
+r29bx,2026-12-26,"working tree before cb182df, revision B: first stage with the compares at the write faces, upper gates without repeaters","344 cells; S6 -1.108 ns at global route (o21ai_4 over 1,040 um at 2.1 ns slew), +0.219 ns after the slew repair's buffer on a revision A net; not routed",-1.108,,,,,,
+r29b0,2026-12-26,"cb182df, revision B: whole sign-off run without --record","stopped by hand after 11 minutes to start it again with --record (r29b1); the checks run so far passed",,,,,,,
+r29ci0,2026-12-26,"cb182df: bash .ci/run with the whole environment cleared","the flow step failed at once for want of the kit's path (PDK_ROOT), so the run was stopped; not a CI condition",,,,,,,
+r29cc,2026-12-26,"51ea7a0: make revb-cone-check and revb-cone-check-bad with bus connections read bit by bit","41 registers, 1,388 cells, pass; the swapped copy fails; the lane 0 s0 registers' cones (89 registers, ending on the macros) compare clean",,,,,,,
