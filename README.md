@@ -389,8 +389,8 @@ Open:
 - CI from a clean clone with an empty HOME passed 18 of 18 steps on
   cb182df (r29ci, 35 minutes, revision B's whole run sharing the machine)
   and on 2a24eda (r29ci2, 35 minutes alone), and each routed DEF equals the
-  working build's (r28a). The commits after 2a24eda change the README and
-  the run records. Earlier, CI took 24 to 27 minutes on this machine (18 of 18
+  working build's (r28a). The commits after 2a24eda change the README, the
+  run records and the cone compare's netlist reader, which CI does not run. Earlier, CI took 24 to 27 minutes on this machine (18 of 18
   steps from a clean clone on d14d231, 3c9ea18, 4f988b0 and 7e0d88a, r26ci,
   r26ci2, r26ci3 and r27ci, some while other sign-off runs shared it), and 45
   minutes on 01f0949 (r24ci2). Traced on 714e633 (r24ci): sign-off's checks
