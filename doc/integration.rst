@@ -3,15 +3,17 @@ Integration notes
 
 The nozzle monitor is a hard block of 3120.635 by 2404.730 um in sky130hd,
 one per head module. It holds twelve ``sky130_sram_2kbyte_1rw1r_32x512_8``
-macros and about 103,000 cells, runs its core on ``clk`` at 108 MHz and its
-register ring on ``ring_clk`` at 25 MHz, and draws its supplies from met5
-straps that the chip's own met5 straps continue. Two revisions are delivered
-with the same outline, pins, grid and clock tree: ``nozzle_monitor``
-(revision A) and ``nozzle_monitor_revb`` (revision B), which adds the
-covariance floor described below. The interface specification gives the
-behaviour at the ports and registers, and these notes give what the chip
-needs around it. Figures are from run r08 for revision A and from the
-revision B run named in the README.
+macros and 109,303 placed cells (fill, decap and taps aside), runs its core
+on ``clk`` at 108 MHz and its register ring on ``ring_clk`` at 25 MHz, and
+draws its supplies from met5 straps that the chip's own met5 straps
+continue. Two revisions are delivered with the same outline, pins, grid and
+clock tree: ``nozzle_monitor`` (revision A) and ``nozzle_monitor_revb``
+(revision B), which adds the covariance floor described below. The interface
+specification gives the behaviour at the ports and registers, and these
+notes give what the chip needs around it. The figures are from revision A's
+routed layout of run r28a (commit 490b1ff), whose views ``make views``
+builds, and from sign-off's report on it; the sections on the other designs
+give their own layouts' figures.
 
 Outline and pins
 ----------------
@@ -24,19 +26,19 @@ lowest x on the others).
 =====  =====  ======================================================================  ==========================
 edge   layer  pins, in order                                                          span (um)
 =====  =====  ======================================================================  ==========================
-west   met3   ``sense_valid``, ``sense_first``, ``sense_channel``,                    y 1158.38 to 1253.58
+west   met3   ``sense_valid``, ``sense_first``, ``sense_channel``,                    y 1154.98 to 1250.18
               ``sense_sample``
-north  met2   ``desc_nozzle``, ``clk``, ``rst_n``, ``desc_valid``,                    x 1537.55 to 1578.95
+north  met2   ``desc_nozzle``, ``clk``, ``rst_n``, ``desc_valid``,                    x 1532.49 to 1573.89
               ``desc_ready``, ``desc_learn``, ``desc_restart``
-east   met3   ``result_valid``, ``result_ready``, ``result_nozzle``,                  y 1112.14 to 1299.82
+east   met3   ``result_valid``, ``result_ready``, ``result_nozzle``,                  y 1108.74 to 1296.42
               ``result_verdict``, ``result_frequency``, ``result_damping``,
               ``result_amplitude``, ``result_fault_count``
-south  met2   ``ring_clk``, ``ring_rst_n``, ``ring_in_data``, ``ring_in_valid``,      x 1514.09 to 1616.21
+south  met2   ``ring_clk``, ``ring_rst_n``, ``ring_in_data``, ``ring_in_valid``,      x 1509.03 to 1611.15
               ``ring_out_data``, ``ring_out_valid``, ``scan_en``, ``scan_mode``,
               ``scan_in``, ``scan_out``
 =====  =====  ======================================================================  ==========================
 
-``clk`` enters at x 1565.15 um on the north edge, over the central column,
+``clk`` enters at x 1560.09 um on the north edge, over the central column,
 where the block's clock trunk starts. Signals inside the block use met1 to
 met4, so the chip may route over it on met5 only, between the supply straps.
 
@@ -56,9 +58,9 @@ Clocks and budgets
 ==================  =========  =========  =========  ==========================
 figure              ss         tt         ff         note
 ==================  =========  =========  =========  ==========================
-``clk`` insertion   3.12 ns    1.73 ns    1.15 ns    mean arrival at the registers
-``clk`` skew        0.461 ns                         limit 0.6 ns at ss
-``ring_clk``        1.33 ns    0.76 ns    0.52 ns    mean arrival
+``clk`` insertion   3.243 ns   1.797 ns   1.193 ns   mean arrival at the registers
+``clk`` skew        0.363 ns                         limit 0.6 ns at ss
+``ring_clk``        1.851 ns   1.045 ns   0.706 ns   mean arrival
 ==================  =========  =========  =========  ==========================
 
 The front end and the scheduler balance their own clocks against the
@@ -131,12 +133,11 @@ Power and static drop
 
 On the bench's sustained workload at tt the block draws 315 mW, of which the
 macros take 168 mW (their Liberty figures and 8 mW each on top) and the clock
-tree 27 mW (run r28a). With the drop fed at the met5 strap ends on the
-outline, where the chip's straps join, the worst static drop is 13.9 mV,
-0.773% of 1.80 V (r28a). Fed over every met5 pin shape, as if the chip's grid
-were ideal over the whole block, it was 0.097% on the layout of run r08. The block is designed for 2% so that the chip's
-own straps keep the rest of the 3% budget; the first figure is the block's
-share to add to the chip's drop up to the outline.
+tree 27 mW. With the drop fed at the met5 strap ends on the outline, where
+the chip's straps join, the worst static drop is 13.9 mV, 0.773% of 1.80 V.
+The block is designed for 2% so that the chip's own straps keep the rest of
+the 3% budget; this figure is the block's share to add to the chip's drop
+up to the outline.
 
 What rests on estimates
 -----------------------
@@ -160,20 +161,20 @@ paths and the control register. The interface specification's section
 "Revision B" gives the floor bit for bit. Both revisions' views name the cell
 ``nozzle_monitor``, and their files carry the revision's name.
 
-Revision B's views describe its layout of run r29, an ECO on revision A's
-layout of r28, whose sign-off is open on one item that the command's prover
+Revision B's views describe its layout of run r29b, an ECO on revision A's
+layout of r28a, whose sign-off is open on one item that the command's prover
 can't decide (README, section What is closed and what is open). Revision B
 gives the paths from each lane's ``P_INIT`` copy through the floor, and from
 the clamp enable, to the state macros two cycles
 (constraints/revb_floor.sdc, which its standalone SDC files carry); these
 paths end inside the block, so its timing models' port arcs are not touched
 by them. On the same tree, sign-off reads revision B's mean ``clk`` arrival
-as 3.257, 1.803 and 1.196 ns at ss, tt and ff (14, 6 and 3 ps more than
+as 3.257, 1.803 and 1.196 ns at ss, tt and ff (14, 6 and 2 ps more than
 revision A's; the cause, in the extraction of the changed wiring or the new
 register on its leaf, was not traced) and its skew as 0.363 ns, as in
-revision A; ``ring_clk`` is 1.853, 1.047 and 0.707 ns, within 2 ps of
-revision A's. Balance the front end and the scheduler against the views of
-the revision that is placed.
+revision A; ``ring_clk`` is 1.853, 1.047 and 0.707 ns, 3, 2 and 1 ps more
+than revision A's (run r29b2). Balance the front end and the scheduler
+against the views of the revision that is placed.
 
 Revision A1
 -----------
@@ -186,7 +187,11 @@ A's cells, macros, tree and wiring stay in place, and a second spare pool of
 pool). The flag is then made from that pool on mcon, met1 to met4 and their
 vias alone, so a later change of revision A1 can again be made on the metal
 masks. Its pins, outline, supply straps, met5, via4 and clock tree are
-revision A's, and one clock leaf gains the flag's register.
+revision A's, and one clock leaf gains the flag's register. Its views
+describe its layout of run r28a1, on which sign-off reads the mean ``clk``
+arrival as 3.244, 1.797 and 1.194 ns at ss, tt and ff (within 1 ps of
+revision A's), the skew as 0.363 ns and ``ring_clk`` as 1.847, 1.042 and
+0.705 ns, 4, 3 and 2 ps less than revision A's (run r29a1).
 
 Only revision A1 carries the flag and the new base layers. Revisions A and B
 read ``COMMAND`` bit 1 as 0 and keep revision A's base layers. Revision A1
@@ -207,9 +212,11 @@ revision A's and fails on any difference. Its views name the cell
 What changes for the chip is timing and power. The placement and the repair
 cells differ, and revision A's tree script builds its tree on that
 placement, so its timing models, SPEF and netlists are its own. The front end
-and the scheduler must be balanced against its insertion delay, which
-sign-off reads as 3.07 ns at ss against revision A's 3.12 ns (run r22; the
-README's release 1.2 table has the rest). Its registers and their scan chains are revision A's, stitched anew
+and the scheduler must be balanced against its insertion delay. Its views
+describe its layout of run r28lp, on which sign-off reads the mean ``clk``
+arrival as 3.181, 1.768 and 1.165 ns at ss, tt and ff (63, 29 and 28 ps
+less than revision A's), the skew as 0.357 ns and ``ring_clk`` as 1.643,
+0.929 and 0.629 ns (208, 116 and 78 ps less). Its registers and their scan chains are revision A's, stitched anew
 by location, so the chain order differs and test patterns must be generated
 from its own netlist. Its power on the release workload is lower, and the
 static drop is judged at that power with the same strap-end feeds.
