@@ -31,7 +31,17 @@ if { [info exists ::env(SYNTH_CLOCK_GATE)] && $::env(SYNTH_CLOCK_GATE) ne "" } {
 }
 
 # BUILD
-synthesize -effort $::env(SYNTH_EFFORT) -stages $::env(SYNTH_STAGES)
+# A revision made by an ECO names the choices file of the synthesis whose gates its layout keeps
+# (SYNTH_LIKE): its operators are then built as that run built them, where they are the same and
+# lead to the same registers and ports, so that its netlist can be proved against that layout.
+set like {}
+if { [info exists ::env(SYNTH_LIKE)] && $::env(SYNTH_LIKE) ne "" } {
+  set like [list -like $::env(SYNTH_LIKE)]
+}
+synthesize -effort $::env(SYNTH_EFFORT) -stages $::env(SYNTH_STAGES) {*}$like
+
+# How each operator was built and which polarity each register took, for a later -like.
+report_choices > $::env(SYNTH_CHOICES)
 
 # REPORTS
 report_results

@@ -6,6 +6,8 @@ SYNTH_EFFORT ?= high
 # A gate cell here turns register enables into clock gates; empty, as for every released design,
 # for none. nozzle_monitor_lp passes its LP_CLOCK_GATE.
 SYNTH_CLOCK_GATE ?=
+# A choices file of an earlier synthesis whose operators this one builds alike; empty for none.
+SYNTH_LIKE ?=
 
 # The script reads its inputs from the environment.
 SYNTHESIZE = SYNTH_TOP=$(DESIGN) \
@@ -25,6 +27,8 @@ SYNTHESIZE = SYNTH_TOP=$(DESIGN) \
 	SYNTH_THREADS=$(SYNTH_THREADS) \
 	SYNTH_EFFORT=$(SYNTH_EFFORT) \
 	SYNTH_CLOCK_GATE=$(SYNTH_CLOCK_GATE) \
+	SYNTH_LIKE=$(SYNTH_LIKE) \
+	SYNTH_CHOICES=$(SYNTH_DIR)/choices.txt \
 	$(GATESYN) --run-record $(SYNTH_DIR)/run.json $(SYNTH_SCRIPT)
 
 # LAYOUT
