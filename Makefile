@@ -81,7 +81,8 @@ $(SYNTH_NETLIST): $(SYNTH_STAMP)
 # LAYOUT
 # The flow starts from the synthesized netlist, so its own synthesis outputs are given as made
 # (-o). Make then never rebuilds on their account, so a new netlist or SDC removes the flow's
-# first database itself, and every later stage follows from that.
+# first database itself, and every later stage follows from that. A synthesis or SDC that
+# comes out the same, byte for byte, leaves the layout as it is.
 FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(FLOW_CONFIG) WORK_HOME=$(BUILD) BUILD_DIR=$(BUILD) FLOW_VARIANT=$(FLOW_VARIANT) \
 	NUM_CORES=$(NUM_CORES) $(FLOW_TOOLS) \
@@ -89,13 +90,11 @@ FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 
 $(RESULTS)/1_2_yosys.v: $(SYNTH_NETLIST)
 	mkdir -p $(@D)
-	cp $< $@
-	rm -f $(RESULTS)/1_synth.odb $(RESULTS)/1_synth.sdc
+	cmp -s $< $@ || { cp $< $@ && rm -f $(RESULTS)/1_synth.odb $(RESULTS)/1_synth.sdc; }
 
 $(RESULTS)/1_2_yosys.sdc: $(wildcard constraints/*.sdc)
 	mkdir -p $(@D)
-	cp $(FLOW_SDC) $@
-	rm -f $(RESULTS)/1_synth.odb $(RESULTS)/1_synth.sdc
+	cmp -s $(FLOW_SDC) $@ || { cp $(FLOW_SDC) $@ && rm -f $(RESULTS)/1_synth.odb $(RESULTS)/1_synth.sdc; }
 
 floorplan: $(RESULTS)/1_2_yosys.v $(RESULTS)/1_2_yosys.sdc $(SRAM_LIB) $(SRAM_LEF)
 	$(FLOW) floorplan

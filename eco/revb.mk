@@ -5,7 +5,7 @@ REVB_PATCHES = eco/revb_rtl.patch eco/revb_model.patch eco/revb_bench.patch
 REVB_DESIGN_JSON = $(REVB)/design.json
 REVB_STAMP = $(REVB_SOURCES)/.patched
 
-.PHONY: revb-sources revb-patches revb-synth revb-eco revb-route revb-mend revb-mend-route revb-finish revb-scan-shift revb-clock-report revb-bench revb-floor-check-bad revb-placement revb-placement-bad revb-cone-check revb-cone-check-bad revb-synth-equivalence revb-checks revb-picture revb-signoff
+.PHONY: revb-sources revb-patches revb-synth revb-eco revb-route revb-mend revb-mend-route revb-finish revb-scan-shift revb-clock-report revb-bench revb-floor-check-bad revb-placement revb-placement-bad revb-synth-equivalence revb-checks revb-picture revb-signoff
 
 revb-sources: $(REVB_STAMP) $(REVB_DESIGN_JSON)
 
@@ -19,12 +19,17 @@ revb-patches:
 	$(call write_patches,$(REVB_SOURCES),rtl:revb_rtl model:revb_model tb:revb_bench)
 
 # SYNTHESIS
-# The same synthesis as revision A, on the patched copy, into a build folder of its own.
+# The same synthesis as revision A, on the patched copy, into a build folder of its own. Its
+# operators are built as revision A's synthesis built them, whose gates the ECO keeps, so that
+# sign-off's equivalence check can match the final netlist with this one; where revision A's
+# choices change, this synthesis is redone.
 REVB_BUILD = $(REVB)/flow
 REVB_SYNTH_NETLIST = $(REVB_BUILD)/synth/$(DESIGN).v
+REVA_CHOICES = $(SYNTH_DIR)/choices.txt
 
-revb-synth: revb-sources
-	$(MAKE) --no-print-directory synth DESIGN_JSON=$(REVB_DESIGN_JSON) BUILD=$(REVB_BUILD)
+revb-synth: revb-sources synth
+	$(MAKE) --no-print-directory synth DESIGN_JSON=$(REVB_DESIGN_JSON) BUILD=$(REVB_BUILD) \
+		SYNTH_LIKE=$(REVA_CHOICES) SYNTH_SETTINGS=$(REVA_CHOICES)
 
 # BENCH
 # Every run of revision B's list in the simulator, the clamp disabled in all but the floor run.
@@ -192,34 +197,14 @@ revb-placement-bad: $(REVB_RESULTS)/6_final.def $(FINAL_DEF)
 	python3 tests/faults/move_component.py $(REVB)/moved_macro.def "g_lane[0].u_lane.u_state.g_word[1].u_sram" 60
 	! python3 eco/compare_placement.py $(FINAL_DEF) $(REVB)/moved_macro.def
 
-# CONE COMPARE
-# Sign-off's equivalence of revision B's final netlist with its own synthesis leaves the next
-# states of the extractor's envelope registers undecided (signoff/pending): synthesis of the
-# patched RTL built the extractor's multiply and subtract with other gates than revision A's
-# synthesis did, and the prover's bound ends before two such structures are matched. The ECO does
-# not touch the extractor, so every cell of those registers' cones must be revision A's, with its
-# master and connections, and end on the same registers; revision A's sign-off proves them equal
-# to its synthesized netlist. A copy with two of the registers' inputs swapped must fail.
-REVB_CONE_REGISTERS = u_extractor.envelope*
-REVB_CONE_BAD = $(REVB)/cone_bad.v
-
-revb-cone-check: $(REVB_RESULTS)/6_final.v $(RESULTS)/6_final.v
-	python3 scripts/cone_compare.py --reference $(RESULTS)/6_final.v --candidate $< '$(REVB_CONE_REGISTERS)'
-
-revb-cone-check-bad: $(REVB_RESULTS)/6_final.v $(RESULTS)/6_final.v
-	cp $< $(REVB_CONE_BAD)
-	python3 tests/faults/swap_inputs.py $(REVB_CONE_BAD) 'u_extractor.envelope[20]$$_DFFE_PP_' 'u_extractor.envelope[21]$$_DFFE_PP_' D
-	! python3 scripts/cone_compare.py --reference $(RESULTS)/6_final.v --candidate $(REVB_CONE_BAD) '$(REVB_CONE_REGISTERS)'
-
-# The cone compare joins these proofs: revision A's synthesized netlist equals its RTL, and so
-# does revision B's, whose extractor is the same text. With sign-off's proof of revision A's final
-# netlist against its synthesis, revision B's envelope registers then equal its synthesis.
-revb-synth-equivalence: revb-sources
-	$(MAKE) --no-print-directory equivalence EQ_NAME=reva_synth
+# SYNTHESIS PROOF
+# Revision B's synthesized netlist, whose operators follow revision A's choices, proved equal to
+# its RTL by the project's equivalence checker.
+revb-synth-equivalence: revb-synth
 	$(MAKE) --no-print-directory equivalence DESIGN_JSON=$(REVB_DESIGN_JSON) BUILD=$(REVB_BUILD) EQ_NAME=revb_synth
 
 revb-checks:
-	$(call run_steps,revb-bench revb-floor-check-bad revb-scan-shift revb-clock-report revb-placement revb-cone-check revb-cone-check-bad revb-synth-equivalence)
+	$(call run_steps,revb-bench revb-floor-check-bad revb-scan-shift revb-clock-report revb-placement revb-synth-equivalence)
 
 # PICTURE
 # The cells that revision B adds, and their nets, over revision A's placement. Filler and decap
