@@ -26,10 +26,12 @@ revb-patches:
 REVB_BUILD = $(REVB)/flow
 REVB_SYNTH_NETLIST = $(REVB_BUILD)/synth/$(DESIGN).v
 REVA_CHOICES = $(SYNTH_DIR)/choices.txt
+# Every call that may build revision B's netlist passes these, or it would build it otherwise.
+REVB_SYNTH_VARS = DESIGN_JSON=$(REVB_DESIGN_JSON) BUILD=$(REVB_BUILD) \
+	SYNTH_LIKE=$(REVA_CHOICES) SYNTH_SETTINGS=$(REVA_CHOICES)
 
 revb-synth: revb-sources synth
-	$(MAKE) --no-print-directory synth DESIGN_JSON=$(REVB_DESIGN_JSON) BUILD=$(REVB_BUILD) \
-		SYNTH_LIKE=$(REVA_CHOICES) SYNTH_SETTINGS=$(REVA_CHOICES)
+	$(MAKE) --no-print-directory synth $(REVB_SYNTH_VARS)
 
 # BENCH
 # Every run of revision B's list in the simulator, the clamp disabled in all but the floor run.
@@ -201,7 +203,7 @@ revb-placement-bad: $(REVB_RESULTS)/6_final.def $(FINAL_DEF)
 # Revision B's synthesized netlist, whose operators follow revision A's choices, proved equal to
 # its RTL by the project's equivalence checker.
 revb-synth-equivalence: revb-synth
-	$(MAKE) --no-print-directory equivalence DESIGN_JSON=$(REVB_DESIGN_JSON) BUILD=$(REVB_BUILD) EQ_NAME=revb_synth
+	$(MAKE) --no-print-directory equivalence $(REVB_SYNTH_VARS) EQ_NAME=revb_synth
 
 revb-checks:
 	$(call run_steps,revb-bench revb-floor-check-bad revb-scan-shift revb-clock-report revb-placement revb-synth-equivalence)
