@@ -162,8 +162,7 @@ paths and the control register. The interface specification's section
 ``nozzle_monitor``, and their files carry the revision's name.
 
 Revision B's views describe its layout of run r29b, an ECO on revision A's
-layout of r28a, whose sign-off is open on one item that the command's prover
-can't decide (README, section What is closed and what is open). Revision B
+layout of r28a. Revision B
 gives the paths from each lane's ``P_INIT`` copy through the floor, and from
 the clamp enable, to the state macros two cycles
 (constraints/revb_floor.sdc, which its standalone SDC files carry); these
@@ -173,7 +172,7 @@ as 3.257, 1.803 and 1.196 ns at ss, tt and ff (14, 6 and 2 ps more than
 revision A's; the cause, in the extraction of the changed wiring or the new
 register on its leaf, was not traced) and its skew as 0.363 ns, as in
 revision A; ``ring_clk`` is 1.853, 1.047 and 0.707 ns, 3, 2 and 1 ps more
-than revision A's (run r29b2). Balance the front end and the scheduler
+than revision A's (run r30b). Balance the front end and the scheduler
 against the views of the revision that is placed.
 
 Revision A1

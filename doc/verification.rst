@@ -245,29 +245,20 @@ The bench's ``floor_hazard`` run, which is not a sign-off run, writes
 specification forbids, and ``make revb-floor-check-bad`` requires the
 assertion to fire there; it does.
 
-Revision B's envelope registers
--------------------------------
+Revision B's synthesis
+----------------------
 
 Sign-off's equivalence check proves revision B's final netlist against the
-synthesis of its patched RTL. It leaves bits 10 to 40 of the extractor's
-envelope undecided (signoff/pending): that synthesis built the envelope's
-multiply and subtract from other gates than revision A's synthesis did, the
-ECO keeps revision A's gates, and the prover's bound ends before it matches
-the two structures. Three checks of the project stand in:
-
-- ``make revb-cone-check`` walks the cones of the 41 envelope registers back
-  to registers and ports in both revisions' final netlists and requires every
-  cell to be the same, with its master and connections, and the cones to end
-  on the same registers and ports (scripts/cone_compare.py).
-  ``make revb-cone-check-bad`` swaps the next-state nets of bits 20 and 21 in
-  a copy of revision B's netlist and requires the compare to fail; it does.
-- Revision A's sign-off proves its final netlist equal to its synthesized
-  netlist, those registers included.
-- ``make revb-synth-equivalence`` proves each revision's synthesized netlist
-  equal to its RTL, and the patch leaves the extractor's text as it is.
-
-Sign-off's rtl check of revision B passes, with these registers on random
-cycles.
+synthesis of its patched RTL. The ECO keeps revision A's gates wherever it
+changes nothing, so that synthesis builds its operators as revision A's
+synthesis built them: it reads the choices file that revision A's synthesis
+writes, and 150 of its 156 operators follow it (synthesis log of
+run r30). Built without that file, it made the extractor's envelope
+multiply and subtract from other gates than revision A's, and the prover's
+bound ended before bits 10 to 40 of the envelope were decided (run r29b2).
+With it, the check passes all six items (run r30b).
+``make revb-synth-equivalence`` proves revision B's synthesized netlist
+equal to its RTL with the project's equivalence checker.
 
 Revision A1's flag
 ------------------
@@ -320,7 +311,7 @@ Known weaknesses
   RTL (run r26f), as they did before it with a third, 24 (runs r14a, r15 and
   r16a), and two in revision B (27 and 31 in runs r13, r15 and r16b). On
   the fixed-width RTL revision B's draw leaves 28 and 33, those same two
-  faults, and control mutant 94 (run r29b2).
+  faults, and control mutant 94 (runs r29b2 and r30b).
   None of them can be seen at the ports, and sign-off's proof of each runs out
   of its time on the whole design, except that of mutant 24 in revision B,
   which proves it equivalent. No test can catch them, so none was added. The

@@ -194,3 +194,12 @@ r29bx,2026-12-26,"working tree before cb182df, revision B: first stage with the 
 r29b0,2026-12-26,"cb182df, revision B: whole sign-off run without --record","stopped by hand after 11 minutes to start it again with --record (r29b1); the checks run so far passed",,,,,,,
 r29ci0,2026-12-26,"cb182df: bash .ci/run with the whole environment cleared","the flow step failed at once for want of the kit's path (PDK_ROOT), so the run was stopped; not a CI condition",,,,,,,
 r29cc,2026-12-26,"51ea7a0: make revb-cone-check and revb-cone-check-bad with bus connections read bit by bit","41 registers, 1,388 cells, pass; the swapped copy fails; the lane 0 s0 registers' cones (89 registers, ending on the macros) compare clean",,,,,,,
+r30p,2026-12-26,"019c8a5, revision B: sign-off's equivalence check alone on a scratch copy of the configuration with patience = 4","31 envelope registers undecided in 518 s, as in r29b2: the prover's conflict bound (50,000) stays the same",,,,,,,
+r30s,2026-12-26,"cb19303: synthesis of revisions A and A1 and nozzle_monitor_lp with the choices file written, and of revision B built like revision A's","A, A1 and lp netlists the same byte for byte; revision B: 150 of 156 operators as revision A's file tells, 83,736 cells",,,,,,,83736
+r30l,2026-12-26,"revision B: sign-off's equivalence check alone on a scratch copy of the configuration whose reference is the synthesis built like revision A's","6 of 6 items pass in 50 s",,,,,,,
+r30a,2026-12-26,"c84963d, revision A: signoff run --release -j 7 on r28a's layout","SIGNOFF PASS, 30 passed, record included",+0.105,,+0.059,,0,1045600,82810
+r30b1,2026-12-26,"c84963d, revision B: signoff run --release -j 7 beside r30a","killed by the kernel for memory about 40 minutes in, in its rtl check; 18 checks had passed, equiv 6 of 6 among them",,,,,,,
+r30a1x,2026-12-26,"a0c3bdf, revision A1: signoff run --release -j 6 beside r30b","killed by the kernel for memory 19 minutes in, after 8 checks had passed",,,,,,,
+r30b,2026-12-26,"a0c3bdf, revision B: signoff run --release -j 8 on r29b's layout, with the synthesis built like revision A's","SIGNOFF PASS, 32 passed (equiv 6 of 6, frozen 10 of 10, goals 357 cells added and 0 moved, faults, record)",+0.096,,+0.059,,0,1050460,83724
+r30ci,2026-12-26,"a0c3bdf: bash .ci/run on a clean clone, empty HOME, beside r30b","18 of 18 steps pass in 35 minutes; routed DEF equals the working build's (r28a)",,,,,,,
+r30bc,2026-12-26,"a0c3bdf, revision B: make revb-checks, all six steps","exit 0: 13 bench runs, the floor check's bad input, scan shift, clock report 3.453/0.384 ns, placement compare, synthesis proof",,,,,,,

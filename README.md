@@ -23,7 +23,7 @@ The picture is the routed layout of run r28 on 63d7d35 (state quads west,
 record column east, lane back ends and the extractor in the central column),
 drawn by `make picture`.
 
-## Release 1.3 (not released)
+## Release 1.3
 
 The RTL that every design is built from mends two design faults. The
 tracker fit no longer locks at the saturation limits after samples without
@@ -41,16 +41,19 @@ the mend, runs/r26 the routed clock steps, runs/r27 revision B's second
 slew mend, runs/r28 the fixed-width products and the layouts and whole
 sign-off runs on them, and runs/r29 revision B on them: its floor compares
 now stand at the state macros' write faces, where each write data pin's own
-net carries the value, and the ECO adds 357 cells. Revision B's sign-off is
-open on one item that the sign-off command's prover can't decide (below),
-so release 1.3 is not released and release 1.2 stays the delivered one.
+net carries the value, and the ECO adds 357 cells. runs/r30 records
+revision B's synthesis, which now builds its operators as revision A's
+synthesis built them, so that sign-off's equivalence check passes on it
+(built on its own, it had left 31 registers undecided, r29b2), and the
+release runs. The table names each design's sign-off run; revisions A and B
+were judged by the release bars.
 
 | design | run | commit | state |
 | --- | --- | --- | --- |
-| `nozzle_monitor` (A) | r28a, whole sign-off run with `--record` on the layout of 63d7d35 | 490b1ff | SIGNOFF PASS: 29 passed (slack +0.105/+0.059 ns, clocks with a clock slew of 148 ps at tt against 150, power 315.5 mW, drop 0.77%, DRC, LVS, bench, coverage 99.4% and 99%, mutants 28 of 30 and 20 of 20, gate simulation); own checks (floorplan 56.8%, scan shift, clock report 3.228/0.277 ns on the tree and 3.617/0.382 ns routed, reset check, one-lane bench), equivalence of the placed netlist and views check pass |
+| `nozzle_monitor` (A) | r30a, `signoff run --release` on r28a's layout (of 63d7d35, figures recorded by r28a at 490b1ff) | c84963d | SIGNOFF PASS: 30 passed, record included (slack +0.105/+0.059 ns, clocks with a clock slew of 148 ps at tt against 150, power 315.5 mW, drop 0.77%, DRC, LVS, bench, coverage 99.4% and 99%, mutants 28 of 30 and 20 of 20, gate simulation); own checks (floorplan 56.8%, scan shift, clock report 3.228/0.277 ns on the tree and 3.617/0.382 ns routed, reset check, one-lane bench), equivalence of the placed netlist and views check pass |
 | `nozzle_monitor_reva1` (A1) | r29a1, both stages on r28a's layout (r28a1), whole sign-off run with `--record` | 6969b99 | SIGNOFF PASS: 31 passed (frozen 11 of 11, faults, goals with no cell added, routing, slack +0.104/+0.059 ns, power 315.5 mW, DRC, LVS, bench, mutants 28 of 30 and 20 of 20, gate simulation); own checks (13 bench runs, placement compares, scan shift, clock report 3.448/0.384 ns, r28a1) and views check pass; r28a1's whole run had failed only on a routing tile's checker killed for memory |
 | `nozzle_monitor_lp` | r28lp, layout with ties padded and the shift mode repaired after routing, whole sign-off run with `--record` | 9edc539 | SIGNOFF PASS: 29 passed (goals: cell area 960,980 um2 against 1,000,000 and power 304.0 mW against 310; slack +0.184/+0.103 ns, clocks, DRC, LVS, drop 0.78%, bench, mutants 28 of 30 and 20 of 20, gate simulation); own checks (floorplan, scan shift, clock report 3.190/0.271 ns on the tree and 3.575/0.377 ns routed) and views check pass |
-| `nozzle_monitor_revb` (B) | r29b2, the ECO of cb182df on r28a's layout, whole sign-off run with `--record` | 019c8a5 | SIGNOFF OPEN: 30 passed, open: equiv, a 'tool:' row (31 envelope registers undecided; the cone compare and the synthesis proofs stand in); frozen 10 of 10, goals (357 cells added, 0 moved), faults, slack +0.096/+0.059 ns, power 316.0 mW, drop 0.78%, DRC, LVS, bench, coverage 98.7% and 97.6%, mutants 28 of 30 and 19 of 20, gate simulation; own checks (13 bench runs, the floor check's bad input, scan shift, clock report 3.453/0.384 ns, placement compare, cone compare and its bad input, synthesis proofs) and views check pass |
+| `nozzle_monitor_revb` (B) | r30b, `signoff run --release` on r29b's layout (the ECO of cb182df on r28a's layout), with the synthesis built like revision A's | a0c3bdf | SIGNOFF PASS: 32 passed, record included (equiv 6 of 6, frozen 10 of 10, goals with 357 cells added and 0 moved, faults, slack +0.096/+0.059 ns, power 316.0 mW, drop 0.78%, DRC, LVS, bench, coverage 98.7% and 97.6%, mutants 28 of 30 and 19 of 20, gate simulation); own checks (13 bench runs, the floor check's bad input, scan shift, clock report 3.453/0.384 ns, placement compare, synthesis proof, r30bc) and views check (r29) pass |
 
 | figure | release 1.2 | mended RTL (r26, r26lp2) | fixed-width products (r28) |
 | --- | --- | --- | --- |
@@ -114,7 +117,7 @@ power on the release workload at tt.
 | static drop at the strap ends | 0.790% | 0.778% |
 | die, utilization (sign-off) | 7.55 mm2, 60.4% | 7.55 mm2, 59.4% |
 
-The power goal is missed by 2.8 mW and stands in signoff/pending. Most of
+The power goal was missed by 2.8 mW and stood in signoff/pending. Most of
 the repair cells' power is the switching of the nets they drive, which stays
 with the drivers when a repeater goes; what is left lies in the registers'
 clock pins and the tree. Tree leaves without `clkbuf_16` took 2.7 mW off
@@ -265,34 +268,28 @@ the hold and repair buffers.
 
 ## What is closed and what is open
 
-Revision A passes the whole sign-off command (SIGNOFF PASS, run r08): 29
-checks in both modes (`func`, `shift`) at ss, tt and ff, including bench,
+Revision A passes the whole sign-off command by the release bars (SIGNOFF
+PASS, run r30a on the layout of r28a): 30 checks in both modes (`func`, `shift`) at ss, tt and ff, including bench,
 coverage, mutants, gate simulation, equivalence, crossings, slack, clocks,
 power, static drop, DRC and LVS. The project's own checks (floorplan and
 scan targets, scan shift, clock insertion and skew, four-state reset) pass
 and fail on their bad inputs. Every path through the SRAMs, and the power and
 drop figures, rest on the macros' typical-only view and are estimates.
 
-Revision B on the fixed-width RTL (run r29b2) passes every check of the
-whole sign-off command but one, whose item stands in signoff/pending as a
-'tool:' row: SIGNOFF OPEN, 30 passed, open: equiv. Its own bench runs (the clamp off and, in
-`+test=floor`, on at and next to every floor boundary) pass, the frozen
-parts of revision A's layout are held, and the ECO adds 357 cells against
-the bound of 400. Sign-off's proof of the final netlist against the
-synthesis of the patched RTL leaves bits 10 to 40 of the extractor's
-envelope undecided: that synthesis built the envelope's multiply from other
-gates than revision A's, which the ECO keeps. The project's checks stand in
-for it (doc/verification.rst, section Revision B's envelope registers):
-every cell of those registers' cones is revision A's (`make
-revb-cone-check`, which fails on its bad input), revision A's sign-off
-proves them equal to its synthesis, and both synthesized netlists are proved
-equal to their RTL (`make revb-synth-equivalence`). The ECO has three stages
-on revision A's routed database: the function (eco/revb_eco.tcl) and two
-slew mends (eco/revb_mend.tcl), each routed with every other wire held;
-runs/r29 gives the counts. The project's own checks (bench, the floor
-check's failure under forbidden `P_INIT` writes, scan shift, clock report,
-placement compare, cone compare, views) pass on it. Release 1.1's revision
-B (run r13) passed the whole command.
+Revision B on the fixed-width RTL passes the whole sign-off command by the
+release bars (run r30b, layout of r29b). Its own bench runs (the clamp off
+and, in `+test=floor`, on at and next to every floor boundary) pass, the
+frozen parts of revision A's layout are held, and the ECO adds 357 cells
+against the bound of 400. Its synthesis builds its operators as revision
+A's synthesis built them, whose gates the ECO keeps, so that sign-off's
+equivalence check matches the final netlist with it (doc/verification.rst,
+section Revision B's synthesis); built on its own, it left 31 envelope
+registers undecided (run r29b2). The ECO has three stages on revision A's
+routed database: the function (eco/revb_eco.tcl) and two slew mends
+(eco/revb_mend.tcl), each routed with every other wire held; runs/r29 gives
+the counts. The project's own checks (bench, the floor check's failure under
+forbidden `P_INIT` writes, scan shift, clock report, placement compare, the
+synthesis proof, views) pass on it.
 
 Revision A1 has new base layers, and its flag is made on the metal layers
 alone. The pool stage (eco/reva1_pool.tcl, `make reva1-pool`) adds the
@@ -357,17 +354,6 @@ compare with.
 
 Open:
 
-- Revision B's sign-off equivalence check is open on a 'tool:' row: the
-  proof of its final netlist against the synthesis of the patched RTL
-  leaves the next states of 31 registers undecided, bits 10 to 40 of the
-  extractor's envelope, a 41-bit multiply and subtract that synthesis of the
-  patched RTL built from other gates than revision A's synthesis. The ECO
-  keeps revision A's gates there. The project's equivalence checker, run on
-  the final netlist against the patched RTL and guided by revision A's
-  synthesis stages, ran out of its 20 minutes on 60 other points. The cone compare, revision A's sign-off proof
-  and the two synthesis proofs stand in (above; runs/r29). Revision B is
-  therefore not signed off on this RTL (SIGNOFF OPEN), and its figures
-  are those of r29b2.
 - Revision B's worst S6 path runs through the four-bit ripple of the
   compare's last group; its margin at the global route estimate was 0.600
   ns (runs/r29), against 3 ns or more before the ECO.
@@ -387,10 +373,10 @@ Open:
   312.8 mW (runs/r22 and r24). Its runs were made on the working build, not
   from a clean checkout.
 - CI from a clean clone with an empty HOME passed 18 of 18 steps on
-  cb182df (r29ci, 35 minutes, revision B's whole run sharing the machine)
-  and on 2a24eda (r29ci2, 35 minutes alone), and each routed DEF equals the
-  working build's (r28a). The commits after 2a24eda change the README, the
-  run records and the cone compare's netlist reader, which CI does not run. Earlier, CI took 24 to 27 minutes on this machine (18 of 18
+  a0c3bdf (r30ci, 35 minutes, revision B's release run sharing the
+  machine), as on cb182df and 2a24eda (r29ci, r29ci2), and each routed DEF
+  equals the working build's (r28a). The commits after a0c3bdf change
+  documents and run records only. Earlier, CI took 24 to 27 minutes on this machine (18 of 18
   steps from a clean clone on d14d231, 3c9ea18, 4f988b0 and 7e0d88a, r26ci,
   r26ci2, r26ci3 and r27ci, some while other sign-off runs shared it), and 45
   minutes on 01f0949 (r24ci2). Traced on 714e633 (r24ci): sign-off's checks
@@ -400,7 +386,7 @@ Open:
   machine's disk then held 130 GB of trial builds, which were removed. No
   clean-checkout run of `make signoff` with all four designs was made for
   release 1.2 or 1.3; each design was rebuilt and signed off on its own in
-  the working build (release 1.3: r28a, r28lp, r29a1 and r29b2). CI builds
+  the working build (release 1.3: r28a, r28lp, r28a1 and r29b). CI builds
   revision A only, not `nozzle_monitor_lp` or the revisions.
 - The placed design of revision A missed its judging target (-1.229 ns
   against -0.46 ns); timing repair after the clock tree closed it, and two
@@ -412,7 +398,7 @@ Open:
 - Two mutants of revision A's draw survive on the fixed-width RTL (28 and
   33, run r28a), the same two faults as 27 and 31 of the mended RTL's draw
   (24 too before it), and three of revision B's (28, 33 and control 94, run
-  r29b2; 27 and 31 before the fixed-width RTL). None can be seen at the
+  r29b2 and r30b; 27 and 31 before the fixed-width RTL). None can be seen at the
   ports, and sign-off's proof runs
   out of time on them, so no test was added (doc/verification.rst).
 - `make signoff` does not run the own checks' bad inputs; CI runs them.
@@ -456,7 +442,7 @@ Open:
 | `make signoff` | revisions A, B and A1 and `nozzle_monitor_lp` to GDS, each design's whole sign-off run, its own checks and its views check, each on its own so that an open one stops no other; `SIGNOFF_FLAGS=--release` judges each by the release bars |
 | `make lp-place`, `make lp-finish`, `make lp-checks`, `make signoff-lp`, `make lp-picture` | `nozzle_monitor_lp` into build/lp with the settings of flow/lp/config.mk (any flow target as `lp-TARGET`; `LP_VARIANT=NAME` builds a trial beside it); its floorplan check, scan shift and clock report; its sign-off, checks and views; its picture |
 | `make grt`, `make tree-slack` | the flow through global routing, where changes are judged, and slack by stage on the tree before repair (where a hook kept that database) |
-| `make revb-finish`, `make revb-checks`, `make revb-signoff` | revision B: patched sources, synthesis, the ECO on revision A's routed database (the function, then two slew mends, each routed with every other wire held) and its GDS; its bench, the floor check's failure when `P_INIT` changes under open windows (`make revb-floor-check-bad`), scan shift, clock report, placement compare, the envelope cones against revision A's (`make revb-cone-check`, and `revb-cone-check-bad` on a copy with two inputs swapped) and both synthesized netlists against their RTL (`make revb-synth-equivalence`); sign-off without DRC, LVS, power and drop |
+| `make revb-finish`, `make revb-checks`, `make revb-signoff` | revision B: patched sources, synthesis, the ECO on revision A's routed database (the function, then two slew mends, each routed with every other wire held) and its GDS; its bench, the floor check's failure when `P_INIT` changes under open windows (`make revb-floor-check-bad`), scan shift, clock report, placement compare, and its synthesized netlist against its RTL (`make revb-synth-equivalence`); sign-off without DRC, LVS, power and drop |
 | `make reva1-pool`, `make reva1-pool-signoff` | revision A1's pool stage on revision A's routed layout, and sign-off's layout and timing checks on it |
 | `make reva1-eco`, `make reva1-judge`, `make reva1-finish`, `make reva1-checks`, `make reva1-picture` | revision A1's metal-layer stage: the nets of revision A's netlist that carry the decode, the spares connected in place with the changed nets' timing at global route, the judgement that refuses routing on a failing change, the routing and GDS; its bench (with the random-start resets run), placement compares, scan shift and clock report; the pool over revision A's placement |
 | `make revb-placement`, `make revb-placement-bad` | every macro and cell of revision A in place in revision B, and the compare failing on a moved state macro |
@@ -470,8 +456,9 @@ Open:
 Sign-off is the machine's `signoff` command, configured in
 signoff/nozzle_monitor.toml, signoff/nozzle_monitor_revb.toml,
 signoff/nozzle_monitor_reva1.toml and signoff/nozzle_monitor_lp.toml with the
-locked limits of the specification in signoff/NAME.limits.toml. Open items
-stand in signoff/pending, one row each with its figure. The programs that run
+locked limits of the specification in signoff/NAME.limits.toml. An item
+that is not met stands in signoff/pending, one row each with its figure;
+there is none, so the file is absent. The programs that run
 each step, and their versions, are listed in
 [tools/README.rst](tools/README.rst).
 
@@ -487,7 +474,7 @@ each step, and their versions, are listed in
 | flow/ | flow settings and layout hooks; flow/lp holds those of `nozzle_monitor_lp` |
 | scripts/ | the project's own checks, the picture script, the area and power tables by origin and the estimate-against-extraction report |
 | tests/ | the accuracy run, the scan shift bench, bad inputs for the own checks and sign-off's faults |
-| signoff/ | sign-off configuration, limits and pending list |
+| signoff/ | sign-off configuration, limits, the static drop's feed points, and the pending list when an item is open |
 | doc/ | specification, plan, floorplan, clock tree, review, verification, integration notes, hand-off views |
 | eco/ | revisions B and A1: patches, the ECO stages and their make includes |
 | runs/ | the table of runs and a record of each run that decided something |
