@@ -114,3 +114,19 @@ runs/signoff.csv keeps revision B's figures of r29b2, which r30b's record
 check compared with; its synthesized cells are now 83,724 against the
 recorded 82,730 (1.2%, within the check's 2%), and every other figure is
 the same.
+
+r30a1: revision A1, ``signoff run signoff/nozzle_monitor_reva1.toml
+--release -j 12`` on r28a1's layout, at a0c3bdf, alone but for r30lpx for
+its last 23 minutes::
+
+    PASS  frozen       11 of 11 items passed, 478 s
+    PASS  faults       1 of 1 items passed, 17 s
+    PASS  record       19 of 19 items passed, 0 s
+    figures: ... synth_cells=83339 ... cell_area_um2=1.052e+06 power_mw=315.51
+    setup_slack_ns=0.1043 hold_slack_ns=0.059314 ...
+    SIGNOFF PASS nozzle_monitor_reva1: 32 passed; not applicable: rebuilt, levels
+
+r30lpx: ``nozzle_monitor_lp``'s release run, started with ``-j 4`` beside
+r30a1 and a higher claim to be killed for memory, was stopped by hand 36
+minutes in, after its equivalence check had passed, to start it again alone
+with ``-j 14`` (r30lp).

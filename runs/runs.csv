@@ -203,3 +203,5 @@ r30a1x,2026-12-26,"a0c3bdf, revision A1: signoff run --release -j 6 beside r30b"
 r30b,2026-12-26,"a0c3bdf, revision B: signoff run --release -j 8 on r29b's layout, with the synthesis built like revision A's","SIGNOFF PASS, 32 passed (equiv 6 of 6, frozen 10 of 10, goals 357 cells added and 0 moved, faults, record)",+0.096,,+0.059,,0,1050460,83724
 r30ci,2026-12-26,"a0c3bdf: bash .ci/run on a clean clone, empty HOME, beside r30b","18 of 18 steps pass in 35 minutes; routed DEF equals the working build's (r28a)",,,,,,,
 r30bc,2026-12-26,"a0c3bdf, revision B: make revb-checks, all six steps","exit 0: 13 bench runs, the floor check's bad input, scan shift, clock report 3.453/0.384 ns, placement compare, synthesis proof",,,,,,,
+r30a1,2026-12-26,"a0c3bdf, revision A1: signoff run --release -j 12 on r28a1's layout","SIGNOFF PASS, 32 passed (frozen 11 of 11, faults, goals, routing, record)",+0.104,,+0.059,,0,1052049,83339
+r30lpx,2026-12-26,"a0c3bdf, nozzle_monitor_lp: signoff run --release -j 4 beside r30a1","stopped by hand after 36 minutes (equiv passed) to start it again alone with -j 14",,,,,,,
