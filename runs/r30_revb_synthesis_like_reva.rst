@@ -130,3 +130,19 @@ r30lpx: ``nozzle_monitor_lp``'s release run, started with ``-j 4`` beside
 r30a1 and a higher claim to be killed for memory, was stopped by hand 36
 minutes in, after its equivalence check had passed, to start it again alone
 with ``-j 14`` (r30lp).
+
+r30lp: ``nozzle_monitor_lp``, ``signoff run signoff/nozzle_monitor_lp.toml
+--release -j 14`` on r28lp's layout, at a0c3bdf, alone, 39 minutes::
+
+    PASS  goals        5 of 5 items passed, 0 s
+    PASS  record       19 of 19 items passed, 0 s
+    figures: ... synth_cells=82810 ... cell_area_um2=9.6098e+05 power_mw=303.97
+    setup_slack_ns=0.18387 hold_slack_ns=0.10338 ...
+    SIGNOFF PASS nozzle_monitor_lp: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+Every design of release 1.3 thus passes its whole sign-off run by the
+release bars: revision A (r30a), revision B (r30b), revision A1 (r30a1) and
+``nozzle_monitor_lp`` (r30lp), each on the layout that its own run built in
+the working build (r28a, r29b, r28a1, r28lp). CI rebuilt revision A's layout
+from a clean clone and found it the same (r30ci); the other three were not
+rebuilt from a clean checkout.

@@ -205,3 +205,4 @@ r30ci,2026-12-26,"a0c3bdf: bash .ci/run on a clean clone, empty HOME, beside r30
 r30bc,2026-12-26,"a0c3bdf, revision B: make revb-checks, all six steps","exit 0: 13 bench runs, the floor check's bad input, scan shift, clock report 3.453/0.384 ns, placement compare, synthesis proof",,,,,,,
 r30a1,2026-12-26,"a0c3bdf, revision A1: signoff run --release -j 12 on r28a1's layout","SIGNOFF PASS, 32 passed (frozen 11 of 11, faults, goals, routing, record)",+0.104,,+0.059,,0,1052049,83339
 r30lpx,2026-12-26,"a0c3bdf, nozzle_monitor_lp: signoff run --release -j 4 beside r30a1","stopped by hand after 36 minutes (equiv passed) to start it again alone with -j 14",,,,,,,
+r30lp,2026-12-26,"a0c3bdf, nozzle_monitor_lp: signoff run --release -j 14 on r28lp's layout, alone","SIGNOFF PASS, 30 passed (goals: cell area 960,980 um2, power 303.97 mW; record)",+0.184,,+0.103,,0,960980,82810

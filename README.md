@@ -45,14 +45,14 @@ net carries the value, and the ECO adds 357 cells. runs/r30 records
 revision B's synthesis, which now builds its operators as revision A's
 synthesis built them, so that sign-off's equivalence check passes on it
 (built on its own, it had left 31 registers undecided, r29b2), and the
-release runs. The table names each design's sign-off run; revisions A, B
-and A1 were judged by the release bars.
+release runs: every design passes the whole sign-off command by the release
+bars on its layout (r30a, r30b, r30a1, r30lp).
 
 | design | run | commit | state |
 | --- | --- | --- | --- |
 | `nozzle_monitor` (A) | r30a, `signoff run --release` on r28a's layout (of 63d7d35, figures recorded by r28a at 490b1ff) | c84963d | SIGNOFF PASS: 30 passed, record included (slack +0.105/+0.059 ns, clocks with a clock slew of 148 ps at tt against 150, power 315.5 mW, drop 0.77%, DRC, LVS, bench, coverage 99.4% and 99%, mutants 28 of 30 and 20 of 20, gate simulation); own checks (floorplan 56.8%, scan shift, clock report 3.228/0.277 ns on the tree and 3.617/0.382 ns routed, reset check, one-lane bench), equivalence of the placed netlist and views check pass |
 | `nozzle_monitor_reva1` (A1) | r30a1, `signoff run --release` on r28a1's layout (both stages on r28a's layout; figures recorded by r29a1 at 6969b99) | a0c3bdf | SIGNOFF PASS: 32 passed, record included (frozen 11 of 11, faults, goals with no cell added, routing, slack +0.104/+0.059 ns, power 315.5 mW, DRC, LVS, bench, mutants 28 of 30 and 20 of 20, gate simulation); own checks (13 bench runs, placement compares, scan shift, clock report 3.448/0.384 ns, r28a1) and views check pass; r28a1's whole run had failed only on a routing tile's checker killed for memory |
-| `nozzle_monitor_lp` | r28lp, layout with ties padded and the shift mode repaired after routing, whole sign-off run with `--record` | 9edc539 | SIGNOFF PASS: 29 passed (goals: cell area 960,980 um2 against 1,000,000 and power 304.0 mW against 310; slack +0.184/+0.103 ns, clocks, DRC, LVS, drop 0.78%, bench, mutants 28 of 30 and 20 of 20, gate simulation); own checks (floorplan, scan shift, clock report 3.190/0.271 ns on the tree and 3.575/0.377 ns routed) and views check pass |
+| `nozzle_monitor_lp` | r30lp, `signoff run --release` on r28lp's layout (ties padded, the shift mode repaired after routing; figures recorded by r28lp at 9edc539) | a0c3bdf | SIGNOFF PASS: 30 passed, record included (goals: cell area 960,980 um2 against 1,000,000 and power 304.0 mW against 310; slack +0.184/+0.103 ns, clocks, DRC, LVS, drop 0.78%, bench, mutants 28 of 30 and 20 of 20, gate simulation); own checks (floorplan, scan shift, clock report 3.190/0.271 ns on the tree and 3.575/0.377 ns routed) and views check pass |
 | `nozzle_monitor_revb` (B) | r30b, `signoff run --release` on r29b's layout (the ECO of cb182df on r28a's layout), with the synthesis built like revision A's | a0c3bdf | SIGNOFF PASS: 32 passed, record included (equiv 6 of 6, frozen 10 of 10, goals with 357 cells added and 0 moved, faults, slack +0.096/+0.059 ns, power 316.0 mW, drop 0.78%, DRC, LVS, bench, coverage 98.7% and 97.6%, mutants 28 of 30 and 19 of 20, gate simulation); own checks (13 bench runs, the floor check's bad input, scan shift, clock report 3.453/0.384 ns, placement compare, synthesis proof, r30bc) and views check (r29) pass |
 
 | figure | release 1.2 | mended RTL (r26, r26lp2) | fixed-width products (r28) |
@@ -370,8 +370,8 @@ Open:
   not found (runs/r26).
 - `nozzle_monitor_lp` meets its power goal on release 1.3's fixed-width
   RTL (304.0 mW against 310, r28lp); on release 1.2's RTL it missed it at
-  312.8 mW (runs/r22 and r24). Its runs were made on the working build, not
-  from a clean checkout.
+  312.8 mW (runs/r22 and r24). Its layout was built in the working build,
+  not from a clean checkout.
 - CI from a clean clone with an empty HOME passed 18 of 18 steps on
   a0c3bdf (r30ci, 35 minutes, revision B's release run sharing the
   machine), as on cb182df and 2a24eda (r29ci, r29ci2), and each routed DEF
