@@ -39,8 +39,9 @@ Change (cb19303, c84963d, a0c3bdf)
   layout's folder only where its content differs, so such a run leaves the
   layout as it is.
 - Revision B's synthesis: 150 of 156 operators follow revision A's file;
-  83,736 cells against r29's 82,730, the clock met by the estimate with
-  0.02 ns to spare.
+  83,736 cells by synthesis's own count (sign-off counts 83,724, against
+  82,730 for r29b2's netlist), the clock met by the estimate with 0.02 ns
+  to spare.
 - signoff/pending is removed, with the cone compare and its bad input
   (scripts/cone_compare.py, tests/faults/swap_inputs.py), which stood in for
   the item. ``make revb-synth-equivalence`` now proves revision B's

@@ -206,3 +206,5 @@ r30bc,2026-12-26,"a0c3bdf, revision B: make revb-checks, all six steps","exit 0:
 r30a1,2026-12-26,"a0c3bdf, revision A1: signoff run --release -j 12 on r28a1's layout","SIGNOFF PASS, 32 passed (frozen 11 of 11, faults, goals, routing, record)",+0.104,,+0.059,,0,1052049,83339
 r30lpx,2026-12-26,"a0c3bdf, nozzle_monitor_lp: signoff run --release -j 4 beside r30a1","stopped by hand after 36 minutes (equiv passed) to start it again alone with -j 14",,,,,,,
 r30lp,2026-12-26,"a0c3bdf, nozzle_monitor_lp: signoff run --release -j 14 on r28lp's layout, alone","SIGNOFF PASS, 30 passed (goals: cell area 960,980 um2, power 303.97 mW; record)",+0.184,,+0.103,,0,960980,82810
+r30t,2026-12-26,"working tree before cb19303: scratch synthesis of revision A with the choices file written, and of revision B built like it (a copy of the synthesis script, outside the build folder)","revision A's netlist the same byte for byte; revision B: 150 of 156 operators as revision A's file tells; its netlist was the reference of r30l",,,,,,,83736
+r30eqx,2026-12-26,"c84963d: make revb-synth-equivalence, first call","its sub-make began revision B's synthesis without revision A's choices file; stopped by hand after two minutes, before it wrote a netlist (md5 unchanged); mended in a0c3bdf",,,,,,,

@@ -179,6 +179,11 @@ results of the runs that first built them.
 
 ## Targets and results
 
+These two tables are release 1.0's, measured on the layouts of runs r08
+(revision A) and r13 (revision B), and were not measured again in full on
+release 1.3's layouts. Release 1.3's sign-off figures for every design, with
+their runs and commits, are in its table above (r30a, r30b, r30a1, r30lp),
+and the integration notes give revision A's clock and pin figures on r28a.
 Figures are from the runs in [runs/](runs/runs.csv), each named with its run
 and the commit it was built from. Revision A's figures are from run r08, the
 layout of the RTL at 20612d4 judged with the configuration of 249ba80. Timing
@@ -269,9 +274,10 @@ the hold and repair buffers.
 ## What is closed and what is open
 
 Revision A passes the whole sign-off command by the release bars (SIGNOFF
-PASS, run r30a on the layout of r28a): 30 checks in both modes (`func`, `shift`) at ss, tt and ff, including bench,
-coverage, mutants, gate simulation, equivalence, crossings, slack, clocks,
-power, static drop, DRC and LVS. The project's own checks (floorplan and
+PASS, run r30a on the layout of r28a): 30 checks in both modes (`func`,
+`shift`) at ss, tt and ff, including bench, coverage, mutants, gate
+simulation, equivalence, crossings, slack, clocks, power, static drop, DRC
+and LVS. The project's own checks (floorplan and
 scan targets, scan shift, clock insertion and skew, four-state reset) pass
 and fail on their bad inputs. Every path through the SRAMs, and the power and
 drop figures, rest on the macros' typical-only view and are estimates.
